@@ -1,0 +1,200 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : Lanai-RXM ports, registers and results
+.. ----------------------------------------------------------------------------
+
+==========================================
+Lanai-RXM Interface Specification
+==========================================
+
+1. Overview
+===========
+
+The receiver block ``rxm`` has a sample input on the west edge, an output
+stream and detect strobe on the east edge, an APB3 register port on the north
+edge and the core clock, core reset and scan ports on the south edge. Software
+configures the receiver and arms it. The receiver then captures 4,096 samples
+around the next detected packet, analyzes them and streams the equalized
+constellation points. Results stay readable until the next arm.
+
+2. Ports
+========
+
+The ports are listed below by interface. Budgets count from the mean clock
+arrival at the block's registers.
+
+.. table:: Ports
+
+   ====================  =====  ========  ========  ===================================================
+   Port                  Dir    Width     Clock     Function
+   ====================  =====  ========  ========  ===================================================
+   ``clk_smp``           in     1         .         sample clock, 20 MHz
+   ``rst_smp_n``         in     1         async     sample domain reset, active low
+   ``smp_i``             in     12        clk_smp   sample I, two's complement, input delay 22 ns
+   ``smp_q``             in     12        clk_smp   sample Q, two's complement, input delay 22 ns
+   ``smp_valid``         in     1         clk_smp   sample qualifier, input delay 22 ns
+   ``rx_tdata``          out    32        clk_core  point, I in [31:16], Q in [15:0], output delay 6.0 ns
+   ``rx_tvalid``         out    1         clk_core  stream valid, output delay 6.0 ns
+   ``rx_tlast``          out    1         clk_core  last point of a symbol, output delay 6.0 ns
+   ``rx_tready``         in     1         clk_core  stream ready, input delay 5.6 ns
+   ``rx_detect``         out    1         clk_core  one-cycle packet detect strobe, output delay 6.0 ns
+   ``pclk``              in     1         .         APB clock, 25 MHz
+   ``presetn``           in     1         async     APB domain reset, active low
+   ``apb_psel``          in     1         pclk      APB select, input delay 16 ns
+   ``apb_penable``       in     1         pclk      APB enable, input delay 16 ns
+   ``apb_pwrite``        in     1         pclk      APB write, input delay 16 ns
+   ``apb_paddr``         in     12        pclk      APB byte address, input delay 16 ns
+   ``apb_pwdata``        in     32        pclk      APB write data, input delay 16 ns
+   ``apb_prdata``        out    32        pclk      APB read data, output delay 16 ns
+   ``apb_pready``        out    1         pclk      APB ready, output delay 16 ns
+   ``apb_pslverr``       out    1         pclk      APB error, output delay 16 ns
+   ``apb_irq``           out    1         pclk      interrupt, level, output delay 16 ns
+   ``clk_core``          in     1         .         core clock, 80 MHz
+   ``rst_core_n``        in     1         async     core domain reset, active low
+   ``scan_mode``         in     1         static    scan mode, 0 in operation
+   ``scan_en``           in     1         scan_clk  scan shift enable
+   ``scan_in``           in     8         scan_clk  scan chain inputs
+   ``scan_out``          out    8         scan_clk  scan chain outputs, low until the chains are stitched
+   ====================  =====  ========  ========  ===================================================
+
+3. Sample Input and Output Stream
+=================================
+
+A sample is taken on each rising ``clk_smp`` edge at which ``smp_valid`` is
+high. The source delivers at most one sample a ``clk_smp`` cycle. A sample is
+dropped while either the sample or the core domain is in reset, and while the
+eight-entry FIFO is full, which cannot happen at 20 Msps in operation.
+
+The output stream follows the AXI4-Stream rules. A point is transferred on a
+``clk_core`` edge at which ``rx_tvalid`` and ``rx_tready`` are both high. The
+block never waits for ``rx_tready`` before it asserts ``rx_tvalid``, and once
+``rx_tvalid`` is high it holds ``rx_tdata`` and ``rx_tlast`` until the
+transfer. Points of one symbol stream from subcarrier -26 to +26, data
+subcarriers only (48 points), in Q3.13 format scaled so that the transmitted
+constellation value with 802.11 normalization gives 2^13 per unit.
+``rx_tready`` may stay low for any time. The analysis then pauses without loss
+and resumes when the sink takes points again.
+
+``rx_detect`` is high for exactly one ``clk_core`` cycle for each detected
+packet, at most 16 core cycles after the first ``clk_core`` edge that follows
+the ``clk_smp`` edge sampling the completing sample.
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+The register file is an APB3 slave on ``pclk``. Register accesses complete in
+the access phase with no wait state. An arm and a store read need the core,
+so ``apb_pready`` stays low until the core has answered. An access ends with
+``apb_pslverr`` in the cases listed in section 4.4. A read of an unmapped
+address returns zero. A write to a read-only register or to an unmapped
+address is ignored, with an OKAY response.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Addresses are byte addresses. Reset values
+apply after ``presetn``.
+
+.. table:: Register map
+
+   =======  ================  ======  ===========  =============================================================
+   Address  Name              Access  Reset        Fields
+   =======  ================  ======  ===========  =============================================================
+   0x000    ID                RO      0x52584D01   block identifier
+   0x004    CONTROL           WO      .            [0] ARM: write 1 to arm, see section 4.3
+   0x008    STATUS            RO      .            [2:0] STATE, [4] RESULT_VALID, [5] CORE_IN_RESET,
+                                                   [6] ARM_PENDING, [7] SAMPLE_IN_RESET
+   0x00C    IRQ_STATUS        W1C     0            [0] DONE, [1] ABORT
+   0x010    IRQ_ENABLE        RW      0            [0] DONE, [1] ABORT
+   0x014    DETECT            RW      0x00001080   [7:0] THRESHOLD, [15:8] HOLD (samples, 0 taken as 1)
+   0x018    POWER_MIN         RW      0x00000100   [19:0] least window power, in units of 256
+   0x01C    PRETRIGGER        RW      0x00000100   [11:0] D, clamped to 3,615 when copied
+   0x020    SYMBOLS           RW      0x00000030   [5:0] data symbols to analyze, clamped to 48
+   0x024    MODULATION        RW      0            [1:0] 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM
+   0x028    LTF_MIN           RW      0x00000100   [15:0] least matched-filter peak q, in units of 16
+   0x040    RESULT            RO      0            [3:0] END_CODE, [13:8] SYMBOLS_ANALYZED
+   0x044    POSITION          RO      0            [11:0] trigger ring address, [27:16] LTF start capture index
+   0x048    CFO_COARSE        RO      0            [19:0] signed, 2^-20 turn a sample
+   0x04C    CFO_RESIDUAL      RO      0            [19:0] signed, 2^-20 turn a sample
+   0x050    PHASE_COMMON      RO      0            [19:0] phi, 2^-20 turn
+   0x054    TIMING_SLOPE      RO      0            [19:0] signed alpha, 2^-20 turn a subcarrier
+   0x058    SFO_SLOPE         RO      0            [31:0] signed beta, 2^-28 turn a subcarrier a symbol
+   0x05C    EVM_SUM           RO      0            [31:0] sum of squared errors, 2^-18 units, saturating
+   0x060    EVM_COUNT         RO      0            [15:0] points in EVM_SUM
+   0x064    RECIP_EXP         RO      0            [4:0] exponent E of the stored reciprocals
+   0x400    STORE             RO      .            0x400 + 4w reads store word w (0 to 255)
+   =======  ================  ======  ===========  =============================================================
+
+STATE takes the values 0 idle, 1 armed, 2 capturing, 3 analyzing and 4 done.
+END_CODE takes the values 0 complete, 1 no valid LTF timing, 2 fewer than two
+data symbols and 3 capture aborted by a sample domain reset. RESULT to
+RECIP_EXP are copied from the core when it reports done, and hold until the
+next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with
+its IRQ_ENABLE bit. DONE is set on every done and ABORT when END_CODE is 3 or
+an arm request is ended by a core reset.
+
+A store word holds H of its bin as I in [31:16] and Q in [15:0] for pilot and
+unused bins, and ``round(2^E / H)`` in the same form for data bins, with E from
+RECIP_EXP. A pilot record holds the unwrapped pilot phase in [27:0], signed,
+2^-20 turn.
+
+4.3 Arm
+-------
+
+A write of 1 to CONTROL.ARM copies the configuration registers DETECT to
+LTF_MIN into held words and asks the core to arm. The access completes when
+the core answers. Its outcome depends on the core state when the request
+reaches it.
+
+.. table:: Outcome of an arm
+
+   ==========================  ==============================================================  ========
+   Core state                  Outcome                                                         Response
+   ==========================  ==============================================================  ========
+   idle or done                the core copies the held words and arms, RESULT_VALID clears    OKAY
+   armed or capturing          the capture restarts with the new configuration                 OKAY
+   analyzing                   nothing is copied and the analysis continues                    SLVERR
+   in reset                    nothing is copied, ABORT is set                                 SLVERR
+   ==========================  ==============================================================  ========
+
+4.4 Requests that meet
+----------------------
+
+Requests can meet on the store and on the core's request channel. Their
+outcomes are fixed as follows.
+
+* A store read is served only while the core is idle, armed, capturing or
+  done. During analysis, or while the core is in reset, it ends with
+  ``apb_pslverr`` and read data zero. A store read therefore never meets an
+  analysis access on a store port.
+* The APB slave handles one access at a time, so an arm and a store read are
+  never outstanding together.
+* A write to CONTROL with ARM = 0 has no effect.
+* A done that reaches the register file in the same ``pclk`` cycle as a write
+  of 1 to IRQ_STATUS.DONE leaves DONE set.
+
+5. Resets
+=========
+
+A reset of one domain alone leaves the other domains consistent. The outcome
+of each reset is listed below.
+
+.. table:: Reset of one domain
+
+   ==============  ====================================================================================
+   Reset           Outcome
+   ==============  ====================================================================================
+   ``rst_core_n``  Any capture or analysis stops and the core returns to idle. ``rx_tvalid`` and
+                   ``rx_detect`` are low during the reset. Samples are dropped. The register file keeps
+                   its configuration and the last results, STATUS.CORE_IN_RESET is set, and an arm or
+                   store read that is waiting ends with ``apb_pslverr``. A request still held when the
+                   core leaves reset is not taken as new.
+   ``rst_smp_n``   Samples are dropped. A capture in progress is aborted and ends with END_CODE 3, DONE
+                   and ABORT. An analysis in progress completes. STATUS.SAMPLE_IN_RESET is set
+                   while the reset lasts.
+   ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
+                   STATUS shows the core's state again within four ``pclk`` cycles. A later done
+                   copies that capture's results.
+   ==============  ====================================================================================
