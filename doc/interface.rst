@@ -108,12 +108,12 @@ apply after ``presetn``.
                                                    [6] ARM_PENDING, [7] SAMPLE_IN_RESET
    0x00C    IRQ_STATUS        W1C     0            [0] DONE, [1] ABORT
    0x010    IRQ_ENABLE        RW      0            [0] DONE, [1] ABORT
-   0x014    DETECT            RW      0x00001080   [7:0] THRESHOLD, [15:8] HOLD (samples, 0 taken as 1)
+   0x014    DETECT            RW      0x00002080   [7:0] THRESHOLD, [15:8] HOLD (samples, 0 taken as 1)
    0x018    POWER_MIN         RW      0x00000100   [19:0] least window power, in units of 256
    0x01C    PRETRIGGER        RW      0x00000100   [11:0] D, clamped to 3,615 when copied
    0x020    SYMBOLS           RW      0x00000030   [5:0] data symbols to analyze, clamped to 48
    0x024    MODULATION        RW      0            [1:0] 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM
-   0x028    LTF_MIN           RW      0x00000100   [15:0] least matched-filter peak q, in units of 16
+   0x028    LTF_MIN           RW      0x00000800   [15:0] least matched-filter peak q, in units of 16
    0x040    RESULT            RO      0            [3:0] END_CODE, [13:8] SYMBOLS_ANALYZED
    0x044    POSITION          RO      0            [11:0] trigger ring address, [27:16] LTF start capture index
    0x048    CFO_COARSE        RO      0            [19:0] signed, 2^-20 turn a sample

@@ -197,19 +197,27 @@ A sample *n* meets the threshold when ``M(n) * 256 >= THRESHOLD * P(n)`` and
 ``P(n) >= POWER_MIN``. Packet detect occurs on the sample that completes a run
 of ``HOLD`` consecutive samples that meet it, while detection is enabled. That
 sample is the trigger sample. The coarse CFO is the angle of ``C`` at the
-trigger sample divided by 16. It is kept as an NCO increment
-``CFO_COARSE = -round(angle(C) / (2 pi 16) * 2^20)`` in 2^-20 turn a sample.
+trigger sample divided by 16. It is kept as the measured offset
+``CFO_COARSE = round(angle(C) / (2 pi 16) * 2^20)`` in 2^-20 turn a sample,
+which the derotator removes by rotating by the negative phase. The hit run
+counts on every sample, and detect occurs on the first sample, with detection
+enabled, whose run has reached ``HOLD``.
 
 The LTF matched filter correlates the last 64 samples with the sign-quantized
 conjugate of the 64-sample LTF body, ``s(k) = sign(Re L(k)) + j sign(Im L(k))``
 with sign(0) taken as +1, where L is the time-domain LTF body. Its output
 ``y(n)`` is measured as ``m(n) = |Re y(n)| + |Im y(n)|``. The peak search
 forms ``q(n) = m(n) + m(n-64)`` and keeps its largest value and position over
-the 320 samples that follow the trigger sample. The largest ``q`` lies on the
+the 320 samples that follow the trigger sample, and of equal values keeps the
+first. The largest ``q`` lies on the
 last sample of the second LTF body. The LTF timing is valid when the peak
 value is at least ``LTF_MIN`` and the peak is not among the last eight samples
 of the search window. The first LTF body then starts 127 samples before the
-peak.
+peak. The matched filter works on samples without CFO correction. Its peak
+stays on the right sample up to a CFO of about 150 kHz, which is the block's
+capture range. The 802.11a tolerance of 20 ppm allows up to 232 kHz at 5.8 GHz,
+so a test port at that band relies on the instrument's own frequency
+reference.
 
 4.3 Capture
 -----------
@@ -249,7 +257,9 @@ the same for the LTF and the data, so the channel estimate removes it.
    ==================  ==============================================
 
 The number of data symbols is the smaller of ``SYMBOLS`` and the number of
-whole data symbol bodies that the capture holds. Each body is read in
+whole data symbol bodies that the capture holds. All 48 fit only when
+``ltf_start`` is at most 131, which needs a small D and a trigger at least 61
+samples into the STF. Each body is read in
 bit-reversed order, one sample a cycle, with no gap between bodies. Because of
 the bit-reversed order the FFT delivers bins in natural order.
 
@@ -305,7 +315,14 @@ For data symbol *s* of pass 2 and bin *j*, the corrector forms the phase
     phase(s, j) = phi_s + (j - 32) slope_s
 
 with ``slope_s = alpha + beta s`` and ``phi_s`` the common phase left after
-the NCO's residual correction. Its accumulator is one cycle: a 20-bit add of
+the NCO's residual correction. Pass 2 removes the residual's phase ramp inside
+each body, while the channel estimate of pass 1 still holds its mean over the
+body. The phase left is therefore constant,
+``phi_s = PHASE_COMMON = phi - CFO_RESIDUAL (ltf_start + 140 + 31.5)``, where
+``ltf_start + 140`` is the first read sample of data symbol 0 and 31.5 the mean
+sample offset in a body. Because ``CFO_RESIDUAL`` is rounded to 2^-20 turn a
+sample, up to half a unit of CFO stays uncorrected, which leaves about 0.7
+degree at data symbol 47. Its accumulator is one cycle: a 20-bit add of
 ``slope_s`` and a select that reloads ``phi_s - 32 slope_s`` at bin 0. The
 point is ``Y(j) * R(j) * exp(-j 2 pi phase)``, where ``R(j)`` is the stored
 reciprocal of ``H(j)``. Points stream from subcarrier -26 to +26, data
