@@ -2,7 +2,7 @@
 // rxm.sv : Lanai-RXM receiver block top level
 // ----------------------------------------------------------------------------
 module rxm #(
-    parameter int MF_TAPS_PER_CYCLE = 32
+    parameter int MF_TAPS_PER_CYCLE = 16
 ) (
     // sample input, west edge
     input  logic        clk_smp,
@@ -430,6 +430,7 @@ module rxm #(
         .phase_common           (phase_common),
         .timing_slope           (timing_slope),
         .sfo_slope              (sfo_slope),
+        .recip_exp              (recip_exp),
         .cfg_modulation         (cfg_modulation),
         .equalizer_read_enable  (equalizer_read_enable),
         .equalizer_read_address (equalizer_read_address),

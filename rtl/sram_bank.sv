@@ -31,7 +31,8 @@ module sram_bank (
         );
     end
 
-    // port 1 unused, inputs tied
+    // Port 1 is unused. Its clock follows port 0 so that its pins are timed, and
+    // it stays deselected.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (chip_select_n),
@@ -40,7 +41,7 @@ module sram_bank (
         .addr0  (addr),
         .din0   (write_data),
         .dout0  (read_data),
-        .clk1   (1'b0),
+        .clk1   (clk),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  (port1_data)

@@ -1,0 +1,475 @@
+.. ----------------------------------------------------------------------------
+.. acquisition.rst : sample FIFO, detector, matched filter and capture
+.. ----------------------------------------------------------------------------
+
+==========================
+Acquisition Units
+==========================
+
+1. Design
+=========
+
+The acquisition units take the samples from the port, find a packet and
+store the capture. ``sample_fifo`` carries each sample from ``clk_smp`` to the
+core and asks ``gate_control`` for one edge of the sample branch per sample.
+On that branch ``stf_detector`` finds the packet and its coarse CFO, and
+``capture_writer`` fills the eight ``capture_bank`` units as a ring. The
+matched filter ``ltf_timing`` runs on its own branch from packet detect until
+it has found the LTF timing. ``gate_control`` holds every gate enable of the
+core on the free branch.
+
+This section completes the Lanai-RXM Receiver Block specification, sections
+2.3, 4.2, 4.3, 6.2 and 7, for these units. The branches and the registers
+that each unit holds on them are listed below.
+
+.. table:: Units and branches
+
+   ===================  ==============================  =================================================
+   Unit                 Branches                        Registers
+   ===================  ==============================  =================================================
+   ``sample_fifo``      clk_smp, free, sample           memory and write pointer on clk_smp, pointer
+                                                        synchronizers and request on free, read pointer
+                                                        and output register on sample
+   ``stf_detector``     sample                          47-sample history, three pipeline stages, run
+                                                        counter, CORDIC
+   ``ltf_timing``       matched                         64-sample window, four pipeline stages, 64 past
+                                                        values of m, peak search
+   ``capture_writer``   sample                          ring address, counters, results
+   ``capture_bank``     bank *b*                        macro input registers, read capture register
+   ``gate_control``     free                            gate enables, ``analysis_active``, ``rx_detect``
+   ===================  ==============================  =================================================
+
+Every sample edge delivers one sample. Sample edges are at least four core
+cycles apart, which the units below rely on. The latencies between the
+units are listed in the following table, each in edges of the branch named.
+
+.. table:: Acquisition latencies
+
+   ================================================  ==================================================
+   Path                                              Latency
+   ================================================  ==================================================
+   clk_smp edge of a sample to its sample edge       3 core cycles, 4 if the synchronizer resolves late
+   sample edge of sample *n* to its decision         2 sample edges, then combinational
+   decision of sample *n* to ``rx_detect`` high      1 core cycle
+   sample edge of sample *n* to the writer's detect  3 sample edges
+   detect to the first matched filter edge           2 core cycles
+   sample edge *t* to the bank edges of its write    core edges *t* + 2 and *t* + 3
+   ================================================  ==================================================
+
+2. Sample FIFO
+==============
+
+2.1 Write side
+--------------
+
+The write side takes a sample on every ``clk_smp`` edge at which
+``smp_valid`` is high, the FIFO is not full and the write side is out of
+reset. It writes the eight-entry memory and advances a 4-bit write pointer
+and its Gray copy. The read pointer reaches the write side in Gray code
+through a ``sync_2ff``, and the FIFO is full when the two Gray pointers
+differ in exactly their two upper bits. At 20 Msps the FIFO never fills.
+
+The write side is reset by ``rst_smp_n`` or ``rst_core_n``, through a
+``reset_sync`` on ``clk_smp`` whose input is the AND of the two port resets.
+Assertion clears the write pointer at once. Release takes two ``clk_smp``
+edges, so the samples of the first two ``clk_smp`` edges after the later of
+the two resets rises are dropped and the third is taken.
+
+2.2 Request and read
+--------------------
+
+The write pointer reaches the free branch in Gray code through a
+``sync_2ff``. The read side asks for a sample edge with ``sample_request``
+when all of the following hold.
+
+* The synchronized write pointer differs from the read pointer.
+* ``sample_enable`` is low, so no sample edge is already enabled.
+* At least three edges have passed since the last sample edge, so the next
+  sample edge is at least four core cycles after it.
+* ``sample_reset_active`` is low.
+
+``gate_control`` registers the request into ``sample_enable``, which passes
+the next edge to the sample branch. On that edge the read pointer advances
+and the output register ``sample_i``, ``sample_q`` takes the oldest entry.
+``sample_parity`` toggles on every sample edge. A sample that arrives early
+waits in the FIFO. Samples are taken also when the receiver is not armed.
+
+2.3 Reset of the sample domain alone
+------------------------------------
+
+``rst_smp_n`` reaches the free branch through a ``sync_2ff`` whose reset
+value reads as "in reset", so both its assertion and its release are
+synchronized. The flag is ``sample_reset_active``, and it stops requests on
+the cycle it rises.
+
+The capture writer must see the reset on a sample edge to abort the
+capture, and the read pointer must return to 0 with the write pointer. The
+read side therefore asks for one sample edge after the flag rises, at the
+usual spacing, and ``sample_reset_active`` stays high until that edge has
+passed. An edge that was already enabled when the flag rose serves as well.
+On an edge that sees ``sample_reset_active`` high the read pointer is cleared
+and the output register holds, so the sample branch sees the last sample
+again. The write pointer synchronizer is not cleared. It follows the write
+pointer to 0 while the write side is in reset, and requests ignore it until
+``sample_reset_active`` falls. The sample reset thus reaches no core
+register through a reset pin.
+
+A write pointer that jumps at the reset assertion can reach the free branch
+one cycle before the flag. A request made on that cycle gives a sample edge
+two cycles later, when the flag is already high, so that edge clears instead
+of popping. The clearing edge comes at most seven core cycles after the
+assertion. ``rst_smp_n`` must stay low for at least two ``clk_smp`` periods,
+so that the write side leaves reset only after the read pointer is clear.
+
+3. STF Detector
+===============
+
+3.1 Pipeline
+------------
+
+The detector holds the last 47 samples in a shift register with reset, so
+the window sums start consistent with zero samples after a reset. It
+computes C(n) and P(n) of sample *n* by running sums. Each stage is one
+register stage on the sample branch, so it advances once per sample edge.
+The stages are listed below. Sample *n* is in ``sample_i`` from its sample
+edge *S(n)* on.
+
+.. table:: Detector stages
+
+   ======================  ===========================================================  ===============
+   Registers               Content                                                      Loaded on
+   ======================  ===========================================================  ===============
+   leaving terms           r(n-32) conj(r(n-48)) and abs(r(n-32))^2                     *S(n)*
+   stage 1                 r(n) conj(r(n-16)) and abs(r(n))^2 less the leaving terms    *S(n+1)*
+   stage 2                 C(n), P(n) and THRESHOLD x P(n)                              *S(n+2)*
+   decision                threshold test and run, combinational into ``detect_count``  after *S(n+2)*
+   run, lock, count        run length, lock, detect count                               *S(n+3)*
+   ======================  ===========================================================  ===============
+
+The leaving terms of sample *n* are formed while sample *n-1* is current,
+from history entries 30 and 46. Stage 1 holds two 12 x 12 products and a
+subtraction per word. Stage 2 adds stage 1 to the running sums and
+multiplies P(n) by THRESHOLD in the same cycle, so that the decision needs
+only additions and compares.
+
+``detect_count`` is the registered detect count plus the decision of sample
+*n*. It is therefore a level that changes once, shortly after *S(n+2)*, and
+holds while the sample branch is stopped. ``gate_control``, the capture
+writer and the matched filter all register it on their next edge.
+
+3.2 Threshold test and run
+--------------------------
+
+Sample *n* meets the threshold when ``M x 256 >= THRESHOLD x P(n)`` and
+``P(n) >= POWER_MIN x 256``, with ``M = max + floor(min / 2)`` and max and
+min the larger and smaller of ``abs(Re C)`` and ``abs(Im C)``. M is the
+larger of ``abs(Re C) + floor(abs(Im C) / 2)`` and
+``abs(Im C) + floor(abs(Re C) / 2)``, so the test is made as two sums, either
+of which may reach ``THRESHOLD x P(n)``, and needs no compare of the
+magnitudes.
+
+The run counts the consecutive samples that meet the threshold, on every
+sample, and saturates at 255. Packet detect occurs on the first sample that
+meets the threshold, completes a run of HOLD samples (HOLD 0 counts as 1)
+and is decided with ``detect_enable`` high while the detector is not locked.
+That sample is the trigger sample. A run that started before detection was
+enabled counts in full, so a packet whose STF is already running when
+detection is enabled is detected on its first enabled sample. The detect
+locks the detector until ``detect_enable`` is seen low on a sample edge. The
+writer drops ``detect_enable`` on the edge after the detect and raises it
+again only after the next arm, so each arm gives one detect.
+``detect_enable`` and the configuration are taken as they stand after
+*S(n+2)*. Software changes the configuration only at an arm, while
+detection is disabled.
+
+3.3 Detect latency
+------------------
+
+The detect latency is counted from the first core edge after the
+``clk_smp`` edge that takes the completing sample (edge 0), to the first
+core edge at which a register sees ``rx_detect`` high. The registers on the
+way are listed below, for sample edges four core cycles apart.
+
+.. table:: Detect latency
+
+   ==========================================  ====  ==========================================
+   Register                                    Edge  Note
+   ==========================================  ====  ==========================================
+   write pointer, Gray code                    none  on the ``clk_smp`` edge
+   write pointer synchronizer, first stage     0
+   write pointer synchronizer, second stage    1     request is combinational from here
+   ``sample_enable``                           2
+   ``sample_i``, ``sample_q``                  3     sample edge *S(n)*
+   detector stage 1                            7     *S(n+1)*
+   detector stage 2                            11    *S(n+2)*, decision combinational
+   ``rx_detect``                               12
+   first edge that sees ``rx_detect`` high     13    latency 13
+   ==========================================  ====  ==========================================
+
+A synchronizer that resolves one cycle late adds one cycle. With the sample
+and core clocks rate-locked, later samples keep the same offset, so sample
+edges stay four cycles apart and the latency is at most 14 cycles. If two
+sample edges in a row came five cycles apart after a late synchronizer, the
+latency would be 16 cycles, which is the limit of the specification. The
+unit testbench measured 13 cycles on every one of its 37 detects.
+
+The decision cannot run on more edges of the sample branch, because that
+branch ticks once per sample. The detector therefore spends its two pipeline
+stages on the products and the sums, and takes the threshold test and the
+run combinationally from the second stage into ``detect_count``. The
+decision path ends in ``rx_detect`` on the free branch one core cycle after
+*S(n+2)*. The trigger sample is known to the writer on *S(n+3)*, and the
+writer corrects the ring address for this depth.
+
+3.4 Coarse CFO
+--------------
+
+On the edge after the detect, a sequential CORDIC on the sample branch
+takes C of the trigger sample from stage 2. It rotates C by half a turn into
+the right half plane where Re C is negative, shifts both words up until one
+of them reaches 2^27 to keep the angle precise for small C, and then runs 20
+vectoring steps with the angle in 2^-24 turn. The edge after the last step
+sets ``cfo_coarse = round(angle / 2^8)``, which is
+``round(angle(C) / (2 pi 16) x 2^20)`` with halves rounded up. A C of zero
+gives 0. CFO_COARSE is thus the measured offset with its own sign. The
+derotator rotates by minus its NCO phase, and this sign makes that rotation
+remove the offset. The result differs from the exact value by at most 1, and it is
+ready about 50 samples after the detect, long before analysis can start.
+``cfo_coarse`` has no reset.
+
+4. LTF Timing
+=============
+
+4.1 Window and reference
+------------------------
+
+The matched branch runs from packet detect until the search ends. It
+cannot hold samples from before the detect, so the filter output is taken
+only once 64 new samples are in the window. The first sample that the branch
+sees is the trigger sample plus 2, because the detect count changes after
+the sample edge of that sample and the gate opens two cycles later. A sample
+is new when ``sample_parity`` differs from its value on the previous matched
+edge, and the first sample of a search is always taken.
+
+The window holds ``a = I + Q`` and ``b = I - Q`` of each sample, 13 bits
+each. With the sign-quantized reference ``s(k)``, each tap adds +-a or +-b to
+the real part of y and the other word to the imaginary part. Negated words
+enter the adder tree inverted, and each group of taps adds its count of
+negations as a constant. The reference signs come from the time-domain LTF
+body ``L(k)``, the inverse DFT of the 52 LTF subcarrier values without
+scaling. ``Im L(0)`` and ``Im L(32)`` are exactly zero and count as
+positive. The masks of negative parts, bit *k* for tap *k*, are listed below.
+
+.. table:: Reference sign masks
+
+   ================  ======================
+   Part              Negative where set
+   ================  ======================
+   Re L(k)           0x862467d937cc48c2
+   Im L(k)           0x3084fc1e0f81bde6
+   ================  ======================
+
+4.2 Taps per cycle
+------------------
+
+``MF_TAPS_PER_CYCLE`` taps are summed per cycle, in 64 / ``MF_TAPS_PER_CYCLE``
+groups read in the cycles that follow the shift of a new sample. At 16 taps
+the fourth group is read in the cycle that ends with the earliest next
+shift, four cycles later, so no sample ever has to be held. The pipeline
+after the window is listed below.
+
+.. table:: Matched filter stages
+
+   ===========  ===================================================================
+   Stage        Content
+   ===========  ===================================================================
+   A            sum of one group of taps, real and imaginary
+   B            y, the sum of the groups of a sample
+   C            ``m = abs(Re y) + abs(Im y)``, 20 bits
+   D            ``q = m(n) + m(n-64)`` from a 64-deep history of m, peak compare
+   ===========  ===================================================================
+
+4.3 Search and results
+----------------------
+
+Offsets count samples after the trigger sample. The filter output of offset
+65 is the first whose window holds only new samples, and q of offset 129 is
+the first whose m of 64 samples earlier exists. The search therefore
+compares q over offsets 129 to 320. The LTF peak lies 319 samples after the
+packet start, so any trigger between 7 and 190 samples after the packet
+start puts it at a valid offset, from 129 to 312. A larger q replaces the
+peak, so the first of equal values is kept.
+
+After offset 320 the unit sets ``ltf_valid`` when the peak is at least
+``16 x LTF_MIN`` and its offset is at most 312, sets ``ltf_peak_offset`` and
+sets ``ltf_done_count`` to the detect count that the search served. The gate
+closes on the next cycles. A new detect during a search restarts it with the
+new trigger and drops all values in the pipeline. ``ltf_valid`` and
+``ltf_peak_offset`` have no reset.
+
+5. Capture Writer
+=================
+
+5.1 States
+----------
+
+The writer acts on sample edges only. ``write_data`` is the FIFO's output
+register itself, so a write pairs the ring address registered on a sample
+edge with the sample of that edge, and both hold until the next sample
+edge. The states are listed below.
+
+.. table:: Writer states
+
+   =====  ==========  ==================================================================
+   Value  State       Writes
+   =====  ==========  ==================================================================
+   0      idle        none
+   1      armed       every sample, ring address from 0 at the arm
+   2      capturing   every sample until 4095 - D samples follow the trigger sample
+   3      stopped     none, until the next arm
+   =====  ==========  ==================================================================
+
+5.2 Pre-trigger and trigger
+---------------------------
+
+An arm is a change of ``arm_count``. The sample of the edge that sees it is
+written at ring address 0, whatever the state, so a new arm restarts a
+capture. The writer counts the samples written since the arm. It raises
+``detect_enable`` on the edge that writes sample D + 2 after the arm sample,
+where the arm sample is sample 0. The detector then decides on sample D with
+detection enabled, so the trigger sample has at least D written samples
+before it.
+
+The writer sees the detect on the edge that writes the trigger sample plus
+3. It records ``trigger_address`` as the ring address of that write less 3,
+``capture_start`` as ``trigger_address - D``, drops ``detect_enable`` and
+writes ``4095 - D - 3`` more samples. The capture then holds capture indexes
+0 to 4095 at ring addresses ``capture_start`` to ``capture_start + 4095``,
+and ``cfg_pretrigger`` is taken as already clamped to 3,615 by the register
+file.
+
+5.3 Stop and abort
+------------------
+
+The edge that writes the last sample sets the state to stopped and
+increments ``capture_count``. ``write_active`` stays high with that write
+until the next sample edge. Analysis may start two cycles after the stop,
+and its first bank edges are the same edges as the last write's two bank
+edges, so the write is taken first.
+
+A sample edge that sees ``sample_reset_active`` high in the armed or
+capturing state, or together with an arm, aborts the capture. The state
+becomes stopped, ``capture_aborted`` is set and ``capture_count``
+increments. ``capture_aborted`` is cleared by the next arm.
+``trigger_address``, ``capture_start`` and ``capture_aborted`` have no
+reset.
+
+6. Capture Bank
+===============
+
+6.1 Writes
+----------
+
+The bank's input registers hold the chip select, the write enable, the
+inverted address and the data. The macro writes whole words, so its write
+mask input is tied to all lanes and the upper byte of each word is 0. A
+write is loaded on the first bank edge after its sample edge, when
+``write_active`` and ``write_bank`` name this bank. The second edge lets the
+macro take it and loads an idle word in its place. A third edge, such as
+the first analysis edges after the last write, therefore finds either the
+idle word or the current address with its own data again. The registers
+never hold a stale address and data pair.
+
+6.2 Reads
+---------
+
+A read has priority over a write. ``read_address`` and ``read_enable``
+registered on analysis edge *t* are loaded on bank edge *t + 1*, with the
+chip select set only when ``read_address[11:9]`` equals ``BANK``. The macro
+takes them on edge *t + 2* and its data leaves after the falling edge. Edge
+*t + 3* loads ``bank_read_data`` when the macro took a read of this bank,
+and the register holds it at least until edge *t + 4*. Only a selected bank
+toggles its address pins.
+
+7. Gate Control
+===============
+
+Every gate enable is a register on the free branch. An enable registered on
+edge *t* passes edge *t + 1*. The enables are listed below.
+
+.. table:: Gate enables
+
+   ====================  =============================================================================
+   Enable                Registered from
+   ====================  =============================================================================
+   ``sample_enable``     ``sample_request``
+   ``mf_enable``         ``detect_count != ltf_done_count``
+   ``bank_enable[b]``    the cycle after a sample edge with ``write_active`` and ``write_bank == b``,
+                         and the cycle after that, so that bank *b* receives two edges. All banks
+                         while ``capture_count != analysis_count`` and not ``stall``.
+   ``analysis_enable``   ``capture_count != analysis_count`` and not ``stall``
+   ``store_enable``      as ``analysis_enable``, or ``store_read_request != store_read_ack``
+   ====================  =============================================================================
+
+``stall`` is a register of ``stream_out`` and enters the enables directly,
+so the gates close on the edge after it is set. ``analysis_active`` is
+``capture_count != analysis_count`` registered. ``rx_detect`` is high for
+one cycle after each change of ``detect_count``. In armed idle only the
+sample branch, one bank branch for two edges a sample and the free branch
+toggle in the core.
+
+8. Verification and Size
+========================
+
+Each unit has a self-checking testbench. The checks are listed below.
+
+.. table:: Unit testbenches
+
+   ======================  ==========================================================================
+   Testbench               Checks
+   ======================  ==========================================================================
+   ``sample_fifo_tb``      every sample in order and once, with slow, fast and locked sample clocks;
+                           sample edges four cycles apart; resets of each domain alone in mid-traffic
+                           with the samples of the first two ``clk_smp`` edges after each release
+                           dropped and the third taken; one edge with ``sample_reset_active`` per
+                           sample reset
+   ``stf_detector_tb``     802.11a STF and LTF built from their definitions, at random CFO and noise;
+                           ``detect_count`` against a model of C, P, the threshold and the run on
+                           every sample; detect latency from the port; ``rx_detect`` one cycle long;
+                           ``cfo_coarse`` within 1; lock and re-enable; full-scale samples
+   ``ltf_timing_tb``       synthetic LTF, peak at the end of the second LTF body; result against a
+                           model of y, m and q; peak below ``LTF_MIN`` and in the last 8 samples; a
+                           restarted search; no matched edge while idle; run at 16, 32 and 64 taps
+   ``capture_writer_tb``   ring content of each capture against the trigger and D, for D of 0, 17,
+                           64, 256, 1000 and 3,615; enable at sample D; re-arm while capturing;
+                           abort while armed and while capturing
+   ``capture_bank_tb``     writes with extra bank edges and the replay overlap, macro content and
+                           read data at *t + 3* and until *t + 4*, through a stall
+   ``gate_control_tb``     edges passed to every branch against the inputs, with random stimulus
+   ======================  ==========================================================================
+
+Each testbench passed in Verilator and in the four-state simulator, and
+each was seen to fail on a deliberate fault in its own unit. The testbenches
+do not model a synchronizer that resolves late, so the detect latency of 14
+cycles in that case rests on the count in section 3.3. A write left in the
+bank registers across a ring wrap is excluded by design and not tested.
+
+Trial synthesis of each unit alone at the slow corner met 12.5 ns with
+1.5 ns held back, so no path is longer than about 11 ns. The cell counts of
+these runs are listed below. The 3,067 registers of the matched filter
+(window and m history) dominate its size at every tap count.
+
+.. table:: Trial synthesis
+
+   =====================================  ======  =========
+   Unit                                   Cells   Registers
+   =====================================  ======  =========
+   ``sample_fifo``                        680     256
+   ``stf_detector``                       7,701   1,529
+   ``ltf_timing``, 16 taps a cycle        9,138   3,065
+   ``ltf_timing``, 32 taps a cycle        10,195  3,067
+   ``ltf_timing``, 64 taps a cycle        10,098  3,067
+   ``capture_writer``                     375     71
+   ``capture_bank``, one of eight         151     60
+   ``gate_control``                       58      25
+   =====================================  ======  =========

@@ -1,0 +1,253 @@
+.. ----------------------------------------------------------------------------
+.. replay.rst : replay sequencer, derotator and FFT
+.. ----------------------------------------------------------------------------
+
+==========================
+Replay Units
+==========================
+
+1. Design
+=========
+
+The replay units turn a stopped capture into FFT bins at one sample per
+analysis edge. ``replay_sequencer`` reads each symbol body from the capture
+banks in bit-reversed order, ``derotator`` removes the NCO phase from every
+sample, and ``fft64`` delivers the 64 bins of each body in natural order. All
+three run on the analysis branch only. A stall stops that branch, so every
+counter and pipeline register of the three units freezes with it, and the
+fixed latencies below hold in analysis edges through any stall.
+
+This section completes the Lanai-RXM Receiver Block specification, sections
+4.4 and 7, for these units. The latencies between the units are listed below.
+Each is counted from the edge that registers the first value to the edge that
+registers the second.
+
+.. table:: Replay latencies
+
+   ==============================================  ==============
+   Path                                            Analysis edges
+   ==============================================  ==============
+   ``read_address`` to ``replay_*``                4
+   ``replay_*`` to ``rotated_*``                   18
+   ``rotated_*`` of stream position n to bin n     74
+   ``read_address`` to the bin of that sample      96
+   ==============================================  ==============
+
+2. Replay Sequencer
+===================
+
+2.1 Analysis start and end codes
+--------------------------------
+
+An analysis starts on the first analysis edge at which ``capture_count``
+differs from ``analysis_count``. That edge drops ``solve_request``, sets
+``replay_pass`` to 0 and registers ``cfg_pretrigger + ltf_peak_offset``. The
+next edge decides whether the capture is replayed, in the order of the table
+below. An analysis that ends without replay sets ``analysis_count`` equal to
+``capture_count`` on that edge, two edges after its start. A capture with too
+few symbols ends on the fourth edge.
+
+.. table:: End codes
+
+   ========  ======================================================  ===============  ================
+   End code  Condition                                               ``ltf_start``    ``data_symbols``
+   ========  ======================================================  ===============  ================
+   3         ``capture_aborted``                                     0                0
+   1         ``ltf_valid`` low, or ``ltf_start - 4`` below 0         0                0
+   2         fewer than two data symbols to analyze                  computed         0
+   0         both passes replayed                                    computed         N
+   ========  ======================================================  ===============  ================
+
+The LTF start is ``ltf_start = cfg_pretrigger + ltf_peak_offset - 127``. A first
+LTF body whose first read would lie before capture index 0 is not held in the
+capture, so such an analysis ends with end code 1, as if no LTF timing had been
+found. ``ltf_start``, ``data_symbols`` and ``end_code`` are registers without
+reset. The register file copies them at done.
+
+2.2 Number of data symbols
+--------------------------
+
+Data symbol *s* is held when its body ends inside the capture, that is when
+``ltf_start + 203 + 80 s <= 4095``. The number held is therefore
+``floor((3892 - ltf_start) / 80) + 1``, or 0 when ``ltf_start`` exceeds 3892.
+The sequencer computes it as ``(room * 205) >> 10`` with ``room`` equal to
+``(3892 - ltf_start) / 16``, which is exact over the range used. The number
+analyzed is ``N = min(cfg_symbols, held)``.
+
+The capture is 4,096 samples long and a packet with 48 data symbols is 4,160
+samples long, so no capture holds all 48. With a trigger 48 samples into the
+STF and ``cfg_pretrigger`` at 0, 47 symbols are held. At the PRETRIGGER
+default of 256, 44 are held.
+
+2.3 Passes
+----------
+
+Pass 1 reads the first LTF body, the second LTF body and data bodies 0 to
+N - 1. Pass 2 reads data bodies 0 to N - 1. The first capture index of each
+body is given in the Lanai-RXM Receiver Block specification, section 4.4. Each
+body is read as step *n* = 0 to 63 at capture index ``first + i`` with
+``i = bitrev6(n)``, and the bodies of one pass follow one another with no gap.
+The read address is ``capture_start + first + i`` modulo 4,096.
+
+At the last read of pass 1 the sequencer raises ``solve_request`` and waits.
+It samples ``solve_done`` only while it waits, and the first read of pass 2 is
+registered one edge after the edge on which it sees ``solve_done`` high.
+The joint estimator is expected to hold ``solve_done`` low while
+``solve_request`` is low. ``solve_request`` is dropped again at the start of the
+next analysis.
+
+At the last read of pass 2 a drain count of ``DRAIN_CYCLES`` starts. Done is
+the edge at which ``analysis_count`` is set equal to ``capture_count``, which is
+``DRAIN_CYCLES`` edges after the last read. ``DRAIN_CYCLES`` covers the read
+pipeline, the derotator, the FFT and the equalizer, with a margin of 8 edges.
+
+.. table:: Sequencer parameter
+
+   =====================  =======  ==================================================
+   Parameter              Default  Use
+   =====================  =======  ==================================================
+   ``EQUALIZER_LATENCY``  8        edges from a bin to the equalizer's output point
+   ``DRAIN_CYCLES``       112      4 + 18 + 74 + ``EQUALIZER_LATENCY`` + 8, derived
+   =====================  =======  ==================================================
+
+The equalizer delivers a point three edges after its bin. The default of 8
+leaves room for a small change there without a change here.
+
+The whole analysis of N symbols takes ``4 + 64 (2 N + 2) + 1 + DRAIN_CYCLES``
+analysis edges plus the time from ``solve_request`` to ``solve_done``. For 48
+symbols this is 6,389 edges plus the estimator's time.
+
+2.4 Read pipeline
+-----------------
+
+A read registered on analysis edge *t* is in the bank's read capture register
+from edge *t + 3*. The sequencer registers a one-hot bank select from the
+address on edge *t + 3* and, on edge *t + 4*, the selected word into
+``replay_i`` (word bits 23 to 12) and ``replay_q`` (bits 11 to 0), together with
+``replay_position`` and ``replay_index``. ``replay_kind``, ``replay_symbol`` and
+``replay_pass`` change only with the first sample of a body (``replay_index``
+0) and hold until the next body starts.
+
+3. Derotator
+============
+
+The derotator rotates the sample at capture index *p* and body index *i* by
+``-phase``, with ``phase = increment * p + i * 2^19`` modulo 2^20 in units of
+2^-20 turn. The increment is ``cfo_coarse`` in pass 1 and ``cfo_coarse +
+cfo_residual`` in pass 2. The sum is registered on every edge, so both CFO
+inputs must be stable from one edge before the first sample that uses them.
+
+The pipeline is listed below.
+
+.. table:: Derotator pipeline
+
+   ======  =====================================================================
+   Edge    Registered
+   ======  =====================================================================
+   1       ``increment * p[5:0]`` and ``increment * p[11:6]`` modulo 2^20, and
+           the sample times 311 and times -11 for the gain compensation
+   2       quarter turn and signed residual within an eighth of a turn, and the
+           sample times 39797 / 2^16 with 5 fraction bits
+   3       sample turned by the quarter turn
+   4-17    14 CORDIC iterations, one a stage
+   18      ``rotated_i`` and ``rotated_q``, rounded half up to 13 bits
+   ======  =====================================================================
+
+The gain compensation 39797 / 2^16 is the inverse gain of the 14 iterations.
+The output has the scale of the 12-bit input, and its magnitude stays below
+2,900, so it needs no saturation. In the unit testbench the error against a
+rotation in real arithmetic was 0.26 LSB rms and 1.01 LSB at most. The
+output tags are caught at the first sample of each body and change only with
+the first sample of the next.
+
+4. FFT
+======
+
+4.1 Structure
+-------------
+
+``fft64`` is a radix-2^2 single-path delay-feedback FFT with decimation in
+time. The input is stream position *n* of a body, which is sample
+``bitrev6(n)``, and the output at position *n* is bin *n*. Each stage is a
+radix-2 butterfly with a feedback line of D samples. Between the stage pairs a
+pipelined multiplier applies the twiddle ``W^(k t)`` that belongs to the
+position, with *k* the position inside its quarter group and *t* = 0, 2, 1, 3
+for the four quarters. The second stage of each pair takes the last quarter of
+each group times -j by exchanging operands. The stages are listed below.
+
+.. table:: FFT stages
+
+   ===========  ========  ===========  ===================================  =============
+   Stage        Delay D   Output bits  Twiddle                              Latency
+   ===========  ========  ===========  ===================================  =============
+   1            1         14           none                                 2
+   2            2         15           times -j                             3
+   multiplier   none      16           W16, 15-bit coefficients             2
+   3            4         17           none                                 5
+   4            8         18           times -j                             9
+   multiplier   none      18           W64, 15-bit coefficients             2
+   5            16        19           none                                 17
+   6            32        20           times -j                             33
+   output       none      16           round(x / 8), saturated              1
+   ===========  ========  ===========  ===================================  =============
+
+Twiddle coefficients are ``round(2^13 cos)`` and ``round(-2^13 sin)`` of the
+angle, held as 15-bit signed numbers so that 1.0 is exact. Each multiplier
+splits its coefficient into a signed upper byte and an unsigned lower seven
+bits, sums the products of each half on its first edge and joins the halves on
+its second, rounding half up to an integer. No other rounding takes place
+before the output, where ``bin = round(x / 8)`` is rounded half up and
+saturated to -32,768 and 32,767.
+
+4.2 Gaps and tags
+-----------------
+
+Every stage advances on every analysis edge, and a valid bit travels with the
+data. Each stage derives the stream position from a count of consecutive
+valid samples that clears in every gap. Bodies must therefore arrive whole,
+but they may follow one another directly or after a gap of any length, and the
+last body leaves the pipeline without further input. The latency of 74 edges
+holds for every body.
+
+``bin_kind``, ``bin_symbol`` and ``bin_pass`` are caught when a body's first
+sample enters, passed on when it reaches the second multiplier, and loaded
+into the output when bin 0 leaves. Each step spans fewer than 64 edges, so the
+next body cannot overwrite them first. ``bin_index`` is the output position.
+
+4.3 Accuracy
+------------
+
+In the unit testbench the error against a DFT in real arithmetic, divided by
+8, was 0.28 LSB rms. The largest error is about 1 LSB plus 2^-14 of the
+largest bin of the body, which comes from the coefficient rounding. It was 2.05
+LSB at a square tone whose main bin saturates.
+
+5. Verification
+===============
+
+Each unit has a self-checking testbench that runs in Verilator and in the
+simulator. The checks and the tolerances are listed below.
+
+.. table:: Unit testbenches
+
+   ==========================  ====================================================================
+   Testbench                   Checks
+   ==========================  ====================================================================
+   ``fft64_tb``                400 bodies of noise, tones and saturating square tones in runs with
+                               random gaps, against a DFT in real arithmetic, each component within
+                               1.25 LSB plus 2^-14 of the body's largest bin, 0.5 LSB rms, exact
+                               saturation, latency, bin order and tags
+   ``derotator_tb``            38,400 samples with random positions, increments and passes, against
+                               a rotation in real arithmetic, within 1.25 LSB and 0.5 LSB rms,
+                               latency and tags
+   ``replay_sequencer_tb``     every end code, symbol counts limited by SYMBOLS and by the capture,
+                               the boundaries of the LTF and of the last body, random stalls,
+                               random solve times, a core reset during pass 1 with an analysis on
+                               the first edge after it, every replayed word and tag against a bank
+                               model with the fixed bank latency, contiguity, solve handshake and
+                               drain
+   ==========================  ====================================================================
+
+The testbenches check each unit alone. The drain count rests on the derotator
+and FFT latencies above and on ``EQUALIZER_LATENCY``, which must stay at or
+above the equalizer's latency.
