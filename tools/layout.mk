@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# layout.mk : place-and-route commands of the layout stages
+# ----------------------------------------------------------------------------
+# Included after tools.mk, whose folders, kit views and content stamps it uses.
+
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+
+LAYOUT_DIR     := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC     ?= $(SYNTH_SDC)
+FLOW_DIR       := $(ROOT)/flow
+
+KIT_MACRO_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lef/$(name).lef)
+PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+
+# inputs that every stage reads
+LAYOUT_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_SDC) $(SDC_HELPER_DIR)/sdc.tcl \
+                $(LIB_DIR)/dont_use.tcl $(SRAM_FLOW_LIBS) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) \
+                $(KIT_MACRO_LEFS) $(PLATFORM_FILES)
+
+LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
+             RXM_NETLIST=$(LAYOUT_NETLIST) \
+             RXM_SDC=$(LAYOUT_SDC) \
+             RXM_DONT_USE=$(LIB_DIR)/dont_use.tcl \
+             RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)"
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# $(1) stage   $(2) script   $(3) inputs besides the common ones
+# Each stage keeps its database as ODB and DEF, its log and its stamp.
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha256: $(3) $(LAYOUT_COMMON) content_stamp_force
+	$$(call content_stamp,$(3) $(LAYOUT_COMMON),,$(LAYPNR))
+
+$(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def &: $(LAYOUT_DIR)/$(1).sha256
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
+	@cd $(ROOT) && /usr/bin/time -f 'stage $(1): %e s, %M kB' -o $(LAYOUT_DIR)/logs/$(1).time \
+	    env $(LAYOUT_ENV) $(LAYPNR) -exit $(FLOW_DIR)/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	    || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/$(1).log | head -20; \
+	         rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
+	@cat $(LAYOUT_DIR)/logs/$(1).time
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl))
+$(eval $(call layout_stage,2_power,power_grid,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_DIR)/power_grid.tcl))
+$(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl))
+$(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl))
+$(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The viewer leaves out cells under a few pixels, so the image is drawn
+# large and scaled down.
+PICTURE_DEF ?= $(LAYOUT_DIR)/5_detail.def
+PICTURE     ?= $(ROOT)/doc/layout_placed.png
+
+$(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(PICTURE_DEF) \
+	    RXM_PICTURE=$(LAYOUT_DIR)/picture_large.png RXM_PICTURE_WIDTH=4000 \
+	    $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/picture_large.png -resize 1000x -colors 64 -strip $@
