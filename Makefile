@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------------
+# Makefile : build of the Lanai-RXM receiver block
+# ----------------------------------------------------------------------------
+# Tool commands and the rules that run them are in tools/; this file names
+# the targets. Stages are redone when the content of their inputs changes.
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include tools/layout.mk
+
+.PHONY: celllist floorplan place ci-flow check-layout check-layout-case picture clean
+
+# ----------------------------------------------------------------------------
+# Cell list and synthesis
+# ----------------------------------------------------------------------------
+celllist: cell_list
+
+# synth: from tools/tools.mk, build/synth/rxm.v and build/synth/rxm.sdc
+
+# ----------------------------------------------------------------------------
+# Layout through detailed placement
+# ----------------------------------------------------------------------------
+floorplan: $(LAYOUT_DIR)/2_power.odb
+
+place: $(LAYOUT_DIR)/5_detail.odb
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/5_detail.def
+LAYOUT_CASE      := tests/cases/layout
+
+check-layout: $(LAYOUT_CHECK_DEF) $(LAYOUT_NETLIST) $(CELL_LIST_OUT)
+	$(PYTHON) flow/check_layout.py --def $(LAYOUT_CHECK_DEF) --netlist $(LAYOUT_NETLIST) \
+	    --settings flow/settings.tcl
+	$(PYTHON) scripts/check_cells.py --approved $(CELL_LIST) --physical $(LIB_DIR)/physical_cells.txt \
+	    $(LAYOUT_CHECK_DEF)
+
+# The check must be seen to fail. The case has an unmirrored bank, a capture
+# register far from its bank, an open channel, a sample pin on the east edge,
+# signals allowed on met5, and one chain that crosses domains and ends on a
+# synchronizer while the others are missing.
+check-layout-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@if $(PYTHON) flow/check_layout.py --def $(LAYOUT_CASE)/bad.def --netlist $(LAYOUT_CASE)/bad.v \
+	    --settings $(LAYOUT_CASE)/bad_settings.tcl > $(LAYOUT_DIR)/case.log; then \
+	    cat $(LAYOUT_DIR)/case.log; echo "check-layout-case: the bad case passed"; exit 1; fi
+	@cat $(LAYOUT_DIR)/case.log
+	@awk '$$1 == "MISS"' $(LAYOUT_DIR)/case.log | cut -c7-28 | sed 's/ *$$//' > $(LAYOUT_DIR)/case_misses.txt
+	@if diff -u $(LAYOUT_CASE)/expected.txt $(LAYOUT_DIR)/case_misses.txt; then \
+	    echo "check-layout-case: the bad case fails with the expected misses"; \
+	else echo "check-layout-case: misses differ from the expected list"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The flow through global placement and stitching, then the layout checks.
+ci-flow: $(LAYOUT_DIR)/4_scan.def
+	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/4_scan.def
+	$(MAKE) check-layout-case
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+picture: $(PICTURE)
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+CASES_DIR  := tests/cases
+MODEL_DIR  := $(BUILD)/model
+CASE_NAMES := $(filter-out cell_list layout,$(notdir $(wildcard $(CASES_DIR)/*)))
+
+.PHONY: cases model-check cases-check
+
+cases:
+	$(PYTHON) model/make_cases.py --out $(CASES_DIR)
+
+model-check:
+	$(PYTHON) model/selftest.py
+
+# The committed cases must equal a fresh generation.
+cases-check:
+	@rm -rf $(MODEL_DIR)/cases && mkdir -p $(MODEL_DIR)/cases
+	$(PYTHON) model/make_cases.py --out $(MODEL_DIR)/cases
+	@for name in $(CASE_NAMES); do \
+	    diff -rq $(CASES_DIR)/$$name $(MODEL_DIR)/cases/$$name || { echo "cases-check: $$name differs"; exit 1; }; \
+	done
+	@echo "cases-check: $(words $(CASE_NAMES)) cases equal their generation"
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+BENCH_DIR    := $(BUILD)/tb
+BENCH_RUNS   := $(shell grep -v '^\s*$$' tb/runs.txt | tr ' ' '~')
+BENCH_FILES  := $(RTL_FILES) $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/models/sram_macros.sv $(ROOT)/tb/rxm_tb.sv
+BENCH_PERIOD := 12.5
+VERILATOR    ?= verilator
+
+.PHONY: bench units
+
+$(BENCH_DIR)/inputs.sha256: content_stamp_force
+	$(call content_stamp,$(BENCH_FILES) $(wildcard $(ROOT)/tb/*.svh),,$(VERILATOR))
+
+$(BENCH_DIR)/obj/rxm_tb: $(BENCH_DIR)/inputs.sha256
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -j 8 --top-module rxm_tb -I$(ROOT)/tb \
+	    --Mdir $(BENCH_DIR)/obj -o rxm_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
+
+# Every run of tb/runs.txt, from the repository root, with the core period last.
+bench: $(BENCH_DIR)/obj/rxm_tb
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/[+ ]//g; s/=/-/g'); \
+	    timeout 120 $(BENCH_DIR)/obj/rxm_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+	    last=$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$name.log | tail -1); \
+	    if [ "$$(grep -c 'BENCH FAIL' $(BENCH_DIR)/logs/$$name.log)" = 0 ] && echo "$$last" | grep -q 'BENCH PASS'; then \
+	        passed=$$((passed+1)); echo "PASS  $$args"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$args  ($(BENCH_DIR)/logs/$$name.log)"; fi; \
+	    grep -h '^FIGURE' $(BENCH_DIR)/logs/$$name.log | sed 's/^/      /'; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; test $$failed = 0
+
+# The units' own benches.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+units:
+	@mkdir -p $(BUILD)/units
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	    unit=$${bench%_tb}; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	        --top-module $$bench -I$(ROOT)/tb --Mdir $(BUILD)/units/$$bench -o $$bench \
+	        $(RTL_FILES) $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/models/sram_macros.sv $(ROOT)/tb/unit/$$bench.sv \
+	        > $(BUILD)/units/$$bench.build.log 2>&1 \
+	    && $(BUILD)/units/$$bench/$$bench > $(BUILD)/units/$$bench.log 2>&1; \
+	    if tail -5 $(BUILD)/units/$$bench.log 2>/dev/null | grep -q 'BENCH PASS'; then passed=$$((passed+1)); echo "PASS  $$bench"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$bench ($(BUILD)/units/$$bench.log)"; fi; \
+	done; \
+	echo "units: $$passed passed, $$failed failed"; test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF ?= signoff
+
+.PHONY: signoff-function signoff-early signoff
+
+# lock, design and the bench on the RTL, with mutants
+signoff-function:
+	$(SIGNOFF) run signoff/rxm.toml --only lock,design,bench,mutants
+
+# constraints and taps on the stitched placement
+signoff-early: $(LAYOUT_DIR)/4_scan.def
+	$(SIGNOFF) run signoff/rxm.toml --early $(LAYOUT_DIR)/4_scan.def
+
+signoff:
+	$(SIGNOFF) run signoff/rxm.toml
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+clean:
+	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR) $(LIB_DIR) $(EQCHECK_DIR)

@@ -1,0 +1,273 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst : outline, macros, pins, power grid and scan of rxm
+.. ----------------------------------------------------------------------------
+
+==========================
+Lanai-RXM Floorplan
+==========================
+
+1. Layout
+=========
+
+The block is a rectangle 1.6 times as wide as it is tall. Eight 512x32
+capture banks stand in two rows along the north and south core edges, and the
+logic fills the band between the rows. Data flows through the band from west
+to east: the sample input enters on the west edge, the replay merge and the FFT
+sit in the centre where the eight banks converge, and the estimator store and
+the output stream sit at the east end. The APB port enters on the north edge
+and the core clock on the south edge, both through a channel between the two
+pairs of banks in each row.
+
+Every size below is derived from the synthesized netlist by the floorplan
+script, which finds the macros, gates and pin drivers by query. The figures
+are those of the present RTL, synthesized with 32 matched-filter taps a cycle,
+and they are recomputed when the outline is frozen with the RTL.
+
+2. Outline
+==========
+
+The core area is the area of the synthesized standard cells plus the macro
+area, divided by the starting utilization of 46%. Taps, scan replacement and
+repair buffers come on top of it. The core is then cut to a whole number of
+rows (2.72 um) and sites (0.46 um) at an aspect of 1.6, and the die adds a
+margin of about 10 um on each side for the pins. The values are listed below.
+
+.. table:: Outline
+
+   ===============================  ==================  ==========================================
+   Quantity                         Value               Derivation
+   ===============================  ==================  ==========================================
+   Synthesized cell area            649,494.2 um2       53,940 cells, 13,651 of them registers
+   Macro area                       2,467,020.3 um2     8 x 683.10 x 416.54 + 479.78 x 397.50
+   Core area                        6,778,813 um2       (cells + macros) / 0.46, rounded to rows
+   Core                             3292.22 x 2059.04   7,157 sites by 757 rows
+   Aspect                           1.599               width over height
+   Starting utilization             45.97%              (cells + macros) / core
+   Die                              3312.46 x 2080.80   core + 10.12 um (x) and 10.88 um (y)
+   ===============================  ==================  ==========================================
+
+3. Macros
+=========
+
+3.1 Bank rows
+-------------
+
+Each bank has its port-0 clock, select, write enable and upper address pins
+on its west edge and its port-0 data, mask and lower address pins on its
+bottom edge. The tied port-1 pins lie on the east edge and the top edge. The
+banks therefore stand in mirrored pairs whose port-0 west edges face an inner
+gap, and each row is turned so that the port-0 bottom edges face the band. The
+orientations are listed below.
+
+.. table:: Bank orientations
+
+   ======  ===============  ===============  ==============================================
+   Row     Western bank     Eastern bank     Port-0 edges
+   ======  ===============  ===============  ==============================================
+   north   MY (banks 0, 2)  R0 (banks 1, 3)  west edges face the inner gap, bottom edge the band
+   south   R180 (4, 6)      MX (5, 7)        west edges face the inner gap, top edge the band
+   ======  ===============  ===============  ==============================================
+
+The row is cut across the core as follows. The inner gap of 60 um gives the
+ten west-edge nets of two banks and their pin drivers room on met2 and met3.
+The outer gaps of 25 um carry the tie-offs of port 1. The centre channel takes
+the rest of the core width, and carries the north and south pins and the root
+of the core clock. It comes to 391 um with the present netlist, against 160 um
+in the first estimate, because the netlist is larger than estimated.
+
+.. table:: Columns of a bank row
+
+   ==================  ===========  ======================================
+   Column              Width (um)   Use
+   ==================  ===========  ======================================
+   Outer gap, west     24.84        port-1 tie-offs, 54 sites
+   Bank, western       683.10       mirrored
+   Inner gap           59.80        port-0 west-edge pins, 130 sites
+   Bank, eastern       683.10
+   Centre channel      390.54       pins and clock root, at least 160
+   Bank, western       683.10       mirrored
+   Inner gap           59.80
+   Bank, eastern       683.10
+   Outer gap, east     24.84
+   ==================  ===========  ======================================
+
+The north row stands a strip of 26.82 um below the core's north edge and the
+south row 21.76 um above its south edge. The strips are at least 16 um wide,
+so their rows keep taps, and they carry the port-1 pins of the far edges.
+Within that range each row takes the position whose top edge lies nearest
+0.8 um above a multiple of 6.9 um, an offset at which SRAM edges route clean,
+where offsets of 2.5 and 3.6 um have overflowed. Both rows come to 0.7 um. The band between the rows is 1177 um high.
+
+3.2 Store
+---------
+
+The store stands at the east end of the band in R0, with its port-0 west edge
+facing the estimator logic. It has pins on all four edges, so 30 um is kept
+clear around it, and its east edge lies 30.36 um inside the core's east edge.
+Its vertical position is the middle of the band, moved by up to eight rows so
+that its top edge lies close to the same grid offset (1.22 um).
+
+3.3 Placement of the macros
+---------------------------
+
+The macros are found by master name, and each bank's index is read from its
+instance name. They are placed on the site and row grid and checked there:
+on the manufacturing grid, inside the core and clear of each other. The
+positions of the present outline are listed below.
+
+.. table:: Macro positions (lower left and upper right, um)
+
+   ============  ======  ==================  ==================
+   Macro         Orient  Lower left          Upper right
+   ============  ======  ==================  ==================
+   bank 0        MY      34.96, 1626.56      718.06, 2043.10
+   bank 1        R0      777.86, 1626.56     1460.96, 2043.10
+   bank 2        MY      1851.50, 1626.56    2534.60, 2043.10
+   bank 3        R0      2594.40, 1626.56    3277.50, 2043.10
+   bank 4        R180    34.96, 32.64        718.06, 449.18
+   bank 5        MX      777.86, 32.64       1460.96, 449.18
+   bank 6        R180    1851.50, 32.64      2534.60, 449.18
+   bank 7        MX      2594.40, 32.64      3277.50, 449.18
+   store         R0      2792.20, 859.52     3271.98, 1257.02
+   ============  ======  ==================  ==================
+
+4. Keep-outs, Regions and Fixed Cells
+=====================================
+
+Rows are cut 2 um around every macro, which is the halo. Soft placement
+blockages cover each outer gap, inner gap and centre channel beside the bank
+rows, both far-edge strips and the 30 um ring around the store. They keep the
+placer's logic out of these spaces, where it would crowd the mouths of the
+channels, and still let repair buffers in.
+
+Each capture bank's registers stay in a region 90 um deep along its macro's
+band-side edge, so that they lie within 100 um of the macro's pins and the
+half-cycle read keeps its margin. Other logic may share these regions.
+
+The twelve root clock gates are placed in one row at the mouth of the south
+channel, where the core clock enters, and the gate enable registers are held
+in a region of 160 by 60 um around them. Each of the 124 address and mask pins
+of the macros is driven by its own strong inverter, which is placed against
+its pin outside the halo and is neither moved nor resized. The gates and the
+drivers are placed before global placement.
+
+5. Pins
+=======
+
+Pins are on met3 on the west and east edges and on met2 on the north and south
+edges, grouped by interface in the order listed below. West and east pins stay
+in the band, at least 30 um from the bank rows, and east pins also keep below
+the store. North and south pins stay in the centre channel, 30 um from its
+banks.
+
+.. table:: Pins by edge
+
+   ======  =====  ======  =========================================================
+   Edge    Pins   Layer   Ports, in order along the edge
+   ======  =====  ======  =========================================================
+   west    27     met3    clk_smp, rst_smp_n, smp_valid, smp_i, smp_q
+   east    36     met3    rx_tready, rx_tvalid, rx_tlast, rx_tdata, rx_detect
+   north   84     met2    pclk, presetn, apb_psel, apb_penable, apb_pwrite,
+                          apb_paddr, apb_pwdata, apb_prdata, apb_pready,
+                          apb_pslverr, apb_irq
+   south   20     met2    scan_in, scan_en, scan_mode, rst_core_n, clk_core,
+                          scan_out
+   ======  =====  ======  =========================================================
+
+6. Power Grid
+=============
+
+Cells use VPWR and VGND, and the macros' vccd1 and vssd1 are joined to the
+same nets. Signals route on met1 to met4, and met5 carries power only. The
+grid is made of the layers below.
+
+.. table:: Power grid
+
+   =====  ==========  ==========  ==============================================
+   Layer  Width (um)  Pitch (um)  Use
+   =====  ==========  ==========  ==============================================
+   met1   0.48        2.72        rails along the cell rows
+   met4   1.60        54.28       straps over the rows, 6% of met4 for both nets
+   met5   3.20        40.80       straps across the whole block, the supply pins
+   =====  ==========  ==========  ==============================================
+
+The SRAMs' supply pins are rings with vertical met4 sides. Every met5 strap
+that crosses a macro is joined by vias to both sides of its ring, so each bank
+is fed by about ten straps of each net. The met5 straps run from the die's
+west edge to its east edge and are the block's supply pins. The chip feeds
+them at both ends, where the drop analysis takes its sources.
+
+With 150 mW in the block at 1.8 V and the current spread evenly over the 50
+straps of a net, a 3312 um strap of 1,035 squares at 0.0285 ohm a square
+drops about 6 mV at its middle when fed at both ends, or 0.35% of the supply.
+This is a hand estimate against the limit of 3%, and the sign-off run measures
+the drop with the macro powers of the specification. Both nets pass the
+connectivity check of the grid, and the flow stops if a supply pin of any cell
+or macro is left unconnected.
+
+7. Scan
+=======
+
+After the floorplan, every flop is swapped for its scan twin (dfxtp to sdfxtp,
+dfrtp to sdfrtp, dfstp to sdfstp, edfxtp to sedfxtp). Until the chains are
+stitched, each scan input takes its own flop's output and each scan enable
+takes scan_en, so placement sees the final loads. The clock gates already are
+the scan-enabled gate.
+
+After the first global placement, each flop's clock is traced back through
+buffers and gates to its clock port, and the chains are stitched by location.
+The clk_core flops are cut west to east into six columns of equal count, and
+each column is ordered up and down in eight strips, so both ends of a chain
+lie near the south edge where its ports are. No chain crosses a domain, and a
+chain whose last flop is a synchronizer's first stage (data from another
+domain, a port or a constant) ends on another flop instead. The chains of the
+present netlist are listed below.
+
+.. table:: Scan chains
+
+   =====  ========  ======  ==========================
+   Chain  Clock     Flops   Ports
+   =====  ========  ======  ==========================
+   0-5    clk_core  2,171   scan_in[0-5], scan_out[0-5]
+   6      clk_smp   210     scan_in[6], scan_out[6]
+   7      pclk      415     scan_in[7], scan_out[7]
+   =====  ========  ======  ==========================
+
+After stitching, the new nets are placed again and scan_en gets its buffer
+tree from the electrical repair.
+
+8. Placement
+============
+
+Global placement is timing-driven at a target density of 0.55, which leaves
+room for the clock tree and repairs in a band that routes on met1 to met4.
+Electrical repair then fixes slew, capacitance and fanout with the approved
+cells only. Each constant input gets its own tie cell, and tie cells keep one
+site free on each side. Detailed placement follows the stitching.
+
+Timing is reported after each placement at the slow corner (ss, 100 C,
+1.60 V) with the derates and uncertainties of the functional constraints and
+ideal clocks. The macros have a typical view only, so paths through them are
+estimates. The functional constraints leave the first stage of the rst_smp_n
+synchronizer without a timed path, and the flow stops there. The figures
+below come from a run in which that port was given an input delay of 0 ns on
+clk_core, after detailed placement, with the overflow of a trial global route
+on met1 to met4.
+
+.. table:: Placement figures
+
+   ===================================  ===========
+   Figure                               Value
+   ===================================  ===========
+   Utilization with taps, scan, repair  49.1%
+   Worst setup slack                    +0.26 ns
+   Worst setup slack, clk_smp           +23.2 ns
+   Worst setup slack, pclk              +15.4 ns
+   Total negative slack                 0
+   Trial global route overflow          0
+   ===================================  ===========
+
+A layout check holds the placed design and these settings to the targets of
+this section: starting utilization, aspect, macro orientations and pairs,
+store position, halos and blockages, bank registers, pin edges and layers,
+routing layers, scan replacement, chains and their domains.

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# place.tcl : timing-driven global placement and electrical repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_power
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place(density)
+
+# each constant load gets its own tie cell beside it
+repair_tie_fanout -separation $place(tie_separation) $kit(tie)/LO
+repair_tie_fanout -separation $place(tie_separation) $kit(tie)/HI
+global_connect
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+global_connect
+
+check_supplies
+
+set stage 3_global
+source [file join [file dirname [info script]] report.tcl]
+save_stage 3_global

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# bad_settings.tcl : layout settings with signals on met5
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_root                $::env(PDK_ROOT)/sky130A/libs.ref
+set kit(tech_lef)           $kit_root/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set kit(cell_lef)           $kit_root/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set kit(macro_lefs)         [list \
+                                $kit_root/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                                $kit_root/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set kit(slow_lib)           $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set kit(platform)           $::env(FLOW_HOME)/platforms/sky130hd
+set kit(site)               unithd
+set kit(tap)                sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit(tie)                sky130_fd_sc_hd__conb_1
+set kit(dont_use)           {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell}
+set kit(threads)            8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan(utilization)  0.46
+set floorplan(aspect)       1.6
+set floorplan(die_margin)   10.0
+set floorplan(bank_master)  sky130_sram_2kbyte_1rw1r_32x512_8
+set floorplan(store_master) sky130_sram_1kbyte_1rw1r_32x256_8
+set floorplan(bank_pattern) {g_bank\\?\[([0-9]+)\\?\]}
+set floorplan(bank_module)  u_capture_bank
+set floorplan(bank_depth)   90.0
+set floorplan(outer_gap)    25.0
+set floorplan(inner_gap)    60.0
+set floorplan(channel_min)  160.0
+set floorplan(strip_range)  {16.0 28.0}
+set floorplan(store_clear)  30.0
+set floorplan(edge_grid)    6.9
+set floorplan(edge_offset)  0.8
+set floorplan(north_orient) {MY R0 MY R0}
+set floorplan(south_orient) {R180 MX R180 MX}
+set floorplan(north_banks)  {0 1 2 3}
+set floorplan(south_banks)  {4 5 6 7}
+set floorplan(halo)         2.0
+set floorplan(tap_distance) 14.0
+set floorplan(pin_clear)    30.0
+set floorplan(hor_pin)      met3
+set floorplan(ver_pin)      met2
+set floorplan(signal)       met1-met5
+set floorplan(gate_master)  sky130_fd_sc_hd__sdlclkp_4
+set floorplan(gate_module)  u_gate_control.
+set floorplan(gate_region)  {160.0 60.0}
+set floorplan(driver)       sky130_fd_sc_hd__clkinv_8
+
+# pins by edge, in order along the edge
+set pins(west)              {clk_smp rst_smp_n smp_valid smp_i[*] smp_q[*]}
+set pins(east)              {rx_tready rx_tvalid rx_tlast rx_tdata[*] rx_detect}
+set pins(north)             {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
+                             apb_prdata[*] apb_pready apb_pslverr apb_irq}
+set pins(south)             {scan_in[*] scan_en scan_mode rst_core_n clk_core scan_out[*]}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set power(net)              VPWR
+set power(ground)           VGND
+set power(rail_width)       0.48
+set power(met4_width)       1.6
+set power(met4_pitch)       54.28
+set power(met4_offset)      13.57
+set power(met5_width)       3.2
+set power(met5_pitch)       40.8
+set power(met5_offset)      10.2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place(density)          0.55
+set place(tie_separation)   2.0
+set place(slew_margin)      10
+set place(cap_margin)       10
+set place(wns_goal)         -0.625
+set place(path_count)       10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan(twins)             {dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp dfxbp sdfxbp dfrbp sdfrbp dfsbp sdfsbp
+                             edfxtp sedfxtp edfxbp sedfxbp}
+set scan(core_chains)       6
+set scan(first_stage)       {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)}
+set scan(columns)           8
+set scan(clocks)            {clk_core clk_smp pclk}
+set scan(chain_clock)       {clk_core clk_core clk_core clk_core clk_core clk_core clk_smp pclk}
