@@ -166,8 +166,17 @@ def pilot_phases(bins, estimate, symbol):
 
 
 def unwrap_pilots(raw):
-    """Unwrap each pilot against the same pilot of the previous symbol."""
+    """Unwrap each pilot against the same pilot of the previous symbol.
+
+    In symbol 0 each pilot is unwrapped against the pilot before it, and the
+    first against zero, so pilots that straddle half a turn stay together.
+    """
     unwrapped = np.array(raw, dtype=float)
+    if len(raw):
+        previous = 0.0
+        for pilot in range(unwrapped.shape[1]):
+            unwrapped[0][pilot] = previous + wrap_turn(raw[0][pilot] - previous)
+            previous = unwrapped[0][pilot]
     for symbol in range(1, len(raw)):
         unwrapped[symbol] = unwrapped[symbol - 1] + wrap_turn(raw[symbol] - unwrapped[symbol - 1])
     return unwrapped
@@ -265,6 +274,7 @@ def analyze(acquisition, config, error=0.0, rng=None):
     theta = unwrap_pilots(raw) * PHASE_TURN
     result["pilot_phases"] = theta
     if count < 2:
+        result["data_symbols"] = 0
         result["end_code"] = 2
         return result
 

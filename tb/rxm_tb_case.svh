@@ -1,0 +1,228 @@
+// ----------------------------------------------------------------------------
+// rxm_tb_case.svh : reference model cases and their expected values
+// ----------------------------------------------------------------------------
+
+    localparam int CASE_POINTS = 48 * 48;
+
+    // ------------------------------------------------------------------------
+    // Case contents
+    // ------------------------------------------------------------------------
+    string       case_loaded       = "";
+    logic [23:0] case_samples [16384];
+    int          case_sample_count = 0;
+    logic [31:0] case_tx      [CASE_POINTS];
+    logic [31:0] case_model   [CASE_POINTS];
+    logic [31:0] case_channel [64];
+    logic [27:0] case_pilots  [192];
+    int          case_tx_count     = 0;
+    int          case_model_count  = 0;
+    int          case_channel_count = 0;
+    int          case_pilot_count  = 0;
+    string       case_keys [string];
+
+    // configuration of config.txt
+    int          cfg_detect        = 0;
+    int          cfg_power_min     = 0;
+    int          cfg_pretrigger    = 0;
+    int          cfg_symbols       = 0;
+    int          cfg_modulation    = 0;
+    int          cfg_ltf_min       = 0;
+    int          cfg_arm_at        = 0;
+
+    // expected values of expected.txt, for the symbol count in use
+    int          expected_trigger  = -1;
+    int          expected_depth    = 0;
+    int          expected_end_code = -1;
+    int          expected_symbols  = 0;
+    real         expected_evm_power = 0.0;
+    real         tolerance_point   = 0.0;
+
+    // ------------------------------------------------------------------------
+    // File readers
+    // ------------------------------------------------------------------------
+    function automatic string case_path(string name, string file);
+        return {case_root, "/", name, "/", file};
+    endfunction
+
+    // Hex word files carry '//' comment lines and one word a line.
+    logic [31:0] file_words [16384];
+
+    function automatic int read_words(string path, int limit);
+        int    handle;
+        int    count;
+        string line;
+        logic [31:0] word;
+
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("cannot open %s", path));
+            return 0;
+        end
+        count = 0;
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
+            if ($sscanf(line, "%h", word) != 1) continue;
+            if (count < limit) file_words[count] = word;
+            count++;
+        end
+        $fclose(handle);
+        if (count > limit) fail($sformatf("%s holds %0d words, the bench keeps %0d", path, count, limit));
+        return (count > limit) ? limit : count;
+    endfunction
+
+    // key value lines, the rest of a line after the value is ignored
+    function automatic void read_keys(string path, bit required);
+        int    handle;
+        string line;
+        string key;
+        string value;
+
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            if (required) fail($sformatf("cannot open %s", path));
+            return;
+        end
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
+            if ($sscanf(line, "%s %s", key, value) != 2) continue;
+            case_keys[key] = value;
+        end
+        $fclose(handle);
+    endfunction
+
+    function automatic bit has_key(string key);
+        return case_keys.exists(key) && case_keys[key] != "none";
+    endfunction
+
+    function automatic longint key_int(string key);
+        longint value;
+        string  text;
+        if (!case_keys.exists(key)) begin
+            fail($sformatf("case %s gives no %s", case_loaded, key));
+            return 0;
+        end
+        text = case_keys[key];
+        if (text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X")) begin
+            void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
+        end else if ($sscanf(text, "%d", value) != 1) begin
+            fail($sformatf("case %s: %s is '%s', not a number", case_loaded, key, text));
+            value = 0;
+        end
+        return value;
+    endfunction
+
+    function automatic real key_real(string key);
+        real value;
+        if (!case_keys.exists(key)) begin
+            fail($sformatf("case %s gives no %s", case_loaded, key));
+            return 0.0;
+        end
+        if ($sscanf(case_keys[key], "%f", value) != 1) value = 0.0;
+        return value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Loading
+    // ------------------------------------------------------------------------
+    // A swept case keeps one value set for each symbol count, under keys
+    // with a '.N' suffix and in model_points.N.hex.
+    string sweep_suffix = "";
+
+    function automatic string skey(string key);
+        return {key, sweep_suffix};
+    endfunction
+
+    // tolerance of a key, for this symbol count where the case has one
+    function automatic string tkey(string key);
+        if (case_keys.exists({"tol.", key, sweep_suffix})) return {"tol.", key, sweep_suffix};
+        return {"tol.", key};
+    endfunction
+
+    task automatic load_case(input string name, input int sweep_symbols);
+        string       points_file;
+        real         model_error;
+        real         tx_sum;
+        int          count;
+
+        case_keys.delete();
+        case_loaded  = name;
+        sweep_suffix = (sweep_symbols > 0) ? $sformatf(".%0d", sweep_symbols) : "";
+
+        // samples
+        case_sample_count = read_words(case_path(name, "samples.hex"), 16384);
+        for (int index = 0; index < case_sample_count; index++) case_samples[index] = file_words[index][23:0];
+
+        // configuration
+        read_keys(case_path(name, "config.txt"), 1'b1);
+        cfg_detect     = int'(key_int("DETECT"));
+        cfg_power_min  = int'(key_int("POWER_MIN"));
+        cfg_pretrigger = int'(key_int("PRETRIGGER"));
+        cfg_symbols    = (sweep_symbols > 0) ? sweep_symbols : int'(key_int("SYMBOLS"));
+        cfg_modulation = int'(key_int("MODULATION"));
+        cfg_ltf_min    = int'(key_int("LTF_MIN"));
+        cfg_arm_at     = int'(key_int("ARM_AT"));
+
+        // expected values
+        read_keys(case_path(name, "expected.txt"), 1'b1);
+        expected_depth    = int'(key_int("pretrigger_used"));
+        expected_trigger  = has_key("detect_sample") ? int'(key_int("detect_sample")) : -1;
+        expected_end_code = has_key(skey("end_code")) ? int'(key_int(skey("end_code"))) : -1;
+        expected_symbols  = has_key(skey("data_symbols")) ? int'(key_int(skey("data_symbols"))) : 0;
+        tolerance_point   = (expected_end_code == 0) ? key_real(tkey("point")) : 0.0;
+        if (expected_trigger >= 0 && expected_end_code < 0) begin
+            fail($sformatf("case %s detects but gives no end code", name));
+        end
+
+        // points
+        case_tx_count    = 0;
+        case_model_count = 0;
+        if (expected_end_code == 0) begin
+            case_tx_count = read_words(case_path(name, "tx_points.hex"), CASE_POINTS);
+            for (int index = 0; index < case_tx_count; index++) case_tx[index] = file_words[index];
+            points_file = (sweep_symbols > 0) ? $sformatf("model_points.%0d.hex", sweep_symbols) : "model_points.hex";
+            case_model_count = read_words(case_path(name, points_file), CASE_POINTS);
+            for (int index = 0; index < case_model_count; index++) case_model[index] = file_words[index];
+            count = 48 * expected_symbols;
+            if (case_model_count != count) fail($sformatf("%s: %s holds %0d points, expected %0d", name, points_file, case_model_count, count));
+            if (case_tx_count < count) fail($sformatf("%s: tx_points.hex holds %0d points, expected %0d", name, case_tx_count, count));
+
+            // the model's EVM against the transmitted points
+            model_error = 0.0;
+            tx_sum      = 0.0;
+            for (int index = 0; index < count && index < case_model_count && index < case_tx_count; index++) begin
+                model_error += pair_distance_squared(case_model[index], case_tx[index]);
+                tx_sum      += pair_power(case_tx[index]);
+            end
+            expected_evm_power = (tx_sum > 0.0) ? model_error / tx_sum : 0.0;
+        end
+
+        // store image
+        case_channel_count = 0;
+        case_pilot_count   = 0;
+        if (expected_end_code == 0 && sweep_symbols <= 0) begin
+            case_channel_count = read_words(case_path(name, "channel.hex"), 64);
+            for (int index = 0; index < case_channel_count; index++) case_channel[index] = file_words[index];
+            case_pilot_count = read_words(case_path(name, "pilot_phases.hex"), 192);
+            for (int index = 0; index < case_pilot_count; index++) case_pilots[index] = file_words[index][27:0];
+        end
+
+        note($sformatf("case %s%s: %0d samples, trigger %0d, end code %0d, %0d symbols, depth %0d",
+                       name, sweep_suffix, case_sample_count, expected_trigger, expected_end_code,
+                       expected_symbols, expected_depth));
+    endtask
+
+    function automatic real pair_distance_squared(logic [31:0] first, logic [31:0] second);
+        real delta_i;
+        real delta_q;
+        delta_i = real'($signed(first[31:16])) - real'($signed(second[31:16]));
+        delta_q = real'($signed(first[15:0])) - real'($signed(second[15:0]));
+        return delta_i * delta_i + delta_q * delta_q;
+    endfunction
+
+    function automatic real pair_power(logic [31:0] word);
+        real value_i;
+        real value_q;
+        value_i = real'($signed(word[31:16]));
+        value_q = real'($signed(word[15:0]));
+        return value_i * value_i + value_q * value_q;
+    endfunction
