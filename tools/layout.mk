@@ -50,6 +50,7 @@ $(eval $(call layout_stage,2_power,power_grid,$(LAYOUT_DIR)/1_floorplan.odb $(FL
 $(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
+$(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -65,3 +66,29 @@ $(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
 	    $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/picture_large.png -resize 1000x -colors 64 -strip $@
+
+# ----------------------------------------------------------------------------
+# Congestion picture
+# ----------------------------------------------------------------------------
+# The viewer draws its heat map from the gcell usage that the last global
+# route wrote, whether that route passed or failed, on the placement of
+# 5_detail, which global routing leaves unchanged.
+CONGESTION_DATA    := $(LAYOUT_DIR)/reports/6_groute_gcells.txt
+CONGESTION_PICTURE ?= $(ROOT)/doc/congestion_groute.png
+
+.PHONY: congestion-picture
+congestion-picture: $(CONGESTION_PICTURE)
+
+$(CONGESTION_DATA):
+	@echo "congestion picture: $@ is missing, make groute writes it"; exit 1
+
+$(CONGESTION_PICTURE): $(CONGESTION_DATA) $(LAYOUT_DIR)/5_detail.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/settings.tcl
+	@if [ $(LAYOUT_DIR)/5_detail.def -nt $(CONGESTION_DATA) ]; then \
+	    echo "congestion picture: $(CONGESTION_DATA) is older than the placement, make groute renews it"; exit 1; fi
+	@mkdir -p $(LAYOUT_DIR)/logs
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_LAYOUT=$(LAYOUT_DIR) RXM_CONGESTION_PICTURE=1 \
+	    RXM_PICTURE_DEF=$(LAYOUT_DIR)/5_detail.def RXM_PICTURE=$(LAYOUT_DIR)/congestion_large.png \
+	    RXM_PICTURE_WIDTH=2000 $(OPENROAD) -gui -exit $(FLOW_DIR)/global_route.tcl \
+	    > $(LAYOUT_DIR)/logs/congestion_picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/congestion_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/congestion_large.png -resize 1000x -colors 128 -strip $@
