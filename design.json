@@ -86,7 +86,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nominal",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=reset_apb",
+      "+test=stall",
+      "+test=lazy_sink",
+      "+test=pretrigger",
+      "+test=no_packet",
+      "+test=apb_collide",
+      "+test=short_symbols",
+      "+test=impairments"
     ],
     "timescale": "1ns/1ps"
   },

@@ -342,6 +342,8 @@
     task automatic results_step(input string what);
         logic [31:0] data;
         longint      evm_sum;
+        longint      residual_got;
+        longint      centre_twice;
 
         status_read();
         if (state_now != STATE_DONE) fail($sformatf("%s: STATE %0d after done", what, state_now));
@@ -366,10 +368,19 @@
         if (expected_end_code != 0) return;
 
         reg_read(REG_CFO_RESIDUAL, data);
-        compare(what, "CFO_RESIDUAL", signed_field(data, 20), key_int(skey("cfo_residual")),
+        residual_got = signed_field(data, 20);
+        compare(what, "CFO_RESIDUAL", residual_got, key_int(skey("cfo_residual")),
                 key_int(tkey("cfo_residual")), 20, 1'b1);
+
+        // PHASE_COMMON = phi - CFO_RESIDUAL (ltf_start + 171.5). A residual that
+        // rounds one unit apart moves it by ltf_start + 171.5, so the fitted
+        // phi is compared, with the tolerance that the model gives for it.
+        reg_read(REG_POSITION, data);
+        centre_twice = 2 * longint'(data[27:16]) + 343;
         reg_read(REG_PHASE_COMMON, data);
-        compare(what, "PHASE_COMMON", longint'(data[19:0]), key_int(skey("phase_common")),
+        compare(what, "PHASE_COMMON plus the residual's ramp",
+                (2 * longint'(data[19:0]) + residual_got * centre_twice) / 2,
+                (2 * key_int(skey("phase_common")) + key_int(skey("cfo_residual")) * centre_twice) / 2,
                 key_int(tkey("phase_common")), 20, 1'b1);
         reg_read(REG_TIMING_SLOPE, data);
         compare(what, "TIMING_SLOPE", signed_field(data, 20), key_int(skey("timing_slope")),

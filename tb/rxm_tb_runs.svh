@@ -70,6 +70,13 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
         foreach (names[index]) begin
             capture_setup(names[index], 0);
+
+            // SYMBOLS above 48 is clamped when copied
+            if (index == 2) begin
+                cfg_symbols = 63;
+                reg_write(REG_SYMBOLS, 32'd63);
+                reg_expect(REG_SYMBOLS, 32'h3F, 32'd63, "workload: SYMBOLS read back");
+            end
             capture_start(names[index]);
             capture_finish(names[index], 1'b1);
         end
