@@ -25,6 +25,9 @@ floorplan: $(LAYOUT_DIR)/2_power.odb
 
 place: $(LAYOUT_DIR)/5_detail.odb
 
+.PHONY: groute
+groute: $(LAYOUT_DIR)/6_groute.odb
+
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------

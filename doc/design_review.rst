@@ -10,11 +10,11 @@ Design Review Record
 ========
 
 The plan was reviewed against the requirements by reviewers with no part in
-it. Each fault below was shown with a concrete failing case. The table gives
-the fix that the plan and this specification adopted, or the reason for none,
-and the bench run or layout run that covers it. Bench runs are the
-``+test=NAME`` runs of the top-level testbench. A cover marked open does not
-exist yet and is listed in the README.
+it. Each fault below was shown with a concrete failing case. The tables give
+the fix that the plan and the specification adopted, or the reason for none,
+and the bench run, unit bench or layout run that covers it. Bench runs are
+the ``+test=NAME`` runs of the top-level testbench. A cover marked open does
+not exist yet and is listed in the README.
 
 2. Ordinary Operation
 =====================
@@ -23,21 +23,25 @@ The faults in ordinary operation are listed below.
 
 .. table:: Ordinary operation
 
-   ====  ========  ===============================================  ==============================================  ====================
-   ID    Severity  Failing case                                     Fix                                             Cover
-   ====  ========  ===============================================  ==============================================  ====================
-   O1    high      Averaging the two LTF bodies on one store port   Port 1 reads the parked first LTF while port 0  ``nominal``: store
-                   needs 128 accesses in 64 cycles.                 writes H.                                       words against the
-                                                                                                                    model
-   O2    high      Pilot phases wrap at pi, so a residual CFO above  Each pilot is unwrapped against the previous    ``impairments``
-                   2.6 kHz flips the least-squares slope.           symbol, sums sized for 48 turns.                (residual_cfo)
-   O3    medium    A sink that waits for valid before ready          The stall comes from the FIFO's free entries    ``lazy_sink``
-                   deadlocks a stall taken from ready.              and applies in pass 2 only.
-   O4    medium    Reciprocals had no time slot, and the fallback   H is stored by bin, the divider inverts the     ``impairments``
-                   H had no store words.                            data bins in place during pass 1.               (selective)
-   O5    medium    Natural bin order streams subcarrier +1 first.   The NCO adds half a turn a sample, so bin j      every run: order
-                                                                    holds subcarrier j - 32.                        check
-   ====  ========  ===============================================  ==============================================  ====================
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   O1  high      Averaging the two LTF bodies on one       Port 1 reads the parked first LTF body    Bench run nominal: store
+                 store port needs 128 accesses in 64       back while port 0 writes H.               words of H and of the
+                 cycles, so the port falls 64 accesses                                               reciprocals against the
+                 behind.                                                                             model.
+   O2  high      Pilot phases wrap at pi, so a residual    Each pilot is unwrapped against the same  Bench run impairments,
+                 CFO above 2.6 kHz flips the sign of the   pilot of the previous symbol, and the     case residual_cfo (9.5 kHz
+                 least-squares slope.                      sums are sized for 48 turns.              after coarse correction).
+   O3  medium    A sink that waits for valid before ready  The stall comes from the FIFO's free      Bench run lazy_sink.
+                 deadlocks a stall taken from ready.       entries and applies in pass 2 only.
+   O4  medium    The reciprocals had no time slot, and     H is stored by bin, and the divider       Bench run impairments,
+                 the fallback H had no store words.        inverts the data bins in place during     case selective (six taps,
+                                                           pass 1.                                   a notch of 21 dB).
+   O5  medium    Natural bin order streams subcarrier +1   The NCO adds half a turn a sample, so     Every bench run checks the
+                 first, so a demapper sees each symbol     bin j holds subcarrier j - 32.            subcarrier order of each
+                 rotated by 24 points.                                                               point.
+   ==  ========  ========================================  ========================================  ==========================
 
 3. Limits, Errors and Mode Changes
 ==================================
@@ -46,23 +50,31 @@ The faults in limits, errors and mode changes are listed below.
 
 .. table:: Limits, errors and mode changes
 
-   ====  ========  ===============================================  ==============================================  ====================
-   ID    Severity  Failing case                                     Fix                                             Cover
-   ====  ========  ===============================================  ==============================================  ====================
-   L1    high      An APB store read during a stalled pass 2        The store has its own gate, and store reads     ``apb_collide``
-                   clocked the analysis branch alone.               end with SLVERR during analysis.
-   L2    high      ``rst_smp_n`` alone made the Gray write pointer  FIFO pointers are reset by either domain, and   ``reset_smp``
-                   jump, and stale samples reached the ring.        the capture is aborted with END_CODE 3.
-   L3    high      A core reset cleared results that the pclk side  Crossing words are held without reset and       ``reset_core``,
-                   still showed, and a pclk reset cleared the       copied on the synchronized edge, accesses that  ``reset_apb``
-                   configuration under the core's arm.              need the core end with SLVERR in its reset.
-   L4    high      An unbounded pre-trigger depth lost the LTF.     D is clamped to 3,615, and analysis needs       ``pretrigger``
-                                                                    valid LTF timing.
-   L5    medium    The stall froze the gated branches but not the   Replay counters are on gated branches, and the  ``stall``
-                   FIFO push or the sequencer counters.             FIFO is pushed only on passed analysis edges.
-   S1    note      The scan flop's D check ignores scan enable.     The shift constraints keep the functional       shift-mode timing
-                                                                    crossing exceptions, written by pin.            (open)
-   ====  ========  ===============================================  ==============================================  ====================
+   ==  ========  ========================================  ========================================  =========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  =========================
+   L1  high      An APB store read during a stalled pass   The store has its own gate, and store     Bench run apb_collide.
+                 2 clocked the analysis branch alone, and  reads end with SLVERR during analysis.
+                 two reads met on one store port.
+   L2  high      rst_smp_n alone made the Gray write       FIFO pointers are reset by either         Bench run reset_smp, and
+                 pointer jump, and stale samples reached   domain, and the capture is aborted with   the sample_fifo unit
+                 the ring.                                 END_CODE 3.                               bench.
+   L3  high      A core reset cleared results that the     Crossing words are held without reset     Bench runs reset_core and
+                 pclk side still showed, and a pclk reset  and copied on the synchronized edge, and  reset_apb, and the
+                 cleared the configuration under the       accesses that need the core end with      apb_regs unit bench.
+                 core's arm.                               SLVERR during its reset.
+   L4  high      An unbounded pre-trigger depth lost the   D is clamped to 3,615, analysis needs     Bench runs pretrigger (0,
+                 LTF, and a depth of 0 overwrote the       valid LTF timing, and fewer than two      3,615 and 3,616) and
+                 trigger sample.                           data symbols end with END_CODE 2.         no_packet (one symbol).
+   L5  medium    The stall froze the gated branches but    Replay counters are on gated branches,    Bench run stall (1,000
+                 not the FIFO push or the sequencer        and the FIFO is pushed only on passed     cycles, every point
+                 counters.                                 analysis edges.                           checked).
+   S1  note      The scan flop's D checks do not depend    The shift constraints keep the            Early sign-off run on the
+                 on its scan enable.                       functional crossing exceptions, written   placed design, both modes
+                                                           by pin.                                   (specification, section
+                                                                                                     8). Shift timing after
+                                                                                                     routing is open.
+   ==  ========  ========================================  ========================================  =========================
 
 4. Budgets
 ==========
@@ -71,42 +83,50 @@ The faults in the budgets are listed below.
 
 .. table:: Budgets
 
-   ====  ========  ===============================================  ==============================================  ====================
-   ID    Severity  Failing case                                     Fix                                             Cover
-   ====  ========  ===============================================  ==============================================  ====================
-   B1    high      Abutting banks left 1.24 um for ten nets of the  Mirrored pairs face a 60 um gap, and the tied   placement run
-                   port-0 west edge.                                port-1 pins have outer gaps.                    (global route open)
-   B2    high      One acquisition gate clocked 12,400 cells in     The matched filter has its own gate, the        idle power (open)
-                   armed idle.                                      sample branch takes one edge in four.
-   B3    medium    Macro address and mask pins have a 40 ps slew    A clock inverter of drive 8 drives each pin     electrical check
-                   limit that ordinary buffers miss.                from beside it.                                 (open)
-   B4    medium    The outline formula left out taps and scan.      No change. Starting utilization is defined      layout check script
-                                                                    before taps and scan.
-   B5    medium    The cell ceiling of 76,000 admits a netlist of   No change. The ceiling allows for synthesis     cell count record
-                   114,000 logic cells.                             settings, the count is held near 38,000 by the  (runs)
-                                                                    sizing parameter.
-   ====  ========  ===============================================  ==============================================  ====================
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   B1  high      Abutting banks left 1.24 um for ten nets  Mirrored pairs face a 60 um gap, and the  Run P1 (placement) and run
+                 of each port-0 west edge.                 tied port-1 pins have outer gaps and a    G1 (global route with its
+                                                           far-edge strip.                           congestion map).
+   B2  high      One acquisition gate clocked 12,400       The matched filter has its own gate, and  Open: the idle and full-
+                 cells in armed idle.                      the sample branch takes one edge in       analysis power of the
+                                                           four.                                     final netlist.
+   B3  medium    Macro address and mask pins have a 40 ps  A clkinv_8 drives each pin from beside    Run P1 places the 124
+                 slew limit that ordinary buffers miss.    it, fixed and not resized.                drivers. Open: the
+                                                                                                     electrical check at every
+                                                                                                     corner.
+   B4  medium    The outline formula left out taps and     No change. Starting utilization is        The layout check script
+                 scan.                                     defined before taps and scan.             (45.98% in run P1).
+   B5  medium    The cell ceiling of 76,000 admits a       No change. The count is held near the     Runs S1 to S3.
+                 netlist of 114,000 logic cells.           estimate by the sizing parameter.
+   ==  ========  ========================================  ========================================  ==========================
 
 5. Second Review
 ================
 
 A second reading of the plan raised the cases below. Each rule is now in the
-specification.
+specification, and each case held for the plan as written.
 
 .. table:: Second review
 
-   ====  ========  ===============================================  ==============================================  ====================
-   ID    Severity  Failing case                                     Rule                                            Cover
-   ====  ========  ===============================================  ==============================================  ====================
-   R1    high      With 2 to 14 data symbols the solve and pass 2   The solve starts only after the 48th            ``short_symbols``
-                   start before the 48 reciprocals are written.     reciprocal is written.                          (2 to 16 symbols)
-   R2    high      Samples 3 and 5 cycles apart break the matched   FIFO reads are at least four core cycles        ``impairments``
-                   filter at 16 taps a cycle.                       apart, an early sample waits in the FIFO.       (jittered clk_smp)
-   R3    medium    An arm during analysis had no defined outcome.   An arm during analysis ends with SLVERR and     ``apb_collide``
-                                                                    copies nothing, an arm while armed or
-                                                                    capturing restarts the capture.
-   R4    high      A reset during a handshake repeats the request   Request edge detectors reset to "seen",         ``reset_core``,
-                   or delivers cleared words.                       held words have no reset.                       ``reset_apb``
-   R5    high      ``rst_smp_n`` clears core-side FIFO flops        The core synchronizes the sample reset's        ``reset_smp``
-                   asynchronously under running core logic.         assertion, stops reads, then clears pointers.
-   ====  ========  ===============================================  ==============================================  ====================
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   R1  high      With 2 to 14 data symbols the solve and   The solve starts only after the 48th      Bench run short_symbols (2
+                 pass 2 start before the 48 reciprocals    reciprocal is written.                    to 16 symbols).
+                 are written.
+   R2  high      Samples 3 and 5 cycles apart break the    FIFO reads are at least four core cycles  Bench run impairments
+                 matched filter at 16 taps a cycle.        apart, and an early sample waits in the   (clk_smp jitter of 2 ns),
+                                                           FIFO.                                     and the sample_fifo unit
+                                                                                                     bench.
+   R3  medium    An arm during capture or analysis had no  An arm during analysis ends with SLVERR   Bench run apb_collide, and
+                 defined outcome and could return the      and copies nothing, and an arm while      the apb_regs unit bench.
+                 previous packet's results.                armed or capturing restarts the capture.
+   R4  high      A reset of one side during a handshake    Request edge detectors reset to "seen",   Bench runs reset_core and
+                 repeated the request or delivered         and held words have no reset.             reset_apb, and the
+                 cleared words.                                                                      apb_regs unit bench.
+   R5  high      rst_smp_n cleared core-side FIFO flops    The core synchronizes the sample reset's  Bench run reset_smp, and
+                 asynchronously under running core logic.  assertion, stops reads, then clears its   the sample_fifo unit
+                                                           pointers.                                 bench.
+   ==  ========  ========================================  ========================================  ==========================

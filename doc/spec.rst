@@ -37,13 +37,13 @@ instrument's 10 MHz reference, but their phases are unrelated.
 
 .. table:: Clock domains
 
-   ========  =======  ======  ==================  =================  =========================================
-   Clock     Port     Period  Setup uncertainty   Hold uncertainty   Contents
-   ========  =======  ======  ==================  =================  =========================================
-   clk_core  clk_core 12.5 ns 0.375 ns            0.05 ns            acquisition, capture, replay, analysis
-   clk_smp   clk_smp  50 ns   1.5 ns              0.05 ns            write side of the sample FIFO
-   pclk      pclk     40 ns   1.2 ns              0.05 ns            APB slave and register file
-   ========  =======  ======  ==================  =================  =========================================
+   ========  ========  =======  =================  ================  ======================================
+   Clock     Port      Period   Setup uncertainty  Hold uncertainty  Contents
+   ========  ========  =======  =================  ================  ======================================
+   clk_core  clk_core  12.5 ns  0.375 ns           0.05 ns           acquisition, capture, replay, analysis
+   clk_smp   clk_smp   50 ns    1.5 ns             0.05 ns           write side of the sample FIFO
+   pclk      pclk      40 ns    1.2 ns             0.05 ns           APB slave and register file
+   ========  ========  =======  =================  ================  ======================================
 
 2.2 Core clock branches
 -----------------------
@@ -56,18 +56,18 @@ the clock edge *t + 1*. The branches are listed below.
 
 .. table:: Core clock branches
 
-   ============  ===============  ===================================================================
-   Branch        Net              Runs
-   ============  ===============  ===================================================================
-   free          ``clk_free``     always (gate enables, stall register, output stream, crossings)
-   sample        ``clk_sample``   one edge for each sample taken from the FIFO
-   matched       ``clk_mf``       from packet detect until the LTF timing is found
-   bank *b*      ``clk_bank[b]``  two edges for each capture write to bank *b*, and during replay
-                                  unless stalled
-   analysis      ``clk_analysis`` during analysis unless stalled
-   store         ``clk_store``    during analysis unless stalled, and for APB store reads outside
-                                  analysis
-   ============  ===============  ===================================================================
+   ========  ================  ===============================================================
+   Branch    Net               Runs
+   ========  ================  ===============================================================
+   free      ``clk_free``      always (gate enables, stall register, output stream, crossings)
+   sample    ``clk_sample``    one edge for each sample taken from the FIFO
+   matched   ``clk_mf``        from packet detect until the LTF timing is found
+   bank *b*  ``clk_bank[b]``   two edges for each capture write to bank *b*, and during replay
+                               unless stalled
+   analysis  ``clk_analysis``  during analysis unless stalled
+   store     ``clk_store``     during analysis unless stalled, and for APB store reads outside
+                               analysis
+   ========  ================  ===============================================================
 
 A register on a gated branch keeps its value while the branch is stopped.
 Every signal that passes from a gated branch to the free branch, or between
@@ -152,28 +152,28 @@ listed below in data-flow order.
 
 .. table:: Units
 
-   ===================  =====================  =================================================
-   Module               Branches               Function
-   ===================  =====================  =================================================
-   ``sample_fifo``      clk_smp, free, sample  8-entry asynchronous FIFO with Gray pointers
-   ``stf_detector``     sample                 delay-16 autocorrelation, power, threshold,
-                                               coarse CFO
-   ``ltf_timing``       matched                64-tap matched filter, sign-quantized reference,
-                                               ``MF_TAPS_PER_CYCLE`` taps a cycle, peak search
-   ``capture_writer``   sample                 ring writes, pre-trigger, trigger address
-   ``capture_bank``     bank *b* (x8)          one 512x32 macro, its input and read capture
-                                               registers
-   ``replay_sequencer``  analysis              pass control, address generation, bank merge
-   ``derotator``        analysis               NCO and pipelined CORDIC rotation
-   ``fft64``            analysis               pipelined 64-point FFT, one sample a cycle
-   ``joint_estimator``  analysis, store        channel estimate, reciprocals, pilot phases,
-                                               unwrap, sums, closed-form solve
-   ``equalizer``        analysis               phase ramp, rotation, zero-forcing multiply, EVM
-   ``stream_out``       free                   output FIFO, stall register, valid/ready port
-   ``apb_regs``         pclk, free             APB3 slave, registers, crossings to the core
-   ``gate_control``     free                   gate enable registers, branch activity flags
-   ``rxm``              all                    top level, clock gates, reset synchronizers
-   ===================  =====================  =================================================
+   ====================  =====================  ================================================
+   Module                Branches               Function
+   ====================  =====================  ================================================
+   ``sample_fifo``       clk_smp, free, sample  8-entry asynchronous FIFO with Gray pointers
+   ``stf_detector``      sample                 delay-16 autocorrelation, power, threshold,
+                                                coarse CFO
+   ``ltf_timing``        matched                64-tap matched filter, sign-quantized reference,
+                                                ``MF_TAPS_PER_CYCLE`` taps a cycle, peak search
+   ``capture_writer``    sample                 ring writes, pre-trigger, trigger address
+   ``capture_bank``      bank *b* (x8)          one 512x32 macro, its input and read capture
+                                                registers
+   ``replay_sequencer``  analysis               pass control, address generation, bank merge
+   ``derotator``         analysis               NCO and pipelined CORDIC rotation
+   ``fft64``             analysis               pipelined 64-point FFT, one sample a cycle
+   ``joint_estimator``   analysis, store        channel estimate, reciprocals, pilot phases,
+                                                unwrap, sums, closed-form solve
+   ``equalizer``         analysis               phase ramp, rotation, zero-forcing multiply, EVM
+   ``stream_out``        free                   output FIFO, stall register, valid/ready port
+   ``apb_regs``          pclk, free             APB3 slave, registers, crossings to the core
+   ``gate_control``      free                   gate enable registers, branch activity flags
+   ``rxm``               all                    top level, clock gates, reset synchronizers
+   ====================  =====================  ================================================
 
 4.2 Acquisition
 ---------------
@@ -337,7 +337,9 @@ normalization.
 
 ``stream_out`` holds a 16-entry FIFO on the free branch. ``rx_tready`` reaches
 only its read side. In pass 2 a registered stall is set when the free entries
-fall to 4, the number of points that can still arrive once the stall is set.
+fall to 4. One point at most can still arrive once the stall is set, because
+the analysis gate's enable register closes the branch on the next edge, so the
+FIFO holds at most 13 points and the threshold keeps a margin of three.
 The stall closes the bank, store and analysis gates together, so the whole
 replay pipeline freezes. The FIFO is pushed only on an edge that the analysis
 gate passes.
@@ -369,13 +371,13 @@ The store's words are used as follows.
 
 .. table:: Store words
 
-   =========  =======================================================
-   Words      Contents
-   =========  =======================================================
-   0 to 63    H by bin, pilot bins; reciprocal of H, data bins
-   64 to 127  first LTF body during pass 1, then pilot records
-   128 to 255 pilot records, four a symbol
-   =========  =======================================================
+   ==========  ================================================
+   Words       Contents
+   ==========  ================================================
+   0 to 63     H by bin, pilot bins; reciprocal of H, data bins
+   64 to 127   first LTF body during pass 1, then pilot records
+   128 to 255  pilot records, four a symbol
+   ==========  ================================================
 
 6. Operation and Budgets
 ========================
@@ -408,9 +410,29 @@ at which the done status is set. The budget for 48 data symbols is below.
 
 Packet detect is counted from the first clk_core edge after the clk_smp edge
 that samples the completing sample at the port, to the first clk_core edge at
-which ``rx_detect`` is high. The limit is 16 cycles. The FIFO crossing takes up
-to 5 (two synchronizer stages, the enable register, the sample edge, and one
-cycle of spacing), which leaves 11 for the detector and the output register.
+which ``rx_detect`` is high. The limit is 16 cycles. The
+registers on the way are listed below, with edge 0 the first core edge after
+the clk_smp edge that writes the completing sample into the FIFO.
+
+.. table:: Detect latency
+
+   ===================================================  ==========
+   Register                                             Core edge
+   ===================================================  ==========
+   write pointer synchronizer, stages 1 and 2           0, 1
+   ``sample_enable``                                    2
+   sample output register, sample edge S(n)             3
+   detector stage 1, sample edge S(n+1)                 7
+   detector stage 2, sample edge S(n+2)                 11
+   ``rx_detect`` register                               12
+   first edge that sees ``rx_detect`` high              13
+   ===================================================  ==========
+
+The bench measures 13 in every detecting run. A synchronizer that resolves
+one cycle late gives 14, and two sample spacings of 5 cycles after it give
+16, the limit. The threshold decision is combinational from stage 2 into the
+detect count, because a third stage on the sample branch would cost four
+cycles.
 
 7. Unit Connections
 ===================
@@ -528,3 +550,45 @@ named.
 
 During replay the bank, store and analysis branches take exactly the same
 edges, so these latencies hold through a stall.
+
+8. Timing Exceptions
+====================
+
+Every exception of the constraint files has its reason written above it. The
+ones that need an argument beyond that reason are these.
+
+* Each clock-domain crossing has ``set_max_delay 12.5 -ignore_clock_latency``
+  with ``set_false_path -hold``, written from source pins to the first
+  synchronizer stage or to the held-word registers. In the func mode these
+  paths run between asynchronous clocks, so they are not paths inside one
+  clock.
+* The shift mode keeps the same exceptions, and there all three clock ports
+  carry the one clock ``scan_clk``, so the exceptions become false hold paths
+  inside one clock. They end on the D pins of scan flops (the first
+  synchronizer stages, the held-word registers and the pclk-side result
+  registers). In shift ``scan_en`` is held at 1 by case analysis, every flop
+  of the block is a scan flop whose SCE pin is on ``scan_en`` (the layout
+  check script counts them), and a scan flop with SCE high loads SCD and
+  ignores D. A value that arrives at D during shift is therefore never
+  captured, and the path has no hold requirement. No chain crosses a domain,
+  so no SCD pin is named by these exceptions.
+* The reset ports have only a maximum delay and no hold check, because their
+  assertion is asynchronous and their release is synchronized in each
+  domain.
+
+No multicycle path is used.
+
+9. Unit Sections
+================
+
+The units' own sections give their pipelines, latencies and the rules that
+their authors settled within this specification.
+
+.. include:: units/acquisition.rst
+
+.. include:: units/replay.rst
+
+.. include:: units/analysis.rst
+
+.. include:: units/registers.rst
+

@@ -74,6 +74,7 @@ proc save_stage {name} {
     global layout_dir
     write_db $layout_dir/$name.odb
     write_def $layout_dir/$name.def
+    write_verilog $layout_dir/$name.v
 }
 
 # ----------------------------------------------------------------------------

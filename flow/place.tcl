@@ -10,7 +10,13 @@ check_constraints
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place(density)
+# The placer estimates congestion with the capacity that the router will
+# hold back, and spreads the dense arithmetic blocks where the estimate
+# overflows (run G1 overflowed by 60 tracks in the STF detector and the FFT).
+foreach name {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $name $route($name)
+}
+global_placement -timing_driven -routability_driven -density $place(density)
 
 # each constant load gets its own tie cell beside it
 repair_tie_fanout -separation $place(tie_separation) $kit(tie)/LO

@@ -234,7 +234,7 @@ close $report
 # Placement and repair of the new nets
 # ----------------------------------------------------------------------------
 global_connect
-global_placement -incremental -timing_driven -density $place(density)
+global_placement -incremental -timing_driven -routability_driven -density $place(density)
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 global_connect

@@ -73,6 +73,17 @@ set power(met5_pitch)       40.8
 set power(met5_offset)      10.2
 
 # ----------------------------------------------------------------------------
+# Routing capacity held back, read by the placer and the router
+# ----------------------------------------------------------------------------
+# met1 gives half of its tracks to pin access inside the rows and to the
+# rails' vias, met2 takes the via stacks over the pins, and met3 and met4 keep
+# a fifth for the detailed router's detours.
+set route(met1)             0.5
+set route(met2)             0.3
+set route(met3)             0.2
+set route(met4)             0.2
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place(density)          0.55
