@@ -86,7 +86,10 @@ set route(met4)             0.2
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place(density)          0.55
+# The band averages about 22% cell density. At a target of 0.55 the placer
+# packed the detector and FFT adders to 53% and the route overflowed (runs
+# G1 to G4), so the target caps local density instead.
+set place(density)          0.40
 set place(tie_separation)   2.0
 set place(slew_margin)      10
 set place(cap_margin)       10
