@@ -129,7 +129,9 @@ apply after ``presetn``.
 
 STATE takes the values 0 idle, 1 armed, 2 capturing, 3 analyzing and 4 done.
 END_CODE takes the values 0 complete, 1 no valid LTF timing, 2 fewer than two
-data symbols and 3 capture aborted by a sample domain reset. RESULT to
+data symbols and 3 capture aborted by a sample domain reset. With END_CODE 1
+or 3 the LTF start of POSITION reads 0, and with any END_CODE other than 0
+SYMBOLS_ANALYZED reads 0. RESULT to
 RECIP_EXP are copied from the core when it reports done, and hold until the
 next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with
 its IRQ_ENABLE bit. DONE is set on every done and ABORT when END_CODE is 3 or

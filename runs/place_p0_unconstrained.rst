@@ -2,9 +2,9 @@
 .. place_p0_unconstrained.rst : run P0, stopped on an unconstrained endpoint
 .. ----------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run P0: Floorplan Stopped on an Unconstrained Endpoint
-=====================================================
+======================================================
 
 1. What Was Seen
 ================

@@ -360,6 +360,10 @@
         if (has_key("ltf_start")) begin
             reg_read(REG_POSITION, data);
             compare(what, "POSITION LTF start", longint'(data[27:16]), key_int("ltf_start"), 0, 12, 1'b0);
+        end else if (expected_end_code == 1 || expected_end_code == 3) begin
+            // with no LTF timing the LTF start reads zero
+            reg_read(REG_POSITION, data);
+            compare(what, "POSITION LTF start without LTF timing", longint'(data[27:16]), 0, 0, 12, 1'b0);
         end
         if (has_key("cfo_coarse")) begin
             reg_read(REG_CFO_COARSE, data);

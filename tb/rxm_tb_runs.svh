@@ -383,7 +383,8 @@
         end while (!sample_reset_now && reads < 8);
         if (!sample_reset_now) fail("reset_smp: SAMPLE_IN_RESET never set");
         wait_state(STATE_DONE, 50.0, "reset_smp abort");
-        reg_expect(REG_RESULT, 32'h0000000F, 32'd3, "reset_smp: END_CODE of the aborted capture");
+        reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, "reset_smp: END_CODE 3 and no symbols of the aborted capture");
+        reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, "reset_smp: LTF start of the aborted capture");
         capture_interrupt("reset_smp abort", IRQ_DONE | IRQ_ABORT);
 
         // IRQ_STATUS clears bit by bit, and a zero clears nothing
