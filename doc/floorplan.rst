@@ -20,8 +20,8 @@ pairs of banks in each row.
 
 Every size below is derived from the synthesized netlist by the floorplan
 script, which finds the macros, gates and pin drivers by query. The figures
-are those of the present RTL, synthesized with 32 matched-filter taps a cycle,
-and they are recomputed when the outline is frozen with the RTL.
+are those of the present RTL, synthesized with 16 matched-filter taps a cycle
+(run G4), and they are recomputed when the outline is frozen with the RTL.
 
 2. Outline
 ==========
@@ -37,13 +37,13 @@ margin of about 10 um on each side for the pins. The values are listed below.
    ===============================  ==================  ==========================================
    Quantity                         Value               Derivation
    ===============================  ==================  ==========================================
-   Synthesized cell area            649,494.2 um2       53,940 cells, 13,651 of them registers
+   Synthesized cell area            634,202.0 um2       51,898 cells, 13,569 of them registers
    Macro area                       2,467,020.3 um2     8 x 683.10 x 416.54 + 479.78 x 397.50
-   Core area                        6,778,813 um2       (cells + macros) / 0.46, rounded to rows
-   Core                             3292.22 x 2059.04   7,157 sites by 757 rows
+   Core area                        6,744,844 um2       (cells + macros) / 0.46, rounded to rows
+   Core                             3284.40 x 2053.60   7,140 sites by 755 rows
    Aspect                           1.599               width over height
-   Starting utilization             45.97%              (cells + macros) / core
-   Die                              3312.46 x 2080.80   core + 10.12 um (x) and 10.88 um (y)
+   Starting utilization             45.98%              (cells + macros) / core
+   Die                              3304.64 x 2075.36   core + 10.12 um (x) and 10.88 um (y)
    ===============================  ==================  ==========================================
 
 3. Macros
@@ -72,7 +72,7 @@ The row is cut across the core as follows. The inner gap of 60 um gives the
 ten west-edge nets of two banks and their pin drivers room on met2 and met3.
 The outer gaps of 25 um carry the tie-offs of port 1. The centre channel takes
 the rest of the core width, and carries the north and south pins and the root
-of the core clock. It comes to 391 um with the present netlist, against 160 um
+of the core clock. It comes to 383 um with the present netlist, against 160 um
 in the first estimate, because the netlist is larger than estimated.
 
 .. table:: Columns of a bank row
@@ -84,14 +84,14 @@ in the first estimate, because the netlist is larger than estimated.
    Bank, western       683.10       mirrored
    Inner gap           59.80        port-0 west-edge pins, 130 sites
    Bank, eastern       683.10
-   Centre channel      390.54       pins and clock root, at least 160
+   Centre channel      382.72       pins and clock root, at least 160
    Bank, western       683.10       mirrored
    Inner gap           59.80
    Bank, eastern       683.10
    Outer gap, east     24.84
    ==================  ===========  ======================================
 
-The north row stands a strip of 26.82 um below the core's north edge and the
+The north row stands a strip of 21.38 um below the core's north edge and the
 south row 21.76 um above its south edge. The strips are at least 16 um wide,
 so their rows keep taps, and they carry the port-1 pins of the far edges.
 Within that range each row takes the position whose top edge lies nearest
@@ -198,7 +198,7 @@ west edge to its east edge and are the block's supply pins. The chip feeds
 them at both ends, where the drop analysis takes its sources.
 
 With 150 mW in the block at 1.8 V and the current spread evenly over the 50
-straps of a net, a 3312 um strap of 1,035 squares at 0.0285 ohm a square
+straps of a net, a 3305 um strap of 1,033 squares at 0.0285 ohm a square
 drops about 6 mV at its middle when fed at both ends, or 0.35% of the supply.
 This is a hand estimate against the limit of 3%, and the sign-off run measures
 the drop with the macro powers of the specification. Both nets pass the
@@ -228,7 +228,7 @@ present netlist are listed below.
    =====  ========  ======  ==========================
    Chain  Clock     Flops   Ports
    =====  ========  ======  ==========================
-   0-5    clk_core  2,171   scan_in[0-5], scan_out[0-5]
+   0-5    clk_core  2,158   scan_in[0-5], scan_out[0-5]
    6      clk_smp   210     scan_in[6], scan_out[6]
    7      pclk      415     scan_in[7], scan_out[7]
    =====  ========  ======  ==========================
@@ -239,32 +239,33 @@ tree from the electrical repair.
 8. Placement
 ============
 
-Global placement is timing-driven at a target density of 0.55, which leaves
-room for the clock tree and repairs in a band that routes on met1 to met4.
-Electrical repair then fixes slew, capacitance and fanout with the approved
-cells only. Each constant input gets its own tie cell, and tie cells keep one
-site free on each side. Detailed placement follows the stitching.
+Global placement is timing-driven and routability-driven, with the
+capacity that the router holds back on each layer, at a target density of
+0.40. The band averages about 22% cell density, and at 0.55 the placer packed
+the detector and FFT adder blocks to 53% and the global route overflowed, so
+the target caps local density (runs G1 to G4). Electrical repair then fixes
+slew, capacitance and fanout with the approved cells only. Each constant input
+gets its own tie cell, and tie cells keep one site free on each side. Detailed
+placement follows the stitching, and the global-route stage checks the result
+on met1 to met4.
 
 Timing is reported after each placement at the slow corner (ss, 100 C,
 1.60 V) with the derates and uncertainties of the functional constraints and
 ideal clocks. The macros have a typical view only, so paths through them are
-estimates. The functional constraints leave the first stage of the rst_smp_n
-synchronizer without a timed path, and the flow stops there. The figures
-below come from a run in which that port was given an input delay of 0 ns on
-clk_core, after detailed placement, with the overflow of a trial global route
-on met1 to met4.
+estimates. The figures of run G4 are listed below.
 
 .. table:: Placement figures
 
    ===================================  ===========
    Figure                               Value
    ===================================  ===========
-   Utilization with taps, scan, repair  49.1%
-   Worst setup slack                    +0.26 ns
-   Worst setup slack, clk_smp           +23.2 ns
-   Worst setup slack, pclk              +15.4 ns
+   Utilization with taps, scan, repair  49.3%
+   Worst setup slack, placed            +0.437 ns
+   Worst setup slack, global routes     +0.311 ns
+   Worst setup slack, clk_smp           +22.4 ns
+   Worst setup slack, pclk              +15.2 ns
    Total negative slack                 0
-   Trial global route overflow          0
+   Global route overflow                1 track
    ===================================  ===========
 
 A layout check holds the placed design and these settings to the targets of

@@ -11,31 +11,40 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Placed block](doc/layout_placed.png)
 
-*Placed block (run P1, commit bddc530): eight capture banks in mirrored pairs
+*Placed block (run G4, commit 8c283a6): eight capture banks in mirrored pairs
 along the north and south edges, the estimator store at the east end, the
-logic in the band between.*
+logic in the band between. The router's congestion map of the same placement
+is [doc/congestion_groute.png](doc/congestion_groute.png).*
 
 ## Status
 
-The design is **not signed off**. The full-size RTL passes 11 of its 12 bench
-runs, and the block is placed at 12.5 ns with positive setup slack at the slow
-corner. Clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The full-size RTL passes all twelve runs of
+its testbench, and the block is placed at 12.5 ns with positive setup slack at
+the slow corner and globally routed with one track of overflow. Clock trees,
+detailed routing, GDS and the full sign-off run are the next work, and the
+RTL is not frozen yet.
 
-The table below compares the specification's targets with the measured
-figures. Each figure names the run and commit that gave it; runs are recorded
-in [runs/](runs/runs.rst).
+The block is one level, so its own timing is flat. The table below compares
+the specification's targets with the measured figures. Each figure names the
+run or bench run and the commit that gave it; layout runs are recorded in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 12.5 ns, WNS >= 0 | WNS +0.457 ns, TNS 0, ideal clocks | run P1, bddc530 | placement only |
-| Placement goal of this phase | WNS >= -0.625 ns | +0.457 ns | run P1, bddc530 | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,610 (bench upper bound) | bench `impairments`, 8a3e088 | met |
-| Detect latency | <= 16 cycles | 13 | bench, every detecting run, 8a3e088 | met |
-| Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed | runs S2 and P1 | open, see below |
-| Starting utilization | 46% | 45.98% | run P1, layout check | met |
-| Aspect ratio | 1.6:1 | 1.600 | run P1, layout check | met |
-| Cell list | approved cells only | synthesized and placed netlists pass | run P1, cell check | met to placement |
-| Signal layers | met1 to met4, met5 power | grid on met4 and met5, pins on met2 and met3 | run P1, layout check | routing not run |
+| Core clock, slow corner, 5% OCV | 12.5 ns, WNS >= 0 | +0.437 ns placed, +0.311 ns with global routes, TNS 0, ideal clocks | run G4, 8c283a6 | met before the clock tree |
+| Placement goal of this phase | WNS >= -0.625 ns | +0.437 ns | run G4, 8c283a6 | met |
+| clk_smp and pclk | 50 ns and 40 ns | +22.4 ns and +15.2 ns | run G4, 8c283a6 | met before the clock tree |
+| Analysis latency, full capture | <= 8,600 cycles | 6,610 (upper bound, to the last point's transfer) | bench `impairments`, c9e5f8e | met |
+| Detect latency | <= 16 cycles | 13 | every detecting bench run, c9e5f8e | met |
+| Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, c9e5f8e | met |
+| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passed | sign-off mutants check, c9e5f8e | open |
+| Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed besides taps | runs S2 and G4 | open |
+| Starting utilization | 46% | 45.98% | layout check, run G4 | met |
+| Aspect ratio | 1.6:1 | 1.600 | layout check, run G4 | met |
+| Cell list | approved cells only | synthesized and placed netlists pass | cell check, run G4 | met to placement |
+| Equivalence of the stitched netlist | proved equal to the RTL | equivalent (scan enable held at 0) | CI equivalence step, c9e5f8e | met |
+| Constraints and taps, both modes | early sign-off passes | lock, exceptions, constrained, sdc, placement pass | early sign-off on the stitched DEF, f9a69bc | met |
+| Global route on met1 to met4 | no overflow | 1 track over on one met1 edge | run G4, 8c283a6 | open |
 | Setup and hold, both modes, routed | >= 0 | not measured | | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
 | Hold buffers | <= 8% of cell area | not measured | | open |
@@ -43,16 +52,24 @@ in [runs/](runs/runs.rst).
 
 ## Open items
 
-- Bench run `short_symbols` fails one comparison (PHASE_COMMON with 8 data
-  symbols is 578 units of 2^-20 turn from the model, against a tolerance of
-  304). The miss stays in the bench and is listed in `tb/pending`.
-- Mutation testing catches fewer mutants than the sign-off bar asks for; the
-  survivors are listed in `tb/pending` and get better tests.
+The sign-off command's open items, and the project's own, are listed in
+[signoff/pending](signoff/pending). In short:
+
+- Mutation testing catches 25 of 30 mutants against a bar of 26. The bench
+  gained a check that caught one survivor; the other five are either below
+  every point's tolerance, unreachable with 12-bit samples, or change a
+  register while nothing reads it.
 - The cell count is 37% above the plan's estimate of 38,000 at the setting of
   `MF_TAPS_PER_CYCLE` (16) that comes nearest. No function was cut to
-  approach it. See `runs/synth_sizing.rst`.
-- Clock tree, routing, GDS, the full sign-off run, idle power, IR drop and
-  hold-buffer area are not done yet.
+  approach it. See [runs/synth_sizing.rst](runs/synth_sizing.rst).
+- One met1 gcell edge is one track over its adjusted capacity after global
+  routing, with raw tracks free.
+- A trial simulation of the synthesized netlist in Verilator with the kit's
+  cell models gave no points; it was not diagnosed, and the sign-off
+  gate-level check has not been run.
+- Clock trees, detailed routing, GDS, the full sign-off run in both modes,
+  idle power, IR drop, hold-buffer area, coverage and the scan shift
+  simulation are not done yet.
 
 ## Building
 
@@ -64,6 +81,7 @@ in [runs/](runs/runs.rst).
 | `make synth` | synthesis to `build/synth/rxm.v` |
 | `make place` | layout through detailed placement, `build/layout/5_detail.*` |
 | `make ci-flow` | layout through scan stitching with the layout and cell checks |
+| `make groute` | global route of the placed block, failing on any overflow |
 | `make eqcheck NETLIST=...` | equivalence of a netlist with the RTL |
 | `make signoff-function` | sign-off of the lock, design, bench and mutants |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
@@ -81,6 +99,7 @@ block off.
 - [doc/spec.rst](doc/spec.rst): the specification, with the units' sections in doc/units/
 - [doc/interface.rst](doc/interface.rst): ports, registers, results and reset behaviour
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, power grid and scan
+- [doc/integration.rst](doc/integration.rst): notes for placing the block on the chip
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and the run that covers each
 - [tb/README.rst](tb/README.rst): the testbench's runs and checks
 - [model/README.rst](model/README.rst): the reference model and the cases
