@@ -183,3 +183,29 @@ $(EQCHECK_RUN)/passed: $(EQCHECK_RUN)/inputs.sha256
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_RUN)/passed
+
+# ----------------------------------------------------------------------------
+# Testbench in the event simulator
+# ----------------------------------------------------------------------------
+POPPY       ?= poppy
+SIM_DIR     := $(BUILD)/bench_sim
+SIM_RUNS    := $(shell grep -v '^\s*$$' $(ROOT)/tb/runs.txt | tr ' ' '~')
+
+.PHONY: bench-sim
+
+# Every run of tb/runs.txt in four-state simulation; a run passes when the
+# simulator exits 0 and the bench's last verdict is BENCH PASS.
+bench-sim:
+	@mkdir -p $(SIM_DIR)/logs
+	@{ printf '%s\n' $(RTL_FILES) $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/models/sram_macros.sv \
+	    +incdir+$(ROOT)/tb $(ROOT)/tb/rxm_tb.sv; } > $(SIM_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	    args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/[+ ]//g; s/=/-/g'); \
+	    (cd $(ROOT) && timeout 300 $(POPPY) sim -f $(SIM_DIR)/files.f --top rxm_tb $$args +period_ns=12.5) \
+	        > $(SIM_DIR)/logs/$$name.log 2>&1; rc=$$?; \
+	    last=$$(grep -E 'BENCH (PASS|FAIL)' $(SIM_DIR)/logs/$$name.log | tail -1); \
+	    if [ $$rc = 0 ] && echo "$$last" | grep -q 'BENCH PASS'; then passed=$$((passed+1)); echo "PASS  $$args"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$args  ($(SIM_DIR)/logs/$$name.log)"; fi; \
+	done; \
+	echo "bench-sim: $$passed passed, $$failed failed"; test $$failed = 0
