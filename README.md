@@ -50,6 +50,17 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Hold buffers | <= 8% of cell area | not measured | | open |
 | Armed-idle power ratio | <= 15% | not measured | | open |
 
+## Worst paths
+
+The worst setup paths of run G4 are arithmetic inside one pipeline stage: the
+STF detector's window power into its threshold product (+0.437 ns placed,
++0.311 ns with global routes), a step of the derotator's CORDIC angle
+(+0.486 ns placed), and the detector's correlation update (+0.437 ns with
+global routes). Each is a chain of full adders of about 1.0 ns each at the
+slow corner. The reports are written to
+`build/layout/reports/` by `make place` and `make groute`, and
+[runs/place_p1.rst](runs/place_p1.rst) quotes them.
+
 ## Open items
 
 The sign-off command's open items, and the project's own, are listed in
@@ -77,6 +88,7 @@ The sign-off command's open items, and the project's own, are listed in
 |---|---|
 | `make cases` | regenerates the bench's cases from the reference model |
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
+| `make bench-sim` | the same runs in the four-state simulator |
 | `make units` | runs the units' own benches |
 | `make synth` | synthesis to `build/synth/rxm.v` |
 | `make place` | layout through detailed placement, `build/layout/5_detail.*` |
