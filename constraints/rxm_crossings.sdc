@@ -4,7 +4,10 @@
 # Each crossing is bounded by one core period, from its source register to
 # the first register of the receiving domain, without a hold check. The
 # exceptions name pins, not clocks, because shift mode drives all three
-# domains from one scan clock and keeps them.
+# domains from one scan clock and keeps them. There they become false hold
+# paths inside scan_clk, which end on D pins that a scan flop ignores while
+# scan_en is high; the Lanai-RXM Receiver Block specification, section 8,
+# gives the argument.
 set crossing_ns 12.5
 
 # ----------------------------------------------------------------------------
