@@ -181,8 +181,12 @@ $(EQCHECK_RUN)/passed: $(EQCHECK_RUN)/inputs.sha256
 	if [ $$status -eq 0 ]; then cp $$real/inputs.sha256 $$real/passed; fi; \
 	exit $$status
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
 eqcheck: $(EQCHECK_RUN)/passed
+
+# the names that the rest of the project uses
+EQUIVALENCE_DIR := $(EQCHECK_DIR)
+equivalence: eqcheck
 
 # ----------------------------------------------------------------------------
 # Testbench in the event simulator
