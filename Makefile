@@ -167,4 +167,4 @@ signoff:
 # Cleaning
 # ----------------------------------------------------------------------------
 clean:
-	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR) $(LIB_DIR) $(EQCHECK_DIR)
+	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR) $(LIB_DIR) $(EQUIVALENCE_DIR)

@@ -94,7 +94,7 @@ The sign-off command's open items, and the project's own, are listed in
 | `make place` | layout through detailed placement, `build/layout/5_detail.*` |
 | `make ci-flow` | layout through scan stitching with the layout and cell checks |
 | `make groute` | global route of the placed block, failing on any overflow |
-| `make eqcheck NETLIST=...` | equivalence of a netlist with the RTL |
+| `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
 | `make signoff-function` | sign-off of the lock, design, bench and mutants |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
 | `.ci/run` | what CI runs |
