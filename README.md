@@ -37,6 +37,7 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Analysis latency, full capture | <= 8,600 cycles | 6,610 (upper bound, to the last point's transfer) | bench `impairments`, c9e5f8e | met |
 | Detect latency | <= 16 cycles | 13 | every detecting bench run, c9e5f8e | met |
 | Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, c9e5f8e | met |
+| Bench on the netlists | every run passes | 24 of 24 (12 runs on the synthesized and on the placed netlist) | sign-off gate-level check, 8c283a6 | met before routing |
 | Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passed | sign-off mutants check, c9e5f8e | open |
 | Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed besides taps | runs S2 and G4 | open |
 | Starting utilization | 46% | 45.98% | layout check, run G4 | met |
@@ -75,9 +76,6 @@ The sign-off command's open items, and the project's own, are listed in
   approach it. See [runs/synth_sizing.rst](runs/synth_sizing.rst).
 - One met1 gcell edge is one track over its adjusted capacity after global
   routing, with raw tracks free.
-- A trial simulation of the synthesized netlist in Verilator with the kit's
-  cell models gave no points; it was not diagnosed, and the sign-off
-  gate-level check has not been run.
 - Clock trees, detailed routing, GDS, the full sign-off run in both modes,
   idle power, IR drop, hold-buffer area, coverage and the scan shift
   simulation are not done yet.
