@@ -14,7 +14,7 @@ stream and detect strobe on the east edge, an APB3 register port on the north
 edge and the core clock, core reset and scan ports on the south edge. Software
 configures the receiver and arms it. The receiver then captures 4,096 samples
 around the next detected packet, analyzes them and streams the equalized
-constellation points. Results stay readable until the next arm.
+constellation points. Results stay readable until the next capture is done.
 
 2. Ports
 ========
@@ -85,7 +85,9 @@ the ``clk_smp`` edge sampling the completing sample.
 ----------
 
 The register file is an APB3 slave on ``pclk``. Register accesses complete in
-the access phase with no wait state. An arm and a store read need the core,
+the access phase with no wait state, except the first access after
+``presetn`` rises, which may take one wait state while the slave leaves
+reset. An arm and a store read need the core,
 so ``apb_pready`` stays low until the core has answered. An access ends with
 ``apb_pslverr`` in the cases listed in section 4.4. A read of an unmapped
 address returns zero. A write to a read-only register or to an unmapped
@@ -157,6 +159,8 @@ reaches it.
    ==========================  ==============================================================  ========
    idle or done                the core copies the held words and arms, RESULT_VALID clears    OKAY
    armed or capturing          the capture restarts with the new configuration                 OKAY
+   stopping the capture        as analyzing, for an arm that reaches the core on the edge      SLVERR
+                               at which the capture stops or the edge after
    analyzing                   nothing is copied and the analysis continues                    SLVERR
    in reset                    nothing is copied, ABORT is set                                 SLVERR
    ==========================  ==============================================================  ========
@@ -193,9 +197,10 @@ of each reset is listed below.
                    its configuration and the last results, STATUS.CORE_IN_RESET is set, and an arm or
                    store read that is waiting ends with ``apb_pslverr``. A request still held when the
                    core leaves reset is not taken as new.
-   ``rst_smp_n``   Samples are dropped. A capture in progress is aborted and ends with END_CODE 3, DONE
-                   and ABORT. An analysis in progress completes. STATUS.SAMPLE_IN_RESET is set
-                   while the reset lasts.
+   ``rst_smp_n``   Samples are dropped, also on the first two ``clk_smp`` edges after the release. A
+                   capture in progress is aborted and ends with END_CODE 3, DONE and ABORT. An
+                   analysis in progress completes. STATUS.SAMPLE_IN_RESET is set while the reset
+                   lasts. The reset must stay low for at least two ``clk_smp`` periods.
    ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
                    copies that capture's results.

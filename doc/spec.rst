@@ -89,10 +89,12 @@ a reset of one domain alone does at the ports is specified in the Interface
 Specification, section 5. The internal rules are as follows.
 
 * The sample FIFO's write side is reset by ``rst_smp_n`` or ``rst_core_n``.
-  The read side sees the sample reset through a two-flop synchronizer, which
-  delays its assertion as well as its release. On the synchronized assertion
-  it stops taking samples first and clears its pointers one cycle later, so no
-  core register that stays out of reset sees the clear asynchronously.
+  The read side sees the sample reset through a two-flop synchronizer of the
+  write side's reset register, which delays its assertion as well as its
+  release. On the synchronized assertion it stops taking samples, and then
+  asks for one sample edge, which clears the read pointer instead of popping
+  and lets the capture writer see the abort. No core register that stays out
+  of reset sees the clear asynchronously.
 * Every word that crosses is held on the sending side in registers without
   reset and copied on the receiving side. A reset of the sending side
   therefore never changes a value that the receiver is using.

@@ -38,13 +38,14 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Detect latency | <= 16 cycles | 13 | every detecting bench run, c9e5f8e | met |
 | Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, c9e5f8e | met |
 | Bench on the netlists | every run passes | 24 of 24 (12 runs on the synthesized and on the placed netlist) | sign-off gate-level check, 8c283a6 | met before routing |
+| Coverage of the RTL by the bench | 90% of lines and branches (required from RTL freeze) | 98.6% of lines, 96.7% of branches | sign-off coverage check, b7b63e9 | met, not yet in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passed | sign-off mutants check, c9e5f8e | open |
 | Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed besides taps | runs S2 and G4 | open |
 | Starting utilization | 46% | 45.98% | layout check, run G4 | met |
 | Aspect ratio | 1.6:1 | 1.600 | layout check, run G4 | met |
 | Cell list | approved cells only | synthesized and placed netlists pass | cell check, run G4 | met to placement |
-| Equivalence of the stitched netlist | proved equal to the RTL | equivalent (scan enable held at 0) | CI equivalence step, c9e5f8e | met |
-| Constraints and taps, both modes | early sign-off passes | lock, exceptions, constrained, sdc, placement pass | early sign-off on the stitched DEF, f9a69bc | met |
+| Equivalence of the stitched netlist | proved equal to the RTL | equivalent (scan enable held at 0) | CI equivalence step, aba8a88 | met |
+| Constraints and taps, both modes | early sign-off passes | lock, exceptions, constrained, sdc, placement pass | early sign-off on the stitched DEF in CI, aba8a88 | met |
 | Global route on met1 to met4 | no overflow | 1 track over on one met1 edge | run G4, 8c283a6 | open |
 | Setup and hold, both modes, routed | >= 0 | not measured | | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
@@ -77,8 +78,8 @@ The sign-off command's open items, and the project's own, are listed in
 - One met1 gcell edge is one track over its adjusted capacity after global
   routing, with raw tracks free.
 - Clock trees, detailed routing, GDS, the full sign-off run in both modes,
-  idle power, IR drop, hold-buffer area, coverage and the scan shift
-  simulation are not done yet.
+  idle power, IR drop, hold-buffer area, coverage in CI and the scan
+  shift simulation are not done yet.
 
 ## Building
 
