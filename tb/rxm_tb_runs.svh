@@ -19,7 +19,7 @@
         case (name)
             "workload":      return 1500.0;
             "nominal":       return 1000.0;
-            "reset_core":    return 2500.0;
+            "reset_core":    return 3500.0;
             "reset_smp":     return 2000.0;
             "reset_apb":     return 1500.0;
             "stall":         return 1000.0;
@@ -276,7 +276,11 @@
     // ------------------------------------------------------------------------
     task automatic run_reset_core();
         logic [31:0] data;
+        logic [31:0] words_kept [64];
         bit          error;
+        int          last_sample;
+        int          reads;
+        longint      reset_edge;
 
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
@@ -357,6 +361,55 @@
             player_start();
         end
         capture_finish("reset_core rearm", 1'b1);
+        results_save();
+
+        // Core reset amid the LTF 2 bins of pass 1. The latency budget of the
+        // specification, section 6.1, puts them 172 to 236 core cycles after
+        // the capture's last sample, so the reset aims at cycle 204.
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        capture_setup("nominal", 0);
+        capture_start("reset_core pass 1");
+        last_sample = expected_trigger + 4095 - capture_depth;
+        poll_samples(last_sample + 2, "reset_core pass 1");
+        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 100 + 32;
+        while (core_edges < reset_edge - 16) status_read();
+        if (state_now != STATE_ANALYZING) fail($sformatf("reset_core: STATE %0d before the reset in pass 1", state_now));
+        while (core_edges < reset_edge) @(posedge clk_core);
+        #3.1;
+        rst_core_n = 1'b0;
+        state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        capture_close();
+        player_halt();
+        core_reset_checks("reset_core in pass 1");
+        repeat (20) @(posedge pclk);
+        #5.3;
+        rst_core_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (core_in_reset_now && reads < 40);
+        if (core_in_reset_now) fail("reset_core: CORE_IN_RESET still set long after the release in pass 1");
+
+        // An analysis without LTF timing ends at once and replays nothing,
+        // so it writes no store word.
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, words_kept[word], error);
+            if (error || $isunknown(words_kept[word])) begin
+                fail($sformatf("reset_core: store word %0d after the reset in pass 1 gave 0x%08h, SLVERR %0b",
+                               word, words_kept[word], error));
+            end
+        end
+        capture_setup("stf_only", 0);
+        capture_start("reset_core no LTF");
+        capture_finish("reset_core no LTF", 1'b0);
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, data, error);
+            if (error || data !== words_kept[word]) begin
+                fail($sformatf("reset_core: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
+                               word, words_kept[word], data));
+            end
+        end
     endtask
 
     task automatic run_reset_smp();
