@@ -39,7 +39,7 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, c9e5f8e | met |
 | Bench on the netlists | every run passes | 24 of 24 (12 runs on the synthesized and on the placed netlist) | sign-off gate-level check, 8c283a6 | met before routing |
 | Coverage of the RTL by the bench | 90% of lines and branches (required from RTL freeze) | 98.6% of lines, 96.7% of branches | sign-off coverage check, b7b63e9 | met, not yet in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passed | sign-off mutants check, c9e5f8e | open |
+| Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | sign-off mutants check, 84d392b | met |
 | Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed besides taps | runs S2 and G4 | open |
 | Starting utilization | 46% | 45.98% | layout check, run G4 | met |
 | Aspect ratio | 1.6:1 | 1.600 | layout check, run G4 | met |
@@ -68,10 +68,6 @@ slow corner. The reports are written to
 The sign-off command's open items, and the project's own, are listed in
 [signoff/pending](signoff/pending). In short:
 
-- Mutation testing catches 25 of 30 mutants against a bar of 26. The bench
-  gained a check that caught one survivor; the other five are either below
-  every point's tolerance, unreachable with 12-bit samples, or change a
-  register while nothing reads it.
 - The cell count is 37% above the plan's estimate of 38,000 at the setting of
   `MF_TAPS_PER_CYCLE` (16) that comes nearest. No function was cut to
   approach it. See [runs/synth_sizing.rst](runs/synth_sizing.rst).
