@@ -40,7 +40,7 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Bench on the netlists | every run passes | 24 of 24 (12 runs on the synthesized and on the placed netlist) | sign-off gate-level check, 8c283a6 | met before routing |
 | Coverage of the RTL by the bench | 90% of lines and branches (required from RTL freeze) | 98.6% of lines, 96.7% of branches | sign-off coverage check, b7b63e9 | met, not yet in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | sign-off mutants check, 84d392b | met |
-| Cell count | about 38,000 placed | 51,898 synthesized, 62,091 placed besides taps | runs S2 and G4 | open |
+| Cell count | about 38,000 placed | 51,898 synthesized, 63,355 placed besides taps | runs S2 and G4 | open |
 | Starting utilization | 46% | 45.98% | layout check, run G4 | met |
 | Aspect ratio | 1.6:1 | 1.600 | layout check, run G4 | met |
 | Cell list | approved cells only | synthesized and placed netlists pass | cell check, run G4 | met to placement |
