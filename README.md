@@ -34,9 +34,9 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Core clock, slow corner, 5% OCV | 12.5 ns, WNS >= 0 | +0.437 ns placed, +0.311 ns with global routes, TNS 0, ideal clocks | run G4, 8c283a6 | met before the clock tree |
 | Placement goal of this phase | WNS >= -0.625 ns | +0.437 ns | run G4, 8c283a6 | met |
 | clk_smp and pclk | 50 ns and 40 ns | +22.4 ns and +15.2 ns | run G4, 8c283a6 | met before the clock tree |
-| Analysis latency, full capture | <= 8,600 cycles | 6,610 (upper bound, to the last point's transfer) | bench `impairments`, c9e5f8e | met |
-| Detect latency | <= 16 cycles | 13 | every detecting bench run, c9e5f8e | met |
-| Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, c9e5f8e | met |
+| Analysis latency, full capture | <= 8,600 cycles | 6,610 (upper bound, to the last point's transfer) | bench `impairments`, 84d392b | met |
+| Detect latency | <= 16 cycles | 13 | every detecting bench run, 84d392b | met |
+| Bench on the RTL | every run passes | 12 of 12 | sign-off bench check, 84d392b | met |
 | Bench on the netlists | every run passes | 24 of 24 (12 runs on the synthesized and on the placed netlist) | sign-off gate-level check, 8c283a6 | met before routing |
 | Coverage of the RTL by the bench | 90% of lines and branches (required from RTL freeze) | 98.6% of lines, 96.7% of branches | sign-off coverage check, b7b63e9 | met, not yet in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | sign-off mutants check, 84d392b | met |
