@@ -44,8 +44,8 @@ run or bench run and the commit that gave it; layout runs are recorded in
 | Starting utilization | 46% | 45.98% | layout check, run G4 | met |
 | Aspect ratio | 1.6:1 | 1.600 | layout check, run G4 | met |
 | Cell list | approved cells only | synthesized and placed netlists pass | cell check, run G4 | met to placement |
-| Equivalence of the stitched netlist | proved equal to the RTL | equivalent (scan enable held at 0) | CI equivalence step, aba8a88 | met |
-| Constraints and taps, both modes | early sign-off passes | lock, exceptions, constrained, sdc, placement pass | early sign-off on the stitched DEF in CI, aba8a88 | met |
+| Equivalence of the stitched netlist | proved equal to the RTL | equivalent (scan enable held at 0) | CI equivalence step, 6d79785 | met |
+| Constraints and taps, both modes | early sign-off passes | lock, exceptions, constrained, sdc, placement pass | early sign-off on the stitched DEF in CI, 6d79785 | met |
 | Global route on met1 to met4 | no overflow | 1 track over on one met1 edge | run G4, 8c283a6 | open |
 | Setup and hold, both modes, routed | >= 0 | not measured | | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
