@@ -11,19 +11,26 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(SYNTH_SDC)
 FLOW_DIR       := $(ROOT)/flow
 
-KIT_MACRO_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lef/$(name).lef)
-PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl \
+                  $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # inputs that every stage reads
 LAYOUT_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_SDC) $(SDC_HELPER_DIR)/sdc.tcl \
                 $(LIB_DIR)/dont_use.tcl $(SRAM_FLOW_LIBS) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) \
-                $(KIT_MACRO_LEFS) $(PLATFORM_FILES)
+                $(SRAM_FLOW_LEFS) $(PLATFORM_FILES)
+
+# inputs of the stages from the clock tree on, which time both modes and corners
+LAYOUT_SCENES = $(FLOW_DIR)/corners.tcl $(LIB_FAST) $(SDC_SHIFT) $(SDC_CROSSINGS)
 
 LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
              RXM_NETLIST=$(LAYOUT_NETLIST) \
              RXM_SDC=$(LAYOUT_SDC) \
+             RXM_SHIFT_SDC=$(SDC_SHIFT) \
+             RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" \
              RXM_DONT_USE=$(LIB_DIR)/dont_use.tcl \
-             RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)"
+             RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)" \
+             RXM_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+             RXM_ROUTED_REPAIR=$(ROOT)/tools/routed_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,6 +58,9 @@ $(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/
 $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
+$(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(ROOT)/tools/routed_repair.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT_DIR)/8_route.odb $(FLOW_DIR)/finish.tcl $(LAYOUT_SCENES)))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -61,7 +71,7 @@ PICTURE_DEF ?= $(LAYOUT_DIR)/5_detail.def
 PICTURE     ?= $(ROOT)/doc/layout_placed.png
 
 $(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
-	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(PICTURE_DEF) \
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(PICTURE_DEF) RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" \
 	    RXM_PICTURE=$(LAYOUT_DIR)/picture_large.png RXM_PICTURE_WIDTH=4000 \
 	    $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
@@ -86,9 +96,34 @@ $(CONGESTION_PICTURE): $(CONGESTION_DATA) $(LAYOUT_DIR)/5_detail.def $(FLOW_DIR)
 	@if [ $(LAYOUT_DIR)/5_detail.def -nt $(CONGESTION_DATA) ]; then \
 	    echo "congestion picture: $(CONGESTION_DATA) is older than the placement, make groute renews it"; exit 1; fi
 	@mkdir -p $(LAYOUT_DIR)/logs
-	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_LAYOUT=$(LAYOUT_DIR) RXM_CONGESTION_PICTURE=1 \
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_LAYOUT=$(LAYOUT_DIR) RXM_CONGESTION_PICTURE=1 RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" \
 	    RXM_PICTURE_DEF=$(LAYOUT_DIR)/5_detail.def RXM_PICTURE=$(LAYOUT_DIR)/congestion_large.png \
 	    RXM_PICTURE_WIDTH=2000 $(OPENROAD) -gui -exit $(FLOW_DIR)/global_route.tcl \
 	    > $(LAYOUT_DIR)/logs/congestion_picture.log 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/logs/congestion_picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/congestion_large.png -resize 1000x -colors 128 -strip $@
+
+# ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of each branch, at the slow and the fast corner.
+CLOCK_STAGE ?= 9_final
+
+.PHONY: clock-report clock-report-case
+clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	@for corner in slow fast; do \
+	    cd $(ROOT) && env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=$$corner \
+	        $(LAYPNR) -exit $(FLOW_DIR)/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 \
+	        || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/clock_report_$$corner.log | head -5; exit 1; }; \
+	    cat $(LAYOUT_DIR)/reports/$(CLOCK_STAGE)_clock_branches_$$corner.rpt; \
+	done
+
+# The report must fail once four buffers stand behind the analysis gate.
+clock-report-case: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	@cd $(ROOT) && if env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=slow RXM_UNBALANCE=u_analysis_gate.u_icg \
+	    $(LAYPNR) -exit $(FLOW_DIR)/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_case.log 2>&1; then \
+	    echo "clock-report-case: the unbalanced tree passed"; exit 1; fi
+	@grep 'LAYOUT FAIL' $(LAYOUT_DIR)/logs/clock_report_case.log
+	@grep -q 'clock branches are more than' $(LAYOUT_DIR)/logs/clock_report_case.log \
+	    || { echo "clock-report-case: failed for another reason"; exit 1; }
+	@echo "clock-report-case: the unbalanced tree fails"

@@ -29,6 +29,7 @@ CELL_LEF  := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib)
+SRAM_LEFS  := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lef/$(name).lef)
 
 # ----------------------------------------------------------------------------
 # Folders and design inputs
@@ -73,9 +74,10 @@ content_stamp_force:
 CELL_LIST      := $(LIB_DIR)/approved_cells.txt
 CELL_LIST_OUT  := $(CELL_LIST) $(LIB_DIR)/physical_cells.txt $(LIB_DIR)/dont_use.txt $(LIB_DIR)/dont_use.tcl
 SRAM_FLOW_LIBS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/sram/$(name)_TT_1p8V_25C.lib)
+SRAM_FLOW_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/sram/$(name).lef)
 
 $(LIB_DIR)/inputs.sha256: content_stamp_force
-	$(call content_stamp,$(ROOT)/scripts/cell_list.py $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(CELL_LEF) $(SRAM_LIBS))
+	$(call content_stamp,$(ROOT)/scripts/cell_list.py $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(CELL_LEF) $(SRAM_LIBS) $(SRAM_LEFS))
 
 $(CELL_LIST_OUT) &: $(LIB_DIR)/inputs.sha256
 	$(PYTHON) $(ROOT)/scripts/cell_list.py --out $(LIB_DIR)
@@ -87,8 +89,18 @@ $(LIB_DIR)/sram/%.lib: $(LIB_DIR)/inputs.sha256
 	sed -e '/max_transition *: *0\.04 *;/d' $(KIT_REF)/sky130_sram_macros/lib/$*.lib > $@
 	@if grep -q 'max_transition *: *0\.04' $@; then echo "sram view: 40 ps limit left in $@"; exit 1; fi
 
+# The macro LEFs give no antenna values, so the router would not see the
+# gate area behind an SRAM input. Each input pin gets one in the flow's copy.
+$(LIB_DIR)/sram/%.lef: $(LIB_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;"; added++ } \
+	    END { if (added == 0) exit 1 }' $(KIT_REF)/sky130_sram_macros/lef/$*.lef > $@ \
+	    || { echo "sram view: no input pin in $*.lef"; rm -f $@; exit 1; }
+	@test $$(grep -c ANTENNAGATEAREA $@) = $$(grep -c 'DIRECTION INPUT' $@) \
+	    || { echo "sram view: an input of $@ has no gate area"; rm -f $@; exit 1; }
+
 .PHONY: cell_list
-cell_list: $(CELL_LIST_OUT) $(SRAM_FLOW_LIBS)
+cell_list: $(CELL_LIST_OUT) $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
 
 # The cell check must be seen to fail on a netlist and a DEF with removed cells.
 .PHONY: cell_list_case
