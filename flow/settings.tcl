@@ -8,14 +8,16 @@
 set kit_root                $::env(PDK_ROOT)/sky130A/libs.ref
 set kit(tech_lef)           $kit_root/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set kit(cell_lef)           $kit_root/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-set kit(macro_lefs)         [list \
-                                $kit_root/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                                $kit_root/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+# the macros' LEFs with a gate area on each input, made by the build
+set kit(macro_lefs)         $::env(RXM_MACRO_LEFS)
 set kit(slow_lib)           $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set kit(fast_lib)           $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set kit(platform)           $::env(FLOW_HOME)/platforms/sky130hd
 set kit(site)               unithd
 set kit(tap)                sky130_fd_sc_hd__tapvpwrvgnd_1
 set kit(tie)                sky130_fd_sc_hd__conb_1
+set kit(diode)              sky130_fd_sc_hd__diode_2
+set kit(fillers)            {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set kit(dont_use)           {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell}
 set kit(threads)            8
 
@@ -82,6 +84,12 @@ set route(met1)             0.5
 set route(met2)             0.3
 set route(met3)             0.2
 set route(met4)             0.2
+set route(setup_margin)     0.05
+set route(hold_margin)      0.1
+set route(antenna_margin)   30
+set route(routed_rounds)    3
+set route(routed_setup_margin) 0.0
+set route(routed_hold_margin)  0.05
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -106,3 +114,17 @@ set scan(first_stage)       {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)}
 set scan(columns)           8
 set scan(clocks)            {clk_core clk_smp pclk}
 set scan(chain_clock)       {clk_core clk_core clk_core clk_core clk_core clk_core clk_smp pclk}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set cts(root_buffer)        sky130_fd_sc_hd__clkbuf_8
+set cts(buffers)            {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set cts(cluster_size)       24
+set cts(max_skew)           0.2
+set cts(delay_buffer)       sky130_fd_sc_hd__clkbuf_4
+set cts(balance_step)       0.3
+set cts(balance_limit)      30
+set cts(setup_margin)       0.1
+set cts(hold_margin)        0.1
+set cts(hold_buffer_percent) 8

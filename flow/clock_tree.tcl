@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : clock trees, timing and hold repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_scenes 5_detail
+check_constraints
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# clk_core enters at the south channel beside its root gates. The tree builder
+# balances each gate's branch against the free branch, held to a skew bound
+# well inside the port budgets' allowance.
+set_placement_padding -masters $kit(tie) -left 1 -right 1
+clock_tree_synthesis \
+    -root_buf             $cts(root_buffer) \
+    -buf_list             $cts(buffers) \
+    -sink_clustering_size $cts(cluster_size) \
+    -max_skew             $cts(max_skew)
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+
+# netlist of the tree alone, for the cell check
+write_verilog $layout_dir/7_tree.v
+
+# ----------------------------------------------------------------------------
+# Balance for scan shift
+# ----------------------------------------------------------------------------
+# In shift one tester clock drives all three ports, and its port budgets count
+# from the mean arrival over every register. The sample and APB trees are far
+# shorter than the core's, so each gets a chain of buffers at its root until
+# its mean arrival comes within one buffer delay of the core's.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk_core func_slow]
+foreach clock {clk_smp pclk} {
+    set port [$block findBTerm $clock]
+    set port_box [$port getBBox]
+    set location [list [microns [$port_box xCenter]] [microns [$port_box yCenter]]]
+    set added 0
+    while {$core_mean - [mean_clock_arrival $clock func_slow] > $cts(balance_step)} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $cts(delay_buffer) \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+        estimate_parasitics -placement
+        incr added
+        if {$added > $cts(balance_limit)} {
+            fail "$clock stays [expr {$core_mean - [mean_clock_arrival $clock func_slow]}] ns ahead of clk_core"
+        }
+    }
+    puts [format "%-28s %12d" "$clock delay buffers" $added]
+}
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+# The budgets count from the mean arrival at the registers, which exists only
+# now, so both modes are read again.
+read_modes
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+detailed_placement
+optimize_mirroring
+global_connect
+
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {(?i)violation|error|overlap|unplaced} $placement_log]} {
+    fail "placement is not legal\n$placement_log"
+}
+check_supplies
+
+set stage 7_cts
+source [file join [file dirname [info script]] report.tcl]
+save_stage 7_cts

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : fill, final checks and the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_scenes 8_route
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $kit(fillers)
+global_connect
+check_supplies
+
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {(?i)violation|error|overlap|unplaced} $placement_log]} {
+    fail "placement is not legal\n$placement_log"
+}
+
+# ----------------------------------------------------------------------------
+# Route checks
+# ----------------------------------------------------------------------------
+# The counts go into the log; sign-off judges both afresh.
+set markers [detailed_route -check_only -output_drc $layout_dir/reports/9_final_drc.rpt]
+set antennas [check_antennas -report_file $layout_dir/reports/9_final_antenna.rpt]
+puts [format "%-28s %12s" "router markers" $markers]
+puts [format "%-28s %12s" "antenna violations" $antennas]
+
+save_stage 9_final

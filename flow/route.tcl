@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global and detailed routing on met1 to met4
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_scenes 7_cts
+check_constraints
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its parasitics
+# ----------------------------------------------------------------------------
+foreach name {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $name $route($name)
+}
+set_placement_padding -masters $kit(tie) -left 1 -right 1
+
+# A few tracks of overflow are left to the detailed router, which has the
+# held-back capacity; the count goes into the stage's log.
+global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
+    -congestion_report_file $layout_dir/reports/8_route_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# the repairs' new and moved cells get legal places and their own routes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes go in on the global routes, so that the detailed router sees them.
+repair_antennas $kit(diode) -ratio_margin $route(antenna_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+    -output_drc           $layout_dir/reports/8_route_drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer    met4 \
+    -verbose              1
+
+# Timing repair on the extracted routes is the router's own step, which the
+# build names as a hook.
+if {[info exists ::env(RXM_ROUTED_REPAIR)]} {
+    source $::env(RXM_ROUTED_REPAIR)
+}
+
+global_connect
+check_supplies
+save_stage 8_route
