@@ -8,6 +8,7 @@
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/gates.mk
 
 .PHONY: celllist floorplan place ci-flow check-layout check-layout-case picture clean
 
@@ -25,8 +26,17 @@ floorplan: $(LAYOUT_DIR)/2_power.odb
 
 place: $(LAYOUT_DIR)/5_detail.odb
 
-.PHONY: groute
+.PHONY: groute cts route final
 groute: $(LAYOUT_DIR)/6_groute.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+cts: $(LAYOUT_DIR)/7_cts.odb
+
+route: $(LAYOUT_DIR)/8_route.odb
+
+final: $(LAYOUT_DIR)/9_final.odb
 
 # ----------------------------------------------------------------------------
 # Layout checks
