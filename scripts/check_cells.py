@@ -129,7 +129,8 @@ def main():
         for cell in sorted(usage):
             if cell in approved or cell in macros or cell in defined:
                 continue
-            if cell in physical and path.endswith(".def"):
+            # taps and fill carry no logic and join the netlist once placed
+            if cell in physical:
                 continue
             kind = "unapproved" if KIT_PREFIX.match(cell) else "unknown"
             offenders.append(f"  {kind:10s} {cell:40s} {usage[cell]:6d}  e.g. {example[cell]}")
