@@ -9,6 +9,7 @@
 include tools/tools.mk
 include tools/layout.mk
 include tools/gates.mk
+include tools/handoff.mk
 
 .PHONY: celllist floorplan place ci-flow check-layout check-layout-case picture clean
 
@@ -162,16 +163,60 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff-function signoff-early signoff
 
-# lock, design and the bench on the RTL, with mutants
+# lock, design and the bench on the RTL, with mutants and coverage
 signoff-function:
-	$(SIGNOFF) run signoff/rxm.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/rxm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
 # constraints and taps on the stitched placement
 signoff-early: $(LAYOUT_DIR)/4_scan.def
-	$(SIGNOFF) run signoff/rxm.toml --early $(LAYOUT_DIR)/4_scan.def
+	$(SIGNOFF) run signoff/rxm.toml --early $(LAYOUT_DIR)/4_scan.def --out $(BUILD)/signoff_early
 
-signoff:
-	$(SIGNOFF) run signoff/rxm.toml
+# The whole block from a clean checkout to GDS, the sign-off command, then
+# the project's own checks, each of which runs whatever the others give.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/rxm.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks of the routed block
+# ----------------------------------------------------------------------------
+# What the sign-off command does not measure: the cell list in every netlist,
+# the floorplan and scan targets, hold-buffer area, clock branches, scan
+# shift, the state after reset and the idle power ratio. Each has a case that
+# must fail.
+CELL_NETLISTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_tree.v $(LAYOUT_DIR)/7_cts.v \
+                 $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_final.v
+
+.PHONY: own-checks own-check-cases cell-lists check-layout-final hold-area hold-area-case
+
+own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle
+
+own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
+                 reset-state-case power-idle-case gds-case
+
+# the netlist of the tree alone comes with the clock-tree stage
+$(LAYOUT_DIR)/7_tree.v: $(LAYOUT_DIR)/7_cts.odb ;
+
+cell-lists: $(CELL_NETLISTS) $(CELL_LIST_OUT)
+	@for netlist in $(CELL_NETLISTS); do \
+	    $(PYTHON) scripts/check_cells.py --approved $(CELL_LIST) --physical $(LIB_DIR)/physical_cells.txt \
+	        $$netlist || exit 1; \
+	done
+
+check-layout-final: $(LAYOUT_DIR)/9_final.def
+	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/9_final.def
+
+hold-area: $(LAYOUT_DIR)/9_final.def $(CELL_LIST_OUT)
+	$(PYTHON) scripts/hold_area.py --def $(LAYOUT_DIR)/9_final.def --lef $(CELL_LEF) $(SRAM_FLOW_LEFS) \
+	    --physical $(LIB_DIR)/physical_cells.txt
+
+# a small placement whose two hold buffers are a quarter of its cell area
+hold-area-case: $(CELL_LIST_OUT)
+	@if $(PYTHON) scripts/hold_area.py --def tests/cases/hold_area/bad.def --lef $(CELL_LEF) \
+	    --physical $(LIB_DIR)/physical_cells.txt; then echo "hold-area-case: the bad case passed"; exit 1; fi
+	@echo "hold-area-case: the bad case fails"
 
 # ----------------------------------------------------------------------------
 # Cleaning

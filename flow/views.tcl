@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# views.tcl : hand-off views of the final block, one corner a session
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage     $::env(RXM_VIEWS_STAGE)
+set views_dir $::env(RXM_VIEWS_DIR)
+set corner    $::env(RXM_VIEWS_CORNER)
+file mkdir $views_dir
+
+proc check_written {path} {
+    if {![file exists $path] || [file size $path] == 0} {
+        fail "$path was not written"
+    }
+    puts [format "%-40s %12d bytes" [file tail $path] [file size $path]]
+}
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+# One Liberty a session: with several corners loaded, the fast view takes
+# the slow corner's clock-to-output and hides hold misses at the top.
+set_thread_count $::env(RXM_THREADS)
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach lef $kit(macro_lefs) {
+    read_lef $lef
+}
+read_liberty $::env(RXM_VIEWS_LIB)
+foreach lib $::env(RXM_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_db $layout_dir/$stage.odb
+
+# The port delays follow the tree's mean arrival once it is built.
+set ::clock_tree_built $::env(RXM_VIEWS_TREE)
+read_constraints
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist and constraints
+# ----------------------------------------------------------------------------
+# Every layer in use is blocked over the whole block, met5 with the supply
+# straps too, and only the pin shapes stay open to the top.
+if {$corner eq "common"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/rxm.lef
+    check_written $views_dir/rxm.lef
+
+    # fill cells have no function and are most of the instances
+    write_verilog -remove_cells $kit(fillers) $views_dir/rxm.v
+    check_written $views_dir/rxm.v
+
+    write_sdc -digits 4 $views_dir/rxm.sdc
+    check_written $views_dir/rxm.sdc
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing model of one corner
+# ----------------------------------------------------------------------------
+# Only a stage before routing may have open nets, whose pins keep their
+# loads and nothing else.
+if {$::env(RXM_VIEWS_ROUTED)} {
+    extract_parasitics -ext_model_file $::env(RXM_VIEWS_RCX)
+} else {
+    extract_parasitics -ext_model_file $::env(RXM_VIEWS_RCX) -allow_connection_faults
+}
+write_spef $views_dir/rxm_$corner.spef
+check_written $views_dir/rxm_$corner.spef
+
+read_spef $views_dir/rxm_$corner.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_timing_model -library_name rxm_$corner -cell_name rxm $views_dir/rxm_$corner.lib
+check_written $views_dir/rxm_$corner.lib
