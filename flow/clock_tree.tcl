@@ -14,13 +14,16 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # clk_core enters at the south channel beside its root gates. The tree builder
 # balances each gate's branch against the free branch, held to a skew bound
-# well inside the port budgets' allowance.
+# well inside the port budgets' allowance. The slew aim at the slow corner
+# keeps register clock pins under 150 ps at the typical one, which reads
+# about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
 set_placement_padding -masters $kit(tie) -left 1 -right 1
 clock_tree_synthesis \
     -root_buf             $cts(root_buffer) \
     -buf_list             $cts(buffers) \
     -sink_clustering_size $cts(cluster_size) \
-    -max_skew             $cts(max_skew)
+    -max_skew             $cts(max_skew) \
+    -max_slew             $cts(max_slew)
 set_propagated_clock [all_clocks]
 detailed_placement
 global_connect

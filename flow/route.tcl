@@ -58,6 +58,21 @@ if {[info exists ::env(RXM_ROUTED_REPAIR)]} {
     source $::env(RXM_ROUTED_REPAIR)
 }
 
+# ----------------------------------------------------------------------------
+# Antennas on the detailed routes
+# ----------------------------------------------------------------------------
+# The sign-off check reads a few long met4 nets up to 1% over their limit
+# where the router reads them just under it (run R1), so the routed nets are
+# repaired once more with a margin and routed again.
+repair_antennas $kit(diode) -ratio_margin $route(routed_antenna_margin)
+detailed_placement
+global_connect
+detailed_route \
+    -output_drc           $layout_dir/reports/8_route_drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer    met4 \
+    -verbose              1
+
 global_connect
 check_supplies
 save_stage 8_route

@@ -87,6 +87,7 @@ set route(met4)             0.2
 set route(setup_margin)     0.05
 set route(hold_margin)      0.1
 set route(antenna_margin)   30
+set route(routed_antenna_margin) 10
 set route(routed_rounds)    3
 set route(routed_setup_margin) 0.0
 set route(routed_hold_margin)  0.05
@@ -122,6 +123,7 @@ set cts(root_buffer)        sky130_fd_sc_hd__clkbuf_8
 set cts(buffers)            {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts(cluster_size)       24
 set cts(max_skew)           0.2
+set cts(max_slew)           0.2
 set cts(delay_buffer)       sky130_fd_sc_hd__clkbuf_4
 set cts(balance_step)       0.3
 set cts(balance_limit)      30
