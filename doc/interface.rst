@@ -91,7 +91,9 @@ reset. An arm and a store read need the core,
 so ``apb_pready`` stays low until the core has answered. An access ends with
 ``apb_pslverr`` in the cases listed in section 4.4. A read of an unmapped
 address returns zero. A write to a read-only register or to an unmapped
-address is ignored, with an OKAY response.
+address is ignored, with an OKAY response. Every access is a 32-bit word
+access, so the two low address bits are ignored. Write data bits above a
+register's width are ignored, and read back as zero.
 
 4.2 Register map
 ----------------

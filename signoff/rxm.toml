@@ -4,10 +4,14 @@
 include = ["signoff/rxm.limits.toml", "signoff/rxm.sources.toml"]
 design  = "design.json"
 
+# The layout folder may be another run's: -D layout=build/NAME.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/rxm.v"
-def   = "build/layout/9_final.def"
-gds   = "build/layout/rxm.gds"
+def   = "$layout/9_final.def"
+gds   = "$layout/rxm.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -23,6 +27,79 @@ model = ["tb/models/sram_macros.sv"]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/lib/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sram_macros.sv"]
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed, so the two low address bits select nothing, and no writable register is wider than 20 bits (POWER_MIN), so write data bits 31 to 20 are not stored"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Single status bits and the FIFO's Gray pointers pass two-flop synchronizers.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_regs.request"]
+gated_by = ["u_apb_regs.request_store"]
+reason   = "the request level into a two-flop synchronizer; its kind (arm or store read) is held stable from before the level rises until the answer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.done_seen", "u_apb_regs.u_core.answer",
+          "u_apb_regs.u_core.arm_waiting", "u_apb_regs.u_core.core_alive", "u_apb_regs.u_core.done_level",
+          "u_apb_regs.u_core.sample_reset_flag", "u_apb_regs.u_core.state_code",
+          "u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
+reason = "answer, done and status levels and the FIFO's Gray pointers, each bit into its own two-flop synchronizer"
+
+# Each domain's reset is released through its own synchronizer; the core
+# also synchronizes the sample side's reset register.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_smp_n", "presetn", "u_sample_fifo.u_write_reset.stage2"]
+reason = "asynchronous assertion, release through a reset synchronizer in each receiving domain"
+
+# Held words: the sender keeps each word stable from before its level or
+# pointer changes until the receiver has taken it on the synchronized edge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.memory"]
+to     = ["u_sample_fifo.sample_i", "u_sample_fifo.sample_q"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_threshold", "u_apb_regs.held_hold", "u_apb_regs.held_power_min",
+          "u_apb_regs.held_pretrigger", "u_apb_regs.held_symbols", "u_apb_regs.held_modulation",
+          "u_apb_regs.held_ltf_min", "u_apb_regs.held_store_address", "u_apb_regs.request_store"]
+reason = "configuration and store address held in pclk registers, copied by the core on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture_writer.trigger_address", "u_replay_sequencer.data_symbols", "u_replay_sequencer.ltf_start",
+          "u_replay_sequencer.end_code", "u_stf_detector.u_cordic.cfo_coarse",
+          "u_joint_estimator.u_solve.cfo_residual", "u_joint_estimator.u_solve.sfo_slope",
+          "u_joint_estimator.u_solve.timing_slope", "u_joint_estimator.u_solve.phase_common",
+          "u_joint_estimator.u_exponent.exponent", "u_equalizer.u_evm.evm_sum", "u_equalizer.u_evm.evm_count"]
+reason = "results held in core registers until the next done, copied by the pclk side on the synchronized done edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_core.answer_refused", "u_joint_estimator.u_store.port1_read_data"]
+reason = "the answer to a store read or an arm, held while the answer level is up and read on its synchronized edge"
+
+# In shift every clock port carries one tester clock, and each port reset
+# bypasses its synchronizer by scan_mode.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_smp_n", "presetn"]
+reason = "in scan mode the port resets reach the flops directly; the tester holds them inactive while it shifts"
 
 # ----------------------------------------------------------------------------
 # Scan
