@@ -59,12 +59,13 @@ the clock edge *t + 1*. The branches are listed below.
    ========  ================  ===============================================================
    Branch    Net               Runs
    ========  ================  ===============================================================
-   free      ``clk_free``      always (gate enables, stall register, output stream, crossings)
+   free      ``clk_free``      always (gate enables, stall register, output stream pointers and
+                               registers, crossings)
    sample    ``clk_sample``    one edge for each sample taken from the FIFO
    matched   ``clk_mf``        from packet detect until the LTF timing is found
    bank *b*  ``clk_bank[b]``   two edges for each capture write to bank *b*, and during replay
                                unless stalled
-   analysis  ``clk_analysis``  during analysis unless stalled
+   analysis  ``clk_analysis``  during analysis unless stalled (also the output FIFO's entries)
    store     ``clk_store``     during analysis unless stalled, and for APB store reads outside
                                analysis
    ========  ================  ===============================================================
@@ -337,7 +338,9 @@ normalization.
 4.7 Output stream and stall
 ---------------------------
 
-``stream_out`` holds a 16-entry FIFO on the free branch. ``rx_tready`` reaches
+``stream_out`` holds a 16-entry FIFO. Its pointers, the stall and the output
+registers are on the free branch, and its entries on the analysis branch,
+which passes every edge on which a point can be pushed. ``rx_tready`` reaches
 only its read side. In pass 2 a registered stall is set when the free entries
 fall to 4. One point at most can still arrive once the stall is set, because
 the analysis gate's enable register closes the branch on the next edge, so the

@@ -444,6 +444,7 @@ module rxm #(
 
     stream_out u_stream_out (
         .clk_free            (clk_free),
+        .clk_analysis        (clk_analysis),
         .rst_n               (rst_n),
         .analysis_active     (analysis_active),
         .analysis_enable     (analysis_enable),

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module stream_out (
     input  logic        clk_free,
+    input  logic        clk_analysis,
     input  logic        rst_n,
     input  logic        analysis_active,
     input  logic        analysis_enable,
@@ -44,7 +45,9 @@ module stream_out (
     // rx_tready reaches only this term and the output registers
     assign load = (used != 5'd0) && (!rx_tvalid || rx_tready);
 
-    always_ff @(posedge clk_free) begin
+    // Every push falls on an edge that the analysis gate passes, so the
+    // entries are written on that branch and stand still in armed idle.
+    always_ff @(posedge clk_analysis) begin
         if (push) begin
             entry[write_pointer[3:0]] <= {point_last, point_data};
         end

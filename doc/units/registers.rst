@@ -18,9 +18,11 @@ state that STATUS reports. The two halves talk through one four-phase request
 channel, a done handshake and a few status levels. Every word that crosses is
 held stable by its sender and copied by the receiver on a synchronized edge.
 
-``stream_out`` runs on the free branch. It holds the output points of pass 2
-in a 16-entry FIFO, drives the output stream from registers and raises the
-stall that freezes the replay pipeline.
+``stream_out`` runs on the free branch, apart from its entries. It holds the
+output points of pass 2 in a 16-entry FIFO, drives the output stream from
+registers and raises the stall that freezes the replay pipeline. The entries
+are written on the analysis branch, which passes every edge that carries a
+push, so the 528 entry flops do not toggle their clocks in armed idle.
 
 This section completes the Lanai-RXM Receiver Block specification, sections
 2.3, 4.7 and 7, and the Lanai-RXM Interface Specification, sections 4 and 5,

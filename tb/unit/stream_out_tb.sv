@@ -35,8 +35,21 @@ module stream_out_tb;
 
     always #(CORE_PERIOD / 2.0) clk_free = !clk_free;
 
+    // analysis gate: the enable is taken while the clock is low
+    logic gate_open = 1'b0;
+    logic clk_analysis;
+
+    always_latch begin
+        if (!clk_free) begin
+            gate_open = analysis_enable;
+        end
+    end
+
+    assign clk_analysis = clk_free && gate_open;
+
     stream_out dut (
         .clk_free        (clk_free),
+        .clk_analysis    (clk_analysis),
         .rst_n           (rst_n),
         .analysis_active (analysis_active),
         .analysis_enable (analysis_enable),
