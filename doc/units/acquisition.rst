@@ -97,10 +97,13 @@ waits in the FIFO. Samples are taken also when the receiver is not armed.
 2.3 Reset of the sample domain alone
 ------------------------------------
 
-``rst_smp_n`` reaches the free branch through a ``sync_2ff`` whose reset
-value reads as "in reset", so both its assertion and its release are
-synchronized. The flag is ``sample_reset_active``, and it stops requests on
-the cycle it rises.
+The write side's reset register (``rst_smp_n`` or ``rst_core_n``, released
+by a ``reset_sync`` on clk_smp) reaches the free branch through a
+``sync_2ff`` whose reset value reads as "in reset", so both its assertion and
+its release are synchronized. The flag is ``sample_reset_active``, and it
+stops requests on the cycle it rises. It rises at most three core cycles
+after ``rst_smp_n`` falls, and falls at most three clk_smp periods and four
+core cycles after ``rst_smp_n`` or ``rst_core_n`` rises, whichever is later.
 
 The capture writer must see the reset on a sample edge to abort the
 capture, and the read pointer must return to 0 with the write pointer. The

@@ -240,14 +240,16 @@ module sample_fifo_tb;
         core_release = $realtime;
     end
 
-    // sample_reset_active follows the sample reset within three core cycles
+    // sample_reset_active rises within three core cycles of the sample reset,
+    // and falls once the write side's reset synchronizer (two clk_smp edges)
+    // and the core's two stages have released it
     always @(posedge clk_core) begin
         if (rst_n) begin
             if (!rst_smp_n && $realtime - smp_reset_start > 3.0 * CORE_PERIOD && !sample_reset_active) begin
                 error("sample_reset_active low during a sample reset");
             end
-            if (rst_smp_n && $realtime - smp_reset_end > 10.0 * CORE_PERIOD
-                    && $realtime - core_release > 4.0 * CORE_PERIOD && sample_reset_active) begin
+            if (rst_smp_n && $realtime - smp_reset_end > 3.0 * smp_period + 4.0 * CORE_PERIOD
+                    && $realtime - core_release > 3.0 * smp_period + 4.0 * CORE_PERIOD && sample_reset_active) begin
                 error("sample_reset_active high after a sample reset");
             end
         end
