@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/gates.mk
 include tools/handoff.mk
+include tools/power.mk
 
 .PHONY: celllist floorplan place ci-flow check-layout check-layout-case picture clean
 
@@ -191,7 +192,12 @@ CELL_NETLISTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_tree.
 
 .PHONY: own-checks own-check-cases cell-lists check-layout-final hold-area hold-area-case
 
-own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle
+own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle-final
+
+# the idle ratio on the routed netlist with the typical corner's extraction
+.PHONY: power-idle-final
+power-idle-final: views
+	$(MAKE) power-idle SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
 
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
                  reset-state-case power-idle-case gds-case

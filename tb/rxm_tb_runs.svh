@@ -29,6 +29,7 @@
             "apb_collide":   return 1500.0;
             "short_symbols": return 6000.0;
             "impairments":   return 1000.0;
+            "armed_idle":    return 400.0;
             default:         return 100.0;
         endcase
     endfunction
@@ -48,6 +49,7 @@
             "apb_collide":   run_apb_collide();
             "short_symbols": run_short_symbols();
             "impairments":   run_impairments();
+            "armed_idle":    run_armed_idle();
             default:         abort_run($sformatf("no run named %s", name));
         endcase
     endtask
@@ -60,6 +62,41 @@
         if (error_count == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %s (%0d errors)", test_name, error_count);
         $finish(0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Power windows
+    // ------------------------------------------------------------------------
+    // power_window is high over the span whose activity gives a power
+    // figure. The bench only marks it and prints its bounds; a gate-level
+    // harness traces the design within it.
+    bit      power_window = 1'b0;
+    string   window_name  = "";
+    realtime window_start = 0;
+
+    function automatic void window_open(string name);
+        window_name  = name;
+        window_start = $realtime;
+        power_window = 1'b1;
+    endfunction
+
+    function automatic void window_close();
+        power_window = 1'b0;
+        $display("FIGURE %s_start_ns %0.3f", window_name, window_start);
+        $display("FIGURE %s_end_ns %0.3f", window_name, $realtime);
+    endfunction
+
+    // Full analysis runs from the first core edge after the capture's last
+    // sample to the transfer of its last point, the span that the analysis
+    // latency counts.
+    task automatic analysis_window_mark();
+        int last_sample;
+        last_sample = expected_trigger + 4095 - capture_depth;
+        wait (play_edge[last_sample] >= 0);
+        @(posedge clk_core);
+        window_open("analysis");
+        wait (points_received >= points_expected);
+        window_close();
     endtask
 
     // ------------------------------------------------------------------------
@@ -78,6 +115,11 @@
                 reg_expect(REG_SYMBOLS, 32'h3F, 32'd63, "workload: SYMBOLS read back");
             end
             capture_start(names[index]);
+            if (index == 0) begin
+                fork
+                    analysis_window_mark();
+                join_none
+            end
             capture_finish(names[index], 1'b1);
         end
     endtask
@@ -161,6 +203,48 @@
         capture_setup("one_symbol", 0);
         capture_start("one_symbol");
         capture_finish("one_symbol", 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Armed idle
+    // ------------------------------------------------------------------------
+    // Armed on the noise case, the receiver fills the ring and must see no
+    // packet, which the detect monitor fails on. The window holds the last
+    // 500 samples of noise floor before the case's noise burst and the whole
+    // 1,500-sample burst, 100 us, with STATUS polled as software waiting for
+    // a packet would poll it.
+    localparam int IDLE_FIRST_SAMPLE = 500;
+    localparam int IDLE_LAST_SAMPLE  = 2499;
+
+    task automatic run_armed_idle();
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        capture_setup("noise_only", 0);
+        if (expected_trigger >= 0) fail("armed_idle: the noise case holds a packet");
+        capture_start("armed_idle");
+
+        fork
+            begin
+                wait (play_next > IDLE_FIRST_SAMPLE);
+                window_open("idle");
+                wait (play_next > IDLE_LAST_SAMPLE + 1);
+                window_close();
+            end
+        join_none
+        while (play_next <= IDLE_LAST_SAMPLE + 1 || power_window) begin
+            status_read();
+            if (state_now != STATE_ARMED) begin
+                fail($sformatf("armed_idle: STATE %0d at sample %0d", state_now, play_next));
+                break;
+            end
+            if (apb_irq !== 1'b0) fail($sformatf("armed_idle: apb_irq %b at sample %0d", apb_irq, play_next));
+        end
+
+        status_read();
+        if (state_now != STATE_ARMED) fail($sformatf("armed_idle: STATE %0d after the window", state_now));
+        reg_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "armed_idle: IRQ_STATUS after the window");
+        player_halt();
+        capture_close();
+        captures_done++;
     endtask
 
     // ------------------------------------------------------------------------
