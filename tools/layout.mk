@@ -11,8 +11,12 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(SYNTH_SDC)
 FLOW_DIR       := $(ROOT)/flow
 
-PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl \
-                  $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+
+# The routed repair extracts with the kit's maximum rules, as sign-off times
+# the slow corner (run R2: the platform's rules left 18 pins over the slew
+# limit that sign-off found).
+RCX_MAX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # inputs that every stage reads
 LAYOUT_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_SDC) $(SDC_HELPER_DIR)/sdc.tcl \
@@ -29,7 +33,7 @@ LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
              RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" \
              RXM_DONT_USE=$(LIB_DIR)/dont_use.tcl \
              RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)" \
-             RXM_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+             RXM_RCX_RULES=$(RCX_MAX_RULES) \
              RXM_ROUTED_REPAIR=$(ROOT)/tools/routed_repair.tcl
 
 # ----------------------------------------------------------------------------
@@ -59,8 +63,18 @@ $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
 $(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
-$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(ROOT)/tools/routed_repair.tcl $(LAYOUT_SCENES)))
-$(eval $(call layout_stage,9_final,finish,$(LAYOUT_DIR)/8_route.odb $(FLOW_DIR)/finish.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(ROOT)/tools/routed_repair.tcl $(RCX_MAX_RULES) $(LAYOUT_SCENES)))
+
+# OpenROAD's antenna check of the routed DEF, whose list the finish stage reads
+$(LAYOUT_DIR)/reports/8_route_antenna.rpt: $(LAYOUT_DIR)/8_route.def $(FLOW_DIR)/antenna_list.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@rm -f $@
+	cd $(ROOT) && env $(LAYOUT_ENV) $(OPENROAD) -exit $(FLOW_DIR)/antenna_list.tcl \
+	    > $(LAYOUT_DIR)/logs/8_route_antenna.log 2>&1 \
+	    || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/8_route_antenna.log | head -5; exit 1; }
+	@grep -E 'ANT-000[12]' $(LAYOUT_DIR)/logs/8_route_antenna.log
+
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/reports/8_route_antenna.rpt $(FLOW_DIR)/finish.tcl $(LAYOUT_SCENES)))
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -10,4 +10,5 @@ repair_routed_timing \
     -setup_margin $route(routed_setup_margin) \
     -hold_margin  $route(routed_hold_margin) \
     -extract_args [list -ext_model_file $::env(RXM_RCX_RULES)] \
-    -hold_args    [list -max_buffer_percent $cts(hold_buffer_percent)]
+    -hold_args    [list -max_buffer_percent $cts(hold_buffer_percent)] \
+    -design_args  [list -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) -case_ports]

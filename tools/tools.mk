@@ -24,8 +24,11 @@ KIT_REF   := $(PDK_ROOT)/sky130A/libs.ref
 LIB_SLOW  := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST  := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYP   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-TECH_LEF  := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF  := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The platform's LEFs, which sign-off reads too. The kit's cell LEF gives the
+# diode a gate area besides its diffusion, so the router's antenna check
+# passed nets that sign-off failed (runs R3 and R4).
+TECH_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib)
