@@ -190,3 +190,21 @@ proc place_near {inst x y} {
     }
     fail "no free site near $x $y for [$inst getName]"
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Fixes the buffer of a port on the core edge beside its pin, so that the wire
+# from the pin to a gate stays short.
+proc fix_port_buffer {bterm inst} {
+    global floorplan
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [microns [$pin xCenter]]
+    set y [microns [$pin yCenter]]
+    set inset [expr {$floorplan(halo) + 2.0}]
+    set x [expr {max([microns [$core xMin]] + $inset, min([microns [$core xMax]] - $inset - 5.0, $x))}]
+    set y [expr {max([microns [$core yMin]] + $inset, min([microns [$core yMax]] - $inset - 3.0, $y))}]
+    place_near $inst $x $y
+}

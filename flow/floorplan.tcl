@@ -39,11 +39,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+# The outline was computed from the frozen netlist at the starting
+# utilization and aspect of the specification, and is now fixed. The sizes
+# that the present netlist would give are reported beside it.
 set core_area  [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 set sites      [expr {round(sqrt($core_area * $floorplan(aspect)) / $site_width)}]
 set rows       [expr {round(sqrt($core_area / $floorplan(aspect)) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+note [format "%-28s %12d x %d" "sites x rows from netlist" $sites $rows]
+note [format "%-28s %12d x %d" "sites x rows, frozen" $floorplan(core_sites) $floorplan(core_rows)]
+set core_width [expr {$floorplan(core_sites) * $site_width}]
+set core_height [expr {$floorplan(core_rows) * $row_height}]
 
 set margin_x   [expr {ceil($floorplan(die_margin) / $site_width) * $site_width}]
 set margin_y   [expr {ceil($floorplan(die_margin) / $row_height) * $row_height}]
@@ -335,6 +340,31 @@ foreach bterm [$block getBTerms] {
         fail "port [$bterm getName] has no pin"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets its own buffer, fixed beside its pin. Placed by
+# the placer in the band, such buffers left long met4 wires from the pins
+# that broke the antenna rule (run R2). Ports that nothing reads or drives
+# yet (the scan ports) get theirs when the chains are stitched. The buffers
+# come in at the die edge and are moved onto the core rows.
+buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            fix_port_buffer $bterm $inst
+            incr port_buffers
+        }
+    }
+}
+note [format "%-28s %12d" "port buffers" $port_buffers]
 
 source [file join [file dirname [info script]] scan_replace.tcl]
 

@@ -26,10 +26,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-# Every switching port gets its own buffer, so that no outside wire meets the
-# logic and a long net from a pin starts at a driver.
-buffer_ports -inputs -outputs
-
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 global_connect

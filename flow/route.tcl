@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 foreach name {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $name $route($name)
 }
-set_placement_padding -masters $kit(tie) -left 1 -right 1
+set_placement_padding -masters $kit(padded) -left 1 -right 1
 
 # A few tracks of overflow are left to the detailed router, which has the
 # held-back capacity; the count goes into the stage's log.
@@ -61,9 +61,9 @@ if {[info exists ::env(RXM_ROUTED_REPAIR)]} {
 # ----------------------------------------------------------------------------
 # Antennas on the detailed routes
 # ----------------------------------------------------------------------------
-# The sign-off check reads a few long met4 nets up to 1% over their limit
-# where the router reads them just under it (run R1), so the routed nets are
-# repaired once more with a margin and routed again.
+# The sign-off check reads a few long met4 nets 1 to 4% over their limit
+# where the router reads them under it (runs R1 and R3), so the routed nets
+# are repaired once more with a wide margin and routed again.
 repair_antennas $kit(diode) -ratio_margin $route(routed_antenna_margin)
 detailed_placement
 global_connect

@@ -230,6 +230,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $report
 
+# The scan ports join the logic only here, so each gets its buffer beside
+# its pin now, as the floorplan gave the other ports theirs (run R2).
+for {set chain 0} {$chain < 8} {incr chain} {
+    foreach name {scan_in scan_out} {
+        set bterm [$block findBTerm "$name\[$chain\]"]
+        set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $kit(port_buffer) \
+            -buffer_name ${name}_buffer -net_name ${name}_buffer]
+        fix_port_buffer $bterm [$block findInst [get_name $buffer]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Placement and repair of the new nets
 # ----------------------------------------------------------------------------

@@ -6,8 +6,10 @@
 # Kit
 # ----------------------------------------------------------------------------
 set kit_root                $::env(PDK_ROOT)/sky130A/libs.ref
-set kit(tech_lef)           $kit_root/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set kit(cell_lef)           $kit_root/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The platform's LEFs, which sign-off reads: the kit's cell LEF gives the
+# diode a gate area, which hides antenna violations from the router.
+set kit(tech_lef)           $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+set kit(cell_lef)           $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 # the macros' LEFs with a gate area on each input, made by the build
 set kit(macro_lefs)         $::env(RXM_MACRO_LEFS)
 set kit(slow_lib)           $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -16,7 +18,9 @@ set kit(platform)           $::env(FLOW_HOME)/platforms/sky130hd
 set kit(site)               unithd
 set kit(tap)                sky130_fd_sc_hd__tapvpwrvgnd_1
 set kit(tie)                sky130_fd_sc_hd__conb_1
+set kit(padded)             {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set kit(diode)              sky130_fd_sc_hd__diode_2
+set kit(port_buffer)        sky130_fd_sc_hd__buf_2
 set kit(fillers)            {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set kit(dont_use)           {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell}
 set kit(threads)            8
@@ -27,6 +31,9 @@ set kit(threads)            8
 set floorplan(utilization)  0.46
 set floorplan(aspect)       1.6
 set floorplan(die_margin)   10.0
+# outline frozen with the RTL: 3284.86 x 2053.60 um of core
+set floorplan(core_sites)   7141
+set floorplan(core_rows)    755
 set floorplan(bank_master)  sky130_sram_2kbyte_1rw1r_32x512_8
 set floorplan(store_master) sky130_sram_1kbyte_1rw1r_32x256_8
 set floorplan(bank_pattern) {g_bank\\?\[([0-9]+)\\?\]}
@@ -87,7 +94,7 @@ set route(met4)             0.2
 set route(setup_margin)     0.05
 set route(hold_margin)      0.1
 set route(antenna_margin)   30
-set route(routed_antenna_margin) 10
+set route(routed_antenna_margin) 40
 set route(routed_rounds)    3
 set route(routed_setup_margin) 0.0
 set route(routed_hold_margin)  0.05
