@@ -18,10 +18,13 @@ the output stream sit at the east end. The APB port enters on the north edge
 and the core clock on the south edge, both through a channel between the two
 pairs of banks in each row.
 
-Every size below is derived from the synthesized netlist by the floorplan
-script, which finds the macros, gates and pin drivers by query. The figures
-are those of the present RTL, synthesized with 16 matched-filter taps a cycle
-(run G4), and they are recomputed when the outline is frozen with the RTL.
+Every size below was derived from the synthesized netlist by the floorplan
+script, which finds the macros, gates and pin drivers by query. The outline
+was computed from the netlist of the frozen RTL, synthesized with 16
+matched-filter taps a cycle, and is now fixed in the flow's settings as a
+number of sites and rows. The floorplan stage still reports the size that
+the present netlist would give, and the layout check holds the starting
+utilization of the frozen outline to 46%.
 
 2. Outline
 ==========
@@ -37,13 +40,14 @@ margin of about 10 um on each side for the pins. The values are listed below.
    ===============================  ==================  ==========================================
    Quantity                         Value               Derivation
    ===============================  ==================  ==========================================
-   Synthesized cell area            634,202.0 um2       51,898 cells, 13,569 of them registers
+   Synthesized cell area            634,202.0 um2       51,788 cells, 13,569 of them registers
    Macro area                       2,467,020.3 um2     8 x 683.10 x 416.54 + 479.78 x 397.50
    Core area                        6,744,844 um2       (cells + macros) / 0.46, rounded to rows
    Core                             3284.40 x 2053.60   7,140 sites by 755 rows
    Aspect                           1.599               width over height
    Starting utilization             45.98%              (cells + macros) / core
    Die                              3304.64 x 2075.36   core + 10.12 um (x) and 10.88 um (y)
+   Die area                         6,858,317.7 um2     fixed at RTL freeze
    ===============================  ==================  ==========================================
 
 3. Macros
@@ -174,6 +178,13 @@ banks.
                           scan_out
    ======  =====  ======  =========================================================
 
+Every switching port except the clocks has its own buffer, fixed on the core
+edge beside its pin before global placement, so that no wire from a pin runs
+far to a gate. The scan ports get theirs when the chains are stitched. When
+the placer was left to place these buffers, ten APB input nets ran over 1 mm
+of met4 from the north pins into the band and broke the antenna rule (run
+R2).
+
 6. Power Grid
 =============
 
@@ -233,8 +244,11 @@ present netlist are listed below.
    7      pclk      415     scan_in[7], scan_out[7]
    =====  ========  ======  ==========================
 
-After stitching, the new nets are placed again and scan_en gets its buffer
-tree from the electrical repair.
+After stitching, each scan port gets a buffer beside its pin, the new nets
+are placed again and scan_en gets its buffer tree from the electrical repair.
+A gate-level simulation of the routed netlist shifts a pseudo-random sequence
+through all eight chains and checks each chain's length at its output
+(``tb/gates``).
 
 8. Placement
 ============

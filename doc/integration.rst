@@ -13,16 +13,16 @@ The receiver is one hard macro, ``rxm``, placed four times on the measurement
 ASIC, once for each test port. Each copy has its own sample input, output
 stream, APB port and clocks, and shares nothing with the other copies. The
 chip team receives one LEF abstract, one timing model for each corner, the
-GDS, the routed netlist, the constraints of both modes and the cell-list
-script. The views come from the routed block and are not available yet; the
-figures below come from the placed block of run G4 and will be restated from
-the routed block.
+GDS, the routed netlist, the constraints and the cell-list script. The views
+come from the routed block (``make views``, section 6). The figures below are
+those of the routed block of run R6.
 
 2. Outline and Pins
 ===================
 
-The block is a rectangle of about 3,305 x 2,075 um (aspect 1.6). Its pins lie
-on met2 and met3 on the four edges, grouped by interface, as listed below.
+The block is a rectangle of 3,305.10 x 2,075.36 um (6,859,272 um2, aspect
+1.6), fixed at RTL freeze. Its pins lie on met2 and met3 on the four edges,
+grouped by interface, as listed below.
 
 .. table:: Pin edges
 
@@ -39,9 +39,12 @@ on met2 and met3 on the four edges, grouped by interface, as listed below.
    =====  ======================================================  ==============
 
 The sample source should sit west of the block and the demapper east of it.
-Signals inside the block use met1 to met4, so chip-level routing may cross
-the block on met5 only between the block's own met5 straps, which carry its
-supplies.
+Signals inside the block use met1 to met4 and its supplies met5. The LEF
+abstract blocks every layer from met1 to met5 over the whole block, so chip
+routing goes around it and joins it only at its pins and its met5 straps. The
+abstract states no antenna values, so the chip's nets into the block's pins
+should be checked with an antenna area behind each pin, as was done for the
+SRAMs inside the block.
 
 3. Power
 ========
@@ -81,3 +84,37 @@ to 5 hold the clk_core flops (about 2,160 each), chain 6 the clk_smp flops
 (210) and chain 7 the pclk flops (415). No chain crosses a clock domain, so the
 chains need no lockup latch. Each chain runs from ``scan_in[k]`` to
 ``scan_out[k]``, with 20 ns of the 50 ns scan period allowed on each side.
+
+6. Hand-off Views
+=================
+
+The views are written from the final layout stage by ``make views`` into
+``build/handoff`` and checked by ``make views-check``. Each timing model is
+written in a session with only its own corner's Liberty loaded, because with
+several corners loaded the fast model takes the slow clock-to-output and
+hides hold misses at the top. The models' constraints have no driving cell,
+so no arc includes one. The files are listed below.
+
+.. table:: Hand-off views
+
+   ===================================  ======================================================  ========
+   File                                 View                                                    Corner
+   ===================================  ======================================================  ========
+   ``rxm.gds``                          layout with the kit's cells and SRAMs merged, pins      none
+                                        also on datatype 20
+   ``rxm.lef``                          abstract, every layer from met1 to met5 blocked         none
+   ``rxm.v``                            routed netlist without fill cells                       none
+   ``rxm.sdc``                          functional constraints as applied to the routed block   none
+   ``rxm_ss_100C_1v60.lib``, ``.spef``  timing model and parasitics, maximum RC                 slow
+   ``rxm_tt_025C_1v80.lib``, ``.spef``  timing model and parasitics, nominal RC                 typical
+   ``rxm_ff_n40C_1v95.lib``, ``.spef``  timing model and parasitics, minimum RC                 fast
+   ``approved_cells.txt``               approved cell list, from ``scripts/cell_list.py``       none
+   ===================================  ======================================================  ========
+
+The SRAM views are typical only, so every figure of the models that depends
+on the macros is an estimate. The timing model leaves out exceptions that
+name inner pins (``-through`` and ``-to``), so it may be tighter than the
+block. The hand-off SDC names inner register pins as clock references for
+the port budgets and serves the block netlist, not the chip. Only the
+functional mode is written. The shift mode's constraints are
+``constraints/rxm_shift.sdc``.
