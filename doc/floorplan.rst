@@ -40,14 +40,14 @@ margin of about 10 um on each side for the pins. The values are listed below.
    ===============================  ==================  ==========================================
    Quantity                         Value               Derivation
    ===============================  ==================  ==========================================
-   Synthesized cell area            634,202.0 um2       51,788 cells, 13,569 of them registers
+   Synthesized cell area            634,760.0 um2       51,769 cells, 13,569 of them registers
    Macro area                       2,467,020.3 um2     8 x 683.10 x 416.54 + 479.78 x 397.50
-   Core area                        6,744,844 um2       (cells + macros) / 0.46, rounded to rows
-   Core                             3284.40 x 2053.60   7,140 sites by 755 rows
-   Aspect                           1.599               width over height
+   Core area                        6,745,789 um2       (cells + macros) / 0.46, rounded to rows
+   Core                             3284.86 x 2053.60   7,141 sites by 755 rows
+   Aspect                           1.600               width over height
    Starting utilization             45.98%              (cells + macros) / core
-   Die                              3304.64 x 2075.36   core + 10.12 um (x) and 10.88 um (y)
-   Die area                         6,858,317.7 um2     fixed at RTL freeze
+   Die                              3305.10 x 2075.36   core + 10.12 um (x) and 10.88 um (y)
+   Die area                         6,859,272.3 um2     fixed at RTL freeze
    ===============================  ==================  ==========================================
 
 3. Macros
