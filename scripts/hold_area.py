@@ -15,7 +15,7 @@ def read_sizes(paths):
     for path in paths:
         text = open(path, encoding="ascii", errors="replace").read()
         for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
     return sizes
