@@ -24,7 +24,7 @@ LAYOUT_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_SDC) $(
                 $(SRAM_FLOW_LEFS) $(PLATFORM_FILES)
 
 # inputs of the stages from the clock tree on, which time both modes and corners
-LAYOUT_SCENES = $(FLOW_DIR)/corners.tcl $(LIB_FAST) $(SDC_SHIFT) $(SDC_CROSSINGS)
+LAYOUT_SCENES = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_enable.sdc $(LIB_FAST) $(SDC_SHIFT) $(SDC_CROSSINGS)
 
 LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
              RXM_NETLIST=$(LAYOUT_NETLIST) \
