@@ -85,7 +85,7 @@ picture: $(PICTURE)
 # ----------------------------------------------------------------------------
 CASES_DIR  := tests/cases
 MODEL_DIR  := $(BUILD)/model
-CASE_NAMES := $(filter-out cell_list layout,$(notdir $(wildcard $(CASES_DIR)/*)))
+CASE_NAMES := $(filter-out cell_list layout hold_area,$(notdir $(wildcard $(CASES_DIR)/*)))
 
 .PHONY: cases model-check cases-check
 

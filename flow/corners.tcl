@@ -6,6 +6,8 @@
 # is then mended with the rest, since a chain link has no logic between its
 # flops. The macros have a typical view only, which serves both corners.
 
+set flow_dir [file dirname [file normalize [info script]]]
+
 proc load_scenes {name} {
     global kit layout_dir floorplan
     set_thread_count $kit(threads)
@@ -41,7 +43,8 @@ proc load_scenes {name} {
 # warning while the modes are read stops the flow. The note that a mode has
 # several scenes comes with every read once the scenes exist.
 proc read_modes {} {
-    foreach {mode sdc} [list func $::env(RXM_SDC) shift $::env(RXM_SHIFT_SDC)] {
+    set scan_enable [file join $::flow_dir scan_enable.sdc]
+    foreach {mode sdc} [list func $::env(RXM_SDC) shift $::env(RXM_SHIFT_SDC) shift $scan_enable] {
         tee -variable sdc_log [list read_sdc -mode $mode $sdc]
         regsub -all -line {^.*STA-1556.*$} $sdc_log {} sdc_log
         if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $sdc_log line]} {
