@@ -91,6 +91,20 @@ $(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
 	    || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/picture_large.png -resize 1000x -colors 64 -strip $@
 
+# the routed block, with its signal wires
+ROUTED_PICTURE ?= $(ROOT)/doc/layout_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/9_final.def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(LAYOUT_DIR)/9_final.def \
+	    RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" RXM_PICTURE_ROUTED=1 \
+	    RXM_PICTURE=$(LAYOUT_DIR)/picture_routed_large.png RXM_PICTURE_WIDTH=4000 \
+	    $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
+	convert $(LAYOUT_DIR)/picture_routed_large.png -resize 1000x -colors 64 -strip $@
+
 # ----------------------------------------------------------------------------
 # Congestion picture
 # ----------------------------------------------------------------------------
