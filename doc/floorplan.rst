@@ -286,3 +286,73 @@ A layout check holds the placed design and these settings to the targets of
 this section: starting utilization, aspect, macro orientations and pairs,
 store position, halos and blockages, bank registers, pin edges and layers,
 routing layers, scan replacement, chains and their domains.
+
+9. Clock Trees
+==============
+
+The trees are built after detailed placement with the clock buffers of the
+approved list (clkbuf_2, clkbuf_4 and clkbuf_8, clkbuf_8 at the roots), a
+skew bound of 0.2 ns and a slew aim of 0.2 ns at the slow corner, which keeps
+register clock pins under the 150 ps of the typical corner (run R1 without
+the aim: 157 ps). clk_core enters at the south channel, and its root feeds
+the twelve root gates beside it and the free branch. Each gated branch is
+balanced against the free branch by the tree builder.
+
+In scan shift one tester clock drives all three clock ports, and the port
+budgets count from the mean arrival over every register. The sample and APB
+trees are much shorter than the core's (1.5 ns against 4.8 ns at the slow
+corner), so the clock-tree stage puts a chain of clkbuf_4 at the root of
+each until its mean arrival is within one buffer delay of the core's. Without
+it the APB registers stood 3.8 ns ahead of the mean in shift, beyond the
+allowance of 1.5 ns, and hold repair padded the APB outputs (run R1).
+
+The project's clock report (``make clock-report``) gives each branch's
+insertion delay and skew at the slow and fast corners, with parasitics
+estimated from the placement, and fails when a branch's mean arrival is more
+than 0.25 ns (2% of the core period) from its clock's. The figures of run R8
+are listed below.
+
+.. table:: Clock branches, run R8, slow corner
+
+   ============================  =====  ============  ============  ================
+   Branch                        Sinks  Mean (ns)     Skew (ns)     Offset (ns)
+   ============================  =====  ============  ============  ================
+   clk_core free                 205    4.830         0.118         +0.009
+   clk_core analysis gate        7357   4.819         0.025         -0.002
+   clk_core matched-filter gate  3135   4.820         0.027         -0.001
+   clk_core sample gate          1637   4.816         0.037         -0.004
+   clk_core store gate           124    4.831         0.267         +0.010
+   clk_core bank gates, each     63     4.80 to 4.95  0.05 to 0.28  -0.017 to +0.126
+   clk_core, all sinks           12962  4.821         0.365
+   clk_smp                       210    4.703         0.065
+   pclk                          415    4.696         0.014
+   ============================  =====  ============  ============  ================
+
+At the fast corner the core's mean arrival is 1.83 ns and its skew 0.18 ns.
+The sign-off run measures port-register skew and clock slew on extracted
+parasitics; its figures are in the README.
+
+10. Timing Repair, Routing and Fill
+===================================
+
+From the clock tree on, repair sees four scenes: the functional and the
+shift constraints, each at the slow and the fast corner. In the flow's shift
+mode ``scan_en`` is left free, so that the timer computes slew on its buffer
+tree (under case analysis in both modes, repair had sized that tree down to
+2.4 ns of slew in run R7). Hold repair keeps 0.1 ns in hand at the tree and
+after global routing, and adds buffers only from the approved list.
+
+Routing uses met1 to met4, with the capacity held back that section 8
+gives. Antennas are repaired with diodes on the global routes (margin 30%)
+and once more on the detailed routes (margin 40%). The router then repairs
+setup, hold, slew and load on its own extraction with the kit's maximum
+rules. OpenROAD's antenna check of the routed DEF names any pin still over a
+limit, and the finishing stage gives such a pin two diodes and routes it
+again. The flow reads the platform's LEFs, as sign-off does. With the kit's
+cell LEF, which gives the diode a gate area, both the router and OpenROAD
+read antenna ratios low and eight met4 nets failed at sign-off (runs R3 and
+R4).
+
+The finishing stage fills the rows with fill cells. Tie cells and and2_0
+cells keep one free site on each side at every legalization, because either
+one beside some cells breaks the implant spacing rule npc.2 (run R2).

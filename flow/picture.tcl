@@ -16,12 +16,17 @@ set options {}
 foreach {control visible} {
     Nets/Power                        false
     Nets/Ground                       false
-    Layers/met4                       false
     Layers/met5                       false
     Layers/via4                       false
     Instances/Physical/Welltap        false
+    {Instances/Physical/Fill cell}    false
 } {
     lappend options -display_option [list $control $visible]
+}
+
+# a placed stage has no signal wires, and met4 holds only the straps there
+if {![info exists ::env(RXM_PICTURE_ROUTED)]} {
+    lappend options -display_option [list Layers/met4 false]
 }
 
 save_image -width $::env(RXM_PICTURE_WIDTH) {*}$options $::env(RXM_PICTURE)
