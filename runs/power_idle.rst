@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. power_idle.rst : armed-idle against full-analysis power, runs W1 and W2
+.. power_idle.rst : armed-idle against full-analysis power, runs W1 to W3
 .. ----------------------------------------------------------------------------
 
-=====================================
-Runs W1 and W2: Idle Power Ratio
-=====================================
+=========================================
+Runs W1 to W3: Idle Power Ratio
+=========================================
 
 1. Measurement
 ==============
@@ -54,14 +54,17 @@ line flops are most of the sample branch.
 
 .. table:: Idle power ratio
 
-   =======================  ==============  ==============
-   Figure                   W1 (R2)         W2 (R7)
-   =======================  ==============  ==============
-   parasitics               estimated       typical SPEF
-   idle, standard cells     10.53 mW        8.80 mW
-   full, standard cells     65.85 mW        72.20 mW
-   ratio                    16.0%           12.2%
-   =======================  ==============  ==============
+   =======================  ==============  ==============  ==============
+   Figure                   W1 (R2)         W2 (R7)         W3 (R8)
+   =======================  ==============  ==============  ==============
+   parasitics               estimated       typical SPEF    typical SPEF
+   idle, standard cells     10.53 mW        8.80 mW         8.82 mW
+   full, standard cells     65.85 mW        72.20 mW        72.21 mW
+   ratio                    16.0%           12.2%           12.2%
+   =======================  ==============  ==============  ==============
+
+Run W3 repeated the measurement on the netlist of run R8, the run of record,
+with ``make own-checks``: 12.21%.
 
 The macros take 2.36 mW in idle and 38.5 mW in full analysis from their
 Liberty, which is typical only, so these figures are estimates.

@@ -16,8 +16,8 @@ PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ASSIGN   = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 
 FLOP      = re.compile(r"__s?e?df\w+_\d+$")
-BUFFER    = re.compile(r"__(buf|clkbuf)_\d+$")
-INVERTER  = re.compile(r"__(inv|clkinv)_\d+$")
+BUFFER    = re.compile(r"__(buf|clkbuf|clkdlybuf4s\d+)_\d+$")
+INVERTER  = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 OUTPUTS   = ("Q", "Q_N", "X", "Y")
 RESET_PIN = {"RESET_B": "1'b1", "SET_B": "1'b1"}
 
@@ -51,7 +51,10 @@ class Netlist:
         return bool(FLOP.search(self.instances[name]["cell"]))
 
     def chain(self, scan_input):
-        """Flops of the chain that starts at a scan input, in shift order."""
+        """Flops of the chain that starts at a scan input, in shift order.
+
+        Buffers without a connected output (antenna loads) end a branch.
+        """
         order = []
         pending = [scan_input]
         while pending:
@@ -61,9 +64,9 @@ class Netlist:
                 if pin == "SCD" and self.is_flop(name):
                     order.append(name)
                     pending.append(self.instances[name]["pins"]["Q"])
-                elif pin == "A" and BUFFER.search(cell):
+                elif pin == "A" and BUFFER.search(cell) and "X" in self.instances[name]["pins"]:
                     pending.append(self.instances[name]["pins"]["X"])
-                elif pin == "A" and INVERTER.search(cell):
+                elif pin == "A" and INVERTER.search(cell) and "Y" in self.instances[name]["pins"]:
                     pending.append(self.instances[name]["pins"]["Y"])
         return order
 
