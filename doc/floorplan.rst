@@ -339,7 +339,10 @@ From the clock tree on, repair sees four scenes: the functional and the
 shift constraints, each at the slow and the fast corner. In the flow's shift
 mode ``scan_en`` is left free, so that the timer computes slew on its buffer
 tree (under case analysis in both modes, repair had sized that tree down to
-2.4 ns of slew in run R7). Hold repair keeps 0.1 ns in hand at the tree and
+2.4 ns of slew in run R7). Its paths there keep no hold check, because the
+tester changes ``scan_en`` only with the clock stopped between shift and
+capture. This constraint is the flow's alone (``flow/scan_enable.sdc``).
+Sign-off holds ``scan_en`` at 0 or 1 by case analysis in each mode. Hold repair keeps 0.1 ns in hand at the tree and
 after global routing, and adds buffers only from the approved list.
 
 Routing uses met1 to met4, with the capacity held back that section 8
