@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # antenna_list.tcl : antenna check of the routed DEF by OpenROAD
 # ----------------------------------------------------------------------------
-# The router's own check passes a few long met4 nets that OpenROAD's check,
-# which sign-off uses, reads 1 to 4% over their limit (runs R3 and R4). This
-# step lists those nets for the finishing stage, which gives them diodes.
+# The router's antenna check and OpenROAD's, which sign-off uses, disagreed
+# on eight met4 nets while the flow read the kit's cell LEF (runs R3 and R4).
+# This step lists whatever OpenROAD's check still finds on the routed DEF,
+# and the finishing stage gives those pins diodes.
 
 source [file join [file dirname [info script]] settings.tcl]
 

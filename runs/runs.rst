@@ -15,21 +15,41 @@ placement. Each run has a record in the file named.
 
 .. table:: Runs
 
-   ===  =======  ============================================  ============  ========  ========  ====  ========  ===  ==========  ==========================
-   Run  Commit   Change                                        Stage         WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
-   ===  =======  ============================================  ============  ========  ========  ====  ========  ===  ==========  ==========================
-   S1   9e15c07  first synthesis, 32 taps a cycle              synthesis     +0.29 e   .         .     .         .    645,128     synth_sizing.rst
-   S2   9e15c07  16 taps a cycle                               synthesis     +0.12 e   .         .     .         .    634,202     synth_sizing.rst
-   S3   9e15c07  64 taps a cycle                               synthesis     +0.27 e   .         .     .         .    659,852     synth_sizing.rst
-   P0   9e15c07  first layout of the full netlist              floorplan     stopped   .         .     .         .    .           place_p0_unconstrained.rst
-   P1   bddc530  sample reset synchronized from a register     detail        +0.457    0.000     .     .         .    847,520     place_p1.rst
-   G1   8a3e088  global-route stage, density 0.55              global route  +0.245    0.000     .     60        .    845,111     groute_g1.rst
-   G2   f9a69bc  routability-driven placement                  global route  +0.458 p  0.000     .     55        .    .           groute_g2_g4.rst
-   G3   f9a69bc  density target 0.45                           global route  +0.430 p  0.000     .     10        .    .           groute_g2_g4.rst
-   G4   8c283a6  density target 0.40                           global route  +0.311    0.000     .     1         .    855,419     groute_g2_g4.rst
-   N1   8c283a6  bench on the synthesized and placed netlists  gate-level    .         .         .     .         .    .           gatesim_n1.rst
-   ===  =======  ============================================  ============  ========  ========  ====  ========  ===  ==========  ==========================
+   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
+   Run  Commit   Change                                        Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
+   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
+   S1   9e15c07  first synthesis, 32 taps a cycle              synthesis     +0.29 e   .         .       .         .    645,128     synth_sizing.rst
+   S2   9e15c07  16 taps a cycle                               synthesis     +0.12 e   .         .       .         .    634,202     synth_sizing.rst
+   S3   9e15c07  64 taps a cycle                               synthesis     +0.27 e   .         .       .         .    659,852     synth_sizing.rst
+   P0   9e15c07  first layout of the full netlist              floorplan     stopped   .         .       .         .    .           place_p0_unconstrained.rst
+   P1   bddc530  sample reset synchronized from a register     detail        +0.457    0.000     .       .         .    847,520     place_p1.rst
+   G1   8a3e088  global-route stage, density 0.55              global route  +0.245    0.000     .       60        .    845,111     groute_g1.rst
+   G2   f9a69bc  routability-driven placement                  global route  +0.458 p  0.000     .       55        .    .           groute_g2_g4.rst
+   G3   f9a69bc  density target 0.45                           global route  +0.430 p  0.000     .       10        .    .           groute_g2_g4.rst
+   G4   8c283a6  density target 0.40                           global route  +0.311    0.000     .       1         .    855,419     groute_g2_g4.rst
+   N1   8c283a6  bench on the synthesized and placed netlists  gate-level    .         .         .       .         .    .           gatesim_n1.rst
+   R1   a0b3f5f  first clock tree, route and fill              sign-off      +0.794    0.000     -0.032  1         0 r  816,320     route_r1.rst
+   R2   7bff561  port buffers, antennas on detailed routes     sign-off      +0.661    0.000     +0.039  .         3    816,038     route_r2_r8.rst
+   R3   a3db3db  port buffers at the pins, max-RC repair       sign-off      +0.661    0.000     +0.014  .         .    .           route_r2_r8.rst
+   R4   a3db3db  antenna margin 40% on detailed routes         sign-off      .         .         .       .         .    .           route_r2_r8.rst
+   R5   643c257  FIFO entries on the analysis branch           final         +0.75 f   0.000     .       .         0 r  .           route_r2_r8.rst
+   R6   7320dc1  platform LEFs, frozen outline                 sign-off      +0.52 f   0.000     .       .         0 r  .           route_r2_r8.rst
+   R7   c5ed6cb  and2_0 padding                                sign-off      pass      0.000     pass    .         .    .           route_r2_r8.rst
+   R8   78e67d2  scan enable free in the flow's shift mode     sign-off      +0.598    0.000     +0.065  18        0    826,722     route_r2_r8.rst
+   W1   7bff561  idle power ratio on R2's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W2   c5ed6cb  idle power ratio on R7's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W3   78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
+   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
 assumed clock tree and port buffers, and "p" the slack with placement
-parasitics where the global route's slack was not taken.
+parasitics where the global route's slack was not taken. From R1 on, WNS,
+TNS and hold are the sign-off command's (extracted parasitics, worst over
+both modes and three corners), "f" marks the router's own figure where
+sign-off did not time the run, and "r" a DRC count of the router's checker
+where the decks did not run. Overflow is the routing stage's global route,
+in tracks over the held-back capacity, all with raw tracks free. Area is the
+sign-off command's cell area without taps and fill. The idle power ratio is
+16.0% in W1 and 12.2% in W2 and W3. R8 is the run of record: its full
+sign-off run gave SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures
+(``runs/excerpts/r8_signoff.txt``).

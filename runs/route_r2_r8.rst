@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. route_r2_r7.rst : routed runs R2 to R7, sign-off misses and fixes
+.. route_r2_r8.rst : routed runs R2 to R8, sign-off misses and fixes
 .. ----------------------------------------------------------------------------
 
 ============================================
-Runs R2 to R7: Routed Block to Full Sign-off
+Runs R2 to R8: Routed Block to Full Sign-off
 ============================================
 
 1. Runs
@@ -13,7 +13,8 @@ Each run below took the block from synthesis to the filled route with the
 flow of the commit named, and the sign-off command then judged it, in full
 (R2, R7) or in the groups named. Runs R3 to R6 were made in folders of their
 own (``-D layout=build/layout_rN``) while R2's full sign-off run was still
-reading ``build/layout``.
+reading ``build/layout``. R8 was rebuilt in ``build/layout`` from the same
+commit, and its DEF equalled the one of its own folder byte for byte.
 
 .. table:: Runs and what each decided
 
@@ -32,7 +33,10 @@ reading ``build/layout``.
         + edits  diodes for OpenROAD's antenna list               finds no violation
    R6   7320dc1  platform LEFs in the flow, outline of the        antenna: see section 4
                  frozen netlist
-   R7   c5ed6cb  and2_0 padding; the run of record                see runs.rst
+   R7   c5ed6cb  and2_0 padding                                   full run stopped in DRC: electrical failed with
+                                                                  352 pins over the slew limit on the scan_en
+                                                                  tree (section 6); the rest passed
+   R8   78e67d2  scan_en free in the flow's shift mode            full run: SIGNOFF PASS
    ===  =======  ===============================================  ===============================================
 
 2. Structure and Crossings (R2)
@@ -105,24 +109,44 @@ the flow reads the platform's LEFs. The finish stage also gives two diodes
 to each pin that OpenROAD's check of the routed DEF still names; in R5 and
 R6 it named none.
 
-5. Figures
+5. Scan Enable Tree (R7)
+========================
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 352 pins over; worst rebuffer16030/A 2.424 ns
+        (at most 0.75), rebuffer16025/A 2.424 ns (at most 0.75)
+
+Every pin over the limit was on the buffer tree of ``scan_en``, which R3 had
+built of inv_2 to inv_6 and R7 of inv_1 cells. Both modes hold ``scan_en``
+at a constant by case analysis, so the flow's timer computed no slew on that
+tree and repair sized it down for area. The flow's shift mode now leaves
+``scan_en`` free (``flow/scan_enable.sdc``, without a hold check, since the
+tester changes it only with the clock stopped), and R8 passed the electrical
+group with 0 pins over. R7's full run was stopped in its DRC step to start
+R8's; its other groups had passed.
+
+6. Figures
 ==========
 
-The figures of R2 and R3 are listed below; those of the run of record are in
-``runs/runs.rst`` and the README.
+The figures of R2, R3 and R8 are listed below.
 
 .. table:: Runs R2 and R3, sign-off figures
 
-   ============================  ===============  ===============
-   Figure                        R2               R3
-   ============================  ===============  ===============
-   setup slack, func, slow       +0.661 ns        +0.661 ns
-   hold slack, fast              +0.039 ns        +0.014 ns
-   clock slew, typical           127 ps           127 ps
-   port-register skew            0.283 ns         0.154 ns
-   slew pins over the limit      18               0
-   antenna nets                  10               8
-   DRC markers                   3 (npc.2)        not run
-   LVS                           pass             not run
-   placed cells                  65,223           not taken
-   ============================  ===============  ===============
+   ============================  ===============  ===============  ===============
+   Figure                        R2               R3               R8
+   ============================  ===============  ===============  ===============
+   setup slack, func, slow       +0.661 ns        +0.661 ns        +0.598 ns
+   setup slack, shift, slow      not taken        +5.790 ns        +5.602 ns
+   hold slack, fast              +0.039 ns        +0.014 ns        +0.065 ns
+   clock latency, slow (mean)    4.62 ns          4.67 ns          4.54 ns
+   clock slew, typical           127 ps           127 ps           126 ps
+   port-register skew            0.283 ns         0.154 ns         0.159 ns
+   slew pins over the limit      18               0                0
+   antenna nets                  10               8                0
+   DRC markers                   3 (npc.2)        not run          0
+   LVS                           pass             not run          pass
+   static IR drop, worst rail    0.21%            not run          0.21%
+   power, workload, typical      91.7 mW          not run          89.8 mW
+   placed cells                  65,223           not taken        65,473
+   ============================  ===============  ===============  ===============
