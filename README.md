@@ -67,10 +67,10 @@ recorded in [runs/](runs/runs.rst) and the sign-off lines in
 | Analysis latency, full capture | <= 8,600 cycles | 6,609 (upper bound) | bench, R8 full run, 78e67d2 | met |
 | Detect latency | <= 16 cycles | 13 | bench, R8 full run, 78e67d2 | met |
 | Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R8, 78e67d2 | met |
-| Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R8 and CI, 78e67d2 | met |
+| Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R8 (78e67d2) and CI (aa07a02) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants, R8, 78e67d2 | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one (sign-off equiv) | CI and sign-off, 78e67d2 | met |
-| Cell count | about 38,000 placed (ceiling 76,000) | 51,769 synthesized, 65,473 placed without taps and fill | synthesis and sign-off placement, R8, 78e67d2 | open, see below |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one (sign-off equiv) | CI (aa07a02) and sign-off equiv, R8 (78e67d2) | met |
+| Cell count | about 38,000 placed (ceiling 76,000) | 51,760 synthesized, 65,473 placed without taps and fill | synthesis and sign-off placement, R8, 78e67d2 | open, see below |
 
 ## Open items
 
