@@ -202,7 +202,9 @@ power-idle-final: views
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
                  reset-state-case power-idle-case gds-case
 
-# the netlist of the tree alone comes with the clock-tree stage
+# each stage writes its netlist with its database, and the clock-tree stage
+# also the netlist of the tree alone
+$(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_cts.v $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_final.v: $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/7_tree.v: $(LAYOUT_DIR)/7_cts.odb ;
 
 cell-lists: $(CELL_NETLISTS) $(CELL_LIST_OUT)
