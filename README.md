@@ -22,12 +22,14 @@ The full sign-off run of the routed block, `signoff run signoff/rxm.toml
 --record` on the build of commit 78e67d2 (run R8), gave **SIGNOFF PASS**: 29
 checks passed and 5 were not applicable (no frozen design, rebuilt view,
 hardened level or planted fault, and the record was being written). The
-project's own checks passed on the same build (`make own-checks`). That build
-is therefore signed off. `make signoff` as one command from a clean checkout
-was not run; its steps (`make gds`, the sign-off command, `make own-checks`)
-were run one by one on one build. Two project items stay open, listed below:
-the cell count against the plan's estimate, and the global-route check of the
-placement.
+project's own checks passed on the same build (`make own-checks`). `make
+signoff` was then run as one command on a clean clone of commit 24f1235: it
+rebuilt the block to GDS in the same layout, gave SIGNOFF PASS again (the
+lock was not applicable outside the project's tree) and passed every own
+check, in 82 minutes. The block is therefore signed off at that commit.
+Three items stay open, listed below: the cell count against the plan's
+estimate, the global-route check of the placement, and a design review of
+two changes made since the review.
 
 The RTL is frozen at commit 643c257. The outline was computed from that
 netlist at 46% starting utilization and is fixed in the floorplan: a die of
