@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 76000                  # ceiling, twice the planned 38,000
+cells = 76000                  # twice the first estimate of 38,000 cells
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +76,9 @@ max    = 8600
 [[goal]]
 figure = "bench_max_detect_latency_cycles"
 max    = 16
+
+# outline, fixed at RTL freeze: die 3,305.10 x 2,075.36 um
+[[goal]]
+figure = "die_area_um2"
+min    = 6859000
+max    = 6859600
