@@ -23,6 +23,12 @@ set_max_delay $crossing_ns -ignore_clock_latency -from $write_gray_sources -to $
 # The write pointer is asynchronous to the core and needs no hold check.
 set_false_path -hold -from $write_gray_sources -to $write_gray_stages
 
+# The write side's reset level is one bit into its own core synchronizer.
+set write_reset_source [get_pins {u_sample_fifo.u_write_reset.stage2*/CLK}]
+set write_reset_stage  [get_pins {u_sample_fifo.u_sample_reset_sync.stage1*/D}]
+set_max_delay $crossing_ns -ignore_clock_latency -from $write_reset_source -to $write_reset_stage
+set_false_path -hold -from $write_reset_source -to $write_reset_stage
+
 # FIFO words are read only after the synchronized write pointer shows them written.
 set_max_delay $crossing_ns -ignore_clock_latency -from $fifo_words -to $fifo_readers
 # FIFO words need no hold check, since they are held while read.
