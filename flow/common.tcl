@@ -131,8 +131,9 @@ proc check_supplies {} {
 # Fixed cells
 # ----------------------------------------------------------------------------
 # Puts a cell on the free sites nearest to a point and fixes it there,
-# ahead of global placement. Rows are searched outwards from the point.
-proc place_near {inst x y} {
+# ahead of global placement, with PADDING free sites kept on each side. Rows
+# are searched outwards from the point.
+proc place_near {inst x y {padding 0}} {
     global occupied
     set block [ord::get_db_block]
     if {![info exists occupied]} {
@@ -166,13 +167,15 @@ proc place_near {inst x y} {
             foreach sign {1 -1} {
                 set left [expr {$start + $sign * $step * $pitch}]
                 set right [expr {$left + $width}]
-                if {$left < [$box xMin] || $right > [$box xMax]} {
+                set padded_left [expr {$left - $padding * $pitch}]
+                set padded_right [expr {$right + $padding * $pitch}]
+                if {$padded_left < [$box xMin] || $padded_right > [$box xMax]} {
                     continue
                 }
                 set free 1
                 if {[info exists occupied([$box yMin])]} {
                     foreach span $occupied([$box yMin]) {
-                        if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+                        if {$padded_left < [lindex $span 1] && [lindex $span 0] < $padded_right} {
                             set free 0
                             break
                         }
@@ -182,7 +185,7 @@ proc place_near {inst x y} {
                     $inst setOrient [$row getOrient]
                     $inst setLocation $left [$box yMin]
                     $inst setPlacementStatus FIRM
-                    lappend occupied([$box yMin]) [list $left $right]
+                    lappend occupied([$box yMin]) [list $padded_left $padded_right]
                     return
                 }
             }

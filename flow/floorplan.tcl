@@ -232,9 +232,18 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set gate_x [expr {$gate_x + $gate_width}]
 }
 
-# Each address and mask pin of a macro has its own strong inverter, which
-# stands against the pin and keeps its size.
+# Each switching address pin of a macro has its own strong inverter, which
+# stands against the pin and keeps its size, with a buf_8 behind it. The
+# macro's 40 ps limit is taken between 10 and 90% of the swing, the kit's
+# transitions between 20 and 80%, so the inverter must switch in 30 ps of the
+# kit's measure. It does that at the slow corner only into about 8.5 fF with
+# an input under 50 ps, which a register over a long wire does not give.
+# A mask pin is constant. Its inverter's output would still be timed at 41 ps
+# behind a tie cell (run M1), so the pin gets a tie cell of its own at the
+# pin instead, whose output does not switch.
 set drivers 0
+set predrivers 0
+set ties 0
 foreach inst $macros {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
@@ -251,26 +260,102 @@ foreach inst $macros {
         if {$driver eq "NULL" || [[$driver getMaster] getName] ne $floorplan(driver)} {
             continue
         }
+
+        # the driver's place against the pin, and the place behind it
         set pin [$iterm getBBox]
         set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
         set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
         set width [microns [[$driver getMaster] getWidth]]
         set reach [expr {$floorplan(halo) + $row_height}]
         if {abs([$pin yMin] - [$box yMin]) < [dbu 2]} {
-            place_near $driver [expr {$pin_x - $width / 2}] [expr {$pin_y - $reach}]
+            set place_x [expr {$pin_x - $width / 2}]
+            set place_y [expr {$pin_y - $reach}]
+            set behind_x $place_x
+            set behind_y [expr {$place_y - $row_height}]
         } elseif {abs([$pin yMax] - [$box yMax]) < [dbu 2]} {
-            place_near $driver [expr {$pin_x - $width / 2}] [expr {$pin_y + $reach}]
+            set place_x [expr {$pin_x - $width / 2}]
+            set place_y [expr {$pin_y + $reach}]
+            set behind_x $place_x
+            set behind_y [expr {$place_y + $row_height}]
         } elseif {abs([$pin xMin] - [$box xMin]) < [dbu 2]} {
-            place_near $driver [expr {$pin_x - $floorplan(halo) - $width}] $pin_y
+            set place_x [expr {$pin_x - $floorplan(halo) - $width}]
+            set place_y $pin_y
+            set behind_x [expr {$place_x - $width}]
+            set behind_y $pin_y
         } else {
-            place_near $driver [expr {$pin_x + $floorplan(halo)}] $pin_y
+            set place_x [expr {$pin_x + $floorplan(halo)}]
+            set place_y $pin_y
+            set behind_x [expr {$place_x + $width}]
+            set behind_y $pin_y
         }
+
+        set input [$driver findITerm A]
+        set input_net [$input getNet]
+        set source NULL
+        foreach other [$input_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set source $other
+            }
+        }
+
+        # constant pin: a tie cell of the inverted value in the driver's place
+        if {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq $kit(tie)} {
+            set level [expr {[[$source getMTerm] getName] eq "LO" ? "HI" : "LO"}]
+            set tie_name [regsub {driver$} [$driver getName] {tie}]
+            $input disconnect
+            [$driver findITerm Y] disconnect
+            odb::dbInst_destroy $driver
+            set tie [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $kit(tie)] $tie_name]
+            [$tie findITerm $level] connect $net
+            place_near $tie $place_x $place_y 1
+            set_dont_touch $tie_name
+            set_dont_touch [$net getName]
+            incr ties
+            continue
+        }
+
+        # switching pin: inverter at the pin, buf_8 behind it
+        place_near $driver $place_x $place_y
+        set inner_net [odb::dbNet_create [ord::get_db_block] "[$driver getName]_input"]
+        $input disconnect
+        $input connect $inner_net
+        set buffer_name [regsub {driver$} [$driver getName] {predriver}]
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $floorplan(predriver)] $buffer_name]
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $inner_net
+        place_near $buffer $behind_x $behind_y
+        set_dont_touch $buffer_name
         set_dont_touch [$driver getName]
+        set_dont_touch [$inner_net getName]
         incr drivers
+        incr predrivers
     }
 }
+
+# synthesis ties left without a load
+foreach inst [instances_of $kit(tie)] {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] - 1}]
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
 note [format "%-28s %12d" "root clock gates" [llength $gates]]
-note [format "%-28s %12d" "macro pin drivers" $drivers]
+note [format "%-28s %12d" "macro pin inverters" $drivers]
+note [format "%-28s %12d" "buffers behind them" $predrivers]
+note [format "%-28s %12d" "tie cells at mask pins" $ties]
 
 # ----------------------------------------------------------------------------
 # Blockages

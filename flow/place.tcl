@@ -13,10 +13,14 @@ check_constraints
 # The placer estimates congestion with the capacity that the router will
 # hold back, and spreads the dense arithmetic blocks where the estimate
 # overflows (run G1 overflowed by 60 tracks in the STF detector and the FFT).
+# It swells cells until the demand is at the routing aim of the capacity,
+# short of all of it, because the clock trees and repairs add cells there
+# later (run R8: 15 gcell edges over, in the matched filter's window).
 foreach name {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $name $route($name)
 }
-global_placement -timing_driven -routability_driven -density $place(density)
+global_placement -timing_driven -routability_driven -density $place(density) \
+    -routability_target_rc_metric $place(route_aim)
 
 # each constant load gets its own tie cell beside it
 repair_tie_fanout -separation $place(tie_separation) $kit(tie)/LO

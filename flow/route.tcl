@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] corners.tcl]
 
 load_scenes 7_cts
 check_constraints
+
+# port budgets from the tree's mean arrival, as the clock-tree stage set them
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -17,10 +22,21 @@ foreach name {met1 met2 met3 met4} {
 }
 set_placement_padding -masters $kit(padded) -left 1 -right 1
 
-# A few tracks of overflow are left to the detailed router, which has the
-# held-back capacity; the count goes into the stage's log.
-global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
-    -congestion_report_file $layout_dir/reports/8_route_congestion.rpt
+# Overflow is accepted only so that the congestion report is written. The
+# stage then stops on more than the limit of the settings, because the
+# detailed router takes the held-back capacity for it. The router ends its
+# extra rounds with one or two edges one track over in every run since O4,
+# each with raw tracks free, so the limit is two.
+tee -variable route_log [list global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
+    -congestion_report_file $layout_dir/reports/8_route_congestion.rpt]
+set table [string range $route_log [string first "Final congestion report" $route_log] end]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $table -> overflow]} {
+    fail "no total in the router's congestion table"
+}
+puts [format "%-28s %12d" "global route overflow" $overflow]
+if {$overflow > $route(overflow_limit)} {
+    fail "global route overflows on $overflow gcell edges, see $layout_dir/reports/8_route_congestion.rpt"
+}
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
@@ -51,12 +67,6 @@ detailed_route \
     -bottom_routing_layer met1 \
     -top_routing_layer    met4 \
     -verbose              1
-
-# Timing repair on the extracted routes is the router's own step, which the
-# build names as a hook.
-if {[info exists ::env(RXM_ROUTED_REPAIR)]} {
-    source $::env(RXM_ROUTED_REPAIR)
-}
 
 # ----------------------------------------------------------------------------
 # Antennas on the detailed routes

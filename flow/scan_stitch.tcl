@@ -245,7 +245,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Placement and repair of the new nets
 # ----------------------------------------------------------------------------
 global_connect
-global_placement -incremental -timing_driven -routability_driven -density $place(density)
+global_placement -incremental -timing_driven -routability_driven -density $place(density) \
+    -routability_target_rc_metric $place(route_aim)
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 global_connect
