@@ -10,7 +10,7 @@
 # NETLIST also selects the equivalence check's netlist, whose default is the
 # synthesized one, so the default here is taken only when NETLIST is not given.
 GATES_DIR     := $(BUILD)/gates
-GATES_NETLIST := $(abspath $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/layout/9_final.v))
+GATES_NETLIST := $(abspath $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/layout/10_final.v))
 CHAINS        ?= $(BUILD)/layout/reports/scan_chains.txt
 GATES_CHAINS  := $(abspath $(CHAINS))
 

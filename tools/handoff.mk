@@ -5,7 +5,7 @@
 
 # stage that the views come from; a stage without the clock tree or the
 # routes sets VIEWS_TREE or VIEWS_ROUTED to 0
-VIEWS_STAGE   ?= 9_final
+VIEWS_STAGE   ?= 10_final
 VIEWS_TREE    ?= 1
 VIEWS_ROUTED  ?= 1
 VIEWS_THREADS ?= 4

@@ -63,7 +63,7 @@ $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
 $(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
-$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(ROOT)/tools/routed_repair.tcl $(RCX_MAX_RULES) $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(LAYOUT_SCENES)))
 
 # OpenROAD's antenna check of the routed DEF, whose list the finish stage reads
 $(LAYOUT_DIR)/reports/8_route_antenna.rpt: $(LAYOUT_DIR)/8_route.def $(FLOW_DIR)/antenna_list.tcl
@@ -74,7 +74,8 @@ $(LAYOUT_DIR)/reports/8_route_antenna.rpt: $(LAYOUT_DIR)/8_route.def $(FLOW_DIR)
 	    || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/8_route_antenna.log | head -5; exit 1; }
 	@grep -E 'ANT-000[12]' $(LAYOUT_DIR)/logs/8_route_antenna.log
 
-$(eval $(call layout_stage,9_final,finish,$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/reports/8_route_antenna.rpt $(FLOW_DIR)/finish.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/reports/8_route_antenna.rpt $(FLOW_DIR)/eco.tcl $(ROOT)/tools/routed_repair.tcl $(RCX_MAX_RULES) $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,10_final,finish,$(LAYOUT_DIR)/9_eco.odb $(FLOW_DIR)/finish.tcl $(LAYOUT_SCENES)))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -97,8 +98,8 @@ ROUTED_PICTURE ?= $(ROOT)/doc/layout_routed.png
 .PHONY: picture-routed
 picture-routed: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/9_final.def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
-	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(LAYOUT_DIR)/9_final.def \
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/10_final.def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.tcl
+	cd $(ROOT) && env QT_QPA_PLATFORM=offscreen RXM_PICTURE_DEF=$(LAYOUT_DIR)/10_final.def \
 	    RXM_MACRO_LEFS="$(SRAM_FLOW_LEFS)" RXM_PICTURE_ROUTED=1 \
 	    RXM_PICTURE=$(LAYOUT_DIR)/picture_routed_large.png RXM_PICTURE_WIDTH=4000 \
 	    $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 \
@@ -135,7 +136,7 @@ $(CONGESTION_PICTURE): $(CONGESTION_DATA) $(LAYOUT_DIR)/5_detail.def $(FLOW_DIR)
 # Clock branches
 # ----------------------------------------------------------------------------
 # Insertion delay and skew of each branch, at the slow and the fast corner.
-CLOCK_STAGE ?= 9_final
+CLOCK_STAGE ?= 10_final
 
 .PHONY: clock-report clock-report-case
 clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb

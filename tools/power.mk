@@ -6,15 +6,16 @@
 # Inputs
 # ----------------------------------------------------------------------------
 # NETLIST names the netlist, for example
-#   make power-idle NETLIST=build/layout/9_final.v SPEF=build/layout/9_final.spef
+#   make power-idle NETLIST=build/layout/10_final.v SPEF=build/layout/10_final.spef
 # NETLIST also selects the equivalence check's netlist, whose default is the
 # synthesized one, so the default here is taken only when NETLIST is not given.
 # Without SPEF the parasitics are estimated from the DEF of the same stage.
-POWER_NETLIST := $(abspath $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/layout/9_final.v))
+POWER_NETLIST := $(abspath $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/layout/10_final.v))
 POWER_STAGE   := $(basename $(notdir $(POWER_NETLIST)))
 POWER_DEF     := $(abspath $(if $(DEF),$(DEF),$(basename $(POWER_NETLIST)).def))
 POWER_SPEF    := $(if $(SPEF),$(abspath $(SPEF)))
 POWER_DIR     := $(BUILD)/power/$(POWER_STAGE)
+POWER_REPORT_DIR = $(POWER_DIR)/report_$(POWER_CORNER)
 
 # The limit is the specification's. The trace holds every net of the
 # netlist, so all pins should be annotated: a trace of another netlist or
@@ -40,7 +41,10 @@ POWER_CASES       := $(wildcard $(ROOT)/tests/cases/noise_only/* $(ROOT)/tests/c
 POWER_SIM_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps --threads $(POWER_THREADS)
 
 POWER_LEFS   := $(TECH_LEF) $(CELL_LEF) $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sky130_sram_macros/lef/$(name).lef)
-POWER_LIBS   := $(LIB_TYP) $(SRAM_LIBS)
+# The corner is typical or slow. The macros have a typical view only, so
+# their share is the same estimate at both.
+POWER_CORNER ?= typical
+POWER_LIBS   := $(if $(filter slow,$(POWER_CORNER)),$(LIB_SLOW),$(LIB_TYP)) $(SRAM_LIBS)
 POWER_RC     := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 POWER_LAYOUT := $(if $(POWER_SPEF),$(POWER_SPEF),$(POWER_DEF))
 
@@ -117,14 +121,14 @@ endef
 
 # The netlist, DEF and SPEF are taken as they stand. They are named in the
 # stamp, never as prerequisites, so that no layout stage is rebuilt here.
-$(POWER_DIR)/report.sha256: content_stamp_force
+$(POWER_REPORT_DIR)/report.sha256: content_stamp_force
 	$(call content_stamp,$(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_LEFS) $(POWER_LIBS) $(POWER_RC) $(SDC_FUNC) \
 	    $(SDC_CROSSINGS) $(ROOT)/scripts/power_ratio.tcl,SPEF=$(POWER_SPEF),$(OPENROAD))
 
-$(POWER_DIR)/report/idle.txt: $(POWER_DIR)/idle.vcd $(POWER_DIR)/report.sha256
+$(POWER_REPORT_DIR)/idle.txt: $(POWER_DIR)/idle.vcd $(POWER_REPORT_DIR)/report.sha256
 	$(call power_report,idle,$<,rxm_tb/dut,$(@D))
 
-$(POWER_DIR)/report/analysis.txt: $(POWER_DIR)/analysis.vcd $(POWER_DIR)/report.sha256
+$(POWER_REPORT_DIR)/analysis.txt: $(POWER_DIR)/analysis.vcd $(POWER_REPORT_DIR)/report.sha256
 	$(call power_report,analysis,$<,rxm_tb/dut,$(@D))
 
 # ----------------------------------------------------------------------------
@@ -134,15 +138,15 @@ $(POWER_DIR)/report/analysis.txt: $(POWER_DIR)/analysis.vcd $(POWER_DIR)/report.
 define power_check
 	$(TCLSH) $(ROOT)/scripts/power_check.tcl -limit $(POWER_LIMIT_PCT) -coverage $(POWER_COVERAGE_PCT) \
 	    -idle $(1) -idle-run $(2) -idle-trace $(3) \
-	    -full $(POWER_DIR)/report/analysis.txt -full-run $(POWER_DIR)/workload.log \
-	    -full-trace $(POWER_DIR)/analysis_trace.log > $(4) 2>&1
+	    -full $(POWER_REPORT_DIR)/analysis.txt -full-run $(POWER_DIR)/workload.log \
+	    -full-trace $(POWER_DIR)/analysis_trace.log -corner $(POWER_CORNER) > $(4) 2>&1
 endef
 
-power-idle: power-idle-sims $(POWER_DIR)/report/idle.txt $(POWER_DIR)/report/analysis.txt
+power-idle: power-idle-sims $(POWER_REPORT_DIR)/idle.txt $(POWER_REPORT_DIR)/analysis.txt
 	@for log in armed_idle workload idle_trace analysis_trace; do \
 	    echo "power: $$log simulated in $$(cat $(POWER_DIR)/$$log.log.seconds) s, exit $$(cat $(POWER_DIR)/$$log.log.status)"; done
-	@$(call power_check,$(POWER_DIR)/report/idle.txt,$(POWER_DIR)/armed_idle.log,$(POWER_DIR)/idle_trace.log,$(POWER_DIR)/verdict.txt); \
-	status=$$?; cat $(POWER_DIR)/verdict.txt; exit $$status
+	@$(call power_check,$(POWER_REPORT_DIR)/idle.txt,$(POWER_DIR)/armed_idle.log,$(POWER_DIR)/idle_trace.log,$(POWER_REPORT_DIR)/verdict.txt); \
+	status=$$?; cat $(POWER_REPORT_DIR)/verdict.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # The check on bad inputs
@@ -151,15 +155,15 @@ power-idle: power-idle-sims $(POWER_DIR)/report/idle.txt $(POWER_DIR)/report/ana
 # as the idle window, which must miss the ratio and the trace, and the idle
 # activity read under a scope that matches no net, which must miss the
 # coverage. Each must fail with at least its expected misses.
-POWER_CASE_DIR := $(POWER_DIR)/case
+POWER_CASE_DIR = $(POWER_DIR)/case_$(POWER_CORNER)
 
-$(POWER_CASE_DIR)/swapped/idle.txt: $(POWER_DIR)/analysis.vcd $(POWER_DIR)/report.sha256
+$(POWER_CASE_DIR)/swapped/idle.txt: $(POWER_DIR)/analysis.vcd $(POWER_REPORT_DIR)/report.sha256
 	$(call power_report,idle,$<,rxm_tb/dut,$(@D))
 
-$(POWER_CASE_DIR)/scope/idle.txt: $(POWER_DIR)/idle.vcd $(POWER_DIR)/report.sha256
+$(POWER_CASE_DIR)/scope/idle.txt: $(POWER_DIR)/idle.vcd $(POWER_REPORT_DIR)/report.sha256
 	$(call power_report,idle,$<,rxm_tb/bench,$(@D))
 
-power-idle-case: power-idle-sims $(POWER_DIR)/report/analysis.txt $(POWER_CASE_DIR)/swapped/idle.txt $(POWER_CASE_DIR)/scope/idle.txt
+power-idle-case: power-idle-sims $(POWER_REPORT_DIR)/analysis.txt $(POWER_CASE_DIR)/swapped/idle.txt $(POWER_CASE_DIR)/scope/idle.txt
 	@failed=0; \
 	for case in swapped:idle_report,ratio scope:idle_coverage; do \
 	    name=$${case%%:*}; expected=$$(echo $${case#*:} | tr ',' ' '); \
