@@ -7,10 +7,12 @@
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/unit_sizes.mk
 include tools/layout.mk
 include tools/gates.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/views_check.mk
 
 .PHONY: celllist floorplan place ci-flow check-layout check-layout-case picture clean
 
@@ -28,17 +30,20 @@ floorplan: $(LAYOUT_DIR)/2_power.odb
 
 place: $(LAYOUT_DIR)/5_detail.odb
 
-.PHONY: groute cts route final
+.PHONY: groute cts route eco final
 groute: $(LAYOUT_DIR)/6_groute.odb
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing and fill
+# Clock tree, routing, ECO and fill
 # ----------------------------------------------------------------------------
 cts: $(LAYOUT_DIR)/7_cts.odb
 
 route: $(LAYOUT_DIR)/8_route.odb
 
-final: $(LAYOUT_DIR)/9_final.odb
+# the last repairs on the routed database, which report when nothing is left
+eco: $(LAYOUT_DIR)/9_eco.odb
+
+final: $(LAYOUT_DIR)/10_final.odb
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -85,7 +90,7 @@ picture: $(PICTURE)
 # ----------------------------------------------------------------------------
 CASES_DIR  := tests/cases
 MODEL_DIR  := $(BUILD)/model
-CASE_NAMES := $(filter-out cell_list layout hold_area,$(notdir $(wildcard $(CASES_DIR)/*)))
+CASE_NAMES := $(filter-out cell_list layout hold_area views,$(notdir $(wildcard $(CASES_DIR)/*)))
 
 .PHONY: cases model-check cases-check
 
@@ -174,11 +179,34 @@ signoff-early: $(LAYOUT_DIR)/4_scan.def
 
 # The whole block from a clean checkout to GDS, the sign-off command, then
 # the project's own checks, each of which runs whatever the others give.
+# SIGNOFF_ARGS=--record makes the sign-off run one of record.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/rxm.toml || status=1; \
+	$(SIGNOFF) run signoff/rxm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# SRAM address and mask pins
+# ----------------------------------------------------------------------------
+# Transition, load and driver of each pin at the three corners, from the
+# hand-off netlist and each corner's extraction. Sign-off judges the limit.
+MACRO_PIN_DIR := $(BUILD)/macro_pins
+
+.PHONY: macro-pins
+macro-pins: views
+	@mkdir -p $(MACRO_PIN_DIR)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    cd $(ROOT) && MACRO_PIN_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    MACRO_PIN_SRAM_LIBS="$(SRAM_FLOW_LIBS)" MACRO_PIN_NETLIST=$(HANDOFF_DIR)/rxm.v \
+	    MACRO_PIN_SPEF=$(HANDOFF_DIR)/rxm_$$corner.spef MACRO_PIN_SDC=$(SDC_FUNC) \
+	    MACRO_PIN_OUT=$(MACRO_PIN_DIR)/$$corner.txt \
+	    sta -exit scripts/macro_pin_report.tcl > $(MACRO_PIN_DIR)/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(MACRO_PIN_DIR)/$$corner.log; exit 1; }; \
+	    echo "$$corner: $$(grep '^macro pins' $(MACRO_PIN_DIR)/$$corner.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed block
@@ -188,23 +216,25 @@ signoff: gds
 # shift, the state after reset and the idle power ratio. Each has a case that
 # must fail.
 CELL_NETLISTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_tree.v $(LAYOUT_DIR)/7_cts.v \
-                 $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_final.v
+                 $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_eco.v $(LAYOUT_DIR)/10_final.v
 
 .PHONY: own-checks own-check-cases cell-lists check-layout-final hold-area hold-area-case
 
 own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle-final
 
-# the idle ratio on the routed netlist with the typical corner's extraction
+# the idle ratio on the routed netlist at the typical and the slow corner,
+# each with its own extraction
 .PHONY: power-idle-final
 power-idle-final: views
-	$(MAKE) power-idle SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
+	$(MAKE) power-idle POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
+	$(MAKE) power-idle POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
 
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
                  reset-state-case power-idle-case gds-case
 
 # each stage writes its netlist with its database, and the clock-tree stage
 # also the netlist of the tree alone
-$(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_cts.v $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_final.v: $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_cts.v $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_eco.v $(LAYOUT_DIR)/10_final.v: $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/7_tree.v: $(LAYOUT_DIR)/7_cts.odb ;
 
 cell-lists: $(CELL_NETLISTS) $(CELL_LIST_OUT)
@@ -213,11 +243,11 @@ cell-lists: $(CELL_NETLISTS) $(CELL_LIST_OUT)
 	        $$netlist || exit 1; \
 	done
 
-check-layout-final: $(LAYOUT_DIR)/9_final.def
-	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/9_final.def
+check-layout-final: $(LAYOUT_DIR)/10_final.def
+	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/10_final.def
 
-hold-area: $(LAYOUT_DIR)/9_final.def $(CELL_LIST_OUT)
-	$(PYTHON) scripts/hold_area.py --def $(LAYOUT_DIR)/9_final.def --lef $(CELL_LEF) $(SRAM_FLOW_LEFS) \
+hold-area: $(LAYOUT_DIR)/10_final.def $(CELL_LIST_OUT)
+	$(PYTHON) scripts/hold_area.py --def $(LAYOUT_DIR)/10_final.def --lef $(CELL_LEF) $(SRAM_FLOW_LEFS) \
 	    --physical $(LIB_DIR)/physical_cells.txt
 
 # a small placement whose two hold buffers are a quarter of its cell area

@@ -4,7 +4,7 @@
 # One MISS line for each failed item, then POWER PASS or POWER FAIL. Any
 # miss, a missing file or a missing field among them, ends with exit 1.
 
-set options {-limit "" -coverage "" -idle "" -idle-run "" -idle-trace "" -full "" -full-run "" -full-trace ""}
+set options {-limit "" -coverage "" -idle "" -idle-run "" -idle-trace "" -full "" -full-run "" -full-trace "" -corner ""}
 array set option $options
 foreach {name value} $argv {
     if {![info exists option($name)]} {
@@ -157,6 +157,7 @@ if {$idle ne "" && $full ne ""} {
         puts [format "%-14s %9.3f %9.3f %9.3f %9.4f %9.3f %9.2f %9.1f" \
                   $role $cells $internal $switching $leakage $macro $share [lindex $window 1]]
     }
+    puts "corner         $option(-corner) standard cells, typical macros"
     puts "netlist        [lindex $idle 6]"
     puts "parasitics     [lindex $idle 7]"
     puts "clocks         [lindex $idle 8]"

@@ -10,7 +10,7 @@ layout = "build/layout"
 
 [files]
 synth = "build/synth/rxm.v"
-def   = "$layout/9_final.def"
+def   = "$layout/10_final.def"
 gds   = "$layout/rxm.gds"
 
 # ----------------------------------------------------------------------------
@@ -110,140 +110,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches eight chains by location"
 
-# ----------------------------------------------------------------------------
-# Macro pins
-# ----------------------------------------------------------------------------
-# The macro Liberty gives the address and mask pins a 40 ps transition limit,
-# which no approved cell meets at the slow corner. Each pin is driven by its
-# own clkinv_8 placed against it, and the constraints hold it to 0.75 ns.
-[[timing.macro_pin]]
-name   = [
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[0].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[2].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[4].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[5].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[6].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[0]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[4]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[5]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[6]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[7]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[8]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/wmask0[0]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/wmask0[1]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/wmask0[2]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/wmask0[3]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[0]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[1]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[2]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[3]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[4]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[5]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[6]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[7]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[0]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[1]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[2]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[3]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[4]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[5]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[6]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[7]",
-    "u_joint_estimator.u_store.u_store.u_macro/wmask0[0]",
-    "u_joint_estimator.u_store.u_store.u_macro/wmask0[1]",
-    "u_joint_estimator.u_store.u_store.u_macro/wmask0[2]",
-    "u_joint_estimator.u_store.u_store.u_macro/wmask0[3]",
-]
-reason = "a 40 ps limit in the typical-only macro Liberty that no approved cell meets; each pin has its own clkinv_8 against it and the constraints' 0.75 ns limit"
 
 # ----------------------------------------------------------------------------
 # Port environment
