@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # well inside the port budgets' allowance. The slew aim at the slow corner
 # keeps register clock pins under 150 ps at the typical one, which reads
 # about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
-set_placement_padding -masters $kit(padded) -left 1 -right 1
+pad_cells
 clock_tree_synthesis \
     -root_buf             $cts(root_buffer) \
     -buf_list             $cts(buffers) \

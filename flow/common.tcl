@@ -98,6 +98,28 @@ proc instances_of {master_name} {
     return $found
 }
 
+# A tie cell or an and2_0 that abuts some cells breaks the implant spacing
+# rule npc.2 (run R2: three and2_0 beside buf_1 cells), so both keep a free
+# site on each side at every legalization.
+proc pad_cells {} {
+    global kit
+    set_placement_padding -masters $kit(padded) -left 1 -right 1
+}
+
+# The router's check returns nothing, so its markers are counted in the
+# report that it writes.
+proc router_markers {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} {
+        fail "the router's check wrote no report $report"
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------

@@ -7,9 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 4_scan
 check_constraints
 
-# A tie cell or an and2_0 that abuts some cells breaks the implant spacing
-# rule npc.2 (run R2: three and2_0 beside buf_1 cells).
-set_placement_padding -masters $kit(padded) -left 1 -right 1
+pad_cells
 detailed_placement
 optimize_mirroring
 

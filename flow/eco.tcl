@@ -12,6 +12,7 @@ check_constraints
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
+pad_cells
 set block [ord::get_db_block]
 set summary_file $layout_dir/reports/9_eco_summary.txt
 set spef_file $layout_dir/9_eco.spef
@@ -110,7 +111,6 @@ if {[llength $antenna_list]} {
             incr diodes
         }
     }
-    set_placement_padding -masters $kit(padded) -left 1 -right 1
     detailed_placement
     global_connect
     global_route -end_incremental
@@ -130,7 +130,7 @@ if {[llength $actions]} {
 } else {
     set after $before
 }
-set markers [detailed_route -check_only -output_drc $layout_dir/reports/9_eco_drc.rpt]
+set markers [router_markers $layout_dir/reports/9_eco_drc.rpt]
 
 set summary [open $summary_file w]
 puts $summary [format "%-28s %12s %12s" "routed block" before after]
@@ -145,7 +145,7 @@ foreach {key label format} {
         [format $format [dict get $before $key]] [format $format [dict get $after $key]]]
 }
 puts $summary [format "%-28s %12d" "listed antenna pins" [llength $antenna_list]]
-puts $summary [format "%-28s %12s" "router markers" $markers]
+puts $summary [format "%-28s %12d" "router markers" $markers]
 if {[llength $actions]} {
     foreach action $actions {
         puts $summary "repaired: $action"

@@ -30,9 +30,9 @@ if {[regexp {(?i)violation|error|overlap|unplaced} $placement_log]} {
 # Route checks
 # ----------------------------------------------------------------------------
 # The counts go into the log; sign-off judges both afresh.
-set markers [detailed_route -check_only -output_drc $layout_dir/reports/10_final_drc.rpt]
+set markers [router_markers $layout_dir/reports/10_final_drc.rpt]
 set antennas [check_antennas -report_file $layout_dir/reports/10_final_antenna.rpt]
-puts [format "%-28s %12s" "router markers" $markers]
+puts [format "%-28s %12d" "router markers" $markers]
 puts [format "%-28s %12s" "antenna violations" $antennas]
 
 save_stage 10_final

@@ -90,8 +90,8 @@ foreach name $layers {
 
 # Overflow is accepted here so that the reports are written, and the stage
 # fails on it further down. The router prints its final table only when
-# verbose.
-tee -variable route_log [list global_route -allow_congestion -verbose \
+# verbose. The route is not timing-driven, as in the routing stage.
+tee -variable route_log [list global_route -allow_congestion -verbose -critical_nets_percentage 0 \
     -guide_file $layout_dir/6_groute.guide \
     -congestion_report_file $layout_dir/reports/6_groute_overflow.rpt]
 

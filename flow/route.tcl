@@ -20,21 +20,23 @@ set block [ord::get_db_block]
 foreach name {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $name $route($name)
 }
-set_placement_padding -masters $kit(padded) -left 1 -right 1
+pad_cells
 
-# Overflow is accepted only so that the congestion report is written. The
-# stage then stops on more than the limit of the settings, because the
-# detailed router takes the held-back capacity for it. The router ends its
-# extra rounds with one or two edges one track over in every run since O4,
-# each with raw tracks free, so the limit is two.
+# The route is not timing-driven. With the router's default, which holds the
+# most critical tenth of the nets to their shortest routes, one to six gcell
+# edges stayed one track over the held-back capacity in every run after the
+# clock trees and their repairs had added their cells, since the nets through
+# them could not detour (runs O6 and O7). Overflow is accepted only so that
+# the report is written. The stage stops on any overflow, because the
+# detailed router would take the held-back capacity for it.
 tee -variable route_log [list global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
-    -congestion_report_file $layout_dir/reports/8_route_congestion.rpt]
+    -critical_nets_percentage 0 -congestion_report_file $layout_dir/reports/8_route_congestion.rpt]
 set table [string range $route_log [string first "Final congestion report" $route_log] end]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $table -> overflow]} {
     fail "no total in the router's congestion table"
 }
 puts [format "%-28s %12d" "global route overflow" $overflow]
-if {$overflow > $route(overflow_limit)} {
+if {$overflow > 0} {
     fail "global route overflows on $overflow gcell edges, see $layout_dir/reports/8_route_congestion.rpt"
 }
 

@@ -92,7 +92,6 @@ set route(met1)             0.5
 set route(met2)             0.3
 set route(met3)             0.2
 set route(met4)             0.2
-set route(overflow_limit)   2
 set route(setup_margin)     0.05
 set route(hold_margin)      0.1
 set route(antenna_margin)   30
@@ -110,8 +109,7 @@ set route(routed_hold_margin)  0.05
 # placer aiming at the whole capacity, the matched filter's window and the
 # detector's adders still overflowed by one track on up to 18 gcell edges
 # (run R8). A target of 0.36 and an aim of 85% of the capacity clear the
-# placement's global route, and leave the routing stage's with one or two
-# edges one track over (runs O4, O5 and R9).
+# placement's global route (runs O1 to O5).
 set place(density)          0.36
 set place(route_aim)        0.85
 set place(tie_separation)   2.0
