@@ -53,29 +53,32 @@ proc only_driver {net} {
 }
 
 set limit 0.040
-# The banks' port-1 address pins are tied and never switch.
+# The banks' port-1 address pins are tied off with their port and are left
+# out. The mask pins are driven by tie cells, which have no input.
 set rows {}
 set tied 0
-foreach pin [get_pins -hierarchical {*u_macro/addr0[*] *u_macro/addr1[*] *u_macro/wmask0[*]}] {
+foreach pin [get_pins -hierarchical {*u_macro/addr0[*] *u_macro/wmask0[*] u_joint_estimator*u_macro/addr1[*]}] {
     set net [get_nets -of_objects $pin]
     set driver [only_driver $net]
-    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
+    set driver_cell [get_cells -of_objects $driver]
+    set cell [get_property $driver_cell ref_name]
+    if {$cell eq "sky130_fd_sc_hd__conb_1"} {
         incr tied
+        lappend rows [list [get_full_name $pin] [get_property $pin slew_max] [net_load $net] $cell 0.0 none]
         continue
     }
-    set driver_cell [get_cells -of_objects $driver]
     set driver_input [lindex [get_pins -of_objects $driver_cell -filter "direction == input"] 0]
     set source [only_driver [get_nets -of_objects $driver_input]]
     lappend rows [list [get_full_name $pin] \
         [get_property $pin slew_max] \
         [net_load $net] \
-        [get_property $driver_cell ref_name] \
+        $cell \
         [get_property $driver_input slew_max] \
         [get_property [get_cells -of_objects $source] ref_name]]
 }
 
 if {[llength $rows] != 124} {
-    fail "found [llength $rows] driven address and mask pins, expected 124"
+    fail "found [llength $rows] address and mask pins, expected 124"
 }
 
 set channel [open $::env(MACRO_PIN_OUT) w]
@@ -92,5 +95,5 @@ foreach row [lsort -real -decreasing -index 1 $rows] {
 }
 close $channel
 set worst [lindex [lsort -real -decreasing -index 1 $rows] 0]
-puts [format "macro pins: %d driven, %d tied, over %.0f ps: %d, worst %.1f ps at %s" [llength $rows] $tied [expr {1000 * $limit}] $over \
+puts [format "macro pins: %d, %d of them on tie cells, over %.0f ps: %d, worst %.1f ps at %s" [llength $rows] $tied [expr {1000 * $limit}] $over \
     [expr {1000 * [lindex $worst 1]}] [lindex $worst 0]]
