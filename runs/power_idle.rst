@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. power_idle.rst : armed-idle against full-analysis power, runs W1 to W3
+.. power_idle.rst : armed-idle against full-analysis power, runs W1 to W4
 .. ----------------------------------------------------------------------------
 
 =========================================
-Runs W1 to W3: Idle Power Ratio
+Runs W1 to W4: Idle Power Ratio
 =========================================
 
 1. Measurement
@@ -68,3 +68,34 @@ with ``make own-checks``: 12.21%.
 
 The macros take 2.36 mW in idle and 38.5 mW in full analysis from their
 Liberty, which is typical only, so these figures are estimates.
+
+4. Run W4: Routed Netlist of R9 at Two Corners
+==============================================
+
+The targets are stated at the slow corner (ss, 1.60 V, 100 C), so run W4
+measured R9's routed netlist at the typical and the slow corner, each with
+its own SPEF from the hand-off views (``make power-idle-final``), from the
+same two simulations. Both are held to 15% by the own check. The report
+lines are below.
+
+.. code-block:: text
+
+   window          cells mW  internal switching   leakage  macro mW    pins %        us
+   idle               9.052     5.381     3.671    0.0003     2.361    100.00     100.0
+   full              72.657    45.972    26.685    0.0003    38.545    100.00      82.6
+   corner         typical standard cells, typical macros
+   ratio          12.46% of full-analysis standard-cell power, limit 15%
+   POWER PASS
+
+   window          cells mW  internal switching   leakage  macro mW    pins %        us
+   idle               7.744     4.238     3.065    0.4412     2.361    100.00     100.0
+   full              58.041    35.547    22.024    0.4690    38.545    100.00      82.6
+   corner         slow standard cells, typical macros
+   ratio          13.34% of full-analysis standard-cell power, limit 15%
+   POWER PASS
+
+At the slow corner the switching and internal power fall with the supply,
+while leakage grows from under a microwatt to 0.44 mW, which is a larger
+share of the idle power than of the full analysis. The ratio therefore rises
+from 12.46% to 13.34%. The macros' share is the same estimate at both
+corners, from their typical Liberty.

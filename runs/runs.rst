@@ -36,20 +36,39 @@ placement. Each run has a record in the file named.
    R6   7320dc1  platform LEFs, frozen outline                 sign-off      +0.52 f   0.000     .       .         0 r  .           route_r2_r8.rst
    R7   c5ed6cb  and2_0 padding                                sign-off      pass      0.000     pass    .         .    .           route_r2_r8.rst
    R8   78e67d2  scan enable free in the flow's shift mode     sign-off      +0.598    0.000     +0.065  18        0    826,722     route_r2_r8.rst
+   M1   201949e  buf_8 behind each macro pin inverter          final         +0.609 f  0.000     .       5         0 r  .           closure_r9.rst
+   O1   201949e  placement aim 85%, first placement only       tree          +0.322 p  0.000     .       7         .    .           closure_r9.rst
+   O2   201949e  placement aim 85%                             tree          +0.328 p  0.000     .       2         .    .           closure_r9.rst
+   O3   201949e  placement aim 80%                             tree          .         .         .       1         .    .           closure_r9.rst
+   O4   201949e  aim 80%, density 0.36                         tree          +0.354 p  0.000     .       0         .    .           closure_r9.rst
+   O5   201949e  aim 85%, density 0.36                         tree          +0.389 p  0.000     .       0         .    .           closure_r9.rst
+   K1   201949e  no repair inside timing-driven placement      route         +0.376 p  0.000     .       196       .    .           closure_r9.rst
+   K2   201949e  placement gives spare slack for area          global route  .         .         .       4 g       .    .           closure_r9.rst
+   K3   201949e  K1 with aim 85%                               global route  .         .         .       53 g      .    .           closure_r9.rst
+   O6   5c53e4b  O5 on the final netlist, timing-driven route  route         .         .         .       2         .    .           closure_r9.rst
+   O7   5c53e4b  O6's tree, route not timing-driven            global route  .         .         .       0         .    .           closure_r9.rst
+   R9   45f5ceb  macro pin drive, placement aim, ECO stage     sign-off      +0.876    0.000     +0.026  0         0    821,333     closure_r9.rst
    W1   7bff561  idle power ratio on R2's netlist              power         .         .         .       .         .    .           power_idle.rst
    W2   c5ed6cb  idle power ratio on R7's netlist              power         .         .         .       .         .    .           power_idle.rst
    W3   78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W4   45f5ceb  idle power ratio on R9's netlist, tt and ss   power         .         .         .       .         .    .           power_idle.rst
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
 assumed clock tree and port buffers, and "p" the slack with placement
-parasitics where the global route's slack was not taken. From R1 on, WNS,
+parasitics where the global route's slack was not taken, and "g" the
+overflow of the placement's global-route check where the routing stage did
+not run. Runs M1 to K3 started from commit 201949e with the flow changes
+that their record names, each in a folder of its own. From R1 on, WNS,
 TNS and hold are the sign-off command's (extracted parasitics, worst over
 both modes and three corners), "f" marks the router's own figure where
 sign-off did not time the run, and "r" a DRC count of the router's checker
 where the decks did not run. Overflow is the routing stage's global route,
 in tracks over the held-back capacity, all with raw tracks free. Area is the
 sign-off command's cell area without taps and fill. The idle power ratio is
-16.0% in W1 and 12.2% in W2 and W3. R8 is the run of record: its full
-sign-off run gave SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures
-(``runs/excerpts/r8_signoff.txt``).
+16.0% in W1, 12.2% in W2 and W3, and 12.5% (typical) and 13.3% (slow) in W4.
+R9 is the run of record: its full sign-off run gave SIGNOFF PASS, and
+``runs/signoff.csv`` holds its figures (``runs/excerpts/r9_signoff.txt``).
+R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
+is the first layout of the final netlist at O5's settings, before the
+routing stage's global route stopped being timing-driven.
