@@ -92,10 +92,13 @@ The faults in the budgets are listed below.
    B2  high      One acquisition gate clocked 12,400       The matched filter has its own gate, and  Open: the idle and full-
                  cells in armed idle.                      the sample branch takes one edge in       analysis power of the
                                                            four.                                     final netlist.
-   B3  medium    Macro address and mask pins have a 40 ps  A clkinv_8 drives each pin from beside    Run P1 places the 124
-                 slew limit that ordinary buffers miss.    it, fixed and not resized.                drivers. Open: the
-                                                                                                     electrical check at every
-                                                                                                     corner.
+   B3  medium    Macro address and mask pins have a 40 ps  A clkinv_8 drives each address pin from   Run M1 and R9's
+                 slew limit that ordinary buffers miss.    beside it, with a buf_8 behind it, and    electrical check at three
+                                                           each constant mask pin has a tie cell of  corners: 28 address pins
+                                                           its own. The limit is 30 ps in the kit's  miss at ss by 0.03 to
+                                                           terms, which clkinv_8 reaches only below  3.43 ps and are listed as
+                                                           about 8.5 fF.                             macro pins; every pin
+                                                                                                     meets it at tt and ff.
    B4  medium    The outline formula left out taps and     No change. Starting utilization is        The layout check script
                  scan.                                     defined before taps and scan.             (45.98% in run P1).
    B5  medium    The cell ceiling of 76,000 admits a       No change. The count is held near the     Runs S1 to S3.
@@ -130,3 +133,57 @@ specification, and each case held for the plan as written.
                  asynchronously under running core logic.  assertion, stops reads, then clears its   the sample_fifo unit
                                                            pointers.                                 bench.
    ==  ========  ========================================  ========================================  ==========================
+
+6. Review of the Clock-Structure Changes
+========================================
+
+Two changes of the clock structure came after the reviews above: delay chains
+at the clk_smp and pclk roots that put their trees at the core tree's mean
+arrival for scan shift, and the output FIFO's entry registers on the analysis
+branch. One reviewer who had no part in either change got the requirements,
+the specification's clock, reset, output and exception sections, the
+floorplan's scan and clock-tree sections and the related RTL and
+constraints. The reviewer timed the routed layout of run R8 at the slow and
+fast corners in both modes with the reviewer's own timer sessions, ran the
+13 bench runs and three added runs (ready held low near the end of pass 2,
+ready at random from 5 to 99%, resets of each domain during a stall), and
+watched the FIFO, the stall and the analysis gate on every core edge. The
+faults are listed below.
+
+.. table:: Review of the clock-structure changes
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   C1  low       The write side's reset register into the  The crossing constraints bound it like    Sign-off crossings and
+                 core's synchronizer of it had no          the Gray pointers, 12.5 ns without a      exceptions checks of run
+                 crossing bound. It was timed as a         hold check.                               R9.
+                 clk_smp to clk_core path with a hold
+                 check, with 1.634 ns of setup slack at
+                 the slow corner in R8, of which the
+                 clk_smp delay chain took 3.14 ns.
+   C2  low       The bench's analysis figure ends at the   No change to the design. The bench's      Testbench description,
+                 last point's transfer. The done status    description states the offset, and the    known misses.
+                 is set 16 core cycles later, so the       figure stays 16 cycles short of the
+                 figure is 16 cycles short of the          specification's definition (6,609 + 16
+                 specification's definition, not an upper  against 8,600).
+                 bound.
+   ==  ========  ========================================  ========================================  ==========================
+
+The cases that showed no fault were these. In functional mode the chains
+leave every crossing bound unchanged, since the bounds ignore clock latency,
+and every port path meets setup and hold at both corners. The chains cost
+0.31 ns at the slow corner and 0.11 ns at the fast one on the sample and APB
+port paths, through the derate on the added latency. They raise the clk_smp
+and pclk insertion delay from about 1.5 to 4.5 ns at the slow corner, which
+the chip team must balance against. The sample FIFO's pointers now reach the
+core about 3.1 ns later than before the chains, which can cost one core cycle
+of detect latency in the worst phase (13 to 14 against 16). In shift mode the
+three trees stay within 0.04 ns of one another at the fast corner. With the
+entries gated, no point was pushed on an edge that the gate blocked, the FIFO
+never held more than 13 points, reads of entries whose clock was stopped
+returned the right points, and a core reset at 41 offsets around the stall
+and the gate's closing never exposed a stale entry. Between the gated entries
+and the free branch the worst hold slack was 0.108 ns at the fast corner. The
+reviewer did not read the sample FIFO, sequencer or equalizer RTL, ran no
+gate-level or four-state simulation, and did not time scan capture.

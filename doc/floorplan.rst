@@ -150,10 +150,18 @@ half-cycle read keeps its margin. Other logic may share these regions.
 
 The twelve root clock gates are placed in one row at the mouth of the south
 channel, where the core clock enters, and the gate enable registers are held
-in a region of 160 by 60 um around them. Each of the 124 address and mask pins
-of the macros is driven by its own strong inverter, which is placed against
-its pin outside the halo and is neither moved nor resized. The gates and the
-drivers are placed before global placement.
+in a region of 160 by 60 um around them. Each of the 88 switching address
+pins of the macros is driven by its own clkinv_8, which is placed against its
+pin outside the halo, with a buf_8 in the next row behind it. Neither is
+moved or resized. The macro's Liberty gives these pins a 40 ps limit between
+10 and 90% of the swing, which is 30 ps in the kit's 20 to 80% terms, and
+clkinv_8 reaches that at the slow corner only into about 8.5 fF with an input
+under about 50 ps. The buf_8 gives the inverter an input of about 80 ps, where
+a register over a long wire gave up to 630 ps (run R8). Each of the 36 mask
+pins is constant and is driven by a tie cell of its own in the inverter's
+place, so it does not switch (run M1: 41 ps at the slow corner from an
+inverter with a tied input). The gates, drivers, buffers and tie cells are
+placed before global placement.
 
 5. Pins
 =======
@@ -255,9 +263,14 @@ through all eight chains and checks each chain's length at its output
 
 Global placement is timing-driven and routability-driven, with the
 capacity that the router holds back on each layer, at a target density of
-0.40. The band averages about 22% cell density, and at 0.55 the placer packed
+0.36. The band averages about 22% cell density, and at 0.55 the placer packed
 the detector and FFT adder blocks to 53% and the global route overflowed, so
-the target caps local density (runs G1 to G4). Electrical repair then fixes
+the target caps local density (runs G1 to G4). The placer swells cells where
+its routing estimate is congested until the demand is 85% of the held-back
+capacity. With a target of 0.40 and the whole capacity as its aim, the
+matched filter's window and the STF detector's adders overflowed by one track
+on up to 18 gcell edges once the clock trees and repairs had added their
+cells (runs R8 and O1 to O5). Electrical repair then fixes
 slew, capacitance and fanout with the approved cells only. Each constant input
 gets its own tie cell, and tie cells keep one site free on each side. Detailed
 placement follows the stitching, and the global-route stage checks the result
@@ -346,15 +359,58 @@ Sign-off holds ``scan_en`` at 0 or 1 by case analysis in each mode. Hold repair 
 after global routing, and adds buffers only from the approved list.
 
 Routing uses met1 to met4, with the capacity held back that section 8
-gives. Antennas are repaired with diodes on the global routes (margin 30%)
-and once more on the detailed routes (margin 40%). The router then repairs
-setup, hold, slew and load on its own extraction with the kit's maximum
-rules. OpenROAD's antenna check of the routed DEF names any pin still over a
-limit, and the finishing stage gives such a pin two diodes and routes it
-again. The flow reads the platform's LEFs, as sign-off does. With the kit's
-cell LEF, which gives the diode a gate area, both the router and OpenROAD
-read antenna ratios low and eight met4 nets failed at sign-off (runs R3 and
-R4).
+gives. The routing stage stops when its global route leaves any gcell edge
+over that capacity, so that the detailed router never takes the held-back
+tracks. Antennas are repaired with diodes on the global routes (margin 30%)
+and once more on the detailed routes (margin 40%). The flow reads the
+platform's LEFs, as sign-off does. With the kit's cell LEF, which gives the
+diode a gate area, both the router and OpenROAD read antenna ratios low and
+eight met4 nets failed at sign-off (runs R3 and R4). The routing, ECO and
+finishing stages read the constraints with the tree's latencies, as the
+clock-tree stage does (the routing stage of R8 repaired with ideal clocks).
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) takes the routed database. It
+extracts the routes with the kit's maximum rules and reads setup and hold in
+the four scenes, the slew, load and fanout violators, and the pins that
+OpenROAD's antenna check of the routed DEF still names. Where setup slack is
+under 0, hold slack under 0.05 ns or any limit is broken, the router repairs
+on its extraction with the approved cells and routes what it changed. Each
+listed antenna pin gets two diodes beside it and its net is routed again.
+The stage writes its survey before and after, or that it had nothing to
+repair, to ``reports/9_eco_summary.txt``, and stops if setup or hold is still
+missed.
+
+The cells that the layout steps add to the synthesized netlist are listed
+below for the routed block of run R9, by the names that each step gives
+them (``scripts/cell_kinds.py``). Taps and fill are left out, the nine
+macros are counted.
+
+.. table:: Cells from synthesis to the routed block, run R9
+
+   ==============================  ======  ==================================================
+   Kind                            Cells   Cause
+   ==============================  ======  ==================================================
+   Synthesized                     51,769  the flat netlist, 13,569 registers
+   Timing repair buffers           10,467  setup repair in placement and after the tree
+   Clock trees                     1,416   12,962 register sinks, gates and macros
+   Scan-enable tree                1,367   13,569 scan flops and 12 clock gates
+   Hold buffers                    708     hold repair with the tree's latencies
+   Logic rebuilt by timing repair  547     cones written anew
+   Electrical repair               316     slew, load and fanout limits
+   Antenna diodes and repeaters    271     antenna repair on global and detailed routes
+   Tie cells                       180     one for each constant input and mask pin
+   Port and scan port buffers      148     one buffer at each port
+   Macro pin buffers               88      a buf_8 behind each address pin inverter
+   Shift delay chains              30      clk_smp and pclk roots in scan shift
+   Other                           3       synchronizer flops renamed by scan
+   Synthesized cells removed       -1,146  buffers taken out, cones rebuilt, mask inverters
+   Routed                          66,164  66,155 standard cells and 9 macros
+   ==============================  ======  ==================================================
+
+Only the timing repair buffers are far beyond a count that their cause
+fixes. Runs K1 to K3 tried to lower them (no repair inside timing-driven
+placement, spare slack given for area, and the first with the placement aim
+of run O2), and none both lowered the count and routed.
 
 The finishing stage fills the rows with fill cells. Tie cells and and2_0
 cells keep one free site on each side at every legalization, because either

@@ -19,8 +19,10 @@ delivers equalized constellation points on a 32-bit valid/ready stream,
 together with EVM sums.
 
 The block is hardened once as a single level ``rxm`` and is placed four times
-on the measurement ASIC. It is implemented flat. It holds about 38,000 placed
-cells and nine SRAM macros. Its ports, registers and results are specified in
+on the measurement ASIC. It is implemented flat. It holds about 52,000
+synthesized and 65,000 placed standard cells and nine SRAM macros (section
+4.8). The statement of work's figure of about 38,000 placed cells was an
+estimate made before the first synthesis. Its ports, registers and results are specified in
 the Lanai-RXM Interface Specification. This document gives the internal
 architecture, the number formats and the budgets that the RTL, the reference
 model and the layout are built to.
@@ -172,7 +174,7 @@ listed below in data-flow order.
    ``joint_estimator``   analysis, store        channel estimate, reciprocals, pilot phases,
                                                 unwrap, sums, closed-form solve
    ``equalizer``         analysis               phase ramp, rotation, zero-forcing multiply, EVM
-   ``stream_out``        free                   output FIFO, stall register, valid/ready port
+   ``stream_out``        analysis, free         output FIFO, stall register, valid/ready port
    ``apb_regs``          pclk, free             APB3 slave, registers, crossings to the core
    ``gate_control``      free                   gate enable registers, branch activity flags
    ``rxm``               all                    top level, clock gates, reset synchronizers
@@ -348,6 +350,75 @@ FIFO holds at most 13 points and the threshold keeps a margin of three.
 The stall closes the bank, store and analysis gates together, so the whole
 replay pipeline freezes. The FIFO is pushed only on an edge that the analysis
 gate passes.
+
+4.8 Size
+--------
+
+The synthesized size of each unit is listed below, from ``make unit-sizes``.
+It synthesizes the block with every unit that the top level instantiates kept
+whole, with the libraries, approved cell list, constraints and setting of 16
+matched-filter taps a cycle of the flat synthesis. A macro counts as one cell,
+and the cell area leaves the macros out. The first estimates are the plan's,
+made before the first synthesis, which put the whole block at about 38,000
+cells.
+
+.. table:: Synthesized size by unit
+
+   ===========================  =================  =====================  ==============  ======  =========  ======  ===============
+   Unit                         Module             Clock branches         First estimate   Cells  Registers  Macros  Cell area (um2)
+   ===========================  =================  =====================  ==============  ======  =========  ======  ===============
+   u_sample_fifo                sample_fifo        clk_smp, sample, free             500     497        257       0          8,989.9
+   u_stf_detector               stf_detector       sample                          4,500   7,954      1,533       0         89,822.4
+   u_ltf_timing                 ltf_timing         matched                         7,000   5,418      3,135       0        114,875.2
+   u_capture_writer             capture_writer     sample                            400     396         71       0          3,888.7
+   g_bank[0..7].u_capture_bank  capture_bank (x8)  bank b                          1,600     821        488       8         17,490.5
+   u_replay_sequencer           replay_sequencer   analysis                        1,200     917        208       0          9,804.4
+   u_derotator                  derotator          analysis                        2,500   4,509        964       0         48,517.8
+   u_fft64                      fft64              analysis                        9,000  10,344      3,084       0        120,581.9
+   u_joint_estimator            joint_estimator    analysis, store                 5,000   8,993      1,645       1         91,227.5
+   u_equalizer                  equalizer          analysis                        5,000   9,665      1,050       0         88,298.4
+   u_stream_out                 stream_out         analysis, free                    300   1,006        573       0         20,355.8
+   u_apb_regs                   apb_regs           pclk, free                      1,500   1,431        534       0         20,347.0
+   u_gate_control               gate_control       free                                       60         25       0            863.3
+   12 instances                 clock_gate (x12)   none                                       12          0       0            270.3
+   u_core_reset                 reset_sync         free                                        5          2       0             68.8
+   top level                    rxm                none                                      193          0       0          1,101.1
+
+   Sum of the units                                                               38,500  52,221     13,569       9        636,502.9
+   Flat synthesis               rxm                                                       51,769     13,569       9        634,760.0
+   Difference                                                                               +452          0       0         +1,742.9
+   ===========================  =================  =====================  ==============  ======  =========  ======  ===============
+
+Registers keep their names through synthesis, so every unit has the same
+registers in both runs. The kept borders add 452 cells (0.9%) and 1,743 um2
+(0.3%) of cell area. Most of the difference is in inverters, of which the
+unit run has 406 more, and it has 148 fewer buffers than the flat run. The top-level row
+holds 191 inverters and buffers on the nets between the units, and the two tie
+cells. The registers of each clock branch are listed below.
+
+.. table:: Registers by clock branch
+
+   =================  =========
+   Branch             Registers
+   =================  =========
+   analysis               7,357
+   matched                3,135
+   sample                 1,637
+   pclk                     415
+   clk_smp                  210
+   free                     205
+   store                    122
+   bank b, each of 8         61
+
+   All branches          13,569
+   =================  =========
+
+The count grows from synthesis to the routed block by the kinds of cell that
+the layout steps add. Section 10 of the Lanai-RXM Floorplan gives the table
+of the run of record by kind, with each kind's cause. Timing repair adds the
+most, about 10,500 buffers, which setup repair at the slow corner places
+during timing-driven placement and after the clock tree. Runs K1 to K3 tried
+to lower it without a loss of routability and did not.
 
 5. Memories
 ===========
