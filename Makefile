@@ -189,6 +189,17 @@ signoff: gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# The IR-drop check's sources at both ends of every met5 strap, and at the
+# west ends alone, from the power grid. They are committed, and this target
+# writes them again after a change of the grid.
+.PHONY: power-sources
+power-sources: $(LAYOUT_DIR)/2_power.def
+	$(PYTHON) scripts/power_sources.py $< > signoff/rxm.sources.toml
+	$(PYTHON) scripts/power_sources.py $< --ends west --name rxm.sources_west.toml > signoff/rxm.sources_west.toml
+
+# ----------------------------------------------------------------------------
 # SRAM address and mask pins
 # ----------------------------------------------------------------------------
 # Transition, load and driver of each pin at the three corners, from the

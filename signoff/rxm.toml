@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------------
 # rxm.toml : sign-off configuration of the receiver block
 # ----------------------------------------------------------------------------
-include = ["signoff/rxm.limits.toml", "signoff/rxm.sources.toml"]
+include = ["signoff/rxm.limits.toml", "signoff/rxm.$feed.toml"]
 design  = "design.json"
 
-# The layout folder may be another run's: -D layout=build/NAME.
+# The layout folder may be another run's: -D layout=build/NAME. The supply
+# feed is at both ends of the met5 straps, or at the west ends alone with
+# -D feed=sources_west.
 [vars]
 layout = "build/layout"
+feed   = "sources"
 
 [files]
 synth = "build/synth/rxm.v"
@@ -118,11 +121,10 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # tables. Mask pins have a tie cell of their own and do not switch. Each
 # address pin has a clkinv_8 against it and a buf_8 behind that, and 60 of the
 # 88 meet the limit at every corner. The pins below miss it at the slow corner
-# alone, by 0.03 to 3.43 ps (run R9), because with their access wires they
-# load the inverter with 8.2 to 9.7 fF, and clkinv_8, the strongest approved
-# inverter, reaches 30 ps there only below about 8.5 fF with an input under
-# about 50 ps. They meet it at the typical and fast corners (28.1 and 21.2 ps
-# at worst). They are held to the constraints' 0.75 ns.
+# alone, by 0.03 to 3.43 ps (run R9). Their inverters, the strongest approved,
+# see inputs of 77 to 83 ps and loads of 7.4 to 9.6 fF with the access wires.
+# They meet it at the typical and fast corners (28.1 and 21.2 ps at worst).
+# They are held to the constraints' 0.75 ns.
 [[timing.macro_pin]]
 name   = [
     "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[0]",
