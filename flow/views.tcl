@@ -53,8 +53,15 @@ if {$corner eq "common"} {
     write_verilog -remove_cells $kit(fillers) $views_dir/rxm.v
     check_written $views_dir/rxm.v
 
-    write_sdc -digits 4 $views_dir/rxm.sdc
-    check_written $views_dir/rxm.sdc
+    write_sdc -digits 4 $views_dir/rxm_func.sdc
+    check_written $views_dir/rxm_func.sdc
+    exit 0
+}
+
+# the shift mode's constraints as applied, from a session that read them alone
+if {$corner eq "shift"} {
+    write_sdc -digits 4 $views_dir/rxm_shift.sdc
+    check_written $views_dir/rxm_shift.sdc
     exit 0
 }
 
