@@ -90,12 +90,12 @@ gds-case: $(LAYOUT_DIR)/$(VIEWS_STAGE).def
 # Views
 # ----------------------------------------------------------------------------
 VIEWS_SDC   := $(VIEWS_WORK)/rxm_model.sdc
-VIEWS_FILES := $(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm.sdc \
+VIEWS_FILES := $(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm_func.sdc $(HANDOFF_DIR)/rxm_shift.sdc \
                $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/rxm_$(corner).lib $(HANDOFF_DIR)/rxm_$(corner).spef) \
                $(HANDOFF_DIR)/rxm.gds $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/cell_list.py
 
 VIEWS_INPUTS = $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl \
-               $(SDC_FUNC) $(SDC_CROSSINGS) $(SDC_HELPER_DIR)/sdc.tcl $(LIB_DIR)/dont_use.tcl \
+               $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CROSSINGS) $(SDC_HELPER_DIR)/sdc.tcl $(LIB_DIR)/dont_use.tcl \
                $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS) $(TECH_LEF) $(CELL_LEF) \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(corner)) $(VIEWS_RCX_$(corner))) \
                $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -130,8 +130,11 @@ define views_session
 	@cat $(VIEWS_WORK)/logs/views_$(1).time
 endef
 
-$(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm.sdc &: $(VIEWS_WORK)/views.sha256
-	$(call views_session,common,$(LIB_SLOW),none,$(SDC_FUNC),$(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm.sdc)
+$(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm_func.sdc &: $(VIEWS_WORK)/views.sha256
+	$(call views_session,common,$(LIB_SLOW),none,$(SDC_FUNC),$(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm_func.sdc)
+
+$(HANDOFF_DIR)/rxm_shift.sdc: $(VIEWS_WORK)/views.sha256
+	$(call views_session,shift,$(LIB_SLOW),none,$(SDC_SHIFT),$@)
 
 $(HANDOFF_DIR)/rxm_%.lib $(HANDOFF_DIR)/rxm_%.spef: $(VIEWS_WORK)/views.sha256 $(VIEWS_SDC)
 	@if [ -z "$(VIEWS_LIB_$*)" ]; then echo "views: $* is not one of $(VIEWS_CORNERS)"; exit 1; fi
@@ -170,7 +173,8 @@ define check_views
 	check $$folder/rxm.gds ''; \
 	check $$folder/rxm.lef 'MACRO rxm'; \
 	check $$folder/rxm.v 'module rxm'; \
-	check $$folder/rxm.sdc 'create_clock'; \
+	check $$folder/rxm_func.sdc 'create_clock'; \
+	check $$folder/rxm_shift.sdc 'create_clock'; \
 	check $$folder/approved_cells.txt 'sky130_fd_sc_hd__'; \
 	check $$folder/cell_list.py ''; \
 	for corner in $(VIEWS_CORNERS); do \
