@@ -320,5 +320,10 @@ margin were needed.
 6.2 Own checks
 --------------
 
-The own checks of ``make signoff`` on the same build are summarized in
-``runs/excerpts/make_signoff_r9.txt``.
+The same ``make signoff`` ran every own check on R9's build after the
+sign-off run, and each passed (``runs/excerpts/make_signoff_r9.txt``): the
+cell list on seven netlists and the final DEF, the layout check (0 misses),
+hold buffers at 0.40% of cell area, clock branches at the slow and fast
+corners, scan shift through all eight chains, the reset state of the netlist
+and the RTL, and the idle ratio at the typical (12.46%) and slow (13.34%)
+corners. The whole command took 83 minutes.
