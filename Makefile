@@ -200,6 +200,29 @@ power-sources: $(LAYOUT_DIR)/2_power.def
 	$(PYTHON) scripts/power_sources.py $< --ends west --name rxm.sources_west.toml > signoff/rxm.sources_west.toml
 
 # ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of each clock at the three corners in both modes,
+# from the hand-off netlist and each corner's extraction, for the
+# integration notes.
+CLOCK_LATENCY_DIR := $(BUILD)/clock_latency
+
+.PHONY: clock-latency
+clock-latency: views
+	@mkdir -p $(CLOCK_LATENCY_DIR)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    for mode in func shift; do \
+	        cd $(ROOT) && CLOCK_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	        CLOCK_SRAM_LIBS="$(SRAM_FLOW_LIBS)" CLOCK_NETLIST=$(HANDOFF_DIR)/rxm.v \
+	        CLOCK_SPEF=$(HANDOFF_DIR)/rxm_$$corner.spef CLOCK_SDC=$(ROOT)/constraints/rxm_$$mode.sdc \
+	        CLOCK_OUT=$(CLOCK_LATENCY_DIR)/$${mode}_$$corner.txt \
+	        sta -exit scripts/clock_latency.tcl > $(CLOCK_LATENCY_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { grep -E 'FAIL|Error' $(CLOCK_LATENCY_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	        echo "$$mode $$corner: $$(sed -n 3,5p $(CLOCK_LATENCY_DIR)/$${mode}_$$corner.txt | tr -s ' ' | tr '\n' ';')"; \
+	    done; \
+	done
+
+# ----------------------------------------------------------------------------
 # SRAM address and mask pins
 # ----------------------------------------------------------------------------
 # Transition, load and driver of each pin at the three corners, from the
