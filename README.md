@@ -24,8 +24,8 @@ SIGNOFF_ARGS=--record` on a clean clone of commit 45f5ceb (run R9), gave
 design, rebuilt view, hardened level or planted fault, and the record was
 being written). The same command then ran every own check on that build, and
 each passed. The block is signed off at that commit. Later commits change
-documents, the hand-off views' scripts and the supply feed points of the IR
-check, none of the layout. What stays open for the hand-off is listed below.
+documents, report scripts, the hand-off views' scripts and the supply feed
+points of the IR check, none of the layout. What stays open for the hand-off is listed below.
 
 The RTL is frozen at commit 643c257. The outline was computed from that
 netlist at 46% starting utilization and is fixed in the floorplan and in the
@@ -92,7 +92,9 @@ specification is missed. The following stand open, none of them a target.
   the bottom and top core edges that do not reach the die's sides, and the
   timing models differ from the flat block on the reset pins (a setup arc
   where the block has a 12.5 ns bound) and on clock insertion (the models
-  carry no derate). The integration notes and release 1.0 are not done.
+  carry no derate). Both are listed in the
+  [integration notes](doc/integration.rst), section 10. Release 1.0 is not
+  made.
 
 The SRAM macros have typical Liberty only, so every figure that depends on
 their timing or power (paths through the macros, total power, IR drop) is an
