@@ -322,26 +322,28 @@ allowance of 1.5 ns, and hold repair padded the APB outputs (run R1).
 The project's clock report (``make clock-report``) gives each branch's
 insertion delay and skew at the slow and fast corners, with parasitics
 estimated from the placement, and fails when a branch's mean arrival is more
-than 0.25 ns (2% of the core period) from its clock's. The figures of run R8
+than 0.25 ns (2% of the core period) from its clock's. The figures of run R9
 are listed below.
 
-.. table:: Clock branches, run R8, slow corner
+.. table:: Clock branches, run R9, slow corner
 
    ============================  =====  ============  ============  ================
    Branch                        Sinks  Mean (ns)     Skew (ns)     Offset (ns)
    ============================  =====  ============  ============  ================
-   clk_core free                 205    4.830         0.118         +0.009
-   clk_core analysis gate        7357   4.819         0.025         -0.002
-   clk_core matched-filter gate  3135   4.820         0.027         -0.001
-   clk_core sample gate          1637   4.816         0.037         -0.004
-   clk_core store gate           124    4.831         0.267         +0.010
-   clk_core bank gates, each     63     4.80 to 4.95  0.05 to 0.28  -0.017 to +0.126
-   clk_core, all sinks           12962  4.821         0.365
-   clk_smp                       210    4.703         0.065
-   pclk                          415    4.696         0.014
+   clk_core free                 205    5.328         0.048         -0.003
+   clk_core analysis gate        7357   5.332         0.058         +0.001
+   clk_core matched-filter gate  3135   5.336         0.025         +0.004
+   clk_core sample gate          1637   5.311         0.041         -0.020
+   clk_core store gate           124    5.313         0.091         -0.019
+   clk_core bank gates, each     63     5.33 to 5.40  0.04 to 0.38  +0.002 to +0.069
+   clk_core, all sinks           12962  5.331         0.443
+   clk_smp                       210    5.314         0.016
+   pclk                          415    5.167         0.017
    ============================  =====  ============  ============  ================
 
-At the fast corner the core's mean arrival is 1.83 ns and its skew 0.18 ns.
+At the fast corner the core's mean arrival is 2.02 ns and its skew 0.22 ns.
+The figures here come from parasitics estimated from the placement. Those of
+the extracted block are in the Lanai-RXM Integration Notes, section 5.
 The sign-off run measures port-register skew and clock slew on extracted
 parasitics; its figures are in the README.
 
