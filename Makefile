@@ -247,14 +247,21 @@ macro-pins: views
 # ----------------------------------------------------------------------------
 # What the sign-off command does not measure: the cell list in every netlist,
 # the floorplan and scan targets, hold-buffer area, clock branches, scan
-# shift, the state after reset and the idle power ratio. Each has a case that
-# must fail.
+# shift, the state after reset, the idle power ratio and the hand-off views'
+# abstract and timing models. Each has a case that must fail.
 CELL_NETLISTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_tree.v $(LAYOUT_DIR)/7_cts.v \
                  $(LAYOUT_DIR)/8_route.v $(LAYOUT_DIR)/9_eco.v $(LAYOUT_DIR)/10_final.v
 
 .PHONY: own-checks own-check-cases cell-lists check-layout-final hold-area hold-area-case
 
-own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle-final
+own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle-final \
+            view-checks-final
+
+# the abstract and the timing models of the views just built, against the
+# routed block
+.PHONY: view-checks-final
+view-checks-final: views
+	$(MAKE) view-checks
 
 # the idle ratio on the routed netlist at the typical and the slow corner,
 # each with its own extraction
@@ -264,7 +271,7 @@ power-idle-final: views
 	$(MAKE) power-idle POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
 
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
-                 reset-state-case power-idle-case gds-case
+                 reset-state-case power-idle-case gds-case view-checks-case
 
 # each stage writes its netlist with its database, and the clock-tree stage
 # also the netlist of the tree alone

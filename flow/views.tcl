@@ -16,6 +16,68 @@ proc check_written {path} {
     puts [format "%-40s %12d bytes" [file tail $path] [file size $path]]
 }
 
+# Keeps, in each supply port, the met5 shapes that lie on a strap across the
+# whole die and drops the rest; fails if a supply net keeps no strap.
+proc abstract_supply_pins {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    foreach name [list $::power(net) $::power(ground)] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "no supply port $name"
+        }
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set straps {}
+        foreach shape $boxes {
+            lassign $shape layer x0 y0 x1 y1
+            if {$layer eq "met5" && $x0 <= [$die xMin] && $x1 >= [$die xMax]} {
+                lappend straps [list $y0 $y1]
+            }
+        }
+        if {![llength $straps]} {
+            fail "supply port $name has no met5 strap across the die"
+        }
+        set kept {}
+        set dropped {}
+        foreach shape $boxes {
+            lassign $shape layer x0 y0 x1 y1
+            set on_strap 0
+            foreach band $straps {
+                if {$layer eq "met5" && $y0 >= [lindex $band 0] && $y1 <= [lindex $band 1]} {
+                    set on_strap 1
+                    break
+                }
+            }
+            if {$on_strap} {
+                lappend kept $shape
+            } else {
+                lappend dropped $shape
+            }
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+        set tech [ord::get_db_tech]
+        foreach shape $kept {
+            lassign $shape layer x0 y0 x1 y1
+            odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        puts "abstract pins of $name: [llength $kept] shapes on [llength $straps] straps, [llength $dropped] left out"
+        foreach shape $dropped {
+            lassign $shape layer x0 y0 x1 y1
+            puts [format "  left out: %s (%.2f %.2f) (%.2f %.2f) um" $layer \
+                [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
@@ -46,6 +108,13 @@ if {$::clock_tree_built} {
 # Every layer in use is blocked over the whole block, met5 with the supply
 # straps too, and only the pin shapes stay open to the top.
 if {$corner eq "common"} {
+    # The supply pins are the met5 straps that run the die's width, which the
+    # chip feeds at their ends. The grid also has short met5 pieces along the
+    # core's top and bottom edges, over the SRAM halos, that join met4 straps
+    # there; they are supply metal but no strap the chip can feed, so this
+    # session (which saves nothing) takes them out of the pins, and the met5
+    # obstruction covers them.
+    abstract_supply_pins
     write_abstract_lef -bloat_occupied_layers $views_dir/rxm.lef
     check_written $views_dir/rxm.lef
 

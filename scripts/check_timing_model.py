@@ -22,6 +22,9 @@ CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 # 2% of a 4.5 ns insertion delay is 90 ps.
 TOLERANCE = 0.020
 
+# asynchronous resets, timed in the flat block as the model times them
+RESET_PORTS = ["rst_core_n", "rst_smp_n", "presetn"]
+
 GROUPS = [
     ("sample inputs",  r"smp_i\[\d+\]|smp_q\[\d+\]|smp_valid"),
     ("APB inputs",     r"apb_psel|apb_penable|apb_pwrite|apb_paddr\[\d+\]|apb_pwdata\[\d+\]"),
@@ -29,7 +32,7 @@ GROUPS = [
     ("stream outputs", r"rx_tdata\[\d+\]|rx_tvalid|rx_tlast|rx_detect"),
     ("rx_tready",      r"rx_tready"),
     ("scan ports",     r"scan_in\[\d+\]|scan_out\[\d+\]|scan_en|scan_mode"),
-    ("resets",         r"rst_core_n|rst_smp_n|presetn"),
+    ("resets",         "|".join(RESET_PORTS)),
     ("clocks",         r"clk_core|clk_smp|pclk"),
 ]
 
@@ -144,6 +147,7 @@ def run_corner(corner, model, args, kit_lib, wrapper, threads):
         "TIMING_MODEL_NETLIST": os.path.join(args.views, "rxm.v"),
         "TIMING_MODEL_SPEF":    os.path.join(args.views, f"rxm_{corner}.spef"),
         "TIMING_MODEL_SDC":     args.sdc,
+        "TIMING_MODEL_RESET_PORTS": " ".join(RESET_PORTS),
         "TIMING_MODEL_OUT":     flat_figures,
     }, folder, args.timeout)
     model_seconds = run_session(f"{corner}_model", {

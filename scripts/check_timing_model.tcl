@@ -85,6 +85,23 @@ if {$side eq "flat"} {
     }
     puts "parasitics: every loaded driver annotated, $unannotated drivers without loads skipped"
 
+    # The block bounds its asynchronous resets by a path exception (a delay
+    # bound from the port, no hold check), which a Liberty model cannot hold:
+    # the model times each reset's release as a clocked check at the
+    # synchronizers (their recovery) against the clock pins. The flat block is
+    # timed the same way here, so that both sides give the same figure: the
+    # bound is taken off these ports, which get an input delay of 0 from
+    # every clock and keep no hold check.
+    set resets [get_ports [setting TIMING_MODEL_RESET_PORTS]]
+    if {[llength $resets] != [llength [setting TIMING_MODEL_RESET_PORTS]]} {
+        fail "reset ports [setting TIMING_MODEL_RESET_PORTS] not all found"
+    }
+    quiet [list unset_path_exceptions -from $resets]
+    quiet [list set_false_path -hold -from $resets]
+    foreach clock [all_clocks] {
+        quiet [list set_input_delay 0 -clock $clock -add_delay $resets]
+    }
+
     # constraints of the whole block, of which the model run keeps the ports'
     write_sdc -digits 6 [setting TIMING_MODEL_PORT_SDC]
 
@@ -223,7 +240,13 @@ foreach port $ports {
     }
 }
 
-# insertion delay of each clock, with the model's own clock tree delay
+# Insertion delay of each clock, with the model's own clock tree delay. The
+# model's clock tree figures are the tree's arrivals without derating, and
+# the timer reads them so at the top (on run R9's views the model side gave
+# the same insertion with the block's derates set as without), while the
+# model's setup, hold and clock-to-output arcs carry the block's derates.
+# Both sides are therefore read without derates here.
+quiet unset_timing_derate
 set latency [quiet [list report_clock_latency -include_internal_latency -digits 6]]
 set clock ""
 set edge ""
