@@ -35,9 +35,10 @@ view-checks:
 # LEF has a wrong size, a pin on another edge, a pin on another layer, a
 # wrong direction, a lost pin, a supply shape on met4, a lost strap and a
 # short strap; every MISS line must be the expected one. The model case
-# shifts one sample input's setup arcs by 100 ps and one stream output's
-# delay arcs by 50 ps in a copy of the slow model, and each group must name
-# its shifted port.
+# shifts, in a copy of the slow model, one sample input's setup arcs by
+# 100 ps, one stream output's delay arcs by 50 ps, one reset's setup arcs by
+# 100 ps and the core clock's largest insertion by 50 ps, and each group must
+# name its shifted port.
 view-checks-case:
 	@rm -rf $(VIEW_CASE_WORK) && mkdir -p $(VIEW_CASE_WORK)
 	@cd $(ROOT) && if $(PYTHON) scripts/check_abstract.py --lef $(VIEW_CASE_DIR)/bad.lef \
@@ -52,7 +53,11 @@ view-checks-case:
 	@awk -v pin='smp_i[3]' -v type=setup_rising -v shift=0.100 -f $(VIEW_CASE_DIR)/shift_arc.awk \
 	    $(HANDOFF_CHECK_DIR)/rxm_$(VIEW_CASE_CORNER).lib > $(VIEW_CASE_WORK)/setup_shifted.lib
 	@awk -v pin=rx_tvalid -v type=rising_edge -v shift=0.050 -f $(VIEW_CASE_DIR)/shift_arc.awk \
-	    $(VIEW_CASE_WORK)/setup_shifted.lib > $(VIEW_CASE_WORK)/rxm_$(VIEW_CASE_CORNER).lib
+	    $(VIEW_CASE_WORK)/setup_shifted.lib > $(VIEW_CASE_WORK)/output_shifted.lib
+	@awk -v pin=rst_smp_n -v type=setup_rising -v shift=0.100 -f $(VIEW_CASE_DIR)/shift_arc.awk \
+	    $(VIEW_CASE_WORK)/output_shifted.lib > $(VIEW_CASE_WORK)/reset_shifted.lib
+	@awk -v pin=clk_core -v type=max_clock_tree_path -v shift=0.050 -f $(VIEW_CASE_DIR)/shift_arc.awk \
+	    $(VIEW_CASE_WORK)/reset_shifted.lib > $(VIEW_CASE_WORK)/rxm_$(VIEW_CASE_CORNER).lib
 	@cd $(ROOT) && if $(PYTHON) scripts/check_timing_model.py $(VIEW_TIMING_ARGS) --views $(HANDOFF_CHECK_DIR) \
 	    --corners $(VIEW_CASE_CORNER) --model $(VIEW_CASE_CORNER)=$(VIEW_CASE_WORK)/rxm_$(VIEW_CASE_CORNER).lib \
 	    --work $(VIEW_CASE_WORK)/timing_model > $(VIEW_CASE_WORK)/timing_model.log 2>&1; then \
