@@ -61,7 +61,13 @@ met5 over the whole outline, so chip routing passes around the block and
 meets it only at its pins and its supply straps. The signal pins carry the
 antenna data of the routed block (gate and metal area on inputs, diffusion
 area on outputs), so the chip's nets into the block can be checked for
-antennas with them. The supply pins are the met5 straps of section 4.
+antennas with them. The supply pins are the met5 straps of section 4. The
+grid also has four short VGND pieces on met5 along the core's north and south
+edges (y 10.3 to 13.5 um and 2,046.9 to 2,050.1 um, from the core's west and
+east edges to the channel between the bank pairs), which join met4 straps
+beside the banks. They reach no die edge, so the chip cannot feed them; the
+abstract leaves them out of the VGND pin, and the met5 obstruction covers
+them.
 
 3. Placement on the Chip
 ========================
@@ -110,7 +116,8 @@ vccd1 and vssd1 are joined to the same nets inside. The supply pins are 51
 VPWR and 50 VGND straps on met5, 3.2 um wide at a pitch of 40.8 um for each
 net, which cross the block from its west edge to its east edge. The chip
 feeds each strap at both ends, and the block's IR-drop analysis takes its
-sources there.
+sources there. The abstract's VGND and VPWR pins are exactly these straps
+(section 9.1).
 
 4.2 Power per instance
 ----------------------
@@ -211,12 +218,12 @@ left out.
 
 Without the derate every figure is about 5% lower (clk_core mean 4.925,
 2.641 and 1.732 ns). The eighteen macro clock pins, all on clk_core, see
-5.010 to 5.437 ns at the slow corner. The view checks (``make
-view-checks``) report flat insertion figures too, but as the early minimum
-and late maximum of each edge, so they were not used here. The timing models
-differ from the flat block by up to 262 ps in clock insertion (clk_smp at the
-slow corner), so the chip balances its trees to the figures above and not to
-the models' (section 10). The sign-off run of R9 measured the skew over the
+5.010 to 5.437 ns at the slow corner. The timing models carry each clock's
+earliest and latest insertion over all its sinks, macros included, without
+the derate (clk_core at the slow corner: 4.772 and 5.179 ns for the rising
+edge in the flat block); they agree with the flat block within 3.1 ps
+(section 9.1). The chip balances its trees to the mean arrivals above, since
+the port budgets count from them. The sign-off run of R9 measured the skew over the
 port registers at 0.156 ns for clk_core at the slow corner (limit 0.5 ns)
 and the worst clock slew at a register at 128 ps at the typical corner
 (limit 150 ps).
@@ -442,6 +449,77 @@ The timing models are of the functional mode only. The hand-off constraints
 name inner register pins as the references of the port budgets, so they
 serve the block's netlist and not the chip's.
 
+9.1 View Checks
+---------------
+
+``make view-checks`` runs two scripts of the project's own on the views, and
+``make signoff`` runs it after the sign-off command. ``make
+view-checks-case`` runs both on bad inputs, which must fail with the expected
+misses: a small block whose LEF has a wrong size, pins on another edge or
+layer, a wrong direction, a lost pin, a supply shape on met4, a lost strap and
+a short strap, and a copy of the slow model with one sample input's setup
+arcs, one stream output's delay arcs, one reset's setup arcs and clk_core's
+largest insertion shifted by 50 to 100 ps.
+
+``scripts/check_abstract.py`` compares the LEF with the routed DEF and the
+netlist: the size against the die, each signal pin against the netlist's
+port by name and direction and against the DEF pin by layer, edge and shape,
+and the supply pins against the met5 straps that cross the die. On R9's
+views (run V1, below) all seven items pass: 3,305.10 x 2,075.36 um, 167 of
+167 signal pins (west 27, east 36, north 84, south 20), and supply pins on
+met5 only, on the 50 VGND and 51 VPWR straps with no shape off them.
+
+``scripts/check_timing_model.py`` loads, at each corner, the flat routed
+block (the hand-off netlist, the corner's SPEF and the functional
+constraints) and, separately, one instance of the model with the ports'
+constraints, and compares at every port: the required arrival at each input
+for setup and for hold, the arrival at each output at its latest and its
+earliest, and each clock's earliest and latest insertion. Two parts of the
+flat block's timing are read the way a Liberty model can hold them:
+
+* The block bounds its three resets by a path exception, 12.5 ns from the
+  port with no hold check, which a model cannot carry. The model times each
+  reset's release as a clocked recovery check at the synchronizers against
+  the clock pins, and the flat block is timed so for the comparison (the
+  bound taken off, an input delay of 0 from every clock). The block's own
+  bound is met in sign-off. The chip should treat the resets as asynchronous
+  inputs, as section 7 says, and need not time them against the model's arcs.
+* The model's insertion figures are the tree's arrivals without derate, and
+  the timer reads them so: an earlier run of the same check on the same
+  views, whose model side kept the block's derates, read clk_core's latest
+  rising insertion at the slow corner as 5.184 ns from the model, against
+  5.438 ns in the flat block with the derates and 5.179 ns (run V1) without
+  them. Both sides are therefore read without derates. The setup, hold and clock-to-output arcs carry the block's 5% OCV
+  and the macros' 10%.
+
+The tolerance is 20 ps, under half the 50 ps hold uncertainty, so that a
+model error within it cannot use up the chip's hold margin. The largest
+difference in each group, model minus flat block, is listed below from run
+V1: ``make view-checks`` on the views that ``make views`` wrote from R9's
+final database at commit b503ec1. Every group passes at every corner.
+
+.. table:: Timing models against the flat block, run V1 (ps, tolerance 20)
+
+   ==============  =====  =====  ============  =======  ========  =====
+   Group           Ports  Timed  Checks        Slow     Typical   Fast
+   ==============  =====  =====  ============  =======  ========  =====
+   sample inputs   25     25     setup, hold   +1.3     +0.7      +0.1
+   APB inputs      47     33     setup, hold   +3.5     +1.8      -2.5
+   APB outputs     35     35     output        +10.1    +4.3      -2.0
+   stream outputs  35     35     output        +10.3    +6.1      +2.1
+   rx_tready       1      1      setup, hold   +1.8     +1.2      +0.6
+   scan ports      18     16     all four      +10.1    +6.0      -1.8
+   resets          3      3      setup         +0.5     +0.8      +0.4
+   clocks          3      3      insertion     +3.1     +1.3      +0.7
+   ==============  =====  =====  ============  =======  ========  =====
+
+The untimed ports are the fourteen unloaded APB inputs (section 2) and
+``scan_en`` and ``scan_mode``, which the functional constraints hold by case
+analysis. The largest differences are on outputs at the slow corner, where
+the model's clock-to-output is 10 ps later than the flat block's.
+The flat block took about 95 s a corner and each model about 1 s, with the
+three corners side by side (98 s in all).
+
 10. Estimates and Open Items
 ============================
 
@@ -456,18 +534,8 @@ are estimates:
   analysis uses,
 * the minimum period and pulse width checks at the macro clock pins.
 
-The view checks of R9's views (``make view-checks``) miss in two places. The
-LEF abstract has four short VGND shapes on met5 along the block's top and
-bottom core edges (y 10.3 to 13.5 um and 2,046.9 to 2,050.1 um), two on each,
-running from the core's west and east edges to the centre channel. They belong
-to the block's VGND grid but do not reach the die edge. The chip feeds only
-the strap ends at the die edges and needs no connection to these shapes. The
-timing models differ from the flat block on the reset pins, where the flat
-block has only the unclocked maximum delay and the models have clocked setup
-arcs that differ from the flat figures by up to 5.1 ns (``presetn`` at the
-slow corner), and on clock insertion, by up to 262 ps for clk_smp at the slow
-corner. The chip should time the reset pins as asynchronous inputs and balance
-its clocks to section 5.
+The timing models do not carry the resets' 12.5 ns bound, and their
+insertion figures carry no derate (section 9.1).
 
 The following was not run:
 

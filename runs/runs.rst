@@ -52,6 +52,7 @@ placement. Each run has a record in the file named.
    W2   c5ed6cb  idle power ratio on R7's netlist              power         .         .         .       .         .    .           power_idle.rst
    W3   78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
    W4   45f5ceb  idle power ratio on R9's netlist, tt and ss   power         .         .         .       .         .    .           power_idle.rst
+   V1   b503ec1  view checks of R9's hand-off views            views         .         .         .       .         .    .           v1_view_checks.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -69,6 +70,7 @@ sign-off command's cell area without taps and fill. The idle power ratio is
 16.0% in W1, 12.2% in W2 and W3, and 12.5% (typical) and 13.3% (slow) in W4.
 R9 is the run of record: its full sign-off run gave SIGNOFF PASS, and
 ``runs/signoff.csv`` holds its figures (``runs/excerpts/r9_signoff.txt``).
-R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
+V1 is ``make view-checks`` on the views that ``make views`` wrote from R9's
+final database (``runs/excerpts/v1_view_checks.txt``). R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
 is the first layout of the final netlist at O5's settings, before the
 routing stage's global route stopped being timing-driven.

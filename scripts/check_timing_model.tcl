@@ -242,8 +242,9 @@ foreach port $ports {
 
 # Insertion delay of each clock, with the model's own clock tree delay. The
 # model's clock tree figures are the tree's arrivals without derating, and
-# the timer reads them so at the top (on run R9's views the model side gave
-# the same insertion with the block's derates set as without), while the
+# the timer reads them so at the top (on R9's slow model, clk_core's latest
+# rising insertion read 5.184 ns with the block's derates set, against
+# 5.179 ns in the flat block without them and 5.438 ns with them), while the
 # model's setup, hold and clock-to-output arcs carry the block's derates.
 # Both sides are therefore read without derates here.
 quiet unset_timing_derate

@@ -18,6 +18,14 @@ on met5.*
 
 ## Status
 
+**Release 1.0.** This commit is release 1.0 of the block: the layout of run
+R9 (commit 45f5ceb) with the hand-off views that `make views` writes from it
+and the [integration notes](doc/integration.rst). On this commit, from a
+clean checkout, `make signoff` runs once in full and then `signoff run
+signoff/rxm.toml --release`; the verdicts and figures of both runs are
+committed after this commit in [runs/excerpts/](runs/excerpts/) and compared
+with every figure below.
+
 The full sign-off run of the routed block, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 45f5ceb (run R9), gave
 **SIGNOFF PASS**: 29 checks passed and 5 were not applicable (no frozen
@@ -68,6 +76,7 @@ recorded in [runs/](runs/runs.rst) and the sign-off lines in
 | Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R9, 45f5ceb | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants, R9, 45f5ceb | met |
 | Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one (sign-off equiv) | CI and sign-off equiv, R9, 45f5ceb | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 10.3 ps of the flat block at every port group and corner (tolerance 20 ps) | `make view-checks`, run V1 on R9's views, b503ec1 | met |
 | Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,155 placed without taps and fill | sign-off size and placement, R9, 45f5ceb | met against the planned size |
 
 ## Open items
@@ -87,14 +96,13 @@ specification is missed. The following stand open, none of them a target.
   cycles before the done status that the specification counts to (found in
   the review of the clock changes, [doc/design_review.rst](doc/design_review.rst),
   C2). The limit holds with 6,626 cycles.
-- Hand-off: the project's checks of the views fail on R9's views
-  (`make view-checks`). The LEF abstract has four short VGND met5 shapes at
-  the bottom and top core edges that do not reach the die's sides, and the
-  timing models differ from the flat block on the reset pins (a setup arc
-  where the block has a 12.5 ns bound) and on clock insertion (the models
-  carry no derate). Both are listed in the
-  [integration notes](doc/integration.rst), section 10. Release 1.0 is not
-  made.
+- The timing models cannot carry the resets' 12.5 ns bound, a path
+  exception; they time each reset's release as a recovery check against the
+  clocks instead, and the chip treats the resets as asynchronous. Their
+  insertion figures carry no derate, as the timer reads them. See the
+  [integration notes](doc/integration.rst), sections 9.1 and 10, which also
+  list what was not run (chip-level timing with the block, dynamic IR drop,
+  a shift-mode model, orientations other than R0).
 
 The SRAM macros have typical Liberty only, so every figure that depends on
 their timing or power (paths through the macros, total power, IR drop) is an
@@ -121,7 +129,7 @@ parasitics that it extracts itself.
 | `make macro-pins` | transition, load and driver of each SRAM address and mask pin at three corners |
 | `make clock-latency` | insertion delay and skew of each clock at three corners in both modes |
 | `make power-sources` | writes the IR check's feed points again from the power grid |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command, then the own checks (`SIGNOFF_ARGS=--record` for a run of record) |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command, then the own checks with the hand-off views and their checks (`SIGNOFF_ARGS=--record` for a run of record) |
 | `make own-checks` | the project's own checks of the routed block |
 | `make own-check-cases` | each own check on a bad input, which must fail |
 | `make view-checks`, `make view-checks-case` | the checks of the LEF abstract and timing models, and their bad inputs |
