@@ -154,28 +154,33 @@ at the typical corner and 13.34% at the slow corner, against the limit of
 The limit of 3% static drop on each rail applies to the sum of the chip's and
 the block's drop, since the two add. The block's share is its measured drop,
 and the chip keeps the rest. The drop with the sources at both ends of every
-met5 strap is that of the full sign-off run of R9. The drop with the sources
-at the west ends alone comes from the sign-off command's IR check run alone
-on the same layout (``--only ir -D feed=sources_west``). Both are static
+met5 strap is that of the release runs RL1 and RL2, the full sign-off runs
+in ``make signoff`` on two clean checkouts of release 1.0, whose layout is
+R9's; both read the same figures. Their feed
+points are written from the power grid by ``make power-sources``; R9's own
+run used points 0.46 um further inside at the east ends and read 0.2117%
+and 0.1664%. The drop with the sources at the west ends alone comes from the
+sign-off command's IR check run alone on R9's layout (``--only ir -D
+feed=sources_west``). Both are static
 analyses with ideal sources. They take the macros' power from the
 specification (6 mW for each capture bank and 3 mW for the store) and the
 standard cells' from the sign-off run's own analysis of the bench's workload
 at the typical corner. The results are listed below, with 3% of 1.8 V taken
 as 54 mV.
 
-.. table:: Static IR drop, run R9
+.. table:: Static IR drop, runs RL1 and RL2 (both ends) and R9 (west ends)
 
    ==========  =====  ========  =====  =============================  =================
    Feed        Rail   Drop (%)  mV     Worst point (um)               Left for the chip
    ==========  =====  ========  =====  =============================  =================
    both ends   VPWR   0.212     3.81   bank 5, 1,119.41, 240.91       2.788%, 50.2 mV
-   both ends   VGND   0.166     3.00   bank 6, 2,185.69, 240.91       2.834%, 51.0 mV
+   both ends   VGND   0.167     3.00   bank 6, 2,185.69, 240.91       2.833%, 51.0 mV
    west ends   VPWR   0.739     13.30  bank 7, 2,928.59, 240.91       2.261%, 40.7 mV
    west ends   VGND   0.671     12.08  bank 7, 2,928.59, 240.91       2.329%, 41.9 mV
    ==========  =====  ========  =====  =============================  =================
 
-With the feed at both ends the block takes 0.212% of VPWR and 0.166% of VGND,
-and the chip's grid may drop 2.788% and 2.834% up to the strap ends. Fed from
+With the feed at both ends the block takes 0.212% of VPWR and 0.167% of VGND,
+and the chip's grid may drop 2.788% and 2.833% up to the strap ends. Fed from
 the west alone, the worst point moves to the east end of the south bank row,
 the block takes 0.739% and 0.671%, and the chip keeps 2.261% and 2.329%. The
 standard cells' power there is an average over the bench's whole workload run
@@ -545,3 +550,17 @@ The following was not run:
   1, ``scan_en`` at 0), which no mode of the constraints covers,
 * skew between the three clock pins of one instance in shift,
 * any orientation other than R0, and two instances side by side.
+
+The sign-off command's own notes, in the release run RL2 (``--release``),
+name what its checks leave out:
+
+* DRC takes the SRAMs as black boxes and does not check their interiors,
+  and it does not check density; the chip's fill and density check cover
+  the block's area,
+* LVS takes the SRAMs as black boxes and compares only their edges and pins,
+* the equivalence of the routed netlist with the RTL is proved for 40,211 of
+  41,315 compare points; the other 1,104 (derotator products among them)
+  rest on 20,000 random cycles, and the check compares only with
+  ``scan_en`` and ``scan_mode`` at 0, leaving the scan outputs out,
+* power and IR drop leave out glitch power, since the activity comes from a
+  simulation without cell delays.

@@ -53,6 +53,8 @@ placement. Each run has a record in the file named.
    W3   78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
    W4   45f5ceb  idle power ratio on R9's netlist, tt and ss   power         .         .         .       .         .    .           power_idle.rst
    V1   b503ec1  view checks of R9's hand-off views            views         .         .         .       .         .    .           v1_view_checks.txt
+   RL1  2d767fe  release 1.0, make signoff on a clean clone    sign-off      +0.876    0.000     +0.026  0         0    821,333     rl1_make_signoff.txt
+   RL2  2d767fe  release 1.0, make signoff and --release       sign-off      +0.876    0.000     +0.026  0         0    821,333     rl2_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -71,6 +73,18 @@ sign-off command's cell area without taps and fill. The idle power ratio is
 R9 is the run of record: its full sign-off run gave SIGNOFF PASS, and
 ``runs/signoff.csv`` holds its figures (``runs/excerpts/r9_signoff.txt``).
 V1 is ``make view-checks`` on the views that ``make views`` wrote from R9's
-final database (``runs/excerpts/v1_view_checks.txt``). R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
+final database (``runs/excerpts/v1_view_checks.txt``).
+RL1 and RL2 are ``make signoff`` on clean clones of release 1.0 (commit
+2d767fe), each with a new, empty build folder: R9's layout rebuilt from the
+committed files, the hand-off views, the full sign-off run and every own
+check. Both gave SIGNOFF PASS with 30 checks passed and every own check
+passing, and the same figures (``runs/excerpts/rl1_make_signoff.txt``,
+``runs/excerpts/rl2_make_signoff.txt``). The ``--release`` run that followed
+RL1 was cut off by a shutdown of the machine and gave no verdict; RL2 was
+therefore run again in full and followed by ``signoff run signoff/rxm.toml
+--release`` on the same build (``runs/excerpts/rl2_release.txt``). Their
+figures equal R9's except the IR drop on VGND, 0.1667% against 0.1664%,
+because the feed points changed after R9 (Lanai-RXM Integration Notes, section
+4.3). R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
 is the first layout of the final netlist at O5's settings, before the
 routing stage's global route stopped being timing-driven.

@@ -18,13 +18,26 @@ on met5.*
 
 ## Status
 
-**Release 1.0.** This commit is release 1.0 of the block: the layout of run
-R9 (commit 45f5ceb) with the hand-off views that `make views` writes from it
-and the [integration notes](doc/integration.rst). On this commit, from a
-clean checkout, `make signoff` runs once in full and then `signoff run
-signoff/rxm.toml --release`; the verdicts and figures of both runs are
-committed after this commit in [runs/excerpts/](runs/excerpts/) and compared
-with every figure below.
+**Release 1.0** is commit 2d767fe: the layout of run R9 (commit 45f5ceb)
+with the hand-off views that `make views` writes from it and the
+[integration notes](doc/integration.rst). On that commit, from a clean
+checkout with an empty build folder, `make signoff` ran in full (run RL2,
+2,789 s): synthesis, every layout stage, the GDS and the hand-off views, then
+the sign-off command, **SIGNOFF PASS** with 30 checks passed and 4 not
+applicable (no frozen design, rebuilt view, hardened level or planted
+fault), then every own check, each of which passed, the view checks among
+them. `signoff run signoff/rxm.toml --release` then ran on the same build and
+gave **SIGNOFF PASS**, 30 passed, with nothing left unrun (2,191 s). Excerpts:
+[runs/excerpts/rl2_make_signoff.txt](runs/excerpts/rl2_make_signoff.txt) and
+[runs/excerpts/rl2_release.txt](runs/excerpts/rl2_release.txt). An earlier
+`make signoff` on another clean clone of the same commit (run RL1) gave the
+same verdicts and figures; the `--release` run after it was cut off by a
+shutdown of the machine and gave no verdict. Every figure in the table below
+was compared with RL2's: all are equal, and the one sign-off figure that
+differs from R9's, the drop on VGND (0.1667% against 0.1664%, from feed
+points written again after R9), rounds to the same 0.17%. The commits after
+2d767fe add these records to the documents and change nothing that builds
+the block.
 
 The full sign-off run of the routed block, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 45f5ceb (run R9), gave
@@ -50,7 +63,7 @@ recorded in [runs/](runs/runs.rst) and the sign-off lines in
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed | full run of R9, 45f5ceb | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `make signoff` and in `--release`; 29 passed in R9's run, which wrote the record | release run RL2, 2d767fe; full run of R9, 45f5ceb | met |
 | Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.876 ns functional, +6.21 ns shift, TNS 0 | sign-off slack, R9, 45f5ceb | met |
 | Hold, all three corners, both modes | >= 0 | +0.026 ns (worst: shift, fast corner, sample input) | sign-off slack, R9, 45f5ceb | met |
 | Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R9, 45f5ceb | met |
@@ -62,7 +75,7 @@ recorded in [runs/](runs/runs.rst) and the sign-off lines in
 | Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R9, 45f5ceb | met |
 | Routing | no marker, no open, no short; no global-route overflow | 0 markers, 0 opens of 70,914 nets; 0 gcell edges over in the placement check and the routing stage | sign-off routing and `make groute`, R9, 45f5ceb | met |
 | Antennas | none | 0 nets | sign-off antenna, R9, 45f5ceb | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors not checked). LVS: 574,623 instances, 71,133 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R9, 45f5ceb | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 574,623 instances, 71,133 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R9, 45f5ceb | met |
 | Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.81 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.74% and 0.67% fed at the west ends alone | sign-off ir, R9, 45f5ceb, and `--only ir` runs on R9 (macro power estimated) | met |
 | Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R9, 45f5ceb | met |
 | Hold buffers | <= 8% of cell area | 0.40% (708 hold buffers) | `make hold-area`, R9, 45f5ceb | met |
@@ -102,7 +115,10 @@ specification is missed. The following stand open, none of them a target.
   insertion figures carry no derate, as the timer reads them. See the
   [integration notes](doc/integration.rst), sections 9.1 and 10, which also
   list what was not run (chip-level timing with the block, dynamic IR drop,
-  a shift-mode model, orientations other than R0).
+  a shift-mode model, orientations other than R0) and what the sign-off
+  command's notes leave out (SRAM interiors and density in DRC, SRAM black
+  boxes in LVS, 1,104 of 41,315 equivalence points checked by 20,000 random
+  cycles rather than proved).
 
 The SRAM macros have typical Liberty only, so every figure that depends on
 their timing or power (paths through the macros, total power, IR drop) is an
