@@ -177,3 +177,65 @@ power-idle-case: power-idle-sims $(POWER_REPORT_DIR)/analysis.txt $(POWER_CASE_D
 	done; \
 	if [ $$failed = 0 ]; then echo "power-idle-case: both bad inputs fail with their expected misses"; fi; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Clock network power of each window
+# ----------------------------------------------------------------------------
+# Tree cells, clock nets and register clock pins by branch, from the same
+# netlist, parasitics and traces as the ratio. POWER_ACTIVITY_DIR may name
+# the traces of another build, which are then taken as they stand.
+.PHONY: power-clock power-clock-case
+
+POWER_ACTIVITY_DIR ?= $(POWER_DIR)
+
+# $(1) window name, $(2) activity file, $(3) scope of the design in it,
+# $(4) folder of the reports
+define clock_power_report
+	@mkdir -p $(4)
+	cd $(ROOT) && \
+	POWER_WINDOW=$(1) \
+	POWER_ACTIVITY=$(2) \
+	POWER_SCOPE=$(3) \
+	POWER_OUT=$(4) \
+	POWER_NETLIST=$(POWER_NETLIST) \
+	POWER_SPEF=$(POWER_SPEF) \
+	POWER_SDC=$(SDC_FUNC) \
+	POWER_LEFS="$(POWER_LEFS)" \
+	POWER_LIBS="$(POWER_LIBS)" \
+	POWER_COVERAGE_PCT=$(POWER_COVERAGE_PCT) \
+	POWER_THREADS=$(POWER_THREADS) \
+	timeout $(POWER_TIMEOUT) $(OPENROAD) -no_init -threads $(POWER_THREADS) -exit $(ROOT)/scripts/clock_power.tcl \
+	    > $(4)/clock_$(1).log 2>&1 \
+	    || { grep -E 'CLOCK POWER FAIL|Error' $(4)/clock_$(1).log; rm -f $(4)/clock_$(1).txt; exit 1; }
+	@grep -E '^CLOCK POWER (clock_network|rest|cells_total)_mw' $(4)/clock_$(1).log
+endef
+
+$(POWER_REPORT_DIR)/clock_report.sha256: content_stamp_force
+	$(call content_stamp,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_LEFS) $(POWER_LIBS) $(SDC_FUNC) \
+	    $(SDC_CROSSINGS) $(ROOT)/scripts/clock_power.tcl,SPEF=$(POWER_SPEF),$(OPENROAD))
+
+$(POWER_REPORT_DIR)/clock_idle.txt: $(POWER_ACTIVITY_DIR)/idle.vcd $(POWER_REPORT_DIR)/clock_report.sha256
+	$(call clock_power_report,idle,$<,rxm_tb/dut,$(@D))
+
+$(POWER_REPORT_DIR)/clock_analysis.txt: $(POWER_ACTIVITY_DIR)/analysis.vcd $(POWER_REPORT_DIR)/clock_report.sha256
+	$(call clock_power_report,analysis,$<,rxm_tb/dut,$(@D))
+
+power-clock: $(POWER_REPORT_DIR)/clock_idle.txt $(POWER_REPORT_DIR)/clock_analysis.txt
+	@echo "power-clock: $(POWER_CORNER), reports in $(POWER_REPORT_DIR)"
+
+# The idle trace read under a scope that matches no net must fail on its
+# annotation and leave no report.
+power-clock-case: $(POWER_ACTIVITY_DIR)/idle.vcd
+	@rm -rf $(POWER_CASE_DIR)/clock_scope
+	@mkdir -p $(POWER_CASE_DIR)
+	@if $(MAKE) --no-print-directory $(POWER_CASE_DIR)/clock_scope/clock_idle.txt > $(POWER_CASE_DIR)/clock_scope.log 2>&1; then \
+	    cat $(POWER_CASE_DIR)/clock_scope.log; echo "power-clock-case: the wrong scope passed"; exit 1; fi
+	@cat $(POWER_CASE_DIR)/clock_scope.log
+	@grep -q '^CLOCK POWER FAIL: the VCD annotates ' $(POWER_CASE_DIR)/clock_scope.log \
+	    || { echo "power-clock-case: no annotation failure"; exit 1; }
+	@test ! -e $(POWER_CASE_DIR)/clock_scope/clock_idle.txt \
+	    || { echo "power-clock-case: a report was left"; exit 1; }
+	@echo "power-clock-case: the wrong scope fails on its annotation"
+
+$(POWER_CASE_DIR)/clock_scope/clock_idle.txt: $(POWER_ACTIVITY_DIR)/idle.vcd $(POWER_REPORT_DIR)/clock_report.sha256
+	$(call clock_power_report,idle,$<,rxm_tb/bench,$(@D))
