@@ -203,18 +203,20 @@ power-sources: $(LAYOUT_DIR)/2_power.def
 # Clock insertion
 # ----------------------------------------------------------------------------
 # Insertion delay and skew of each clock at the three corners in both modes,
-# from the hand-off netlist and each corner's extraction, for the
-# integration notes.
+# with each branch's delay ahead of and behind its gate, from the hand-off
+# netlist and each corner's extraction. CLOCK_VIEWS_DIR may name the views
+# of another build, which are then taken as they stand.
 CLOCK_LATENCY_DIR := $(BUILD)/clock_latency
+CLOCK_VIEWS_DIR   ?= $(HANDOFF_DIR)
 
 .PHONY: clock-latency
-clock-latency: views
+clock-latency: $(if $(filter $(HANDOFF_DIR),$(CLOCK_VIEWS_DIR)),views) $(SRAM_FLOW_LIBS)
 	@mkdir -p $(CLOCK_LATENCY_DIR)
 	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	    for mode in func shift; do \
 	        cd $(ROOT) && CLOCK_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
-	        CLOCK_SRAM_LIBS="$(SRAM_FLOW_LIBS)" CLOCK_NETLIST=$(HANDOFF_DIR)/rxm.v \
-	        CLOCK_SPEF=$(HANDOFF_DIR)/rxm_$$corner.spef CLOCK_SDC=$(ROOT)/constraints/rxm_$$mode.sdc \
+	        CLOCK_SRAM_LIBS="$(SRAM_FLOW_LIBS)" CLOCK_NETLIST=$(CLOCK_VIEWS_DIR)/rxm.v \
+	        CLOCK_SPEF=$(CLOCK_VIEWS_DIR)/rxm_$$corner.spef CLOCK_SDC=$(ROOT)/constraints/rxm_$$mode.sdc \
 	        CLOCK_OUT=$(CLOCK_LATENCY_DIR)/$${mode}_$$corner.txt \
 	        sta -exit scripts/clock_latency.tcl > $(CLOCK_LATENCY_DIR)/$${mode}_$$corner.log 2>&1 \
 	        || { grep -E 'FAIL|Error' $(CLOCK_LATENCY_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -263,12 +265,14 @@ own-checks: cell-lists check-layout-final hold-area clock-report scan-shift rese
 view-checks-final: views
 	$(MAKE) view-checks
 
-# the idle ratio on the routed netlist at the typical and the slow corner,
-# each with its own extraction
+# the idle ratio and the clock network power on the routed netlist at the
+# typical and the slow corner, each with its own extraction
 .PHONY: power-idle-final
 power-idle-final: views
 	$(MAKE) power-idle POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
 	$(MAKE) power-idle POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
+	$(MAKE) power-clock POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
+	$(MAKE) power-clock POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
 
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
                  reset-state-case power-idle-case gds-case view-checks-case

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_latency.tcl : clock insertion and skew of the routed block
+# clock_latency.tcl : clock insertion, skew and branches of the routed block
 # ----------------------------------------------------------------------------
 # Run by sta from the repository root with CLOCK_LIB, CLOCK_SRAM_LIBS,
 # CLOCK_NETLIST, CLOCK_SPEF, CLOCK_SDC and CLOCK_OUT set.
@@ -89,6 +89,130 @@ foreach cell [get_cells *] {
         puts $channel [format "gate %-36s CLK %8.3f GCLK %8.3f" [get_full_name $cell] \
             [get_property $clock_pin arrival_max_rise] [get_property $gated_pin arrival_max_rise]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion by branch
+# ----------------------------------------------------------------------------
+# A branch runs from a clock port or a root gate's GCLK through buffers and
+# inverters to its sinks, and the gates are sinks of the clk_core port's
+# branch. Levels count the tree cells from the branch's start to a sink.
+# Arrivals are late and rising; every sink of these trees sits behind buffers
+# alone or behind an even number of inverters.
+proc branch_walk {net} {
+    set sinks {}
+    set tree  {}
+    set front [list $net]
+    set level 0
+    while {[llength $front] > 0} {
+        set next {}
+        incr level
+        foreach driven $front {
+            foreach pin [get_pins -quiet -of_objects $driven -filter "direction == input"] {
+                set inst [get_cells -of_objects $pin]
+                set cell [get_lib_cells -of_objects $inst]
+                if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set output [get_pins -of_objects $inst -filter "direction == output"]
+                    if {[sta::Pin_net $output] ne "NULL"} {
+                        lappend tree [list $output $level]
+                        lappend next [get_nets -of_objects $output]
+                    }
+                } else {
+                    lappend sinks [list $pin [expr {$level - 1}]]
+                }
+            }
+        }
+        set front $next
+    }
+    return [list $sinks $tree]
+}
+
+# registers only; gates and macros are reported apart
+proc register_sinks {sinks} {
+    set registers {}
+    foreach sink $sinks {
+        set cell [get_property [get_cells -of_objects [lindex $sink 0]] ref_name]
+        if {![string match *dlclkp* $cell] && ![string match sky130_sram* $cell]} {
+            lappend registers $sink
+        }
+    }
+    return $registers
+}
+
+proc arrival_range {sinks} {
+    set values [lmap sink $sinks {get_property [lindex $sink 0] arrival_max_rise}]
+    set levels [lmap sink $sinks {lindex $sink 1}]
+    return [list [llength $values] [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
+                [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+
+set gate_levels [dict create]
+puts $channel "== clock ports to their sinks, with the constraints' derates"
+puts $channel [format "%-10s %6s %7s %8s %8s %8s" clock sinks levels min mean max]
+set port_walks {}
+foreach clock [lsort [lmap one [all_clocks] {get_name $one}]] {
+    foreach source [get_property [get_clocks $clock] sources] {
+        set name [get_full_name $source]
+        lassign [branch_walk [get_nets $name]] sinks tree
+        foreach sink $sinks {
+            set inst [get_cells -of_objects [lindex $sink 0]]
+            if {[string match *dlclkp* [get_property $inst ref_name]]} {
+                dict set gate_levels [get_full_name $inst] [lindex $sink 1]
+            }
+        }
+        set registers [register_sinks $sinks]
+        if {[llength $registers] == 0} {
+            fail "no register on the branch of $name"
+        }
+        lassign [arrival_range $registers] count low_level high_level low average high
+        puts $channel [format "%-10s %6d %3d-%-3d %8.3f %8.3f %8.3f" $name $count $low_level $high_level \
+            $low $average $high]
+        lappend port_walks $name $tree
+    }
+}
+
+# tree cell outputs by level from each port: where the insertion is taken
+puts $channel "== tree levels from each clock port, late arrival at the cells' outputs"
+puts $channel [format "%-10s %5s %5s %8s %8s  %s" clock level cells min max "cells by kind"]
+foreach {name tree} $port_walks {
+    array unset by_level
+    foreach entry $tree {
+        lappend by_level([lindex $entry 1]) [lindex $entry 0]
+    }
+    foreach level [lsort -integer [array names by_level]] {
+        set outputs $by_level($level)
+        set values [lmap pin $outputs {get_property $pin arrival_max_rise}]
+        array unset kinds
+        foreach pin $outputs {
+            incr kinds([regsub {^sky130_fd_sc_hd__} [get_property [get_cells -of_objects $pin] ref_name] {}])
+        }
+        set kind_list [join [lmap kind [lsort [array names kinds]] {format "%s %d" $kind $kinds($kind)}] ", "]
+        puts $channel [format "%-10s %5d %5d %8.3f %8.3f  %s" $name $level [llength $outputs] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $kind_list]
+    }
+}
+
+# each root gate: pin to its clock pin, then its own tree to the sinks
+puts $channel "== root gates to their sinks, with the constraints' derates"
+puts $channel [format "%-30s %6s %6s %8s %8s %7s %8s %8s %8s %8s" gate sinks ahead CLK GCLK behind \
+    min mean max GCLK_mean]
+foreach cell [lsort [lmap one [get_cells -quiet -filter "ref_name =~ *dlclkp*"] {get_full_name $one}]] {
+    set clock_pin [get_pins $cell/CLK]
+    set gated_pin [get_pins $cell/GCLK]
+    lassign [branch_walk [get_nets -of_objects $gated_pin]] sinks tree
+    set registers [register_sinks $sinks]
+    if {[llength $registers] == 0} {
+        fail "no register behind $cell"
+    }
+    if {![dict exists $gate_levels $cell]} {
+        fail "$cell is not reached from a clock port through buffers"
+    }
+    lassign [arrival_range $registers] count low_level high_level low average high
+    set gated [get_property $gated_pin arrival_max_rise]
+    puts $channel [format "%-30s %6d %6d %8.3f %8.3f %3d-%-3d %8.3f %8.3f %8.3f %8.3f" \
+        [regsub {\.u_icg$} $cell {}] $count [dict get $gate_levels $cell] \
+        [get_property $clock_pin arrival_max_rise] $gated $low_level $high_level $low $average $high \
+        [expr {$average - $gated}]]
 }
 
 # the same without derates, as a chip that derates the block itself reads it
