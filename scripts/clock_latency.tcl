@@ -127,12 +127,19 @@ proc branch_walk {net} {
     return [list $sinks $tree]
 }
 
-# registers only; gates and macros are reported apart
+# flops only; gates, macros and antenna diodes on the tree are left out
+set flop_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *dlclkp* $cell] && ![string match sky130_sram* $cell]} {
+        dict set flop_clock_pins [get_full_name $pin] 1
+    }
+}
+
 proc register_sinks {sinks} {
     set registers {}
     foreach sink $sinks {
-        set cell [get_property [get_cells -of_objects [lindex $sink 0]] ref_name]
-        if {![string match *dlclkp* $cell] && ![string match sky130_sram* $cell]} {
+        if {[dict exists $::flop_clock_pins [get_full_name [lindex $sink 0]]]} {
             lappend registers $sink
         }
     }
