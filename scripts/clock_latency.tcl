@@ -98,7 +98,8 @@ foreach cell [get_cells *] {
 # inverters to its sinks, and the gates are sinks of the clk_core port's
 # branch. Levels count the tree cells from the branch's start to a sink.
 # Arrivals are late and rising; every sink of these trees sits behind buffers
-# alone or behind an even number of inverters.
+# alone or behind an even number of inverters. A tree cell whose output is
+# open is a load cell of the balance and is left out.
 proc branch_walk {net} {
     set sinks {}
     set tree  {}
