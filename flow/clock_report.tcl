@@ -10,6 +10,9 @@ set stage   $::env(RXM_STAGE)
 set corner  $::env(RXM_CORNER)
 # Port registers may sit 2% of the core period from the mean arrival.
 set limit   0.25
+# insertion at the slow corner, derated, and the shift clocks' allowance
+set insertion_limit 4.0
+set follower_margin 0.3
 set report  $layout_dir/reports/${stage}_clock_branches_$corner.rpt
 
 set_thread_count $kit(threads)
@@ -43,6 +46,7 @@ if {[info exists ::env(RXM_UNBALANCE)]} {
     for {set count 0} {$count < 4} {incr count} {
         set loads {}
         foreach iterm [$gated_net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
             if {[$iterm isInputSignal]} {
                 lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
@@ -50,6 +54,33 @@ if {[info exists ::env(RXM_UNBALANCE)]} {
         insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
             -buffer_name unbalance -net_name unbalance
     }
+    estimate_parasitics -placement
+}
+
+# The check's own failing cases: buffers on the root net put every clk_core
+# branch late together, and one inverter behind a gate turns its branch.
+if {[info exists ::env(RXM_LATE_ROOT)]} {
+    set root_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+    for {set count 0} {$count < 8} {incr count} {
+        foreach iterm [$root_net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
+        }
+        insert_buffer -net [$root_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+            -buffer_name late_root -net_name late_root
+    }
+    estimate_parasitics -placement
+}
+if {[info exists ::env(RXM_INVERT)]} {
+    set gate [[ord::get_db_block] findInst $::env(RXM_INVERT)]
+    if {$gate eq "NULL"} {
+        fail "no instance $::env(RXM_INVERT)"
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        [$iterm getInst] setDoNotTouch 0
+    }
+    insert_buffer -net [$gated_net getName] -buffer_cell sky130_fd_sc_hd__clkinv_1 \
+        -buffer_name turned -net_name turned
     estimate_parasitics -placement
 }
 
@@ -89,7 +120,33 @@ proc branch_of {net} {
     return $branch
 }
 
+# Inverters between the port and a sink's clock net. An odd count turns the
+# sink's edges and the duty cycle that the half-cycle reads depend on.
+proc inversions_of {net} {
+    global inversion_cache
+    if {[info exists inversion_cache($net)]} {
+        return $inversion_cache($net)
+    }
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set inverting [string match {*__*inv*} [[$inst getMaster] getName]]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+                    [[$input getMTerm] getName] in {A CLK}} {
+                set count [expr {[inversions_of [$input getNet]] + $inverting}]
+            }
+        }
+    }
+    set inversion_cache($net) $count
+    return $count
+}
+
 set block [ord::get_db_block]
+set odd_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     if {[[$inst getMaster] getName] eq $floorplan(gate_master)} {
@@ -103,6 +160,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set net [[$inst findITerm [get_name [get_property $pin liberty_port]]] getNet]
     set arrival [get_property $pin arrival_max_rise]
     lappend sinks($clock,[branch_of $net]) $arrival
+    if {[inversions_of $net] % 2} {
+        lappend odd_sinks [get_full_name $pin]
+    }
     lappend clock_sinks($clock) $arrival
 }
 
@@ -142,6 +202,28 @@ foreach clock [lsort [array names clock_sinks]] {
 }
 puts $channel [format "branch means within %.3f ns of their clock's mean: %s" $limit \
     [expr {$misses ? "$misses MISS" : "PASS"}]]
+
+set insertion_misses 0
+if {$corner eq "slow"} {
+    set core_mean [mean $clock_sinks(clk_core)]
+    set verdict PASS
+    if {$core_mean > $insertion_limit} {
+        set verdict MISS
+        incr insertion_misses
+    }
+    puts $channel [format "clk_core mean insertion %.3f ns, at most %.3f ns: %s" $core_mean $insertion_limit $verdict]
+    foreach clock {clk_smp pclk} {
+        set clock_mean [mean $clock_sinks($clock)]
+        set verdict PASS
+        if {$clock_mean > $core_mean + $follower_margin} {
+            set verdict MISS
+            incr insertion_misses
+        }
+        puts $channel [format "%s mean insertion %.3f ns, at most clk_core's plus %.3f ns: %s" $clock $clock_mean \
+            $follower_margin $verdict]
+    }
+}
+puts $channel [format "sinks behind an odd count of inverters: %d" [llength $odd_sinks]]
 close $channel
 
 set channel [open $report]
@@ -149,4 +231,10 @@ puts [read $channel]
 close $channel
 if {$misses} {
     fail "$misses clock branches are more than $limit ns from their clock's mean arrival"
+}
+if {$insertion_misses} {
+    fail "$insertion_misses clocks over their mean insertion bound"
+}
+if {[llength $odd_sinks]} {
+    fail "[llength $odd_sinks] sinks behind an odd count of inverters, such as [lindex $odd_sinks 0]"
 }

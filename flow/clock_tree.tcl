@@ -17,8 +17,16 @@ set block [ord::get_db_block]
 # well inside the port budgets' allowance. The slew aim at the slow corner
 # keeps register clock pins under 150 ps at the typical one, which reads
 # about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
+set_wire_rc -clock -layer $cts(wire_layer)
+source [file join [file dirname [info script]] clock_trunk.tcl]
+set leaf_nets $trunk_taps
+foreach clock {clk_smp pclk} {
+    lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
+}
+
 pad_cells
 clock_tree_synthesis \
+    -clk_nets             $leaf_nets \
     -root_buf             $cts(root_buffer) \
     -buf_list             $cts(buffers) \
     -sink_clustering_size $cts(cluster_size) \
@@ -30,6 +38,65 @@ global_connect
 
 # netlist of the tree alone, for the cell check
 write_verilog $layout_dir/7_tree.v
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# Branches with fewer sinks have fewer trunk levels, so each is brought to
+# the latest branch's mean arrival by buffers at its head.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc branch_mean {name} {
+    global branch_sinks
+    set pins [get_pins $branch_sinks($name)]
+    if {[llength $pins] != [llength $branch_sinks($name)]} {
+        fail "branch $name: [llength $pins] of [llength $branch_sinks($name)] sinks found"
+    }
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set latest 0.0
+foreach name [array names branch_sinks] {
+    set latest [expr {max($latest, [branch_mean $name])}]
+}
+foreach name [lsort [array names branch_sinks]] {
+    set head $branch_heads($name)
+    set driver [lindex [lmap iterm [$head getITerms] {
+        if {[$iterm isOutputSignal]} {set iterm} else continue
+    }] 0]
+    set box [[$driver getInst] getBBox]
+    set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    set added 0
+    while {$latest - [branch_mean $name] > $cts(branch_tolerance)} {
+        set kept {}
+        foreach iterm [$head getITerms] {
+            lappend kept [list [$iterm getInst] [[$iterm getInst] isDoNotTouch]]
+            [$iterm getInst] setDoNotTouch 0
+        }
+        insert_buffer -net [$head getName] -buffer_cell $cts(delay_buffer) \
+            -buffer_name ${name}_delay -net_name ${name}_delay -location $location
+        foreach pair $kept {
+            [lindex $pair 0] setDoNotTouch [lindex $pair 1]
+        }
+        estimate_parasitics -placement
+        incr added
+        if {$added > $cts(balance_limit)} {
+            fail "$name stays [expr {$latest - [branch_mean $name]}] ns ahead of the latest branch"
+        }
+    }
+    puts [format "%-28s %7.3f ns %3d delay buffers" $name [branch_mean $name] $added]
+}
+foreach inst [$block getInsts] {
+    if {[string match *_delay* [$inst getName]] && [[$inst getMaster] getName] eq $cts(delay_buffer)} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+global_connect
 
 # ----------------------------------------------------------------------------
 # Balance for scan shift

@@ -132,6 +132,13 @@ set scan(chain_clock)       {clk_core clk_core clk_core clk_core clk_core clk_co
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+set cts(trunk_cell)         sky130_fd_sc_hd__clkinv_8
+set cts(trunk_stage)        420.0
+set cts(tap_sinks)          128
+set cts(tap_area)           90000.0
+set cts(tap_span)           600.0
+set cts(free_driver)        sky130_fd_sc_hd__clkbuf_4
+set cts(wire_layer)         met4
 set cts(root_buffer)        sky130_fd_sc_hd__clkbuf_8
 set cts(buffers)            {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts(cluster_size)       24
@@ -139,6 +146,7 @@ set cts(max_skew)           0.2
 set cts(max_slew)           0.2
 set cts(delay_buffer)       sky130_fd_sc_hd__clkbuf_4
 set cts(balance_step)       0.3
+set cts(branch_tolerance)   0.12
 set cts(balance_limit)      30
 set cts(setup_margin)       0.1
 set cts(hold_margin)        0.1
