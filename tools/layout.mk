@@ -62,7 +62,7 @@ $(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/
 $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
-$(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(LAYOUT_SCENES)))
 
 # OpenROAD's antenna check of the routed DEF, whose list the finish stage reads
@@ -147,12 +147,22 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	    cat $(LAYOUT_DIR)/reports/$(CLOCK_STAGE)_clock_branches_$$corner.rpt; \
 	done
 
-# The report must fail once four buffers stand behind the analysis gate.
+# The report must fail on each of three bad trees: four buffers behind the
+# analysis gate, eight on the root net, and one inverter behind the
+# matched-filter gate.
+CLOCK_CASES := RXM_UNBALANCE=u_analysis_gate.u_icg:clock_branches_are_more_than \
+               RXM_LATE_ROOT=1:over_their_mean_insertion_bound \
+               RXM_INVERT=u_mf_gate.u_icg:odd_count_of_inverters
+
 clock-report-case: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
-	@cd $(ROOT) && if env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=slow RXM_UNBALANCE=u_analysis_gate.u_icg \
-	    $(LAYPNR) -exit $(FLOW_DIR)/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_case.log 2>&1; then \
-	    echo "clock-report-case: the unbalanced tree passed"; exit 1; fi
-	@grep 'LAYOUT FAIL' $(LAYOUT_DIR)/logs/clock_report_case.log
-	@grep -q 'clock branches are more than' $(LAYOUT_DIR)/logs/clock_report_case.log \
-	    || { echo "clock-report-case: failed for another reason"; exit 1; }
-	@echo "clock-report-case: the unbalanced tree fails"
+	@failed=0; for case in $(CLOCK_CASES); do \
+	    setting=$${case%%:*}; expected=$$(echo $${case#*:} | tr _ ' '); \
+	    log=$(LAYOUT_DIR)/logs/clock_report_case_$${setting%%=*}.log; \
+	    if cd $(ROOT) && env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=slow $$setting \
+	        $(LAYPNR) -exit $(FLOW_DIR)/clock_report.tcl > $$log 2>&1; then \
+	        echo "clock-report-case: $$setting passed"; failed=1; continue; fi; \
+	    grep 'LAYOUT FAIL' $$log; \
+	    grep -q "$$expected" $$log || { echo "clock-report-case: $$setting failed for another reason"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "clock-report-case: the three bad trees fail"; fi; \
+	exit $$failed
