@@ -76,11 +76,21 @@ if {[info exists ::env(RXM_INVERT)]} {
         fail "no instance $::env(RXM_INVERT)"
     }
     set gated_net [[$gate findITerm GCLK] getNet]
+    set block [ord::get_db_block]
+    set turned_net [odb::dbNet_create $block turned]
+    set turned [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1] turned]
     foreach iterm [$gated_net getITerms] {
-        [$iterm getInst] setDoNotTouch 0
+        if {[$iterm isInputSignal]} {
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $turned_net
+        }
     }
-    insert_buffer -net [$gated_net getName] -buffer_cell sky130_fd_sc_hd__clkinv_1 \
-        -buffer_name turned -net_name turned
+    [$turned findITerm A] connect $gated_net
+    [$turned findITerm Y] connect $turned_net
+    set box [$gate getBBox]
+    $turned setLocation [$box xMin] [$box yMin]
+    $turned setPlacementStatus PLACED
     estimate_parasitics -placement
 }
 
@@ -229,12 +239,19 @@ close $channel
 set channel [open $report]
 puts [read $channel]
 close $channel
+set failures {}
 if {$misses} {
-    fail "$misses clock branches are more than $limit ns from their clock's mean arrival"
+    lappend failures "$misses clock branches are more than $limit ns from their clock's mean arrival"
 }
 if {$insertion_misses} {
-    fail "$insertion_misses clocks over their mean insertion bound"
+    lappend failures "$insertion_misses clocks over their mean insertion bound"
 }
 if {[llength $odd_sinks]} {
-    fail "[llength $odd_sinks] sinks behind an odd count of inverters, such as [lindex $odd_sinks 0]"
+    lappend failures "[llength $odd_sinks] sinks behind an odd count of inverters, such as [lindex $odd_sinks 0]"
+}
+if {[llength $failures]} {
+    foreach message [lrange $failures 0 end-1] {
+        puts "LAYOUT FAIL: $message"
+    }
+    fail [lindex $failures end]
 }

@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# clk_core enters at the south channel beside its root gates. The tree builder
-# balances each gate's branch against the free branch, held to a skew bound
-# well inside the port budgets' allowance. The slew aim at the slow corner
-# keeps register clock pins under 150 ps at the typical one, which reads
-# about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
+# clk_core's branches run on inverter trunks to their taps, and the tree
+# builder grows only the leaves below the taps and the clk_smp and pclk
+# trees. The builder's wire estimate is the trunk's layer. The slew aim at
+# the slow corner keeps register clock pins under 150 ps at the typical one,
+# which reads about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
 set_wire_rc -clock -layer $cts(wire_layer)
 source [file join [file dirname [info script]] clock_trunk.tcl]
 set leaf_nets $trunk_taps
