@@ -267,7 +267,10 @@ view-checks-final: views
 
 # the idle ratio and the clock network power on the routed netlist at the
 # typical and the slow corner, each with its own extraction
-.PHONY: power-idle-final
+.PHONY: power-idle-final power-clock-case-final
+power-clock-case-final: views
+	$(MAKE) power-clock-case POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
+
 power-idle-final: views
 	$(MAKE) power-idle POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
 	$(MAKE) power-idle POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
@@ -275,7 +278,7 @@ power-idle-final: views
 	$(MAKE) power-clock POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
 
 own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
-                 reset-state-case power-idle-case gds-case view-checks-case
+                 reset-state-case power-idle-case power-clock-case-final gds-case view-checks-case
 
 # each stage writes its netlist with its database, and the clock-tree stage
 # also the netlist of the tree alone
