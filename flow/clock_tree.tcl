@@ -30,6 +30,7 @@ clock_tree_synthesis \
     -root_buf             $cts(root_buffer) \
     -buf_list             $cts(buffers) \
     -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
     -max_skew             $cts(max_skew) \
     -max_slew             $cts(max_slew)
 set_propagated_clock [all_clocks]

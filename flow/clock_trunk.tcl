@@ -75,16 +75,20 @@ proc trunk_cell {name master_name input x y} {
 # A straight run of COUNT inverters from one point to another, the first at
 # the start. Returns the net of the last one, whose wire ends at the far
 # point.
+# A stage shorter than short_reach drives too little wire for a clkinv_8,
+# whose input would then cost more power than its drive saves.
 proc trunk_run {prefix input from to count} {
     global cts
     lassign $from x0 y0
     lassign $to x1 y1
+    set stage [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $count}]
+    set master [expr {$stage < $cts(short_reach) ? $cts(short_cell) : $cts(trunk_cell)}]
     set net $input
     for {set index 0} {$index < $count} {incr index} {
         set fraction [expr {double($index) / $count}]
         set x [expr {$x0 + ($x1 - $x0) * $fraction}]
         set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-        set net [trunk_cell ${prefix}_$index $cts(trunk_cell) $net $x $y]
+        set net [trunk_cell ${prefix}_$index $master $net $x $y]
     }
     return $net
 }

@@ -134,14 +134,17 @@ set scan(chain_clock)       {clk_core clk_core clk_core clk_core clk_core clk_co
 # ----------------------------------------------------------------------------
 set cts(trunk_cell)         sky130_fd_sc_hd__clkinv_8
 set cts(trunk_stage)        420.0
-set cts(tap_sinks)          128
-set cts(tap_area)           90000.0
+set cts(short_cell)         sky130_fd_sc_hd__clkinv_4
+set cts(short_reach)        200.0
+set cts(tap_sinks)          256
+set cts(tap_area)           180000.0
 set cts(tap_span)           600.0
 set cts(free_driver)        sky130_fd_sc_hd__clkbuf_4
 set cts(wire_layer)         met4
 set cts(root_buffer)        sky130_fd_sc_hd__clkbuf_8
 set cts(buffers)            {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts(cluster_size)       24
+set cts(cluster_diameter)   120.0
 set cts(max_skew)           0.2
 set cts(max_slew)           0.2
 set cts(delay_buffer)       sky130_fd_sc_hd__clkbuf_4
