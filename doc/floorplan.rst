@@ -303,49 +303,199 @@ routing layers, scan replacement, chains and their domains.
 9. Clock Trees
 ==============
 
-The trees are built after detailed placement with the clock buffers of the
-approved list (clkbuf_2, clkbuf_4 and clkbuf_8, clkbuf_8 at the roots), a
-skew bound of 0.2 ns and a slew aim of 0.2 ns at the slow corner, which keeps
-register clock pins under the 150 ps of the typical corner (run R1 without
-the aim: 157 ps). clk_core enters at the south channel, and its root feeds
-the twelve root gates beside it and the free branch. Each gated branch is
-balanced against the free branch by the tree builder.
+9.1 Root and trunks
+-------------------
 
-In scan shift one tester clock drives all three clock ports, and the port
-budgets count from the mean arrival over every register. The sample and APB
-trees are much shorter than the core's (1.5 ns against 4.8 ns at the slow
-corner), so the clock-tree stage puts a chain of clkbuf_4 at the root of
-each until its mean arrival is within one buffer delay of the core's. Without
-it the APB registers stood 3.8 ns ahead of the mean in shift, beyond the
-allowance of 1.5 ns, and hold repair padded the APB outputs (run R1).
+clk_core enters in the south channel. A clkinv_8 beside the pin and another
+in the gate row carry it to the row, where the root net drives only the
+twelve root gates (sdlclkp_4) and a clkbuf_4 that heads the free branch, so
+that the net ahead of the gates spans about 120 um and every gate's clock
+pin sees the same arrival. The gate row stays at the mouth of the channel:
+the longest route from the pin to the band's far corners is about the same
+from any point on that line, and the south banks' branches would otherwise
+run back down.
+
+Each branch, the free one included, continues from its gate on a trunk of
+inverters built by ``flow/clock_trunk.tcl`` ahead of the tree builder. The
+script finds the gates and the sinks by query. It cuts a branch's sinks in
+two across the longer side of their extent, level by level, until a part
+holds at most 256 sinks and the parts average at most 0.18 mm2. Each cut is
+placed where the costlier part is cheapest, a part costing its sink count
+over 256 or its half-perimeter over 600 um, so dense logic is cut near the
+median and sparse sinks at their gaps. Every limb of one level gets the
+inverter count of the longest limb of that level at up to 420 um a stage,
+and the run from the gate to the first cut gets one more where needed, so
+that every path from the pin passes the same even count of inverters and
+the duty cycle on which the half-cycle SRAM reads depend is kept. A stage of
+200 um or more is a clkinv_8, a shorter one a clkinv_4. The cells are fixed
+on the free sites nearest their points, moved clear of the macros' halos,
+and kept from repair. The tree builder then grows the leaves from each tap,
+with its wire estimate on met4, the trunk's layer.
+
+A branch with fewer sinks has fewer trunk levels and arrives earlier, so the
+clock-tree stage then adds clkbuf_4 cells at the head of each branch until
+its mean arrival is within 0.12 ns of the latest branch's. The clk_smp and
+pclk trees keep their chains of clkbuf_4 at the root, sized in the same
+stage to within 0.3 ns of the core's mean arrival, because in shift one
+tester clock drives all three pins and the port budgets count from the mean
+over every register.
 
 The project's clock report (``make clock-report``) gives each branch's
-insertion delay and skew at the slow and fast corners, with parasitics
-estimated from the placement, and fails when a branch's mean arrival is more
-than 0.25 ns (2% of the core period) from its clock's. The figures of run R9
-are listed below.
+insertion delay and skew at the slow and fast corners with parasitics
+estimated from the placement. It fails when a branch's mean arrival is more
+than 0.25 ns (2% of the core period) from its clock's, when clk_core's mean
+at the slow corner is over 4.0 ns or clk_smp's or pclk's over the core's
+plus 0.3 ns, and when any sink lies behind an odd count of inverters. Each
+of the three is seen to fail on a bad tree (``make clock-report-case``).
+The figures of run T6 are listed below.
 
-.. table:: Clock branches, run R9, slow corner
+.. table:: Clock branches, run T6, slow corner, placement parasitics
 
    ============================  =====  ============  ============  ================
    Branch                        Sinks  Mean (ns)     Skew (ns)     Offset (ns)
    ============================  =====  ============  ============  ================
-   clk_core free                 205    5.328         0.048         -0.003
-   clk_core analysis gate        7357   5.332         0.058         +0.001
-   clk_core matched-filter gate  3135   5.336         0.025         +0.004
-   clk_core sample gate          1637   5.311         0.041         -0.020
-   clk_core store gate           124    5.313         0.091         -0.019
-   clk_core bank gates, each     63     5.33 to 5.40  0.04 to 0.38  +0.002 to +0.069
-   clk_core, all sinks           12962  5.331         0.443
-   clk_smp                       210    5.314         0.016
-   pclk                          415    5.167         0.017
+   clk_core free                 205    3.907         0.430         +0.042
+   clk_core analysis gate        7357   3.828         0.654         -0.038
+   clk_core matched-filter gate  3135   3.927         0.535         +0.062
+   clk_core sample gate          1637   3.875         0.503         +0.010
+   clk_core store gate           124    4.027         0.362         +0.161
+   clk_core bank gates, each     63     3.84 to 4.03  0.06 to 0.40  -0.024 to +0.165
+   clk_core, all sinks           12962  3.865         0.708
+   clk_smp                       210    3.620         0.023
+   pclk                          415    3.732         0.016
    ============================  =====  ============  ============  ================
 
-At the fast corner the core's mean arrival is 2.02 ns and its skew 0.22 ns.
-The figures here come from parasitics estimated from the placement. Those of
-the extracted block are in the Lanai-RXM Integration Notes, section 5.
-The sign-off run measures port-register skew and clock slew on extracted
-parasitics; its figures are in the README.
+At the fast corner the core's mean arrival is 1.518 ns and its skew
+0.302 ns. The extracted figures of the block are in the Lanai-RXM
+Integration Notes, section 5, and the trunk plans that led here in the
+record of runs T1 to T6 (Runs of rxm).
+
+9.2 Insertion floor
+-------------------
+
+The insertion delay of clk_core cannot fall below that of the route from the
+pin to the farthest sink. That route runs 0.46 mm north to the gate row, then
+1.6 mm along the band and 1.17 mm across it. Its floor is computed stage by
+stage from the NLDM tables of the slow Liberty (ss, 1.60 V, 100 C) and the
+platform's capacitance and resistance per um. Delays and output slews are
+interpolated bilinearly in each table, and every stage takes the output slew
+of the stage before it. A cell, pin or table that is missing, or a value
+outside a table's index, stops the script. Each wire is treated as a uniform
+line into the pins at its far end, and its Elmore delay is added to the stage
+that drives it.
+
+The path begins at the clkbuf_8 that the constraints place at the port. As in
+the timer, only what the port's load adds to its delay is counted, and the
+constraints give it no input transition, so its input slew is clamped to the
+table's first index (0.01 ns). A clkinv_8 pair brings the clock to the gate
+row, where the second inverter drives 150 um of root net into the twelve root
+gates (sdlclkp_4) and the clkbuf_8 at the head of the free branch. The gate
+drives its first trunk inverter 50 um away. The trunk is eight clkinv_8 stages
+of 346 um. Seven stages of 400 um would put nine inverters on the path, so the
+count is rounded up to eight to keep the duty cycle. The leaves are two
+clkbuf_8 levels. The first drives four second-level buffers over 100 um, and
+each of these drives 24 clock pins over 100 um, the upper end of a cluster.
+The clock pins are those of sdfxtp_1 (1.716 fF), which most registers become
+at scan replacement. The pin of dfxtp_1 differs by 0.002 fF.
+
+Registers capture on the rising edge, and the timing sense of each arc then
+fixes the edge of every stage, so no edge had to be chosen. A falling edge at
+the sinks arrives earlier (2.824 ns against 2.897 ns on met4).
+
+The stages of the path are listed below. Wire is taken at the met4
+capacitance of 0.148 fF/um. Horizontal runs go on met3 (0.215 fF/um) in this
+flow, so the last two columns repeat the load and delay with every wire on
+met3. Both layers have 0.157 ohm/um.
+
+.. table:: Insertion floor of clk_core by stage, slow corner
+
+   ============  =========  ====  =======  =======  =========  =========  =======  =========
+   Stage         Cell       Edge  Wire     Load     Slew in    Delay      Load     Delay
+                                  (um)     (fF)     (ns)       (ns)       met3     met3 (ns)
+   ============  =========  ====  =======  =======  =========  =========  =======  =========
+   Port driver   clkbuf_8   rise  10       23.1     0.000      0.059      23.8     0.061
+   Pin pair 1    clkinv_8   fall  230      53.2     0.094      0.140      68.5     0.161
+   Pin pair 2    clkinv_8   rise  380      111.1    0.110      0.209      136.5    0.252
+   Root gate     sdlclkp_4  rise  50       29.0     0.197      0.432      32.4     0.458
+   Trunk 1       clkinv_8   fall  346      70.4     0.173      0.199      93.5     0.236
+   Trunk 2       clkinv_8   rise  346      72.9     0.146      0.180      96.1     0.227
+   Trunk 3       clkinv_8   fall  346      70.4     0.140      0.184      93.5     0.232
+   Trunk 4       clkinv_8   rise  346      72.9     0.143      0.179      96.1     0.226
+   Trunk 5       clkinv_8   fall  346      70.4     0.140      0.184      93.5     0.232
+   Trunk 6       clkinv_8   rise  346      72.9     0.143      0.179      96.1     0.226
+   Trunk 7       clkinv_8   fall  346      70.4     0.140      0.184      93.5     0.232
+   Trunk 8       clkinv_8   rise  346      55.4     0.143      0.158      78.6     0.205
+   Leaf 1        clkbuf_8   rise  100      31.4     0.112      0.282      38.1     0.313
+   Leaf 2        clkbuf_8   rise  100      56.0     0.113      0.328      62.7     0.348
+   ============  =========  ====  =======  =======  =========  =========  =======  =========
+
+The table was printed by the command below, from a checkout with the PDK and
+the flow's platform files installed.
+
+.. code-block:: sh
+
+   python3 scripts/clock_floor.py \
+       $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+       $FLOW_HOME/platforms/sky130hd/setRC.tcl
+
+The sums by part are compared below with the floor of the Lanai-RXM Receiver
+Block Architecture, section 12.
+
+.. table:: Insertion floor of clk_core by part, slow corner
+
+   ==============================  ==========  ==========  ==========
+   Part                            Plan (ns)   met4 (ns)   met3 (ns)
+   ==============================  ==========  ==========  ==========
+   Port driver                     not given   0.059       0.061
+   Pin to gate row                 0.40        0.349       0.413
+   Root gate                       0.44        0.432       0.458
+   Trunk                           1.40        1.447       1.817
+   Leaves                          0.72        0.610       0.661
+   Floor                           2.96        2.897       3.409
+   Floor with the 5% late derate   3.11        3.042       3.580
+   ==============================  ==========  ==========  ==========
+
+On met4 the floor is 0.06 ns below the plan's (0.07 ns with the derate), but
+the parts differ more than the sum. The trunk is 0.05 ns longer, because the
+even count adds an eighth stage. Each stage is shorter than the plan's 400 um,
+drives 70 to 73 fF rather than 80 fF and sees a 0.14 ns slew rather than
+0.16 ns, so it takes 0.16 to 0.20 ns. The leaves are 0.11 ns shorter, because
+the first level drives only 31 fF and takes 0.28 ns, and the second takes
+0.33 ns, against 0.36 ns a level in the plan. The pin pair is 0.05 ns shorter,
+the port driver adds 0.06 ns that the plan leaves out, and the root gate
+agrees within 0.01 ns.
+
+With every wire on met3 the floor is 3.41 ns, or 3.58 ns with the derate, and
+the largest slew (0.239 ns on the root net) exceeds the tree builder's aim of
+0.2 ns. The routed tree will lie between the two columns. The 4.0 ns target
+leaves 0.96 ns over the met4 floor and 0.42 ns over the met3 floor for the
+balancing delay, the loads of taps along the trunk and coupling, none of
+which the floor includes.
+
+The same path with a trunk of seven clkbuf_8 stages of 396 um (the pin pair
+then keeps the count even) was computed with ``--trunk-cell clkbuf_8``. Each
+stage takes 0.38 ns into 63 fF at a 0.19 ns slew, as the Lanai-RXM
+Architecture Review (item K1) found. That floor is 4.02 ns on met4 and
+4.70 ns on met3, or 4.22 ns and 4.94 ns with the derate. The review's figure
+of about 4.8 ns derated lies between them, and both miss the 4.0 ns target,
+so only the inverter trunk can reach it.
+
+The table lookups were checked once against the static timer on a netlist of
+the same path with the same lumped loads and the constraints' driving cell.
+The timer gave 2.872 ns at the sink, and the script gave 2.870 ns with the
+wire resistance set to zero. That netlist is not kept.
+
+Each run's extracted insertion is compared with the floor below.
+
+.. table:: clk_core mean insertion against the floor, slow corner, derated
+
+   =========  ==========  ==========================================
+   Run        Mean (ns)   Over the met4 floor of 3.04 ns
+   =========  ==========  ==========================================
+   R9         5.171       2.13 ns (tree ahead of the gates)
+   T4         3.662       0.62 ns
+   T6         see R10
+   =========  ==========  ==========================================
 
 10. Timing Repair, Routing and Fill
 ===================================

@@ -55,6 +55,13 @@ placement. Each run has a record in the file named.
    V1   b503ec1  view checks of R9's hand-off views            views         .         .         .       .         .    .           v1_view_checks.txt
    RL1  2d767fe  release 1.0, make signoff on a clean clone    sign-off      +0.876    0.000     +0.026  0         0    821,333     rl1_make_signoff.txt
    RL2  2d767fe  release 1.0, make signoff and --release       sign-off      +0.876    0.000     +0.026  0         0    821,333     rl2_make_signoff.txt
+   CB1  9959028  clock power and insertion of release 1.0      power         .         .         .       .         .    .           clock_baseline.rst
+   T1   .        H-tree over a grid of the band                tree          .         .         .       .         .    .           clock_trunk.rst
+   T2   .        median cuts, head buffers                     tree          .         .         .       .         .    .           clock_trunk.rst
+   T3   .        T2 with an area bound on taps                 final         .         .         .       .         .    .           clock_trunk.rst
+   T4   2a39b53  cuts by sink count and extent                 sign-off t    +0.799    0.000     +0.104  0         0 r  .           clock_trunk.rst
+   T5   .        clkinv_4 on short limbs, wider clusters       tree          .         .         .       .         .    .           clock_trunk.rst
+   T6   547d593  taps of 256 sinks                             final         .         .         .       0         0 r  .           clock_trunk.rst
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -85,6 +92,11 @@ therefore run again in full and followed by ``signoff run signoff/rxm.toml
 --release`` on the same build (``runs/excerpts/rl2_release.txt``). Their
 figures equal R9's except the IR drop on VGND, 0.1667% against 0.1664%,
 because the feed points changed after R9 (Lanai-RXM Integration Notes, section
-4.3). R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``). O6
+4.3). R8 was the run of record before it (``runs/excerpts/r8_signoff.txt``).
+CB1 measured release 1.0's clock network power and branch insertion on RL2's
+build. T1 to T6 are the trunk plans of release 1.1, each from release 1.0's
+detailed placement; "t" marks T4's sign-off run of the timing checks alone.
+T1 to T3 and T5 ran on working states of the trunk script between the commits
+named for T4 and T6, and their plans are described in the record. O6
 is the first layout of the final netlist at O5's settings, before the
 routing stage's global route stopped being timing-driven.

@@ -1,0 +1,109 @@
+.. ----------------------------------------------------------------------------
+.. clock_trunk.rst : runs T1 to T6, inverter trunks for clk_core
+.. ----------------------------------------------------------------------------
+
+=====================================
+Runs T1 to T6: clk_core Trunk Plans
+=====================================
+
+Release 1.0 (run R9) reached its clk_core registers 5.17 ns after the pin at
+the slow corner. Run CB1 (``runs/clock_baseline.rst``) traced the cause: the
+root net carried the free branch's registers across the band, so the tree
+builder made a band-wide tree ahead of the twelve root gates (their clock
+pins at 1.72 to 3.46 ns), and each gate then drove a tree of its own over
+its region (3.0 to 3.1 ns for the three large branches). Runs T1 to T6
+replaced this with a compact root and inverter trunks
+(``flow/clock_trunk.tcl``), judged after the clock-tree stage with
+placement parasitics. Every run started from release 1.0's detailed
+placement, whose database was unchanged (same DEF).
+
+1. Root
+=======
+
+In every run the pin reaches the gate row through a pair of clkinv_8, one
+beside the pin and one in the row, and the root net then holds only the
+twelve gates and the clkbuf_4 that heads the free branch. The gate clock
+pins arrive together, at 0.43 ns at the slow corner in the extracted block
+(1.72 to 3.46 ns in R9). Each branch then has a trunk of inverters from its
+gate, an even count on every path, and the tree builder grows the leaves
+from the trunk's taps with its wire estimate on met4.
+
+2. Trunk Plans
+==============
+
+The plans and their outcome after the clock-tree stage are listed below.
+Insertion is the mean late arrival over the 12,962 clk_core sinks at the
+slow corner with the 5% derate, as the clock report gives it (placement
+parasitics); skew is the spread over all of them.
+
+.. table:: Trunk plans, placement parasitics, slow corner
+
+   ===  ==================================================  ============  =========  ===================
+   Run  Plan                                                Mean (ns)     Skew (ns)  Branch offsets (ns)
+   ===  ==================================================  ============  =========  ===================
+   R9   release 1.0, builder's tree from the pin            5.331         0.443      -0.020 to +0.069
+   T1   H-tree over a 4 x 4 grid of the band; banks direct  4.066         1.882      -0.984 to +0.109
+   T2   median cuts to taps of 128 sinks; head buffers      3.979         0.906      -0.065 to +0.108
+   T3   T2 with at most 0.09 mm2 a tap on average           3.771         1.905      -0.066 to +0.121
+   T4   cuts chosen by sink count and extent                3.783         0.595      -0.106 to +0.054
+   T5   T4, clkinv_4 under 200 um, clusters up to 120 um    3.806         0.754      -0.106 to +0.042
+   T6   T5 with taps of 256 sinks                           3.865         0.708      see section 4
+   ===  ==================================================  ============  =========  ===================
+
+T1 laid one H-tree over a grid of the band, so that every branch passed the
+same lengths. The grid's taps held 700 to 1,169 analysis sinks where the
+logic is dense and a handful elsewhere, and the builder grew four to five
+levels of clkbuf under the full ones (1.5 to 2.0 ns) and one under the
+others, so a branch's own skew reached 1.6 ns and eight branch means missed
+the 0.25 ns bound.
+
+T2 cut each branch's sinks at the median, level by level, until a tap held at
+most 128, so that every tap of a branch carried the same load. The analysis
+taps then took two levels of leaves (0.8 ns). The sparse branches (free,
+store and banks), whose taps still spanned much of the band, took five to
+eight levels and were the latest. Every other branch was brought to them by
+clkbuf_4 cells at its head, which held the means within 0.11 ns but set the
+mean by the slowest, sparsest tree.
+
+T3 added a bound on each tap's area, which gave the sparse branches 16 to 32
+taps and brought the mean to 3.77 ns. The median still put sinks up to 1 mm
+apart in one tap of three to six, and the builder strung these out (the
+reset synchronizers arrived at 5.30 ns).
+
+T4 chose each cut where the costlier part is cheapest, a part costing its
+sink count over 128 or its half-perimeter over 600 um, whichever is more.
+Dense parts are then cut near the median and sparse ones at their gaps. The
+skew fell to 0.60 ns, every branch mean was within 0.11 ns of the clock's,
+and the insertion stayed at 3.78 ns. T4 was taken through routing, the ECO
+and the hand-off views, and through the sign-off command's timing checks
+(setup +0.799 ns, hold +0.104 ns, clocks, constraints and corners passing).
+Its extracted insertion was 3.662 ns (skew 0.673 ns), clk_smp 3.498 ns and
+pclk 3.747 ns.
+
+T4's clock network took 53.84 mW in the full-analysis window at the typical
+corner, against 47.93 mW in R9, and 6.66 against 6.08 mW in armed idle. The
+trunk's clkinv_8 inputs (20 fF each) raised the power of the tree's pin
+loads from 0.93 to 3.30 mW, and the 2,213 tree cells (1,450 in R9) raised
+that of the cells from 5.84 to 9.07 mW. The builder's trees below small taps
+fill their leaf clusters to 9 to 14 sinks, against 13 to 21 in R9's single
+tree. T5 gave the limbs shorter than 200 um a clkinv_4 and let a leaf
+cluster span 120 um; T6 doubled the taps' sinks to 256, halving the trunk's
+deepest level and the builder's root buffers.
+
+3. Extraction of the Trunk Nets
+===============================
+
+In T3 the project's ``make clock-latency`` read a clk_core mean of 2.733 ns
+where the router's timer, on the same hand-off netlist and parasitics, read
+3.666 ns. The trunk's nets bore the names of the cells that drive them, and
+the static timer read each net's internal nodes in the parasitics file
+(``NAME:3``) as pins of the instance of that name, so it dropped those nets'
+wire (warning 1652 on every trunk net) and timed them with pin loads alone.
+The sign-off command would have timed the trunk on the same reading. From T4
+on each trunk net is named after its driver with ``_clock`` appended, the
+hand-off parasitics load without a warning, and the two timers agree.
+
+4. Run T6
+=========
+
+The figures of T6 are filled in from its routed block once measured.
