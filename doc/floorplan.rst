@@ -492,9 +492,9 @@ Each run's extracted insertion is compared with the floor below.
    =========  ==========  ==========================================
    Run        Mean (ns)   Over the met4 floor of 3.04 ns
    =========  ==========  ==========================================
-   R9         5.171       2.13 ns (tree ahead of the gates)
-   T4         3.662       0.62 ns
-   T6         see R10
+   R9         5.171       2.13 ns (a tree ahead of the gates)
+   T4         3.662       0.62 ns (taps of 128 sinks)
+   R10        3.754       0.71 ns (taps' leaf trees, head buffers)
    =========  ==========  ==========================================
 
 10. Timing Repair, Routing and Fill

@@ -564,3 +564,44 @@ name what its checks leave out:
   ``scan_en`` and ``scan_mode`` at 0, leaving the scan outputs out,
 * power and IR drop leave out glitch power, since the activity comes from a
   simulation without cell delays.
+
+11. Release 1.1 Candidate
+=========================
+
+The repository's head builds a release 1.1 candidate that changes only the
+clock trees (Lanai-RXM Floorplan, section 9). It is not released, because its
+clock network takes more power than release 1.0's in the full-analysis
+window (51.12 against 47.93 mW at the typical corner), and the figures of
+sections 1 to 10 remain those of release 1.0. What would change for the chip
+team is listed here, from run R10 (``make signoff SIGNOFF_ARGS=--record`` on
+a clean clone of commit e369708) and ``make clock-latency`` on its hand-off
+views.
+
+The pins, the abstract, the outline, the supply straps and the port budgets
+are unchanged: the budgets still count from each clock's mean arrival at its
+registers, which the chip balances to. Only the insertion delays move, and
+they are listed below in the terms of section 5.1.
+
+.. table:: Clock insertion delay at register clock pins, release 1.1 candidate, run R10 (ns)
+
+   ========  =======  ======  =====  =====  =====  =====
+   Clock     Corner   Sinks   Min    Mean   Max    Skew
+   ========  =======  ======  =====  =====  =====  =====
+   clk_core  slow     12,944  3.437  3.754  4.277  0.841
+   clk_core  typical  12,944  1.873  2.047  2.319  0.446
+   clk_core  fast     12,944  1.250  1.370  1.541  0.291
+   clk_smp   slow     210     3.459  3.495  3.509  0.049
+   clk_smp   typical  210     1.851  1.878  1.886  0.035
+   clk_smp   fast     210     1.210  1.233  1.238  0.029
+   pclk      slow     415     3.737  3.755  3.783  0.046
+   pclk      typical  415     2.005  2.014  2.028  0.023
+   pclk      fast     415     1.318  1.323  1.332  0.014
+   ========  =======  ======  =====  =====  =====  =====
+
+clk_core's mean arrival falls by 1.42 ns at the slow corner, 0.73 ns at the
+typical and 0.45 ns at the fast one, so its spread over the corners narrows
+from 3.35 to 2.38 ns. Its skew over all registers grows from 0.41 to
+0.84 ns at the slow corner, since each branch's taps carry different loads.
+The root gates' clock pins all arrive at 0.43 ns at the slow corner (1.72 to
+3.46 ns in release 1.0). In shift the scan clock's mean arrival over all
+13,569 flops is 3.750, 2.043 and 1.366 ns at the three corners.

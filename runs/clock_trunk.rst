@@ -106,4 +106,32 @@ hand-off parasitics load without a warning, and the two timers agree.
 4. Run T6
 =========
 
-The figures of T6 are filled in from its routed block once measured.
+T6 is the layout of run R10, the clean rebuild of commit e369708, whose final
+database is the same DEF. Its figures against release 1.0's (runs R9 and
+CB1) are listed below. Insertion is from ``make clock-latency`` on the
+hand-off views, power from ``make power-idle-final`` at the typical corner.
+
+.. table:: Run T6 (R10) against release 1.0
+
+   ==============================================  ================  ================
+   Figure                                          R9, CB1           T6, R10
+   ==============================================  ================  ================
+   clk_core mean insertion, slow, derated (ns)     5.171             3.754
+   clk_core skew over all registers, slow (ns)     0.412             0.841
+   clk_core mean insertion, typical and fast (ns)  2.773, 1.818      2.047, 1.370
+   clk_smp and pclk mean insertion, slow (ns)      5.346, 5.204      3.495, 3.755
+   root gate clock pins, slow (ns)                 1.72 to 3.46      0.43
+   tree cells, buffers and inverters               1,450             1,804
+   clock network, full analysis, typical (mW)      47.93             51.12
+   of it tree cells, wire, tree pins (mW)          5.84, 6.65, 0.93  7.66, 6.88, 2.05
+   clock network, armed idle, typical (mW)         6.08              6.02
+   standard cells, full analysis and idle (mW)     72.66, 9.05       76.07, 8.99
+   idle power ratio, typical and slow              12.46%, 13.34%    11.82%, 12.63%
+   ==============================================  ================  ================
+
+The insertion, balance and idle targets are met, and the clock network's
+power in the full-analysis window is not: the analysis branch's tree cells
+take 5.40 mW against 3.67 mW in R9. T5 and T6 took it down from T4's
+53.84 mW. Fuller leaf clusters would need larger taps, and larger taps
+longer leaf trees (T1), so the remaining trade was not closed in these runs.
+The item stands in ``signoff/pending``.

@@ -18,6 +18,42 @@ on met5.*
 
 ## Status
 
+**Release 1.0 stays the released design.** The tree holds the release 1.1
+candidate, which rebuilds only the clock trees: clk_core's pin reaches the
+gate row through an inverter pair, the root net drives only the twelve root
+gates and the free branch's driver, and every branch runs on a trunk of
+clkinv_8 and clkinv_4 to taps from which the tree builder grows the leaves
+(Lanai-RXM Floorplan, section 9). RTL, outline, macros, pins, power grid and
+every other stage are release 1.0's; the detailed placement is the same
+database. Its run of record, `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit e369708 (run R10), is summarized below. The candidate meets
+its insertion, balance and idle-power targets and every target of release
+1.0, but its clock network takes more power than release 1.0's in the
+full-analysis window, so that target is listed in `signoff/pending` and the
+release bar (`--release`, nothing open) cannot pass; it was not run.
+
+| Release 1.1 target | Release 1.0 (R9, CB1) | Limit | R10 | State |
+|---|---|---|---|---|
+| clk_core mean insertion, slow corner, derated | 5.171 ns | at most 4.0 ns | 3.754 ns | met |
+| clk_smp and pclk mean insertion, slow corner | 5.346 and 5.204 ns | at most the core's plus 0.3 ns | 3.495 and 3.755 ns | met |
+| Branch means against their clock's mean | within 0.07 ns | within 0.25 ns | within 0.165 ns (clock report, placement parasitics) | met |
+| Clock network power, typical, full analysis | 47.93 mW | lower than R9 | 51.12 mW | **missed**, pending |
+| Clock network power, typical, armed idle | 6.08 mW | lower than R9 | 6.02 mW | met |
+| Idle power ratio, typical and slow | 12.46% and 13.34% | no higher | 11.82% and 12.63% | met |
+| Every release 1.0 target | SIGNOFF PASS and own checks | unchanged | R10_VERDICT | R10_STATE |
+
+The clock network power is the project's own measure (`make
+power-idle-final`, `scripts/clock_power.tcl`): tree cells, clock-net wire,
+the tree's pin loads and the registers' clock pins, from the hand-off netlist
+and extraction with the simulated activity of each window. In the full
+window the candidate's tree cells take 7.66 mW (5.84 mW in R9) and the
+tree's pin loads 2.05 mW (0.93 mW), from 1,804 tree cells against 1,450: the
+tree builder's leaf trees under the trunk's 96 taps fill their clusters less
+than one tree per branch does, and the trunk's inverters have large inputs.
+Six trunk plans were tried (runs T1 to T6, [runs/clock_trunk.rst](runs/clock_trunk.rst));
+the baseline is run CB1 ([runs/clock_baseline.rst](runs/clock_baseline.rst)).
+The figures of the table further below are release 1.0's.
+
 **Release 1.0** is commit 2d767fe: the layout of run R9 (commit 45f5ceb)
 with the hand-off views that `make views` writes from it and the
 [integration notes](doc/integration.rst). On that commit, from a clean
