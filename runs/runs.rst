@@ -62,6 +62,7 @@ placement. Each run has a record in the file named.
    T4   2a39b53  cuts by sink count and extent                 sign-off t    +0.799    0.000     +0.104  0         0 r  .           clock_trunk.rst
    T5   .        clkinv_4 on short limbs, wider clusters       tree          .         .         .       .         .    .           clock_trunk.rst
    T6   547d593  taps of 256 sinks                             final         .         .         .       0         0 r  .           clock_trunk.rst
+   R10  e369708  release 1.1 candidate, make signoff --record  sign-off      +0.801    0.000     +0.094  0         0    832,058     r10_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -96,7 +97,10 @@ because the feed points changed after R9 (Lanai-RXM Integration Notes, section
 CB1 measured release 1.0's clock network power and branch insertion on RL2's
 build. T1 to T6 are the trunk plans of release 1.1, each from release 1.0's
 detailed placement; "t" marks T4's sign-off run of the timing checks alone.
-T1 to T3 and T5 ran on working states of the trunk script between the commits
+R10 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+e369708, the run of record of the release 1.1 candidate: SIGNOFF PASS with 29
+checks passed, ``runs/signoff.csv`` written from it, and a final DEF equal to
+T6's. T1 to T3 and T5 ran on working states of the trunk script between the commits
 named for T4 and T6, and their plans are described in the record. O6
 is the first layout of the final netlist at O5's settings, before the
 routing stage's global route stopped being timing-driven.

@@ -26,7 +26,7 @@ clkinv_8 and clkinv_4 to taps from which the tree builder grows the leaves
 (Lanai-RXM Floorplan, section 9). RTL, outline, macros, pins, power grid and
 every other stage are release 1.0's; the detailed placement is the same
 database. Its run of record, `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit e369708 (run R10), is summarized below. The candidate meets
+clone of commit e369708 (run R10), is summarized below ([runs/excerpts/r10_make_signoff.txt](runs/excerpts/r10_make_signoff.txt)). The candidate meets
 its insertion, balance and idle-power targets and every target of release
 1.0, but its clock network takes more power than release 1.0's in the
 full-analysis window, so that target is listed in `signoff/pending` and the
@@ -40,7 +40,7 @@ release bar (`--release`, nothing open) cannot pass; it was not run.
 | Clock network power, typical, full analysis | 47.93 mW | lower than R9 | 51.12 mW | **missed**, pending |
 | Clock network power, typical, armed idle | 6.08 mW | lower than R9 | 6.02 mW | met |
 | Idle power ratio, typical and slow | 12.46% and 13.34% | no higher | 11.82% and 12.63% | met |
-| Every release 1.0 target | SIGNOFF PASS and own checks | unchanged | R10_VERDICT | R10_STATE |
+| Every release 1.0 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (record written); setup +0.801 ns, hold +0.094 ns; own checks in the excerpt | met |
 
 The clock network power is the project's own measure (`make
 power-idle-final`, `scripts/clock_power.tcl`): tree cells, clock-net wire,
