@@ -52,7 +52,9 @@ tree builder's leaf trees under the trunk's 96 taps fill their clusters less
 than one tree per branch does, and the trunk's inverters have large inputs.
 Six trunk plans were tried (runs T1 to T6, [runs/clock_trunk.rst](runs/clock_trunk.rst));
 the baseline is run CB1 ([runs/clock_baseline.rst](runs/clock_baseline.rst)).
-The figures of the table further below are release 1.0's.
+The figures of the table further below are release 1.0's. The candidate's
+routed block (run R10) is in [doc/layout_routed_r10.png](doc/layout_routed_r10.png),
+drawn by `make picture-routed` from the same final DEF.
 
 **Release 1.0** is commit 2d767fe: the layout of run R9 (commit 45f5ceb)
 with the hand-off views that `make views` writes from it and the
