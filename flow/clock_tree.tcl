@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # which reads about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
 set_wire_rc -clock -layer $cts(wire_layer)
 source [file join [file dirname [info script]] clock_trunk.tcl]
-set leaf_nets $trunk_taps
+set leaf_nets [expr {$cts(leaf_cell) eq "" ? $trunk_taps : {}}]
 foreach clock {clk_smp pclk} {
     lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
 }

@@ -1,14 +1,17 @@
 # ----------------------------------------------------------------------------
 # clock_trunk.tcl : clk_core root and the inverter trunks of its branches
 # ----------------------------------------------------------------------------
-# Sourced by the clock-tree stage ahead of the tree builder, which then grows
-# the leaves from the nets listed in trunk_taps.
+# Sourced by the clock-tree stage ahead of the tree builder. With a leaf
+# cell set, the trunk places clk_core's leaf cells as well, and the builder
+# grows only the clk_smp and pclk trees; without one, the builder grows the
+# leaves from the nets listed in trunk_taps.
 
 set block [ord::get_db_block]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set trunk_taps {}
 set trunk_cells 0
 set trunk_nets {}
+set leaf_count 0
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -73,21 +76,31 @@ proc trunk_cell {name master_name input x y} {
 }
 
 # A straight run of COUNT inverters from one point to another, the first at
-# the start. Returns the net of the last one, whose wire ends at the far
-# point.
+# the start, or one stage on from it where LAST names the cell of the run's
+# end. STOP, where given, places only that many of the cells. Returns the
+# net of the last one placed.
 # A stage shorter than short_reach drives too little wire for a clkinv_8,
 # whose input would then cost more power than its drive saves.
-proc trunk_run {prefix input from to count} {
+proc trunk_run {prefix input from to count {last ""} {stop ""}} {
     global cts
     lassign $from x0 y0
     lassign $to x1 y1
     set stage [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $count}]
     set master [expr {$stage < $cts(short_reach) ? $cts(short_cell) : $cts(trunk_cell)}]
     set net $input
-    for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {double($index) / $count}]
+    # a run that ends in a tap's driver puts its last cell on the far point,
+    # so that the driver carries only the tap's own spread
+    set shift [expr {$last ne ""}]
+    if {$stop eq ""} {
+        set stop $count
+    }
+    for {set index 0} {$index < $stop} {incr index} {
+        set fraction [expr {double($index + $shift) / $count}]
         set x [expr {$x0 + ($x1 - $x0) * $fraction}]
         set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        if {$index == $count - 1 && $last ne ""} {
+            set master $last
+        }
         set net [trunk_cell ${prefix}_$index $master $net $x $y]
     }
     return $net
@@ -137,8 +150,8 @@ proc move_sinks {sinks net} {
 # ----------------------------------------------------------------------------
 # Each branch's sinks are cut in two across the longer side of their
 # extent, level by level, until a part holds at most tap_sinks and the parts
-# cover at most tap_area each on average. The builder grows the leaves from
-# there, so every tap carries about the same load. A branch's limbs of one level get the inverter count of its longest
+# cover at most tap_area each on average, so every tap carries about the
+# same load. A branch's limbs of one level get the inverter count of its longest
 # limb, and its head run gets one more where needed, so that every path
 # from the gate passes the same even count.
 proc centroid {sinks} {
@@ -157,7 +170,7 @@ proc centroid {sinks} {
 # over tap_span, whichever is more. Dense parts are then cut near the
 # median, and a sparse part's outliers go apart.
 proc part_costs {points} {
-    global cts
+    global cut_sinks cut_span
     set costs {}
     set count 0
     foreach point $points {
@@ -170,7 +183,7 @@ proc part_costs {points} {
         set ly [expr {min($ly, $y)}]
         set uy [expr {max($uy, $y)}]
         incr count
-        lappend costs [expr {max($count / double($cts(tap_sinks)), ($ux - $lx + $uy - $ly) / $cts(tap_span))}]
+        lappend costs [expr {max($count / double($cut_sinks), ($ux - $lx + $uy - $ly) / $cut_span)}]
     }
     return $costs
 }
@@ -233,16 +246,147 @@ proc grow_limbs {prefix net node level} {
     global limb_stages trunk_taps
     lassign $node point sinks children
     if {![llength $children]} {
-        move_sinks $sinks $net
+        if {$::cts(leaf_cell) eq ""} {
+            move_sinks $sinks $net
+        } else {
+            leaf_clusters $prefix $net [leaf_plan $sinks]
+        }
         lappend trunk_taps [$net getName]
         return
     }
     foreach child $children side {0 1} {
-        if {$child eq ""} {
-            continue
+        if {$child ne ""} {
+            limb_to ${prefix}$side ${prefix}$side $net $point $child $limb_stages($level) [expr {$level + 1}]
         }
-        set child_net [trunk_run ${prefix}$side $net $point [lindex $child 0] $limb_stages($level)]
-        grow_limbs ${prefix}$side $child_net $child [expr {$level + 1}]
+    }
+}
+
+# The run of COUNT cells from a point to a node, and what grows from there.
+proc limb_to {run_prefix grow_prefix net from node count level} {
+    global cts trunk_taps
+    lassign $node point sinks children
+    set last [tap_driver $node]
+    if {$last ne "" && ([llength [leaf_plan $sinks]] > $cts(tap_leaves) ||
+                        [half_perimeter $sinks] > $cts(tap_split_span))} {
+        # a tap with more leaf cells or a wider spread than one driver
+        # serves gets two, one for each half of its sinks, on the run's
+        # last stage
+        set upstream [trunk_run $run_prefix $net $from $point $count $last [expr {$count - 1}]]
+        foreach half [lindex [plan_node $sinks 1] 2] part {0 1} {
+            set half_sinks [lindex $half 1]
+            set driver [trunk_cell ${run_prefix}_tap$part $last $upstream {*}[centroid $half_sinks]]
+            leaf_clusters ${run_prefix}_tap$part $driver [leaf_plan $half_sinks]
+            lappend trunk_taps [$driver getName]
+        }
+        return
+    }
+    grow_limbs $grow_prefix [trunk_run $run_prefix $net $from $point $count $last] $node $level
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+# With a leaf cell set, a tap's sinks are cut the same way, again and again,
+# until every cluster holds at most leaf_sinks and spans at most leaf_span
+# in half-perimeter, and each cluster gets a leaf cell at its centroid on
+# the tap's net, which a clkinv_8 drives; a tap with more than tap_leaves
+# of them, or whose sinks span more than tap_split_span in half-perimeter,
+# gets two drivers, one for each half. A cluster of at most
+# leaf_small_sinks gets the smaller leaf_small_cell, which must invert as the
+# leaf cell does. An inverting leaf cell counts in
+# the branch's inverter count. The leaf cells are left to repair, which may
+# size them. Without one, the tree builder grows the leaves from the taps.
+proc leaf_inverts {} {
+    global cts
+    if {$cts(leaf_cell) eq ""} {
+        return 0
+    }
+    set inverts {}
+    foreach name [list $cts(leaf_cell) $cts(leaf_small_cell)] {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "no leaf cell $name"
+        }
+        lappend inverts [expr {[$master findMTerm Y] ne "NULL"}]
+    }
+    if {[lindex $inverts 0] != [lindex $inverts 1]} {
+        error "leaf cells $cts(leaf_cell) and $cts(leaf_small_cell) differ in polarity"
+    }
+    return [lindex $inverts 0]
+}
+
+proc half_perimeter {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [sink_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc leaf_parts {sinks} {
+    global cts
+    if {[llength $sinks] == 1 ||
+            ([llength $sinks] <= $cts(leaf_sinks) && [half_perimeter $sinks] <= $cts(leaf_span))} {
+        return [list $sinks]
+    }
+    set parts {}
+    foreach child [lindex [plan_node $sinks 1] 2] {
+        set parts [concat $parts [leaf_parts [lindex $child 1]]]
+    }
+    return $parts
+}
+
+proc leaf_plan {sinks} {
+    global cts cut_sinks cut_span
+    lassign [list $cut_sinks $cut_span] tap_sinks tap_span
+    lassign [list $cts(leaf_sinks) $cts(leaf_span)] cut_sinks cut_span
+    set clusters [leaf_parts $sinks]
+    lassign [list $tap_sinks $tap_span] cut_sinks cut_span
+    return $clusters
+}
+
+# The cell that ends the run to a node: the run's own cell on a limb that
+# branches again or feeds the builder, else a clkinv_8 as the tap's driver.
+proc tap_driver {node} {
+    global cts
+    if {[llength [lindex $node 2]] || $cts(leaf_cell) eq ""} {
+        return ""
+    }
+    return $cts(trunk_cell)
+}
+
+proc leaf_clusters {prefix net clusters} {
+    global cts block leaf_count
+    set index 0
+    foreach cluster $clusters {
+        lassign [centroid $cluster] x y
+        lassign [clear_of_macros $x $y] x y
+        set name ${prefix}_leaf$index
+        set master [[ord::get_db] findMaster $cts(leaf_cell)]
+        if {[llength $cluster] <= $cts(leaf_small_sinks)} {
+            set master [[ord::get_db] findMaster $cts(leaf_small_cell)]
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                [$inst findITerm [$mterm getName]] connect $net
+            } else {
+                [$inst findITerm [$mterm getName]] connect $output
+            }
+        }
+        place_near $inst $x $y
+        move_sinks $cluster $output
+        incr index
+        incr leaf_count
     }
 }
 
@@ -261,6 +405,8 @@ proc trunk_branch {name head_net head_point sinks} {
     while {[llength $sinks] > $cts(tap_sinks) * (1 << $depth) || $area > $cts(tap_area) * (1 << $depth)} {
         incr depth
     }
+    set ::cut_sinks $cts(tap_sinks)
+    set ::cut_span $cts(tap_span)
     set tree [plan_node $sinks $depth]
     array unset limb_length
     array unset limb_stages
@@ -273,17 +419,17 @@ proc trunk_branch {name head_net head_point sinks} {
     set root [lindex $tree 0]
     set head [stages_of [expr {abs([lindex $head_point 0] - [lindex $root 0]) +
                               abs([lindex $head_point 1] - [lindex $root 1])}]]
-    if {($head + $total) % 2} {
+    set leaf [leaf_inverts]
+    if {($head + $total + $leaf) % 2} {
         incr head
     }
-    set net [trunk_run ${name}_trunk $head_net $head_point $root $head]
-    grow_limbs ${name}_trunk_ $net $tree 0
+    limb_to ${name}_trunk ${name}_trunk_ $head_net $head_point $tree $head 0
     set branch_sinks($name) [lmap iterm $sinks {
         format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
     }]
     set branch_heads($name) $head_net
     puts [format "%-28s %6d sinks %3d taps %3d inverters a path" $name [llength $sinks] [expr {1 << $depth}] \
-        [expr {$head + $total}]]
+        [expr {$head + $total + $leaf}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -327,12 +473,13 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     trunk_branch $name $gated $head [sinks_of $gated {}]
 }
 
-# repair leaves the trunk alone, and the builder grows the leaves from the taps
+# repair leaves the trunk alone
 foreach name $trunk_nets {
-    if {[lsearch -exact [concat $trunk_taps [$free_head getName]] $name] < 0} {
+    if {$name ne [$free_head getName] && ($cts(leaf_cell) ne "" || [lsearch -exact $trunk_taps $name] < 0)} {
         set_dont_touch [get_nets $name]
     }
 }
 
 puts [format "%-28s %12d" "trunk cells" $trunk_cells]
 puts [format "%-28s %12d" "trunk taps" [llength $trunk_taps]]
+puts [format "%-28s %12d" "leaf buffers" $leaf_count]

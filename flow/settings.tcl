@@ -136,9 +136,27 @@ set cts(trunk_cell)         sky130_fd_sc_hd__clkinv_8
 set cts(trunk_stage)        420.0
 set cts(short_cell)         sky130_fd_sc_hd__clkinv_4
 set cts(short_reach)        200.0
-set cts(tap_sinks)          256
-set cts(tap_area)           180000.0
+# A tap serves at most 128 sinks. The area bound only keeps sparse branches
+# (free, store, banks) from cutting into taps of a few sinks each, whose
+# trunk cells cost more than their wire (runs T7c and T7: 537 trunk cells
+# at 90,000, 409 at 400,000).
+set cts(tap_sinks)          128
+set cts(tap_area)           400000.0
 set cts(tap_span)           600.0
+# Leaf cells of the trunk's own, in place of the builder's leaves. Run E1
+# (clkbuf_4 on clusters of 16) met the clock power but left 4,931 register
+# clock pins over 150 ps at the typical corner, and the builder's leaves
+# (run R10) cost 3.2 mW over release 1.0. A clkinv_4 costs a clkbuf_4's
+# energy a cycle and drives 0.06 pF in 122 ps against 187 ps (typical
+# Liberty), and a clkinv_2 serves clusters of up to four sinks. A tap with
+# more than ten leaf cells, or spread wider than 900 um, gets two drivers.
+set cts(leaf_cell)          sky130_fd_sc_hd__clkinv_4
+set cts(leaf_sinks)         16
+set cts(leaf_span)          120.0
+set cts(leaf_small_cell)    sky130_fd_sc_hd__clkinv_2
+set cts(leaf_small_sinks)   4
+set cts(tap_leaves)         10
+set cts(tap_split_span)     900.0
 set cts(free_driver)        sky130_fd_sc_hd__clkbuf_4
 set cts(wire_layer)         met4
 set cts(root_buffer)        sky130_fd_sc_hd__clkbuf_8
