@@ -247,23 +247,25 @@ macro-pins: views
 # ----------------------------------------------------------------------------
 # Timing paths by class
 # ----------------------------------------------------------------------------
-# The worst setup and hold path of each class (scripts/path_classes.tcl),
-# functional constraints, at the slow and the fast corner, from the hand-off
-# netlist and each corner's extraction. A report for the records; the
-# sign-off command times the block.
+# The worst setup and hold path of each class (scripts/path_classes.tcl) in
+# both modes at the slow and the fast corner, from the hand-off netlist and
+# each corner's extraction. A report for the records; the sign-off command
+# times the block.
 PATH_CLASS_DIR := $(BUILD)/path_classes
 
 .PHONY: path-classes
 path-classes: views
 	@mkdir -p $(PATH_CLASS_DIR)
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    cd $(ROOT) && PATH_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
-	    PATH_SRAM_LIBS="$(SRAM_FLOW_LIBS)" PATH_NETLIST=$(HANDOFF_DIR)/rxm.v \
-	    PATH_SPEF=$(HANDOFF_DIR)/rxm_$$corner.spef PATH_SDC=$(SDC_FUNC) \
-	    PATH_OUT=$(PATH_CLASS_DIR)/$$corner.txt \
-	    sta -exit scripts/path_classes.tcl > $(PATH_CLASS_DIR)/$$corner.log 2>&1 \
-	    || { grep -E 'FAIL|Error' $(PATH_CLASS_DIR)/$$corner.log; exit 1; }; \
-	    echo "== $$corner"; grep -E '^[a-z_]+ +(setup|hold) +slack' $(PATH_CLASS_DIR)/$$corner.log; \
+	    for mode in func shift; do \
+	        cd $(ROOT) && PATH_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	        PATH_SRAM_LIBS="$(SRAM_FLOW_LIBS)" PATH_NETLIST=$(HANDOFF_DIR)/rxm.v \
+	        PATH_SPEF=$(HANDOFF_DIR)/rxm_$$corner.spef PATH_SDC=$(ROOT)/constraints/rxm_$$mode.sdc \
+	        PATH_OUT=$(PATH_CLASS_DIR)/$${mode}_$$corner.txt \
+	        sta -exit scripts/path_classes.tcl > $(PATH_CLASS_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { grep -E 'FAIL|Error' $(PATH_CLASS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	        echo "== $$mode $$corner"; grep -E '^[a-z_]+ +(setup|hold) +(slack|no path)' $(PATH_CLASS_DIR)/$${mode}_$$corner.log; \
+	    done; \
 	done
 
 # ----------------------------------------------------------------------------
