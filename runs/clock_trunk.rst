@@ -1,17 +1,17 @@
 .. ----------------------------------------------------------------------------
-.. clock_trunk.rst : runs T1 to T6, inverter trunks for clk_core
+.. clock_trunk.rst : runs T1 to T7, E1 and E2, inverter trunks for clk_core
 .. ----------------------------------------------------------------------------
 
-=====================================
-Runs T1 to T6: clk_core Trunk Plans
-=====================================
+===========================================
+Runs T1 to T7, E1 and E2: clk_core Trunks
+===========================================
 
 Release 1.0 (run R9) reached its clk_core registers 5.17 ns after the pin at
 the slow corner. Run CB1 (``runs/clock_baseline.rst``) traced the cause: the
 root net carried the free branch's registers across the band, so the tree
 builder made a band-wide tree ahead of the twelve root gates (their clock
 pins at 1.72 to 3.46 ns), and each gate then drove a tree of its own over
-its region (3.0 to 3.1 ns for the three large branches). Runs T1 to T6
+its region (3.0 to 3.1 ns for the three large branches). Runs T1 to T7
 replaced this with a compact root and inverter trunks
 (``flow/clock_trunk.tcl``), judged after the clock-tree stage with
 placement parasitics. Every run started from release 1.0's detailed
@@ -25,8 +25,9 @@ beside the pin and one in the row, and the root net then holds only the
 twelve gates and the clkbuf_4 that heads the free branch. The gate clock
 pins arrive together, at 0.43 ns at the slow corner in the extracted block
 (1.72 to 3.46 ns in R9). Each branch then has a trunk of inverters from its
-gate, an even count on every path, and the tree builder grows the leaves
-from the trunk's taps with its wire estimate on met4.
+gate, an even count on every path. In T1 to T6 the tree builder grows the
+leaves from the trunk's taps with its wire estimate on met4; T7 places its
+own (section 5).
 
 2. Trunk Plans
 ==============
@@ -135,3 +136,108 @@ take 5.40 mW against 3.67 mW in R9. T5 and T6 took it down from T4's
 53.84 mW. Fuller leaf clusters would need larger taps, and larger taps
 longer leaf trees (T1), so the remaining trade was not closed in these runs.
 The item stands in ``signoff/pending``.
+
+5. Leaves of the Trunk's Own: Runs E2, E1 and T7
+================================================
+
+T6's excess lay in the leaves: the tree builder's trees under the taps,
+with their root buffers, took 1,804 tree cells. The runs below changed only
+the clock-tree stage, from the same detailed placement; E2 and E1 ran on
+working states of the trunk script after commit bb739eb, T7a to T7 on the
+states that led to the script of commit 8d9b3f6. Each was judged after the
+tree stage with placement parasitics (insertion, branch balance, and the
+register clock pins' slew at the typical corner, whose sign-off limit is
+150 ps); E2, E1 and T7 were then routed and measured in full. The clock-pin
+counts of the table below come from a query of the router's timer on the
+tree stage's database (placement parasitics, typical Liberty), run by hand
+and not part of the committed scripts; E1's is on its final database. The
+sign-off command reads lower slews on the extracted block.
+
+E2 kept T6's plan and allowed the builder only clkbuf_2 and clkbuf_4, with a
+clkbuf_4 at the root of each leaf tree. It took 2,947 tree cells, and the
+clock network 50.89 mW in the full-analysis window and 5.92 mW in armed
+idle at the typical corner: smaller cells, but more of them.
+
+E1 gave each tap at most 128 sinks and placed the leaves itself: each tap's
+sinks cut into clusters of 16 at most, each with a clkbuf_4 at its centroid,
+and the builder grew only the clk_smp and pclk trees. Its clock network took
+47.31 mW (full analysis) and 5.89 mW (armed idle), under release 1.0's, with
+setup +0.738 ns and hold +0.092 ns on the routed block. Its register clock
+pins reached 260.83 ps at the typical corner in the sign-off command's clocks
+check, and 4,931 of 13,569 were over 150 ps: a clkbuf_4 drives 0.06 pF in
+187 ps (typical Liberty), and the cut by depth left clusters of up to 27
+sinks.
+
+T7 took E1's plan and changed the leaf cell and the cut, one step a run:
+
+.. table:: Runs T7a to T7, placement parasitics
+
+   ====  ======================================================  =========  ==========  ========  =============  =============
+   Run   Change                                                  Mean slow  Trunk       Leaf      Clock pins     Worst clock
+                                                                 (ns)       cells       cells     over 150 ps    pin, typ (ps)
+   ====  ======================================================  =========  ==========  ========  =============  =============
+   E1    clkbuf_4 leaves, clusters cut by depth                  3.614      .           .         8,313          302
+   T7a   clkinv_4 leaves, clusters cut to 16 sinks and 120 um    3.613      517         1,157     149            169
+   T7b   tap driver on the tap's point, clkinv_2 to four sinks   3.658      517         1,157     135            166
+   T7c   two drivers on taps of more than ten leaves             3.682      537         1,157     16             151
+   T7d   tap area bound 0.4 mm2 in place of 0.09 mm2             3.681      401         1,144     83             164
+   T7    two drivers also on taps spread over 900 um             3.548      409         1,144     0              150
+   ====  ======================================================  =========  ==========  ========  =============  =============
+
+A clkinv_4 takes about a clkbuf_4's energy a cycle, its larger input
+(10.2 against 2.1 fF) making up for its smaller internal power, and drives
+0.06 pF in 122 ps against 187 ps. Its input loads the tap, so the taps with
+12 to 17 leaves had inputs of 0.26 to 0.36 ns at their leaves in T7a; T7b
+put each tap's driver on the tap's point rather than one stage before it,
+and T7c gave such taps a driver for each half of their sinks. The area bound
+had cut the sparse branches into taps of a few sinks each (free 32 taps for
+205 sinks, store 16 for 124, each bank 4 for 63), whose trunk cells cost more
+than they saved; T7d let them stand by sink count, which took 136 trunk
+cells away but left each bank's single tap spread over 1.1 to 1.4 mm, and T7
+split those as well, the head runs of single-tap branches included.
+
+T7 was routed (setup +0.745 ns, hold +0.079 ns in the router's timing), and
+its hand-off views, ``make power-idle-final``, ``make clock-latency`` and
+the sign-off command's timing checks (``--only timing,clocks``) were run on
+it. Clocks, slack, corners, constraints and exceptions passed: setup
++0.805 ns, hold +0.094 ns, register clock slew 142.95 ps at the typical
+corner (limit 150), port-register skew 0.278 ns (limit 0.5). Electrical
+failed on one SRAM address pin (0.04002 ns at the slow corner) outside the
+macro-pin list, which was then measured again on T7's hand-off extraction:
+42 pins over 40 ps at the slow corner alone (``signoff/rxm.toml``). Run R11,
+the clean rebuild of the commits that carry T7's script and that list, gave
+the same final DEF.
+
+6. Run T7 against Release 1.0
+=============================
+
+T7's layout is run R11's, the run of record of release 1.1. Insertion is
+from ``make clock-latency`` on the hand-off views, power from ``make
+power-idle-final`` at the typical corner; T6's figures are repeated from
+section 4.
+
+.. table:: Run T7 (R11) against release 1.0 and T6
+
+   ==============================================  ================  ================  ================
+   Figure                                          R9, CB1           T6, R10           T7, R11
+   ==============================================  ================  ================  ================
+   clk_core mean insertion, slow, derated (ns)     5.171             3.754             3.438
+   clk_core skew over all registers, slow (ns)     0.412             0.841             0.730
+   clk_core mean insertion, typical and fast (ns)  2.773, 1.818      2.047, 1.370      1.880, 1.264
+   clk_smp and pclk mean insertion, slow (ns)      5.346, 5.204      3.495, 3.755      3.248, 3.383
+   root gate clock pins, slow (ns)                 1.72 to 3.46      0.43              0.43
+   tree cells, buffers and inverters               1,450             1,804             1,717
+   clock network, full analysis, typical (mW)      47.93             51.12             46.81
+   of it tree cells, wire, tree pins (mW)          5.84, 6.65, 0.93  7.66, 6.88, 2.05  2.28, 6.61, 3.35
+   clock network, armed idle, typical (mW)         6.08              6.02              5.51
+   standard cells, full analysis and idle (mW)     72.66, 9.05       76.07, 8.99       71.79, 8.50
+   idle power ratio, typical and slow              12.46%, 13.34%    11.82%, 12.63%    11.84%, 12.70%
+   ==============================================  ================  ================  ================
+
+Every target of the release is met. The tree cells take 3.6 mW less than
+R9's, since an inverter leaf has one stage where a buffer has two, and the
+tree's pin loads 2.4 mW more, from the inverters' larger inputs; the wire is
+about the same. The margin on the full-analysis window is 1.12 mW (2.3%).
+The register clock slew at the typical corner, 142.95 ps in the sign-off
+command's clocks check against 150 ps, is the figure with the least room:
+the leaf clusters of 16 sinks within 120 um are sized to it.

@@ -63,6 +63,14 @@ placement. Each run has a record in the file named.
    T5   .        clkinv_4 on short limbs, wider clusters       tree          .         .         .       .         .    .           clock_trunk.rst
    T6   547d593  taps of 256 sinks                             final         .         .         .       0         0 r  .           clock_trunk.rst
    R10  e369708  release 1.1 candidate, make signoff --record  sign-off      +0.801    0.000     +0.094  0         0    832,058     r10_make_signoff.txt
+   E2   .        builder's leaves of clkbuf_2 and clkbuf_4     power         .         .         .       .         .    .           clock_trunk.rst
+   E1   .        own clkbuf_4 leaves, taps of 128              sign-off t    +0.738 f  .         +0.092  .         .    .           clock_trunk.rst
+   T7a  .        own clkinv_4 leaves, clusters of 16, 120 um   tree          .         .         .       .         .    .           clock_trunk.rst
+   T7b  .        tap drivers on the tap, clkinv_2 leaves       tree          .         .         .       .         .    .           clock_trunk.rst
+   T7c  .        two drivers on taps of over ten leaves        tree          .         .         .       .         .    .           clock_trunk.rst
+   T7d  .        tap area bound 0.4 mm2                        tree          .         .         .       .         .    .           clock_trunk.rst
+   T7   8d9b3f6  two drivers on taps spread over 900 um        sign-off t    +0.805    0.000     +0.094  0         0 r  .           clock_trunk.rst
+   R11  3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -103,4 +111,16 @@ checks passed, ``runs/signoff.csv`` written from it, and a final DEF equal to
 T6's. T1 to T3 and T5 ran on working states of the trunk script between the commits
 named for T4 and T6, and their plans are described in the record. O6
 is the first layout of the final netlist at O5's settings, before the
-routing stage's global route stopped being timing-driven.
+routing stage's global route stopped being timing-driven. E2, E1 and T7a to
+T7 are the leaf runs that followed, from
+the same detailed placement: E2 and E1 on working states of the trunk script
+after commit bb739eb, T7a to T7d on the states that led to commit 8d9b3f6,
+which holds T7's script. "t" marks the sign-off runs of the timing checks
+alone (``--only timing,clocks`` for T7, with its own output folder). R11 is
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 3d4d284,
+the run of record of release 1.1: SIGNOFF PASS with 29 checks passed, every
+own check passing, ``runs/signoff.csv`` written from it, and a final DEF
+equal to T7's (``runs/excerpts/r11_make_signoff.txt``, with the worst paths
+by class in ``r11_worst_paths.txt``, the macro pins in
+``r11_macro_pins.txt`` and the IR drop of both feeds in
+``r11_ir_feeds.txt``).
