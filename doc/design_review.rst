@@ -202,20 +202,20 @@ are listed below with the runs that cover them.
    ID  Severity  Failing case                              Fix                                       Cover
    ==  ========  ========================================  ========================================  ==========================
    K1  high      The floor took 0.27 ns for a clkbuf_8     Trunks of clkinv_8 with an even           Clock-latency report of
-                 stage over 400 um of met4. With the       inverter count on every path, and the     run R10 against 4.0 ns
+                 stage over 400 um of met4. With the       inverter count on every path, and the     run R11 against 4.0 ns
                  platform's 0.148 fF/um such a stage       floor derived again from the Liberty      (clk_core mean, slow
                  drives 63 fF and takes 0.38 ns, and the   and the met4 capacitance (Lanai-RXM       corner, derated), the
                  gate and leaves were low too. The floor   Floorplan, section 9.1). The tree         clock report's insertion
                  came to about 4.8 ns derated against a    builder's wire estimate is set to met4.   bound, and the half-cycle
-                 4.0 ns target.                                                                      read paths in R10's
+                 4.0 ns target.                                                                      read paths in R11's
                                                                                                      timing report.
    K2  medium    The plan let the clk_smp and pclk shift   The chains stay, and the balance loop     Shift-mode port budgets
                  chains go. In shift the port registers    of the clock-tree stage sizes them to     and port-register skew
                  must lie within 1.5 ns of the scan        the new core mean.                        (clocks check) of run
-                 clock's mean, which the core's 12,944                                               R10.
+                 clock's mean, which the core's 12,944                                               R11.
                  registers set, while the two short
                  trees arrive about 2 ns earlier.
-   K3  low       Moving the gate row toward the band's     The gate row stays at the mouth of the    None beyond run R10.
+   K3  low       Moving the gate row toward the band's     The gate row stays at the mouth of the    None beyond run R11.
                  centre gains nothing: the longest route   south channel.
                  from the pin is about the same from any
                  point on that line, and the south bank
@@ -226,6 +226,7 @@ The reviewer found no fault in the gate enable paths (about 8 ns of slack),
 the half-cycle reads, the merge of the bank branches into the analysis
 timing, the functional port budgets, the crossings and reset bounds, shift
 with shorter chains, the power claims, the 3.2 mm route length or the cell
-list. The power claim did not hold in the layout: run T6's clock network
-took more power than release 1.0's in the full-analysis window (Runs of
-rxm, runs T1 to T6).
+list. The power claim did not hold for the tree builder's leaves: run T6's
+clock network took more power than release 1.0's in the full-analysis
+window. It held once the trunk placed leaf inverters of its own (run T7,
+the layout of run R11; Runs of rxm, runs T1 to T7, E1 and E2).

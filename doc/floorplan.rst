@@ -319,18 +319,32 @@ Each branch, the free one included, continues from its gate on a trunk of
 inverters built by ``flow/clock_trunk.tcl`` ahead of the tree builder. The
 script finds the gates and the sinks by query. It cuts a branch's sinks in
 two across the longer side of their extent, level by level, until a part
-holds at most 256 sinks and the parts average at most 0.18 mm2. Each cut is
+holds at most 128 sinks and the parts average at most 0.4 mm2. Each cut is
 placed where the costlier part is cheapest, a part costing its sink count
-over 256 or its half-perimeter over 600 um, so dense logic is cut near the
+over 128 or its half-perimeter over 600 um, so dense logic is cut near the
 median and sparse sinks at their gaps. Every limb of one level gets the
 inverter count of the longest limb of that level at up to 420 um a stage,
 and the run from the gate to the first cut gets one more where needed, so
 that every path from the pin passes the same even count of inverters and
 the duty cycle on which the half-cycle SRAM reads depend is kept. A stage of
-200 um or more is a clkinv_8, a shorter one a clkinv_4. The cells are fixed
-on the free sites nearest their points, moved clear of the macros' halos,
-and kept from repair. The tree builder then grows the leaves from each tap,
-with its wire estimate on met4, the trunk's layer.
+200 um or more is a clkinv_8, a shorter one a clkinv_4, and the run into a
+tap ends in a clkinv_8 on the tap's point.
+
+The script also places the leaves. A tap's sinks are cut the same way until
+each cluster holds at most 16 sinks within 120 um of half-perimeter, and each
+cluster gets a clkinv_4 at its centroid, or a clkinv_2 where it holds four
+sinks or fewer. The leaf inverts, and counts in the even count. A tap with
+more than ten leaves, or whose sinks spread over more than 900 um, gets two
+drivers on the run's last stage, one for each half of its sinks, so that no
+driver carries more than about ten leaf inputs (10.2 fF each). The trunk's
+cells are fixed on the free sites nearest their points, moved clear of the
+macros' halos, and kept from repair; the leaves are placed the same way and
+left to repair. The tree builder grows only the clk_smp and pclk trees, with
+its wire estimate on met4, the trunk's layer. The leaf cell was chosen for
+power as well as slew: a clkinv_4 costs about a clkbuf_4's energy a cycle
+and drives 0.06 pF in 122 ps against 187 ps at the typical corner, and the
+builder's own leaf trees under the taps had taken 3.2 mW more than release
+1.0's tree (runs R10, E1, E2 and T7 in the record of the trunk runs).
 
 A branch with fewer sinks has fewer trunk levels and arrives earlier, so the
 clock-tree stage then adds clkbuf_4 cells at the head of each branch until
@@ -347,28 +361,29 @@ than 0.25 ns (2% of the core period) from its clock's, when clk_core's mean
 at the slow corner is over 4.0 ns or clk_smp's or pclk's over the core's
 plus 0.3 ns, and when any sink lies behind an odd count of inverters. Each
 of the three is seen to fail on a bad tree (``make clock-report-case``).
-The figures of run T6 are listed below.
+The figures of run R11's final database are listed below.
 
-.. table:: Clock branches, run T6, slow corner, placement parasitics
+.. table:: Clock branches, run R11, slow corner, placement parasitics
 
    ============================  =====  ============  ============  ================
    Branch                        Sinks  Mean (ns)     Skew (ns)     Offset (ns)
    ============================  =====  ============  ============  ================
-   clk_core free                 205    3.907         0.430         +0.042
-   clk_core analysis gate        7357   3.828         0.654         -0.038
-   clk_core matched-filter gate  3135   3.927         0.535         +0.062
-   clk_core sample gate          1637   3.875         0.503         +0.010
-   clk_core store gate           124    4.027         0.362         +0.161
-   clk_core bank gates, each     63     3.84 to 4.03  0.06 to 0.40  -0.024 to +0.165
-   clk_core, all sinks           12962  3.865         0.708
-   clk_smp                       210    3.620         0.023
-   pclk                          415    3.732         0.016
+   clk_core free                 205    3.522         0.289         -0.026
+   clk_core analysis gate        7357   3.483         0.570         -0.065
+   clk_core matched-filter gate  3135   3.599         0.458         +0.051
+   clk_core sample gate          1637   3.713         0.448         +0.165
+   clk_core store gate           124    3.539         0.274         -0.010
+   clk_core bank gates, each     63     3.54 to 3.70  0.19 to 0.43  -0.007 to +0.152
+   clk_core, all sinks           12962  3.548         0.774
+   clk_smp                       210    3.293         0.016
+   pclk                          415    3.313         0.017
    ============================  =====  ============  ============  ================
 
-At the fast corner the core's mean arrival is 1.518 ns and its skew
-0.302 ns. The extracted figures of the block are in the Lanai-RXM
-Integration Notes, section 5, and the trunk plans that led here in the
-record of runs T1 to T6 (Runs of rxm).
+At the fast corner the core's mean arrival is 1.409 ns and its skew
+0.324 ns, with every branch within 0.043 ns of the mean. The extracted
+figures of the block are in the Lanai-RXM Integration Notes, section 5, and
+the trunk plans that led here in the record of runs T1 to T7, E1 and E2
+(Runs of rxm).
 
 9.2 Insertion floor
 -------------------
@@ -495,6 +510,7 @@ Each run's extracted insertion is compared with the floor below.
    R9         5.171       2.13 ns (a tree ahead of the gates)
    T4         3.662       0.62 ns (taps of 128 sinks)
    R10        3.754       0.71 ns (taps' leaf trees, head buffers)
+   R11        3.438       0.40 ns (leaf inverters of the trunk's own)
    =========  ==========  ==========================================
 
 10. Timing Repair, Routing and Fill

@@ -16,12 +16,13 @@ but the supplies. The chip team receives the GDS, a LEF abstract, the routed
 netlist, the constraints of both modes, a timing model and the parasitics of
 each corner, and the cell-list script (section 9).
 
-Every figure in this note is from the routed block of run R9 or from a run on
-its layout, and names that run. The full sign-off run of R9, from a clean
-checkout, gave SIGNOFF PASS with 29 checks passed. Its functional setup slack
-is +0.876 ns at the slow corner (ss, 1.60 V, 100 C) and its worst hold slack
-+0.026 ns at the fast corner (ff, 1.95 V, -40 C), both with extracted
-parasitics and 5% OCV.
+This note is for release 1.1. Every figure in it is from the routed block
+of run R11 or from a run on its layout, and names that run. The full
+sign-off run of R11, from a clean checkout, gave SIGNOFF PASS with 29 checks
+passed. Its functional setup slack is +0.805 ns at the slow corner (ss,
+1.60 V, 100 C) and its worst hold slack +0.094 ns at the fast corner (ff,
+1.95 V, -40 C), both with extracted parasitics and 5% OCV. What changed
+since release 1.0 is listed in section 11.
 
 2. Outline and Pins
 ===================
@@ -122,31 +123,37 @@ sources there. The abstract's VGND and VPWR pins are exactly these straps
 4.2 Power per instance
 ----------------------
 
-The power of one instance and of four is listed below, from run W4 on R9's
-routed netlist (Runs W1 to W4: Idle Power Ratio, section 4). Full analysis is
-the first full analysis of the bench's workload (82.6 us) and armed idle is
-100 us of noise with the receiver armed. The standard cells were analyzed
-with each corner's Liberty and parasitics. The macros have a typical view
-only, so their share is an estimate and is the same at both corners.
+The power of one instance and of four is listed below, from ``make
+power-idle-final`` on R11's routed netlist and hand-off extraction, in the
+sign-off run's ``make signoff``. Full analysis is the first full analysis of
+the bench's workload (82.6 us) and armed idle is 100 us of noise with the
+receiver armed. The standard cells were analyzed with each corner's Liberty
+and parasitics. The macros have a typical view only, so their share is an
+estimate and is the same at both corners.
 
-.. table:: Power, run W4 (mW)
+.. table:: Power, run R11 (mW)
 
    ============================  =============  ==========  =============  ==========
    Part                          Full, typical  Full, slow  Idle, typical  Idle, slow
    ============================  =============  ==========  =============  ==========
-   Standard cells, one instance  72.657         58.041      9.052          7.744
+   Standard cells, one instance  71.786         57.271      8.497          7.275
    Macros, one (estimate)        38.545         38.545      2.361          2.361
-   Total, one instance           111.202        96.586      11.413         10.105
-   Standard cells, four          290.628        232.164     36.208         30.976
+   Total, one instance           110.331        95.816      10.858         9.636
+   Standard cells, four          287.144        229.084     33.988         29.100
    Macros, four (estimate)       154.180        154.180     9.444          9.444
-   Total, four instances         444.808        386.344     45.652         40.420
+   Total, four instances         441.324        383.264     43.432         38.544
    ============================  =============  ==========  =============  ==========
 
 The slow corner runs at 1.60 V, so its switching and internal power are lower
 than at the typical corner, while its leakage is 0.44 mW in idle against
-under a microwatt. Armed idle is 12.46% of full-analysis standard-cell power
-at the typical corner and 13.34% at the slow corner, against the limit of
-15%.
+under a microwatt. Armed idle is 11.84% of full-analysis standard-cell power
+at the typical corner and 12.70% at the slow corner, against the limit of
+15%. Of the standard cells' power at the typical corner the clock network
+takes 46.81 mW in full analysis and 5.51 mW in armed idle: 2.28 and
+0.46 mW in its 1,717 tree cells and 12 root gates, 10.00 and 1.40 mW in its
+nets, and 34.53 and 3.65 mW at the registers' clock pins (the registers'
+internal power with their data held, and their share of the clock nets).
+Release 1.0's figures are in the record of run CB1.
 
 4.3 Static IR drop
 ------------------
@@ -154,35 +161,31 @@ at the typical corner and 13.34% at the slow corner, against the limit of
 The limit of 3% static drop on each rail applies to the sum of the chip's and
 the block's drop, since the two add. The block's share is its measured drop,
 and the chip keeps the rest. The drop with the sources at both ends of every
-met5 strap is that of the release runs RL1 and RL2, the full sign-off runs
-in ``make signoff`` on two clean checkouts of release 1.0, whose layout is
-R9's; both read the same figures. Their feed
-points are written from the power grid by ``make power-sources``; R9's own
-run used points 0.46 um further inside at the east ends and read 0.2117%
-and 0.1664%. The drop with the sources at the west ends alone comes from the
-sign-off command's IR check run alone on R9's layout (``--only ir -D
-feed=sources_west``). Both are static
+met5 strap is that of the full sign-off run of R11, whose feed points are
+written from the power grid by ``make power-sources``. The drop with the
+sources at the west ends alone comes from the sign-off command's IR check run
+alone on R11's build (``--only ir -D feed=sources_west``). Both are static
 analyses with ideal sources. They take the macros' power from the
 specification (6 mW for each capture bank and 3 mW for the store) and the
 standard cells' from the sign-off run's own analysis of the bench's workload
 at the typical corner. The results are listed below, with 3% of 1.8 V taken
 as 54 mV.
 
-.. table:: Static IR drop, runs RL1 and RL2 (both ends) and R9 (west ends)
+.. table:: Static IR drop, run R11 (both ends and west ends)
 
    ==========  =====  ========  =====  =============================  =================
    Feed        Rail   Drop (%)  mV     Worst point (um)               Left for the chip
    ==========  =====  ========  =====  =============================  =================
-   both ends   VPWR   0.212     3.81   bank 5, 1,119.41, 240.91       2.788%, 50.2 mV
-   both ends   VGND   0.167     3.00   bank 6, 2,185.69, 240.91       2.833%, 51.0 mV
-   west ends   VPWR   0.739     13.30  bank 7, 2,928.59, 240.91       2.261%, 40.7 mV
-   west ends   VGND   0.671     12.08  bank 7, 2,928.59, 240.91       2.329%, 41.9 mV
+   both ends   VPWR   0.210     3.78   bank 5, 1,119.41, 240.91       2.790%, 50.2 mV
+   both ends   VGND   0.165     2.98   bank 6, 2,185.69, 240.91       2.835%, 51.0 mV
+   west ends   VPWR   0.733     13.20  bank 7, 2,928.59, 240.91       2.267%, 40.8 mV
+   west ends   VGND   0.666     11.99  bank 7, 2,928.59, 240.91       2.334%, 42.0 mV
    ==========  =====  ========  =====  =============================  =================
 
-With the feed at both ends the block takes 0.212% of VPWR and 0.167% of VGND,
-and the chip's grid may drop 2.788% and 2.833% up to the strap ends. Fed from
+With the feed at both ends the block takes 0.210% of VPWR and 0.165% of VGND,
+and the chip's grid may drop 2.790% and 2.835% up to the strap ends. Fed from
 the west alone, the worst point moves to the east end of the south bank row,
-the block takes 0.739% and 0.671%, and the chip keeps 2.261% and 2.329%. The
+the block takes 0.733% and 0.666%, and the chip keeps 2.267% and 2.334%. The
 standard cells' power there is an average over the bench's whole workload run
 (937.8 us, of which 82.6 us are the full analysis), which is lower than
 during a full analysis (section 4.2). The drop during a full analysis was not
@@ -198,73 +201,77 @@ The three functional clocks are mutually asynchronous. Each enters at its own
 pin, and the chip balances its own tree to the block's insertion delay, since
 every port budget counts from the clock's mean arrival at the block's
 registers (section 6). The insertion delays below come from ``make
-clock-latency`` (``scripts/clock_latency.tcl``) on R9's hand-off netlist,
+clock-latency`` (``scripts/clock_latency.tcl``) on R11's hand-off netlist,
 with each corner's extracted parasitics and kit Liberty, the SRAMs' typical
 Liberty and the functional constraints with the clocks propagated. Each figure is the late arrival of
 the rising edge at the clock pins of the flops of one clock, with the
 constraints' 5% derate. The eighteen macro clock pins and the clock gates are
 left out.
 
-.. table:: Clock insertion delay at register clock pins, run R9 (ns)
+.. table:: Clock insertion delay at register clock pins, run R11 (ns)
 
    ========  =======  ======  =====  =====  =====  =====
    Clock     Corner   Sinks   Min    Mean   Max    Skew
    ========  =======  ======  =====  =====  =====  =====
-   clk_core  slow     12,944  5.027  5.171  5.438  0.412
-   clk_core  typical  12,944  2.695  2.773  2.908  0.213
-   clk_core  fast     12,944  1.771  1.818  1.910  0.139
-   clk_smp   slow     210     5.265  5.346  5.375  0.110
-   clk_smp   typical  210     2.819  2.871  2.884  0.065
-   clk_smp   fast     210     1.850  1.890  1.898  0.048
-   pclk      slow     415     5.190  5.204  5.219  0.029
-   pclk      typical  415     2.772  2.781  2.790  0.017
-   pclk      fast     415     1.816  1.822  1.827  0.011
+   clk_core  slow     12,944  3.131  3.438  3.861  0.730
+   clk_core  typical  12,944  1.724  1.880  2.099  0.375
+   clk_core  fast     12,944  1.154  1.264  1.405  0.251
+   clk_smp   slow     210     3.166  3.248  3.262  0.096
+   clk_smp   typical  210     1.699  1.747  1.758  0.059
+   clk_smp   fast     210     1.112  1.149  1.158  0.046
+   pclk      slow     415     3.359  3.383  3.398  0.039
+   pclk      typical  415     1.793  1.809  1.819  0.026
+   pclk      fast     415     1.176  1.187  1.194  0.018
    ========  =======  ======  =====  =====  =====  =====
 
-Without the derate every figure is about 5% lower (clk_core mean 4.925,
-2.641 and 1.732 ns). The eighteen macro clock pins, all on clk_core, see
-5.010 to 5.437 ns at the slow corner. The timing models carry each clock's
+Without the derate every figure is about 5% lower (clk_core mean 3.274,
+1.790 and 1.204 ns). The eighteen macro clock pins, all on clk_core, see
+3.003 to 3.495 ns at the slow corner. The timing models carry each clock's
 earliest and latest insertion over all its sinks, macros included, without
-the derate (clk_core at the slow corner: 4.772 and 5.179 ns for the rising
-edge in the flat block); they agree with the flat block within 3.1 ps
-(section 9.1). The chip balances its trees to the mean arrivals above, since
-the port budgets count from them. The sign-off run of R9 measured the skew over the
-port registers at 0.156 ns for clk_core at the slow corner (limit 0.5 ns)
-and the worst clock slew at a register at 128 ps at the typical corner
-(limit 150 ps).
+the derate (section 9.1). The chip balances its trees to the mean arrivals
+above, since the port budgets count from them. The sign-off run of R11
+measured the skew over the port registers at 0.261 ns for clk_core at
+the slow corner (limit 0.5 ns) and the worst clock slew at a register at
+142.95 ps at the typical corner (limit 150 ps).
 
 5.2 Clock structure
 -------------------
 
-clk_core enters in the south channel, and its root feeds the free branch and
-twelve integrated clock gates (sky130_fd_sc_hd__sdlclkp_4), which stand in
-one row at the mouth of that channel with their lower left corners at
-y 456.96 um. Each gate's test enable
-is ``scan_en``, so every gate passes the clock in shift. The gates are listed
-below with the late arrival at their clock pins at the slow corner (run R9).
+clk_core enters in the south channel. A clkinv_8 beside the pin and another
+in the gate row carry it to the row, where the root net drives only the free
+branch's clkbuf_4 and twelve integrated clock gates
+(sky130_fd_sc_hd__sdlclkp_4), which stand in one row at the mouth of that
+channel with their lower left corners at y 456.96 um. Each gate's test
+enable is ``scan_en``, so every gate passes the clock in shift. Behind each
+gate a trunk of clkinv_8 and clkinv_4 runs to taps, and each tap drives
+leaf inverters (clkinv_4, or clkinv_2 for up to four sinks) over clusters of
+at most 16 registers, with an even count of inverters on every path from
+the pin. The gates are listed below with the late arrival at their clock
+pins at the slow corner and the mean arrival of their registers (run R11).
 
-.. table:: Root clock gates, run R9
+.. table:: Root clock gates, run R11
 
-   =================================  ===============  ==========  ===============
-   Instance                           Branch           x (um)      CLK, slow (ns)
-   =================================  ===============  ==========  ===============
-   ``u_sample_gate.u_icg``            sample           1,696.94    1.719
-   ``u_mf_gate.u_icg``                matched filter   1,688.66    1.750
-   ``u_analysis_gate.u_icg``          analysis         1,680.38    1.750
-   ``u_store_gate.u_icg``             store            1,707.98    2.154
-   ``g_bank_gate[0].u_gate.u_icg``    bank 0           1,602.64    1.771
-   ``g_bank_gate[1].u_gate.u_icg``    bank 1           1,610.92    2.447
-   ``g_bank_gate[2].u_gate.u_icg``    bank 2           1,625.18    1.984
-   ``g_bank_gate[3].u_gate.u_icg``    bank 3           1,633.46    1.764
-   ``g_bank_gate[4].u_gate.u_icg``    bank 4           1,641.74    3.010
-   ``g_bank_gate[5].u_gate.u_icg``    bank 5           1,652.78    3.229
-   ``g_bank_gate[6].u_gate.u_icg``    bank 6           1,661.06    3.458
-   ``g_bank_gate[7].u_gate.u_icg``    bank 7           1,669.34    2.549
-   =================================  ===============  ==========  ===============
+   =================================  ===============  ==========  ===============  ===================
+   Instance                           Branch           x (um)      CLK, slow (ns)   Registers, mean (ns)
+   =================================  ===============  ==========  ===============  ===================
+   ``u_sample_gate.u_icg``            sample           1,696.94    0.429            3.618
+   ``u_mf_gate.u_icg``                matched filter   1,688.66    0.428            3.474
+   ``u_analysis_gate.u_icg``          analysis         1,680.38    0.428            3.383
+   ``u_store_gate.u_icg``             store            1,707.98    0.429            3.412
+   ``g_bank_gate[0].u_gate.u_icg``    bank 0           1,602.64    0.428            3.328
+   ``g_bank_gate[1].u_gate.u_icg``    bank 1           1,610.92    0.428            3.439
+   ``g_bank_gate[2].u_gate.u_icg``    bank 2           1,625.18    0.428            3.530
+   ``g_bank_gate[3].u_gate.u_icg``    bank 3           1,633.46    0.428            3.467
+   ``g_bank_gate[4].u_gate.u_icg``    bank 4           1,641.74    0.427            3.411
+   ``g_bank_gate[5].u_gate.u_icg``    bank 5           1,652.78    0.427            3.466
+   ``g_bank_gate[6].u_gate.u_icg``    bank 6           1,661.06    0.427            3.466
+   ``g_bank_gate[7].u_gate.u_icg``    bank 7           1,669.34    0.428            3.374
+   =================================  ===============  ==========  ===============  ===================
 
-The clk_smp and pclk trees begin with a chain of clkbuf_4 cells that brings
-their mean arrival close to the core's, because in shift one clock drives all
-three pins (Lanai-RXM Floorplan, section 9). These chains are part of the
+The free branch's 205 registers arrive at 3.459 ns on average. The clk_smp
+and pclk trees begin with a chain of clkbuf_4 cells that brings their mean
+arrival close to the core's, because in shift one clock drives all three
+pins (Lanai-RXM Floorplan, section 9). These chains are part of the
 functional trees too, which is why clk_smp and pclk have about the core's
 insertion delay.
 
@@ -273,12 +280,12 @@ insertion delay.
 
 In shift mode one tester clock of 50 ns (20 MHz), named ``scan_clk`` in the
 constraints, drives ``clk_core``, ``clk_smp`` and ``pclk`` together. The
-same trees carry it, so over all 13,569 flops its mean arrival is 5.174 ns
-at the slow corner, 2.774 ns at the typical and 1.820 ns at the fast corner
+same trees carry it, so over all 13,569 flops its mean arrival is 3.433 ns
+at the slow corner, 1.875 ns at the typical and 1.260 ns at the fast corner
 (``make clock-latency`` with the shift constraints),
-with the range of clk_core (skew 0.412, 0.213 and 0.139 ns). The clk_smp and
-pclk means stand 0.175 and 0.033 ns after the core's at the slow corner. The
-shift constraints give the three pins one clock without skew between them.
+with skews of 0.730, 0.400 and 0.293 ns. The clk_smp and pclk means stand
+0.190 and 0.055 ns before the core's at the slow corner. The shift
+constraints give the three pins one clock without skew between them.
 
 6. Port Budgets
 ===============
@@ -321,35 +328,39 @@ they reach, with no hold check (section 7).
 The constraints assume a sky130_fd_sc_hd__buf_4 driving every data input and
 a sky130_fd_sc_hd__clkbuf_8 driving every clock input, and a load of 10 fF on
 every output. The first cell behind each input and the cell that drives each
-output in R9's routed netlist are listed below, with the worst slack of each
-group in the full sign-off run of R9 (setup at the slow corner, hold at the
-fast corner, functional mode).
+output in R11's routed netlist are listed below, with the worst slack of each
+group from ``make path-classes`` on R11's hand-off netlist and extraction
+(setup at the slow corner, hold at the fast corner, functional mode). The
+sign-off run times the same paths on its own extraction; its worst figures
+over all paths are in section 1.
 
-.. table:: Port cells and slack, run R9
+.. table:: Port cells and slack, run R11
 
    ==============  ==============================================  ==============  =============
    Group           Cell at the pin                                 Setup, slow     Hold, fast
    ==============  ==============================================  ==============  =============
-   sample input    buf_1                                           +23.115 ns      +0.061 ns
-   stream ready    buf_1                                           +2.059 ns       +0.303 ns
-   stream output   buf_1, one buf_2 (``rx_tdata[31]``)             +2.670 ns       +0.357 ns
-   APB input       buf_1                                           +14.748 ns      +0.155 ns
-   APB output      buf_1                                           +20.238 ns      +0.524 ns
-   scan_in         buf_2                                           +4.207 ns       +0.201 ns
-   scan_out        buf_2 (chains 0 to 4), inv_1, buf_1, clkbuf_8   +4.360 ns       +0.354 ns
-   scan_en         clkinv_8                                        .               .
+   sample input    buf_1                                           +23.092 ns      +0.127 ns
+   stream ready    buf_1                                           +2.410 ns       +0.280 ns
+   stream output   buf_1                                           +2.621 ns       +0.358 ns
+   APB input       buf_1                                           +14.615 ns      +0.215 ns
+   APB output      buf_1                                           +19.973 ns      +0.568 ns
+   scan_in         buf_2                                           +4.316 ns       +0.299 ns
+   scan_out        buf_2 (chains 0 to 2 and 4), buf_1 (3 and 6),   +4.420 ns       +0.315 ns
+                   inv_1 (5), clkbuf_8 (7)
+   scan_en         inv_6                                           .               .
    scan_mode       buf_6                                           .               .
-   resets          buf_1                                           +9.588 ns       .
-   clk_core        clkbuf_8                                        .               .
+   resets          buf_1                                           +9.865 ns       .
+   clk_core        clkinv_8                                        .               .
    clk_smp, pclk   clkbuf_4                                        .               .
    ==============  ==============================================  ==============  =============
 
 The outputs are driven by small buffers and were closed into 10 fF, so the
 chip should place its receiving register or a buffer close to each output
-pin. The tightest port hold is on the sample input, +0.061 ns at the fast
-corner in the functional mode and +0.026 ns in shift (``smp_q[0]``), so the
+pin. The tightest port hold is on the sample input, +0.127 ns at the fast
+corner in the functional mode (``smp_q[9]``) and +0.323 ns in shift, so the
 chip's sample data must hold until the clk_smp edge at the block's mean
-arrival, as the minimum input delay of 0 ns states.
+arrival, as the minimum input delay of 0 ns states. The resets' setup slack
+is taken against their 12.5 ns bound.
 
 7. Resets
 =========
@@ -378,7 +389,7 @@ and no port accepts a transfer while the logic behind it is in reset. At
 power-up the three resets are asserted together, and once all three clocks
 run they may be released in any order. The project's gate-level reset
 check released them in the order ``rst_core_n``, ``rst_smp_n``, ``presetn``
-on the routed netlist of run R9 and found no unknown control output. In scan
+on the routed netlist of run R11 and found no unknown control output. In scan
 mode the synchronizers are bypassed and each reset pin reaches its domain's
 flops directly.
 
@@ -387,9 +398,9 @@ flops directly.
 
 The block has eight scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every flop is a scan flop whose scan enable is
-``scan_en``. The chains of run R9 are listed below from its chain report.
+``scan_en``. The chains of run R11 are listed below from its chain report.
 
-.. table:: Scan chains, run R9
+.. table:: Scan chains, run R11
 
    ======  ========  ==========  ==================================
    Chain   Clock     Flops       Ports
@@ -402,7 +413,7 @@ needs a lockup latch. Every flop is a scan flop whose scan enable is
 
 The gate-level shift simulation (``make scan-shift``) shifted a
 pseudo-random sequence through all eight chains and measured each chain at
-these lengths on the routed netlist of run R9, in R9's ``make signoff``.
+these lengths on the routed netlist of run R11, in R11's ``make signoff``.
 
 In operation ``scan_mode`` and ``scan_en`` are held at 0. For shift the test
 controller sets ``scan_mode`` to 1 and then ``scan_en`` to 1, with the clocks
@@ -469,8 +480,8 @@ largest insertion shifted by 50 to 100 ps.
 ``scripts/check_abstract.py`` compares the LEF with the routed DEF and the
 netlist: the size against the die, each signal pin against the netlist's
 port by name and direction and against the DEF pin by layer, edge and shape,
-and the supply pins against the met5 straps that cross the die. On R9's
-views (run V1, below) all seven items pass: 3,305.10 x 2,075.36 um, 167 of
+and the supply pins against the met5 straps that cross the die. On R11's
+views (in R11's ``make signoff``) all seven items pass: 3,305.10 x 2,075.36 um, 167 of
 167 signal pins (west 27, east 36, north 84, south 20), and supply pins on
 met5 only, on the 50 VGND and 51 VPWR straps with no shape off them.
 
@@ -490,40 +501,44 @@ flat block's timing are read the way a Liberty model can hold them:
   bound is met in sign-off. The chip should treat the resets as asynchronous
   inputs, as section 7 says, and need not time them against the model's arcs.
 * The model's insertion figures are the tree's arrivals without derate, and
-  the timer reads them so: an earlier run of the same check on the same
-  views, whose model side kept the block's derates, read clk_core's latest
-  rising insertion at the slow corner as 5.184 ns from the model, against
-  5.438 ns in the flat block with the derates and 5.179 ns (run V1) without
-  them. Both sides are therefore read without derates. The setup, hold and clock-to-output arcs carry the block's 5% OCV
+  the timer reads them so: a run of the same check on release 1.0's views,
+  whose model side kept the block's derates, read clk_core's latest rising
+  insertion at the slow corner as 5.184 ns from the model, against 5.438 ns
+  in the flat block with the derates and 5.179 ns (run V1) without them.
+  Both sides are therefore read without derates. The setup, hold and clock-to-output arcs carry the block's 5% OCV
   and the macros' 10%.
 
 The tolerance is 20 ps, under half the 50 ps hold uncertainty, so that a
 model error within it cannot use up the chip's hold margin. The largest
-difference in each group, model minus flat block, is listed below from run
-V1: ``make view-checks`` on the views that ``make views`` wrote from R9's
-final database at commit b503ec1. Every group passes at every corner.
+difference in each group, model minus flat block, is listed below from
+``make view-checks`` in R11's ``make signoff``, on the views that ``make
+views`` wrote from R11's final database. Every group passes at every
+corner.
 
-.. table:: Timing models against the flat block, run V1 (ps, tolerance 20)
+.. table:: Timing models against the flat block, run R11 (ps, tolerance 20)
 
    ==============  =====  =====  ============  =======  ========  =====
    Group           Ports  Timed  Checks        Slow     Typical   Fast
    ==============  =====  =====  ============  =======  ========  =====
-   sample inputs   25     25     setup, hold   +1.3     +0.7      +0.1
-   APB inputs      47     33     setup, hold   +3.5     +1.8      -2.5
-   APB outputs     35     35     output        +10.1    +4.3      -2.0
-   stream outputs  35     35     output        +10.3    +6.1      +2.1
-   rx_tready       1      1      setup, hold   +1.8     +1.2      +0.6
-   scan ports      18     16     all four      +10.1    +6.0      -1.8
-   resets          3      3      setup         +0.5     +0.8      +0.4
-   clocks          3      3      insertion     +3.1     +1.3      +0.7
+   sample inputs   25     25     setup, hold   +15.1    +8.7      +7.6
+   APB inputs      47     33     setup, hold   +3.4     +1.7      -2.2
+   APB outputs     35     35     output        +8.1     +4.1      -1.5
+   stream outputs  35     35     output        +10.1    +4.8      +2.3
+   rx_tready       1      1      setup, hold   +1.5     +1.2      +0.8
+   scan ports      18     16     all four      +8.6     +4.1      +1.7
+   resets          3      3      setup         +1.1     +0.9      +0.6
+   clocks          3      3      insertion     +2.7     +1.8      +0.9
    ==============  =====  =====  ============  =======  ========  =====
 
 The untimed ports are the fourteen unloaded APB inputs (section 2) and
 ``scan_en`` and ``scan_mode``, which the functional constraints hold by case
-analysis. The largest differences are on outputs at the slow corner, where
-the model's clock-to-output is 10 ps later than the flat block's.
-The flat block took about 95 s a corner and each model about 1 s, with the
-three corners side by side (98 s in all).
+analysis. The largest difference is on the sample inputs' hold at the slow
+corner, where the model asks 15.1 ps more than the flat block (2.026 against
+2.011 ns at ``smp_valid``, falling), on the safe side; release 1.0's views
+differed there by 1.3 ps. The outputs' clock-to-output is up to 10 ps later
+in the model than in the flat block. The flat block took about 53 s a corner
+and each model about 1 s, with the three corners side by side (54 s in
+all).
 
 10. Estimates and Open Items
 ============================
@@ -533,8 +548,9 @@ are estimates:
 
 * every timing path into, through or out of a macro, at every corner, with
   10% derate on the macros in place of a corner view,
-* the transition at the 28 SRAM address pins that the sign-off run of R9
-  lists over the macro's 40 ps at the slow corner (40.03 to 43.43 ps),
+* the transition at the 42 SRAM address pins listed over the macro's 40 ps
+  at the slow corner (40.004 to 43.90 ps in R11's hand-off extraction, up
+  to 43.42 ps in the sign-off one),
 * the macros' power in section 4.2 and the macro powers that the IR-drop
   analysis uses,
 * the minimum period and pulse width checks at the macro clock pins.
@@ -551,57 +567,53 @@ The following was not run:
 * skew between the three clock pins of one instance in shift,
 * any orientation other than R0, and two instances side by side.
 
-The sign-off command's own notes, in the release run RL2 (``--release``),
-name what its checks leave out:
+The sign-off command's own notes, in the full run of R11, name what its
+checks leave out:
 
 * DRC takes the SRAMs as black boxes and does not check their interiors,
   and it does not check density; the chip's fill and density check cover
   the block's area,
 * LVS takes the SRAMs as black boxes and compares only their edges and pins,
-* the equivalence of the routed netlist with the RTL is proved for 40,211 of
-  41,315 compare points; the other 1,104 (derotator products among them)
+* the equivalence of the routed netlist with the RTL is proved for 40,206 of
+  41,315 compare points; the other 1,109 (derotator products among them)
   rest on 20,000 random cycles, and the check compares only with
   ``scan_en`` and ``scan_mode`` at 0, leaving the scan outputs out,
 * power and IR drop leave out glitch power, since the activity comes from a
   simulation without cell delays.
 
-11. Release 1.1 Candidate
-=========================
+11. Changes since Release 1.0
+=============================
 
-The repository's head builds a release 1.1 candidate that changes only the
-clock trees (Lanai-RXM Floorplan, section 9). It is not released, because its
-clock network takes more power than release 1.0's in the full-analysis
-window (51.12 against 47.93 mW at the typical corner), and the figures of
-sections 1 to 10 remain those of release 1.0. What would change for the chip
-team is listed here, from run R10 (``make signoff SIGNOFF_ARGS=--record`` on
-a clean clone of commit e369708) and ``make clock-latency`` on its hand-off
-views.
+Release 1.1 rebuilds only the clock trees (Lanai-RXM Floorplan, section 9).
+RTL, outline, macros, pins, abstract, power grid, supply straps, scan chains
+and port budgets are release 1.0's, and the detailed placement is the same
+database. For the chip team the insertion delays move, and with them the
+figures of sections 4, 5, 6, 9.1 and 10, all of which are given above from
+run R11. Release 1.0's figures stay in the records of runs R9, RL1, RL2 and
+CB1 (Runs of rxm).
 
-The pins, the abstract, the outline, the supply straps and the port budgets
-are unchanged: the budgets still count from each clock's mean arrival at its
-registers, which the chip balances to. Only the insertion delays move, and
-they are listed below in the terms of section 5.1.
+.. table:: Clock figures, release 1.0 (run R9) and release 1.1 (run R11)
 
-.. table:: Clock insertion delay at register clock pins, release 1.1 candidate, run R10 (ns)
+   ====================================================  ===================  ===================
+   Figure                                                Release 1.0          Release 1.1
+   ====================================================  ===================  ===================
+   clk_core mean insertion, slow, typical, fast (ns)     5.171, 2.773, 1.818  3.438, 1.880, 1.264
+   clk_core spread of the mean over the corners (ns)     3.353                2.174
+   clk_core skew over all registers, slow (ns)           0.412                0.730
+   clk_smp mean insertion, slow, typical, fast (ns)      5.346, 2.871, 1.890  3.248, 1.747, 1.149
+   pclk mean insertion, slow, typical, fast (ns)         5.204, 2.781, 1.822  3.383, 1.809, 1.187
+   scan clock mean over 13,569 flops, slow (ns)          5.174                3.433
+   root gate clock pins, slow (ns)                       1.72 to 3.46         0.43
+   clock network power, full analysis, typical (mW)      47.93                46.81
+   clock network power, armed idle, typical (mW)         6.08                 5.51
+   ====================================================  ===================  ===================
 
-   ========  =======  ======  =====  =====  =====  =====
-   Clock     Corner   Sinks   Min    Mean   Max    Skew
-   ========  =======  ======  =====  =====  =====  =====
-   clk_core  slow     12,944  3.437  3.754  4.277  0.841
-   clk_core  typical  12,944  1.873  2.047  2.319  0.446
-   clk_core  fast     12,944  1.250  1.370  1.541  0.291
-   clk_smp   slow     210     3.459  3.495  3.509  0.049
-   clk_smp   typical  210     1.851  1.878  1.886  0.035
-   clk_smp   fast     210     1.210  1.233  1.238  0.029
-   pclk      slow     415     3.737  3.755  3.783  0.046
-   pclk      typical  415     2.005  2.014  2.028  0.023
-   pclk      fast     415     1.318  1.323  1.332  0.014
-   ========  =======  ======  =====  =====  =====  =====
-
-clk_core's mean arrival falls by 1.42 ns at the slow corner, 0.73 ns at the
-typical and 0.45 ns at the fast one, so its spread over the corners narrows
-from 3.35 to 2.38 ns. Its skew over all registers grows from 0.41 to
-0.84 ns at the slow corner, since each branch's taps carry different loads.
-The root gates' clock pins all arrive at 0.43 ns at the slow corner (1.72 to
-3.46 ns in release 1.0). In shift the scan clock's mean arrival over all
-13,569 flops is 3.750, 2.043 and 1.366 ns at the three corners.
+The insertion figures are those of section 5.1, with the constraints' 5%
+derate; the power figures are the project's measure of the clock network
+(tree cells, clock-net wire, the tree's pin loads and the registers' clock
+pins) in the windows of section 4.2. The budgets still count from each
+clock's mean arrival at its registers, so a chip tree balanced to release
+1.0's arrivals must be balanced again to these. clk_core's skew over all
+registers is larger, since each trunk tap's leaves carry a different load;
+the skew over the port registers, which the budgets depend on, is given in
+section 5.1.

@@ -11,80 +11,61 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block (run R9, commit 45f5ceb): eight capture banks in mirrored
-pairs along the north and south edges, the estimator store at the east end,
-the logic in the band between, signals on met1 to met4 and the supply straps
-on met5.*
+*Routed block of release 1.1 (run R11, commit 3d4d284): eight capture banks
+in mirrored pairs along the north and south edges, the estimator store at the
+east end, the logic in the band between, signals on met1 to met4 and the
+supply straps on met5.*
 
 ## Status
 
-**Release 1.0 stays the released design.** The tree holds the release 1.1
-candidate, which rebuilds only the clock trees: clk_core's pin reaches the
-gate row through an inverter pair, the root net drives only the twelve root
-gates and the free branch's driver, and every branch runs on a trunk of
-clkinv_8 and clkinv_4 to taps from which the tree builder grows the leaves
-(Lanai-RXM Floorplan, section 9). RTL, outline, macros, pins, power grid and
-every other stage are release 1.0's; the detailed placement is the same
-database. Its run of record, `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit e369708 (run R10), is summarized below ([runs/excerpts/r10_make_signoff.txt](runs/excerpts/r10_make_signoff.txt)). The candidate meets
-its insertion, balance and idle-power targets and every target of release
-1.0, but its clock network takes more power than release 1.0's in the
-full-analysis window, so that target is listed in `signoff/pending` and the
-release bar (`--release`, nothing open) cannot pass; it was not run.
+**Release 1.1** rebuilds the clock trees of release 1.0 and changes nothing
+else: RTL, outline, macros, pins, power grid, scan and every other stage are
+release 1.0's, and the detailed placement is the same database. clk_core's
+pin reaches the gate row through an inverter pair, the root net drives only
+the twelve root gates and the free branch's driver, and every branch runs on
+a trunk of clkinv_8 and clkinv_4 to taps that drive leaf inverters of the
+trunk's own, with an even count of inverters on every path (Lanai-RXM
+Floorplan, section 9). The tree builder grows only the clk_smp and pclk
+trees. Its run of record, `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 3d4d284 with an empty build folder (run R11, about 50
+minutes), gave **SIGNOFF PASS** with 29 checks passed and 5 not applicable
+(no frozen design, rebuilt view, hardened level or planted fault, and the
+record being written), and then every own check passed
+([runs/excerpts/r11_make_signoff.txt](runs/excerpts/r11_make_signoff.txt)).
+The release runs on the release commit are in the section below.
 
-| Release 1.1 target | Release 1.0 (R9, CB1) | Limit | R10 | State |
+| Release 1.1 target | Release 1.0 (R9, CB1) | Limit | R11 | State |
 |---|---|---|---|---|
-| clk_core mean insertion, slow corner, derated | 5.171 ns | at most 4.0 ns | 3.754 ns | met |
-| clk_smp and pclk mean insertion, slow corner | 5.346 and 5.204 ns | at most the core's plus 0.3 ns | 3.495 and 3.755 ns | met |
+| clk_core mean insertion, slow corner, derated | 5.171 ns | at most 4.0 ns | 3.438 ns | met |
+| clk_smp and pclk mean insertion, slow corner | 5.346 and 5.204 ns | at most the core's plus 0.3 ns | 3.248 and 3.383 ns | met |
 | Branch means against their clock's mean | within 0.07 ns | within 0.25 ns | within 0.165 ns (clock report, placement parasitics) | met |
-| Clock network power, typical, full analysis | 47.93 mW | lower than R9 | 51.12 mW | **missed**, pending |
-| Clock network power, typical, armed idle | 6.08 mW | lower than R9 | 6.02 mW | met |
-| Idle power ratio, typical and slow | 12.46% and 13.34% | no higher | 11.82% and 12.63% | met |
-| Every release 1.0 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (record written); setup +0.801 ns, hold +0.094 ns; own checks in the excerpt | met |
+| Clock network power, typical, full analysis | 47.93 mW | lower than R9 | 46.81 mW | met |
+| Clock network power, typical, armed idle | 6.08 mW | lower than R9 | 5.51 mW | met |
+| Idle power ratio, typical and slow | 12.46% and 13.34% | no higher | 11.84% and 12.70% | met |
+| Every release 1.0 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (record written); every own check passes; table below | met |
 
-The clock network power is the project's own measure (`make
-power-idle-final`, `scripts/clock_power.tcl`): tree cells, clock-net wire,
-the tree's pin loads and the registers' clock pins, from the hand-off netlist
-and extraction with the simulated activity of each window. In the full
-window the candidate's tree cells take 7.66 mW (5.84 mW in R9) and the
-tree's pin loads 2.05 mW (0.93 mW), from 1,804 tree cells against 1,450: the
-tree builder's leaf trees under the trunk's 96 taps fill their clusters less
-than one tree per branch does, and the trunk's inverters have large inputs.
-Six trunk plans were tried (runs T1 to T6, [runs/clock_trunk.rst](runs/clock_trunk.rst));
-the baseline is run CB1 ([runs/clock_baseline.rst](runs/clock_baseline.rst)).
-The figures of the table further below are release 1.0's. The candidate's
-routed block (run R10) is in [doc/layout_routed_r10.png](doc/layout_routed_r10.png),
-drawn by `make picture-routed` from the same final DEF.
+Insertion is from `make clock-latency` on R11's hand-off views, the clock
+network power from `make power-idle-final` (`scripts/clock_power.tcl`): tree
+cells, clock-net wire, the tree's pin loads and the registers' clock pins,
+from the hand-off netlist and extraction with the simulated activity of each
+window. In the full window R11's tree cells take 2.28 mW (5.84 mW in R9), the
+wire 6.61 mW (6.65) and the tree's pin loads 3.35 mW (0.93): an inverter leaf
+has one stage where a buffer has two, and a larger input. The trunk plans
+and leaf runs that led here are recorded in
+[runs/clock_trunk.rst](runs/clock_trunk.rst) (runs T1 to T7, E1 and E2); the
+baseline is run CB1 ([runs/clock_baseline.rst](runs/clock_baseline.rst)).
+What changed for the chip team is in the integration notes, section 11.
 
-**Release 1.0** is commit 2d767fe: the layout of run R9 (commit 45f5ceb)
-with the hand-off views that `make views` writes from it and the
-[integration notes](doc/integration.rst). On that commit, from a clean
-checkout with an empty build folder, `make signoff` ran in full (run RL2,
-2,789 s): synthesis, every layout stage, the GDS and the hand-off views, then
-the sign-off command, **SIGNOFF PASS** with 30 checks passed and 4 not
-applicable (no frozen design, rebuilt view, hardened level or planted
-fault), then every own check, each of which passed, the view checks among
-them. `signoff run signoff/rxm.toml --release` then ran on the same build and
-gave **SIGNOFF PASS**, 30 passed, with nothing left unrun (2,191 s). Excerpts:
-[runs/excerpts/rl2_make_signoff.txt](runs/excerpts/rl2_make_signoff.txt) and
-[runs/excerpts/rl2_release.txt](runs/excerpts/rl2_release.txt). An earlier
-`make signoff` on another clean clone of the same commit (run RL1) gave the
-same verdicts and figures; the `--release` run after it was cut off by a
-shutdown of the machine and gave no verdict. Every figure in the table below
-was compared with RL2's: all are equal, and the one sign-off figure that
-differs from R9's, the drop on VGND (0.1667% against 0.1664%, from feed
-points written again after R9), rounds to the same 0.17%. The commits after
-2d767fe add these records to the documents and change nothing that builds
-the block.
+The release runs on the release commit, `make signoff` in full from a clean
+checkout and then `signoff run signoff/rxm.toml --release` on the same
+build, are to follow this commit; their outcome will be recorded here and in
+[runs/runs.rst](runs/runs.rst).
 
-The full sign-off run of the routed block, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 45f5ceb (run R9), gave
-**SIGNOFF PASS**: 29 checks passed and 5 were not applicable (no frozen
-design, rebuilt view, hardened level or planted fault, and the record was
-being written). The same command then ran every own check on that build, and
-each passed. The block is signed off at that commit. Later commits change
-documents, report scripts, the hand-off views' scripts and the supply feed
-points of the IR check, none of the layout. What stays open for the hand-off is listed below.
+**Release 1.0** is commit 2d767fe, the layout of run R9 (commit 45f5ceb),
+signed off with `make signoff` and `--release` on a clean checkout (runs RL1
+and RL2). Its figures stay in [runs/](runs/runs.rst) and
+[runs/excerpts/](runs/excerpts/) (`r9_signoff.txt`, `rl2_make_signoff.txt`,
+`rl2_release.txt`) and in the integration notes of that commit.
 
 The RTL is frozen at commit 643c257. The outline was computed from that
 netlist at 46% starting utilization and is fixed in the floorplan and in the
@@ -95,54 +76,59 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures. Each figure names the run and commit that gave it. Layout runs are
-recorded in [runs/](runs/runs.rst) and the sign-off lines in
+figures of release 1.1. Each figure names the run that gave it; R11 is the
+clean rebuild of commit 3d4d284. Layout runs are recorded in
+[runs/](runs/runs.rst) and the sign-off lines in
 [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `make signoff` and in `--release`; 29 passed in R9's run, which wrote the record | release run RL2, 2d767fe; full run of R9, 45f5ceb | met |
-| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.876 ns functional, +6.21 ns shift, TNS 0 | sign-off slack, R9, 45f5ceb | met |
-| Hold, all three corners, both modes | >= 0 | +0.026 ns (worst: shift, fast corner, sample input) | sign-off slack, R9, 45f5ceb | met |
-| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R9, 45f5ceb | met |
-| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.156 ns (at most 0.5) | sign-off sdc and clocks, R9, 45f5ceb | met |
-| Clock-pin slew, typical corner | <= 150 ps | 128 ps | sign-off clocks, R9, 45f5ceb | met |
-| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R9, 45f5ceb | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 28 SRAM address pins listed as macro pins, 40.03 to 43.43 ps against 40 ps at ss only | sign-off electrical, R9, 45f5ceb | met, with the listing |
-| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R9, 45f5ceb | met, frozen with RTL 643c257 |
-| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R9, 45f5ceb | met |
-| Routing | no marker, no open, no short; no global-route overflow | 0 markers, 0 opens of 70,914 nets; 0 gcell edges over in the placement check and the routing stage | sign-off routing and `make groute`, R9, 45f5ceb | met |
-| Antennas | none | 0 nets | sign-off antenna, R9, 45f5ceb | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 574,623 instances, 71,133 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R9, 45f5ceb | met |
-| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.81 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.74% and 0.67% fed at the west ends alone | sign-off ir, R9, 45f5ceb, and `--only ir` runs on R9 (macro power estimated) | met |
-| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R9, 45f5ceb | met |
-| Hold buffers | <= 8% of cell area | 0.40% (708 hold buffers) | `make hold-area`, R9, 45f5ceb | met |
-| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.46% at typical (9.05 against 72.66 mW), 13.34% at slow (7.74 against 58.04 mW) | `make power-idle-final`, run W4 on R9, 45f5ceb | met (SRAM power estimated) |
-| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R9, 45f5ceb | met |
-| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R9, 45f5ceb | met |
-| Clock branches | gated branches balanced against the free branch | all branch means within 0.07 ns of their clock's mean, slow and fast (check at 0.25 ns) | `make clock-report`, R9, 45f5ceb | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,610 to the last point's transfer (done is set 16 cycles later) | bench, R9 full run, 45f5ceb | met |
-| Detect latency | <= 16 cycles | 13 | bench, R9 full run, 45f5ceb | met |
-| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R9, 45f5ceb | met |
-| Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R9, 45f5ceb | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants, R9, 45f5ceb | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one (sign-off equiv) | CI and sign-off equiv, R9, 45f5ceb | met |
-| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 10.3 ps of the flat block at every port group and corner (tolerance 20 ps) | `make view-checks`, run V1 on R9's views, b503ec1 | met |
-| Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,155 placed without taps and fill | sign-off size and placement, R9, 45f5ceb | met against the planned size |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the run that wrote the record | full run of R11 | met |
+| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.805 ns functional, +6.27 ns shift, TNS 0 | sign-off slack, R11 | met |
+| Hold, all three corners, both modes | >= 0 | +0.094 ns (worst: fast corner, both modes, an FFT stage register) | sign-off slack, R11 | met |
+| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R11 | met |
+| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.261 ns for clk_core (at most 0.5), 0.278 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R11 | met |
+| Clock-pin slew, typical corner | <= 150 ps | 142.95 ps, no pin over | sign-off clocks, R11 | met |
+| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R11 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 42 SRAM address pins listed as macro pins, 40.004 to 43.90 ps against 40 ps at ss only in the hand-off extraction (43.42 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R11 | met, with the listing |
+| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R11 | met, frozen with RTL 643c257 |
+| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R11 | met |
+| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 71,247 nets; 0 gcell edges over after the routing stage's global route | sign-off routing and the routing stage's report, R11 | met |
+| Antennas | none | 0 nets | sign-off antenna, R11 | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 575,320 instances, 71,461 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R11 | met |
+| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.73% and 0.67% fed at the west ends alone | sign-off ir, R11, and an `--only ir` run on R11's build (macro power estimated) | met |
+| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R11 | met |
+| Hold buffers | <= 8% of cell area | 0.31% (507 hold buffers) | `make hold-area`, R11 | met |
+| Idle power | armed-idle standard-cell power <= 15% of full analysis | 11.84% at typical (8.50 against 71.79 mW), 12.70% at slow (7.28 against 57.27 mW) | `make power-idle-final`, R11 | met (SRAM power estimated) |
+| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R11 | met |
+| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R11 | met |
+| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.165 ns of their clock's mean at the slow corner and 0.043 ns at the fast one (check at 0.25 ns); clk_core 3.548 ns; no sink behind an odd count | `make clock-report`, R11 | met |
+| Analysis latency, full capture | <= 8,600 cycles | 6,610 to the last point's transfer (done is set 16 cycles later) | bench, R11 full run | met |
+| Detect latency | <= 16 cycles | 13 | bench, R11 full run | met |
+| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R11 | met |
+| Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R11 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants, R11 | met |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R11 | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 15.1 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs' hold at the slow corner, on the safe side) | `make view-checks` in R11's `make signoff` | met |
+| Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,482 placed without taps and fill | sign-off size and placement, R11 | met against the planned size |
 
 ## Open items
 
-[signoff/pending](signoff/pending) is empty: no target of the
-specification is missed. The following stand open, none of them a target.
+No target of the specification is missed, and the sign-off command's pending
+list (`signoff/pending`) is absent. The following stand open, none of them a
+target.
 
-- 28 of the 88 switching SRAM address pins miss the macro's 40 ps transition
-  limit at the slow corner by 0.03 to 3.43 ps, and are listed under
-  `[[timing.macro_pin]]` in [signoff/rxm.toml](signoff/rxm.toml) with the
-  figure and its cause. The limit is taken between 10 and 90% of the swing,
-  30 ps in the kit's terms, and clkinv_8, the strongest approved inverter,
-  reaches it at the pin only into about 8.5 fF with a sharp input. Every pin
-  meets it at the typical and fast corners. See
-  [runs/closure_r9.rst](runs/closure_r9.rst), section 2.
+- 42 of the 88 switching SRAM address pins miss the macro's 40 ps transition
+  limit at the slow corner by 0.004 to 3.9 ps (hand-off extraction), and are
+  listed under `[[timing.macro_pin]]` in [signoff/rxm.toml](signoff/rxm.toml)
+  with the figure and its cause; release 1.0 listed 28. The limit is taken
+  between 10 and 90% of the swing, 30 ps in the kit's terms, and clkinv_8,
+  the strongest approved inverter, reaches it at the pin only into about
+  8.5 fF with a sharp input. Every pin meets it at the typical and fast
+  corners. See [runs/closure_r9.rst](runs/closure_r9.rst), section 2.
+- The register clock slew at the typical corner, 142.95 ps against 150 ps,
+  has the least room of the release 1.1 figures; the trunk's leaf clusters
+  are sized to it ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 6).
 - The bench's analysis figure ends at the last point's transfer, 16 core
   cycles before the done status that the specification counts to (found in
   the review of the clock changes, [doc/design_review.rst](doc/design_review.rst),
@@ -155,13 +141,14 @@ specification is missed. The following stand open, none of them a target.
   list what was not run (chip-level timing with the block, dynamic IR drop,
   a shift-mode model, orientations other than R0) and what the sign-off
   command's notes leave out (SRAM interiors and density in DRC, SRAM black
-  boxes in LVS, 1,104 of 41,315 equivalence points checked by 20,000 random
-  cycles rather than proved).
+  boxes in LVS, 1,109 of 41,315 RTL equivalence points checked by 20,000
+  random cycles rather than proved).
 
 The SRAM macros have typical Liberty only, so every figure that depends on
 their timing or power (paths through the macros, total power, IR drop) is an
-estimate. The timing and power figures are the sign-off command's, on
-parasitics that it extracts itself.
+estimate. The timing and power figures of the sign-off command are on
+parasitics that it extracts itself; the project's own power, insertion and
+path reports use the hand-off extraction.
 
 ## Building
 
@@ -182,6 +169,7 @@ parasitics that it extracts itself.
 | `make views` | hand-off views in `build/handoff` (LEF, Liberty and SPEF of three corners, netlist, SDC, GDS) |
 | `make macro-pins` | transition, load and driver of each SRAM address and mask pin at three corners |
 | `make clock-latency` | insertion delay and skew of each clock at three corners in both modes |
+| `make path-classes` | the worst setup and hold path of each class of path (SRAM reads, gate enables, port groups) in both modes at the slow and fast corners |
 | `make power-sources` | writes the IR check's feed points again from the power grid |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command, then the own checks with the hand-off views and their checks (`SIGNOFF_ARGS=--record` for a run of record) |
 | `make own-checks` | the project's own checks of the routed block |
