@@ -208,7 +208,8 @@ are listed below with the runs that cover them.
                  gate and leaves were low too. The floor   Floorplan, section 9.1). The tree         clock report's insertion
                  came to about 4.8 ns derated against a    builder's wire estimate is set to met4.   bound, and the half-cycle
                  4.0 ns target.                                                                      read paths in R11's
-                                                                                                     timing report.
+                                                                                                     worst paths by class
+                                                                                                     (3.862 ns of slack).
    K2  medium    The plan let the clk_smp and pclk shift   The chains stay, and the balance loop     Shift-mode port budgets
                  chains go. In shift the port registers    of the clock-tree stage sizes them to     and port-register skew
                  must lie within 1.5 ns of the scan        the new core mean.                        (clocks check) of run

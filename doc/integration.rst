@@ -268,7 +268,14 @@ pins at the slow corner and the mean arrival of their registers (run R11).
    ``g_bank_gate[7].u_gate.u_icg``    bank 7           1,669.34    0.428            3.374
    =================================  ===============  ==========  ===============  ===================
 
-The free branch's 205 registers arrive at 3.459 ns on average. The clk_smp
+The free branch's 205 registers arrive at 3.459 ns on average. Each gate's
+enable register stands on the free branch beside its gate, and since the
+gates' clock pins now arrive about 3 ns ahead of the registers, the enable
+paths have 7.506 ns of setup slack at the slow corner. The SRAMs' read data
+leaves after the falling edge of the macro clock and is captured on the next
+rising edge, and these half-cycle paths have 3.862 ns of setup slack at the
+slow corner (both from ``make path-classes`` on R11's hand-off views;
+``runs/excerpts/r11_worst_paths.txt``). The clk_smp
 and pclk trees begin with a chain of clkbuf_4 cells that brings their mean
 arrival close to the core's, because in shift one clock drives all three
 pins (Lanai-RXM Floorplan, section 9). These chains are part of the
@@ -567,8 +574,8 @@ The following was not run:
 * skew between the three clock pins of one instance in shift,
 * any orientation other than R0, and two instances side by side.
 
-The sign-off command's own notes, in the full run of R11, name what its
-checks leave out:
+The sign-off command's own notes, in the full run of R11 and in the release
+run RL3 (``--release``), name what its checks leave out:
 
 * DRC takes the SRAMs as black boxes and does not check their interiors,
   and it does not check density; the chip's fill and density check cover

@@ -71,6 +71,7 @@ placement. Each run has a record in the file named.
    T7d  .        tap area bound 0.4 mm2                        tree          .         .         .       .         .    .           clock_trunk.rst
    T7   8d9b3f6  two drivers on taps spread over 900 um        sign-off t    +0.805    0.000     +0.094  0         0 r  .           clock_trunk.rst
    R11  3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
+   RL3  300474a  release 1.1, make signoff and --release       sign-off      +0.805    0.000     +0.094  0         0    826,479     rl3_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -123,4 +124,9 @@ own check passing, ``runs/signoff.csv`` written from it, and a final DEF
 equal to T7's (``runs/excerpts/r11_make_signoff.txt``, with the worst paths
 by class in ``r11_worst_paths.txt``, the macro pins in
 ``r11_macro_pins.txt`` and the IR drop of both feeds in
-``r11_ir_feeds.txt``).
+``r11_ir_feeds.txt``). RL3 is ``make signoff`` on a clean clone of release 1.1 (commit
+300474a), with a new, empty build folder, followed by ``signoff run
+signoff/rxm.toml --release`` on the same build: SIGNOFF PASS with 30 checks
+passed in both, the record compared with R11's, every own check passing,
+and a final DEF equal to R11's (``runs/excerpts/rl3_make_signoff.txt``,
+``runs/excerpts/rl3_release.txt``).

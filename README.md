@@ -32,7 +32,7 @@ minutes), gave **SIGNOFF PASS** with 29 checks passed and 5 not applicable
 (no frozen design, rebuilt view, hardened level or planted fault, and the
 record being written), and then every own check passed
 ([runs/excerpts/r11_make_signoff.txt](runs/excerpts/r11_make_signoff.txt)).
-The release runs on the release commit are in the section below.
+The release runs on the release commit follow.
 
 | Release 1.1 target | Release 1.0 (R9, CB1) | Limit | R11 | State |
 |---|---|---|---|---|
@@ -56,10 +56,20 @@ and leaf runs that led here are recorded in
 baseline is run CB1 ([runs/clock_baseline.rst](runs/clock_baseline.rst)).
 What changed for the chip team is in the integration notes, section 11.
 
-The release runs on the release commit, `make signoff` in full from a clean
-checkout and then `signoff run signoff/rxm.toml --release` on the same
-build, are to follow this commit; their outcome will be recorded here and in
-[runs/runs.rst](runs/runs.rst).
+**Release 1.1 is commit 300474a.** On that commit, from a clean checkout
+with an empty build folder, `make signoff` ran in full (run RL3, 3,623 s):
+synthesis, every layout stage, the GDS and the hand-off views, then the
+sign-off command, **SIGNOFF PASS** with 30 checks passed (the record
+compared with R11's, 19 of 19 figures) and 4 not applicable (no frozen
+design, rebuilt view, hardened level or planted fault), then every own check,
+each of which passed, the view checks among them. Its final DEF is R11's.
+`signoff run signoff/rxm.toml --release` then ran on the same build and gave
+**SIGNOFF PASS**, 30 passed, with nothing left unrun (1,932 s). Excerpts:
+[runs/excerpts/rl3_make_signoff.txt](runs/excerpts/rl3_make_signoff.txt) and
+[runs/excerpts/rl3_release.txt](runs/excerpts/rl3_release.txt). Every figure
+of the tables here was compared with RL3's and is equal. The commits after
+300474a add these records and change nothing that builds the block. The
+README's figures are from R11 (commit 3d4d284) and RL3 (commit 300474a).
 
 **Release 1.0** is commit 2d767fe, the layout of run R9 (commit 45f5ceb),
 signed off with `make signoff` and `--release` on a clean checkout (runs RL1
@@ -83,7 +93,7 @@ clean rebuild of commit 3d4d284. Layout runs are recorded in
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the run that wrote the record | full run of R11 | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `make signoff` and in `--release`; 29 passed in R11's run, which wrote the record | release run RL3, 300474a; full run of R11, 3d4d284 | met |
 | Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.805 ns functional, +6.27 ns shift, TNS 0 | sign-off slack, R11 | met |
 | Hold, all three corners, both modes | >= 0 | +0.094 ns (worst: fast corner, both modes, an FFT stage register) | sign-off slack, R11 | met |
 | Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R11 | met |
