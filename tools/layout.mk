@@ -135,13 +135,20 @@ $(CONGESTION_PICTURE): $(CONGESTION_DATA) $(LAYOUT_DIR)/5_detail.def $(FLOW_DIR)
 # ----------------------------------------------------------------------------
 # Clock branches
 # ----------------------------------------------------------------------------
-# Insertion delay and skew of each branch, at the slow and the fast corner.
-CLOCK_STAGE ?= 10_final
+# Insertion delay, skew and clock-pin transition of each branch, at the slow
+# and the fast corner. CLOCK_CORNERS=typical adds the count of sink clock
+# pins over the sign-off transition limit, for judging a tree plan after the
+# tree stage (CLOCK_STAGE=7_cts, placement parasitics). CLOCK_SPEF names an
+# extraction of the final database for the one corner that it was made at.
+CLOCK_STAGE   ?= 10_final
+CLOCK_CORNERS ?= slow fast
+CLOCK_SPEF    ?=
 
 .PHONY: clock-report clock-report-case
 clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
-	@for corner in slow fast; do \
-	    cd $(ROOT) && env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=$$corner \
+	@for corner in $(CLOCK_CORNERS); do \
+	    cd $(ROOT) && env $(LAYOUT_ENV) RXM_STAGE=$(CLOCK_STAGE) RXM_CORNER=$$corner RXM_TYPICAL_LIB=$(LIB_TYP) \
+	        $(if $(CLOCK_SPEF),RXM_SPEF=$(abspath $(CLOCK_SPEF))) \
 	        $(LAYPNR) -exit $(FLOW_DIR)/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 \
 	        || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/clock_report_$$corner.log | head -5; exit 1; }; \
 	    cat $(LAYOUT_DIR)/reports/$(CLOCK_STAGE)_clock_branches_$$corner.rpt; \
