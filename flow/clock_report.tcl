@@ -3,6 +3,11 @@
 # ----------------------------------------------------------------------------
 # Runs on one stage at one corner, as sign-off times it. A branch is the set
 # of sinks behind one clock gate, or behind no gate at all (the free branch).
+# Besides arrivals it gives the worst transition at each branch's register
+# clock pins; at the typical corner it counts the pins over the sign-off
+# limit of 150 ps, so that a tree plan can be judged on them after the tree
+# stage with placement parasitics. The sign-off command's clocks check
+# judges the routed, extracted block; this count is a figure, not a verdict.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -13,6 +18,8 @@ set limit   0.25
 # insertion at the slow corner, derated, and the shift clocks' allowance
 set insertion_limit 4.0
 set follower_margin 0.3
+# register clock-pin transition limit of the sign-off clocks check (typical)
+set clock_slew_limit 0.150
 set report  $layout_dir/reports/${stage}_clock_branches_$corner.rpt
 
 set_thread_count $kit(threads)
@@ -21,7 +28,13 @@ read_lef $kit(cell_lef)
 foreach lef $kit(macro_lefs) {
     read_lef $lef
 }
-read_liberty $kit(${corner}_lib)
+# The flow's settings carry the slow and fast Liberty; the typical one comes
+# from the build's kit views.
+if {$corner eq "typical"} {
+    read_liberty $::env(RXM_TYPICAL_LIB)
+} else {
+    read_liberty $kit(${corner}_lib)
+}
 foreach lib $::env(RXM_MACRO_LIBS) {
     read_liberty $lib
 }
@@ -169,7 +182,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set clock [get_name [lindex $clocks 0]]
     set net [[$inst findITerm [get_name [get_property $pin liberty_port]]] getNet]
     set arrival [get_property $pin arrival_max_rise]
-    lappend sinks($clock,[branch_of $net]) $arrival
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $arrival eq ""} {
+        fail "[get_full_name $pin] has no arrival or transition"
+    }
+    set branch [branch_of $net]
+    lappend sinks($clock,$branch) $arrival
+    lappend slews($clock,$branch) $slew
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "flop"}]
+    lappend kind_slews($kind) $slew
+    if {$slew > $clock_slew_limit} {
+        lappend slow_pins($clock,$branch) [get_full_name $pin]
+        lappend kind_over($kind) [get_full_name $pin]
+    }
     if {[inversions_of $net] % 2} {
         lappend odd_sinks [get_full_name $pin]
     }
@@ -184,9 +209,18 @@ proc mean {values} {
 }
 
 set channel [open $report w]
-puts $channel "Clock branches of $stage at the $corner corner, rise arrival at the sinks in ns"
+puts $channel "Clock branches of $stage at the $corner corner, rise arrival at the sinks in ns,"
+puts $channel "worst transition at their clock pins in ns"
+if {[info exists ::env(RXM_SPEF)]} {
+    puts $channel "parasitics: [file tail $::env(RXM_SPEF)]"
+} else {
+    puts $channel "parasitics: estimated from the placement"
+}
 puts $channel ""
-puts $channel [format "%-9s %-44s %6s %7s %7s %7s %7s %7s" clock branch sinks min mean max skew offset]
+puts $channel [format "%-9s %-44s %6s %7s %7s %7s %7s %7s %7s" clock branch sinks min mean max skew offset slew]
+set slew_count 0
+set slew_over 0
+set slew_worst 0.0
 set misses 0
 foreach clock [lsort [array names clock_sinks]] {
     set clock_mean [mean $clock_sinks($clock)]
@@ -201,8 +235,14 @@ foreach clock [lsort [array names clock_sinks]] {
             set verdict "  MISS"
             incr misses
         }
-        puts $channel [format "%-9s %-44s %6d %7.3f %7.3f %7.3f %7.3f %+7.3f%s" $clock $branch [llength $values] \
-            $low [mean $values] $high [expr {$high - $low}] $offset $verdict]
+        set worst_slew [tcl::mathfunc::max {*}$slews($key)]
+        incr slew_count [llength $slews($key)]
+        if {[info exists slow_pins($key)]} {
+            incr slew_over [llength $slow_pins($key)]
+        }
+        set slew_worst [expr {max($slew_worst, $worst_slew)}]
+        puts $channel [format "%-9s %-44s %6d %7.3f %7.3f %7.3f %7.3f %+7.3f %7.3f%s" $clock $branch [llength $values] \
+            $low [mean $values] $high [expr {$high - $low}] $offset $worst_slew $verdict]
     }
     set low [tcl::mathfunc::min {*}$clock_sinks($clock)]
     set high [tcl::mathfunc::max {*}$clock_sinks($clock)]
@@ -231,6 +271,21 @@ if {$corner eq "slow"} {
         }
         puts $channel [format "%s mean insertion %.3f ns, at most clk_core's plus %.3f ns: %s" $clock $clock_mean \
             $follower_margin $verdict]
+    }
+}
+if {$corner eq "typical"} {
+    puts $channel [format "sink clock pins over %.0f ps: %d of %d, worst %.1f ps (a figure; the sign-off clocks check judges the routed block)" \
+        [expr {$clock_slew_limit * 1000}] $slew_over $slew_count [expr {$slew_worst * 1000}]]
+    foreach kind {flop macro} label {"flip-flop" "SRAM macro"} {
+        if {![info exists kind_slews($kind)]} {
+            fail "no $label clock pins found"
+        }
+        set over [expr {[info exists kind_over($kind)] ? [llength $kind_over($kind)] : 0}]
+        puts $channel [format "  %s clock pins: %d of %d over, worst %.1f ps" $label $over \
+            [llength $kind_slews($kind)] [expr {[tcl::mathfunc::max {*}$kind_slews($kind)] * 1000}]]
+    }
+    foreach key [lsort [array names slow_pins]] {
+        puts $channel [format "  %-54s %5d, such as %s" $key [llength $slow_pins($key)] [lindex $slow_pins($key) 0]]
     }
 }
 puts $channel [format "sinks behind an odd count of inverters: %d" [llength $odd_sinks]]
