@@ -361,7 +361,12 @@ than 0.25 ns (2% of the core period) from its clock's, when clk_core's mean
 at the slow corner is over 4.0 ns or clk_smp's or pclk's over the core's
 plus 0.3 ns, and when any sink lies behind an odd count of inverters. Each
 of the three is seen to fail on a bad tree (``make clock-report-case``).
-The figures of run R11's final database are listed below.
+It also gives the worst transition at each branch's clock pins, and at the
+typical corner (``CLOCK_CORNERS=typical``) the count of clock pins over the
+sign-off command's 150 ps, flip-flops and SRAM macros apart, as a figure for
+judging a tree plan after the tree stage; ``CLOCK_SPEF`` reads an extraction
+of the final database in place of the placement estimate. The figures of
+run R11's final database are listed below.
 
 .. table:: Clock branches, run R11, slow corner, placement parasitics
 

@@ -232,7 +232,10 @@ the derate (section 9.1). The chip balances its trees to the mean arrivals
 above, since the port budgets count from them. The sign-off run of R11
 measured the skew over the port registers at 0.261 ns for clk_core at
 the slow corner (limit 0.5 ns) and the worst clock slew at a register at
-142.95 ps at the typical corner (limit 150 ps).
+142.95 ps at the typical corner (limit 150 ps). The macro clock pins are
+outside that check; the project's clock report gives 150.7 ps at worst on
+the same extraction, at the estimator store's clk0 (run C1), against the
+macro Liberty's default limit of 0.5 ns.
 
 5.2 Clock structure
 -------------------

@@ -149,8 +149,13 @@ tree stage with placement parasitics (insertion, branch balance, and the
 register clock pins' slew at the typical corner, whose sign-off limit is
 150 ps); E2, E1 and T7 were then routed and measured in full. The clock-pin
 counts of the table below come from a query of the router's timer on the
-tree stage's database (placement parasitics, typical Liberty), run by hand
-and not part of the committed scripts; E1's is on its final database. The
+tree stage's database (placement parasitics, typical Liberty) over the
+flip-flops' and clock gates' clock pins, run by hand; E1's is on its final
+database. The clock report now gives the same count (``make clock-report
+CLOCK_STAGE=7_cts CLOCK_CORNERS=typical``, section 7): on T7's tree-stage
+database, which is R11's, it gives T7's row again, 0 of 13,569 flip-flop
+clock pins over 150 ps and 149.8 ps at worst. T7a to T7d ran on working
+states of the script that were not committed and were not run again. The
 sign-off command reads lower slews on the extracted block.
 
 E2 kept T6's plan and allowed the builder only clkbuf_2 and clkbuf_4, with a
@@ -241,3 +246,37 @@ about the same. The margin on the full-analysis window is 1.12 mW (2.3%).
 The register clock slew at the typical corner, 142.95 ps in the sign-off
 command's clocks check against 150 ps, is the figure with the least room:
 the leaf clusters of 16 sinks within 120 um are sized to it.
+
+7. Clock-Pin Transition by the Clock Report: Run C1
+===================================================
+
+The clock report gives the worst transition at each branch's clock pins, and
+at the typical corner the count over the sign-off command's 150 ps limit,
+flip-flops and SRAM macros apart (``flow/clock_report.tcl``; ``CLOCK_SPEF``
+reads an extraction of the final database). Run C1 ran it on R11's build
+with nothing rebuilt (``runs/excerpts/r11_clock_pins.txt``):
+
+.. table:: Run C1, clock-pin transition at the typical corner, R11's layout
+
+   ===========================================  ==========================  ==========================
+   Database and parasitics                      Flip-flop clock pins        SRAM macro clock pins
+                                                (13,569): over, worst       (18): over, worst
+   ===========================================  ==========================  ==========================
+   tree stage, placement estimate               0, 149.8 ps                 2, 157.1 ps (banks 6, 7)
+   final, hand-off extraction                   0, 146.4 ps                 1, 150.4 ps (store)
+   final, the sign-off command's extraction     0, 142.8 ps                 1, 150.7 ps (store)
+   ===========================================  ==========================  ==========================
+
+The sign-off command's clocks check of R11 gave 142.95 ps with 0 of 13,569
+pins over: it counts the flip-flops' clock pins and not the macros'. The
+SRAM's clk0 pin has no transition limit of its own in the macro Liberty,
+whose default is 0.5 ns, so the electrical check holds it to that. The
+store macro's clk0 is 0.7 ps over 150 ps on the sign-off extraction: its
+leaf is a clkinv_2 (the trunk script gives clusters of up to four sinks a
+clkinv_2) driving the macro pin (6.9 fF) and one flip-flop through 19.8 fF
+of routed wire, 28.5 fF in all (a hand-run query of the final database).
+The leaf rule counts sinks, not load, so a macro clock pin counts as one
+sink where it loads as three to four. Release 1.1's layout is left as it is:
+no limit of the specification or the sign-off command applies to the
+macros' clock pins at 150 ps, and the read paths are timed with the
+transition as it is.

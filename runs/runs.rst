@@ -72,6 +72,7 @@ placement. Each run has a record in the file named.
    T7   8d9b3f6  two drivers on taps spread over 900 um        sign-off t    +0.805    0.000     +0.094  0         0 r  .           clock_trunk.rst
    R11  3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
    RL3  300474a  release 1.1, make signoff and --release       sign-off      +0.805    0.000     +0.094  0         0    826,479     rl3_make_signoff.txt
+   C1   2ddb878  clock-pin transition of R11, clock report     final         .         .         .       .         .    .           clock_trunk.rst
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -129,4 +130,8 @@ by class in ``r11_worst_paths.txt``, the macro pins in
 signoff/rxm.toml --release`` on the same build: SIGNOFF PASS with 30 checks
 passed in both, the record compared with R11's, every own check passing,
 and a final DEF equal to R11's (``runs/excerpts/rl3_make_signoff.txt``,
-``runs/excerpts/rl3_release.txt``).
+``runs/excerpts/rl3_release.txt``). C1 is the clock report at the typical
+corner (commit 2ddb878) on R11's tree-stage and final databases, with
+nothing rebuilt: no flip-flop clock pin over 150 ps, the store macro's clock
+pin at 150.7 ps on the sign-off extraction
+(``runs/excerpts/r11_clock_pins.txt``; ``runs/clock_trunk.rst``, section 7).
