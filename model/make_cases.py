@@ -335,6 +335,7 @@ def acquisition_lines(case, config, stream, acquisition, enable_index):
         ("trigger_window",  "%d %d" % trigger_window(packet_start, config, search["peak_index"])),
         ("capture_first",   acquisition["capture_first"]),
         ("cfo_coarse",      detection["cfo_coarse"]),
+        ("cfo_coarse_edge", detection["cfo_coarse_edge"]),
         ("ltf_peak_sample", search["peak_index"]),
         ("ltf_peak_offset", search["peak_offset"]),
         ("ltf_peak_value",  search["peak_value"]),

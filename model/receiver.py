@@ -74,8 +74,31 @@ def detect(real, imag, enable_index, threshold, hold, power_min):
         if index >= enable_index and run >= hold:
             angle = np.arctan2(float(correlation_imag[index]), float(correlation_real[index]))
             cfo = angle / (2.0 * np.pi * 16.0) * PHASE_TURN
-            return {"trigger": index, "cfo_coarse": int(np.round(cfo))}
+            return {"trigger": index, "cfo_coarse": int(np.round(cfo)),
+                    "cfo_coarse_edge": coarse_edge(int(correlation_real[index]), int(correlation_imag[index]))}
     return None
+
+
+def coarse_edge(correlation_real, correlation_imag):
+    """Sample edges after the trigger sample's edge to the one that sets CFO_COARSE.
+
+    The detector's sequential CORDIC (Lanai-RXM Acquisition Units, section
+    3.4) loads C on the edge after the trigger, turns it into the right half
+    plane, takes one edge for each doubling of both words while both stay
+    below 2^27 in magnitude and one more to leave that step, runs 20
+    vectoring steps, and sets CFO_COARSE on the edge after the last step. A C
+    of zero sets it on the edge after the load.
+    """
+    if correlation_real == 0 and correlation_imag == 0:
+        return 2
+    x = -correlation_real if correlation_real < 0 else correlation_real
+    y = -correlation_imag if correlation_real < 0 else correlation_imag
+    doublings = 0
+    while -(1 << 27) <= x < (1 << 27) and -(1 << 27) <= y < (1 << 27):
+        x *= 2
+        y *= 2
+        doublings += 1
+    return 1 + doublings + 1 + 20 + 1
 
 
 # ----------------------------------------------------------------------------

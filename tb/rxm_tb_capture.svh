@@ -142,6 +142,25 @@
     endtask
 
     // ------------------------------------------------------------------------
+    // Done status at the ports
+    // ------------------------------------------------------------------------
+    // The analysis latency runs to the edge at which the done status is set
+    // inside the design. The ports show it only after it has crossed to pclk:
+    // apb_irq rises with DONE enabled, or a STATUS read returns done. The
+    // first core edge at which either shows, once the capture's last sample
+    // has been taken at the port, ends the figure, which is therefore an
+    // upper bound of the latency. The player sets the capture's last sample
+    // when it starts the case.
+    always @(posedge clk_core) begin
+        if (points_open && done_edge < 0 && done_sample >= 0 && done_sample < PLAY_MAX && play_edge[done_sample] >= 0) begin
+            if (state_now == STATE_DONE || (done_irq_low && apb_irq === 1'b1 && (irq_mask & IRQ_DONE) != 0)) begin
+                done_edge = core_edges;
+            end
+            if (apb_irq === 1'b0) done_irq_low = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Expectations of the capture under test
     // ------------------------------------------------------------------------
     function automatic void capture_open();
@@ -160,6 +179,9 @@
         point_faults     = 0;
         point_modulation = cfg_modulation;
         ready_ever_low   = 1'b0;
+        done_sample      = -1;
+        done_edge        = -1;
+        done_irq_low     = 1'b0;
         points_open      = 1'b1;
     endfunction
 
@@ -293,17 +315,21 @@
             end
         end
 
-        // analysis latency, an upper bound taken at the last point's transfer
+        // analysis latency, an upper bound taken where the done status shows
         if (timed && expected_end_code == 0 && points_expected > 0 && points_received == points_expected) begin
             if (ready_ever_low) fail($sformatf("%s: rx_tready fell in a timed capture", what));
             last_sample = expected_trigger + 4095 - capture_depth;
-            if (last_sample < PLAY_MAX && play_edge[last_sample] >= 0) begin
-                latency = int'(last_point_edge - (play_edge[last_sample] + 1));
-                note($sformatf("%s: last point %0d core cycles after the capture's last sample", what, latency));
+            if (last_sample >= PLAY_MAX || play_edge[last_sample] < 0) begin
+                fail($sformatf("%s: the capture's last sample %0d never reached the port", what, last_sample));
+            end else if (done_edge < 0) begin
+                fail($sformatf("%s: the done status never showed at the ports after the capture's last sample", what));
+            end else begin
+                latency = int'(done_edge - (play_edge[last_sample] + 1));
+                note($sformatf("%s: last point %0d and done %0d core cycles after the capture's last sample", what,
+                               int'(last_point_edge - (play_edge[last_sample] + 1)), latency));
+                if (done_edge < last_point_edge) fail($sformatf("%s: done showed before the last point", what));
                 if (latency > worst_analysis) worst_analysis = latency;
                 if (latency > 8600) fail($sformatf("%s: analysis took %0d core cycles, limit 8600", what, latency));
-            end else begin
-                fail($sformatf("%s: the capture's last sample %0d never reached the port", what, last_sample));
             end
         end
 

@@ -577,6 +577,66 @@
         #5.3;
         rst_smp_n = 1'b1;
         capture_finish("reset_smp analysis", 1'b1);
+
+        // sample resets during the coarse CFO estimate and after it
+        cfo_abort("workload_b", 1'b0);
+        cfo_abort("nominal", 1'b1);
+    endtask
+
+    // A sample reset that aborts a capture soon after its trigger sample.
+    // CFO_COARSE then reads the aborted capture's estimate only if the
+    // detector's CORDIC had set it, and otherwise keeps the value of the last
+    // done (Lanai-RXM Interface Specification, section 4.2). The case gives
+    // cfo_coarse_edge, the sample edge after the trigger sample's on which
+    // the CORDIC sets it (Lanai-RXM Acquisition Units, section 3.4). The
+    // reset falls after the port edge of the trigger sample plus 6, long
+    // before that edge, or plus cfo_coarse_edge + 4, which leaves room for
+    // the FIFO crossing and the abort edge. CFO_RESIDUAL to RECIP_EXP keep
+    // the last done's values.
+    task automatic cfo_abort(input string name, input bit finished);
+        logic [31:0] data;
+        int          reset_sample;
+        int          reads;
+        string       what;
+
+        what = finished ? {"reset_smp CFO set ", name} : {"reset_smp CFO pending ", name};
+        results_save();
+        capture_setup(name, 0);
+        capture_start(what);
+        reset_sample    = expected_trigger + (finished ? int'(key_int("cfo_coarse_edge")) + 4 : 6);
+        points_expected = 0;
+        wait (play_edge[reset_sample] >= 0);
+        #7.3;
+        rst_smp_n = 1'b0;
+        wait_state(STATE_DONE, 50.0, what);
+        if (detects_seen != 1) fail($sformatf("%s: %0d detects before the abort", what, detects_seen));
+        reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, {what, ": END_CODE 3 and no symbols"});
+        reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, {what, ": LTF start"});
+        reg_read(REG_CFO_COARSE, data);
+        if (finished) begin
+            compare(what, "CFO_COARSE of the aborted capture", signed_field(data, 20), key_int("cfo_coarse"),
+                    key_int(tkey("cfo_coarse")), 20, 1'b1);
+        end else begin
+            compare(what, "CFO_COARSE kept from the last done", signed_field(data, 20), signed_field(results_kept[2], 20),
+                    0, 20, 1'b1);
+        end
+        for (int index = 3; index < RESULT_WORDS; index++) begin
+            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
+                       $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
+        end
+        capture_interrupt(what, IRQ_DONE | IRQ_ABORT);
+        capture_close();
+        player_halt();
+        captures_done++;
+        repeat (3) @(posedge clk_smp);
+        #7.3;
+        rst_smp_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (sample_reset_now && reads < 8);
+        if (sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET still set after the release", what));
     endtask
 
     task automatic run_reset_apb();

@@ -19,10 +19,19 @@
     longint      play_edge [PLAY_MAX];
     longint      core_edges     = 0;
 
+    // the capture's last sample and the edge at which done showed, kept by
+    // the capture steps
+    int          done_sample    = -1;
+    longint      done_edge      = -1;
+    bit          done_irq_low   = 1'b0;
+
     task automatic player_start();
         play_stop    = 1'b0;
         play_request = 1'b1;
         wait (!play_request);
+        done_sample  = (expected_trigger >= 0) ? expected_trigger + 4095 - capture_depth : -1;
+        done_edge    = -1;
+        done_irq_low = 1'b0;
     endtask
 
     task automatic player_halt();
