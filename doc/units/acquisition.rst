@@ -236,8 +236,12 @@ sets ``cfo_coarse = round(angle / 2^8)``, which is
 ``round(angle(C) / (2 pi 16) x 2^20)`` with halves rounded up. A C of zero
 gives 0. CFO_COARSE is thus the measured offset with its own sign. The
 derotator rotates by minus its NCO phase, and this sign makes that rotation
-remove the offset. The result differs from the exact value by at most 1, and it is
-ready about 50 samples after the detect, long before analysis can start.
+remove the offset. The result differs from the exact value by at most 1. The
+load is on the sample edge after the trigger sample's, the normalization takes
+one edge for each of its n doublings and one to leave, so ``cfo_coarse`` is set
+on sample edge 23 + n after the trigger sample's, with n from 0 to 27 (23 to 50
+samples, 28 for a packet at the level of the bench's cases), long before
+analysis can start.
 ``cfo_coarse`` has no reset.
 
 4. LTF Timing
