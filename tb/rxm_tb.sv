@@ -19,6 +19,7 @@ module rxm_tb;
     real         jitter_ns    = 0.0;
     real         watchdog_us  = 2000.0;
     bit          clocks_ready = 1'b0;
+    bit          smp_clock_held = 1'b0;
 
     // ------------------------------------------------------------------------
     // Ports
@@ -155,7 +156,8 @@ module rxm_tb;
             edge_time = period_ns / 2.0 + smp_phase_ns + 4.0 * period_ns * real'(smp_edge_number) + offset;
             smp_edge_number++;
             if (edge_time > $realtime) #(edge_time - $realtime);
-            clk_smp = 1'b1;
+            // a held clock skips its edges and keeps the grid
+            if (!smp_clock_held) clk_smp = 1'b1;
             #(2.0 * period_ns);
             clk_smp = 1'b0;
         end

@@ -173,8 +173,7 @@
         rtl_error_power  = 0.0;
         model_difference = 0.0;
         tx_power         = 0.0;
-        evm_sum_bench    = 0.0;
-        evm_sum_slack    = 0.0;
+        evm_sum_bench    = 0;
         point_worst      = 0.0;
         point_faults     = 0;
         point_modulation = cfg_modulation;
@@ -425,8 +424,7 @@
         // the register saturates at 2^32 - 1
         if (points_received == points_expected) begin
             compare(what, "EVM_SUM against the received points", evm_sum,
-                    (evm_sum_bench > 4294967295.0) ? 64'd4294967295 : longint'(evm_sum_bench),
-                    longint'(evm_sum_slack) + 1, 40, 1'b0);
+                    (evm_sum_bench > 64'd4294967295) ? 64'd4294967295 : evm_sum_bench, 0, 40, 1'b0);
         end
         reg_read(REG_EVM_COUNT, data);
         compare(what, "EVM_COUNT", longint'(data[15:0]), key_int(skey("evm_count")), 0, 20, 1'b0);
@@ -434,6 +432,8 @@
 
         reg_read(REG_RECIP_EXP, data);
         recip_exp = int'(data[4:0]);
+        note($sformatf("%s: RECIP_EXP %0d", what, recip_exp));
+        if (recip_exp < 13 || recip_exp > 27) fail($sformatf("%s: RECIP_EXP %0d outside 13 to 27", what, recip_exp));
     endtask
 
     task automatic interrupt_step(input string what, input int bits);

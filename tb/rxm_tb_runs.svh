@@ -28,7 +28,7 @@
             "no_packet":     return 1500.0;
             "apb_collide":   return 1500.0;
             "short_symbols": return 6000.0;
-            "impairments":   return 1000.0;
+            "impairments":   return 1500.0;
             "armed_idle":    return 400.0;
             default:         return 100.0;
         endcase
@@ -270,6 +270,9 @@
         capture_setup("selective", 0);
         capture_start("selective");
         capture_finish("selective", 1'b1);
+        capture_setup("weak", 0);
+        capture_start("weak");
+        capture_finish("weak", 1'b1);
 
         note($sformatf("impairments: clk_smp edges 3, 4 and 5 core cycles apart: %0d, %0d, %0d",
                        smp_spacing[3], smp_spacing[4], smp_spacing[5]));
@@ -512,13 +515,16 @@
         points_expected = 0;
         @(posedge clk_smp);
         #7.3;
+        // The reset asserts with clk_smp stopped, since its assertion is
+        // asynchronous (specification, section 2.3).
+        smp_clock_held = 1'b1;
         rst_smp_n = 1'b0;
         reads = 0;
         do begin
             status_read();
             reads++;
         end while (!sample_reset_now && reads < 8);
-        if (!sample_reset_now) fail("reset_smp: SAMPLE_IN_RESET never set");
+        if (!sample_reset_now) fail("reset_smp: SAMPLE_IN_RESET never set with clk_smp stopped");
         wait_state(STATE_DONE, 50.0, "reset_smp abort");
         reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, "reset_smp: END_CODE 3 and no symbols of the aborted capture");
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, "reset_smp: LTF start of the aborted capture");
@@ -538,6 +544,7 @@
         if (!sample_reset_now) fail("reset_smp: SAMPLE_IN_RESET cleared during the reset");
         if (detects_seen != 1) fail($sformatf("reset_smp: %0d detects before the abort", detects_seen));
         capture_close();
+        smp_clock_held = 1'b0;
         player_halt();
         captures_done++;
 
@@ -641,6 +648,8 @@
 
     task automatic run_reset_apb();
         logic [31:0] data;
+        logic [31:0] word_kept;
+        bit          error;
 
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
@@ -689,4 +698,20 @@
         reset_values_expect("reset_apb in analysis");
         irq_mask = 0;
         capture_finish("reset_apb analysis", 1'b1);
+
+        // APB reset in done, then a store read in the first pclk cycle after
+        // the release, which the core serves with the word it holds
+        store_read(11, word_kept, error);
+        if (error) fail("reset_apb: store read in done ended with SLVERR");
+        @(posedge pclk);
+        #9.7;
+        presetn = 1'b0;
+        repeat (5) @(posedge pclk);
+        #5.3;
+        presetn = 1'b1;
+        store_read(11, data, error);
+        if (error || data !== word_kept) begin
+            fail($sformatf("reset_apb: store read in the first cycle after the release gave 0x%08h, SLVERR %0b, word 0x%08h",
+                           data, error, word_kept));
+        end
     endtask

@@ -104,8 +104,7 @@
     real         rtl_error_power  = 0.0;
     real         tx_power         = 0.0;
     real         model_difference = 0.0;
-    real         evm_sum_bench    = 0.0;
-    real         evm_sum_slack    = 0.0;
+    longint      evm_sum_bench    = 0;
     real         point_worst      = 0.0;
     int          point_faults     = 0;
     int          point_modulation = 0;
@@ -158,8 +157,8 @@
         real model_i;
         real model_q;
         real error;
-        real ref_i;
-        real ref_q;
+        longint error_i;
+        longint error_q;
         bit  model_right;
         bit  rtl_right;
 
@@ -206,14 +205,26 @@
         rtl_error_power += (rx_i - tx_i) * (rx_i - tx_i) + (rx_q - tx_q) * (rx_q - tx_q);
         tx_power        += tx_i * tx_i + tx_q * tx_q;
 
-        // EVM_SUM term in 2^-18 units, with the slack of a reference rounded to the point grid
-        ref_i = axis_level(rx_i / 8192.0, point_modulation) * 8192.0;
-        ref_q = (point_modulation == 0) ? 0.0 : axis_level(rx_q / 8192.0, point_modulation) * 8192.0;
-        evm_sum_bench += ((rx_i - ref_i) * (rx_i - ref_i) + (rx_q - ref_q) * (rx_q - ref_q)) / 256.0;
-        evm_sum_slack += (absolute(rx_i - ref_i) + absolute(rx_q - ref_q) + 1.0) / 256.0 + 1.0;
+        // EVM_SUM term in 2^-18 units, exactly as the register forms it
+        error_i = evm_distance(longint'(absolute(rx_i)), point_modulation, 1'b0);
+        error_q = evm_distance(longint'(absolute(rx_q)), point_modulation, 1'b1);
+        evm_sum_bench += (error_i * error_i + error_q * error_q) >>> 8;
 
         points_received++;
         last_point_edge = core_edges;
+    endfunction
+
+    // Distance of a part's magnitude to the nearest level of the Lanai-RXM
+    // Analysis Units, section 4.5, with the inner level on a threshold.
+    function automatic longint evm_distance(longint magnitude, int modulation, bit quadrature);
+        longint level;
+        case (modulation)
+            0:       level = quadrature ? 0 : 8192;
+            1:       level = 5793;
+            2:       level = (magnitude > 5181) ? 7772 : 2591;
+            default: level = (magnitude > 7584) ? 8848 : (magnitude > 5056) ? 6320 : (magnitude > 2528) ? 3792 : 1264;
+        endcase
+        return (magnitude > level) ? magnitude - level : level - magnitude;
     endfunction
 
     // Only the first faults of a capture are printed, each still counts.
