@@ -26,7 +26,7 @@
             "lazy_sink":     return 1000.0;
             "pretrigger":    return 1500.0;
             "no_packet":     return 1500.0;
-            "apb_collide":   return 1500.0;
+            "apb_collide":   return 6000.0;
             "short_symbols": return 6000.0;
             "impairments":   return 1500.0;
             "armed_idle":    return 400.0;
@@ -124,9 +124,37 @@
         end
     endtask
 
+    // least P(n) / 256 over the run of HOLD samples that ends at the trigger
+    function automatic int detect_run_power();
+        int     hold;
+        int     least;
+        longint power;
+        int     sample_i;
+        int     sample_q;
+
+        hold  = (((cfg_detect >> 8) & 255) == 0) ? 1 : ((cfg_detect >> 8) & 255);
+        least = -1;
+        for (int n = expected_trigger - hold + 1; n <= expected_trigger; n++) begin
+            power = 0;
+            for (int m = n - 31; m <= n; m++) begin
+                sample_i = (m < 0) ? 0 : int'($signed(case_samples[m][23:12]));
+                sample_q = (m < 0) ? 0 : int'($signed(case_samples[m][11:0]));
+                power += longint'(sample_i * sample_i + sample_q * sample_q);
+            end
+            if (least < 0 || int'(power / 256) < least) least = int'(power / 256);
+        end
+        return least;
+    endfunction
+
     task automatic run_nominal();
         irq_enable(0);
         capture_setup("nominal", 0);
+
+        // POWER_MIN at the bound that the detect run just meets
+        cfg_power_min = detect_run_power();
+        note($sformatf("nominal: POWER_MIN %0d, the least P(n) / 256 of the detect run", cfg_power_min));
+        reg_write(REG_POWER_MIN, 32'(cfg_power_min));
+        config_expect("nominal at the power bound");
         capture_start("nominal");
         capture_finish("nominal", 1'b1);
         store_check("nominal", expected_symbols);
@@ -355,7 +383,115 @@
         capture_arm(error);
         if (error) fail("apb_collide: arm during capture ended with SLVERR");
         capture_armed("apb_collide restart");
+
+        // A DETECT write while armed waits for the next arm, also when a
+        // store read follows it. HOLD 255 would miss the packet.
+        reg_write(REG_DETECT, 32'(cfg_detect) | 32'h0000FF00);
+        store_read(11, data, error);
+        if (error) fail("apb_collide: store read while armed ended with SLVERR");
+        reg_write(REG_DETECT, 32'(cfg_detect));
+        status_read();
+        if (state_now != STATE_ARMED) fail($sformatf("apb_collide: STATE %0d after the DETECT write, the packet came early", state_now));
         capture_finish("apb_collide restarted", 1'b1);
+
+        arm_stop_sweep();
+    endtask
+
+    // Arms swept in steps of 10 ns across the sample edge that takes the
+    // capture's last sample. An arm that reaches the core before the capture
+    // stops restarts it (OKAY). One that reaches it on the stopping edge or
+    // later is refused and the capture is analyzed. The start of the case is
+    // chosen among four sample edges (50 ns apart, 10 ns apart modulo the
+    // pclk period), so that a pclk edge falls within 5 ns of each target.
+    real     pclk_last_ns = 0.0;
+    int      sweep_sample = 0;
+    realtime sweep_taken  = 0;
+
+    always @(posedge pclk) pclk_last_ns = $realtime;
+
+    task automatic arm_stop_sweep();
+        bit      error;
+        int      last_sample;
+        int      taken;
+        int      refused;
+        int      delay;
+        int      edges;
+        real     smp_ns;
+        real     target;
+        real     edge_time;
+        real     last_time;
+        real     miss;
+        real     best;
+        realtime start_time;
+
+        smp_ns  = 4.0 * period_ns;
+        taken   = 0;
+        refused = 0;
+        for (int step = 0; step <= 12; step++) begin
+            target = -140.0 + 10.0 * step;
+            capture_setup("pretrigger_max", 0);
+            capture_name = $sformatf("apb_collide stop %0.0f ns", target);
+            last_sample  = expected_trigger + 4095 - capture_depth;
+            irq_clear();
+            capture_open();
+
+            // sample 0 is taken one edge after the start, sample k k edges later
+            @(posedge clk_smp);
+            start_time = $realtime;
+            best  = 1.0e9;
+            delay = 0;
+            for (int candidate = 0; candidate < 4; candidate++) begin
+                last_time = start_time + smp_ns * real'(candidate + 2 + last_sample);
+                edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
+                miss      = last_time + target - (pclk_last_ns + pclk_ns * real'(edges));
+                if (miss > pclk_ns / 2.0) miss -= pclk_ns;
+                if (absolute(miss) < best) begin
+                    best  = absolute(miss);
+                    delay = candidate;
+                end
+            end
+            repeat (delay) @(posedge clk_smp);
+            #1;
+            last_time = start_time + smp_ns * real'(delay + 2 + last_sample);
+            play_to_arm();
+            capture_arm(error);
+            if (error) fail($sformatf("%s: arm ended with SLVERR", capture_name));
+            capture_armed(capture_name);
+
+            // no APB access near the arm, so its setup starts on the chosen edge
+            poll_samples(last_sample - 40, capture_name);
+            edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
+            edge_time = pclk_last_ns + pclk_ns * real'(edges);
+            sweep_sample = last_sample;
+            sweep_taken  = 0;
+            fork
+                begin
+                    wait (play_edge[sweep_sample] >= 0);
+                    sweep_taken = $realtime;
+                end
+            join_none
+            #(edge_time - pclk_ns / 2.0 - $realtime);
+            arm_request(error);
+            wait (sweep_taken > 0);
+            note($sformatf("%s: arm setup %0.1f ns from the edge of sample %0d (at %0.1f ns, predicted %0.1f ns), %s",
+                           capture_name, edge_time - last_time, last_sample, sweep_taken, last_time,
+                           error ? "refused" : "taken"));
+            if (error) begin
+                refused++;
+                capture_finish(capture_name, 1'b0);
+            end else begin
+                taken++;
+                capture_close();
+                player_halt();
+                state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
+                capture_armed(capture_name);
+                poll_core_cycles(3000);
+                if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
+                captures_done++;
+            end
+        end
+        note($sformatf("apb_collide: arms at the stop, %0d restarted and %0d refused", taken, refused));
+        if (taken == 0 || refused == 0) fail("apb_collide: the arms at the stop did not span it");
     endtask
 
     // ------------------------------------------------------------------------
@@ -448,6 +584,39 @@
             player_start();
         end
         capture_finish("reset_core rearm", 1'b1);
+        results_save();
+
+        // Core reset in pass 1 after the LTF bins, while the reciprocals are
+        // formed, then an analysis with END_CODE 1, which keeps the solve
+        // results of the earlier capture.
+        capture_setup("nominal", 0);
+        capture_start("reset_core reciprocals");
+        last_sample = expected_trigger + 4095 - capture_depth;
+        poll_samples(last_sample + 2, "reset_core reciprocals");
+        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 64 + 100 + 300;
+        while (core_edges < reset_edge - 16) status_read();
+        while (core_edges < reset_edge) @(posedge clk_core);
+        #3.1;
+        rst_core_n = 1'b0;
+        state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        capture_close();
+        player_halt();
+        core_reset_checks("reset_core in the reciprocals");
+        repeat (20) @(posedge pclk);
+        #5.3;
+        rst_core_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (core_in_reset_now && reads < 40);
+        capture_setup("stf_only", 0);
+        capture_start("reset_core no LTF after the reciprocals");
+        capture_finish("reset_core no LTF after the reciprocals", 1'b0);
+        for (int index = 3; index < RESULT_WORDS; index++) begin
+            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
+                       $sformatf("reset_core: result register 0x%03h after END_CODE 1", REG_RESULT + 4 * index));
+        end
         results_save();
 
         // Core reset amid the LTF 2 bins of pass 1. The latency budget of the
