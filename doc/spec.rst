@@ -199,8 +199,8 @@ The STF detector computes, for every sample *n*,
 * the magnitude estimate ``M(n) = max(|Re C|, |Im C|) + min(|Re C|, |Im C|) / 2``.
 
 A sample *n* meets the threshold when ``M(n) * 256 >= THRESHOLD * P(n)`` and
-``P(n) >= POWER_MIN``. Packet detect occurs on the sample that completes a run
-of ``HOLD`` consecutive samples that meet it, while detection is enabled. That
+``P(n) >= POWER_MIN * 256``. Packet detect occurs on the sample that completes a
+run of ``HOLD`` consecutive samples that meet it, while detection is enabled. That
 sample is the trigger sample. The coarse CFO is the angle of ``C`` at the
 trigger sample divided by 16. It is kept as the measured offset
 ``CFO_COARSE = round(angle(C) / (2 pi 16) * 2^20)`` in 2^-20 turn a sample,

@@ -182,8 +182,9 @@ locks the detector until ``detect_enable`` is seen low on a sample edge. The
 writer drops ``detect_enable`` on the edge after the detect and raises it
 again only after the next arm, so each arm gives one detect.
 ``detect_enable`` and the configuration are taken as they stand after
-*S(n+2)*. Software changes the configuration only at an arm, while
-detection is disabled.
+*S(n+2)*. The core's copy of the configuration changes only at an arm,
+while detection is disabled: a register write while armed changes only the
+register file's word, which the next arm copies.
 
 3.3 Detect latency
 ------------------
