@@ -586,39 +586,6 @@
         capture_finish("reset_core rearm", 1'b1);
         results_save();
 
-        // Core reset in pass 1 after the LTF bins, while the reciprocals are
-        // formed, then an analysis with END_CODE 1, which keeps the solve
-        // results of the earlier capture.
-        capture_setup("nominal", 0);
-        capture_start("reset_core reciprocals");
-        last_sample = expected_trigger + 4095 - capture_depth;
-        poll_samples(last_sample + 2, "reset_core reciprocals");
-        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 64 + 100 + 300;
-        while (core_edges < reset_edge - 16) status_read();
-        while (core_edges < reset_edge) @(posedge clk_core);
-        #3.1;
-        rst_core_n = 1'b0;
-        state_restart(state_now, $realtime + 8.0 * pclk_ns);
-        capture_close();
-        player_halt();
-        core_reset_checks("reset_core in the reciprocals");
-        repeat (20) @(posedge pclk);
-        #5.3;
-        rst_core_n = 1'b1;
-        reads = 0;
-        do begin
-            status_read();
-            reads++;
-        end while (core_in_reset_now && reads < 40);
-        capture_setup("stf_only", 0);
-        capture_start("reset_core no LTF after the reciprocals");
-        capture_finish("reset_core no LTF after the reciprocals", 1'b0);
-        for (int index = 3; index < RESULT_WORDS; index++) begin
-            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
-                       $sformatf("reset_core: result register 0x%03h after END_CODE 1", REG_RESULT + 4 * index));
-        end
-        results_save();
-
         // Core reset amid the LTF 2 bins of pass 1. The latency budget of the
         // specification, section 6.1, puts them 172 to 236 core cycles after
         // the capture's last sample, so the reset aims at cycle 204.
@@ -665,6 +632,42 @@
                 fail($sformatf("reset_core: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
                                word, words_kept[word], data));
             end
+        end
+
+        // A complete capture, then a core reset in pass 1 of the next one after
+        // the LTF bins, while the reciprocals are formed, and an analysis with
+        // END_CODE 1, which keeps the solve results of the complete capture.
+        capture_setup("workload_c", 0);
+        capture_start("reset_core before the reciprocals");
+        capture_finish("reset_core before the reciprocals", 1'b1);
+        results_save();
+        capture_setup("nominal", 0);
+        capture_start("reset_core reciprocals");
+        last_sample = expected_trigger + 4095 - capture_depth;
+        poll_samples(last_sample + 2, "reset_core reciprocals");
+        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 64 + 100 + 300;
+        while (core_edges < reset_edge - 16) status_read();
+        while (core_edges < reset_edge) @(posedge clk_core);
+        #3.1;
+        rst_core_n = 1'b0;
+        state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        capture_close();
+        player_halt();
+        core_reset_checks("reset_core in the reciprocals");
+        repeat (20) @(posedge pclk);
+        #5.3;
+        rst_core_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (core_in_reset_now && reads < 40);
+        capture_setup("stf_only", 0);
+        capture_start("reset_core no LTF after the reciprocals");
+        capture_finish("reset_core no LTF after the reciprocals", 1'b0);
+        for (int index = 3; index < RESULT_WORDS; index++) begin
+            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
+                       $sformatf("reset_core: result register 0x%03h after END_CODE 1", REG_RESULT + 4 * index));
         end
     endtask
 
