@@ -163,6 +163,40 @@ units:
 	echo "units: $$passed passed, $$failed failed"; test $$failed = 0
 
 # ----------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# estimator_cordic against copies with one update condition changed
+# (tb/proofs/cordic_variants.py), proved by temporal induction from a start
+# of zeros with the miter's invariant. The three equivalent copies must be
+# proved and the copy that skips an iteration must fail.
+PROOF_DIR     := $(BUILD)/proofs
+PROOF_EQUAL   := split x_step_nonzero_stuck_1 x_step_bit1_stuck_0
+PROOF_UNEQUAL := x_skips_step_15
+YOSYS         ?= yosys
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	$(PYTHON) tb/proofs/cordic_variants.py rtl/estimator_cordic.sv $(PROOF_DIR)
+	@for variant in $(PROOF_EQUAL) $(PROOF_UNEQUAL); do \
+	    ( timeout 600 $(YOSYS) -p "read_slang $(ROOT)/rtl/estimator_cordic.sv $(PROOF_DIR)/estimator_cordic_$$variant.sv \
+	        $(ROOT)/tb/proofs/cordic_miter.sv --top cordic_miter; proc; memory_map; prep -top cordic_miter; async2sync; \
+	        flatten; opt_clean; sat -tempinduct -prove mismatch 0 -prove invariant_broken 0 -set-init-zero \
+	        -maxsteps 40 -verify" > $(PROOF_DIR)/$$variant.log 2>&1; echo $$? > $(PROOF_DIR)/$$variant.rc ) & \
+	done; wait
+	@failed=0; \
+	for variant in $(PROOF_EQUAL) $(PROOF_UNEQUAL); do \
+	    rc=$$(cat $(PROOF_DIR)/$$variant.rc 2>/dev/null || echo none); \
+	    proved=0; grep -q 'Induction step proven: SUCCESS' $(PROOF_DIR)/$$variant.log && [ "$$rc" = 0 ] && proved=1; \
+	    found=0; grep -q 'model found for base case: FAIL' $(PROOF_DIR)/$$variant.log && found=1; \
+	    case " $(PROOF_EQUAL) " in *" $$variant "*) ok=$$proved;; *) ok=$$found;; esac; \
+	    if [ $$ok = 1 ]; then echo "PASS  $$variant: $$( [ $$proved = 1 ] && echo proved equal || echo counterexample found, as required)"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$variant: proved $$proved, counterexample $$found, exit $$rc ($(PROOF_DIR)/$$variant.log)"; fi; \
+	done; \
+	echo "mutant-proofs: $$failed failed"; test $$failed = 0
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF ?= signoff
