@@ -760,6 +760,9 @@
         // sample resets during the coarse CFO estimate and after it
         cfo_abort("workload_b", 1'b0);
         cfo_abort("nominal", 1'b1);
+
+        // a sample reset followed at once by an arm and a detect
+        stale_sample_detect();
     endtask
 
     // A sample reset that aborts a capture soon after its trigger sample.
@@ -816,6 +819,142 @@
             reads++;
         end while (sample_reset_now && reads < 8);
         if (sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET still set after the release", what));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sample reset followed at once by a detect
+    // ------------------------------------------------------------------------
+    // The player sends Q = +-A on alternate samples, I = 0, which meets any
+    // THRESHOLD up to 256 on every sample. A sample reset 45 ns after a
+    // clk_smp edge lands after that edge's sample has reached the sample
+    // branch. Per the acquisition units' section 2.3 the clearing edge shows
+    // the last sample again, so the detector sees one sample out of the
+    // alternation, and with THRESHOLD 250 no sample meets the threshold
+    // while that sample is within the 48-sample reach of C(n). The arm is
+    // made in the first pclk cycle after the release with PRETRIGGER 0, so
+    // detection is enabled within a few samples. The expected trigger
+    // sample comes from a model of C(n), P(n), the threshold and the run
+    // on the sequence that the sample branch sees.
+    localparam int STALE_AMPLITUDE = 1024;
+    localparam int STALE_THRESHOLD = 250;
+    localparam int STALE_HOLD      = 32;
+    localparam int STALE_POWER_MIN = 256;
+
+    function automatic longint model_trigger(input int sequence_i [], input int sequence_q [], input int first);
+        // first element whose decision may be the trigger; returns its index or -1
+        longint corr_re;
+        longint corr_im;
+        longint power;
+        longint major;
+        longint minor;
+        int     run;
+        run = 255;
+        for (int n = 48; n < sequence_i.size(); n++) begin
+            bit meets;
+            corr_re = 0;
+            corr_im = 0;
+            power   = 0;
+            for (int m = n - 31; m <= n; m++) begin
+                corr_re += longint'(sequence_i[m]) * sequence_i[m-16] + longint'(sequence_q[m]) * sequence_q[m-16];
+                corr_im += longint'(sequence_q[m]) * sequence_i[m-16] - longint'(sequence_i[m]) * sequence_q[m-16];
+                power   += longint'(sequence_i[m]) * sequence_i[m] + longint'(sequence_q[m]) * sequence_q[m];
+            end
+            if (corr_re < 0) corr_re = -corr_re;
+            if (corr_im < 0) corr_im = -corr_im;
+            major = (corr_re > corr_im) ? corr_re : corr_im;
+            minor = (corr_re > corr_im) ? corr_im : corr_re;
+            meets = ((major + minor / 2) * 256 >= longint'(STALE_THRESHOLD) * power) && (power >= longint'(STALE_POWER_MIN) * 256);
+            run = meets ? ((run == 255) ? 255 : run + 1) : 0;
+            if (n >= first && meets && run >= STALE_HOLD) return n;
+        end
+        return -1;
+    endfunction
+
+    // shared with the forked branches below
+    bit     stale_arm_error   = 1'b0;
+    int     stale_first_after = -1;
+    longint stale_arm_edge    = -1;
+
+    task automatic stale_sample_detect();
+        int     last_before;
+        int     sequence_i [];
+        int     sequence_q [];
+        longint trigger_element;
+        int     expected;
+
+        irq_enable(0);
+        reg_write(REG_DETECT,     32'((STALE_HOLD << 8) | STALE_THRESHOLD));
+        reg_write(REG_POWER_MIN,  32'(STALE_POWER_MIN));
+        reg_write(REG_PRETRIGGER, 32'd0);
+        reg_write(REG_SYMBOLS,    32'd48);
+        reg_write(REG_MODULATION, 32'd0);
+        reg_write(REG_LTF_MIN,    32'h800);
+
+        case_sample_count = 8000;
+        for (int index = 0; index < case_sample_count; index++) begin
+            case_samples[index] = {12'd0, 12'((index % 2 == 0) ? STALE_AMPLITUDE : -STALE_AMPLITUDE)};
+        end
+        player_start();
+        wait (play_next >= 400);
+
+        // reset 45 ns after a sample edge, low for three more edges
+        @(posedge clk_smp);
+        #1.0;
+        last_before = play_on_port - 1;
+        #44.0;
+        rst_smp_n = 1'b0;
+        repeat (3) @(posedge clk_smp);
+        #20.0;
+        rst_smp_n = 1'b1;
+
+        // arm in the first pclk cycle after the release; the third clk_smp
+        // edge after the release takes the first sample again
+        fork
+            begin
+                @(posedge pclk);
+                arm_request(stale_arm_error);
+                stale_arm_edge = core_edges;
+            end
+            begin
+                repeat (3) @(posedge clk_smp);
+                #1.0;
+                stale_first_after = play_on_port - 1;
+            end
+        join_any
+        wait (stale_first_after > 0);
+
+        // what the sample branch sees: samples up to last_before, that one
+        // again on the clearing edge, then from first_after on
+        sequence_i = new[last_before + 2 + 400];
+        sequence_q = new[last_before + 2 + 400];
+        for (int n = 0; n < sequence_i.size(); n++) begin
+            int source;
+            source = (n <= last_before) ? n : (n == last_before + 1) ? last_before : stale_first_after + (n - last_before - 2);
+            sequence_i[n] = $signed(case_samples[source][23:12]);
+            sequence_q[n] = $signed(case_samples[source][11:0]);
+        end
+        trigger_element = model_trigger(sequence_i, sequence_q, last_before + 1);
+        if (trigger_element < 0) abort_run("reset_smp stale sample: the model sees no detect");
+        expected = stale_first_after + int'(trigger_element) - (last_before + 2);
+        note($sformatf("reset_smp stale sample: last sample before the reset %0d, first after %0d, model trigger sample %0d",
+                       last_before, stale_first_after, expected));
+
+        detect_open   = 1'b1;
+        detect_sample = expected;
+        detects_seen  = 0;
+
+        wait (stale_arm_edge > 0);
+        if (stale_arm_error) fail("reset_smp stale sample: arm after the release ended with SLVERR");
+        if (play_edge[expected - 20] >= 0 && play_edge[expected - 20] < stale_arm_edge) begin
+            abort_run("reset_smp stale sample: the arm landed too late for the check");
+        end
+
+        wait (play_next >= expected + 80);
+        if (detects_seen != 1) fail($sformatf("reset_smp stale sample: %0d detects, expected one on sample %0d", detects_seen, expected));
+        if (detect_latency >= 0) note($sformatf("reset_smp stale sample: detect %0d core cycles after sample %0d", detect_latency, expected));
+        capture_close();
+        player_halt();
+        captures_done++;
     endtask
 
     task automatic run_reset_apb();
