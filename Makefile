@@ -168,7 +168,9 @@ units:
 # estimator_cordic against copies with one update condition changed
 # (tb/proofs/cordic_variants.py), proved by temporal induction from a start
 # of zeros with the miter's invariant. The three equivalent copies must be
-# proved and the copy that skips an iteration must fail.
+# proved and the copy that skips an iteration must fail. The bound of the
+# exponent unit's LTF magnitude sum (tb/proofs/exponent_bound.py) must stay
+# below 2^19.
 PROOF_DIR     := $(BUILD)/proofs
 PROOF_EQUAL   := split x_step_nonzero_stuck_1 x_step_bit1_stuck_0
 PROOF_UNEQUAL := x_skips_step_15
@@ -194,6 +196,9 @@ mutant-proofs:
 	    if [ $$ok = 1 ]; then echo "PASS  $$variant: $$( [ $$proved = 1 ] && echo proved equal || echo counterexample found, as required)"; \
 	    else failed=$$((failed+1)); echo "FAIL  $$variant: proved $$proved, counterexample $$found, exit $$rc ($(PROOF_DIR)/$$variant.log)"; fi; \
 	done; \
+	if $(PYTHON) tb/proofs/exponent_bound.py rtl > $(PROOF_DIR)/exponent_bound.log 2>&1; then \
+	    echo "PASS  exponent_bound: $$(grep 'total <=' $(PROOF_DIR)/exponent_bound.log)"; \
+	else failed=$$((failed+1)); echo "FAIL  exponent_bound ($(PROOF_DIR)/exponent_bound.log)"; fi; \
 	echo "mutant-proofs: $$failed failed"; test $$failed = 0
 
 # ----------------------------------------------------------------------------
