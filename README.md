@@ -18,6 +18,34 @@ supply straps on met5.*
 
 ## Status
 
+**Release 1.2** changes the testbench, the reference model's cases and
+their documents, and nothing that builds the block: RTL, constraints, layout
+scripts and the layout are release 1.1's. It answers the survivors of the
+sign-off command's mutant check with better tests, and the bench's analysis
+figure now counts to the done status as the ports show it.
+
+- The bench gains sample resets during and after the detector's coarse CFO
+  estimate, a sample reset followed at once by an arm and a detect on a
+  synthetic stream, a mid-capture sample reset with clk_smp stopped, a store
+  read in the first cycle after an APB reset, a core reset while the
+  reciprocals are formed, arms swept across the capture's stop, a DETECT
+  write and store read while armed, POWER_MIN at the detect run's bound, a
+  weak packet (case `weak`, rms 4 LSB), an exact EVM_SUM check and a
+  RECIP_EXP range check ([tb/README.rst](tb/README.rst), sections 4 and 5).
+- The release draw's survivors went from nine to six: 26 to 27 of 30, and
+  15 to 17 of 20 in control logic. Of the six, four are shown equivalent
+  (two by the proofs of `make mutant-proofs`, two by argument and probe
+  runs) and two change points by less than the bench's tolerances, which
+  cover the floating-point model's distance from the fixed-point datapath
+  ([tb/README.rst](tb/README.rst), section 8). The draws of seeds 2 and 3
+  went from 22 to 25 and 22 to 26 of 30 ([runs/mutants_r12.rst](runs/mutants_r12.rst)).
+- The analysis figure ends at the first core edge at which `apb_irq` or a
+  STATUS read shows done, an upper bound of the specification's latency:
+  6,641 cycles at worst against 8,600 (6,609 to the last point).
+
+Release 1.2's run of record and release run are recorded in the commits that
+follow it; until then the figures below are release 1.1's.
+
 **Release 1.1** rebuilds the clock trees of release 1.0 and changes nothing
 else: RTL, outline, macros, pins, power grid, scan and every other stage are
 release 1.0's, and the detailed placement is the same database. clk_core's
@@ -116,11 +144,11 @@ clean rebuild of commit 3d4d284. Layout runs are recorded in
 | Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R11 | met |
 | Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R11 | met |
 | Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.165 ns of their clock's mean at the slow corner and 0.043 ns at the fast one (check at 0.25 ns); clk_core 3.548 ns; no sink behind an odd count | `make clock-report`, R11 | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,610 to the last point's transfer (done is set 16 cycles later) | bench, R11 full run | met |
+| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | bench, runs of commit 452a246 | met |
 | Detect latency | <= 16 cycles | 13 | bench, R11 full run | met |
 | Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R11 | met |
 | Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R11 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants, R11 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, run M1 after, commit 452a246 | met |
 | Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R11 | met |
 | Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 15.1 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs' hold at the slow corner, on the safe side) | `make view-checks` in R11's `make signoff` | met |
 | Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,482 placed without taps and fill | sign-off size and placement, R11 | met against the planned size |
@@ -149,10 +177,14 @@ target.
   to four. The macro Liberty sets no limit of its own on that pin (default
   0.5 ns), and release 1.1's layout is left as it is
   ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 7).
-- The bench's analysis figure ends at the last point's transfer, 16 core
-  cycles before the done status that the specification counts to (found in
-  the review of the clock changes, [doc/design_review.rst](doc/design_review.rst),
-  C2). The limit holds with 6,626 cycles.
+- Six mutants of the release draw survive. Mutants 28 and 92 are proved
+  equivalent (`make mutant-proofs`); 103 and 105 change no port by argument
+  and probe runs, without a proof; 1 and 25 move points by up to 43 and
+  17 LSB, inside the point tolerances, and catching them needs a bit-exact
+  model of the derotator, FFT and equalizer, which the model does not have
+  ([tb/README.rst](tb/README.rst), sections 7 and 8). Mutant 4 of the draw is
+  caught only at the clock phases of the `reset_core` run, a weakness of
+  that test.
 - The timing models cannot carry the resets' 12.5 ns bound, a path
   exception; they time each reset's release as a recovery check against the
   clocks instead, and the chip treats the resets as asynchronous. Their
@@ -178,6 +210,7 @@ path reports use the hand-off extraction.
 | `make bench` | builds the testbench in Verilator and runs its thirteen runs |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make units` | runs the units' own benches |
+| `make mutant-proofs` | the proofs of surviving mutants: estimator_cordic against changed copies, and the bound of the exponent unit's sum |
 | `make synth` | synthesis to `build/synth/rxm.v` |
 | `make unit-sizes` | synthesized cells and registers by unit, `build/unit_sizes/table.rst` |
 | `make place` | layout through detailed placement, `build/layout/5_detail.*` |
