@@ -163,8 +163,8 @@ faults are listed below.
                  the slow corner in R8, of which the
                  clk_smp delay chain took 3.14 ns.
    C2  low       The bench's analysis figure ends at the   No change to the design. Release 1.2's    Testbench description,
-                 last point's transfer. The done status    bench counts to the first core edge at    section 6; bench runs
-                 is set 16 core cycles later, so the       which apb_irq or a STATUS read shows      of commit 452a246.
+                 last point's transfer. The done status    bench counts to the first core edge at    section 6; sign-off
+                 is set 16 core cycles later, so the       which apb_irq or a STATUS read shows      goals of run R12.
                  figure is 16 cycles short of the          done, an upper bound of the
                  specification's definition, not an upper  specification's latency (6,641 at worst
                  bound.                                    against 8,600).

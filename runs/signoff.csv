@@ -1,5 +1,5 @@
 name,figure,value
-rxm,bench_analysis_cycles,6609
+rxm,bench_analysis_cycles,6634
 rxm,bench_analysis_end_ns,312281
 rxm,bench_analysis_start_ns,229669
 rxm,bench_detect_latency_cycles,13
