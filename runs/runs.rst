@@ -73,6 +73,11 @@ placement. Each run has a record in the file named.
    R11  3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
    RL3  300474a  release 1.1, make signoff and --release       sign-off      +0.805    0.000     +0.094  0         0    826,479     rl3_make_signoff.txt
    C1   2ddb878  clock-pin transition of R11, clock report     final         .         .         .       .         .    .           clock_trunk.rst
+   M1   452a246  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r12.rst
+                 release 1.2 (M1 default seed, M2 and M3
+                 seeds 2 and 3)
+   R12  e706a9b  release 1.2, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r12_make_signoff.txt
+   RL4  e706a9b  release 1.2, --release on R12's build         sign-off      +0.805    0.000     +0.094  0         0    826,479     rl4_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -135,3 +140,15 @@ corner (commit 2ddb878) on R11's tree-stage and final databases, with
 nothing rebuilt: no flip-flop clock pin over 150 ps, the store macro's clock
 pin at 150.7 ps on the sign-off extraction
 (``runs/excerpts/r11_clock_pins.txt``; ``runs/clock_trunk.rst``, section 7).
+M1 to M3 are the sign-off command's mutant check alone (``--only mutants``,
+each with its own output folder) on the release draw and the draws of seeds
+2 and 3, before the bench changes of release 1.2 (M1 is RL3's release run;
+M2 and M3 ran on commit 8058254) and after them (commit 452a246), with every
+survivor's answer or reason (``runs/mutants_r12.rst``). R12 is ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of release 1.2 (commit e706a9b) with
+a new, empty build folder, the run of record of release 1.2: SIGNOFF PASS
+with 29 checks passed, every own check passing, ``runs/signoff.csv`` written
+from it, and a final DEF equal to R11's
+(``runs/excerpts/r12_make_signoff.txt``). RL4 is ``signoff run
+signoff/rxm.toml --release`` on R12's build right after it
+(``runs/excerpts/rl4_release.txt``).

@@ -11,7 +11,8 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.1 (run R11, commit 3d4d284): eight capture banks
+*Routed block of release 1.1 (run R11, commit 3d4d284), which release 1.2
+keeps (run R12 rebuilt the same final DEF): eight capture banks
 in mirrored pairs along the north and south edges, the estimator store at the
 east end, the logic in the band between, signals on met1 to met4 and the
 supply straps on met5.*
@@ -43,8 +44,25 @@ figure now counts to the done status as the ports show it.
   STATUS read shows done, an upper bound of the specification's latency:
   6,641 cycles at worst against 8,600 (6,609 to the last point).
 
-Release 1.2's run of record and release run are recorded in the commits that
-follow it; until then the figures below are release 1.1's.
+**Release 1.2 is commit e706a9b.** Its run of record, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build
+folder (run R12, 2,763 s), rebuilt the block from the committed files and
+gave **SIGNOFF PASS** with 29 checks passed and 5 not applicable (no frozen
+design, rebuilt view, hardened level or planted fault, and the record being
+written), then every own check passed
+([runs/excerpts/r12_make_signoff.txt](runs/excerpts/r12_make_signoff.txt)).
+Its final DEF is byte for byte R11's, and every layout, timing, power and
+own-check figure of the tables below is equal to R11's; of the recorded
+figures only the bench's analysis figure changed (workload run 6,609 to
+6,634; worst run 6,641, the goal's figure). The mutant check passed with 27
+of 30 and 17 of 20, and named the six survivors listed under the open items.
+`signoff run signoff/rxm.toml --release` then ran on the same build (run
+RL4, 1,838 s) and gave **SIGNOFF PASS** with 30 checks passed and nothing
+left unrun, the record compared with R12's (19 of 19 items), and named the
+same six survivors
+([runs/excerpts/rl4_release.txt](runs/excerpts/rl4_release.txt)). The
+commits after e706a9b add these records and nothing that builds the block
+or runs the bench.
 
 **Release 1.1** rebuilds the clock trees of release 1.0 and changes nothing
 else: RTL, outline, macros, pins, power grid, scan and every other stage are
@@ -98,9 +116,10 @@ each of which passed, the view checks among them. Its final DEF is R11's.
 of the tables here was compared with RL3's and is equal. The commits after
 300474a add these records and, in commits 0bc20d6 and 2ddb878, the clock
 report's clock-pin transition figures (its checks unchanged); nothing that
-builds the block changed. The README's figures are from R11 (commit
+builds the block changed. The release 1.1 figures are from R11 (commit
 3d4d284) and RL3 (commit 300474a), and the macros' clock-pin transition
-from run C1 (commit 2ddb878 on R11's build).
+from run C1 (commit 2ddb878 on R11's build); release 1.2's run R12 repeated
+them.
 
 **Release 1.0** is commit 2d767fe, the layout of run R9 (commit 45f5ceb),
 signed off with `make signoff` and `--release` on a clean checkout (runs RL1
@@ -117,14 +136,17 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures of release 1.1. Each figure names the run that gave it; R11 is the
-clean rebuild of commit 3d4d284. Layout runs are recorded in
+figures of release 1.2, whose layout is release 1.1's. Each figure names the
+run that gave it; R11 is the clean rebuild of commit 3d4d284, and R12, the
+clean rebuild of release 1.2, gave the same final DEF and the same figure for
+every row that names R11 (the sign-off figures of its record, the own
+checks' verdicts and the clock network power were compared). Layout runs are recorded in
 [runs/](runs/runs.rst) and the sign-off lines in
 [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `make signoff` and in `--release`; 29 passed in R11's run, which wrote the record | release run RL3, 300474a; full run of R11, 3d4d284 | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `--release`; 29 passed in R12's `make signoff`, which wrote the record | release run RL4 and run of record R12, e706a9b (release 1.1: RL3, 300474a) | met |
 | Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.805 ns functional, +6.27 ns shift, TNS 0 | sign-off slack, R11 | met |
 | Hold, all three corners, both modes | >= 0 | +0.094 ns (worst: fast corner, both modes, an FFT stage register) | sign-off slack, R11 | met |
 | Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R11 | met |
@@ -144,11 +166,11 @@ clean rebuild of commit 3d4d284. Layout runs are recorded in
 | Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R11 | met |
 | Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R11 | met |
 | Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.165 ns of their clock's mean at the slow corner and 0.043 ns at the fast one (check at 0.25 ns); clk_core 3.548 ns; no sink behind an odd count | `make clock-report`, R11 | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | bench, runs of commit 452a246 | met |
-| Detect latency | <= 16 cycles | 13 | bench, R11 full run | met |
-| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R11 | met |
-| Coverage | 90% of lines and branches, in CI | 98.6% of lines, 96.7% of branches | sign-off coverage, R11 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, run M1 after, commit 452a246 | met |
+| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | sign-off goals, R12 | met |
+| Detect latency | <= 16 cycles | 13 | sign-off goals, R12 | met |
+| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R12 | met |
+| Coverage | 90% of lines and branches, in CI | 99.1% of lines, 97.2% of branches | sign-off coverage, RL4 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, R12 (run M1 after, commit 452a246, the same) | met |
 | Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R11 | met |
 | Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 15.1 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs' hold at the slow corner, on the safe side) | `make view-checks` in R11's `make signoff` | met |
 | Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,482 placed without taps and fill | sign-off size and placement, R11 | met against the planned size |
