@@ -90,7 +90,7 @@ picture: $(PICTURE)
 # ----------------------------------------------------------------------------
 CASES_DIR  := tests/cases
 MODEL_DIR  := $(BUILD)/model
-CASE_NAMES := $(filter-out cell_list layout hold_area views,$(notdir $(wildcard $(CASES_DIR)/*)))
+CASE_NAMES := $(filter-out cell_list layout hold_area views repair_count,$(notdir $(wildcard $(CASES_DIR)/*)))
 
 .PHONY: cases model-check cases-check
 
@@ -319,7 +319,7 @@ CELL_NETLISTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_detail.v $(LAYOUT_DIR)/7_tree.
 
 .PHONY: own-checks own-check-cases cell-lists check-layout-final hold-area hold-area-case
 
-own-checks: cell-lists check-layout-final hold-area clock-report scan-shift reset-state reset-state-rtl power-idle-final \
+own-checks: cell-lists check-layout-final hold-area repair-count clock-report scan-shift reset-state reset-state-rtl power-idle-final \
             view-checks-final
 
 # the abstract and the timing models of the views just built, against the
@@ -340,7 +340,7 @@ power-idle-final: views
 	$(MAKE) power-clock POWER_CORNER=typical SPEF=$(HANDOFF_DIR)/rxm_tt_025C_1v80.spef
 	$(MAKE) power-clock POWER_CORNER=slow SPEF=$(HANDOFF_DIR)/rxm_ss_100C_1v60.spef
 
-own-check-cases: cell_list_case check-layout-case hold-area-case clock-report-case scan-shift-case \
+own-check-cases: cell_list_case check-layout-case hold-area-case repair-count-case clock-report-case scan-shift-case \
                  reset-state-case power-idle-case power-clock-case-final gds-case view-checks-case
 
 # each stage writes its netlist with its database, and the clock-tree stage
@@ -366,6 +366,33 @@ hold-area-case: $(CELL_LIST_OUT)
 	@if $(PYTHON) scripts/hold_area.py --def tests/cases/hold_area/bad.def --lef $(CELL_LEF) \
 	    --physical $(LIB_DIR)/physical_cells.txt; then echo "hold-area-case: the bad case passed"; exit 1; fi
 	@echo "hold-area-case: the bad case fails"
+
+# Buffers and inverters that the layout added after synthesis, apart from the
+# kinds whose count their cause fixes, and the synthesized netlist's own, each
+# against its bound (Lanai-RXM Specification, section 4.8). REPAIR_STAGE names
+# another stage's netlist for judging a run before routing.
+REPAIR_MAX       := 5500
+SYNTH_BUFFER_MAX := 3937
+REPAIR_STAGE     ?= 10_final
+REPAIR_CASE      := tests/cases/repair_count
+
+.PHONY: repair-count repair-count-case
+repair-count: $(LAYOUT_DIR)/$(REPAIR_STAGE).v $(SYNTH_NETLIST)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(PYTHON) scripts/repair_count.py --synth $(SYNTH_NETLIST) --netlist $(LAYOUT_DIR)/$(REPAIR_STAGE).v \
+	    --max-repair $(REPAIR_MAX) --max-synth $(SYNTH_BUFFER_MAX) \
+	    --list $(LAYOUT_DIR)/reports/$(REPAIR_STAGE)_repair_buffers.txt
+
+# three counted cells over a bound of two, two synthesized over a bound of one
+repair-count-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@if $(PYTHON) scripts/repair_count.py --synth $(REPAIR_CASE)/synth.v --netlist $(REPAIR_CASE)/layout.v \
+	    --max-repair 2 --max-synth 1 > $(LAYOUT_DIR)/repair_case.log; then \
+	    cat $(LAYOUT_DIR)/repair_case.log; echo "repair-count-case: the bad case passed"; exit 1; fi
+	@cat $(LAYOUT_DIR)/repair_case.log
+	@if grep '^FAIL' $(LAYOUT_DIR)/repair_case.log | diff -u $(REPAIR_CASE)/expected.txt -; then \
+	    echo "repair-count-case: the bad case fails on both bounds"; \
+	else echo "repair-count-case: misses differ from the expected list"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Cleaning
