@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
 
 load_scenes 5_detail
 check_constraints
@@ -142,6 +143,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
+
+# Timing-driven placement buffers nets twice while the placement is still
+# rough and the clocks ideal, and the scan stitching's placement again. With
+# the tree built and setup repaired, the trees of repair buffers and
+# inverters are taken out where their roots keep the prune margin of setup
+# slack and their hold in all four scenes, and where electrical repair
+# buffers their nets with fewer cells than the tree had (flow/repeaters.tcl).
+# Electrical repair then runs as on trial. Setup repair does not run again:
+# it aims 1 to 1.5% of the period beyond its margin for the wires to come,
+# and buffered again what the margin had let out (run C7: 5,990 cells at the
+# tree against 5,849 without it); the routing stage's repair follows.
+lassign [repeater_prune $cts(prune_margin) $place(slew_margin) $place(cap_margin) $cts(prune_rounds) \
+    {estimate_parasitics -placement}] removed kept
+puts [format "%-28s %12d" "repair cells taken out" $removed]
+puts [format "%-28s %12d" "inverters kept" $kept]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 optimize_mirroring

@@ -19,6 +19,14 @@ check_constraints
 foreach name {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $name $route($name)
 }
+# The netlist's own inverters and logic stay as synthesis made them. Without
+# this the placer took out 580 synthesized cells, most of them inverters and
+# buffers, and built the polarity again from repair inverters: taking the
+# repair trees out after the tree then had to keep 1,277 inverters for loads
+# of odd inversion (run C7), and 4 with it (run C8). The setting is stored in
+# the database and holds for every later repair (runs/repair_classes.rst).
+source $::env(RXM_LAYOUT_TRIALS)
+layout_keep_logic $place(keep_logic)
 global_placement -timing_driven -routability_driven -density $place(density) \
     -routability_target_rc_metric $place(route_aim)
 

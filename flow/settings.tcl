@@ -117,6 +117,7 @@ set place(slew_margin)      10
 set place(cap_margin)       10
 set place(wns_goal)         -0.625
 set place(path_count)       10
+set place(keep_logic)       1
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -170,5 +171,9 @@ set cts(balance_step)       0.3
 set cts(branch_tolerance)   0.12
 set cts(balance_limit)      30
 set cts(setup_margin)       0.1
+# Repair trees stay where their root would keep less setup slack than the
+# post-tree repair's margin without them (runs/repair_classes.rst).
+set cts(prune_margin)       0.1
+set cts(prune_rounds)       4
 set cts(hold_margin)        0.1
 set cts(hold_buffer_percent) 8

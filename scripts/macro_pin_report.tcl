@@ -87,7 +87,7 @@ set over 0
 set worst {"" 0}
 foreach row [lsort -real -decreasing -index 1 $rows] {
     lassign $row name slew load cell input_slew source
-    puts $channel [format "%-62s %9.1f %8.2f %-26s %9.1f %s" $name [expr {1000 * $slew}] [expr {1000 * $load}] \
+    puts $channel [format "%-62s %9.3f %8.2f %-26s %9.1f %s" $name [expr {1000 * $slew}] [expr {1000 * $load}] \
         [regsub {^sky130_fd_sc_hd__} $cell {}] [expr {1000 * $input_slew}] [regsub {^sky130_fd_sc_hd__} $source {}]]
     if {$slew > $limit} {
         incr over
@@ -95,5 +95,5 @@ foreach row [lsort -real -decreasing -index 1 $rows] {
 }
 close $channel
 set worst [lindex [lsort -real -decreasing -index 1 $rows] 0]
-puts [format "macro pins: %d, %d of them on tie cells, over %.0f ps: %d, worst %.1f ps at %s" [llength $rows] $tied [expr {1000 * $limit}] $over \
+puts [format "macro pins: %d, %d of them on tie cells, over %.0f ps: %d, worst %.3f ps at %s" [llength $rows] $tied [expr {1000 * $limit}] $over \
     [expr {1000 * [lindex $worst 1]}] [lindex $worst 0]]
