@@ -34,7 +34,8 @@ LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
              RXM_DONT_USE=$(LIB_DIR)/dont_use.tcl \
              RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)" \
              RXM_RCX_RULES=$(RCX_MAX_RULES) \
-             RXM_ROUTED_REPAIR=$(ROOT)/tools/routed_repair.tcl
+             RXM_ROUTED_REPAIR=$(ROOT)/tools/routed_repair.tcl \
+             RXM_LAYOUT_TRIALS=$(ROOT)/tools/layout_trials.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -58,11 +59,11 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl))
 $(eval $(call layout_stage,2_power,power_grid,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_DIR)/power_grid.tcl))
-$(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl))
+$(eval $(call layout_stage,3_global,place,$(LAYOUT_DIR)/2_power.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl $(ROOT)/tools/layout_trials.tcl))
 $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
-$(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/repeaters.tcl $(ROOT)/tools/layout_trials.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(LAYOUT_SCENES)))
 
 # OpenROAD's antenna check of the routed DEF, whose list the finish stage reads
@@ -173,3 +174,24 @@ clock-report-case: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	done; \
 	if [ $$failed = 0 ]; then echo "clock-report-case: the three bad trees fail"; fi; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Repair trees
+# ----------------------------------------------------------------------------
+# Each tree of repair buffers and inverters of a stage from the clock tree
+# on, judged as the clock-tree stage judges them, and the tables of the
+# classes. CLASSES_LAYOUT may name another build's layout folder.
+CLASSES_STAGE  ?= 9_eco
+CLASSES_LAYOUT ?= $(LAYOUT_DIR)
+CLASSES_NAME   ?= $(CLASSES_STAGE)
+
+.PHONY: repair-classes
+repair-classes: $(CLASSES_LAYOUT)/$(CLASSES_STAGE).odb
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	cd $(ROOT) && env $(LAYOUT_ENV) RXM_LAYOUT=$(CLASSES_LAYOUT) RXM_STAGE=$(CLASSES_STAGE) \
+	    RXM_CLASSES_OUT=$(LAYOUT_DIR)/reports/$(CLASSES_STAGE)_repair_classes.tsv \
+	    $(LAYPNR) -exit scripts/repair_classes.tcl > $(LAYOUT_DIR)/logs/repair_classes_$(CLASSES_STAGE).log 2>&1 \
+	    || { grep -E 'LAYOUT FAIL|ERROR|Error' $(LAYOUT_DIR)/logs/repair_classes_$(CLASSES_STAGE).log | head -5; exit 1; }
+	@grep -E '^(as it stands|repeater trees|judged)' $(LAYOUT_DIR)/logs/repair_classes_$(CLASSES_STAGE).log
+	$(PYTHON) scripts/repair_table.py --classes $(LAYOUT_DIR)/reports/$(CLASSES_STAGE)_repair_classes.tsv \
+	    --layout $(CLASSES_LAYOUT) --name "$(CLASSES_NAME)" > $(LAYOUT_DIR)/reports/$(CLASSES_STAGE)_repair_classes.rst
