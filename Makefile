@@ -75,10 +75,12 @@ check-layout-case:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The flow through global placement and stitching, then the layout checks.
+# The flow through global placement and stitching, then the layout checks,
+# and the repair count's bad case.
 ci-flow: $(LAYOUT_DIR)/4_scan.def
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/4_scan.def
 	$(MAKE) check-layout-case
+	$(MAKE) repair-count-case
 
 # ----------------------------------------------------------------------------
 # Pictures

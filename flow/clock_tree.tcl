@@ -152,7 +152,7 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 # buffers their nets with fewer cells than the tree had (flow/repeaters.tcl).
 # Electrical repair then runs as on trial. Setup repair does not run again:
 # it aims 1 to 1.5% of the period beyond its margin for the wires to come,
-# and buffered again what the margin had let out (run C7: 5,990 cells at the
+# and buffered again what the margin had let out (run U7: 5,990 cells at the
 # tree against 5,849 without it); the routing stage's repair follows.
 lassign [repeater_prune $cts(prune_margin) $place(slew_margin) $place(cap_margin) $cts(prune_rounds) \
     {estimate_parasitics -placement}] removed kept

@@ -23,10 +23,10 @@ foreach name {met1 met2 met3 met4} {
 # this the placer took out 580 synthesized cells, most of them inverters and
 # buffers, and built the polarity again from repair inverters: taking the
 # repair trees out after the tree then had to keep 1,277 inverters for loads
-# of odd inversion (run C7), and 4 with it (run C8). The setting is stored in
+# of odd inversion (run U7), and 4 with it (run U8). The setting is stored in
 # the database and holds for every later repair (runs/repair_classes.rst).
 source $::env(RXM_LAYOUT_TRIALS)
-layout_keep_logic $place(keep_logic)
+layout_keep_synthesized $place(keep_synthesized)
 global_placement -timing_driven -routability_driven -density $place(density) \
     -routability_target_rc_metric $place(route_aim)
 

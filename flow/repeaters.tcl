@@ -131,7 +131,7 @@ proc repeater_trees {cells} {
                     lappend loads [list $iterm $parity]
                     # the buffers ahead of a macro pin's driver set its input
                     # slew, and with it the pin's, whose 40 ps limit the
-                    # layout's view of the macro lacks (run C8: a buf_6 for a
+                    # layout's view of the macro lacks (run U8: a buf_6 for a
                     # bufbuf_8 took the store's addr1[7] to 44.7 ps)
                     if {[regexp {predriver$} $name]} {
                         set blocked 1

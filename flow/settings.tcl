@@ -117,7 +117,7 @@ set place(slew_margin)      10
 set place(cap_margin)       10
 set place(wns_goal)         -0.625
 set place(path_count)       10
-set place(keep_logic)       1
+set place(keep_synthesized) 1
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -124,13 +124,37 @@ foreach outcome {out timing cells} {
             $outcome [dict get $entry driver] [llength [dict get $entry members]] [dict get $entry loads] \
             [dict get $entry span] [dict get $result round] [dict get $entry late]]
         if {$outcome eq "out"} {
-            puts $channel [report_checks -through [repeater_pin [root_driver [dict get [lindex $trees $i] root]]] \
-                -path_delay max -format full -no_line_splits -digits 3]
+            tee -variable text [list report_checks -through [repeater_pin [root_driver [dict get [lindex $trees $i] root]]] \
+                -path_delay max -format full -no_line_splits -digits 3 -fields {fanout capacitance slew}]
+            puts $channel $text
         }
     }
 }
-close $channel
 layout_trial_undo
+# a tree that stays: the worst path through its root with it out as well,
+# and electrical repair run, as the round that put it back saw it
+foreach outcome {timing cells} {
+    set members [lmap i [dict keys $::repeater_result] {
+        expr {[dict get $::repeater_result $i outcome] eq $outcome ? $i : [continue]}}]
+    set members [lsort -command {apply {{a b} {
+        set la [dict get $::repeater_result $a late]
+        set lb [dict get $::repeater_result $b late]
+        expr {$la < $lb ? -1 : ($la > $lb ? 1 : 0)}
+    }}} $members]
+    foreach i [lrange $members 0 1] {
+        layout_trial_begin
+        repeater_remove_set $trees [concat $out_set [list $i]]
+        estimate_parasitics -placement
+        repair_design -slew_margin 10 -cap_margin 10
+        estimate_parasitics -placement
+        puts $channel "== $outcome, with the tree out: tree of [dict get [lindex $info $i] driver]"
+        tee -variable text [list report_checks -through [repeater_pin [root_driver [dict get [lindex $trees $i] root]]] \
+            -path_delay max -format full -no_line_splits -digits 3 -fields {fanout capacitance slew}]
+        puts $channel $text
+        layout_trial_undo
+    }
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Output
