@@ -14,6 +14,6 @@ proc layout_trial_undo {} {
     end_trial -undo
 }
 
-proc layout_keep_logic {keep} {
+proc layout_keep_synthesized {keep} {
     set_opt_config -keep_logic $keep
 }
