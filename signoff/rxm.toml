@@ -122,7 +122,7 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # address pin has a clkinv_8 against it and a buf_8 behind that, and 53 of the
 # 88 meet the limit at every corner. The pins below miss it at the slow corner
 # alone, in the sign-off extraction or the hand-off one, by 0.008 to 3.81 ps
-# (run C9, the layout of release 1.3; 32 of them in both). Their inverters,
+# (run U9, the layout of release 1.3; 32 of them in both). Their inverters,
 # the strongest approved, see inputs of 77 to 83 ps and loads of 7.3 to
 # 9.6 fF with the access wires. They meet it at the typical and fast corners
 # (28.0 and 21.1 ps at worst). They are held to the constraints' 0.75 ns.
@@ -164,7 +164,7 @@ name   = [
     "u_joint_estimator.u_store.u_store.u_macro/addr1[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[7]"
 ]
-reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.008 to 3.81 ps (run C9) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.0 ps) and fast (21.1 ps)"
+reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.008 to 3.81 ps (run U9) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.0 ps) and fast (21.1 ps)"
 
 # ----------------------------------------------------------------------------
 # Port environment
