@@ -231,3 +231,52 @@ list. The power claim did not hold for the tree builder's leaves: run T6's
 clock network took more power than release 1.0's in the full-analysis
 window. It held once the trunk placed leaf inverters of its own (run T7,
 the layout of run R11; Runs of rxm, runs T1 to T7, E1 and E2).
+
+8. Release 1.3 Repair-Buffer Plan
+=================================
+
+The plan of release 1.3, to recover the repair buffers at their cause, was
+reviewed by one reviewer who read the requirements and the whole plan, with
+the release 1.2 documents, scripts and run records for figures, and worked
+it against its budgets. The faults are listed below with the test or run
+that covers each. The records are in the Runs of rxm (runs U1 to U9 and the
+classification, ``runs/repair_classes.rst``).
+
+.. table:: Review of the release 1.3 repair-buffer plan
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   P1  high      A target on the cells that setup repair   The count takes every buffer and          ``make repair-count`` on
+                 names alone would let the buffers move    inverter added after synthesis, whatever  the run of record and its
+                 to other names, to electrical repair or   its name, apart from the kinds whose      bad case
+                 into synthesis, and meet the target with  count their cause fixes, found by their   (``tests/cases/repair_count``,
+                 the area target still passing.            connections where they show; the          failing on both bounds, in
+                                                           synthesized netlist's own buffers and     CI): 5,243 and 3,937 in
+                                                           inverters are held at 3,937.              run R13.
+   P2  high      Slack judged on the placed database,      The classification and the flow's         Classification record,
+                 with ideal clocks, reads about 0.29 ns    removal judge slack on the clock-tree     section 2.1 (database,
+                 of derates and up to 0.165 ns of branch   or routed database with propagated        scenes, margin); the
+                 imbalance too well, and removed buffers   clocks, the 5% derates and                clock-tree stage's log of
+                 come back after the tree (run K1).        reconvergence credit, in all four         R13; its setup and hold
+                                                           repair scenes, at a margin of 0.1 ns.     in sign-off.
+   P3  high      A bound of "no more pins listed, each no  The target is the worst pin over both     ``make macro-pins`` and
+                 worse" is tighter than re-route noise.    extractions at most 43.90 ps, with every  the same report on the
+                                                           switching address pin on its fixed        sign-off extraction of
+                                                           clkinv_8 and buf_8; the listed set may    R13: 43.808 and 43.048 ps,
+                                                           change. Trees ahead of a predriver are    35 pins listed.
+                                                           held (run U8 took one pin to 44.7 ps).
+   P4  medium    The baseline was R9's count, while R11    Counted on a clean rebuild of release     ``make repair-count`` on
+                 had repaired and routed again.            1.2, whose final DEF is R11's.            that rebuild: 11,078
+                                                                                                     (10,430 setup repair,
+                                                                                                     361 electrical, 283 in
+                                                                                                     rebuilt logic, 4 others).
+   P5  low       The plan gave the banks' read data half   Corrected: half a cycle from the macro    Classification, section
+                 a cycle to the FFT input; the merge has   to the capture register, a full cycle     2.3: the read path's 325
+                 a full cycle.                             for the merge; the read path's buffers    cells (6.74 ns of slack at
+                                                           are judged on their measured slack.       worst), 301 of them
+                                                                                                     removable.
+   ==  ========  ========================================  ========================================  ==========================
+
+The reviewer found no conflict between the targets and the idle ratio, the
+hold-buffer limit or the clk_core insertion target.

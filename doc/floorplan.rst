@@ -553,37 +553,63 @@ The stage writes its survey before and after, or that it had nothing to
 repair, to ``reports/9_eco_summary.txt``, and stops if setup or hold is still
 missed.
 
+The placer keeps the synthesized netlist's inverters and logic as synthesis
+made them; the setting is stored in the database and holds for every later
+repair. Without it, timing-driven placement took out 580 synthesized cells,
+most of them inverters and buffers, and built their polarity again from
+repair inverters (release 1.2).
+
+After setup repair at the tree, the clock-tree stage takes out the repair
+trees that the tree shows to be needless (``flow/repeaters.tcl``). A tree is
+a net driven by a cell that repair did not add, with the repair buffers and
+inverters hung on it; taking it out joins its loads of even inversion to the
+root net and keeps one of its inverters for the loads of odd inversion. Each
+round takes all trees still in question out on trial, runs electrical repair
+with the flow's margins, and puts back every tree whose nets that repair
+buffers with as many cells as the tree had, or whose root then keeps less
+than 0.1 ns of setup slack or misses hold in any of the four scenes. Trees
+ahead of a macro pin's predriver, whose input slew sets the pin's, and trees
+with a port net inside are held. Electrical repair and hold repair then run
+on the result; setup repair does not run again at this stage, because it
+aims 1 to 1.5% of the period past its margin for the wires to come and
+buffered again what the margin had let out (run U7). The classification of
+release 1.2's repair cells that led to this, and runs U1 to U9, are in the
+Runs of rxm (``runs/repair_classes.rst``).
+
 The cells that the layout steps add to the synthesized netlist are listed
-below for the routed block of run R9, by the names that each step gives
-them (``scripts/cell_kinds.py``). Taps and fill are left out, the nine
-macros are counted.
+below for the routed blocks of release 1.2 (run R12, the layout of R11) and
+release 1.3 (run R13), by the names that each step gives them
+(``scripts/cell_kinds.py``). Taps and fill are left out, the nine macros are
+counted. ``make repair-count`` counts the repair buffers and inverters by
+their connections instead (Lanai-RXM Specification, section 4.8): 11,078 in
+R12 and 5,243 in R13, against a bound of 5,500.
 
-.. table:: Cells from synthesis to the routed block, run R9
+.. table:: Cells from synthesis to the routed block, runs R12 and R13
 
-   ==============================  ======  ==================================================
-   Kind                            Cells   Cause
-   ==============================  ======  ==================================================
-   Synthesized                     51,769  the flat netlist, 13,569 registers
-   Timing repair buffers           10,467  setup repair in placement and after the tree
-   Clock trees                     1,416   12,962 register sinks, gates and macros
-   Scan-enable tree                1,367   13,569 scan flops and 12 clock gates
-   Hold buffers                    708     hold repair with the tree's latencies
-   Logic rebuilt by timing repair  547     cones written anew
-   Electrical repair               316     slew, load and fanout limits
-   Antenna diodes and repeaters    271     antenna repair on global and detailed routes
-   Tie cells                       180     one for each constant input and mask pin
-   Port and scan port buffers      148     one buffer at each port
-   Macro pin buffers               88      a buf_8 behind each address pin inverter
-   Shift delay chains              30      clk_smp and pclk roots in scan shift
-   Other                           3       synchronizer flops renamed by scan
-   Synthesized cells removed       -1,146  buffers taken out, cones rebuilt, mask inverters
-   Routed                          66,164  66,155 standard cells and 9 macros
-   ==============================  ======  ==================================================
+   ==============================  ======  ======  ==================================================
+   Kind                            R12     R13     Cause
+   ==============================  ======  ======  ==================================================
+   Synthesized                     51,769  51,769  the flat netlist, 13,569 registers
+   Timing repair buffers           10,436  2,621   setup repair in placement and after the tree
+   Electrical repair               362     2,625   slew, load and fanout limits
+   Logic rebuilt by timing repair  1,271   0       cones written anew
+   Clock trees and trunks          1,702   1,683   trunks, taps, leaves, balance buffers, 12,962
+                                                   register sinks, gates and macros
+   Scan-enable tree                1,288   1,351   13,569 scan flops and 12 clock gates
+   Hold buffers                    507     573     hold repair with the tree's latencies
+   Antenna diodes and repeaters    266     300     antenna repair on global and detailed routes
+   Tie cells                       180     180     one for each constant input and mask pin
+   Port and scan port buffers      148     148     one buffer at each port
+   Macro pin buffers               88      88      a buf_8 behind each address pin inverter
+   Shift delay chains              14      16      clk_smp and pclk roots in scan shift
+   Other                           3       3       synchronizer flops renamed by scan
+   Synthesized cells removed       -1,543  -435    buffers taken out, cones rebuilt, mask inverters
+   Routed                          66,491  60,922  standard cells and 9 macros
+   ==============================  ======  ======  ==================================================
 
-Only the timing repair buffers are far beyond a count that their cause
-fixes. Runs K1 to K3 tried to lower them (no repair inside timing-driven
-placement, spare slack given for area, and the first with the placement aim
-of run O2), and none both lowered the count and routed.
+In R13 the electrical repair's buffers are most of what stays: the trees
+taken out after the tree leave nets that electrical repair buffers again on
+the real placement, with fewer cells than the placer had used.
 
 The finishing stage fills the rows with fill cells. Tie cells and and2_0
 cells keep one free site on each side at every legalization, because either

@@ -16,13 +16,14 @@ but the supplies. The chip team receives the GDS, a LEF abstract, the routed
 netlist, the constraints of both modes, a timing model and the parasitics of
 each corner, and the cell-list script (section 9).
 
-This note is for release 1.1. Every figure in it is from the routed block
-of run R11 or from a run on its layout, and names that run. The full
-sign-off run of R11, from a clean checkout, gave SIGNOFF PASS with 29 checks
-passed. Its functional setup slack is +0.805 ns at the slow corner (ss,
-1.60 V, 100 C) and its worst hold slack +0.094 ns at the fast corner (ff,
-1.95 V, -40 C), both with extracted parasitics and 5% OCV. What changed
-since release 1.0 is listed in section 11.
+This note is for release 1.3. Every figure in it is from the routed block
+of run R13 or from a run on its layout, and names that run. The full
+sign-off run of R13 (``make signoff SIGNOFF_ARGS=--record``), from a clean
+checkout, gave SIGNOFF PASS with 29 checks passed. Its functional setup
+slack is +0.349 ns at the slow corner (ss, 1.60 V, 100 C) and its worst hold
+slack +0.103 ns at the fast corner (ff, 1.95 V, -40 C), both with extracted
+parasitics and 5% OCV. What changed since release 1.0 is listed in section
+11.
 
 2. Outline and Pins
 ===================
@@ -124,36 +125,40 @@ sources there. The abstract's VGND and VPWR pins are exactly these straps
 ----------------------
 
 The power of one instance and of four is listed below, from ``make
-power-idle-final`` on R11's routed netlist and hand-off extraction, in the
+power-idle-final`` on R13's routed netlist and hand-off extraction, in the
 sign-off run's ``make signoff``. Full analysis is the first full analysis of
 the bench's workload (82.6 us) and armed idle is 100 us of noise with the
 receiver armed. The standard cells were analyzed with each corner's Liberty
 and parasitics. The macros have a typical view only, so their share is an
 estimate and is the same at both corners.
 
-.. table:: Power, run R11 (mW)
+.. table:: Power, run R13 (mW)
 
    ============================  =============  ==========  =============  ==========
    Part                          Full, typical  Full, slow  Idle, typical  Idle, slow
    ============================  =============  ==========  =============  ==========
-   Standard cells, one instance  71.786         57.271      8.497          7.275
+   Standard cells, one instance  71.152         56.731      8.407          7.188
    Macros, one (estimate)        38.545         38.545      2.361          2.361
-   Total, one instance           110.331        95.816      10.858         9.636
-   Standard cells, four          287.144        229.084     33.988         29.100
-   Macros, four (estimate)       154.180        154.180     9.444          9.444
-   Total, four instances         441.324        383.264     43.432         38.544
+   Total, one instance           109.696        95.276      10.768         9.549
+   Standard cells, four          284.606        226.924     33.628         28.752
+   Macros, four (estimate)       154.178        154.178     9.443          9.443
+   Total, four instances         438.785        381.103     43.070         38.195
    ============================  =============  ==========  =============  ==========
 
 The slow corner runs at 1.60 V, so its switching and internal power are lower
 than at the typical corner, while its leakage is 0.44 mW in idle against
-under a microwatt. Armed idle is 11.84% of full-analysis standard-cell power
-at the typical corner and 12.70% at the slow corner, against the limit of
+under a microwatt. Armed idle is 11.82% of full-analysis standard-cell power
+at the typical corner and 12.67% at the slow corner, against the limit of
 15%. Of the standard cells' power at the typical corner the clock network
-takes 46.81 mW in full analysis and 5.51 mW in armed idle: 2.28 and
-0.46 mW in its 1,717 tree cells and 12 root gates, 10.00 and 1.40 mW in its
+takes 46.55 mW in full analysis and 5.44 mW in armed idle: 2.25 and
+0.44 mW in its 1,700 tree cells and 12 root gates, 9.77 and 1.36 mW in its
 nets, and 34.53 and 3.65 mW at the registers' clock pins (the registers'
 internal power with their data held, and their share of the clock nets).
-Release 1.0's figures are in the record of run CB1.
+Release 1.2 (run R11's layout) had 71.79 mW and 8.50 mW of standard-cell
+power, and 46.81 and 5.51 mW in the clock network: of the 0.64 mW that
+release 1.3 saves in full analysis, 0.26 mW is in the clock network and
+0.38 mW in the logic whose repair cells it took out (24.60 against 24.98 mW). Release 1.0's figures
+are in the record of run CB1.
 
 4.3 Static IR drop
 ------------------
@@ -161,31 +166,31 @@ Release 1.0's figures are in the record of run CB1.
 The limit of 3% static drop on each rail applies to the sum of the chip's and
 the block's drop, since the two add. The block's share is its measured drop,
 and the chip keeps the rest. The drop with the sources at both ends of every
-met5 strap is that of the full sign-off run of R11, whose feed points are
+met5 strap is that of the full sign-off run of R13, whose feed points are
 written from the power grid by ``make power-sources``. The drop with the
 sources at the west ends alone comes from the sign-off command's IR check run
-alone on R11's build (``--only ir -D feed=sources_west``). Both are static
+alone on R13's build (``--only ir -D feed=sources_west``). Both are static
 analyses with ideal sources. They take the macros' power from the
 specification (6 mW for each capture bank and 3 mW for the store) and the
 standard cells' from the sign-off run's own analysis of the bench's workload
 at the typical corner. The results are listed below, with 3% of 1.8 V taken
 as 54 mV.
 
-.. table:: Static IR drop, run R11 (both ends and west ends)
+.. table:: Static IR drop, run R13 (both ends and west ends)
 
    ==========  =====  ========  =====  =============================  =================
    Feed        Rail   Drop (%)  mV     Worst point (um)               Left for the chip
    ==========  =====  ========  =====  =============================  =================
    both ends   VPWR   0.210     3.78   bank 5, 1,119.41, 240.91       2.790%, 50.2 mV
-   both ends   VGND   0.165     2.98   bank 6, 2,185.69, 240.91       2.835%, 51.0 mV
-   west ends   VPWR   0.733     13.20  bank 7, 2,928.59, 240.91       2.267%, 40.8 mV
-   west ends   VGND   0.666     11.99  bank 7, 2,928.59, 240.91       2.334%, 42.0 mV
+   both ends   VGND   0.165     2.97   bank 6, 2,185.69, 240.91       2.835%, 51.0 mV
+   west ends   VPWR   0.732     13.2   bank 7, 2,928.59, 240.91       2.268%, 40.8 mV
+   west ends   VGND   0.665     12.0   bank 7, 2,928.59, 240.91       2.335%, 42.0 mV
    ==========  =====  ========  =====  =============================  =================
 
 With the feed at both ends the block takes 0.210% of VPWR and 0.165% of VGND,
 and the chip's grid may drop 2.790% and 2.835% up to the strap ends. Fed from
 the west alone, the worst point moves to the east end of the south bank row,
-the block takes 0.733% and 0.666%, and the chip keeps 2.267% and 2.334%. The
+the block takes 0.732% and 0.665%, and the chip keeps 2.268% and 2.335%. The
 standard cells' power there is an average over the bench's whole workload run
 (937.8 us, of which 82.6 us are the full analysis), which is lower than
 during a full analysis (section 4.2). The drop during a full analysis was not
@@ -201,41 +206,44 @@ The three functional clocks are mutually asynchronous. Each enters at its own
 pin, and the chip balances its own tree to the block's insertion delay, since
 every port budget counts from the clock's mean arrival at the block's
 registers (section 6). The insertion delays below come from ``make
-clock-latency`` (``scripts/clock_latency.tcl``) on R11's hand-off netlist,
+clock-latency`` (``scripts/clock_latency.tcl``) on R13's hand-off netlist,
 with each corner's extracted parasitics and kit Liberty, the SRAMs' typical
 Liberty and the functional constraints with the clocks propagated. Each figure is the late arrival of
 the rising edge at the clock pins of the flops of one clock, with the
 constraints' 5% derate. The eighteen macro clock pins and the clock gates are
 left out.
 
-.. table:: Clock insertion delay at register clock pins, run R11 (ns)
+.. table:: Clock insertion delay at register clock pins, run R13 (ns)
 
    ========  =======  ======  =====  =====  =====  =====
    Clock     Corner   Sinks   Min    Mean   Max    Skew
    ========  =======  ======  =====  =====  =====  =====
-   clk_core  slow     12,944  3.131  3.438  3.861  0.730
-   clk_core  typical  12,944  1.724  1.880  2.099  0.375
-   clk_core  fast     12,944  1.154  1.264  1.405  0.251
-   clk_smp   slow     210     3.166  3.248  3.262  0.096
-   clk_smp   typical  210     1.699  1.747  1.758  0.059
-   clk_smp   fast     210     1.112  1.149  1.158  0.046
-   pclk      slow     415     3.359  3.383  3.398  0.039
-   pclk      typical  415     1.793  1.809  1.819  0.026
-   pclk      fast     415     1.176  1.187  1.194  0.018
+   clk_core  slow     12,944  3.133  3.410  3.845  0.712
+   clk_core  typical  12,944  1.719  1.862  2.088  0.370
+   clk_core  fast     12,944  1.148  1.253  1.403  0.255
+   clk_smp   slow     210     3.316  3.427  3.444  0.129
+   clk_smp   typical  210     1.773  1.840  1.849  0.076
+   clk_smp   fast     210     1.157  1.210  1.215  0.058
+   pclk      slow     415     3.519  3.543  3.569  0.051
+   pclk      typical  415     1.883  1.899  1.913  0.029
+   pclk      fast     415     1.234  1.246  1.254  0.020
    ========  =======  ======  =====  =====  =====  =====
 
-Without the derate every figure is about 5% lower (clk_core mean 3.274,
-1.790 and 1.204 ns). The eighteen macro clock pins, all on clk_core, see
-3.003 to 3.495 ns at the slow corner. The timing models carry each clock's
+Without the derate every figure is about 5% lower (clk_core mean 3.248 ns at
+the slow corner). Release 1.2 (R11's layout) had a clk_core mean of 3.438 ns
+at the slow corner; the clock trees are built as in release 1.1, on the new
+placement. The eighteen macro clock pins, all on clk_core, see 2.873 to
+3.501 ns at the slow corner. The timing models carry each clock's
 earliest and latest insertion over all its sinks, macros included, without
 the derate (section 9.1). The chip balances its trees to the mean arrivals
-above, since the port budgets count from them. The sign-off run of R11
+above, since the port budgets count from them. The sign-off run of R13
 measured the skew over the port registers at 0.261 ns for clk_core at
 the slow corner (limit 0.5 ns) and the worst clock slew at a register at
-142.95 ps at the typical corner (limit 150 ps). The macro clock pins are
-outside that check; the project's clock report gives 150.7 ps at worst on
-the same extraction, at the estimator store's clk0 (run C1), against the
-macro Liberty's default limit of 0.5 ns.
+132.82 ps at the typical corner (limit 150 ps). The macro clock pins are
+outside that check; on release 1.1's layout the project's clock report gave
+150.7 ps at worst, at the estimator store's clk0 (run C1), against the
+macro Liberty's default limit of 0.5 ns; it was not run again at the typical
+corner on R13.
 
 5.2 Clock structure
 -------------------
@@ -250,35 +258,36 @@ gate a trunk of clkinv_8 and clkinv_4 runs to taps, and each tap drives
 leaf inverters (clkinv_4, or clkinv_2 for up to four sinks) over clusters of
 at most 16 registers, with an even count of inverters on every path from
 the pin. The gates are listed below with the late arrival at their clock
-pins at the slow corner and the mean arrival of their registers (run R11).
+pins at the slow corner (``make clock-latency``) and the mean arrival of
+their registers (``make clock-report``, placement parasitics), both in run
+R13.
 
-.. table:: Root clock gates, run R11
+.. table:: Root clock gates, run R13
 
    =================================  ===============  ==========  ===============  ===================
    Instance                           Branch           x (um)      CLK, slow (ns)   Registers, mean (ns)
    =================================  ===============  ==========  ===============  ===================
-   ``u_sample_gate.u_icg``            sample           1,696.94    0.429            3.618
-   ``u_mf_gate.u_icg``                matched filter   1,688.66    0.428            3.474
-   ``u_analysis_gate.u_icg``          analysis         1,680.38    0.428            3.383
-   ``u_store_gate.u_icg``             store            1,707.98    0.429            3.412
-   ``g_bank_gate[0].u_gate.u_icg``    bank 0           1,602.64    0.428            3.328
-   ``g_bank_gate[1].u_gate.u_icg``    bank 1           1,610.92    0.428            3.439
-   ``g_bank_gate[2].u_gate.u_icg``    bank 2           1,625.18    0.428            3.530
-   ``g_bank_gate[3].u_gate.u_icg``    bank 3           1,633.46    0.428            3.467
-   ``g_bank_gate[4].u_gate.u_icg``    bank 4           1,641.74    0.427            3.411
-   ``g_bank_gate[5].u_gate.u_icg``    bank 5           1,652.78    0.427            3.466
-   ``g_bank_gate[6].u_gate.u_icg``    bank 6           1,661.06    0.427            3.466
-   ``g_bank_gate[7].u_gate.u_icg``    bank 7           1,669.34    0.428            3.374
+   ``u_sample_gate.u_icg``            sample           1,696.94    0.430            3.684
+   ``u_mf_gate.u_icg``                matched filter   1,688.66    0.430            3.597
+   ``u_analysis_gate.u_icg``          analysis         1,680.38    0.429            3.482
+   ``u_store_gate.u_icg``             store            1,707.98    0.430            3.589
+   ``g_bank_gate[0].u_gate.u_icg``    bank 0           1,602.64    0.429            3.600
+   ``g_bank_gate[1].u_gate.u_icg``    bank 1           1,610.92    0.429            3.520
+   ``g_bank_gate[2].u_gate.u_icg``    bank 2           1,625.18    0.429            3.522
+   ``g_bank_gate[3].u_gate.u_icg``    bank 3           1,633.46    0.429            3.658
+   ``g_bank_gate[4].u_gate.u_icg``    bank 4           1,641.74    0.429            3.675
+   ``g_bank_gate[5].u_gate.u_icg``    bank 5           1,652.78    0.428            3.655
+   ``g_bank_gate[6].u_gate.u_icg``    bank 6           1,661.06    0.428            3.595
+   ``g_bank_gate[7].u_gate.u_icg``    bank 7           1,669.34    0.429            3.639
    =================================  ===============  ==========  ===============  ===================
 
-The free branch's 205 registers arrive at 3.459 ns on average. Each gate's
+The free branch's 205 registers arrive at 3.503 ns on average (clock report). Each gate's
 enable register stands on the free branch beside its gate, and since the
 gates' clock pins now arrive about 3 ns ahead of the registers, the enable
-paths have 7.506 ns of setup slack at the slow corner. The SRAMs' read data
+paths have 7.588 ns of setup slack at the slow corner. The SRAMs' read data
 leaves after the falling edge of the macro clock and is captured on the next
-rising edge, and these half-cycle paths have 3.862 ns of setup slack at the
-slow corner (both from ``make path-classes`` on R11's hand-off views;
-``runs/excerpts/r11_worst_paths.txt``). The clk_smp
+rising edge, and these half-cycle paths have 4.035 ns of setup slack at the
+slow corner (both from ``make path-classes`` on R13's hand-off views). The clk_smp
 and pclk trees begin with a chain of clkbuf_4 cells that brings their mean
 arrival close to the core's, because in shift one clock drives all three
 pins (Lanai-RXM Floorplan, section 9). These chains are part of the
@@ -290,11 +299,11 @@ insertion delay.
 
 In shift mode one tester clock of 50 ns (20 MHz), named ``scan_clk`` in the
 constraints, drives ``clk_core``, ``clk_smp`` and ``pclk`` together. The
-same trees carry it, so over all 13,569 flops its mean arrival is 3.433 ns
-at the slow corner, 1.875 ns at the typical and 1.260 ns at the fast corner
-(``make clock-latency`` with the shift constraints),
-with skews of 0.730, 0.400 and 0.293 ns. The clk_smp and pclk means stand
-0.190 and 0.055 ns before the core's at the slow corner. The shift
+same trees carry it, so over all 13,569 flops its mean arrival is 3.414 ns
+at the slow corner, 1.863 ns at the typical and 1.252 ns at the fast corner
+(``make clock-latency`` with the shift constraints, run R13),
+with skews of 0.712, 0.370 and 0.255 ns. The clk_smp and pclk means stand
+0.017 and 0.133 ns after the core's at the slow corner. The shift
 constraints give the three pins one clock without skew between them.
 
 6. Port Budgets
@@ -338,36 +347,37 @@ they reach, with no hold check (section 7).
 The constraints assume a sky130_fd_sc_hd__buf_4 driving every data input and
 a sky130_fd_sc_hd__clkbuf_8 driving every clock input, and a load of 10 fF on
 every output. The first cell behind each input and the cell that drives each
-output in R11's routed netlist are listed below, with the worst slack of each
-group from ``make path-classes`` on R11's hand-off netlist and extraction
+output in R13's routed netlist are listed below, with the worst slack of each
+group from ``make path-classes`` on R13's hand-off netlist and extraction
 (setup at the slow corner, hold at the fast corner, functional mode). The
 sign-off run times the same paths on its own extraction; its worst figures
 over all paths are in section 1.
 
-.. table:: Port cells and slack, run R11
+.. table:: Port cells and slack, run R13
 
    ==============  ==============================================  ==============  =============
    Group           Cell at the pin                                 Setup, slow     Hold, fast
    ==============  ==============================================  ==============  =============
-   sample input    buf_1                                           +23.092 ns      +0.127 ns
-   stream ready    buf_1                                           +2.410 ns       +0.280 ns
-   stream output   buf_1                                           +2.621 ns       +0.358 ns
-   APB input       buf_1                                           +14.615 ns      +0.215 ns
-   APB output      buf_1                                           +19.973 ns      +0.568 ns
-   scan_in         buf_2                                           +4.316 ns       +0.299 ns
-   scan_out        buf_2 (chains 0 to 2 and 4), buf_1 (3 and 6),   +4.420 ns       +0.315 ns
-                   inv_1 (5), clkbuf_8 (7)
+   sample input    buf_1                                           +22.486 ns      +0.123 ns
+   stream ready    buf_1                                           +2.974 ns       +0.362 ns
+   stream output   buf_1                                           +1.702 ns       +0.357 ns
+   APB input       buf_1                                           +14.520 ns      +0.165 ns
+   APB output      buf_1, clkdlybuf4s50_1 (7 of the 32 read data   +20.211 ns      +0.540 ns
+                   bits, from hold repair)
+   scan_in         buf_2                                           +4.701 ns       +0.163 ns
+   scan_out        buf_2 (three chains), clkbuf_1 (two chains),    +4.449 ns       +0.347 ns
+                   clkbuf_4, buf_1 and inv_1 (one each)
    scan_en         inv_6                                           .               .
    scan_mode       buf_6                                           .               .
-   resets          buf_1                                           +9.865 ns       .
+   resets          buf_1                                           +9.572 ns       .
    clk_core        clkinv_8                                        .               .
    clk_smp, pclk   clkbuf_4                                        .               .
    ==============  ==============================================  ==============  =============
 
 The outputs are driven by small buffers and were closed into 10 fF, so the
 chip should place its receiving register or a buffer close to each output
-pin. The tightest port hold is on the sample input, +0.127 ns at the fast
-corner in the functional mode (``smp_q[9]``) and +0.323 ns in shift, so the
+pin. The tightest port hold is on the sample input, +0.123 ns at the fast
+corner in the functional mode (``smp_i[10]``) and +0.205 ns in shift, so the
 chip's sample data must hold until the clk_smp edge at the block's mean
 arrival, as the minimum input delay of 0 ns states. The resets' setup slack
 is taken against their 12.5 ns bound.
@@ -399,7 +409,7 @@ and no port accepts a transfer while the logic behind it is in reset. At
 power-up the three resets are asserted together, and once all three clocks
 run they may be released in any order. The project's gate-level reset
 check released them in the order ``rst_core_n``, ``rst_smp_n``, ``presetn``
-on the routed netlist of run R11 and found no unknown control output. In scan
+on the routed netlist of run R13 and found no unknown control output. In scan
 mode the synchronizers are bypassed and each reset pin reaches its domain's
 flops directly.
 
@@ -408,9 +418,9 @@ flops directly.
 
 The block has eight scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every flop is a scan flop whose scan enable is
-``scan_en``. The chains of run R11 are listed below from its chain report.
+``scan_en``. The chains of run R13 are listed below from its chain report.
 
-.. table:: Scan chains, run R11
+.. table:: Scan chains, run R13
 
    ======  ========  ==========  ==================================
    Chain   Clock     Flops       Ports
@@ -423,7 +433,7 @@ needs a lockup latch. Every flop is a scan flop whose scan enable is
 
 The gate-level shift simulation (``make scan-shift``) shifted a
 pseudo-random sequence through all eight chains and measured each chain at
-these lengths on the routed netlist of run R11, in R11's ``make signoff``.
+these lengths on the routed netlist of run R13, in R13's ``make signoff``.
 
 In operation ``scan_mode`` and ``scan_en`` are held at 0. For shift the test
 controller sets ``scan_mode`` to 1 and then ``scan_en`` to 1, with the clocks
@@ -490,8 +500,8 @@ largest insertion shifted by 50 to 100 ps.
 ``scripts/check_abstract.py`` compares the LEF with the routed DEF and the
 netlist: the size against the die, each signal pin against the netlist's
 port by name and direction and against the DEF pin by layer, edge and shape,
-and the supply pins against the met5 straps that cross the die. On R11's
-views (in R11's ``make signoff``) all seven items pass: 3,305.10 x 2,075.36 um, 167 of
+and the supply pins against the met5 straps that cross the die. On R13's
+views (in R13's ``make signoff``) all seven items pass: 3,305.10 x 2,075.36 um, 167 of
 167 signal pins (west 27, east 36, north 84, south 20), and supply pins on
 met5 only, on the 50 VGND and 51 VPWR straps with no shape off them.
 
@@ -521,34 +531,35 @@ flat block's timing are read the way a Liberty model can hold them:
 The tolerance is 20 ps, under half the 50 ps hold uncertainty, so that a
 model error within it cannot use up the chip's hold margin. The largest
 difference in each group, model minus flat block, is listed below from
-``make view-checks`` in R11's ``make signoff``, on the views that ``make
-views`` wrote from R11's final database. Every group passes at every
+``make view-checks`` in R13's ``make signoff``, on the views that ``make
+views`` wrote from R13's final database. Every group passes at every
 corner.
 
-.. table:: Timing models against the flat block, run R11 (ps, tolerance 20)
+.. table:: Timing models against the flat block, run R13 (ps, tolerance 20)
 
    ==============  =====  =====  ============  =======  ========  =====
    Group           Ports  Timed  Checks        Slow     Typical   Fast
    ==============  =====  =====  ============  =======  ========  =====
-   sample inputs   25     25     setup, hold   +15.1    +8.7      +7.6
-   APB inputs      47     33     setup, hold   +3.4     +1.7      -2.2
-   APB outputs     35     35     output        +8.1     +4.1      -1.5
-   stream outputs  35     35     output        +10.1    +4.8      +2.3
-   rx_tready       1      1      setup, hold   +1.5     +1.2      +0.8
-   scan ports      18     16     all four      +8.6     +4.1      +1.7
-   resets          3      3      setup         +1.1     +0.9      +0.6
-   clocks          3      3      insertion     +2.7     +1.8      +0.9
+   sample inputs   25     25     setup, hold   +0.7     +0.5      +6.7
+   APB inputs      47     33     setup, hold   -3.6     +1.7      +1.0
+   APB outputs     35     35     output        +9.4     +6.4      +2.5
+   stream outputs  35     35     output        +10.5    +5.1      +2.4
+   rx_tready       1      1      setup, hold   +1.8     +1.3      +0.8
+   scan ports      18     16     all four      +11.2    +4.5      +1.9
+   resets          3      3      setup         +0.7     +0.8      +0.7
+   clocks          3      3      insertion     +2.4     +1.5      +1.0
    ==============  =====  =====  ============  =======  ========  =====
 
 The untimed ports are the fourteen unloaded APB inputs (section 2) and
 ``scan_en`` and ``scan_mode``, which the functional constraints hold by case
-analysis. The largest difference is on the sample inputs' hold at the slow
-corner, where the model asks 15.1 ps more than the flat block (2.026 against
-2.011 ns at ``smp_valid``, falling), on the safe side; release 1.0's views
-differed there by 1.3 ps. The outputs' clock-to-output is up to 10 ps later
-in the model than in the flat block. The flat block took about 53 s a corner
-and each model about 1 s, with the three corners side by side (54 s in
-all).
+analysis. The largest difference is on the scan outputs' latest
+clock-to-output at the slow corner, where the model gives 11.2 ps more than
+the flat block (4.917 against 4.906 ns at ``scan_out[2]``, falling), on the
+safe side for setup at the chip; release 1.2's views differed most on the
+sample inputs' hold (15.1 ps). The outputs' clock-to-output is up to 11 ps
+later in the model than in the flat block. The flat block took about 45 s a
+corner and each model about 1 s, with the three corners side by side (46 s
+in all).
 
 10. Estimates and Open Items
 ============================
@@ -558,9 +569,9 @@ are estimates:
 
 * every timing path into, through or out of a macro, at every corner, with
   10% derate on the macros in place of a corner view,
-* the transition at the 42 SRAM address pins listed over the macro's 40 ps
-  at the slow corner (40.004 to 43.90 ps in R11's hand-off extraction, up
-  to 43.42 ps in the sign-off one),
+* the transition at the 35 SRAM address pins listed over the macro's 40 ps
+  at the slow corner (40.008 to 43.808 ps at worst of R13's hand-off and
+  sign-off extractions; 43.048 ps at worst in the sign-off one),
 * the macros' power in section 4.2 and the macro powers that the IR-drop
   analysis uses,
 * the minimum period and pulse width checks at the macro clock pins.
@@ -577,15 +588,15 @@ The following was not run:
 * skew between the three clock pins of one instance in shift,
 * any orientation other than R0, and two instances side by side.
 
-The sign-off command's own notes, in the full run of R11 and in the release
-run RL3 (``--release``), name what its checks leave out:
+The sign-off command's own notes, in the full run of R13, name what its
+checks leave out:
 
 * DRC takes the SRAMs as black boxes and does not check their interiors,
   and it does not check density; the chip's fill and density check cover
   the block's area,
 * LVS takes the SRAMs as black boxes and compares only their edges and pins,
-* the equivalence of the routed netlist with the RTL is proved for 40,206 of
-  41,315 compare points; the other 1,109 (derotator products among them)
+* the equivalence of the routed netlist with the RTL is proved for 40,208 of
+  41,315 compare points; the other 1,107 (derotator products among them)
   rest on 20,000 random cycles, and the check compares only with
   ``scan_en`` and ``scan_mode`` at 0, leaving the scan outputs out,
 * power and IR drop leave out glitch power, since the activity comes from a
@@ -594,13 +605,45 @@ run RL3 (``--release``), name what its checks leave out:
 11. Changes since Release 1.0
 =============================
 
+Release 1.3 changes the placement and clock-tree stages only: the placer
+keeps the synthesized netlist's inverters and logic, and the clock-tree stage
+takes out the repair buffers and inverters that the tree shows to be
+needless (Lanai-RXM Floorplan, section 10). RTL, outline, macros, pins,
+abstract, power grid, scan chains, port budgets and the clock tree's
+structure are release 1.2's; the placement and the trees built on it are
+new. For the chip team the figures move as listed below; all other figures of
+this note are given above from run R13.
+
+.. table:: Figures of release 1.2 (run R11's layout) and release 1.3 (run R13)
+
+   ====================================================  ===================  ===================
+   Figure                                                Release 1.2          Release 1.3
+   ====================================================  ===================  ===================
+   standard cells placed, without taps and fill          66,482               60,913
+   standard-cell area, without taps and fill (um2)       826,479              807,852
+   repair buffers and inverters (``make repair-count``)  11,078               5,243
+   setup slack, slow corner, functional (ns)             +0.805               +0.349
+   hold slack, fast corner (ns)                          +0.094               +0.103
+   clk_core mean insertion, slow, typical, fast (ns)     3.438, 1.880, 1.264  3.410, 1.862, 1.253
+   clk_smp mean insertion, slow (ns)                     3.248                3.427
+   pclk mean insertion, slow (ns)                        3.383                3.543
+   standard-cell power, full analysis, typical (mW)      71.79                71.15
+   standard-cell power, armed idle, typical (mW)         8.50                 8.41
+   clock network power, full analysis and idle (mW)      46.81, 5.51          46.55, 5.44
+   SRAM address pins listed over 40 ps, worst (ps)       42, 43.90            35, 43.808
+   ====================================================  ===================  ===================
+
+The chip's trees must be balanced again to the mean arrivals of section 5.1,
+since the port budgets count from them.
+
 Release 1.1 rebuilds only the clock trees (Lanai-RXM Floorplan, section 9).
 RTL, outline, macros, pins, abstract, power grid, supply straps, scan chains
 and port budgets are release 1.0's, and the detailed placement is the same
-database. For the chip team the insertion delays move, and with them the
-figures of sections 4, 5, 6, 9.1 and 10, all of which are given above from
-run R11. Release 1.0's figures stay in the records of runs R9, RL1, RL2 and
-CB1 (Runs of rxm).
+database. For the chip team the insertion delays moved, and with them the
+figures of sections 4, 5, 6, 9.1 and 10, which this note gave from run R11
+for releases 1.1 and 1.2 and now gives from run R13. Release 1.2 changed
+nothing that builds the block. Release 1.0's figures stay in the records of
+runs R9, RL1, RL2 and CB1 (Runs of rxm).
 
 .. table:: Clock figures, release 1.0 (run R9) and release 1.1 (run R11)
 

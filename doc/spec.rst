@@ -20,8 +20,8 @@ together with EVM sums.
 
 The block is hardened once as a single level ``rxm`` and is placed four times
 on the measurement ASIC. It is implemented flat. It holds about 52,000
-synthesized and 65,000 placed standard cells and nine SRAM macros (section
-4.8). The statement of work's figure of about 38,000 placed cells was an
+synthesized and, from release 1.3, about 61,000 placed standard cells (66,500
+in release 1.2) and nine SRAM macros (section 4.8). The statement of work's figure of about 38,000 placed cells was an
 estimate made before the first synthesis. Its ports, registers and results are specified in
 the Lanai-RXM Interface Specification. This document gives the internal
 architecture, the number formats and the budgets that the RTL, the reference
@@ -415,10 +415,15 @@ cells. The registers of each clock branch are listed below.
 
 The count grows from synthesis to the routed block by the kinds of cell that
 the layout steps add. Section 10 of the Lanai-RXM Floorplan gives the table
-of the run of record by kind, with each kind's cause. Timing repair adds the
-most, about 10,500 buffers, which setup repair at the slow corner places
-during timing-driven placement and after the clock tree. Runs K1 to K3 tried
-to lower it without a loss of routability and did not.
+of the run of record by kind, with each kind's cause. The buffers and
+inverters that the layout adds after synthesis, whatever their names, apart
+from the kinds whose count their cause fixes (clock trees, trunks and shift
+delay chains, the scan-enable tree, hold buffers, port and scan-port
+buffers, the macro pin drivers, tie cells and antenna repair), are held to
+at most 5,500 in the routed block, and the synthesized netlist's own buffers
+and inverters to at most 3,937, so that buffering does not move into
+synthesis. Release 1.2's routed block had 11,078 and 3,937; ``make
+repair-count`` measures both.
 
 5. Memories
 ===========

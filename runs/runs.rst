@@ -78,6 +78,16 @@ placement. Each run has a record in the file named.
                  seeds 2 and 3)
    R12  e706a9b  release 1.2, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r12_make_signoff.txt
    RL4  e706a9b  release 1.2, --release on R12's build         sign-off      +0.805    0.000     +0.094  0         0    826,479     rl4_release.txt
+   U1   900c5ef  repair trees out after the tree, slack alone  final         .         .         .       .         .    .           repair_classes.rst
+   U2   900c5ef  after setup repair, limits in one round       tree          .         .         .       .         .    .           repair_classes.rst
+   U3   900c5ef  placer keeps only its second repair pass      detail        .         .         .       .         .    .           repair_classes.rst
+   U4   900c5ef  placer's price of speed lowered               tree          .         .         .       .         .    .           repair_classes.rst
+   U5   900c5ef  U2 at 0.1 ns, second setup repair changed     final         .         .         .       .         .    .           repair_classes.rst
+   U6   900c5ef  limits and slack on separate trials           tree          .         .         .       .         .    .           repair_classes.rst
+   U7   900c5ef  limits priced in cells                        route         .         .         .       1         .    .           repair_classes.rst
+   U8   900c5ef  U7 and the netlist's inverters kept           sign-off t    +0.336    0.000     +0.084  0         0 r  .           repair_classes.rst
+   U9   900c5ef  U8 with predriver trees held                  sign-off t    +0.349    0.000     +0.103  0         0 r  .           repair_classes.rst
+   R13  b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -152,3 +162,17 @@ from it, and a final DEF equal to R11's
 (``runs/excerpts/r12_make_signoff.txt``). RL4 is ``signoff run
 signoff/rxm.toml --release`` on R12's build right after it
 (``runs/excerpts/rl4_release.txt``).
+
+U1 to U9 are the runs of release 1.3 that lowered the repair buffers: each
+started from commit 900c5ef with the flow changes that its row in
+``runs/repair_classes.rst`` names, in a working folder of its own; U3, U4, U8
+and U9 changed the placement stage too. "t" marks U8's and U9's sign-off runs
+of the slack and electrical checks alone (``--only slack,electrical``, each
+with its own output folder); U9's electrical check failed on one SRAM
+address pin not yet listed (40.003 ps in the sign-off extraction), which the listing of commit b79a30f
+answers. R13 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit b79a30f with an empty build folder: SIGNOFF PASS with 29 checks
+passed, every own check passing, ``runs/signoff.csv`` written from it, and a
+final DEF equal to U9's (``runs/excerpts/r13_make_signoff.txt``). The repair
+count and the classification of release 1.2's repair cells are in
+``runs/repair_classes.rst``.

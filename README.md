@@ -11,58 +11,76 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.1 (run R11, commit 3d4d284), which release 1.2
-keeps (run R12 rebuilt the same final DEF): eight capture banks
+*Routed block of release 1.3 (run R13, commit b79a30f): eight capture banks
 in mirrored pairs along the north and south edges, the estimator store at the
 east end, the logic in the band between, signals on met1 to met4 and the
 supply straps on met5.*
 
 ## Status
 
-**Release 1.2** changes the testbench, the reference model's cases and
-their documents, and nothing that builds the block: RTL, constraints, layout
-scripts and the layout are release 1.1's. It answers the survivors of the
-sign-off command's mutant check with better tests, and the bench's analysis
-figure now counts to the done status as the ports show it.
+**Release 1.3** recovers the buffers and inverters that the layout's repair
+had added, at their cause, and keeps every target of release 1.2. RTL,
+constraints, outline, macros, pins, power grid, scan and the clock trees'
+structure are release 1.2's; the placement and clock-tree stages change.
 
-- The bench gains sample resets during and after the detector's coarse CFO
-  estimate, a sample reset followed at once by an arm and a detect on a
-  synthetic stream, a mid-capture sample reset with clk_smp stopped, a store
-  read in the first cycle after an APB reset, a core reset while the
-  reciprocals are formed, arms swept across the capture's stop, a DETECT
-  write and store read while armed, POWER_MIN at the detect run's bound, a
-  weak packet (case `weak`, rms 4 LSB), an exact EVM_SUM check and a
-  RECIP_EXP range check ([tb/README.rst](tb/README.rst), sections 4 and 5).
-- The release draw's survivors went from nine to six: 26 to 27 of 30, and
-  15 to 17 of 20 in control logic. Of the six, four are shown equivalent
-  (two by the proofs of `make mutant-proofs`, two by argument and probe
-  runs) and two change points by less than the bench's tolerances, which
-  cover the floating-point model's distance from the fixed-point datapath
-  ([tb/README.rst](tb/README.rst), section 8). The draws of seeds 2 and 3
-  went from 22 to 25 and 22 to 26 of 30 ([runs/mutants_r12.rst](runs/mutants_r12.rst)).
-- The analysis figure ends at the first core edge at which `apb_irq` or a
-  STATUS read shows done, an upper bound of the specification's latency:
-  6,641 cycles at worst against 8,600 (6,609 to the last point).
+- A classification of release 1.2's repair buffers and inverters, on its own
+  clock-tree database with propagated clocks, the 5% derates and
+  reconvergence credit in all four repair scenes, found that timing-driven
+  placement had inserted 7,364 of them on a rough placement with ideal
+  clocks and the scan stitching's placement 3,001 more, and that 8,862 could
+  go with 0.1 ns of setup slack kept at their roots and their slew and load
+  limits kept by fewer cells of electrical repair
+  ([runs/repair_classes.rst](runs/repair_classes.rst), with runs U1 to U9).
+- The clock-tree stage takes those trees out after setup repair and lets
+  electrical repair buffer, on the real placement, what then needs it
+  (`flow/repeaters.tcl`); trees ahead of an SRAM address pin's predriver are
+  held, since they set that pin's slew. The placer keeps the synthesized
+  netlist's inverters and logic, whose polarity it had rebuilt from repair
+  inverters (Lanai-RXM Floorplan, section 10).
+- `make repair-count` counts the repair buffers and inverters by their
+  connections, whatever their names, and the synthesized netlist's own; its
+  bad case fails on both bounds (in CI). The SRAM address pins over 40 ps at
+  the slow corner are listed again from the new layout: 35 in place of 42.
 
-**Release 1.2 is commit e706a9b.** Its run of record, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build
-folder (run R12, 2,763 s), rebuilt the block from the committed files and
-gave **SIGNOFF PASS** with 29 checks passed and 5 not applicable (no frozen
-design, rebuilt view, hardened level or planted fault, and the record being
-written), then every own check passed
-([runs/excerpts/r12_make_signoff.txt](runs/excerpts/r12_make_signoff.txt)).
-Its final DEF is byte for byte R11's, and every layout, timing, power and
-own-check figure of the tables below is equal to R11's; of the recorded
-figures only the bench's analysis figure changed (workload run 6,609 to
-6,634; worst run 6,641, the goal's figure). The mutant check passed with 27
-of 30 and 17 of 20, and named the six survivors listed under the open items.
-`signoff run signoff/rxm.toml --release` then ran on the same build (run
-RL4, 1,838 s) and gave **SIGNOFF PASS** with 30 checks passed and nothing
-left unrun, the record compared with R12's (19 of 19 items), and named the
-same six survivors
-([runs/excerpts/rl4_release.txt](runs/excerpts/rl4_release.txt)). The
-commits after e706a9b add these records and nothing that builds the block
-or runs the bench.
+| Release 1.3 target | Release 1.2 | Limit | R13 | State |
+|---|---|---|---|---|
+| Repair buffers and inverters in the routed block | 11,078 (R12 rebuild) | at most 5,500 | 5,243 | met |
+| Buffers and inverters in the synthesized netlist | 3,937 | no more | 3,937 | met |
+| Standard-cell area of the routed block, fill and taps apart | 826,479 um2 | lower | 807,852 um2 | met |
+| Standard-cell power, typical, full analysis | 71.79 mW | lower | 71.15 mW | met |
+| Standard-cell power, typical, armed idle | 8.50 mW | no higher | 8.41 mW | met |
+| Idle power ratio, typical and slow | 11.84% and 12.70% | at most 15% | 11.82% and 12.67% | met |
+| Worst SRAM address pin at ss, worst of the sign-off and hand-off extractions | 43.90 ps | at most 43.90 ps, each switching address pin on its fixed clkinv_8 and buf_8 | 43.808 ps (hand-off; 43.048 ps sign-off), 35 pins listed | met |
+| clk_core mean insertion, slow corner, derated | 3.438 ns | at most 4.0 ns | 3.410 ns | met |
+| Clock network power, typical, full analysis and armed idle | 46.81 and 5.51 mW (R11) | reported | 46.55 and 5.44 mW | reported |
+| Every other release 1.2 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (record written); every own check passes; table below | met |
+
+The repair count is `make repair-count` on R13's routed netlist, area the
+sign-off command's, power and the clock network's share `make
+power-idle-final` on the hand-off netlist and extraction, the pins `make
+macro-pins` and the same report on the sign-off command's slow-corner
+extraction, insertion `make clock-latency`. Setup slack fell from +0.805 to
++0.349 ns (functional, slow corner), the price of the buffers taken out;
+hold rose from +0.094 to +0.103 ns.
+
+**Run R13** is `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit b79a30f, whose build inputs are those of release 1.3, with an empty
+build folder: **SIGNOFF PASS** with 29 checks passed and 5 not applicable
+(no frozen design, rebuilt view, hardened level or planted fault, and the
+record being written), and then every own check passed, the repair count
+among them ([runs/excerpts/r13_make_signoff.txt](runs/excerpts/r13_make_signoff.txt)).
+A first start of it stopped at LVS, because Magic crashes when HOME is unset;
+it was run again from an empty build with HOME set to an empty folder. The
+commits after b79a30f add the records, the documents and a CI step for the
+repair count's case, and nothing that builds the block.
+
+**Release 1.2** (commit e706a9b, runs R12 and RL4) changed the testbench,
+the reference model's cases and their documents, and nothing that built the
+block: it answered the survivors of the mutant check with better tests, and
+the bench's analysis figure counts to the done status as the ports show it
+([runs/mutants_r12.rst](runs/mutants_r12.rst),
+[runs/excerpts/r12_make_signoff.txt](runs/excerpts/r12_make_signoff.txt),
+[runs/excerpts/rl4_release.txt](runs/excerpts/rl4_release.txt)).
 
 **Release 1.1** rebuilds the clock trees of release 1.0 and changes nothing
 else: RTL, outline, macros, pins, power grid, scan and every other stage are
@@ -136,44 +154,42 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures of release 1.2, whose layout is release 1.1's. Each figure names the
-run that gave it; R11 is the clean rebuild of commit 3d4d284, and R12, the
-clean rebuild of release 1.2, gave the same final DEF and the same figure for
-every row that names R11 (the sign-off figures of its record, the own
-checks' verdicts and the clock network power were compared). Layout runs are recorded in
-[runs/](runs/runs.rst) and the sign-off lines in
-[runs/excerpts/](runs/excerpts/).
+figures of release 1.3. Each figure names the run that gave it: R13, the
+clean rebuild of commit b79a30f, whose build inputs are release 1.3's, or a
+run on R13's build. Layout runs are recorded in [runs/](runs/runs.rst) and
+the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 failed, in `--release`; 29 passed in R12's `make signoff`, which wrote the record | release run RL4 and run of record R12, e706a9b (release 1.1: RL3, 300474a) | met |
-| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.805 ns functional, +6.27 ns shift, TNS 0 | sign-off slack, R11 | met |
-| Hold, all three corners, both modes | >= 0 | +0.094 ns (worst: fast corner, both modes, an FFT stage register) | sign-off slack, R11 | met |
-| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R11 | met |
-| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.261 ns for clk_core (at most 0.5), 0.278 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R11 | met |
-| Clock-pin slew, typical corner | <= 150 ps | 142.95 ps, no pin over (the 13,569 flip-flop clock pins; the SRAM macros' clock pins are outside the check, 150.7 ps at worst in `make clock-report`, run C1) | sign-off clocks, R11 | met |
-| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R11 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 42 SRAM address pins listed as macro pins, 40.004 to 43.90 ps against 40 ps at ss only in the hand-off extraction (43.42 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R11 | met, with the listing |
-| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R11 | met, frozen with RTL 643c257 |
-| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R11 | met |
-| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 71,247 nets; 0 gcell edges over after the routing stage's global route | sign-off routing and the routing stage's report, R11 | met |
-| Antennas | none | 0 nets | sign-off antenna, R11 | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 575,320 instances, 71,461 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R11 | met |
-| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.73% and 0.67% fed at the west ends alone | sign-off ir, R11, and an `--only ir` run on R11's build (macro power estimated) | met |
-| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R11 | met |
-| Hold buffers | <= 8% of cell area | 0.31% (507 hold buffers) | `make hold-area`, R11 | met |
-| Idle power | armed-idle standard-cell power <= 15% of full analysis | 11.84% at typical (8.50 against 71.79 mW), 12.70% at slow (7.28 against 57.27 mW) | `make power-idle-final`, R11 | met (SRAM power estimated) |
-| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R11 | met |
-| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R11 | met |
-| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.165 ns of their clock's mean at the slow corner and 0.043 ns at the fast one (check at 0.25 ns); clk_core 3.548 ns; no sink behind an odd count | `make clock-report`, R11 | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | sign-off goals, R12 | met |
-| Detect latency | <= 16 cycles | 13 | sign-off goals, R12 | met |
-| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R12 | met |
-| Coverage | 90% of lines and branches, in CI | 99.1% of lines, 97.2% of branches | sign-off coverage, RL4 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, R12 (run M1 after, commit 452a246, the same) | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R11 | met |
-| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 15.1 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs' hold at the slow corner, on the safe side) | `make view-checks` in R11's `make signoff` | met |
-| Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and 65,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 66,482 placed without taps and fill | sign-off size and placement, R11 | met against the planned size |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R13's `make signoff`, which wrote the record (release 1.2: RL4 and R12, e706a9b) | run R13, b79a30f | met |
+| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional (STF detector's CFO register into the derotator), +6.505 ns shift, TNS 0 | sign-off slack, R13 | met |
+| Hold, all three corners, both modes | >= 0 | +0.103 ns (worst: fast corner, both modes, an STF detector history register) | sign-off slack, R13 | met |
+| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R13 | met |
+| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.261 ns for clk_core (at most 0.5), 0.264 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R13 | met |
+| Clock-pin slew, typical corner | <= 150 ps | 132.82 ps, no pin over (the 13,569 flip-flop clock pins; the SRAM macros' clock pins are outside the check, 150.7 ps at worst on release 1.1's layout in `make clock-report`, run C1, not run again) | sign-off clocks, R13 | met |
+| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R13 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 35 SRAM address pins listed as macro pins, 40.008 to 43.808 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions; 43.048 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R13 | met, with the listing |
+| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R13 | met, frozen with RTL 643c257 |
+| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R13 | met |
+| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,689 signal nets; 0 gcell edges over after the routing stage's global route | sign-off routing and the routing stage's report, R13 | met |
+| Antennas | none | 0 nets | sign-off antenna, R13 | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 565,506 instances, 65,904 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R13 | met |
+| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.73% and 0.66% fed at the west ends alone | sign-off ir, R13, and an `--only ir` run on R13's build (macro power estimated) | met |
+| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R13 | met |
+| Hold buffers | <= 8% of cell area | 0.36% (573 hold buffers) | `make hold-area`, R13 | met |
+| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 5,243 and 3,937 | `make repair-count`, R13 | met |
+| Idle power | armed-idle standard-cell power <= 15% of full analysis | 11.82% at typical (8.41 against 71.15 mW), 12.67% at slow (7.19 against 56.73 mW) | `make power-idle-final`, R13 | met (SRAM power estimated) |
+| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R13 | met |
+| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R13 | met |
+| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.142 ns of their clock's mean at the slow corner and 0.047 ns at the fast one (check at 0.25 ns); clk_core 3.541 ns; no sink behind an odd count | `make clock-report`, R13 | met |
+| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | sign-off goals, R13 | met |
+| Detect latency | <= 16 cycles | 13 | sign-off goals, R13 | met |
+| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R13 | met |
+| Coverage | 90% of lines and branches, in CI | 99.1% of lines, 97.2% of branches | sign-off coverage, R13 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, R13 | met |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R13 | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 11.2 ps of the flat block at every port group and corner (tolerance 20 ps; the scan outputs' clock-to-output at the slow corner, on the safe side) | `make view-checks` in R13's `make signoff` | met |
+| Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and, from release 1.3, about 61,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 60,913 placed without taps and fill | sign-off size and placement, R13 | met against the planned size |
 
 ## Open items
 
@@ -181,24 +197,32 @@ No target of the specification is missed, and the sign-off command's pending
 list (`signoff/pending`) is absent. The following stand open, none of them a
 target.
 
-- 42 of the 88 switching SRAM address pins miss the macro's 40 ps transition
-  limit at the slow corner by 0.004 to 3.9 ps (hand-off extraction), and are
-  listed under `[[timing.macro_pin]]` in [signoff/rxm.toml](signoff/rxm.toml)
-  with the figure and its cause; release 1.0 listed 28. The limit is taken
-  between 10 and 90% of the swing, 30 ps in the kit's terms, and clkinv_8,
-  the strongest approved inverter, reaches it at the pin only into about
-  8.5 fF with a sharp input. Every pin meets it at the typical and fast
-  corners. See [runs/closure_r9.rst](runs/closure_r9.rst), section 2.
-- The register clock slew at the typical corner, 142.95 ps against 150 ps,
-  has the least room of the release 1.1 figures; the trunk's leaf clusters
-  are sized to it ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 6).
-  The sign-off command's clocks check counts the flip-flops' clock pins
-  only. The clock report at the typical corner (run C1, on R11's layout)
-  finds the store macro's clock pin at 150.7 ps on the sign-off extraction:
-  its clkinv_2 leaf counts the macro pin as one sink where it loads as three
-  to four. The macro Liberty sets no limit of its own on that pin (default
-  0.5 ns), and release 1.1's layout is left as it is
+- 35 of the 88 switching SRAM address pins miss the macro's 40 ps transition
+  limit at the slow corner by 0.008 to 3.81 ps (worst of the hand-off and
+  sign-off extractions of R13), and are listed under `[[timing.macro_pin]]`
+  in [signoff/rxm.toml](signoff/rxm.toml) with the figure and its cause;
+  release 1.2 listed 42 and release 1.0 28. The limit is taken between 10
+  and 90% of the swing, 30 ps in the kit's terms, and clkinv_8, the
+  strongest approved inverter, reaches it at the pin only into about 8.5 fF
+  with a sharp input. Every pin meets it at the typical and fast corners.
+  See [runs/closure_r9.rst](runs/closure_r9.rst), section 2.
+- The sign-off command's clocks check counts the flip-flops' clock pins
+  only (132.82 ps at worst at the typical corner in R13). The clock report
+  at the typical corner on R13's sign-off extraction (`make clock-report
+  CLOCK_CORNERS=typical`) finds 3 of the 18 SRAM macro clock pins over
+  150 ps, banks 3, 5 and 7 at up to 159.9 ps; on release 1.1's layout it
+  found one, the store's, at 150.7 ps (run C1). Each bank's leaf counts the
+  macro pin as one sink where it loads as three to four. The macro Liberty
+  sets no limit of its own on that pin (default 0.5 ns), so no limit is
+  broken; the leaf clusters are left as release 1.1 sized them
   ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 7).
+- Setup slack fell from +0.805 ns in release 1.2 to +0.349 ns, since the
+  repair cells taken out had bought speed that the constraints did not need.
+  The classification's rounds never try again a tree that they put back
+  once, when all trees were out together: the LTF timing unit's 34-cell tree
+  behind `remap21986` stayed, though the last round's trial gives its worst
+  path 0.329 ns without it ([runs/repair_classes.rst](runs/repair_classes.rst),
+  section 2.3).
 - Six mutants of the release draw survive. Mutants 28 and 92 are proved
   equivalent (`make mutant-proofs`); 103 and 105 change no port by argument
   and probe runs, without a proof; 1 and 25 move points by up to 43 and
@@ -242,6 +266,8 @@ path reports use the hand-off extraction.
 | `make final` | fill and checks, `build/layout/10_final.*` |
 | `make gds` | the merged GDS, `build/layout/rxm.gds` |
 | `make views` | hand-off views in `build/handoff` (LEF, Liberty and SPEF of three corners, netlist, SDC, GDS) |
+| `make repair-count` | the repair buffers and inverters of the routed block and the synthesized netlist's own, against their bounds (`REPAIR_STAGE` for another stage; `make repair-count-case` fails on its bad input) |
+| `make repair-classes` | the repair trees of a stage, judged as the clock-tree stage judges them, with their tables (`CLASSES_STAGE`, `CLASSES_LAYOUT`) |
 | `make macro-pins` | transition, load and driver of each SRAM address and mask pin at three corners |
 | `make clock-report` | insertion delay, skew and clock-pin transition of each clock branch at the slow and fast corners, with the insertion, balance and inverter-count checks (`CLOCK_STAGE`, `CLOCK_CORNERS=typical`, `CLOCK_SPEF`) |
 | `make clock-latency` | insertion delay and skew of each clock at three corners in both modes |
