@@ -253,7 +253,7 @@ classification, ``runs/repair_classes.rst``).
                  into synthesis, and meet the target with  count their cause fixes, found by their   (``tests/cases/repair_count``,
                  the area target still passing.            connections where they show; the          failing on both bounds, in
                                                            synthesized netlist's own buffers and     CI): 5,243 and 3,937 in
-                                                           inverters are held at 3,937.              run R13.
+                                                           inverters are held at 3,937.              runs R13 and R14.
    P2  high      Slack judged on the placed database,      The classification and the flow's         Classification record,
                  with ideal clocks, reads about 0.29 ns    removal judge slack on the clock-tree     section 2.1 (database,
                  of derates and up to 0.165 ns of branch   or routed database with propagated        scenes, margin); the

@@ -19,7 +19,10 @@ each corner, and the cell-list script (section 9).
 This note is for release 1.3. Every figure in it is from the routed block
 of run R13 or from a run on its layout, and names that run. The full
 sign-off run of R13 (``make signoff SIGNOFF_ARGS=--record``), from a clean
-checkout, gave SIGNOFF PASS with 29 checks passed. Its functional setup
+checkout, gave SIGNOFF PASS with 29 checks passed. Run R14, the same command
+on a clean checkout of the release commit, built a final DEF equal to R13's
+and gave the same sign-off figures; the release run RL5 on its build gave
+SIGNOFF PASS with 30 checks passed, the record compared. Its functional setup
 slack is +0.349 ns at the slow corner (ss, 1.60 V, 100 C) and its worst hold
 slack +0.103 ns at the fast corner (ff, 1.95 V, -40 C), both with extracted
 parasitics and 5% OCV. What changed since release 1.0 is listed in section

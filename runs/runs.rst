@@ -88,6 +88,8 @@ placement. Each run has a record in the file named.
    U8   900c5ef  U7 and the netlist's inverters kept           sign-off t    +0.336    0.000     +0.084  0         0 r  .           repair_classes.rst
    U9   900c5ef  U8 with predriver trees held                  sign-off t    +0.349    0.000     +0.103  0         0 r  .           repair_classes.rst
    R13  b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
+   R14  aea0501  release 1.3, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r14_make_signoff.txt
+   RL5  aea0501  release 1.3, --release on R14's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl5_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -173,6 +175,12 @@ address pin not yet listed (40.003 ps in the sign-off extraction), which the lis
 answers. R13 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
 commit b79a30f with an empty build folder: SIGNOFF PASS with 29 checks
 passed, every own check passing, ``runs/signoff.csv`` written from it, and a
-final DEF equal to U9's (``runs/excerpts/r13_make_signoff.txt``). The repair
+final DEF equal to U9's (``runs/excerpts/r13_make_signoff.txt``). R14 is the same command on a
+clean clone of release 1.3 (commit aea0501) with a new, empty build folder,
+the run of record of release 1.3: SIGNOFF PASS with 29 checks passed, every
+own check passing, ``runs/signoff.csv`` written again with R13's figures, and
+a final DEF equal to R13's (``runs/excerpts/r14_make_signoff.txt``). RL5 is
+``signoff run signoff/rxm.toml --release`` on R14's build right after it
+(``runs/excerpts/rl5_release.txt``). The repair
 count and the classification of release 1.2's repair cells are in
 ``runs/repair_classes.rst``.

@@ -11,7 +11,8 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.3 (run R13, commit b79a30f): eight capture banks
+*Routed block of release 1.3 (run R13, commit b79a30f; run R14 on the release
+commit aea0501 gives the same final DEF): eight capture banks
 in mirrored pairs along the north and south edges, the estimator store at the
 east end, the logic in the band between, signals on met1 to met4 and the
 supply straps on met5.*
@@ -42,7 +43,7 @@ structure are release 1.2's; the placement and clock-tree stages change.
   bad case fails on both bounds (in CI). The SRAM address pins over 40 ps at
   the slow corner are listed again from the new layout: 35 in place of 42.
 
-| Release 1.3 target | Release 1.2 | Limit | R13 | State |
+| Release 1.3 target | Release 1.2 | Limit | R13 and R14 | State |
 |---|---|---|---|---|
 | Repair buffers and inverters in the routed block | 11,078 (R12 rebuild) | at most 5,500 | 5,243 | met |
 | Buffers and inverters in the synthesized netlist | 3,937 | no more | 3,937 | met |
@@ -55,7 +56,8 @@ structure are release 1.2's; the placement and clock-tree stages change.
 | Clock network power, typical, full analysis and armed idle | 46.81 and 5.51 mW (R11) | reported | 46.55 and 5.44 mW | reported |
 | Every other release 1.2 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (record written); every own check passes; table below | met |
 
-The repair count is `make repair-count` on R13's routed netlist, area the
+The repair count is `make repair-count` on R13's routed netlist (R14's gives
+the same), area the
 sign-off command's, power and the clock network's share `make
 power-idle-final` on the hand-off netlist and extraction, the pins `make
 macro-pins` and the same report on the sign-off command's slow-corner
@@ -72,7 +74,21 @@ among them ([runs/excerpts/r13_make_signoff.txt](runs/excerpts/r13_make_signoff.
 A first start of it stopped at LVS, because Magic crashes when HOME is unset;
 it was run again from an empty build with HOME set to an empty folder. The
 commits after b79a30f add the records, the documents and a CI step for the
-repair count's case, and nothing that builds the block.
+repair count's case, and change only comments and names in the build
+scripts.
+
+**Release 1.3 is commit aea0501.** Its run of record, **run R14**, is `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of aea0501 with an empty
+build folder and HOME set to an empty folder: **SIGNOFF PASS** with 29
+checks passed and 5 not applicable, as in R13, and then every own check
+passed, in 3,762 s. Its final DEF is byte for byte R13's, and the figures it
+wrote to `runs/signoff.csv` and those of its own checks equal R13's
+([runs/excerpts/r14_make_signoff.txt](runs/excerpts/r14_make_signoff.txt)).
+**Run RL5**, `signoff run signoff/rxm.toml --release` on R14's build right
+after it, gave **SIGNOFF PASS** with 30 checks passed, the record compared with
+the figures that R14 wrote (19 of 19 items) and nothing unrun, in 2,073 s
+([runs/excerpts/rl5_release.txt](runs/excerpts/rl5_release.txt)). Every
+figure below that names R13 holds for R14.
 
 **Release 1.2** (commit e706a9b, runs R12 and RL4) changed the testbench,
 the reference model's cases and their documents, and nothing that built the
@@ -156,12 +172,13 @@ times the whole routed block at once, with the macros by their Liberty.
 The table below compares the specification's targets with the measured
 figures of release 1.3. Each figure names the run that gave it: R13, the
 clean rebuild of commit b79a30f, whose build inputs are release 1.3's, or a
-run on R13's build. Layout runs are recorded in [runs/](runs/runs.rst) and
+run on R13's build. R14, the run of record on the release commit aea0501,
+built the same final DEF and gave the same sign-off figures. Layout runs are recorded in [runs/](runs/runs.rst) and
 the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R13's `make signoff`, which wrote the record (release 1.2: RL4 and R12, e706a9b) | run R13, b79a30f | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R13's and R14's `make signoff`, each writing the record; SIGNOFF PASS, 30 passed, record compared, in RL5 (`--release` on R14's build) (release 1.2: RL4 and R12, e706a9b) | runs R13 (b79a30f), R14 and RL5 (aea0501) | met |
 | Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional (STF detector's CFO register into the derotator), +6.505 ns shift, TNS 0 | sign-off slack, R13 | met |
 | Hold, all three corners, both modes | >= 0 | +0.103 ns (worst: fast corner, both modes, an STF detector history register) | sign-off slack, R13 | met |
 | Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R13 | met |
