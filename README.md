@@ -87,8 +87,12 @@ wrote to `runs/signoff.csv` and those of its own checks equal R13's
 **Run RL5**, `signoff run signoff/rxm.toml --release` on R14's build right
 after it, gave **SIGNOFF PASS** with 30 checks passed, the record compared with
 the figures that R14 wrote (19 of 19 items) and nothing unrun, in 2,073 s
-([runs/excerpts/rl5_release.txt](runs/excerpts/rl5_release.txt)). Every
-figure below that names R13 holds for R14.
+([runs/excerpts/rl5_release.txt](runs/excerpts/rl5_release.txt)). The
+figures below that name R13 and come from its `make signoff` are those of
+R14 as well; the runs made on R13's build alone (the IR drop fed from the
+west ends, the macro-pin report on the sign-off extraction, the clock report
+at the typical corner) were not repeated on R14's, whose final DEF is the
+same.
 
 **Release 1.2** (commit e706a9b, runs R12 and RL4) changed the testbench,
 the reference model's cases and their documents, and nothing that built the
