@@ -131,11 +131,115 @@ address on edge *t + 3* and, on edge *t + 4*, the selected word into
 3. Derotator
 ============
 
-The derotator rotates the sample at capture index *p* and body index *i* by
-``-phase``, with ``phase = increment * p + i * 2^19`` modulo 2^20 in units of
-2^-20 turn. The increment is ``cfo_coarse`` in pass 1 and ``cfo_coarse +
-cfo_residual`` in pass 2. The sum is registered on every edge, so both CFO
-inputs must be stable from one edge before the first sample that uses them.
+The derotator rotates every replayed sample by the negative of its NCO phase
+and scales it by the inverse CORDIC gain, so that its output has the scale of
+the 12-bit input. A sample registered into ``replay_*`` on one analysis edge
+is registered into ``rotated_*`` 18 edges later. The output tags are caught
+at the first sample of each body and change only with the first sample of the
+next.
+
+3.1 Inputs and outputs
+----------------------
+
+The data nets at the unit's boundary are listed below. ``cfo_coarse`` and
+``cfo_residual`` are read modulo 2^20, so a negative value enters as its
+two's complement.
+
+.. table:: Derotator data nets
+
+   ======================  =====  ==============================================================
+   Net                     Width  Format
+   ======================  =====  ==============================================================
+   ``replay_i``, ``_q``    12     signed, capture word bits 23 to 12 and 11 to 0
+   ``replay_position``     12     capture index *p* of the sample, ``first + i``, unsigned
+   ``replay_index``        6      body index *i* of the sample, ``bitrev6(n)`` at read step *n*
+   ``replay_pass``         1      0 in pass 1, 1 in pass 2
+   ``cfo_coarse``          20     CFO_COARSE, signed, 2^-20 turn a sample
+   ``cfo_residual``        20     CFO_RESIDUAL, signed, 2^-20 turn a sample
+   ``rotated_i``, ``_q``   13     signed, same scale as ``replay_i`` and ``replay_q``
+   ======================  =====  ==============================================================
+
+3.2 NCO phase
+-------------
+
+The phase of the sample, in 2^-20 turn, is
+
+    phase = (increment * p + i * 2^19) modulo 2^20
+
+with the increment equal to ``cfo_coarse`` in pass 1 and to
+``(cfo_coarse + cfo_residual) modulo 2^20`` in pass 2. The half turn for odd
+*i* moves the spectrum by 32 bins. The product is formed on the first edge as
+the low 20 bits of ``increment * p[5:0]`` and the low 14 bits of
+``increment * p[11:6]``, and the second edge adds them with weights 1 and 2^6
+and ``i[0] * 2^19`` modulo 2^20, which gives exactly the phase above.
+
+The increment is taken per sample from that sample's ``replay_pass``. For a
+sample registered into ``replay_*`` on edge *e*, pass 1 uses ``cfo_coarse`` as
+it stands at edge *e + 1*. Pass 2 uses the sum of both inputs as they stand at
+edge *e*, because the sum is registered on every edge. Both inputs must
+therefore be stable from the edge that registers the first sample of a pass
+into ``replay_*`` until the edge after its last sample.
+
+The second edge splits the phase into the nearest quarter turn and a signed
+residual within an eighth of a turn:
+
+    u       = (phase + 2^17) modulo 2^20
+    quarter = floor(u / 2^18)
+    z_0     = (u modulo 2^18) - 2^17
+
+so that ``phase = quarter * 2^18 + z_0`` modulo 2^20, with quarter from 0 to 3
+and ``z_0`` from -2^17 to 2^17 - 1. A phase exactly halfway between two
+quarter turns goes to the upper one with ``z_0 = -2^17``.
+
+3.3 Gain compensation and quarter turn
+--------------------------------------
+
+Each component *s* of the sample is scaled by the inverse gain of the 14
+CORDIC iterations, rounded half up to 5 fraction bits:
+
+    G = floor(2^16 * product over k = 0 .. 13 of (1 + 2^-2k)^(-1/2) + 1/2) = 39797
+    c = floor((G * s + 2^10) / 2^11)
+
+The first edge registers ``s * 311`` and ``s * (-11)``, and the second joins
+them as ``s * 311 * 128 + s * (-11) = G * s`` before the rounding, so the split
+is exact. The result lies within 39,797 in magnitude and is held as an
+18-bit signed number in units of 2^-5 of an input LSB.
+
+The third edge multiplies the vector ``(c_i, c_q)`` by ``(-j)^quarter``,
+which is exact. Quarter 0 keeps it, 1 gives ``(c_q, -c_i)``, 2 gives
+``(-c_i, -c_q)`` and 3 gives ``(-c_q, c_i)``. The result is ``(x_0, y_0)``.
+
+3.4 CORDIC
+----------
+
+Edges 4 to 17 each perform one rotation-mode CORDIC iteration, k = 0 to 13,
+which together rotate ``(x_0, y_0)`` by ``-z_0``. The angle of iteration *k*
+is
+
+    a_k = floor(2^20 * atan(2^-k) / (2 pi) + 1/2)
+
+in 2^-20 turn, from 131,072 at k = 0 to 20 at k = 13. Iteration *k* is
+
+    z_k >= 0:  x_(k+1) = x_k + (y_k >> k),  y_(k+1) = y_k - (x_k >> k),  z_(k+1) = z_k - a_k
+    z_k < 0:   x_(k+1) = x_k - (y_k >> k),  y_(k+1) = y_k + (x_k >> k),  z_(k+1) = z_k + a_k
+
+where both new components are formed from the values before the iteration
+and ``>>`` is an arithmetic shift right, which rounds toward minus infinity. A
+remaining angle of exactly zero counts as not negative. ``x`` and ``y`` are
+18-bit signed numbers with 5 fraction bits and stay below 92,700 in
+magnitude, so they never wrap. The remaining angle is exact, because
+``|z_k|`` never exceeds ``a_(k-1)`` for k = 1 to 13. Only the sign of ``z_13``
+is used.
+
+The 18th edge rounds the result half up to an integer:
+
+    rotated_i = floor((x_14 + 16) / 32),  rotated_q = floor((y_14 + 16) / 32)
+
+The output magnitude stays below 2,900, so the 13-bit output needs no
+saturation.
+
+3.5 Pipeline and accuracy
+-------------------------
 
 The pipeline is listed below.
 
@@ -144,21 +248,16 @@ The pipeline is listed below.
    ======  =====================================================================
    Edge    Registered
    ======  =====================================================================
-   1       ``increment * p[5:0]`` and ``increment * p[11:6]`` modulo 2^20, and
-           the sample times 311 and times -11 for the gain compensation
-   2       quarter turn and signed residual within an eighth of a turn, and the
-           sample times 39797 / 2^16 with 5 fraction bits
-   3       sample turned by the quarter turn
-   4-17    14 CORDIC iterations, one a stage
-   18      ``rotated_i`` and ``rotated_q``, rounded half up to 13 bits
+   1       low 20 bits of ``increment * p[5:0]``, low 14 bits of
+           ``increment * p[11:6]``, ``i[0]``, and ``s * 311`` and ``s * (-11)``
+   2       quarter and ``z_0``, and c
+   3       ``(x_0, y_0)`` and ``z_0``
+   4-17    iterations 0 to 13, one a stage
+   18      ``rotated_i`` and ``rotated_q``
    ======  =====================================================================
 
-The gain compensation 39797 / 2^16 is the inverse gain of the 14 iterations.
-The output has the scale of the 12-bit input, and its magnitude stays below
-2,900, so it needs no saturation. In the unit testbench the error against a
-rotation in real arithmetic was 0.26 LSB rms and 1.01 LSB at most. The
-output tags are caught at the first sample of each body and change only with
-the first sample of the next.
+In the unit testbench the error against a rotation in real arithmetic was
+0.26 LSB rms and 1.01 LSB at most.
 
 4. FFT
 ======
@@ -167,13 +266,14 @@ the first sample of the next.
 -------------
 
 ``fft64`` is a radix-2^2 single-path delay-feedback FFT with decimation in
-time. The input is stream position *n* of a body, which is sample
+time. It takes ``rotated_i`` and ``rotated_q`` as 13-bit signed numbers over
+their full range and delivers ``bin_i`` and ``bin_q`` as 16-bit signed
+numbers. The input is stream position *n* of a body, which is sample
 ``bitrev6(n)``, and the output at position *n* is bin *n*. Each stage is a
 radix-2 butterfly with a feedback line of D samples. Between the stage pairs a
-pipelined multiplier applies the twiddle ``W^(k t)`` that belongs to the
-position, with *k* the position inside its quarter group and *t* = 0, 2, 1, 3
-for the four quarters. The second stage of each pair takes the last quarter of
-each group times -j by exchanging operands. The stages are listed below.
+pipelined multiplier applies the twiddle that belongs to the position. The
+second stage of each pair takes the last quarter of each group of 2D samples
+times -j by exchanging operands. The stages are listed below.
 
 .. table:: FFT stages
 
@@ -191,13 +291,45 @@ each group times -j by exchanging operands. The stages are listed below.
    output       none      16           round(x / 8), saturated              1
    ===========  ========  ===========  ===================================  =============
 
-Twiddle coefficients are ``round(2^13 cos)`` and ``round(-2^13 sin)`` of the
-angle, held as 15-bit signed numbers so that 1.0 is exact. Each multiplier
-splits its coefficient into a signed upper byte and an unsigned lower seven
-bits, sums the products of each half on its first edge and joins the halves on
-its second, rounding half up to an integer. No other rounding takes place
-before the output, where ``bin = round(x / 8)`` is rounded half up and
-saturated to -32,768 and 32,767.
+Each butterfly output is one bit wider than its input and the -j exchange
+only swaps and negates, so the stages are exact. For every 13-bit input the
+multiplier results fit their 16 and 18 bits, so nothing wraps, and the
+multipliers and the output are the only places where bits are lost.
+
+The arithmetic of one body follows. With ``x(m)`` the sample of body index
+*m*, the stage input is ``v_0(n) = x(bitrev6(n))``. Stage pair *s* (s = 1,
+2, 3) is a radix-4 step with span ``L = 4^(s-1)``, which maps ``v_(s-1)`` to
+``w_s`` in exact integer arithmetic as
+
+    w_s(n) = sum over u = 0 .. 3 of v_(s-1)(n - L r + L u) * (-j)^(bitrev2(u) r),  r = floor(n / L) modulo 4
+
+The first multiplier forms ``v_1(n) = T(w_1(n), 4 k t)`` with
+``k = n modulo 4`` and ``t = bitrev2(floor(n / 4) modulo 4)``, which is
+``W16^(k t)``. The second forms ``v_2(n) = T(w_2(n), k t)`` with
+``k = n modulo 16`` and ``t = bitrev2(floor(n / 16))``, which is
+``W64^(k t)``. In both, *k* is the position inside its quarter group, *t* is
+0, 2, 1 and 3 for the four quarters, and *n* is the position of the sample in
+its body. The output is
+
+    bin(n) = min(32767, max(-32768, floor((w_3(n) + 4) / 8)))
+
+for each part, which is ``round(x / 8)`` with halves rounded up.
+
+The twiddle multiplier ``T(a + j b, e)`` uses the coefficient ``c + j s`` of
+``W64^e = exp(-j 2 pi e / 64)``, with
+
+    c = floor(2^13 cos(2 pi e / 64) + 1/2),  s = floor(-2^13 sin(2 pi e / 64) + 1/2)
+
+held as 15-bit signed numbers so that 1.0 is exact. It returns
+
+    Re = floor((a c - b s + 2^12) / 2^13)
+    Im = floor((a s + b c + 2^12) / 2^13)
+
+so each part is rounded half up once from the exact sum of its two products.
+The multiplier splits each coefficient into a signed upper byte
+``floor(c / 128)`` and an unsigned lower seven bits ``c modulo 128``, sums the
+products of each half on its first edge and joins the halves on its second.
+The split is exact and does not change the result.
 
 4.2 Gaps and tags
 -----------------
