@@ -81,41 +81,58 @@ section 3. A phase in turns is given in 2^-20 turn unless stated.
 3.1 Channel estimate
 --------------------
 
+The estimator takes only the bins of pass 1. A bin is I and Q in 16-bit two's
+complement, tagged with the pass (0 for pass 1), the kind (0 LTF 1, 1 LTF 2, 2
+data symbol), the data symbol *s* (6 bits) and the bin index *j* (6 bits,
+subcarrier ``j - 32``). Bins of pass 2 and of kind 3 are ignored, and an LTF 1
+bin of pass 1 restarts the reciprocal engine, the pilot sums and the solve. The
+bins of a body arrive in index order.
+
 LTF 1 bin *j* is written to store word ``64 + j`` through port 0 on the edge
 after it arrives. Port 1 reads these words back three bins ahead of LTF 2, from
 LTF 1 bin 61 on, so that word ``64 + j`` is in the port 1 capture register
 while LTF 2 bin *j* is presented. This relies on LTF 2 following LTF 1 without
-a gap, which the replay order guarantees. One edge later the sum
-``Y1 + Y2`` is registered, and on the next edge
+a gap, which the replay order guarantees. One edge later the sum ``Y1 + Y2`` of
+the two bins of index *j* is registered, each part in 17 bits without loss, and
+on the next edge each part of H is registered as
 
-    H(j) = floor((L(j - 32) (Y1(j) + Y2(j)) + 1) / 2)
+    H(j) = min(32767, floor((L(j - 32) (Y1(j) + Y2(j)) + 1) / 2))
 
-saturated to 32,767, so the mean is rounded half up after the sign of L is
-applied. Only ``L (Y1 + Y2) = 65,536`` saturates. H is registered two edges
-after its LTF 2 bin and goes into the port 0 register on the third. Bins outside subcarriers -26 to +26 and the DC bin 32 are written
-as zero. The four pilot values of H go to the CORDIC as they are formed.
+where ``L(k)`` is the long training value of subcarrier *k* in IEEE
+802.11a-1999, section 17.3.3 (+1 or -1 for the 52 used subcarriers).
+``L (Y1 + Y2) + 1`` takes 18 bits, and the mean is rounded half up after the
+sign of L is applied. The unsaturated value lies in -32,768 to 32,768, so only
+``L (Y1 + Y2)`` of 65,535 or 65,536 saturates, which takes L = -1. The I and Q
+parts are formed alike and independently. H is registered two edges after its
+LTF 2 bin and goes into the port 0 register on the third. Bins 0 to 5, 32 (DC)
+and 59 to 63 are written as zero in both parts. The four pilot values of H
+(bins 11, 25, 39 and 53), the same 16-bit values that are stored, go to the
+CORDIC as they are formed.
 
 3.2 Reciprocal exponent
 -----------------------
 
-E is set from the magnitude of the LTF bins, measured as
-``max(|I|, |Q|) + min(|I|, |Q|) / 2``, which lies within 12% above the true
-magnitude. The sum S of this measure over the 52 used bins of both LTF bodies
-is formed, and
+E is set from the magnitude of the LTF bins of pass 1. For each of the 52 used
+bins (6 to 58 except 32) of LTF 1 and of LTF 2, the measure
+``max(|I|, |Q|) + floor(min(|I|, |Q|) / 2)`` is formed in 17 bits, with
+``|-32768| = 32768``. It lies at most 12% above the true magnitude. The 104
+measures are summed in a 23-bit register S, which is cleared at LTF 1 bin 0 and
+cannot overflow (S is at most 104 x 49,152 = 5,111,808). With b the position of
+the highest set bit of S (``floor(log2 S)``, taken as 0 for S = 0),
 
-    E = max(13, b + 5),  b = floor(log2 S)
+    E = 13 for b < 8,  E = b + 5 otherwise
 
-E is registered three edges after LTF 2 bin 63. For a channel of mean
-magnitude h, S is close to 110 h, so a data bin of mean magnitude has a
-reciprocal of magnitude between 2^10.8 and 2^11.8. This leaves at least 19 dB
-below the mean before a reciprocal part saturates. S stays below 2^23, so E is
-at most 27, and E - 13 fits the equalizer's 4-bit shift. The bound E >= 13
-keeps that shift a right shift. It takes effect only for LTF bins of mean
-magnitude below about 2.
+so E runs from 13 to 27 and RECIP_EXP reads it in [4:0]. E is registered three
+edges after LTF 2 bin 63 and holds until the end of the next LTF 2 of pass 1.
+
+For a channel of mean magnitude h, S is close to 110 h, so a data bin of mean
+magnitude has a reciprocal of magnitude between 2^10.8 and 2^11.8. This leaves
+at least 19 dB below the mean before a reciprocal part saturates. E - 13 fits
+the equalizer's 4-bit shift, and the bound E >= 13 keeps that shift a right
+shift. It takes effect only for LTF bins of mean magnitude below about 2.
 
 The equalizer has no RECIP_EXP input, so it applies the same rule to the same
-LTF bins of pass 1 with its own instance of ``estimator_exponent``. Store word
-32, the DC bin, therefore keeps its H of zero.
+LTF bins of pass 1 with its own instance of ``estimator_exponent``.
 
 3.3 Pilot phases
 ----------------
@@ -155,57 +172,87 @@ which gives records priority over the reciprocals.
 3.4 Running sums
 ----------------
 
-The sums are sized for an unwrapped phase below 64 turns in magnitude, which
-covers the 48 turns of the specification. With ``k_p = -21, -7, 7, 21`` and
-``c(s)`` and ``d(s)`` the sums of ``theta(s, p)`` and ``k_p theta(s, p)`` over
-the four pilots, the unit keeps
+The sums take each pilot record as it is written (section 3.3), in the order
+symbol 0 pilots 0 to 3, then symbol 1, and so on. They use the unwrapped phase
+theta of the record, a 28-bit two's complement value in 2^-20 turn (record bits
+[27:0]). With ``k_p = -21, -7, 7, 21`` for pilots 0 to 3 and ``c(s)`` and
+``d(s)`` the sums of ``theta(s, p)`` and ``k_p theta(s, p)`` over the four
+pilots, the unit keeps
 
     V_c = sum of c(s),  V_k = sum of d(s)
     G_c = sum over s >= 1 of (sum of c(t) for t < s),  G_k likewise
 
-The prefix sums take the value of V at the first pilot of each symbol from
-symbol 1 on. They replace the weighted sums of the normal equations, because
+The product ``k_p theta`` is formed exactly in 33 bits. Each record updates the
+sums on one edge as follows:
+
+* the first record (s = 0, p = 0) loads ``V_c = theta`` and
+  ``V_k = k_0 theta`` and clears G_c and G_k;
+* a record with p = 0 and s >= 1 adds V_c and V_k, as they stand before this
+  record, to G_c and G_k;
+* every record other than the first adds theta to V_c and ``k_p theta`` to V_k.
+
+The sums are two's complement of the widths in section 2 and wrap modulo
+2^width. They are sized for an unwrapped phase below 64 turns (2^26) in
+magnitude, which covers the 48 turns of the specification, and within that
+range no sum wraps, so the order of the additions changes nothing. The prefix
+sums replace the weighted sums of the normal equations, because
 
     sum of s c(s) = (N - 1) V_c - G_c
 
-so the sums need no multiply. The first record of a capture loads the sums
-instead of adding to them.
+so the sums need no multiply. The sums are complete when 4 N records have been
+summed.
 
 3.5 Reciprocals
 ---------------
 
 After E is known, the reciprocal engine reads H of each data bin through port
-0, in cycles that no LTF write or pilot record takes. It forms
-``M = H_I^2 + H_Q^2`` by 16 shift-and-add steps and starts both dividers, one
-for each part. A divider starts with ``|H_I|`` as its remainder, which is below
-M, shifts in E + 1 zeros and so returns ``q = floor(2^(E+1) |H_I| / M)`` with
-one bit a cycle. The part is ``(q + 1) / 2`` with the sign of H_I, or of -H_Q
-for the imaginary part, and it saturates at 32,767 where q reaches 65,535. The
-next bin is read and squared while the current one divides. A reciprocal takes
-about E + 7 edges. In the testbench the 48th is written 1,176 edges after LTF 2
-at E = 18 and 1,416 at E = 23, and E = 27 gives about 1,600, well inside the
-3,072 edges of 48 data symbols. A short capture waits for the 48th reciprocal
-before the solve starts.
+0, in cycles that no LTF write or pilot record takes. The data bins are 6 to 58
+without 11, 25, 32, 39 and 53, taken in increasing order. With ``a = |H_I|``
+and ``b = |H_Q|`` (16 bits unsigned, 32,768 for -32,768), it forms
+``M = a^2 + b^2`` exactly in 32 bits by 16 shift-and-add steps. Where M is 0
+the word is written as zero. Otherwise both dividers start, one for each part.
+A divider is a restoring divider that starts with a (or b) as its remainder,
+shifts in E + 1 zeros and so returns ``q = floor(2^(E+1) a / M)`` with one bit
+a cycle. Each part is then
+
+    r = min(32767, floor((q + 1) / 2)) = min(32767, floor(2^E a / M + 1/2))
+    R_I = r for H_I >= 0, -r for H_I < 0
+    R_Q = -r for H_Q >= 0, r for H_Q < 0
+
+with r of the imaginary part formed from b. This is ``round(2^E conj(H) / M)``,
+halves away from zero, each part saturated to 32,767 in magnitude. The
+remainder a is below M except for ``a = M = 1`` (H equal to 1, -1, j or -j),
+where the divider returns ``2^(E+1) - 1``. The part is still the one above
+(2^E, or 32,767 for E >= 15). The reciprocal is written to word *j* in place of
+H.
+
+The next bin is read and squared while the current one divides. A reciprocal
+takes about E + 7 edges. In the testbench the 48th is written 1,176 edges after
+LTF 2 at E = 18 and 1,416 at E = 23, and E = 27 gives about 1,600, well inside
+the 3,072 edges of 48 data symbols. A short capture waits for the 48th
+reciprocal before the solve starts.
 
 3.6 Solve
 ---------
 
 The solve starts on the first edge with ``solve_request`` high, the 48th
-reciprocal written and all ``4 N`` records summed. The sequencer raises
-``solve_request`` at its last read of pass 1, before the last bins reach the
-estimator, so the record count is what starts the solve. With ``m = N - 1`` and
-each pair (V, G) of section 3.4, the solve forms in a 48-bit accumulator
+reciprocal written and all ``4 N`` records summed, where N is the number of
+data symbols of the analysis, 2 to 48. The sequencer raises ``solve_request``
+at its last read of pass 1, before the last bins reach the estimator, so the
+record count is what starts the solve. With ``m = N - 1`` and each pair (V, G)
+of section 3.4, sign-extended to 48 bits, the solve forms in a 48-bit two's
+complement accumulator
 
     X    = m V                     6 shift-and-add steps
     num1 = 3 (X - 2 G)             at most 47 bits
     num2 = V - X + 3 G             at most 46 bits
 
-which are the normal equations of
+without loss for records below 64 turns. These are the normal equations of
 ``theta(s, p) = phi + omega s + k_p (alpha + beta s)`` in closed form, with
 ``K = sum of k_p^2 = 980``:
 
     phi   = num2_c / (2 N (N + 1))
-    omega = 3 (X_c - 2 G_c) / (2 N (N^2 - 1)),  CFO_RESIDUAL = round(num1_c / (160 N (N^2 - 1)))
+    omega = num1_c / (2 N (N^2 - 1))
     alpha = num2_k / (490 N (N + 1))
     beta  = num1_k / (490 N (N^2 - 1))
 
@@ -223,36 +270,53 @@ are listed below.
    SFO_SLOPE         490 N (N^2 - 1)               26      512 abs(num1_k)            32
    ================  ============================  ======  =========================  =============
 
-Each division returns a 33-bit ``q = floor(dividend / denominator)``, and the
-result is ``(q + 1) / 2`` with the sign of the numerator, which rounds halves
-away from zero. The results wrap modulo their width, which changes nothing in
-the phase ramp since only phases modulo one turn matter. The first pair of
-divisions gives phi and CFO_RESIDUAL, the second TIMING_SLOPE and SFO_SLOPE.
+Each division is a restoring division of the 65-bit dividend by the denominator
+with 33 quotient bits, and returns ``q = floor(dividend / denominator)``
+exactly while q is below 2^33. For records below 64 turns q stays below 2^32.
+The result is ``floor((q + 1) / 2)`` with the sign of the numerator, which
+rounds halves away from zero, and is kept modulo 2^(result bits) in two's
+complement. With ``round(x)`` the nearest integer to x, halves away from zero,
+the four values are therefore
 
-The common phase left for pass 2 follows from the derotator. Pass 2 rotates
-the sample at capture index *p* by ``CFO_RESIDUAL p`` more than pass 1. Data
-symbol *s* is read from ``p_s = ltf_start + 140 + 80 s`` on, so its bins gain
+    phi_21       = round(num2_c / (N (N + 1)))              modulo 2^21
+    CFO_RESIDUAL = round(num1_c / (160 N (N^2 - 1)))        modulo 2^20
+    TIMING_SLOPE = round(num2_k / (490 N (N + 1)))          modulo 2^20
+    SFO_SLOPE    = round(256 num1_k / (490 N (N^2 - 1)))    modulo 2^32
+
+in 2^-21 turn, 2^-20 turn a sample, 2^-20 turn a subcarrier and 2^-28 turn a
+subcarrier a symbol. The wrap changes nothing in the phase ramp since only
+phases modulo one turn matter. The first pair of divisions gives phi_21 and
+CFO_RESIDUAL, the second TIMING_SLOPE and SFO_SLOPE.
+
+The common phase left for pass 2 follows from the derotator. Pass 2 rotates the
+sample at capture index *p* by ``CFO_RESIDUAL p`` more than pass 1. Data symbol
+*s* is read from ``p_s = ltf_start + 140 + 80 s`` on, so its bins gain
 ``-CFO_RESIDUAL (p_s + 31.5)``, the rotation at the mean sample of the body,
 while H keeps the phase it had in pass 1. The pilot model then becomes
-``phi - CFO_RESIDUAL (ltf_start + 171.5) + (omega - 80 CFO_RESIDUAL) s`` and the
-slope terms, so
+``phi - CFO_RESIDUAL (ltf_start + 171.5) + (omega - 80 CFO_RESIDUAL) s`` and
+the slope terms, so
 
     PHASE_COMMON = floor((phi_21 - CFO_RESIDUAL (2 ltf_start + 343) + 1) / 2) modulo 2^20
 
-with ``phi_21`` the rounded phi in 2^-21 turn. The remainder
-``omega - 80 CFO_RESIDUAL`` is at most 40 units a symbol, which the equalizer
-does not correct (0.65 degree at symbol 47). The solve takes 114 edges from its
-start to ``solve_done``. ``solve_done`` stays high until ``solve_request``
-drops. The result registers have no reset and are written during the solve.
+with phi_21 as a signed 21-bit value, CFO_RESIDUAL as the signed 20-bit
+register value and ``ltf_start`` the 12-bit LTF start of POSITION. The product
+and the difference are exact in the accumulator, and the ``+ 1`` before the
+halving rounds half up. Because ``2 ltf_start + 343`` is odd, a CFO_RESIDUAL
+that has wrapped moves PHASE_COMMON by half a turn against the unwrapped value.
+The remainder ``omega - 80 CFO_RESIDUAL`` is at most 40 units a symbol, which
+the equalizer does not correct (0.65 degree at symbol 47). The solve takes 114
+edges from its start to ``solve_done``. ``solve_done`` stays high until
+``solve_request`` drops. The result registers have no reset and are written
+during the solve.
 
 3.7 Store ports
 ---------------
 
-The port registers are on the store branch, and the address registers hold
-the inverted address for the macro's pin drivers. A read registered in the port register on edge *t* is
-in the port's capture register from edge *t + 2*, and a capture register loads
-only after a read. The mask pins are tied to write whole words. The use of the
-two ports is listed below.
+The port registers are on the store branch, and the address registers hold the
+inverted address for the macro's pin drivers. A read registered in the port
+register on edge *t* is in the port's capture register from edge *t + 2*, and a
+capture register loads only after a read. The mask pins are tied to write whole
+words. The use of the two ports is listed below.
 
 .. table:: Store port schedule
 
@@ -270,15 +334,36 @@ two ports is listed below.
    =======================  ==================================  ===========================================
 
 The equalizer registers ``equalizer_read_address`` on edge *t*, the estimator
-registers it in the port register on *t + 1*, and ``equalizer_read_data``, which
-is the port 1 capture register, holds the word from edge *t + 3* until the next
-read. An APB read is taken on a store edge with ``store_read_request`` high,
-``store_read_ack`` low and ``analysis_active`` low. The word is in
-``store_read_data`` (the same register) two store edges later, on the edge that
-raises ``store_read_ack``. The acknowledge falls on the first store edge with
-the request low. Port requests of the analysis are taken only while
-``analysis_active`` is high, so a stopped analysis branch leaves no access to
-the macro behind.
+registers it in the port register on *t + 1*, and ``equalizer_read_data``,
+which is the port 1 capture register, holds the word from edge *t + 3* until
+the next read. An APB read is taken on a store edge with ``store_read_request``
+high, ``store_read_ack`` low, ``analysis_active`` low and no APB read taken on
+the two edges before. The word is in ``store_read_data`` (the same register)
+two store edges later, on the edge that raises ``store_read_ack``, and an APB
+read of address ``0x400 + 4 w`` returns word *w* unchanged in [31:0]. The
+acknowledge falls on the first store edge with the request low. Port requests
+of the analysis are taken only while ``analysis_active`` is high, so a stopped
+analysis branch leaves no access to the macro behind.
+
+From the start of the solve until the next pass 1, the store holds the words
+listed below, with N data symbols. Every 16-bit part is two's complement, I in
+[31:16] and Q in [15:0].
+
+.. table:: Store words after pass 1
+
+   ===========================  ====================================================
+   Words                        Contents
+   ===========================  ====================================================
+   0 to 5, 32 and 59 to 63      zero (H of a bin outside the used subcarriers)
+   11, 25, 39 and 53            H of the pilot bin (section 3.1)
+   other words from 6 to 58     reciprocal R of the data bin (section 3.5)
+   64 to 63 + 4 N               pilot record of symbol ``floor((w - 64) / 4)`` and
+                                pilot ``(w - 64) modulo 4``: theta in [27:0], bit
+                                27 copied into [31:28]
+   64 + 4 N to 127              LTF 1 bin ``w - 64`` of pass 1 as it arrived
+   above both 127 and 63 + 4 N  unchanged since an earlier capture, undefined after
+                                power-up
+   ===========================  ====================================================
 
 4. Equalizer
 ============
