@@ -289,8 +289,10 @@ the macro behind.
 The reciprocal and the rotation factor of bin *j* are prepared while bins
 *j - 6* to *j - 1* pass, because data bins start at bin 6. The bin itself enters
 the last multiply without delay, and its point is registered four edges after
-the bin. The stages are listed below with the edge, counted from the bin's
-edge b.
+the bin. No stage has an enable, so this alignment relies on the 64 bins of a
+body arriving on consecutive edges (Lanai-RXM Replay Units, section 4.2). The
+equalizer takes a bin on the edge after the bin's own edge b. The stages are
+listed below with the edge, counted from b.
 
 .. table:: Equalizer stages
 
@@ -310,56 +312,153 @@ edge b.
    b + 10  point included in ``evm_sum`` and ``evm_count``
    ======  ===============================================================
 
-A 16 x 16 product is split into an 8-bit and a 9-bit half of one factor, so no
-stage holds a multiply wider than 16 x 9. ``point_valid`` is a register that is
-high on the edge of each of the 48 points of a symbol, in subcarrier order
--26 to +26, with ``point_last`` on bin 58. ``point_data`` and ``point_last``
-count only with ``point_valid``. The sequencer's ``EQUALIZER_LATENCY`` must be at
-least 4, and ``DRAIN_CYCLES`` must cover 10 edges after the last point's bin for
-the EVM sums.
+The unit's inputs and outputs are listed below. All are on the analysis
+branch.
+
+.. table:: Equalizer inputs and outputs
+
+   ==========================  =====  ==========================================================
+   Signal                      Width  Format
+   ==========================  =====  ==========================================================
+   ``bin_i``, ``bin_q`` (Y)    16     signed FFT bins, used for data bodies of pass 2 only
+   ``phase_common``            20     PHASE_COMMON, 2^-20 turn
+   ``timing_slope``            20     TIMING_SLOPE, 2^-20 turn a subcarrier
+   ``sfo_slope``               32     SFO_SLOPE, 2^-28 turn a subcarrier a symbol, [27:0] used
+   ``recip_exp`` (E)           5      RECIP_EXP, 13 to 27
+   ``cfg_modulation``          2      0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM
+   ``equalizer_read_data``     32     store word j, R_I in [31:16] and R_Q in [15:0], signed
+   ``point_data``              32     point, I in [31:16] and Q in [15:0], signed Q3.13
+   ``point_valid``             1      a point is in ``point_data``
+   ``point_last``              1      the point is of bin 58
+   ``evm_sum``                 32     unsigned, 2^-18 units
+   ``evm_count``               16     unsigned
+   ==========================  =====  ==========================================================
+
+The three estimate inputs are the solve's result registers, which hold from
+``solve_done`` on. A 16 x 16 product is split into an 8-bit and a 9-bit half
+of one factor, so no stage holds a multiply wider than 16 x 9. The split
+changes no bit, because each product is summed in full before it is rounded.
+
+``point_valid`` is a register that is high on the edge of each of the 48 points
+of a symbol, in subcarrier order -26 to +26. These are bins 6 to 58 in
+increasing order without the pilot bins 11, 25, 39 and 53 and the DC bin 32.
+``point_last`` is high with the point of bin 58. ``point_data`` and
+``point_last`` count only with ``point_valid``. ``stream_out`` passes every
+point in the same order and unchanged, ``point_data`` to ``rx_tdata`` and
+``point_last`` to ``rx_tlast``. The sequencer's ``EQUALIZER_LATENCY`` must be
+at least 4, and ``DRAIN_CYCLES`` must cover 10 edges after the last point's bin
+for the EVM sums.
 
 4.2 Phase ramp
 --------------
 
-The slope of symbol *s* is kept as a running sum in 2^-28 turn,
-``timing_slope 2^8 + s sfo_slope`` modulo 2^28, and rounded half up to 20 bits.
-Until the first bin of pass 2 the sum follows ``timing_slope``, and at bin 0 of
-each symbol ``sfo_slope`` is added for the next symbol. The accumulator runs six
-bins ahead of the bins. At bin 0 it reloads ``phase_common - 26 slope_s``, the
-phase of bin 6, and on every later bin of the symbol it adds ``slope_s``. That
-is one 20-bit add and a select. The phase of bin *j* is therefore
-``phase_common + (j - 32) slope_s`` modulo one turn.
+The corrector's phase is a 20-bit unsigned number in 2^-20 turn. Data symbol
+*s* of pass 2, counted from 0 in the order of replay, has the slope
+
+    F(s)     = (TIMING_SLOPE 2^8 + s SFO_SLOPE) modulo 2^28
+    slope(s) = floor((F(s) + 128) / 2^8) modulo 2^20
+
+in 2^-20 turn a subcarrier, which is F(s) / 2^8 rounded half up. Bin *j* of the
+symbol has the phase
+
+    phase(s, j) = (PHASE_COMMON + (j - 32) slope(s)) modulo 2^20
+
+Only the values modulo 2^20 and 2^28 matter, so TIMING_SLOPE and SFO_SLOPE
+may be taken as signed or unsigned.
+
+F is a 28-bit register. After reset and after each bin of pass 1 it loads
+``TIMING_SLOPE 2^8`` on every edge until the edge that takes bin 0 of the first
+data body of pass 2. On that edge, and on the edge that takes bin 0 of each
+later data body, it adds ``SFO_SLOPE[27:0]`` instead, which gives F of the next
+symbol. The rounded slope and the reload value
+``(PHASE_COMMON - 26 slope(s)) modulo 2^20``, the phase of bin 6, are
+registered from F on every edge, one and two edges after F.
+
+The phase accumulator runs six bins ahead of the bins. On the edge that takes
+bin 0 of a data body of pass 2 it loads the reload value and keeps slope(s).
+On the edge that takes each later bin of that body it adds slope(s) modulo
+2^20. That is one 20-bit add and a select. After the edge that takes bin *i*
+the accumulator holds phase(s, i + 6), which is the edge b - 5 of bin i + 6.
+An edge without a data bin of pass 2 leaves the accumulator unchanged.
 
 4.3 Rotation factor
 -------------------
 
-``exp(-j 2 pi phase)`` is taken from a table of cosine and sine at the centres
-of 64 segments of one octant, scaled by 2^11. Odd octants are mirrored. The
-residual angle within a segment is at most 1/1,024 turn, and the first-order
-correction ``cos(t + d) = c - s d`` and ``sin(t + d) = s + c d`` leaves less than
-0.1 LSB. The octant and quadrant are then restored by swaps and negations. Each
-part of W is within 0.7 LSB of 2^11 times the exact value.
+The rotation factor ``W = 2^11 exp(-j 2 pi phase 2^-20)`` is taken from a table
+of cosine and sine at the centres of 64 segments of one octant, with a
+first-order correction. The phase is split into the octant
+``o = phase[19:17]``, the segment ``i = phase[16:11]`` and the residual
+``r = phase[10:0] - 1,024``, which runs from -1,024 to 1,023 and puts the phase
+r units from the centre of its segment. Even octants use table entry
+``k = i``. Odd octants are mirrored and use ``k = 63 - i``, whose centre lies r
+units on the other side. The entries are
+
+    C(k) = round(2^11 cos(2 pi (k + 1/2) / 512))
+    S(k) = round(2^11 sin(2 pi (k + 1/2) / 512)),  k = 0 to 63
+
+rounded to the nearest integer (no entry lies within 0.002 of a half), C from
+1,457 to 2,048 and S from 13 to 1,439. The residual in 2^-17 radian, with
+201/256 for 2 pi / 8, and the correction products, rounded half up to
+2^-11, are
+
+    d = floor((201 r + 128) / 2^8)
+    u = floor((S(k) d + 2^16) / 2^17)
+    v = floor((C(k) d + 2^16) / 2^17)
+
+An even octant gives ``x = C(k) - u`` and ``y = S(k) + v``, and an odd octant
+``x = S(k) - v`` and ``y = C(k) + u``. The quadrant ``phase[19:18]`` = 0, 1, 2
+and 3 then gives ``W = (x, -y)``, ``(-y, -x)``, ``(-x, y)`` and ``(y, x)``, real
+part first. Each part is a 13-bit signed number from -2,048 to 2,048.
+
+The residual angle within a segment is at most 1/1,024 turn, and the first-order
+correction ``cos(t + d) = c - s d`` and ``sin(t + d) = s + c d`` leaves less
+than 0.1 LSB. Each part of W is within 0.7 LSB of 2^11 times the exact value.
 
 4.4 Product and scaling
 -----------------------
 
-``Z = R W / 2^11`` is rounded half up and saturated to 16 bits. Saturation
-touches only reciprocals above 32,767 in magnitude, which belong to bins at
-least 19 dB below the channel's mean. ``P = Y Z`` is about ``X 2^E``.
-The point is ``round(P / 2^(E - 13))``, halves up, saturated to -32,768 and
-32,767. The rounding of Z, like that of R, adds an error of about
-``0.7 |Y| / 2^(E - 13)`` LSB, so a point is within
-``0.5 + 6e-4 |P| / 2^(E - 13) + 0.71 |Y| / 2^(E - 13)`` LSB of the exact
-``Y R exp(-j 2 pi phase) / 2^(E - 13)``.
+The reciprocal R of the read word is rotated and rounded half up to
+
+    Z_I = sat(floor((R_I W_I - R_Q W_Q + 2^10) / 2^11))
+    Z_Q = sat(floor((R_I W_Q + R_Q W_I + 2^10) / 2^11))
+
+where ``sat`` limits to -32,768 and 32,767. Saturation needs ``|R|`` above
+32,750, which occurs only for bins at least 19 dB below the channel's mean.
+The product with the bin is exact:
+
+    P_I = Y_I Z_I - Y_Q Z_Q,  P_Q = Y_I Z_Q + Y_Q Z_I
+
+so P is a 33-bit signed number, about ``X 2^E``. Each part of the point is
+
+    point = sat(floor(P / 2^(E - 13) + 1/2))
+
+which rounds halves up, with E = RECIP_EXP. For E = 13 the point is P itself,
+saturated.
+
+Each part of a point is within
+``0.5 + 6e-4 |P| / 2^(E - 13) + 0.71 |Y| / 2^(E - 13)`` LSB of the same part
+of the exact ``Y R exp(-j 2 pi phase 2^-20) / 2^(E - 13)`` clipped to -32,768
+and 32,767. Here R is the stored reciprocal, phase is the 20-bit phase of
+section 4.2, and ``|P|`` and ``|Y|`` are the magnitudes of the complex P and
+Y. The bound holds wherever no part of Z saturates. The rounding of Z gives
+its last term. Against the exact ``2^13 Y exp(-j 2 pi phase 2^-20) / H`` the
+rounding of R adds at most ``0.71 |Y| / 2^(E - 13)`` LSB more, where H is not
+zero and no part of R saturates.
 
 4.5 EVM
 -------
 
 Each point is compared, axis by axis, with the nearest level of the
-constellation that ``cfg_modulation`` selects, with the levels rounded to
-Q3.13. A magnitude above a threshold takes the outer level, and a magnitude on
-a threshold, which lies at equal distance from both, takes the inner one. For
-BPSK the level of the imaginary axis is 0. The levels are listed below.
+constellation that ``cfg_modulation`` selects. The levels are
+``round(2^13 k / sqrt(n))`` for odd *k* below the square root of the
+constellation size, with n = 2 for QPSK, 10 for 16-QAM and 42 for 64-QAM, and
+none lies within 0.03 of a half. BPSK has the level 8,192 on the real axis and 0 on the
+imaginary axis. The magnitude of each part is formed in 17 bits, so -32,768
+gives 32,768. A magnitude above a threshold takes the outer of the two levels
+beside it, and any other magnitude the inner one. Each threshold is the mean of
+the two levels, rounded down. For 64-QAM the means are whole numbers, so a
+magnitude at equal distance from two levels takes the inner one. The levels and
+thresholds are listed below.
 
 .. table:: EVM levels in Q3.13
 
@@ -372,11 +471,18 @@ BPSK the level of the imaginary axis is 0. The levels are listed below.
    64-QAM      1,264, 3,792, 6,320, 8,848    2,528, 5,056, 7,584
    ==========  ============================  ====================
 
-Each point adds ``(e_I^2 + e_Q^2) >> 8`` to ``evm_sum``, which saturates at
-2^32 - 1, and one to ``evm_count``. A squarer of a 16-bit magnitude has 136
-partial products, fewer than a 12 x 12 multiply, so it stays in one stage. Both
-sums are result registers without reset and are cleared at bin 0 of data
-symbol 0 of pass 2.
+With ``e_I`` and ``e_Q`` the distances of the two magnitudes from their
+levels, each at most 32,768, a point adds
+
+    term = floor((e_I^2 + e_Q^2) / 2^8)
+
+to ``evm_sum``, a 24-bit number in 2^-18 units, and one to ``evm_count``.
+``evm_sum`` saturates at 2^32 - 1, so at the end of a capture EVM_SUM is the
+sum of the terms of all 48 N points, limited to 2^32 - 1, and EVM_COUNT is
+48 N. A squarer of a 16-bit magnitude has 136 partial products, fewer than a
+12 x 12 multiply, so it stays in one stage. Both sums are result registers
+without reset and are cleared on the edge that takes bin 0 of data symbol 0
+of pass 2.
 
 5. Verification
 ===============
