@@ -36,7 +36,7 @@ The RTL files are listed below.
    ===========================  =========================================================
    ``joint_estimator``          top of the estimator, store port arbitration, dividers
    ``estimator_channel``        LTF 1 parking and read-back, H by bin
-   ``estimator_exponent``       reciprocal exponent E from the LTF bins, used by both units
+   ``estimator_exponent``       reciprocal exponent E from the LTF bins
    ``estimator_pilots``         pilot capture, CORDIC, unwrap, records, running sums
    ``estimator_cordic``         sequential vectoring CORDIC, 16 cycles an angle
    ``estimator_recip``          reciprocals of the data bins
@@ -131,8 +131,8 @@ at least 19 dB below the mean before a reciprocal part saturates. E - 13 fits
 the equalizer's 4-bit shift, and the bound E >= 13 keeps that shift a right
 shift. It takes effect only for LTF bins of mean magnitude below about 2.
 
-The equalizer has no RECIP_EXP input, so it applies the same rule to the same
-LTF bins of pass 1 with its own instance of ``estimator_exponent``.
+The equalizer takes E from the estimator's RECIP_EXP output, which holds from
+LTF 2 of pass 1 through pass 2.
 
 3.3 Pilot phases
 ----------------
@@ -497,7 +497,9 @@ part first. Each part is a 13-bit signed number from -2,048 to 2,048.
 
 The residual angle within a segment is at most 1/1,024 turn, and the first-order
 correction ``cos(t + d) = c - s d`` and ``sin(t + d) = s + c d`` leaves less
-than 0.1 LSB. Each part of W is within 0.7 LSB of 2^11 times the exact value.
+than 0.1 LSB. The table and the correction are each rounded, so over all 2^20
+phases each part of W is within 1.03 LSB of 2^11 times the exact value, and W
+within 1.36 LSB of it in magnitude.
 
 4.4 Product and scaling
 -----------------------
@@ -521,7 +523,7 @@ which rounds halves up, with E = RECIP_EXP. For E = 13 the point is P itself,
 saturated.
 
 Each part of a point is within
-``0.5 + 6e-4 |P| / 2^(E - 13) + 0.71 |Y| / 2^(E - 13)`` LSB of the same part
+``0.5 + 6.7e-4 |P| / 2^(E - 13) + 0.71 |Y| / 2^(E - 13)`` LSB of the same part
 of the exact ``Y R exp(-j 2 pi phase 2^-20) / 2^(E - 13)`` clipped to -32,768
 and 32,767. Here R is the stored reciprocal, phase is the 20-bit phase of
 section 4.2, and ``|P|`` and ``|Y|`` are the magnitudes of the complex P and
