@@ -155,6 +155,18 @@ subtraction per word. Stage 2 adds stage 1 to the running sums and
 multiplies P(n) by THRESHOLD in the same cycle, so that the decision needs
 only additions and compares.
 
+The samples ``r(n) = I + jQ`` are the 12-bit two's complement words of
+``sample_i`` and ``sample_q`` on the sample edges, including a sample that the
+branch sees twice at a sample reset, and are 0 before the last core reset.
+Stage 2 holds the exact window sums
+
+    C(n) = sum over k = 0 to 31 of r(n-k) conj(r(n-k-16))
+
+    P(n) = sum over k = 0 to 31 of abs(r(n-k))^2
+
+each part as a 30-bit two's complement word. No part exceeds 2^28 in
+magnitude, so the running sums never wrap and nothing is rounded.
+
 ``detect_count`` is the registered detect count plus the decision of sample
 *n*. It is therefore a level that changes once, shortly after *S(n+2)*, and
 holds while the sample branch is stopped. ``gate_control``, the capture
@@ -233,9 +245,34 @@ takes C of the trigger sample from stage 2. It rotates C by half a turn into
 the right half plane where Re C is negative, shifts both words up until one
 of them reaches 2^27 to keep the angle precise for small C, and then runs 20
 vectoring steps with the angle in 2^-24 turn. The edge after the last step
-sets ``cfo_coarse = round(angle / 2^8)``, which is
-``round(angle(C) / (2 pi 16) x 2^20)`` with halves rounded up. A C of zero
-gives 0. CFO_COARSE is thus the measured offset with its own sign. The
+sets ``cfo_coarse = round(angle / 2^8)`` with halves rounded up, which
+approximates ``round(angle(C) / (2 pi 16) x 2^20)``. A C of zero
+gives 0.
+
+The CORDIC holds two 32-bit two's complement words x and y and a 25-bit two's
+complement angle a (the angle above). It works in the following steps, none
+of which overflows.
+
+1. Load. Where ``Re C >= 0``, x = Re C, y = Im C and a = 0. Where
+   ``Re C < 0``, x = -Re C, y = -Im C, and a = 2^23 if ``Im C >= 0`` or
+   -2^23 if ``Im C < 0``.
+2. Normalization. While both x and y lie in -2^27 to 2^27 - 1, both are
+   doubled, one doubling an edge. The number of doublings is n.
+3. Vectoring. Step i, for i = 0 to 19, uses the constant
+   ``A(i) = round(2^24 atan(2^-i) / (2 pi))``, rounded to the nearest integer
+   (A(0) = 2,097,152 and A(19) = 5). Where y >= 0, x becomes ``x + (y >> i)``,
+   y becomes ``y - (x >> i)`` and a becomes ``a + A(i)``. Where y < 0, x
+   becomes ``x - (y >> i)``, y becomes ``y + (x >> i)`` and a becomes
+   ``a - A(i)``. Both shifts are arithmetic, rounding toward minus infinity,
+   and both take the words as they were before the step.
+4. Result. ``cfo_coarse = floor((a + 128) / 2^8)``, a 20-bit two's complement
+   value in 2^-20 turn a sample.
+
+Only the angle is used, so the CORDIC gain needs no compensation. A detect
+that comes before ``cfo_coarse`` is set loads the CORDIC again, and the
+earlier result is not written.
+
+CFO_COARSE is the measured offset with its own sign. The
 derotator rotates by minus its NCO phase, and this sign makes that rotation
 remove the offset. The result differs from the exact value by at most 1. The
 load is on the sample edge after the trigger sample's, the normalization takes
@@ -277,6 +314,15 @@ positive. The masks of negative parts, bit *k* for tap *k*, are listed below.
    Im L(k)           0x3084fc1e0f81bde6
    ================  ======================
 
+With ``R(k)`` and ``J(k)`` bit *k* of the two masks, the reference is
+``s(k) = (1 - 2 R(k)) + j (1 - 2 J(k))``. The filter output of offset *o*
+(section 4.3) takes tap *k* from sample ``t + o - 63 + k`` of trigger sample
+*t*, so tap 63 holds the newest sample, and
+
+    y(o) = sum over k = 0 to 63 of r(t + o - 63 + k) conj(s(k))
+
+The parts of y are exact in 20-bit two's complement words.
+
 4.2 Taps per cycle
 ------------------
 
@@ -288,14 +334,14 @@ after the window is listed below.
 
 .. table:: Matched filter stages
 
-   ===========  ===================================================================
+   ===========  ==================================================================================
    Stage        Content
-   ===========  ===================================================================
+   ===========  ==================================================================================
    A            sum of one group of taps, real and imaginary
    B            y, the sum of the groups of a sample
-   C            ``m = abs(Re y) + abs(Im y)``, 20 bits
-   D            ``q = m(n) + m(n-64)`` from a 64-deep history of m, peak compare
-   ===========  ===================================================================
+   C            ``m = abs(Re y) + abs(Im y)``, 20 bits unsigned
+   D            ``q = m(n) + m(n-64)``, 21 bits unsigned, from a 64-deep history of m, peak compare
+   ===========  ==================================================================================
 
 4.3 Search and results
 ----------------------
@@ -305,8 +351,10 @@ Offsets count samples after the trigger sample. The filter output of offset
 the first whose m of 64 samples earlier exists. The search therefore
 compares q over offsets 129 to 320. The LTF peak lies 319 samples after the
 packet start, so any trigger between 7 and 190 samples after the packet
-start puts it at a valid offset, from 129 to 312. A larger q replaces the
-peak, so the first of equal values is kept.
+start puts it at a valid offset, from 129 to 312. Every search starts its
+peak at q = 0 and offset 0, and only a larger q replaces it. The first of
+equal values is therefore kept, and a search in which every q is 0 ends with
+offset 0. Neither m nor q is rounded or saturated.
 
 After offset 320 the unit sets ``ltf_valid`` when the peak is at least
 ``16 x LTF_MIN`` and its offset is at most 312, sets ``ltf_peak_offset`` and
@@ -355,6 +403,14 @@ writes ``4095 - D - 3`` more samples. The capture then holds capture indexes
 0 to 4095 at ring addresses ``capture_start`` to ``capture_start + 4095``,
 and ``cfg_pretrigger`` is taken as already clamped to 3,615 by the register
 file.
+
+Ring addresses count modulo 4,096. The arm sample *a*, the sample of the
+edge that sees the arm, and every later sample are written in order, one a
+sample edge. Sample ``a + k`` is thus
+written at ring address ``k mod 4096``, ``trigger_address`` is
+``(t - a) mod 4096`` for trigger sample *t*, and capture index *j* holds
+sample ``t - D + j``. Each word holds ``I`` in bits 23 to 12 and ``Q`` in
+bits 11 to 0, both 12-bit two's complement as they left the FIFO.
 
 5.3 Stop and abort
 ------------------
