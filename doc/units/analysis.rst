@@ -127,8 +127,11 @@ The pilot phase of data symbol *s* and pilot *p* (bins 11, 25, 39, 53) is
 which equals the angle of ``Y conj(H) P(p) p(s)`` modulo one turn without a
 complex multiply. ``P = (1, 1, 1, -1)``, and ``p(s)`` is value *s* of the
 127-value polarity sequence of the scrambler ``x^7 + x^4 + 1`` with an all-ones
-seed, output bit 0 giving +1. The four angles of H are measured on the pilot
-bins of H during LTF 2 and held.
+seed, output bit 0 giving +1. The output bit of symbol *s* is bit 6 XOR
+bit 3 of a 7-bit register that holds 1111111 at LTF 1 of pass 1 and shifts
+that bit in at bit 0 after each symbol, so ``p(s)`` begins with the values
+``+1, +1, +1, +1, -1, -1, -1, +1``. The four angles of H are measured on the
+pilot bins of H during LTF 2 and held.
 
 The CORDIC takes 16 cycles an angle, one to load and 15 iterations, and can
 load the next operand on the edge that delivers a result. At the load both
@@ -142,13 +145,50 @@ within 13 units of the exact angle of the integer inputs. Pilots arrive 14 or
 edges, and the last record of a capture is summed 21 edges after the last bin
 of pass 1.
 
+The CORDIC measures the angle ``A(v)`` of a 16-bit two's complement operand
+``v = X + jY``. The operands are the pilot bin of pass 1 as the FFT delivers
+it and the H word of the pilot bin as it is written to the store, so no
+product of the two is formed. ``A(v)`` is made in the following steps, none of
+which overflows.
+
+1. The magnitudes ``abs(X)`` and ``abs(Y)`` are taken as 16-bit unsigned
+   words (32,768 for -32,768). Both are shifted left by
+   ``15 - floor(log2(abs(X) OR abs(Y)))`` places, or by none where both are 0.
+2. Where ``abs(Y) > abs(X)`` the two are swapped. x is 4 times the first
+   shifted magnitude and y 4 times the second, as 20-bit two's complement
+   words, and the 21-bit two's complement angle z is 0.
+3. Iteration i, for i = 1 to 15, uses the constant
+   ``T(i) = round(2^22 atan(2^-i) / (2 pi))``, rounded to the nearest integer
+   (T(1) = 309,505 and T(15) = 20). Where y >= 0, x becomes ``x + (y >> i)``,
+   y becomes ``y - (x >> i)`` and z becomes ``z + T(i)``. Where y < 0, x
+   becomes ``x - (y >> i)``, y becomes ``y + (x >> i)`` and z becomes
+   ``z - T(i)``. Both shifts are arithmetic, rounding toward minus infinity,
+   and both take the words as they were before the iteration.
+4. The quadrant is restored in 2^-22 turn as ``F = (2^20 B + z) mod 2^22``,
+   or ``F = (2^20 B - z) mod 2^22`` where an odd number of the conditions
+   swapped, ``X < 0`` and ``Y < 0`` hold. Without a swap B is 0 for X >= 0
+   and 2 for X < 0. With a swap B is 1 for Y >= 0 and 3 for Y < 0.
+5. ``A(v) = floor((F + 2) / 4) mod 2^20``, an unsigned angle in 2^-20 turn,
+   rounded half up.
+
+A zero operand passes through every iteration with y = 0 and gives
+``A(0) = 159,853``.
+
 Each phase is unwrapped against the same pilot of the previous symbol:
 ``theta(s, p) = theta(s-1, p) + d`` with d the difference of the wrapped phases
-taken in -1/2 to +1/2 turn. Data symbol 0 has no previous symbol, so its
+taken in -1/2 to +1/2 turn. With R the reference, which is
+``theta(s-1, p)`` or for data symbol 0 the one given below, and ``f = 1``
+where ``P(p) p(s) = -1``, otherwise 0, the step is
+
+    d = (A(Y) - A(H) + 2^19 f - R) mod 2^20,  taken from -2^19 to 2^19 - 1
+
+and ``theta(s, p) = R + d`` is kept as a 28-bit two's complement word, modulo
+2^28. Data symbol 0 has no previous symbol, so its
 pilots are unwrapped in turn against the pilot before them, and pilot 0 against
 zero. All four then start on one side of a wrap. The unwrap needs every pilot's
 change from symbol to symbol, and the change between neighbouring pilots of
 symbol 0 (14 subcarriers, so 14 alpha), below half a turn. The record is
+``theta(s, p)`` sign-extended to 32 bits. It is
 written to word ``64 + 4 s + p`` on the edge after the unwrap, through port 0,
 which gives records priority over the reciprocals.
 
