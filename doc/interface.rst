@@ -137,9 +137,9 @@ data symbols and 3 capture aborted by a sample domain reset. With END_CODE 1
 or 3 the LTF start of POSITION reads 0, and with any END_CODE other than 0
 SYMBOLS_ANALYZED reads 0. With any END_CODE other than 0, CFO_RESIDUAL to
 RECIP_EXP keep the values of an earlier capture. With END_CODE 3, CFO_COARSE
-is that of the aborted capture only if its coarse estimate had finished, 23
-to 50 samples after the trigger sample depending on the magnitude of the
-correlation C (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
+is that of the aborted capture only if its coarse estimate had finished, 25
+to 53 samples after the trigger sample depending on the magnitude of the
+correlation C (4 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
 the earlier value. RESULT to
 RECIP_EXP are copied from the core when it reports done, and hold until the
 next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with

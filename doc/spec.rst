@@ -202,8 +202,8 @@ A sample *n* meets the threshold when ``M(n) * 256 >= THRESHOLD * P(n)`` and
 ``P(n) >= POWER_MIN * 256``. Packet detect occurs on the sample that completes a
 run of ``HOLD`` consecutive samples that meet it, while detection is enabled. That
 sample is the trigger sample. The coarse CFO is the angle of ``C`` at the
-trigger sample divided by 16. It is kept as the measured offset
-``CFO_COARSE = round(angle(C) / (2 pi 16) * 2^20)`` in 2^-20 turn a sample,
+trigger sample divided by 16. It is kept as the measured offset, within one unit of
+``round(angle(C) / (2 pi 16) * 2^20)`` in 2^-20 turn a sample,
 which the derotator removes by rotating by the negative phase. The hit run
 counts on every sample, and detect occurs on the first sample, with detection
 enabled, whose run has reached ``HOLD``.

@@ -275,11 +275,12 @@ earlier result is not written.
 CFO_COARSE is the measured offset with its own sign. The
 derotator rotates by minus its NCO phase, and this sign makes that rotation
 remove the offset. The result differs from the exact value by at most 1. The
-load is on the sample edge after the trigger sample's, the normalization takes
-one edge for each of its n doublings and one to leave, so ``cfo_coarse`` is set
-on sample edge 23 + n after the trigger sample's, with n from 0 to 27 (23 to 50
-samples, 28 for a packet at the level of the bench's cases), long before
-analysis can start.
+detect decision takes two sample edges after the trigger sample's, so the load
+is on the third. The normalization takes one edge for each of its n doublings
+and one to leave, so ``cfo_coarse`` is set on sample edge 25 + n after the
+trigger sample's, with n from 0 to 28 (25 to 53 samples, 30 or 31 for a packet
+at the level of the bench's cases), long before analysis can start. A C of
+zero sets it on the fourth sample edge.
 ``cfo_coarse`` has no reset.
 
 4. LTF Timing

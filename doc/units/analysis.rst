@@ -156,8 +156,9 @@ magnitudes are shifted left until the larger has its top bit at bit 15, the
 octant is folded to 0 to 45 degrees, and two guard bits are added. Iterations
 1 to 15 follow, and the quadrant is restored. The last iteration leaves at
 most 5 units, and the normalization keeps the truncation error independent of
-the input level. In the testbench the difference of the two angles stays
-within 13 units of the exact angle of the integer inputs. Pilots arrive 14 or
+the input level. Each angle is within 13 units of the exact angle of its
+integer operand (11.9 at most over 400,000 random operands), so the difference
+of the two angles of a record is within 26 units of the exact difference. Pilots arrive 14 or
 22 edges apart, so one waiting register suffices. A pilot waits at most seven
 edges, and the last record of a capture is summed 21 edges after the last bin
 of pass 1.
