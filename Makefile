@@ -183,7 +183,7 @@ units:
 	@mkdir -p $(BUILD)/units
 	@passed=0; failed=0; \
 	for bench in $(UNIT_BENCHES); do \
-	    unit=$${bench%_tb}; \
+	    unit=$${bench%_tb}; rm -f $(BUILD)/units/$$bench.log; \
 	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
 	        --top-module $$bench -I$(ROOT)/tb --Mdir $(BUILD)/units/$$bench -o $$bench \
 	        $(RTL_FILES) $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/models/sram_macros.sv $(ROOT)/tb/unit/$$bench.sv \
