@@ -13,6 +13,8 @@ module fft64_tb;
     localparam real   PROPORTION = 1.0 / 16384.0;
     localparam real   RMS_LIMIT = 0.5;
     localparam real   PI        = 3.14159265358979323846;
+    localparam string INPUT_FILE    = "tests/units/fft64/input.hex";
+    localparam string EXPECTED_FILE = "tests/units/fft64/expected.hex";
 
     logic               clk_analysis = 1'b0;
     logic               rst_n        = 1'b0;
@@ -42,6 +44,8 @@ module fft64_tb;
         int        sample_q [64];
         real       expect_i [64];
         real       expect_q [64];
+        int        exact_i  [64];
+        int        exact_q  [64];
         real       tolerance;
         logic [8:0] tags;
         int        start_cycle;
@@ -66,14 +70,6 @@ module fft64_tb;
         max_real = first > second ? first : second;
     endfunction
 
-    function automatic int clamp13(input real value);
-        int rounded;
-        rounded = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
-        if (rounded > 4095) rounded = 4095;
-        if (rounded < -4096) rounded = -4096;
-        clamp13 = rounded;
-    endfunction
-
     // DFT(x)[k] / 8 in real arithmetic
     task automatic reference(inout body_t entry);
         entry.tolerance = TOLERANCE;
@@ -95,43 +91,104 @@ module fft64_tb;
         end
     endtask
 
-    task automatic make_body(inout body_t entry, input int kind);
-        int  tone;
-        real phase;
-        real amplitude;
-        tone      = $urandom_range(63);
-        phase     = real'($urandom_range(9999)) / 10000.0 * 2.0 * PI;
-        amplitude = 1000.0 + real'($urandom_range(1895));
-        for (int n = 0; n < 64; n++) begin
-            real angle;
-            angle = 2.0 * PI * real'(tone * n % 64) / 64.0 + phase;
-            case (kind)
-                // full-scale uniform noise
-                0: begin
-                    entry.sample_i[n] = $urandom_range(8191) - 4096;
-                    entry.sample_q[n] = $urandom_range(8191) - 4096;
-                end
-                // one tone
-                1: begin
-                    entry.sample_i[n] = clamp13(amplitude * $cos(angle));
-                    entry.sample_q[n] = clamp13(amplitude * $sin(angle));
-                end
-                // square tone past the output range, to saturate
-                2: begin
-                    entry.sample_i[n] = $cos(angle) >= 0.0 ? 4095 : -4096;
-                    entry.sample_q[n] = $sin(angle) >= 0.0 ? 4095 : -4096;
-                end
-                // OFDM-like level with sparse extremes
-                default: begin
-                    entry.sample_i[n] = $urandom_range(1399) - 700;
-                    entry.sample_q[n] = $urandom_range(1399) - 700;
-                    if ($urandom_range(15) == 0) entry.sample_i[n] = -4096;
-                    if ($urandom_range(15) == 0) entry.sample_q[n] = 4095;
-                end
-            endcase
+    // ------------------------------------------------------------------------
+    // Vector files
+    // ------------------------------------------------------------------------
+    // Hex files of the bit-exact model: '//' comment lines, one word a line.
+    // Input words are samples in stream order, expected words bins in bin
+    // order, both {I[15:0], Q[15:0]}.
+    logic [31:0] file_words [$];
+
+    // Digits of the one hex word on a line, or -1 for anything else. %h
+    // would also take x and z digits, which a two-state simulator reads as 0.
+    function automatic int hex_digits(input string line);
+        int digits;
+        bit ended;
+        digits = 0;
+        ended  = 1'b0;
+        for (int position = 0; position < line.len(); position++) begin
+            byte character;
+            character = line[position];
+            if (character inside {["0":"9"], ["a":"f"], ["A":"F"]}) begin
+                if (ended) return -1;
+                digits++;
+            end else if (character inside {" ", "\t", "\r", "\n"}) begin
+                ended = digits > 0;
+            end else begin
+                return -1;
+            end
         end
-        entry.tags = 9'($urandom);
-        reference(entry);
+        return digits;
+    endfunction
+
+    function automatic int read_words(input string path, input int digits);
+        int          handle;
+        string       line;
+        logic [31:0] word;
+        file_words.delete();
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            errors++;
+            $display("ERROR cannot open %s", path);
+            return 0;
+        end
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() >= 2 && line[0] == "/" && line[1] == "/") continue;
+            if (line == "\n") continue;
+            if (hex_digits(line) != digits || $sscanf(line, "%h", word) != 1) begin
+                errors++;
+                $display("ERROR %s: unparsed line %s", path, line);
+                continue;
+            end
+            file_words.push_back(word);
+        end
+        $fclose(handle);
+        return file_words.size();
+    endfunction
+
+    function automatic int upper(input logic [31:0] word);
+        upper = int'(signed'(word[31:16]));
+    endfunction
+
+    function automatic int lower(input logic [31:0] word);
+        lower = int'(signed'(word[15:0]));
+    endfunction
+
+    task automatic load_bodies();
+        if (read_words(INPUT_FILE, 8) != BODIES * 64) begin
+            errors++;
+            $display("ERROR %s holds %0d words, expected %0d", INPUT_FILE, file_words.size(), BODIES * 64);
+            return;
+        end
+        // Each body is built in a copy, because Verilator loses an inout array element.
+        for (int index = 0; index < BODIES; index++) begin
+            body_t entry;
+            for (int n = 0; n < 64; n++) begin
+                logic [31:0] word;
+                word = file_words[index * 64 + n];
+                entry.sample_i[bit_reverse(n)] = upper(word);
+                entry.sample_q[bit_reverse(n)] = lower(word);
+                if (upper(word) < -4096 || upper(word) > 4095 || lower(word) < -4096 || lower(word) > 4095) begin
+                    errors++;
+                    $display("ERROR %s word %0d %h outside 13 bits", INPUT_FILE, index * 64 + n, word);
+                end
+            end
+            entry.tags = 9'($urandom);
+            reference(entry);
+            body[index] = entry;
+        end
+
+        if (read_words(EXPECTED_FILE, 8) != BODIES * 64) begin
+            errors++;
+            $display("ERROR %s holds %0d words, expected %0d", EXPECTED_FILE, file_words.size(), BODIES * 64);
+            return;
+        end
+        for (int index = 0; index < BODIES; index++) begin
+            for (int k = 0; k < 64; k++) begin
+                body[index].exact_i[k] = upper(file_words[index * 64 + k]);
+                body[index].exact_q[k] = lower(file_words[index * 64 + k]);
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -160,9 +217,8 @@ module fft64_tb;
         rotated_symbol = '0;
         rotated_pass   = 1'b0;
 
-        for (int index = 0; index < BODIES; index++) begin
-            make_body(body[index], index % 4);
-        end
+        load_bodies();
+        if (errors != 0) finish_bench();
 
         repeat (3) @(negedge clk_analysis);
         rst_n = 1'b1;
@@ -201,6 +257,22 @@ module fft64_tb;
     real error_max  = 0.0;
     real worst_share = 0.0;
     int  error_bins = 0;
+    int  exact_compared   = 0;
+    int  exact_mismatches = 0;
+
+    // every output word against the bit-exact model
+    task automatic check_exact();
+        exact_compared++;
+        if (int'(bin_i) != body[body_out].exact_i[bin_count] || int'(bin_q) != body[body_out].exact_q[bin_count]) begin
+            errors++;
+            exact_mismatches++;
+            if (exact_mismatches <= 10) begin
+                $display("ERROR body %0d bin %0d = (%0d, %0d), bit-exact model (%0d, %0d)",
+                         body_out, bin_count, bin_i, bin_q,
+                         body[body_out].exact_i[bin_count], body[body_out].exact_q[bin_count]);
+            end
+        end
+    endtask
 
     function automatic real expected_output(input real value);
         if (value >= 32767.5) expected_output = 32767.0;
@@ -256,6 +328,7 @@ module fft64_tb;
                 end
                 check_component(body[body_out].expect_i[bin_count], int'(bin_i), "I");
                 check_component(body[body_out].expect_q[bin_count], int'(bin_q), "Q");
+                check_exact();
                 bin_count++;
                 if (bin_count == 64) begin
                     bin_count = 0;
@@ -273,6 +346,8 @@ module fft64_tb;
         $display("FIGURE fft_error_max_lsb %0.3f", error_max);
         $display("FIGURE fft_error_worst_share_of_tolerance %0.3f", worst_share);
         $display("FIGURE fft_saturated_components %0d", saturated);
+        $display("FIGURE fft_exact_compared_bins %0d", exact_compared);
+        $display("FIGURE fft_exact_mismatched_bins %0d", exact_mismatches);
         if (body_out != BODIES) begin
             errors++;
             $display("ERROR %0d bodies out, %0d in", body_out, BODIES);
@@ -280,6 +355,10 @@ module fft64_tb;
         if (rms > RMS_LIMIT) begin
             errors++;
             $display("ERROR rms error %0.3f above %0.3f", rms, RMS_LIMIT);
+        end
+        if (exact_compared != BODIES * 64) begin
+            errors++;
+            $display("ERROR %0d bins compared exactly, expected %0d", exact_compared, BODIES * 64);
         end
         if (saturated == 0) begin
             errors++;
