@@ -256,8 +256,10 @@ The pipeline is listed below.
    18      ``rotated_i`` and ``rotated_q``
    ======  =====================================================================
 
-In the unit testbench the error against a rotation in real arithmetic was
-0.26 LSB rms and 1.01 LSB at most.
+On the unit testbench's stimulus (``tests/units/derotator``, 38,400
+samples) the error against a rotation in real arithmetic is 0.26 LSB rms and
+0.93 LSB at most. The RTL and the bit-exact model give these figures alike,
+because their outputs are equal.
 
 4. FFT
 ======
@@ -349,10 +351,13 @@ next body cannot overwrite them first. ``bin_index`` is the output position.
 4.3 Accuracy
 ------------
 
-In the unit testbench the error against a DFT in real arithmetic, divided by
-8, was 0.28 LSB rms. The largest error is about 1 LSB plus 2^-14 of the
-largest bin of the body, which comes from the coefficient rounding. It was 2.05
-LSB at a square tone whose main bin saturates.
+On the unit testbench's stimulus (``tests/units/fft64``, 400 bodies) the
+error against a DFT in real arithmetic, divided by 8, is 0.28 LSB rms, and
+0.34 LSB rms on the full-scale noise bodies alone. Rounding halves up at the
+output gives noise bodies a mean error of +0.06 LSB. The largest error is
+about 1 LSB plus 2^-14 of the largest bin of the body, which comes from the
+coefficient rounding. It is 2.05 LSB at a square tone whose main bin
+saturates.
 
 5. Verification
 ===============
@@ -365,13 +370,17 @@ simulator. The checks and the tolerances are listed below.
    ==========================  ====================================================================
    Testbench                   Checks
    ==========================  ====================================================================
-   ``fft64_tb``                400 bodies of noise, tones and saturating square tones in runs with
-                               random gaps, against a DFT in real arithmetic, each component within
-                               1.25 LSB plus 2^-14 of the body's largest bin, 0.5 LSB rms, exact
-                               saturation, latency, bin order and tags
-   ``derotator_tb``            38,400 samples with random positions, increments and passes, against
-                               a rotation in real arithmetic, within 1.25 LSB and 0.5 LSB rms,
-                               latency and tags
+   ``fft64_tb``                400 bodies of full-scale noise, tones, saturating square tones and
+                               OFDM-like noise from ``tests/units/fft64``, in runs with random
+                               gaps: every bin equal to the bit-exact model's, and against a DFT in
+                               real arithmetic each component within 1.25 LSB plus 2^-14 of the
+                               body's largest bin, 0.5 LSB rms, exact saturation, latency, bin
+                               order and tags
+   ``derotator_tb``            38,400 samples from ``tests/units/derotator`` with random positions,
+                               increments and passes, corner, small and full-range values, the
+                               increments changed in gaps: every sample equal to the bit-exact
+                               model's, and against a rotation in real arithmetic within 1.25 LSB
+                               and 0.5 LSB rms, latency and tags
    ``replay_sequencer_tb``     every end code, symbol counts limited by SYMBOLS and by the capture,
                                the boundaries of the LTF and of the last body, random stalls,
                                random solve times, a core reset during pass 1 with an analysis on
@@ -380,6 +389,12 @@ simulator. The checks and the tolerances are listed below.
                                drain
    ==========================  ====================================================================
 
-The testbenches check each unit alone. The drain count rests on the derotator
+The testbenches check each unit alone. The stimulus files and the exact
+results of ``fft64_tb`` and ``derotator_tb`` are written by the bit-exact
+model, and a missing or short file fails the testbench. The model itself is
+held to the same bounds against exact arithmetic on the same stimulus. There
+the FFT's rms bound also applies to each of the four kinds of body, because an
+output truncated instead of rounded reads 0.44 LSB rms over all bodies but
+0.55 LSB on the full-scale noise bodies. The drain count rests on the derotator
 and FFT latencies above and on ``EQUALIZER_LATENCY``, which must stay at or
 above the equalizer's latency.
