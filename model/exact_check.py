@@ -111,7 +111,38 @@ def check_fft():
           "FFT saturation: %d components beyond the range, %d not at their limit" % (saturated, wrong_saturation))
 
 
-CHECKS = [check_derotator, check_fft]
+# Bin j holds subcarrier j - 32 after the half turn a sample, and the tone
+# keeps its amplitude. Errors of both units add, about sqrt(2) times the rms.
+def check_body_bins():
+    rng = np.random.default_rng(6402)
+    misplaced = 0
+    errors = []
+    for trial in range(24):
+        subcarrier = int(rng.integers(-26, 27))
+        increment = int(rng.integers(1 << 20))
+        first = int(rng.integers(4096 - 64 + 1))
+        positions = np.arange(4096)
+        tone = 1500 * np.exp(2j * np.pi * (increment * positions / 2 ** 20 + subcarrier * positions / 64))
+        capture = [(int(np.floor(value.real + 0.5)), int(np.floor(value.imag + 0.5))) for value in tone]
+
+        bins = exact_replay.body_bins(capture, first, increment)
+        magnitudes = [real * real + imag * imag for real, imag in bins]
+        misplaced += int(np.argmax(magnitudes)) != (subcarrier + 32) % 64
+
+        index = np.arange(64)
+        body = np.array([complex(*capture[first + i]) for i in index])
+        phase = (increment * (first + index) + index * 2 ** 19) % 2 ** 20
+        exact = np.fft.fft(body * np.exp(-2j * np.pi * phase / 2 ** 20)) / 8
+        errors += [bins[k][0] - exact[k].real for k in index] + [bins[k][1] - exact[k].imag for k in index]
+
+    rms = np.sqrt(np.mean(np.array(errors) ** 2))
+    check(misplaced == 0, "body_bins: %d of 24 tones off bin subcarrier + 32" % misplaced)
+    check(rms <= np.hypot(DEROTATOR_RMS, FFT_RMS),
+          "body_bins rms error %.3f LSB against derotation and DFT/8, bound %.2f"
+          % (rms, np.hypot(DEROTATOR_RMS, FFT_RMS)))
+
+
+CHECKS = [check_derotator, check_fft, check_body_bins]
 
 
 # ----------------------------------------------------------------------------
