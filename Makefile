@@ -94,13 +94,44 @@ CASES_DIR  := tests/cases
 MODEL_DIR  := $(BUILD)/model
 CASE_NAMES := $(filter-out cell_list layout hold_area views repair_count,$(notdir $(wildcard $(CASES_DIR)/*)))
 
-.PHONY: cases model-check cases-check
+.PHONY: cases model-check cases-check model-faults unit-vectors unit-vectors-check
 
 cases:
 	$(PYTHON) model/make_cases.py --out $(CASES_DIR)
 
-model-check:
+model-check: unit-vectors-check
 	$(PYTHON) model/selftest.py
+	$(PYTHON) model/exact_check.py
+
+# Every planted fault must fail a check of the bit-exact model's self-test
+# that the model without it passes, not by a crash or an unknown name.
+PLANTED_FAULTS := z_truncate
+
+model-faults:
+	@mkdir -p $(MODEL_DIR)
+	@$(PYTHON) model/exact_check.py > $(MODEL_DIR)/fault_none.log 2>&1; \
+	grep '^FAIL' $(MODEL_DIR)/fault_none.log > $(MODEL_DIR)/fault_none.fails; \
+	failed=0; \
+	for fault in $(PLANTED_FAULTS); do \
+	    $(PYTHON) model/exact_check.py --plant $$fault > $(MODEL_DIR)/fault_$$fault.log 2>&1; rc=$$?; \
+	    first=$$(grep '^FAIL' $(MODEL_DIR)/fault_$$fault.log | grep -v ' stopped: ' \
+	        | grep -v -x -F -f $(MODEL_DIR)/fault_none.fails | head -1); \
+	    if [ $$rc = 1 ] && [ -n "$$first" ]; then echo "caught  $$fault: $$first"; \
+	    else failed=$$((failed+1)); echo "MISSED  $$fault (exit $$rc, $(MODEL_DIR)/fault_$$fault.log)"; fi; \
+	done; \
+	echo "model-faults: $(words $(PLANTED_FAULTS)) planted, $$failed not caught"; test $$failed = 0
+
+# Stimulus and exact results of the equalizer unit bench
+UNITS_DIR := tests/units
+
+unit-vectors:
+	$(PYTHON) model/make_unit_vectors_equalizer.py --out $(UNITS_DIR)
+
+unit-vectors-check:
+	@rm -rf $(MODEL_DIR)/units && mkdir -p $(MODEL_DIR)/units
+	$(PYTHON) model/make_unit_vectors_equalizer.py --out $(MODEL_DIR)/units > /dev/null
+	@diff -rq $(UNITS_DIR)/equalizer $(MODEL_DIR)/units/equalizer || { echo "unit-vectors-check: equalizer differs"; exit 1; }
+	@echo "unit-vectors-check: the equalizer's unit vectors equal their generation"
 
 # The committed cases must equal a fresh generation.
 cases-check:
