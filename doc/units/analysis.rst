@@ -630,13 +630,19 @@ the capture. It checks the equalizer read latency and that pass 2 bins change
 nothing, and that the solve starts neither before the request nor before the
 48th reciprocal.
 
-``equalizer_tb`` models store port 1 with its three-edge latency and runs seven
-captures over the four modulations, E from 13 to 27, deep fades, and points and
-EVM sums that saturate. Every point is compared with
-``Y R exp(-j 2 pi phase) / 2^(E - 13)`` within the bound of section 4.4 and with
-the transmitted point, its latency and ``point_last`` are checked, and
-``evm_sum`` and ``evm_count`` are compared exactly with sums formed from the
-points.
+``equalizer_tb`` models store port 1 with its three-edge latency and plays
+seven captures over the four modulations, E from 13 to 27, deep fades, and
+points and EVM sums that saturate. It reads the bins of every edge, the store
+words and the estimates from ``tests/units/equalizer``, where the bit-exact
+model has also written its points and EVM sums, and it fails on a missing,
+short or unparsed file. Every point is compared exactly with the model's point,
+with ``Y R exp(-j 2 pi phase) / 2^(E - 13)`` within
+``0.5 + 6e-4 |Y R| / 2^(E - 13) + 0.71 |Y| / 2^(E - 13)`` LSB, which is the
+bound of section 4.4 with a smaller first coefficient, and with the transmitted
+point. Its latency and ``point_last`` are checked, and ``evm_sum`` and
+``evm_count`` are compared exactly with the model's sums and with sums formed
+from the points. No stored reciprocal and no part of Z saturates in these
+captures.
 
 6. Trial Synthesis
 ==================
