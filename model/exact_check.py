@@ -62,13 +62,16 @@ EVM_TABLE = {
 def check_equalizer_constants():
     cosines, sines = exact_equalizer.COSINES, exact_equalizer.SINES
     margin = 0.5
+    closest = ""
     for entry in range(exact_equalizer.SEGMENTS):
         angle = 2 * math.pi * (entry + 0.5) / 512
-        for value in (2 ** 11 * math.cos(angle), 2 ** 11 * math.sin(angle)):
-            margin = min(margin, abs(value - math.floor(value) - 0.5))
+        for name, value in (("C", 2 ** 11 * math.cos(angle)), ("S", 2 ** 11 * math.sin(angle))):
+            if abs(value - math.floor(value) - 0.5) < margin:
+                margin = abs(value - math.floor(value) - 0.5)
+                closest = "%s(%d) = %.4f" % (name, entry, value)
     check(margin > 0.002 and (min(cosines), max(cosines), min(sines), max(sines)) == (1457, 2048, 13, 1439),
-          "rotator table: C %d to %d, S %d to %d, closest entry %.4f from a half, bound 0.002"
-          % (min(cosines), max(cosines), min(sines), max(sines), margin))
+          "rotator table: C %d to %d, S %d to %d, closest entry %s, %.4f from a half, bound 0.002"
+          % (min(cosines), max(cosines), min(sines), max(sines), closest, margin))
 
     margin = 0.5
     for modulation, (levels, thresholds) in EVM_TABLE.items():
