@@ -34,7 +34,7 @@ AXIS_SCALE  = {0: 1.0, 1: 1.0 / math.sqrt(2.0), 2: 1.0 / math.sqrt(10.0), 3: 1.0
 
 
 # ----------------------------------------------------------------------------
-# Random numbers and real helpers
+# Random numbers and rounding
 # ----------------------------------------------------------------------------
 # The generator is the 32-bit LCG that the unit bench drew from before it read
 # files. The draws follow the order in which Verilator evaluated that bench's

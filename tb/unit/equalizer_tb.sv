@@ -266,7 +266,7 @@ module equalizer_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Rounding and bin classes
     // ------------------------------------------------------------------------
     function automatic int round_real(input real value);
         return (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));
