@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# exact_check.py : bit-exact model against exact arithmetic
+# exact_check_equalizer.py : bit-exact equalizer against exact arithmetic
 # ----------------------------------------------------------------------------
 import argparse
 import math
@@ -69,8 +69,8 @@ def check_equalizer_constants():
             if abs(value - math.floor(value) - 0.5) < margin:
                 margin = abs(value - math.floor(value) - 0.5)
                 closest = "%s(%d) = %.4f" % (name, entry, value)
-    check(margin > 0.002 and (min(cosines), max(cosines), min(sines), max(sines)) == (1457, 2048, 13, 1439),
-          "rotator table: C %d to %d, S %d to %d, closest entry %s, %.4f from a half, bound 0.002"
+    check(margin > 0.0008 and (min(cosines), max(cosines), min(sines), max(sines)) == (1457, 2048, 13, 1439),
+          "rotator table: C %d to %d, S %d to %d, closest entry %s, %.4f from a half, bound 0.0008"
           % (min(cosines), max(cosines), min(sines), max(sines), closest, margin))
 
     margin = 0.5

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# exact_check.py : bit-exact model against exact arithmetic
+# exact_check_replay.py : bit-exact derotator and FFT against exact arithmetic
 # ----------------------------------------------------------------------------
 import argparse
 import os

@@ -125,9 +125,10 @@ the highest set bit of S (``floor(log2 S)``, taken as 0 for S = 0),
 so E runs from 13 to 27 and RECIP_EXP reads it in [4:0]. E is registered three
 edges after LTF 2 bin 63 and holds until the end of the next LTF 2 of pass 1.
 
-For a channel of mean magnitude h, S is close to 110 h, so a data bin of mean
-magnitude has a reciprocal of magnitude between 2^10.8 and 2^11.8. This leaves
-at least 19 dB below the mean before a reciprocal part saturates. E - 13 fits
+For a channel of mean magnitude h, S lies between 104 h and 116.3 h, by the
+phases of the bins (113 h for uniform phases), so a data bin of mean magnitude
+has a reciprocal of magnitude between 2^10.7 and 2^11.9. This leaves at least
+18.9 dB below the mean before a reciprocal part saturates. E - 13 fits
 the equalizer's 4-bit shift, and the bound E >= 13 keeps that shift a right
 shift. It takes effect only for LTF bins of mean magnitude below about 2.
 
@@ -157,7 +158,8 @@ octant is folded to 0 to 45 degrees, and two guard bits are added. Iterations
 1 to 15 follow, and the quadrant is restored. The last iteration leaves at
 most 5 units, and the normalization keeps the truncation error independent of
 the input level. Each angle is within 13 units of the exact angle of its
-integer operand (11.9 at most over 400,000 random operands), so the difference
+integer operand for all but a few operands (six of about 2.2 x 10^8 random
+operands exceeded it, the largest by 13.89 units), so the difference
 of the two angles of a record is within 26 units of the exact difference. Pilots arrive 14 or
 22 edges apart, so one waiting register suffices. A pilot waits at most seven
 edges, and the last record of a capture is summed 21 edges after the last bin
@@ -522,7 +524,8 @@ units on the other side. The entries are
     C(k) = round(2^11 cos(2 pi (k + 1/2) / 512))
     S(k) = round(2^11 sin(2 pi (k + 1/2) / 512)),  k = 0 to 63
 
-rounded to the nearest integer (no entry lies within 0.002 of a half), C from
+rounded to the nearest integer (the nearest to a half, S(55) = 1289.4991, lies
+0.0009 from it), C from
 1,457 to 2,048 and S from 13 to 1,439. The residual in 2^-17 radian, with
 201/256 for 2 pi / 8, and the correction products, rounded half up to
 2^-11, are
@@ -551,7 +554,7 @@ The reciprocal R of the read word is rotated and rounded half up to
     Z_Q = sat(floor((R_I W_Q + R_Q W_I + 2^10) / 2^11))
 
 where ``sat`` limits to -32,768 and 32,767. Saturation needs ``|R|`` above
-32,750, which occurs only for bins at least 19 dB below the channel's mean.
+32,750, which occurs only for bins at least 18.9 dB below the channel's mean.
 The product with the bin is exact:
 
     P_I = Y_I Z_I - Y_Q Z_Q,  P_Q = Y_I Z_Q + Y_Q Z_I

@@ -70,8 +70,9 @@ reset. The register file copies them at done.
 Data symbol *s* is held when its body ends inside the capture, that is when
 ``ltf_start + 203 + 80 s <= 4095``. The number held is therefore
 ``floor((3892 - ltf_start) / 80) + 1``, or 0 when ``ltf_start`` exceeds 3892.
-The sequencer computes it as ``(room * 205) >> 10`` with ``room`` equal to
-``(3892 - ltf_start) / 16``, which is exact over the range used. The number
+The sequencer computes ``floor((3892 - ltf_start) / 80)`` as
+``(room * 205) >> 10`` with ``room = floor((3892 - ltf_start) / 16)``, which is
+exact over the range used, and adds 1. The number
 analyzed is ``N = min(cfg_symbols, held)``.
 
 The capture is 4,096 samples long and a packet with 48 data symbols is 4,160
@@ -110,7 +111,7 @@ pipeline, the derotator, the FFT and the equalizer, with a margin of 8 edges.
    ``DRAIN_CYCLES``       112      4 + 18 + 74 + ``EQUALIZER_LATENCY`` + 8, derived
    =====================  =======  ==================================================
 
-The equalizer delivers a point three edges after its bin. The default of 8
+The equalizer delivers a point four edges after its bin. The default of 8
 leaves room for a small change there without a change here.
 
 The whole analysis of N symbols takes ``4 + 64 (2 N + 2) + 1 + DRAIN_CYCLES``
