@@ -88,7 +88,7 @@
     // writes 3,616 and the case says that the core must use 3,615.
     task automatic setup_step(input string name, input int symbols);
         load_case(name, symbols);
-        capture_name  = (symbols > 0) ? $sformatf("%s.%0d", name, symbols) : name;
+        capture_name  = (symbols >= 0) ? $sformatf("%s.%0d", name, symbols) : name;
         capture_depth = (cfg_pretrigger > 3615) ? 3615 : cfg_pretrigger;
         if (capture_depth != expected_depth) begin
             fail($sformatf("%s: depth %0d after the clamp, the case uses %0d", name, capture_depth, expected_depth));
@@ -568,7 +568,7 @@
     // ------------------------------------------------------------------------
     // Steps as the runs call them
     // ------------------------------------------------------------------------
-    task automatic capture_setup(input string name, input int symbols);
+    task automatic capture_setup(input string name, input int symbols = NO_SWEEP);
         step(STEP_SETUP, name, symbols, 0.0);
     endtask
 

@@ -61,7 +61,10 @@
         count = 0;
         while ($fgets(line, handle) > 0) begin
             if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
-            if ($sscanf(line, "%h", word) != 1) continue;
+            if ($sscanf(line, "%h", word) != 1) begin
+                fail($sformatf("%s: unparsed line '%s'", path, line.substr(0, line.len() - 2)));
+                continue;
+            end
             if (count < limit) file_words[count] = word;
             count++;
         end
@@ -71,23 +74,36 @@
     endfunction
 
     // key value lines, the rest of a line after the value is ignored
-    function automatic void read_keys(string path, bit required);
+    function automatic bit read_pairs(string path, ref string pairs [string]);
         int    handle;
         string line;
         string key;
         string value;
 
         handle = $fopen(path, "r");
-        if (handle == 0) begin
-            if (required) fail($sformatf("cannot open %s", path));
-            return;
-        end
+        if (handle == 0) return 1'b0;
         while ($fgets(line, handle) > 0) begin
             if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
-            if ($sscanf(line, "%s %s", key, value) != 2) continue;
-            case_keys[key] = value;
+            if ($sscanf(line, "%s %s", key, value) != 2) begin
+                fail($sformatf("%s: unparsed line '%s'", path, line.substr(0, line.len() - 2)));
+                continue;
+            end
+            pairs[key] = value;
         end
         $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    function automatic void read_keys(string path, bit required);
+        if (!read_pairs(path, case_keys) && required) fail($sformatf("cannot open %s", path));
+    endfunction
+
+    function automatic bit file_present(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) return 1'b0;
+        $fclose(handle);
+        return 1'b1;
     endfunction
 
     function automatic bit has_key(string key);
@@ -95,13 +111,15 @@
     endfunction
 
     function automatic longint key_int(string key);
-        longint value;
-        string  text;
         if (!case_keys.exists(key)) begin
             fail($sformatf("case %s gives no %s", case_loaded, key));
             return 0;
         end
-        text = case_keys[key];
+        return text_int(case_keys[key], key);
+    endfunction
+
+    function automatic longint text_int(string text, string key);
+        longint value;
         if (text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X")) begin
             void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
         end else if ($sscanf(text, "%d", value) != 1) begin
@@ -125,7 +143,10 @@
     // Loading
     // ------------------------------------------------------------------------
     // A swept case keeps one value set for each symbol count, under keys
-    // with a '.N' suffix and in model_points.N.hex.
+    // with a '.N' suffix and in model_points.N.hex. A negative count loads
+    // a case without a sweep.
+    localparam int NO_SWEEP = -1;
+
     string sweep_suffix = "";
 
     function automatic string skey(string key);
@@ -146,7 +167,7 @@
 
         case_keys.delete();
         case_loaded  = name;
-        sweep_suffix = (sweep_symbols > 0) ? $sformatf(".%0d", sweep_symbols) : "";
+        sweep_suffix = (sweep_symbols >= 0) ? $sformatf(".%0d", sweep_symbols) : "";
 
         // samples
         case_sample_count = read_words(case_path(name, "samples.hex"), 16384);
@@ -157,7 +178,7 @@
         cfg_detect     = int'(key_int("DETECT"));
         cfg_power_min  = int'(key_int("POWER_MIN"));
         cfg_pretrigger = int'(key_int("PRETRIGGER"));
-        cfg_symbols    = (sweep_symbols > 0) ? sweep_symbols : int'(key_int("SYMBOLS"));
+        cfg_symbols    = (sweep_symbols >= 0) ? sweep_symbols : int'(key_int("SYMBOLS"));
         cfg_modulation = int'(key_int("MODULATION"));
         cfg_ltf_min    = int'(key_int("LTF_MIN"));
         cfg_arm_at     = int'(key_int("ARM_AT"));
@@ -179,7 +200,7 @@
         if (expected_end_code == 0) begin
             case_tx_count = read_words(case_path(name, "tx_points.hex"), CASE_POINTS);
             for (int index = 0; index < case_tx_count; index++) case_tx[index] = file_words[index];
-            points_file = (sweep_symbols > 0) ? $sformatf("model_points.%0d.hex", sweep_symbols) : "model_points.hex";
+            points_file = {"model_points", sweep_suffix, ".hex"};
             case_model_count = read_words(case_path(name, points_file), CASE_POINTS);
             for (int index = 0; index < case_model_count; index++) case_model[index] = file_words[index];
             count = 48 * expected_symbols;
@@ -199,17 +220,106 @@
         // store image
         case_channel_count = 0;
         case_pilot_count   = 0;
-        if (expected_end_code == 0 && sweep_symbols <= 0) begin
+        if (expected_end_code == 0 && sweep_symbols < 0) begin
             case_channel_count = read_words(case_path(name, "channel.hex"), 64);
             for (int index = 0; index < case_channel_count; index++) case_channel[index] = file_words[index];
             case_pilot_count = read_words(case_path(name, "pilot_phases.hex"), 192);
             for (int index = 0; index < case_pilot_count; index++) case_pilots[index] = file_words[index][27:0];
         end
 
+        load_exact(name);
+
         note($sformatf("case %s%s: %0d samples, trigger %0d, end code %0d, %0d symbols, depth %0d",
                        name, sweep_suffix, case_sample_count, expected_trigger, expected_end_code,
                        expected_symbols, expected_depth));
     endtask
+
+    // ------------------------------------------------------------------------
+    // Exact values of the bit-exact model
+    // ------------------------------------------------------------------------
+    // The files are read where the model wrote them. A check that needs one
+    // asks for it through the functions below, which fail when it is missing.
+    localparam int EXACT_STORE_WORDS = 240;
+
+    string       exact_keys [string];
+    bit          exact_keys_present  = 1'b0;
+    logic [31:0] exact_points [CASE_POINTS];
+    int          exact_point_count   = -1;
+    logic [31:0] exact_store [EXACT_STORE_WORDS];
+    int          exact_store_count   = -1;
+    logic [31:0] exact_channel [64];
+    int          exact_channel_count = -1;
+
+    // a word file if present, with its count, or -1
+    function automatic int read_words_present(string path, int limit);
+        if (!file_present(path)) return -1;
+        return read_words(path, limit);
+    endfunction
+
+    function automatic void load_exact(string name);
+        exact_keys.delete();
+        exact_keys_present = read_pairs(case_path(name, "exact.txt"), exact_keys);
+
+        exact_point_count = read_words_present(case_path(name, {"exact_points", sweep_suffix, ".hex"}), CASE_POINTS);
+        for (int index = 0; index < exact_point_count; index++) exact_points[index] = file_words[index];
+
+        exact_store_count = read_words_present(case_path(name, "exact_store.hex"), EXACT_STORE_WORDS);
+        for (int index = 0; index < exact_store_count; index++) exact_store[index] = file_words[index];
+
+        exact_channel_count = read_words_present(case_path(name, "exact_channel.hex"), 64);
+        for (int index = 0; index < exact_channel_count; index++) exact_channel[index] = file_words[index];
+    endfunction
+
+    function automatic longint exact_int(string key);
+        if (!exact_keys_present) begin
+            fail($sformatf("case %s has no exact.txt, needed for %s", case_loaded, key));
+            return 0;
+        end
+        if (!exact_keys.exists(key)) begin
+            fail($sformatf("case %s: exact.txt gives no %s", case_loaded, key));
+            return 0;
+        end
+        return text_int(exact_keys[key], key);
+    endfunction
+
+    function automatic bit exact_points_ready(string what);
+        if (exact_point_count < 0) begin
+            fail($sformatf("%s: case %s has no exact_points%s.hex", what, case_loaded, sweep_suffix));
+            return 1'b0;
+        end
+        if (exact_point_count != 48 * expected_symbols) begin
+            fail($sformatf("%s: exact_points%s.hex of %s holds %0d points, expected %0d", what, sweep_suffix,
+                           case_loaded, exact_point_count, 48 * expected_symbols));
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit exact_store_ready(string what);
+        if (exact_store_count < 0) begin
+            fail($sformatf("%s: case %s has no exact_store.hex", what, case_loaded));
+            return 1'b0;
+        end
+        if (exact_store_count != EXACT_STORE_WORDS) begin
+            fail($sformatf("%s: exact_store.hex of %s holds %0d words, expected %0d", what, case_loaded,
+                           exact_store_count, EXACT_STORE_WORDS));
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit exact_channel_ready(string what);
+        if (exact_channel_count < 0) begin
+            fail($sformatf("%s: case %s has no exact_channel.hex", what, case_loaded));
+            return 1'b0;
+        end
+        if (exact_channel_count != 64) begin
+            fail($sformatf("%s: exact_channel.hex of %s holds %0d words, expected 64", what, case_loaded,
+                           exact_channel_count));
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
 
     function automatic real pair_distance_squared(logic [31:0] first, logic [31:0] second);
         real delta_i;

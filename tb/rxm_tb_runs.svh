@@ -106,7 +106,7 @@
         string names [3] = '{"workload_a", "workload_b", "workload_c"};
         irq_enable(IRQ_DONE | IRQ_ABORT);
         foreach (names[index]) begin
-            capture_setup(names[index], 0);
+            capture_setup(names[index]);
 
             // SYMBOLS above 48 is clamped when copied
             if (index == 2) begin
@@ -148,7 +148,7 @@
 
     task automatic run_nominal();
         irq_enable(0);
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
 
         // POWER_MIN at the bound that the detect run just meets
         cfg_power_min = detect_run_power();
@@ -165,7 +165,7 @@
     // ------------------------------------------------------------------------
     task automatic run_stall();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         ready_low_after  = 100;
         ready_low_cycles = 1000;
         capture_start("stall");
@@ -184,7 +184,7 @@
     task automatic run_lazy_sink();
         irq_enable(IRQ_DONE | IRQ_ABORT);
         ready_mode = READY_LAZY;
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("lazy_sink");
         capture_finish("lazy_sink", 1'b0);
     endtask
@@ -196,7 +196,7 @@
         string names [3] = '{"pretrigger_zero", "pretrigger_max", "pretrigger_over"};
         irq_enable(IRQ_DONE | IRQ_ABORT);
         foreach (names[index]) begin
-            capture_setup(names[index], 0);
+            capture_setup(names[index]);
             capture_start(names[index]);
             capture_finish(names[index], 1'b1);
         end
@@ -209,7 +209,7 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // noise alone leaves the receiver armed
-        capture_setup("noise_only", 0);
+        capture_setup("noise_only");
         capture_start("noise_only");
         while (play_next < case_sample_count) begin
             status_read();
@@ -224,11 +224,11 @@
         captures_done++;
 
         // an arm while armed restarts
-        capture_setup("stf_only", 0);
+        capture_setup("stf_only");
         capture_start("stf_only");
         capture_finish("stf_only", 1'b0);
 
-        capture_setup("one_symbol", 0);
+        capture_setup("one_symbol");
         capture_start("one_symbol");
         capture_finish("one_symbol", 1'b0);
     endtask
@@ -246,7 +246,7 @@
 
     task automatic run_armed_idle();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("noise_only", 0);
+        capture_setup("noise_only");
         if (expected_trigger >= 0) fail("armed_idle: the noise case holds a packet");
         capture_start("armed_idle");
 
@@ -292,13 +292,13 @@
     // ------------------------------------------------------------------------
     task automatic run_impairments();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("residual_cfo", 0);
+        capture_setup("residual_cfo");
         capture_start("residual_cfo");
         capture_finish("residual_cfo", 1'b1);
-        capture_setup("selective", 0);
+        capture_setup("selective");
         capture_start("selective");
         capture_finish("selective", 1'b1);
-        capture_setup("weak", 0);
+        capture_setup("weak");
         capture_start("weak");
         capture_finish("weak", 1'b1);
 
@@ -319,7 +319,7 @@
         // store reads and arms against a running analysis
         ready_mode     = READY_HOLD;
         ready_hold_low = 1'b0;
-        capture_setup("workload_b", 0);
+        capture_setup("workload_b");
         capture_start("apb_collide");
         wait_state(STATE_CAPTURING, 400.0, "apb_collide");
         store_read(11, data, error);
@@ -372,11 +372,11 @@
 
         // an arm during capture restarts with the new configuration
         ready_mode = READY_HIGH;
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("apb_collide restart");
         wait_state(STATE_CAPTURING, 400.0, "apb_collide restart");
         player_halt();
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         irq_clear();
         capture_open();
         play_to_arm();
@@ -429,7 +429,7 @@
         refused = 0;
         for (int step = 0; step <= 12; step++) begin
             target = -140.0 + 10.0 * step;
-            capture_setup("pretrigger_max", 0);
+            capture_setup("pretrigger_max");
             capture_name = $sformatf("apb_collide stop %0.0f ns", target);
             last_sample  = expected_trigger + 4095 - capture_depth;
             irq_clear();
@@ -508,14 +508,14 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // results to keep
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_core first");
         capture_finish("reset_core first", 1'b1);
         results_save();
 
         // core reset in mid-capture, hitting a waiting store read
         irq_enable(IRQ_ABORT);
-        capture_setup("workload_a", 0);
+        capture_setup("workload_a");
         capture_start("reset_core capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_core capture");
         poll_samples(expected_trigger + 600, "reset_core capture");
@@ -553,7 +553,7 @@
 
         // core reset in pass 2, the interrupt on DONE alone
         irq_enable(IRQ_DONE);
-        capture_setup("workload_b", 0);
+        capture_setup("workload_b");
         capture_start("reset_core analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_core analysis");
         poll_points(300, 200.0, "reset_core analysis");
@@ -590,7 +590,7 @@
         // specification, section 6.1, puts them 172 to 236 core cycles after
         // the capture's last sample, so the reset aims at cycle 204.
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_core pass 1");
         last_sample = expected_trigger + 4095 - capture_depth;
         poll_samples(last_sample + 2, "reset_core pass 1");
@@ -623,7 +623,7 @@
                                word, words_kept[word], error));
             end
         end
-        capture_setup("stf_only", 0);
+        capture_setup("stf_only");
         capture_start("reset_core no LTF");
         capture_finish("reset_core no LTF", 1'b0);
         for (int word = 0; word < 64; word++) begin
@@ -637,11 +637,11 @@
         // A complete capture, then a core reset in pass 1 of the next one after
         // the LTF bins, while the reciprocals are formed, and an analysis with
         // END_CODE 1, which keeps the solve results of the complete capture.
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         capture_start("reset_core before the reciprocals");
         capture_finish("reset_core before the reciprocals", 1'b1);
         results_save();
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_core reciprocals");
         last_sample = expected_trigger + 4095 - capture_depth;
         poll_samples(last_sample + 2, "reset_core reciprocals");
@@ -662,7 +662,7 @@
             status_read();
             reads++;
         end while (core_in_reset_now && reads < 40);
-        capture_setup("stf_only", 0);
+        capture_setup("stf_only");
         capture_start("reset_core no LTF after the reciprocals");
         capture_finish("reset_core no LTF after the reciprocals", 1'b0);
         for (int index = 3; index < RESULT_WORDS; index++) begin
@@ -680,7 +680,7 @@
         irq_enable(IRQ_ABORT);
 
         // sample reset in mid-capture aborts it
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_smp capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_smp capture");
         poll_samples(expected_trigger + 800, "reset_smp capture");
@@ -721,7 +721,7 @@
         captures_done++;
 
         // an arm in the first pclk cycle after the release
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         irq_clear();
         capture_open();
         @(posedge pclk);
@@ -740,7 +740,7 @@
         capture_finish("reset_smp rearm", 1'b1);
 
         // sample reset during analysis, which completes
-        capture_setup("workload_a", 0);
+        capture_setup("workload_a");
         capture_start("reset_smp analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_smp analysis");
         @(posedge clk_smp);
@@ -783,7 +783,7 @@
 
         what = finished ? {"reset_smp CFO set ", name} : {"reset_smp CFO pending ", name};
         results_save();
-        capture_setup(name, 0);
+        capture_setup(name);
         capture_start(what);
         reset_sample    = expected_trigger + (finished ? int'(key_int("cfo_coarse_edge")) + 4 : 6);
         points_expected = 0;
@@ -965,7 +965,7 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // APB reset in mid-capture
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_apb capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_apb capture");
         poll_samples(expected_trigger + 400, "reset_apb capture");
@@ -989,7 +989,7 @@
         capture_finish("reset_apb capture", 1'b1);
 
         // APB reset during analysis
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         capture_start("reset_apb analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_apb analysis");
         @(posedge pclk);
