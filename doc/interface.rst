@@ -146,6 +146,13 @@ next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with
 its IRQ_ENABLE bit. DONE is set on every done and ABORT when END_CODE is 3 or
 an arm request is ended by a core reset.
 
+POSITION[11:0] is the ring address of the trigger sample, which equals
+(trigger sample - arm sample) modulo 4096 with the arm sample of section 4.3.
+It is copied at every done, so after a capture that ends with END_CODE 3
+before its trigger sample it shows the trigger address of the last capture
+that detected a packet. It has no defined value until the first detect after
+power-up.
+
 A store word holds H of its bin as I in [31:16] and Q in [15:0] for pilot and
 unused bins, and ``round(2^E / H)`` in the same form for data bins, with E from
 RECIP_EXP. A pilot record holds the unwrapped pilot phase in [27:0], signed,
@@ -171,6 +178,27 @@ reaches it.
    analyzing                   nothing is copied and the analysis continues                    SLVERR
    in reset                    nothing is copied, ABORT is set                                 SLVERR
    ==========================  ==============================================================  ========
+
+The arm sample is the sample written at ring address 0, from which the
+capture counts its samples. It is named from the ``pclk`` edge P on which the
+access phase of the arm's write begins (``apb_psel`` and ``apb_penable``
+sampled high) and from C, the last ``clk_core`` edge at or before P. The
+request leaves the register file on P and reaches the core through a
+two-stage synchronizer, which takes it on the first or the second
+``clk_core`` edge after P. The arm sample is therefore the first or the
+second sample placed after C, and either may occur. A sample is placed at the
+first ``clk_core`` edge after the ``clk_smp`` edge that takes it, one edge
+later when the sample FIFO's own synchronizer resolves late, and never less
+than four ``clk_core`` cycles after the sample before it (Lanai-RXM
+Acquisition Units, sections 1 and 2.2). Samples dropped in a reset do not
+count, so an arm that the core takes during a sample reset names the first
+or the second sample taken after the release.
+
+This holds for an arm that completes with OKAY, is not the first access
+after ``presetn`` rises, begins its access phase at least four ``pclk``
+cycles after the previous arm or store read completed, and in done begins it
+after the done status has shown at the ports. An earlier request waits in the
+register file until the previous answer has cleared.
 
 4.4 Requests that meet
 ----------------------

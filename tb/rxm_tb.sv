@@ -197,7 +197,10 @@ module rxm_tb;
         // clock plan of this run
         ppm_step      = int'($urandom_range(0, 40)) - 20;
         pclk_ns       = 40.0 * period_ns / 12.5 * (1.0 + 0.0001 * real'(ppm_step));
-        pclk_phase_ns = 0.001 * $urandom_range(0, 39999);
+        // The half period of pclk is an even number of ps, so an odd phase keeps
+        // every pclk edge off the clk_core and clk_smp edges, which fall on even
+        // ps, and the order of the arm's crossing is known.
+        pclk_phase_ns = 0.001 * real'($urandom_range(0, 39999) | 1);
         if (test_name == "impairments") begin
             // sample edges within 2 ns of a core edge, so the jitter moves them across it
             jitter_ns  = 2.0;

@@ -84,6 +84,7 @@
             waits = 0;
             forever begin
                 @(posedge pclk);
+                if (waits == 0) access_phase_begins(apb_request_write, apb_request_address, apb_request_data);
                 if (apb_pready === 1'b1) break;
                 if (apb_pready !== 1'b0 && presetn === 1'b1) begin
                     fail($sformatf("apb_pready unknown during access to 0x%03h", apb_request_address));
@@ -97,6 +98,7 @@
             apb_rdata = apb_prdata;
             apb_error = apb_pslverr;
             apb_waits = waits;
+            access_ends(apb_request_write, apb_request_address, apb_request_data, apb_pslverr);
             if ($isunknown(apb_pslverr)) begin
                 fail($sformatf("apb_pslverr unknown at access to 0x%03h", apb_request_address));
             end

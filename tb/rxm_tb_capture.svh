@@ -382,12 +382,12 @@
             fail($sformatf("%s: SYMBOLS_ANALYZED %0d, model %0d", what, data[13:8], expected_symbols));
         end
 
+        reg_read(REG_POSITION, data);
+        if (expected_trigger >= 0) trigger_address_check(what, data);
         if (has_key("ltf_start")) begin
-            reg_read(REG_POSITION, data);
             compare(what, "POSITION LTF start", longint'(data[27:16]), key_int("ltf_start"), 0, 12, 1'b0);
         end else if (expected_end_code == 1 || expected_end_code == 3) begin
             // with no LTF timing the LTF start reads zero
-            reg_read(REG_POSITION, data);
             compare(what, "POSITION LTF start without LTF timing", longint'(data[27:16]), 0, 0, 12, 1'b0);
         end
         if (has_key("cfo_coarse")) begin
@@ -435,6 +435,45 @@
         note($sformatf("%s: RECIP_EXP %0d", what, recip_exp));
         if (recip_exp < 13 || recip_exp > 27) fail($sformatf("%s: RECIP_EXP %0d outside 13 to 27", what, recip_exp));
     endtask
+
+    // POSITION[11:0] is (trigger sample - arm sample) modulo 4096, with the
+    // arm sample the first or the second sample counted after the arm's core
+    // edge. Samples are numbered as the FIFO takes them, like the ring.
+    int position_first  = 0;
+    int position_second = 0;
+
+    function automatic void trigger_address_check(string what, logic [31:0] position);
+        longint trigger;
+        int     first;
+        int     second;
+        int     address;
+
+        if (!arm_known || arm_first_taken < 0) begin
+            fail($sformatf("%s: no arm sample known for POSITION[11:0]", what));
+            return;
+        end
+        if (!arm_in_time) begin
+            fail($sformatf("%s: the arm began within four pclk cycles of an arm or store read, so POSITION[11:0] has no rule", what));
+            return;
+        end
+        if (expected_trigger >= PLAY_MAX || play_taken[expected_trigger] < 0) begin
+            fail($sformatf("%s: the trigger sample %0d was not taken", what, expected_trigger));
+            return;
+        end
+        trigger = play_taken[expected_trigger];
+        first   = int'((trigger - arm_first_taken) & 4095);
+        second  = int'((trigger - arm_first_taken - 1) & 4095);
+        address = int'(position[11:0]);
+        if (address == first) begin
+            position_first++;
+            note($sformatf("%s: POSITION[11:0] %0d, the first sample after the arm's core edge is the arm sample", what, address));
+        end else if (address == second) begin
+            position_second++;
+            note($sformatf("%s: POSITION[11:0] %0d, the second sample after the arm's core edge is the arm sample", what, address));
+        end else begin
+            fail($sformatf("%s: POSITION[11:0] is %0d, the arm's crossing allows %0d or %0d", what, address, first, second));
+        end
+    endfunction
 
     task automatic interrupt_step(input string what, input int bits);
         logic [31:0] data;

@@ -57,6 +57,10 @@
     task automatic finish_run();
         if (worst_detect >= 0) $display("FIGURE detect_latency_cycles %0d", worst_detect);
         if (worst_analysis >= 0) $display("FIGURE analysis_cycles %0d", worst_analysis);
+        if (position_first + position_second > 0) begin
+            note($sformatf("POSITION[11:0] checked in %0d captures: arm sample the first after the arm's core edge in %0d, the second in %0d",
+                           position_first + position_second, position_first, position_second));
+        end
         $display("RUN %s: %0d captures, %0d core cycles, %0d errors", test_name, captures_done, core_edges, error_count);
         if (captures_done == 0) fail("the run finished no capture");
         if (error_count == 0) $display("BENCH PASS");
@@ -700,6 +704,8 @@
         wait_state(STATE_DONE, 50.0, "reset_smp abort");
         reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, "reset_smp: END_CODE 3 and no symbols of the aborted capture");
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, "reset_smp: LTF start of the aborted capture");
+        reg_read(REG_POSITION, data);
+        trigger_address_check("reset_smp abort", data);
         capture_interrupt("reset_smp abort", IRQ_DONE | IRQ_ABORT);
 
         // IRQ_STATUS clears bit by bit, and a zero clears nothing
@@ -794,6 +800,8 @@
         if (detects_seen != 1) fail($sformatf("%s: %0d detects before the abort", what, detects_seen));
         reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, {what, ": END_CODE 3 and no symbols"});
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, {what, ": LTF start"});
+        reg_read(REG_POSITION, data);
+        trigger_address_check(what, data);
         reg_read(REG_CFO_COARSE, data);
         if (finished) begin
             compare(what, "CFO_COARSE of the aborted capture", signed_field(data, 20), key_int("cfo_coarse"),

@@ -43,7 +43,34 @@
     longint      smp_previous_edges = -1;
     int          smp_spacing [8] = '{default: 0};
 
+    // ------------------------------------------------------------------------
+    // Samples taken
+    // ------------------------------------------------------------------------
+    // Every sample that the FIFO takes is numbered, since the ring counts
+    // exactly those. The first two clk_smp edges after both resets are
+    // released drop their samples. A sample counts from the first core edge
+    // after its clk_smp edge, or four edges after the previous sample's if
+    // that is later, because the read side spaces its sample edges so.
+    localparam int TAKEN_RING = 16384;
+
+    longint      taken_count      = 0;
+    longint      taken_edge [TAKEN_RING];
+    longint      play_taken [PLAY_MAX];
+    longint      last_taken_edge  = -1000;
+    int          write_side_edges = 0;
+
+    always @(negedge rst_smp_n or negedge rst_core_n) write_side_edges = 0;
+
+    // the arm that started the capture under test, kept by the APB master
+    bit          arm_known        = 1'b0;
+    longint      arm_core_edge    = -1;
+    longint      arm_first_taken  = -1;
+    bit          arm_in_time      = 1'b0;
+
     always @(posedge clk_smp) begin
+        bit     taken;
+        longint count_edge;
+
         // the sample on the port is taken at this edge
         if (smp_previous_edges >= 0 && core_edges - smp_previous_edges < 8) begin
             smp_spacing[core_edges - smp_previous_edges]++;
@@ -51,12 +78,28 @@
         smp_previous_edges = core_edges;
         if (play_on_port >= 0) play_edge[play_on_port] = core_edges;
 
+        if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1) write_side_edges = 0;
+        else if (write_side_edges < 3) write_side_edges++;
+        taken = (smp_valid === 1'b1) && (write_side_edges >= 3);
+        if (play_on_port >= 0) play_taken[play_on_port] = taken ? taken_count : -1;
+        if (taken) begin
+            count_edge = core_edges + 1;
+            if (count_edge < last_taken_edge + 4) count_edge = last_taken_edge + 4;
+            last_taken_edge = count_edge;
+            taken_edge[taken_count % TAKEN_RING] = count_edge;
+            if (arm_known && arm_first_taken < 0 && count_edge > arm_core_edge) arm_first_taken = taken_count;
+            taken_count++;
+        end
+
         if (play_stop) begin
             play_active = 1'b0;
             play_stop   = 1'b0;
         end
         if (play_request) begin
-            for (int index = 0; index < PLAY_MAX; index++) play_edge[index] = -1;
+            for (int index = 0; index < PLAY_MAX; index++) begin
+                play_edge[index]  = -1;
+                play_taken[index] = -1;
+            end
             play_active  = 1'b1;
             play_next    = 0;
             play_request = 1'b0;
@@ -306,14 +349,65 @@
     endfunction
 
     // ------------------------------------------------------------------------
+    // Arm crossing
+    // ------------------------------------------------------------------------
+    // An arm crosses to the core from the pclk edge that begins its access
+    // phase. The APB master reports that edge and the end of the access. For
+    // an arm that completes with OKAY the bench keeps the last core edge up to
+    // that pclk edge and the first sample counted from a later core edge,
+    // which is the first of the two arm samples that the Lanai-RXM Interface
+    // Specification, section 4.3, allows. The rule holds for an access phase
+    // that begins at least four pclk cycles after the previous arm or store
+    // read completed.
+    longint  access_core_edge = -1;
+    bit      access_in_time   = 1'b0;
+    realtime core_access_end  = -1.0e9;
+
+    function automatic bit on_core_edge(realtime moment);
+        real phase;
+        phase = moment - period_ns / 2.0;
+        phase = phase - period_ns * $floor(phase / period_ns);
+        return phase < 0.0005 || period_ns - phase < 0.0005;
+    endfunction
+
+    function automatic bit arm_write(bit write, logic [11:0] address, logic [31:0] data);
+        return write && address[11:2] == REG_CONTROL[11:2] && data[0];
+    endfunction
+
+    function automatic void access_phase_begins(bit write, logic [11:0] address, logic [31:0] data);
+        access_core_edge = core_edges;
+        access_in_time   = ($realtime - core_access_end) > 3.5 * pclk_ns;
+        if (arm_write(write, address, data) && on_core_edge($realtime)) begin
+            fail("the access phase of an arm begins on a clk_core edge, so its arm sample is undecided");
+        end
+    endfunction
+
+    function automatic void access_ends(bit write, logic [11:0] address, logic [31:0] data, logic error);
+        if (arm_write(write, address, data) || (!write && address >= REG_STORE)) core_access_end = $realtime;
+        if (!arm_write(write, address, data) || error !== 1'b0) return;
+
+        arm_known       = 1'b1;
+        arm_core_edge   = access_core_edge;
+        arm_in_time     = access_in_time;
+        arm_first_taken = -1;
+        for (longint number = taken_count - 1; number >= 0 && number > taken_count - TAKEN_RING; number--) begin
+            if (taken_edge[number % TAKEN_RING] <= arm_core_edge) break;
+            arm_first_taken = number;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Core-edge monitor and sink
     // ------------------------------------------------------------------------
     // One block holds every clk_core check, so the edge count is read in
     // order. Outputs are sampled as the block's registers see them.
+    realtime     core_edge_time = 0;
+
     always @(posedge clk_core) begin
         bit next_ready;
 
         core_edges++;
+        core_edge_time = $realtime;
         next_ready = 1'b1;
 
         if (rst_core_n !== 1'b1) begin
