@@ -234,8 +234,13 @@ of each reset is listed below.
                    core leaves reset is not taken as new.
    ``rst_smp_n``   Samples are dropped, also on the first two ``clk_smp`` edges after the release. A
                    capture in progress is aborted and ends with END_CODE 3, DONE and ABORT. An
-                   analysis in progress completes. STATUS.SAMPLE_IN_RESET is set while the reset
-                   lasts. The reset must stay low for at least two ``clk_smp`` periods.
+                   armed receiver that has not yet detected a packet ends in the same way, with no
+                   ``rx_detect``, and POSITION[11:0] and CFO_COARSE keep their values. An arm that
+                   the core takes more than seven ``clk_core`` cycles after ``rst_smp_n`` falls
+                   arms the receiver for the samples after the release, and one taken earlier may
+                   instead end as an armed receiver does. An analysis in progress completes, and
+                   in idle or done only samples are dropped. STATUS.SAMPLE_IN_RESET is set while
+                   the reset lasts. The reset must stay low for at least two ``clk_smp`` periods.
    ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
                    copies that capture's results.

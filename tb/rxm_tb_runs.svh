@@ -763,12 +763,84 @@
         rst_smp_n = 1'b1;
         capture_finish("reset_smp analysis", 1'b1);
 
+        // sample reset while armed, before the packet
+        armed_abort();
+
         // sample resets during the coarse CFO estimate and after it
         cfo_abort("workload_b", 1'b0);
         cfo_abort("nominal", 1'b1);
 
         // a sample reset followed at once by an arm and a detect
         stale_sample_detect();
+    endtask
+
+    // A sample reset while armed, after detection is enabled and before the
+    // packet, ends the arm like a capture: END_CODE 3, DONE and ABORT, no
+    // detect, and every result but RESULT and the LTF start kept, POSITION[11:0]
+    // and CFO_COARSE included. A store read in the first pclk cycle after the
+    // release returns the word that the last analysis left.
+    task automatic armed_abort();
+        logic [31:0] data;
+        logic [31:0] word_kept;
+        bit          error;
+        int          reset_sample;
+        int          reads;
+        string       what;
+
+        what = "reset_smp armed";
+        results_save();
+        store_read(11, word_kept, error);
+        if (error || $isunknown(word_kept)) fail($sformatf("%s: store read before the arm gave 0x%08h, SLVERR %0b", what, word_kept, error));
+        capture_setup("nominal");
+        capture_start(what);
+        detect_open     = 1'b0;
+        points_expected = 0;
+
+        reset_sample = int'(key_int("enable_sample")) + 64;
+        if (reset_sample + 64 > int'(key_int("packet_start"))) abort_run($sformatf("%s: no room between the enable and the packet", what));
+        wait (play_edge[reset_sample] >= 0);
+        #7.3;
+        status_read();
+        if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d before the sample reset", what, state_now));
+        rst_smp_n = 1'b0;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (!sample_reset_now && reads < 8);
+        if (!sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET never set", what));
+
+        wait_state(STATE_DONE, 50.0, what);
+        if (!result_valid_now) fail($sformatf("%s: RESULT_VALID clear at done", what));
+        reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, {what, ": END_CODE 3 and no symbols"});
+        reg_expect(REG_POSITION, 32'h0FFF0FFF, results_kept[1] & 32'h00000FFF,
+                   {what, ": LTF start 0 and the last trigger address kept"});
+        for (int index = 2; index < RESULT_WORDS; index++) begin
+            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
+                       $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
+        end
+        capture_interrupt(what, IRQ_DONE | IRQ_ABORT);
+        if (detects_seen != 0) fail($sformatf("%s: %0d detects", what, detects_seen));
+
+        // a store read in the first pclk cycle after the release
+        @(posedge pclk);
+        #5.3;
+        rst_smp_n = 1'b1;
+        store_read(11, data, error);
+        if (error || data !== word_kept) begin
+            fail($sformatf("%s: store read in the first cycle after the release gave 0x%08h, SLVERR %0b, word 0x%08h",
+                           what, data, error, word_kept));
+        end
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (sample_reset_now && reads < 8);
+        if (sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET still set after the release", what));
+        if (state_now != STATE_DONE) fail($sformatf("%s: STATE %0d after the release", what, state_now));
+        capture_close();
+        player_halt();
+        captures_done++;
     endtask
 
     // A sample reset that aborts a capture soon after its trigger sample.
