@@ -92,11 +92,16 @@ CASES = [
      "channel": {"cfo_hz": 10e3, "sfo_ppm": -10.0, "timing_offset": 0.45, "snr_db": 30.0},
      "config": {"PRETRIGGER": 3616}},
     {"name": "short_symbols", "seed": 110, "modulation": 3,
-     "summary": "64-QAM, CFO 30 kHz, SFO 15 ppm, two-tap channel, SNR 33 dB, SYMBOLS 2 to 16",
+     "summary": "64-QAM, CFO 30 kHz, SFO 15 ppm, two-tap channel, SNR 33 dB, SYMBOLS 0 to 16",
      "channel": {"cfo_hz": 30e3, "sfo_ppm": 15.0, "timing_offset": 0.25, "snr_db": 33.0,
                  "taps": ((0, 1.0), (1, polar(0.3, -0.4)))},
      "config": {"PRETRIGGER": 256, "SYMBOLS": 16},
-     "sweep": list(range(2, 17))},
+     "sweep": list(range(0, 17))},
+    {"name": "hold_zero", "seed": 114, "modulation": 1,
+     "summary": "QPSK, CFO -60 kHz, SFO -8 ppm, two-tap channel, SNR 28 dB, HOLD 0 taken as 1",
+     "channel": {"cfo_hz": -60e3, "sfo_ppm": -8.0, "timing_offset": 0.6, "snr_db": 28.0,
+                 "taps": ((0, 1.0), (2, polar(0.3, 0.9)))},
+     "config": {"PRETRIGGER": 256, "DETECT": 0x0080, "SYMBOLS": 12}},
     {"name": "stf_only", "seed": 111, "modulation": 2, "kind": "stf_only",
      "summary": "STF alone followed by idle noise, CFO 30 kHz, SNR 30 dB",
      "channel": {"cfo_hz": 30e3, "snr_db": 30.0},
@@ -192,8 +197,9 @@ def sensitivity(acquisition, config, reference):
         result = receiver.analyze(acquisition, config, SENSITIVITY_ERROR, rng)
         deviation["channel"] = max(deviation["channel"], component_error(
             result["channel"], reference["channel"]))
-        deviation["pilot_phases"] = max(deviation["pilot_phases"], float(np.max(np.abs(
-            result["pilot_phases"] - reference["pilot_phases"]))))
+        if len(reference["pilot_phases"]):
+            deviation["pilot_phases"] = max(deviation["pilot_phases"], float(np.max(np.abs(
+                result["pilot_phases"] - reference["pilot_phases"]))))
         if reference.get("end_code") != 0:
             continue
         for key in ("cfo_residual", "timing_slope", "sfo_slope"):
@@ -405,12 +411,25 @@ def write_results(folder, stream, results):
                     [phase_word(value) for value in final["pilot_phases"].reshape(-1)])
 
 
+def check_hold_zero(stream, config, enable_index, detection):
+    """A HOLD of 0 must trigger where 1 does, and neither at the enable nor where 2 does."""
+    if (config["DETECT"] >> 8) & 0xFF != 0:
+        return
+    threshold = config["DETECT"] & 0xFF
+    hold_two = receiver.detect(stream["real"], stream["imag"], enable_index, threshold, 2, config["POWER_MIN"])
+    if detection is None or detection["trigger"] == enable_index:
+        raise ValueError("HOLD 0 case: no trigger after the enable")
+    if hold_two is not None and hold_two["trigger"] == detection["trigger"]:
+        raise ValueError("HOLD 0 case: HOLD 2 triggers on the same sample")
+
+
 def write_case(case, out_dir):
     config = config_of(case)
     stream = build_stream(case, config)
     enable_index = ARM_AT + min(config["PRETRIGGER"], receiver.PRETRIGGER_MAX)
     acquisition = receiver.acquire(stream["real"], stream["imag"], config, enable_index)
     detection = acquisition["detection"]
+    check_hold_zero(stream, config, enable_index, detection)
 
     # analyses, one for each SYMBOLS value of a sweep
     results = {}
@@ -452,7 +471,7 @@ def write_case(case, out_dir):
 
 def check_unwrap(result):
     """Refuse a case whose pilot phases sit near the wrap, where RTL and model may part."""
-    if "pilot_phases" not in result:
+    if "pilot_phases" not in result or not len(result["pilot_phases"]):
         return
     theta = result["pilot_phases"] / receiver.PHASE_TURN
     steps = np.diff(theta, axis=0)

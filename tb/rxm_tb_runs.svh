@@ -162,6 +162,12 @@
         capture_start("nominal");
         capture_finish("nominal", 1'b1);
         store_check("nominal", expected_symbols);
+
+        // HOLD 0 is taken as 1
+        capture_setup("hold_zero");
+        if (((cfg_detect >> 8) & 255) != 0) fail("hold_zero: the case's HOLD is not 0");
+        capture_start("hold_zero");
+        capture_finish("hold_zero", 1'b1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -282,12 +288,24 @@
     // ------------------------------------------------------------------------
     // Symbol counts 2 to 16 on one packet
     // ------------------------------------------------------------------------
+    // SYMBOLS 0 and 1 come last. They end with END_CODE 2, which must keep
+    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols.
     task automatic run_short_symbols();
+        int symbols;
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        for (int symbols = 2; symbols <= 16; symbols++) begin
+        for (int index = 0; index <= 16; index++) begin
+            symbols = (index + 2) % 17;
+            if (symbols < 2) results_save();
             capture_setup("short_symbols", symbols);
             capture_start(capture_name);
             capture_finish(capture_name, 1'b1);
+            if (symbols < 2) begin
+                if (expected_end_code != 2) fail($sformatf("%s: the case gives end code %0d, not 2", capture_name, expected_end_code));
+                for (int word = 3; word < RESULT_WORDS; word++) begin
+                    reg_expect(REG_RESULT + 12'(4 * word), 32'hFFFFFFFF, results_kept[word],
+                               $sformatf("%s: result register 0x%03h kept", capture_name, REG_RESULT + 4 * word));
+                end
+            end
         end
     endtask
 
