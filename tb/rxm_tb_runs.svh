@@ -521,7 +521,6 @@
     // ------------------------------------------------------------------------
     task automatic run_reset_core();
         logic [31:0] data;
-        logic [31:0] words_kept [64];
         bit          error;
         int          last_sample;
         int          reads;
@@ -608,53 +607,8 @@
         capture_finish("reset_core rearm", 1'b1);
         results_save();
 
-        // Core reset amid the LTF 2 bins of pass 1. The latency budget of the
-        // specification, section 6.1, puts them 172 to 236 core cycles after
-        // the capture's last sample, so the reset aims at cycle 204.
-        irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("nominal");
-        capture_start("reset_core pass 1");
-        last_sample = expected_trigger + 4095 - capture_depth;
-        poll_samples(last_sample + 2, "reset_core pass 1");
-        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 100 + 32;
-        while (core_edges < reset_edge - 16) status_read();
-        if (state_now != STATE_ANALYZING) fail($sformatf("reset_core: STATE %0d before the reset in pass 1", state_now));
-        while (core_edges < reset_edge) @(posedge clk_core);
-        #3.1;
-        rst_core_n = 1'b0;
-        state_restart(state_now, $realtime + 8.0 * pclk_ns);
-        capture_close();
-        player_halt();
-        core_reset_checks("reset_core in pass 1");
-        repeat (20) @(posedge pclk);
-        #5.3;
-        rst_core_n = 1'b1;
-        reads = 0;
-        do begin
-            status_read();
-            reads++;
-        end while (core_in_reset_now && reads < 40);
-        if (core_in_reset_now) fail("reset_core: CORE_IN_RESET still set long after the release in pass 1");
-
-        // An analysis without LTF timing ends at once and replays nothing,
-        // so it writes no store word.
-        for (int word = 0; word < 64; word++) begin
-            store_read(word, words_kept[word], error);
-            if (error || $isunknown(words_kept[word])) begin
-                fail($sformatf("reset_core: store word %0d after the reset in pass 1 gave 0x%08h, SLVERR %0b",
-                               word, words_kept[word], error));
-            end
-        end
-        capture_setup("stf_only");
-        capture_start("reset_core no LTF");
-        capture_finish("reset_core no LTF", 1'b0);
-        for (int word = 0; word < 64; word++) begin
-            store_read(word, data, error);
-            if (error || data !== words_kept[word]) begin
-                fail($sformatf("reset_core: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
-                               word, words_kept[word], data));
-            end
-        end
+        // core reset amid the LTF 2 bins of pass 1, bin 45 or 44
+        pass1_reset("nominal", 217);
 
         // A complete capture, then a core reset in pass 1 of the next one after
         // the LTF bins, while the reciprocals are formed, and an analysis with
@@ -690,6 +644,168 @@
         for (int index = 3; index < RESULT_WORDS; index++) begin
             reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
                        $sformatf("reset_core: result register 0x%03h after END_CODE 1", REG_RESULT + 4 * index));
+        end
+
+        // the same one core edge earlier, where the first reset lands with a
+        // late FIFO synchronizer: bin 44 or 43
+        pass1_reset("workload_a", 216);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset amid the LTF 2 bins of pass 1
+    // ------------------------------------------------------------------------
+    // Edge 0 is the first core edge after the clk_smp edge of the capture's
+    // last sample, whose sample edge is edge L, 3 or 4 when the FIFO's
+    // synchronizer resolves late (Acquisition Units, section 1). The capture
+    // stops on that edge and the analysis starts two edges later (section 5.3).
+    // The first read is registered four edges after the start and LTF 2 is
+    // read from 64 edges later, its bin j leaving the FFT 96 edges after its
+    // read (Replay Units, sections 1 and 2.3). H of bin j enters the store's
+    // port 0 register three edges after its bin (Analysis Units, section 3.1),
+    // and the macro takes it on the next edge. A reset between edges X and
+    // X + 1 therefore leaves words 0 to X - L - 170 written, and word
+    // X - L - 169 is the first that keeps its old value. Such a reset leaves
+    // the next bin's H pending in the channel estimate, and the analysis with
+    // END_CODE 1 that follows must not write it.
+    localparam int FIRST_H_EDGE = 169;
+
+    function automatic bit zero_bin(int bin);
+        return bin <= 5 || bin == 32 || bin >= 59;
+    endfunction
+
+    function automatic bit data_bin(int bin);
+        return !zero_bin(bin) && bin != 11 && bin != 25 && bin != 39 && bin != 53;
+    endfunction
+
+    task automatic pass1_reset(input string name, input int reset_offset);
+        logic [31:0] data;
+        logic [31:0] words_before [64];
+        logic [31:0] words_after [64];
+        logic [31:0] new_h [64];
+        bit          exact_ready;
+        bit          error;
+        int          last_sample;
+        int          reads;
+        int          landing [2];
+        int          low;
+        int          high;
+        longint      reset_edge;
+        string       what;
+
+        what = $sformatf("reset_core pass 1 %s", name);
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        results_save();
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, words_before[word], error);
+            if (error || $isunknown(words_before[word])) begin
+                fail($sformatf("%s: store word %0d before the capture gave 0x%08h, SLVERR %0b", what, word, words_before[word], error));
+            end
+        end
+
+        // the first old word for a FIFO crossing of 3 and of 4 cycles
+        landing[0] = reset_offset - 3 - FIRST_H_EDGE;
+        landing[1] = reset_offset - 4 - FIRST_H_EDGE;
+        foreach (landing[index]) begin
+            for (int bin = landing[index] - 10; bin <= landing[index] + 11; bin++) begin
+                if (bin >= 0 && bin < 64 && zero_bin(bin)) begin
+                    fail($sformatf("%s: bin %0d lies within ten bins of the zero bin %0d", what, landing[index], bin));
+                end
+            end
+        end
+        note($sformatf("%s: core reset after core edge %0d from the last sample, on LTF 2 bin %0d with a FIFO crossing of 3 cycles and on bin %0d with 4",
+                       what, reset_offset, landing[0], landing[1]));
+        $display("FIGURE pass1_reset_bins_%s %0d %0d", name, landing[0], landing[1]);
+
+        capture_setup(name);
+        exact_ready = exact_store_ready(what) && exact_channel_ready(what);
+        if (exact_ready) begin
+            // the store keeps H in pilot and unused words, so both files must agree there
+            for (int word = 0; word < 64; word++) begin
+                new_h[word] = exact_channel[word];
+                if (!data_bin(word) && exact_store[word] !== exact_channel[word]) begin
+                    fail($sformatf("%s: exact_store.hex word %0d 0x%08h differs from exact_channel.hex 0x%08h", what, word,
+                                   exact_store[word], exact_channel[word]));
+                end
+            end
+            // the new and the old words must differ around the landing
+            for (int word = landing[1] - 1; word <= landing[0] + 1; word++) begin
+                if (new_h[word] === words_before[word]) begin
+                    fail($sformatf("%s: word %0d holds the new H 0x%08h already, so the reset there shows nothing", what, word, new_h[word]));
+                end
+            end
+        end
+
+        capture_start(what);
+        last_sample = expected_trigger + 4095 - capture_depth;
+        poll_samples(last_sample + 2, what);
+        reset_edge = play_edge[last_sample] + 1 + reset_offset;
+        while (core_edges < reset_edge - 16) status_read();
+        if (state_now != STATE_ANALYZING) fail($sformatf("%s: STATE %0d before the reset", what, state_now));
+
+        // from a falling edge, where every rising edge is counted
+        while (core_edges < reset_edge) @(negedge clk_core);
+        #1.0;
+        rst_core_n = 1'b0;
+        state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        capture_close();
+        player_halt();
+        core_reset_checks(what);
+        repeat (20) @(posedge pclk);
+        #5.3;
+        rst_core_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (core_in_reset_now && reads < 40);
+        if (core_in_reset_now) fail($sformatf("%s: CORE_IN_RESET still set long after the release", what));
+
+        // each word the new H or the old word, with one boundary at the landing
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, words_after[word], error);
+            if (error || $isunknown(words_after[word])) begin
+                fail($sformatf("%s: store word %0d after the reset gave 0x%08h, SLVERR %0b", what, word, words_after[word], error));
+            end
+        end
+        if (exact_ready) begin
+            low  = 65;
+            high = -1;
+            for (int boundary = 0; boundary <= 64; boundary++) begin
+                bit fits;
+                fits = 1'b1;
+                for (int word = 0; word < 64; word++) begin
+                    if (words_after[word] !== ((word < boundary) ? new_h[word] : words_before[word])) fits = 1'b0;
+                end
+                if (fits && boundary < low) low = boundary;
+                if (fits) high = boundary;
+            end
+            if (high < 0) begin
+                for (int word = 0; word < 64; word++) begin
+                    if (words_after[word] !== new_h[word] && words_after[word] !== words_before[word]) begin
+                        fail($sformatf("%s: store word %0d is 0x%08h, neither the new H 0x%08h nor the word before 0x%08h",
+                                       what, word, words_after[word], new_h[word], words_before[word]));
+                    end
+                end
+                fail($sformatf("%s: store words 0 to 63 are not new H below one boundary and old words from it", what));
+            end else if (low != high || (low != landing[0] && low != landing[1])) begin
+                fail($sformatf("%s: the first old store word is %0d to %0d, the placement allows %0d or %0d", what, low, high,
+                               landing[0], landing[1]));
+            end else begin
+                note($sformatf("%s: store words 0 to %0d hold the new H and %0d to 63 the words before", what, low - 1, low));
+            end
+        end
+
+        // An analysis without LTF timing ends at once and replays nothing,
+        // so it writes no store word.
+        capture_setup("stf_only");
+        capture_start({what, ", no LTF"});
+        capture_finish({what, ", no LTF"}, 1'b0);
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, data, error);
+            if (error || data !== words_after[word]) begin
+                fail($sformatf("%s: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
+                               what, word, words_after[word], data));
+            end
         end
     endtask
 
