@@ -714,7 +714,8 @@
         end
         note($sformatf("%s: core reset after core edge %0d from the last sample, on LTF 2 bin %0d with a FIFO crossing of 3 cycles and on bin %0d with 4",
                        what, reset_offset, landing[0], landing[1]));
-        $display("FIGURE pass1_reset_bins_%s %0d %0d", name, landing[0], landing[1]);
+        $display("FIGURE pass1_reset_bin_%s_latency3 %0d", name, landing[0]);
+        $display("FIGURE pass1_reset_bin_%s_latency4 %0d", name, landing[1]);
 
         capture_setup(name);
         exact_ready = exact_store_ready(what) && exact_channel_ready(what);
