@@ -57,6 +57,10 @@
     task automatic finish_run();
         if (worst_detect >= 0) $display("FIGURE detect_latency_cycles %0d", worst_detect);
         if (worst_analysis >= 0) $display("FIGURE analysis_cycles %0d", worst_analysis);
+        if (position_first + position_second > 0) begin
+            note($sformatf("POSITION[11:0] checked in %0d captures: arm sample the first after the arm's core edge in %0d, the second in %0d",
+                           position_first + position_second, position_first, position_second));
+        end
         $display("RUN %s: %0d captures, %0d core cycles, %0d errors", test_name, captures_done, core_edges, error_count);
         if (captures_done == 0) fail("the run finished no capture");
         if (error_count == 0) $display("BENCH PASS");
@@ -106,7 +110,7 @@
         string names [3] = '{"workload_a", "workload_b", "workload_c"};
         irq_enable(IRQ_DONE | IRQ_ABORT);
         foreach (names[index]) begin
-            capture_setup(names[index], 0);
+            capture_setup(names[index]);
 
             // SYMBOLS above 48 is clamped when copied
             if (index == 2) begin
@@ -148,7 +152,7 @@
 
     task automatic run_nominal();
         irq_enable(0);
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
 
         // POWER_MIN at the bound that the detect run just meets
         cfg_power_min = detect_run_power();
@@ -158,6 +162,12 @@
         capture_start("nominal");
         capture_finish("nominal", 1'b1);
         store_check("nominal", expected_symbols);
+
+        // HOLD 0 is taken as 1
+        capture_setup("hold_zero");
+        if (((cfg_detect >> 8) & 255) != 0) fail("hold_zero: the case's HOLD is not 0");
+        capture_start("hold_zero");
+        capture_finish("hold_zero", 1'b1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -165,7 +175,7 @@
     // ------------------------------------------------------------------------
     task automatic run_stall();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         ready_low_after  = 100;
         ready_low_cycles = 1000;
         capture_start("stall");
@@ -184,7 +194,7 @@
     task automatic run_lazy_sink();
         irq_enable(IRQ_DONE | IRQ_ABORT);
         ready_mode = READY_LAZY;
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("lazy_sink");
         capture_finish("lazy_sink", 1'b0);
     endtask
@@ -196,7 +206,7 @@
         string names [3] = '{"pretrigger_zero", "pretrigger_max", "pretrigger_over"};
         irq_enable(IRQ_DONE | IRQ_ABORT);
         foreach (names[index]) begin
-            capture_setup(names[index], 0);
+            capture_setup(names[index]);
             capture_start(names[index]);
             capture_finish(names[index], 1'b1);
         end
@@ -209,7 +219,7 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // noise alone leaves the receiver armed
-        capture_setup("noise_only", 0);
+        capture_setup("noise_only");
         capture_start("noise_only");
         while (play_next < case_sample_count) begin
             status_read();
@@ -224,11 +234,11 @@
         captures_done++;
 
         // an arm while armed restarts
-        capture_setup("stf_only", 0);
+        capture_setup("stf_only");
         capture_start("stf_only");
         capture_finish("stf_only", 1'b0);
 
-        capture_setup("one_symbol", 0);
+        capture_setup("one_symbol");
         capture_start("one_symbol");
         capture_finish("one_symbol", 1'b0);
     endtask
@@ -246,7 +256,7 @@
 
     task automatic run_armed_idle();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("noise_only", 0);
+        capture_setup("noise_only");
         if (expected_trigger >= 0) fail("armed_idle: the noise case holds a packet");
         capture_start("armed_idle");
 
@@ -278,12 +288,24 @@
     // ------------------------------------------------------------------------
     // Symbol counts 2 to 16 on one packet
     // ------------------------------------------------------------------------
+    // SYMBOLS 0 and 1 come last. They end with END_CODE 2, which must keep
+    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols.
     task automatic run_short_symbols();
+        int symbols;
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        for (int symbols = 2; symbols <= 16; symbols++) begin
+        for (int index = 0; index <= 16; index++) begin
+            symbols = (index + 2) % 17;
+            if (symbols < 2) results_save();
             capture_setup("short_symbols", symbols);
             capture_start(capture_name);
             capture_finish(capture_name, 1'b1);
+            if (symbols < 2) begin
+                if (expected_end_code != 2) fail($sformatf("%s: the case gives end code %0d, not 2", capture_name, expected_end_code));
+                for (int word = 3; word < RESULT_WORDS; word++) begin
+                    reg_expect(REG_RESULT + 12'(4 * word), 32'hFFFFFFFF, results_kept[word],
+                               $sformatf("%s: result register 0x%03h kept", capture_name, REG_RESULT + 4 * word));
+                end
+            end
         end
     endtask
 
@@ -292,13 +314,13 @@
     // ------------------------------------------------------------------------
     task automatic run_impairments();
         irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("residual_cfo", 0);
+        capture_setup("residual_cfo");
         capture_start("residual_cfo");
         capture_finish("residual_cfo", 1'b1);
-        capture_setup("selective", 0);
+        capture_setup("selective");
         capture_start("selective");
         capture_finish("selective", 1'b1);
-        capture_setup("weak", 0);
+        capture_setup("weak");
         capture_start("weak");
         capture_finish("weak", 1'b1);
 
@@ -319,7 +341,7 @@
         // store reads and arms against a running analysis
         ready_mode     = READY_HOLD;
         ready_hold_low = 1'b0;
-        capture_setup("workload_b", 0);
+        capture_setup("workload_b");
         capture_start("apb_collide");
         wait_state(STATE_CAPTURING, 400.0, "apb_collide");
         store_read(11, data, error);
@@ -372,11 +394,11 @@
 
         // an arm during capture restarts with the new configuration
         ready_mode = READY_HIGH;
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("apb_collide restart");
         wait_state(STATE_CAPTURING, 400.0, "apb_collide restart");
         player_halt();
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         irq_clear();
         capture_open();
         play_to_arm();
@@ -429,7 +451,7 @@
         refused = 0;
         for (int step = 0; step <= 12; step++) begin
             target = -140.0 + 10.0 * step;
-            capture_setup("pretrigger_max", 0);
+            capture_setup("pretrigger_max");
             capture_name = $sformatf("apb_collide stop %0.0f ns", target);
             last_sample  = expected_trigger + 4095 - capture_depth;
             irq_clear();
@@ -499,7 +521,6 @@
     // ------------------------------------------------------------------------
     task automatic run_reset_core();
         logic [31:0] data;
-        logic [31:0] words_kept [64];
         bit          error;
         int          last_sample;
         int          reads;
@@ -508,14 +529,14 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // results to keep
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_core first");
         capture_finish("reset_core first", 1'b1);
         results_save();
 
         // core reset in mid-capture, hitting a waiting store read
         irq_enable(IRQ_ABORT);
-        capture_setup("workload_a", 0);
+        capture_setup("workload_a");
         capture_start("reset_core capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_core capture");
         poll_samples(expected_trigger + 600, "reset_core capture");
@@ -553,7 +574,7 @@
 
         // core reset in pass 2, the interrupt on DONE alone
         irq_enable(IRQ_DONE);
-        capture_setup("workload_b", 0);
+        capture_setup("workload_b");
         capture_start("reset_core analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_core analysis");
         poll_points(300, 200.0, "reset_core analysis");
@@ -586,62 +607,17 @@
         capture_finish("reset_core rearm", 1'b1);
         results_save();
 
-        // Core reset amid the LTF 2 bins of pass 1. The latency budget of the
-        // specification, section 6.1, puts them 172 to 236 core cycles after
-        // the capture's last sample, so the reset aims at cycle 204.
-        irq_enable(IRQ_DONE | IRQ_ABORT);
-        capture_setup("nominal", 0);
-        capture_start("reset_core pass 1");
-        last_sample = expected_trigger + 4095 - capture_depth;
-        poll_samples(last_sample + 2, "reset_core pass 1");
-        reset_edge = play_edge[last_sample] + 1 + 8 + 64 + 100 + 32;
-        while (core_edges < reset_edge - 16) status_read();
-        if (state_now != STATE_ANALYZING) fail($sformatf("reset_core: STATE %0d before the reset in pass 1", state_now));
-        while (core_edges < reset_edge) @(posedge clk_core);
-        #3.1;
-        rst_core_n = 1'b0;
-        state_restart(state_now, $realtime + 8.0 * pclk_ns);
-        capture_close();
-        player_halt();
-        core_reset_checks("reset_core in pass 1");
-        repeat (20) @(posedge pclk);
-        #5.3;
-        rst_core_n = 1'b1;
-        reads = 0;
-        do begin
-            status_read();
-            reads++;
-        end while (core_in_reset_now && reads < 40);
-        if (core_in_reset_now) fail("reset_core: CORE_IN_RESET still set long after the release in pass 1");
-
-        // An analysis without LTF timing ends at once and replays nothing,
-        // so it writes no store word.
-        for (int word = 0; word < 64; word++) begin
-            store_read(word, words_kept[word], error);
-            if (error || $isunknown(words_kept[word])) begin
-                fail($sformatf("reset_core: store word %0d after the reset in pass 1 gave 0x%08h, SLVERR %0b",
-                               word, words_kept[word], error));
-            end
-        end
-        capture_setup("stf_only", 0);
-        capture_start("reset_core no LTF");
-        capture_finish("reset_core no LTF", 1'b0);
-        for (int word = 0; word < 64; word++) begin
-            store_read(word, data, error);
-            if (error || data !== words_kept[word]) begin
-                fail($sformatf("reset_core: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
-                               word, words_kept[word], data));
-            end
-        end
+        // core reset amid the LTF 2 bins of pass 1, bin 45 or 44
+        pass1_reset("nominal", 217);
 
         // A complete capture, then a core reset in pass 1 of the next one after
         // the LTF bins, while the reciprocals are formed, and an analysis with
         // END_CODE 1, which keeps the solve results of the complete capture.
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         capture_start("reset_core before the reciprocals");
         capture_finish("reset_core before the reciprocals", 1'b1);
         results_save();
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_core reciprocals");
         last_sample = expected_trigger + 4095 - capture_depth;
         poll_samples(last_sample + 2, "reset_core reciprocals");
@@ -662,12 +638,175 @@
             status_read();
             reads++;
         end while (core_in_reset_now && reads < 40);
-        capture_setup("stf_only", 0);
+        capture_setup("stf_only");
         capture_start("reset_core no LTF after the reciprocals");
         capture_finish("reset_core no LTF after the reciprocals", 1'b0);
         for (int index = 3; index < RESULT_WORDS; index++) begin
             reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
                        $sformatf("reset_core: result register 0x%03h after END_CODE 1", REG_RESULT + 4 * index));
+        end
+
+        // the same one core edge earlier, where the first reset lands with a
+        // late FIFO synchronizer: bin 44 or 43
+        pass1_reset("workload_a", 216);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset amid the LTF 2 bins of pass 1
+    // ------------------------------------------------------------------------
+    // Edge 0 is the first core edge after the clk_smp edge of the capture's
+    // last sample, whose sample edge is edge L, 3 or 4 when the FIFO's
+    // synchronizer resolves late (Acquisition Units, section 1). The capture
+    // stops on that edge and the analysis starts two edges later (section 5.3).
+    // The first read is registered four edges after the start and LTF 2 is
+    // read from 64 edges later, its bin j leaving the FFT 96 edges after its
+    // read (Replay Units, sections 1 and 2.3). H of bin j enters the store's
+    // port 0 register three edges after its bin (Analysis Units, section 3.1),
+    // and the macro takes it on the next edge. A reset between edges X and
+    // X + 1 therefore leaves words 0 to X - L - 170 written, and word
+    // X - L - 169 is the first that keeps its old value. Such a reset leaves
+    // the next bin's H pending in the channel estimate, and the analysis with
+    // END_CODE 1 that follows must not write it.
+    localparam int FIRST_H_EDGE = 169;
+
+    function automatic bit zero_bin(int bin);
+        return bin <= 5 || bin == 32 || bin >= 59;
+    endfunction
+
+    function automatic bit data_bin(int bin);
+        return !zero_bin(bin) && bin != 11 && bin != 25 && bin != 39 && bin != 53;
+    endfunction
+
+    task automatic pass1_reset(input string name, input int reset_offset);
+        logic [31:0] data;
+        logic [31:0] words_before [64];
+        logic [31:0] words_after [64];
+        logic [31:0] new_h [64];
+        bit          exact_ready;
+        bit          error;
+        int          last_sample;
+        int          reads;
+        int          landing [2];
+        int          low;
+        int          high;
+        longint      reset_edge;
+        string       what;
+
+        what = $sformatf("reset_core pass 1 %s", name);
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        results_save();
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, words_before[word], error);
+            if (error || $isunknown(words_before[word])) begin
+                fail($sformatf("%s: store word %0d before the capture gave 0x%08h, SLVERR %0b", what, word, words_before[word], error));
+            end
+        end
+
+        // the first old word for a FIFO crossing of 3 and of 4 cycles
+        landing[0] = reset_offset - 3 - FIRST_H_EDGE;
+        landing[1] = reset_offset - 4 - FIRST_H_EDGE;
+        foreach (landing[index]) begin
+            for (int bin = landing[index] - 10; bin <= landing[index] + 11; bin++) begin
+                if (bin >= 0 && bin < 64 && zero_bin(bin)) begin
+                    fail($sformatf("%s: bin %0d lies within ten bins of the zero bin %0d", what, landing[index], bin));
+                end
+            end
+        end
+        note($sformatf("%s: core reset after core edge %0d from the last sample, on LTF 2 bin %0d with a FIFO crossing of 3 cycles and on bin %0d with 4",
+                       what, reset_offset, landing[0], landing[1]));
+        $display("FIGURE pass1_reset_bin_%s_latency3 %0d", name, landing[0]);
+        $display("FIGURE pass1_reset_bin_%s_latency4 %0d", name, landing[1]);
+
+        capture_setup(name);
+        exact_ready = exact_store_ready(what) && exact_channel_ready(what);
+        if (exact_ready) begin
+            // the store keeps H in pilot and unused words, so both files must agree there
+            for (int word = 0; word < 64; word++) begin
+                new_h[word] = exact_channel[word];
+                if (!data_bin(word) && exact_store[word] !== exact_channel[word]) begin
+                    fail($sformatf("%s: exact_store.hex word %0d 0x%08h differs from exact_channel.hex 0x%08h", what, word,
+                                   exact_store[word], exact_channel[word]));
+                end
+            end
+            // the new and the old words must differ around the landing
+            for (int word = landing[1] - 1; word <= landing[0] + 1; word++) begin
+                if (new_h[word] === words_before[word]) begin
+                    fail($sformatf("%s: word %0d holds the new H 0x%08h already, so the reset there shows nothing", what, word, new_h[word]));
+                end
+            end
+        end
+
+        capture_start(what);
+        last_sample = expected_trigger + 4095 - capture_depth;
+        poll_samples(last_sample + 2, what);
+        reset_edge = play_edge[last_sample] + 1 + reset_offset;
+        while (core_edges < reset_edge - 16) status_read();
+        if (state_now != STATE_ANALYZING) fail($sformatf("%s: STATE %0d before the reset", what, state_now));
+
+        // from a falling edge, where every rising edge is counted
+        while (core_edges < reset_edge) @(negedge clk_core);
+        #1.0;
+        rst_core_n = 1'b0;
+        state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        capture_close();
+        player_halt();
+        core_reset_checks(what);
+        repeat (20) @(posedge pclk);
+        #5.3;
+        rst_core_n = 1'b1;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (core_in_reset_now && reads < 40);
+        if (core_in_reset_now) fail($sformatf("%s: CORE_IN_RESET still set long after the release", what));
+
+        // each word the new H or the old word, with one boundary at the landing
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, words_after[word], error);
+            if (error || $isunknown(words_after[word])) begin
+                fail($sformatf("%s: store word %0d after the reset gave 0x%08h, SLVERR %0b", what, word, words_after[word], error));
+            end
+        end
+        if (exact_ready) begin
+            low  = 65;
+            high = -1;
+            for (int boundary = 0; boundary <= 64; boundary++) begin
+                bit fits;
+                fits = 1'b1;
+                for (int word = 0; word < 64; word++) begin
+                    if (words_after[word] !== ((word < boundary) ? new_h[word] : words_before[word])) fits = 1'b0;
+                end
+                if (fits && boundary < low) low = boundary;
+                if (fits) high = boundary;
+            end
+            if (high < 0) begin
+                for (int word = 0; word < 64; word++) begin
+                    if (words_after[word] !== new_h[word] && words_after[word] !== words_before[word]) begin
+                        fail($sformatf("%s: store word %0d is 0x%08h, neither the new H 0x%08h nor the word before 0x%08h",
+                                       what, word, words_after[word], new_h[word], words_before[word]));
+                    end
+                end
+                fail($sformatf("%s: store words 0 to 63 are not new H below one boundary and old words from it", what));
+            end else if (low != high || (low != landing[0] && low != landing[1])) begin
+                fail($sformatf("%s: the first old store word is %0d to %0d, the placement allows %0d or %0d", what, low, high,
+                               landing[0], landing[1]));
+            end else begin
+                note($sformatf("%s: store words 0 to %0d hold the new H and %0d to 63 the words before", what, low - 1, low));
+            end
+        end
+
+        // An analysis without LTF timing ends at once and replays nothing,
+        // so it writes no store word.
+        capture_setup("stf_only");
+        capture_start({what, ", no LTF"});
+        capture_finish({what, ", no LTF"}, 1'b0);
+        for (int word = 0; word < 64; word++) begin
+            store_read(word, data, error);
+            if (error || data !== words_after[word]) begin
+                fail($sformatf("%s: store word %0d changed from 0x%08h to 0x%08h in an analysis with END_CODE 1",
+                               what, word, words_after[word], data));
+            end
         end
     endtask
 
@@ -680,7 +819,7 @@
         irq_enable(IRQ_ABORT);
 
         // sample reset in mid-capture aborts it
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_smp capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_smp capture");
         poll_samples(expected_trigger + 800, "reset_smp capture");
@@ -700,6 +839,8 @@
         wait_state(STATE_DONE, 50.0, "reset_smp abort");
         reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, "reset_smp: END_CODE 3 and no symbols of the aborted capture");
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, "reset_smp: LTF start of the aborted capture");
+        reg_read(REG_POSITION, data);
+        trigger_address_check("reset_smp abort", data);
         capture_interrupt("reset_smp abort", IRQ_DONE | IRQ_ABORT);
 
         // IRQ_STATUS clears bit by bit, and a zero clears nothing
@@ -721,7 +862,7 @@
         captures_done++;
 
         // an arm in the first pclk cycle after the release
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         irq_clear();
         capture_open();
         @(posedge pclk);
@@ -740,7 +881,7 @@
         capture_finish("reset_smp rearm", 1'b1);
 
         // sample reset during analysis, which completes
-        capture_setup("workload_a", 0);
+        capture_setup("workload_a");
         capture_start("reset_smp analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_smp analysis");
         @(posedge clk_smp);
@@ -757,12 +898,84 @@
         rst_smp_n = 1'b1;
         capture_finish("reset_smp analysis", 1'b1);
 
+        // sample reset while armed, before the packet
+        armed_abort();
+
         // sample resets during the coarse CFO estimate and after it
         cfo_abort("workload_b", 1'b0);
         cfo_abort("nominal", 1'b1);
 
         // a sample reset followed at once by an arm and a detect
         stale_sample_detect();
+    endtask
+
+    // A sample reset while armed, after detection is enabled and before the
+    // packet, ends the arm like a capture: END_CODE 3, DONE and ABORT, no
+    // detect, and every result but RESULT and the LTF start kept, POSITION[11:0]
+    // and CFO_COARSE included. A store read in the first pclk cycle after the
+    // release returns the word that the last analysis left.
+    task automatic armed_abort();
+        logic [31:0] data;
+        logic [31:0] word_kept;
+        bit          error;
+        int          reset_sample;
+        int          reads;
+        string       what;
+
+        what = "reset_smp armed";
+        results_save();
+        store_read(11, word_kept, error);
+        if (error || $isunknown(word_kept)) fail($sformatf("%s: store read before the arm gave 0x%08h, SLVERR %0b", what, word_kept, error));
+        capture_setup("nominal");
+        capture_start(what);
+        detect_open     = 1'b0;
+        points_expected = 0;
+
+        reset_sample = int'(key_int("enable_sample")) + 64;
+        if (reset_sample + 64 > int'(key_int("packet_start"))) abort_run($sformatf("%s: no room between the enable and the packet", what));
+        wait (play_edge[reset_sample] >= 0);
+        #7.3;
+        status_read();
+        if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d before the sample reset", what, state_now));
+        rst_smp_n = 1'b0;
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (!sample_reset_now && reads < 8);
+        if (!sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET never set", what));
+
+        wait_state(STATE_DONE, 50.0, what);
+        if (!result_valid_now) fail($sformatf("%s: RESULT_VALID clear at done", what));
+        reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, {what, ": END_CODE 3 and no symbols"});
+        reg_expect(REG_POSITION, 32'h0FFF0FFF, results_kept[1] & 32'h00000FFF,
+                   {what, ": LTF start 0 and the last trigger address kept"});
+        for (int index = 2; index < RESULT_WORDS; index++) begin
+            reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
+                       $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
+        end
+        capture_interrupt(what, IRQ_DONE | IRQ_ABORT);
+        if (detects_seen != 0) fail($sformatf("%s: %0d detects", what, detects_seen));
+
+        // a store read in the first pclk cycle after the release
+        @(posedge pclk);
+        #5.3;
+        rst_smp_n = 1'b1;
+        store_read(11, data, error);
+        if (error || data !== word_kept) begin
+            fail($sformatf("%s: store read in the first cycle after the release gave 0x%08h, SLVERR %0b, word 0x%08h",
+                           what, data, error, word_kept));
+        end
+        reads = 0;
+        do begin
+            status_read();
+            reads++;
+        end while (sample_reset_now && reads < 8);
+        if (sample_reset_now) fail($sformatf("%s: SAMPLE_IN_RESET still set after the release", what));
+        if (state_now != STATE_DONE) fail($sformatf("%s: STATE %0d after the release", what, state_now));
+        capture_close();
+        player_halt();
+        captures_done++;
     endtask
 
     // A sample reset that aborts a capture soon after its trigger sample.
@@ -783,7 +996,7 @@
 
         what = finished ? {"reset_smp CFO set ", name} : {"reset_smp CFO pending ", name};
         results_save();
-        capture_setup(name, 0);
+        capture_setup(name);
         capture_start(what);
         reset_sample    = expected_trigger + (finished ? int'(key_int("cfo_coarse_edge")) + 4 : 6);
         points_expected = 0;
@@ -794,6 +1007,8 @@
         if (detects_seen != 1) fail($sformatf("%s: %0d detects before the abort", what, detects_seen));
         reg_expect(REG_RESULT, 32'h00003F0F, 32'd3, {what, ": END_CODE 3 and no symbols"});
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, {what, ": LTF start"});
+        reg_read(REG_POSITION, data);
+        trigger_address_check(what, data);
         reg_read(REG_CFO_COARSE, data);
         if (finished) begin
             compare(what, "CFO_COARSE of the aborted capture", signed_field(data, 20), key_int("cfo_coarse"),
@@ -965,7 +1180,7 @@
         irq_enable(IRQ_DONE | IRQ_ABORT);
 
         // APB reset in mid-capture
-        capture_setup("nominal", 0);
+        capture_setup("nominal");
         capture_start("reset_apb capture");
         wait_state(STATE_CAPTURING, 400.0, "reset_apb capture");
         poll_samples(expected_trigger + 400, "reset_apb capture");
@@ -989,7 +1204,7 @@
         capture_finish("reset_apb capture", 1'b1);
 
         // APB reset during analysis
-        capture_setup("workload_c", 0);
+        capture_setup("workload_c");
         capture_start("reset_apb analysis");
         wait_state(STATE_ANALYZING, 400.0, "reset_apb analysis");
         @(posedge pclk);
