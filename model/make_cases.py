@@ -13,6 +13,7 @@ import numpy as np  # noqa: E402
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import exact              # noqa: E402
 import exact_acquisition  # noqa: E402
 import packet             # noqa: E402
 import receiver           # noqa: E402
@@ -291,6 +292,56 @@ def trigger_window(packet_start, config, peak_index):
 
 
 # ----------------------------------------------------------------------------
+# Bit-exact results
+# ----------------------------------------------------------------------------
+EXACT_ANALYSIS_KEYS = ["recip_exp", "cfo_residual", "timing_slope", "sfo_slope", "phase_common",
+                       "evm_sum", "evm_count"]
+
+
+def exact_analyses(stream, config, counts, trigger):
+    """Bit-exact analysis of the capture for each SYMBOLS value of counts."""
+    acquisition = exact.acquire(stream["real"], stream["imag"], config, ARM_AT)
+    detection = acquisition["detection"]
+    if detection is None or detection["trigger"] != trigger:
+        raise ValueError("bit-exact trigger differs from the floating model's")
+    results = {}
+    for count in counts:
+        local = config if count is None else dict(config, SYMBOLS=count)
+        results[count] = exact.analyze(acquisition, local)
+    return results
+
+
+def write_exact(folder, summary, results):
+    """exact.txt and the bit-exact point, store and channel files."""
+    first = next(iter(results.values()))
+    entries = [(key, str(first[key]), None) for key in ("detect_sample", "cfo_coarse", "ltf_start")]
+    channel = None
+    for count, result in results.items():
+        suffix = "" if count is None else ".%d" % count
+        keys = ["end_code", "data_symbols"]
+        if result["end_code"] == 0:
+            keys += EXACT_ANALYSIS_KEYS
+        entries.extend(("%s%s" % (key, suffix), str(result[key]), None) for key in keys)
+        if result["end_code"] != 0:
+            continue
+
+        write_words(os.path.join(folder, "exact_points%s.hex" % suffix),
+                    "bit-exact points, %d symbols, Q3.13 {I[15:0],Q[15:0]}" % result["data_symbols"],
+                    [exact.pair_word(point) for point in result["points"]])
+        write_words(os.path.join(folder, "exact_store%s.hex" % suffix),
+                    "bit-exact store words 0 to 255 after the solve, x where earlier contents stay",
+                    [exact.store_word(word) for word in result["store"]])
+        if channel is not None and channel != result["channel"]:
+            raise ValueError("H differs between SYMBOLS values of one capture")
+        channel = result["channel"]
+    write_expected(os.path.join(folder, "exact.txt"), summary, entries)
+    if channel is not None:
+        write_words(os.path.join(folder, "exact_channel.hex"),
+                    "bit-exact H by bin 0 to 63, FFT units {I[15:0],Q[15:0]}, H also in data bins",
+                    [exact.pair_word(value) for value in channel])
+
+
+# ----------------------------------------------------------------------------
 # One case
 # ----------------------------------------------------------------------------
 COARSE_REASON = "angle of the exact C, so only the angle's own rounding differs"
@@ -434,11 +485,13 @@ def write_case(case, out_dir):
 
     # analyses, one for each SYMBOLS value of a sweep
     results = {}
+    exact_results = {}
     if detection is not None:
         for count in case.get("sweep", [None]):
             local = config if count is None else dict(config, SYMBOLS=count)
             results[count] = receiver.analyze(acquisition, local)
             check_unwrap(results[count])
+        exact_results = exact_analyses(stream, config, case.get("sweep", [None]), detection["trigger"])
 
     entries = acquisition_lines(case, config, stream, acquisition, enable_index)
     for count, result in results.items():
@@ -467,6 +520,8 @@ def write_case(case, out_dir):
     write_config(os.path.join(folder, "config.txt"), case, config)
     write_expected(os.path.join(folder, "expected.txt"), case["summary"], entries)
     write_results(folder, stream, results)
+    if exact_results:
+        write_exact(folder, case["summary"], exact_results)
     return summary_line(case, entries)
 
 
@@ -543,13 +598,16 @@ def write_boundary_case(case, out_dir):
         raise ValueError("angle %d is not on a rounding boundary" % angle)
 
     acquisition = receiver.acquire(stream["real"], stream["imag"], config, enable_index)
-    exact = exact_acquisition.acquire(stream["real"], stream["imag"], config, ARM_AT)
-    if exact["detection"]["trigger"] != acquisition["detection"]["trigger"] or exact["end_code"] != 1:
+    exact_acquired = exact_acquisition.acquire(stream["real"], stream["imag"], config, ARM_AT)
+    if exact_acquired["detection"]["trigger"] != acquisition["detection"]["trigger"] or exact_acquired["end_code"] != 1:
         raise ValueError("boundary stream: trigger or end code differs from the floating model")
     result = receiver.analyze(acquisition, config)
+    exact_results = exact_analyses(stream, config, [None], acquisition["detection"]["trigger"])
+    if exact_results[None]["cfo_coarse"] != clean:
+        raise ValueError("boundary stream: the chain's CFO_COARSE differs from the CORDIC's")
 
     # bit-exact coarse CFO and LTF search in place of the floating ones
-    search = exact["search"]
+    search = exact_acquired["search"]
     replace = {
         "case":            case["name"],
         "cfo_coarse":      str(clean),
@@ -584,8 +642,7 @@ def write_boundary_case(case, out_dir):
                 [sample_word(i, q) for i, q in zip(stream["real"][:length], stream["imag"][:length])])
     write_config(os.path.join(folder, "config.txt"), case, config)
     write_expected(os.path.join(folder, "expected.txt"), case["summary"], entries)
-    write_expected(os.path.join(folder, "exact.txt"), case["summary"],
-                   [("cfo_coarse", str(clean), "bit-exact model")])
+    write_exact(folder, case["summary"], exact_results)
     return summary_line(case, entries) + " cfo_hz=%.0f angle=%d next=%d" % (
         case["channel"]["cfo_hz"], angle, mutated)
 
