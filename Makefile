@@ -105,7 +105,7 @@ model-check: unit-vectors-check
 
 # Every planted fault must fail a check of the bit-exact model's self-test
 # that the model without it passes, not by a crash or an unknown name.
-PLANTED_FAULTS := fft_truncate derotator_truncate z_truncate
+PLANTED_FAULTS := fft_truncate derotator_truncate z_truncate pass2_coarse
 
 model-faults:
 	@mkdir -p $(MODEL_DIR)

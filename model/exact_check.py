@@ -10,7 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-UNITS = ["acquisition", "replay", "estimator", "equalizer"]
+UNITS = ["acquisition", "replay", "estimator", "equalizer", "cases"]
 
 
 def plants_of(unit):
