@@ -12,6 +12,141 @@
     logic [31:0] results_kept [RESULT_WORDS];
 
     // ------------------------------------------------------------------------
+    // Bit-exact images of the results and the store
+    // ------------------------------------------------------------------------
+    // The result registers and store words that the bit-exact model gives
+    // after the last done, with a mask of the bits that it fixes. A register
+    // or word that keeps an earlier capture's value is compared with that
+    // capture's exact value. POSITION[11:0] depends on the arm's crossing and
+    // has its own check. An APB reset clears the registers, so the image
+    // holds nothing until the next done.
+    logic [31:0] exact_result      [RESULT_WORDS];
+    logic [31:0] exact_result_mask [RESULT_WORDS] = '{default: '0};
+    logic [31:0] store_image       [EXACT_STORE_WORDS];
+    logic [31:0] store_image_known [EXACT_STORE_WORDS] = '{default: '0};
+    int          exact_result_checks = 0;
+    int          exact_store_checks  = 0;
+
+    always @(negedge presetn) begin
+        for (int index = 0; index < RESULT_WORDS; index++) exact_result_mask[index] = '0;
+    end
+
+    function automatic logic [31:0] result_field(int index);
+        case (index)
+            0:       return 32'h00003F0F;
+            1:       return 32'h0FFF0000;
+            6, 7:    return 32'hFFFFFFFF;
+            8:       return 32'h0000FFFF;
+            9:       return 32'h0000001F;
+            default: return 32'h000FFFFF;
+        endcase
+    endfunction
+
+    function automatic string result_name(int index);
+        case (index)
+            0:       return "RESULT";
+            1:       return "POSITION[27:16]";
+            2:       return "CFO_COARSE";
+            3:       return "CFO_RESIDUAL";
+            4:       return "PHASE_COMMON";
+            5:       return "TIMING_SLOPE";
+            6:       return "SFO_SLOPE";
+            7:       return "EVM_SUM";
+            8:       return "EVM_COUNT";
+            default: return "RECIP_EXP";
+        endcase
+    endfunction
+
+    // a field as a number, signed where the register is
+    function automatic longint result_value(int index, logic [31:0] data);
+        case (index)
+            1:       return longint'(data[27:16]);
+            2, 3, 5: return signed_field(data, 20);
+            6:       return signed_field(data, 32);
+            default: return longint'(data & result_field(index));
+        endcase
+    endfunction
+
+    function automatic void exact_result_set(int index, longint value);
+        exact_result[index]      = 32'(value) & result_field(index);
+        exact_result_mask[index] = result_field(index);
+    endfunction
+
+    // done with END_CODE 0, 1 or 2, from the case's exact.txt
+    function automatic void exact_results_done();
+        longint end_code;
+        end_code = exact_key("end_code");
+        exact_result_set(0, end_code | (exact_key("data_symbols") << 8));
+        exact_result_set(1, exact_key("ltf_start") << 16);
+        exact_result_set(2, exact_key("cfo_coarse"));
+        if (end_code != 0) return;
+        exact_result_set(3, exact_key("cfo_residual"));
+        exact_result_set(4, exact_key("phase_common"));
+        exact_result_set(5, exact_key("timing_slope"));
+        exact_result_set(6, exact_key("sfo_slope"));
+        exact_result_set(7, exact_key("evm_sum"));
+        exact_result_set(8, exact_key("evm_count"));
+        exact_result_set(9, exact_key("recip_exp"));
+    endfunction
+
+    // done with END_CODE 3: CFO_COARSE is the aborted capture's only if set
+    function automatic void exact_results_abort(bit coarse_set);
+        exact_result_set(0, 3);
+        exact_result_set(1, 0);
+        if (coarse_set) exact_result_set(2, exact_key("cfo_coarse"));
+    endfunction
+
+    function automatic void exact_result_compare(string what, int index, logic [31:0] data);
+        if (exact_result_mask[index] == '0) return;
+        exact_result_checks++;
+        if ((data & exact_result_mask[index]) !== exact_result[index]) begin
+            fail($sformatf("%s: %s is %0d (0x%08h), bit-exact model %0d", what, result_name(index),
+                           result_value(index, data), data, result_value(index, exact_result[index])));
+        end
+    endfunction
+
+    task automatic exact_results_step(input string what);
+        logic [31:0] data;
+        for (int index = 0; index < RESULT_WORDS; index++) begin
+            if (exact_result_mask[index] == '0) continue;
+            reg_read(REG_RESULT + 12'(4 * index), data);
+            exact_result_compare(what, index, data);
+        end
+    endtask
+
+    function automatic void store_image_done(string what);
+        if (!exact_store_ready(what)) begin
+            store_image_forget();
+            return;
+        end
+        for (int word = 0; word < EXACT_STORE_WORDS; word++) begin
+            store_image[word]       = exact_store[word];
+            store_image_known[word] = exact_store_known[word];
+        end
+    endfunction
+
+    // where the bench knows which capture wrote the word last
+    function automatic void store_exact_expect(string what, int word, logic [31:0] data);
+        if (!store_exact_compare(what, word, data)) fail($sformatf("%s: no bit-exact value of store word %0d", what, word));
+    endfunction
+
+    // after a core reset in an analysis, which leaves the store part written
+    function automatic void store_image_forget();
+        for (int word = 0; word < EXACT_STORE_WORDS; word++) store_image_known[word] = '0;
+    endfunction
+
+    // a store word read with OKAY against the image, where the image knows it
+    function automatic bit store_exact_compare(string what, int word, logic [31:0] data);
+        if (store_image_known[word] == '0) return 1'b0;
+        exact_store_checks++;
+        if ((data & store_image_known[word]) !== (store_image[word] & store_image_known[word])) begin
+            fail($sformatf("%s: store word %0d is 0x%08h, bit-exact model 0x%08h under mask 0x%08h", what, word, data,
+                           store_image[word], store_image_known[word]));
+        end
+        return 1'b1;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Step server
     // ------------------------------------------------------------------------
     // The runs call the tasks at the end of this file. Each hands its step
@@ -35,6 +170,7 @@
     localparam int STEP_RESULTS_SAVE  = 16;
     localparam int STEP_RESULTS_KEPT  = 17;
     localparam int STEP_CORE_RESET    = 18;
+    localparam int STEP_EXACT_ABORT   = 19;
 
     bit    step_go     = 1'b0;
     int    step_kind   = 0;
@@ -75,6 +211,7 @@
                 STEP_RESULTS_SAVE:  results_save_step();
                 STEP_RESULTS_KEPT:  results_kept_step(step_text);
                 STEP_CORE_RESET:    core_reset_step(step_text);
+                STEP_EXACT_ABORT:   exact_abort_step(step_text, step_number != 0);
                 default:            abort_run($sformatf("no bench step %0d", step_kind));
             endcase
             step_go = 1'b0;
@@ -181,6 +318,9 @@
         done_sample      = -1;
         done_edge        = -1;
         done_irq_low     = 1'b0;
+        exact_points_on  = (points_expected > 0) && exact_points_ready(capture_name);
+        exact_point_faults = 0;
+        exact_point_first  = -1;
         points_open      = 1'b1;
     endfunction
 
@@ -285,6 +425,7 @@
             fail($sformatf("%s: STATE never showed analyzing", what));
         end
         results_step(what);
+        if (expected_end_code == 0) store_image_done(what);
         interrupt_step(what, IRQ_DONE);
 
         // detect
@@ -298,6 +439,14 @@
             fail($sformatf("%s: %0d points received, %0d expected", what, points_received, points_expected));
         end
         if (point_faults > 0) fail($sformatf("%s: %0d point faults in all", what, point_faults));
+        if (exact_points_on && points_received > 0) begin
+            if (exact_point_faults > 0) begin
+                fail($sformatf("%s: %0d of %0d points differ from the bit-exact model's, the first at point %0d", what,
+                               exact_point_faults, points_received, exact_point_first));
+            end else begin
+                note($sformatf("%s: %0d points equal the bit-exact model's", what, points_received));
+            end
+        end
         if (points_expected > 0 && points_received == points_expected) begin
             evm_rtl   = rtl_error_power / tx_power;
             evm_bound = 2.0 * expected_evm_power;
@@ -373,8 +522,10 @@
         status_read();
         if (state_now != STATE_DONE) fail($sformatf("%s: STATE %0d after done", what, state_now));
         if (!result_valid_now) fail($sformatf("%s: RESULT_VALID clear after done", what));
+        exact_results_done();
 
         reg_read(REG_RESULT, data);
+        exact_result_compare(what, 0, data);
         if (int'(data[3:0]) != expected_end_code) begin
             fail($sformatf("%s: END_CODE %0d, model %0d", what, data[3:0], expected_end_code));
         end
@@ -383,6 +534,7 @@
         end
 
         reg_read(REG_POSITION, data);
+        exact_result_compare(what, 1, data);
         if (expected_trigger >= 0) trigger_address_check(what, data);
         if (has_key("ltf_start")) begin
             compare(what, "POSITION LTF start", longint'(data[27:16]), key_int("ltf_start"), 0, 12, 1'b0);
@@ -390,13 +542,23 @@
             // with no LTF timing the LTF start reads zero
             compare(what, "POSITION LTF start without LTF timing", longint'(data[27:16]), 0, 0, 12, 1'b0);
         end
+        reg_read(REG_CFO_COARSE, data);
         if (has_key("cfo_coarse")) begin
-            reg_read(REG_CFO_COARSE, data);
             compare(what, "CFO_COARSE", signed_field(data, 20), key_int("cfo_coarse"), key_int(tkey("cfo_coarse")), 20, 1'b1);
         end
-        if (expected_end_code != 0) return;
+        exact_result_compare(what, 2, data);
+        if (expected_end_code != 0) begin
+            // CFO_RESIDUAL to RECIP_EXP keep an earlier capture's exact values
+            for (int index = 3; index < RESULT_WORDS; index++) begin
+                if (exact_result_mask[index] == '0) continue;
+                reg_read(REG_RESULT + 12'(4 * index), data);
+                exact_result_compare(what, index, data);
+            end
+            return;
+        end
 
         reg_read(REG_CFO_RESIDUAL, data);
+        exact_result_compare(what, 3, data);
         residual_got = signed_field(data, 20);
         compare(what, "CFO_RESIDUAL", residual_got, key_int(skey("cfo_residual")),
                 key_int(tkey("cfo_residual")), 20, 1'b1);
@@ -407,18 +569,22 @@
         reg_read(REG_POSITION, data);
         centre_twice = 2 * longint'(data[27:16]) + 343;
         reg_read(REG_PHASE_COMMON, data);
+        exact_result_compare(what, 4, data);
         compare(what, "PHASE_COMMON plus the residual's ramp",
                 (2 * longint'(data[19:0]) + residual_got * centre_twice) / 2,
                 (2 * key_int(skey("phase_common")) + key_int(skey("cfo_residual")) * centre_twice) / 2,
                 key_int(tkey("phase_common")), 20, 1'b1);
         reg_read(REG_TIMING_SLOPE, data);
+        exact_result_compare(what, 5, data);
         compare(what, "TIMING_SLOPE", signed_field(data, 20), key_int(skey("timing_slope")),
                 key_int(tkey("timing_slope")), 20, 1'b1);
         reg_read(REG_SFO_SLOPE, data);
+        exact_result_compare(what, 6, data);
         compare(what, "SFO_SLOPE", signed_field(data, 32), key_int(skey("sfo_slope")),
                 key_int(tkey("sfo_slope")), 32, 1'b0);
 
         reg_read(REG_EVM_SUM, data);
+        exact_result_compare(what, 7, data);
         evm_sum = longint'(data);
         compare(what, "EVM_SUM", evm_sum, key_int(skey("evm_sum")), key_int(tkey("evm_sum")), 40, 1'b0);
         // the register saturates at 2^32 - 1
@@ -427,10 +593,12 @@
                     (evm_sum_bench > 64'd4294967295) ? 64'd4294967295 : evm_sum_bench, 0, 40, 1'b0);
         end
         reg_read(REG_EVM_COUNT, data);
+        exact_result_compare(what, 8, data);
         compare(what, "EVM_COUNT", longint'(data[15:0]), key_int(skey("evm_count")), 0, 20, 1'b0);
         compare(what, "EVM_COUNT against the received points", longint'(data[15:0]), points_received, 0, 20, 1'b0);
 
         reg_read(REG_RECIP_EXP, data);
+        exact_result_compare(what, 9, data);
         recip_exp = int'(data[4:0]);
         note($sformatf("%s: RECIP_EXP %0d", what, recip_exp));
         if (recip_exp < 13 || recip_exp > 27) fail($sformatf("%s: RECIP_EXP %0d outside 13 to 27", what, recip_exp));
@@ -495,6 +663,15 @@
             reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
                        $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
         end
+        exact_results_step(what);
+    endtask
+
+    // A capture ended by a sample reset: RESULT, the LTF start and, where the
+    // coarse estimate had finished, CFO_COARSE are the aborted capture's, and
+    // every other register keeps the last done's exact value.
+    task automatic exact_abort_step(input string what, input bit coarse_set);
+        exact_results_abort(coarse_set);
+        exact_results_step(what);
     endtask
 
     // ------------------------------------------------------------------------
@@ -515,12 +692,14 @@
         real         tolerance;
         int          subcarrier;
         int          checked;
+        int          exact_checked;
 
         reg_read(REG_RECIP_EXP, data);
         recip_exp = int'(data[4:0]);
         tolerance = key_real(tkey("channel"));
         if (case_channel_count != 64) fail($sformatf("%s: channel.hex holds %0d words", what, case_channel_count));
-        checked = 0;
+        checked       = 0;
+        exact_checked = 0;
 
         for (int word = 0; word < 64; word++) begin
             store_read(word, data, error);
@@ -528,6 +707,7 @@
                 fail($sformatf("%s: store read of word %0d after done gave 0x%08h, SLVERR %0b", what, word, data, error));
                 continue;
             end
+            if (store_exact_compare(what, word, data)) exact_checked++;
             subcarrier = word - 32;
             h_i = real'($signed(case_channel[word][31:16]));
             h_q = real'($signed(case_channel[word][15:0]));
@@ -562,6 +742,7 @@
                 fail($sformatf("%s: store read of word %0d after done gave 0x%08h, SLVERR %0b", what, 64 + record, data, error));
                 continue;
             end
+            if (store_exact_compare(what, 64 + record, data)) exact_checked++;
             if (record >= case_pilot_count) begin
                 fail($sformatf("%s: pilot_phases.hex has no record %0d", what, record));
                 continue;
@@ -573,7 +754,8 @@
             end
             checked++;
         end
-        note($sformatf("%s: %0d store words read and checked, RECIP_EXP %0d", what, checked, recip_exp));
+        note($sformatf("%s: %0d store words read and checked, %0d of them against the bit-exact model, RECIP_EXP %0d", what,
+                       checked, exact_checked, recip_exp));
     endtask
 
     // ------------------------------------------------------------------------
@@ -682,4 +864,8 @@
 
     task automatic core_reset_checks(input string what);
         step(STEP_CORE_RESET, what, 0, 0.0);
+    endtask
+
+    task automatic exact_abort_expect(input string what, input bit coarse_set);
+        step(STEP_EXACT_ABORT, what, int'(coarse_set), 0.0);
     endtask

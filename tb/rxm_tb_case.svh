@@ -228,6 +228,10 @@
         end
 
         load_exact(name);
+        if (expected_trigger >= 0 && exact_keys_present && exact_int("detect_sample") != expected_trigger) begin
+            fail($sformatf("case %s: exact.txt detects on sample %0d, expected.txt on %0d", name,
+                           exact_int("detect_sample"), expected_trigger));
+        end
 
         note($sformatf("case %s%s: %0d samples, trigger %0d, end code %0d, %0d symbols, depth %0d",
                        name, sweep_suffix, case_sample_count, expected_trigger, expected_end_code,
@@ -239,13 +243,16 @@
     // ------------------------------------------------------------------------
     // The files are read where the model wrote them. A check that needs one
     // asks for it through the functions below, which fail when it is missing.
-    localparam int EXACT_STORE_WORDS = 240;
+    // A store word that the model writes as x keeps earlier contents, so its
+    // bits are left out of the known mask and never compared.
+    localparam int EXACT_STORE_WORDS = 256;
 
     string       exact_keys [string];
     bit          exact_keys_present  = 1'b0;
     logic [31:0] exact_points [CASE_POINTS];
     int          exact_point_count   = -1;
     logic [31:0] exact_store [EXACT_STORE_WORDS];
+    logic [31:0] exact_store_known [EXACT_STORE_WORDS];
     int          exact_store_count   = -1;
     logic [31:0] exact_channel [64];
     int          exact_channel_count = -1;
@@ -256,6 +263,58 @@
         return read_words(path, limit);
     endfunction
 
+    // store words with x digits, a digit at a time
+    function automatic int read_store_words(string path);
+        int          handle;
+        int          count;
+        int          digits;
+        int          value;
+        string       line;
+        logic [31:0] word;
+        logic [31:0] known;
+        bit          bad;
+
+        if (!file_present(path)) return -1;
+        handle = $fopen(path, "r");
+        count  = 0;
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
+            word   = '0;
+            known  = '0;
+            digits = 0;
+            bad    = 1'b0;
+            for (int index = 0; index < line.len(); index++) begin
+                byte character;
+                character = line[index];
+                if (character == " " || character == "\t" || character == "\n" || character == "\r") continue;
+                if (character >= "0" && character <= "9") value = character - "0";
+                else if (character >= "a" && character <= "f") value = character - "a" + 10;
+                else if (character >= "A" && character <= "F") value = character - "A" + 10;
+                else if (character == "x" || character == "X") value = -1;
+                else bad = 1'b1;
+                digits++;
+                word  = word << 4;
+                known = known << 4;
+                if (value >= 0) begin
+                    word[3:0]  = 4'(value);
+                    known[3:0] = 4'hF;
+                end
+            end
+            if (bad || digits != 8) begin
+                fail($sformatf("%s: unparsed line '%s'", path, line.substr(0, line.len() - 2)));
+                continue;
+            end
+            if (count < EXACT_STORE_WORDS) begin
+                exact_store[count]       = word;
+                exact_store_known[count] = known;
+            end
+            count++;
+        end
+        $fclose(handle);
+        if (count > EXACT_STORE_WORDS) fail($sformatf("%s holds %0d words, the bench keeps %0d", path, count, EXACT_STORE_WORDS));
+        return (count > EXACT_STORE_WORDS) ? EXACT_STORE_WORDS : count;
+    endfunction
+
     function automatic void load_exact(string name);
         exact_keys.delete();
         exact_keys_present = read_pairs(case_path(name, "exact.txt"), exact_keys);
@@ -263,8 +322,7 @@
         exact_point_count = read_words_present(case_path(name, {"exact_points", sweep_suffix, ".hex"}), CASE_POINTS);
         for (int index = 0; index < exact_point_count; index++) exact_points[index] = file_words[index];
 
-        exact_store_count = read_words_present(case_path(name, "exact_store.hex"), EXACT_STORE_WORDS);
-        for (int index = 0; index < exact_store_count; index++) exact_store[index] = file_words[index];
+        exact_store_count = read_store_words(case_path(name, {"exact_store", sweep_suffix, ".hex"}));
 
         exact_channel_count = read_words_present(case_path(name, "exact_channel.hex"), 64);
         for (int index = 0; index < exact_channel_count; index++) exact_channel[index] = file_words[index];
@@ -282,6 +340,12 @@
         return text_int(exact_keys[key], key);
     endfunction
 
+    // a key of this symbol count where the case sweeps it
+    function automatic longint exact_key(string key);
+        if (exact_keys.exists(skey(key))) return exact_int(skey(key));
+        return exact_int(key);
+    endfunction
+
     function automatic bit exact_points_ready(string what);
         if (exact_point_count < 0) begin
             fail($sformatf("%s: case %s has no exact_points%s.hex", what, case_loaded, sweep_suffix));
@@ -297,11 +361,11 @@
 
     function automatic bit exact_store_ready(string what);
         if (exact_store_count < 0) begin
-            fail($sformatf("%s: case %s has no exact_store.hex", what, case_loaded));
+            fail($sformatf("%s: case %s has no exact_store%s.hex", what, case_loaded, sweep_suffix));
             return 1'b0;
         end
         if (exact_store_count != EXACT_STORE_WORDS) begin
-            fail($sformatf("%s: exact_store.hex of %s holds %0d words, expected %0d", what, case_loaded,
+            fail($sformatf("%s: exact_store%s.hex of %s holds %0d words, expected %0d", what, sweep_suffix, case_loaded,
                            exact_store_count, EXACT_STORE_WORDS));
             return 1'b0;
         end

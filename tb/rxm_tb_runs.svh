@@ -61,6 +61,8 @@
             note($sformatf("POSITION[11:0] checked in %0d captures: arm sample the first after the arm's core edge in %0d, the second in %0d",
                            position_first + position_second, position_first, position_second));
         end
+        note($sformatf("compared with the bit-exact model: %0d points, %0d result registers, %0d store words",
+                       exact_point_checks, exact_result_checks, exact_store_checks));
         $display("RUN %s: %0d captures, %0d core cycles, %0d errors", test_name, captures_done, core_edges, error_count);
         if (captures_done == 0) fail("the run finished no capture");
         if (error_count == 0) $display("BENCH PASS");
@@ -241,6 +243,12 @@
         capture_setup("one_symbol");
         capture_start("one_symbol");
         capture_finish("one_symbol", 1'b0);
+
+        // an STF alone whose coarse CFO angle lies on a rounding boundary
+        capture_setup("cfo_boundary");
+        if (expected_end_code != 1 || key_int(tkey("cfo_coarse")) != 0) fail("cfo_boundary: the case is not an exact STF alone");
+        capture_start("cfo_boundary");
+        capture_finish("cfo_boundary", 1'b0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -370,6 +378,7 @@
         // after done the store is served, and ARM = 0 changes nothing
         store_read(11, data, error);
         if (error || $isunknown(data)) fail("apb_collide: store read after done ended with SLVERR or unknown data");
+        else store_exact_expect("apb_collide: store read after done", 11, data);
         if (absolute(real'($signed(data[31:16])) - real'($signed(case_channel[11][31:16]))) > key_real("tol.channel") + 0.5 ||
             absolute(real'($signed(data[15:0])) - real'($signed(case_channel[11][15:0]))) > key_real("tol.channel") + 0.5) begin
             fail($sformatf("apb_collide: store word 11 after done is 0x%08h, model 0x%08h", data, case_channel[11]));
@@ -411,6 +420,7 @@
         reg_write(REG_DETECT, 32'(cfg_detect) | 32'h0000FF00);
         store_read(11, data, error);
         if (error) fail("apb_collide: store read while armed ended with SLVERR");
+        else store_exact_expect("apb_collide: store read while armed", 11, data);
         reg_write(REG_DETECT, 32'(cfg_detect));
         status_read();
         if (state_now != STATE_ARMED) fail($sformatf("apb_collide: STATE %0d after the DETECT write, the packet came early", state_now));
@@ -582,6 +592,7 @@
         #7.7;
         rst_core_n = 1'b0;
         state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        store_image_forget();
         capture_close();
         player_halt();
         core_reset_checks("reset_core in analysis");
@@ -627,6 +638,7 @@
         #3.1;
         rst_core_n = 1'b0;
         state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        store_image_forget();
         capture_close();
         player_halt();
         core_reset_checks("reset_core in the reciprocals");
@@ -687,6 +699,7 @@
         int          last_sample;
         int          reads;
         int          landing [2];
+        int          exact_before;
         int          low;
         int          high;
         longint      reset_edge;
@@ -695,12 +708,16 @@
         what = $sformatf("reset_core pass 1 %s", name);
         irq_enable(IRQ_DONE | IRQ_ABORT);
         results_save();
+        exact_before = 0;
         for (int word = 0; word < 64; word++) begin
             store_read(word, words_before[word], error);
             if (error || $isunknown(words_before[word])) begin
                 fail($sformatf("%s: store word %0d before the capture gave 0x%08h, SLVERR %0b", what, word, words_before[word], error));
+            end else if (store_exact_compare({what, ", word before the capture"}, word, words_before[word])) begin
+                exact_before++;
             end
         end
+        note($sformatf("%s: %0d of the 64 words before the capture compared with the bit-exact model", what, exact_before));
 
         // the first old word for a FIFO crossing of 3 and of 4 cycles
         landing[0] = reset_offset - 3 - FIRST_H_EDGE;
@@ -723,7 +740,7 @@
             // the store keeps H in pilot and unused words, so both files must agree there
             for (int word = 0; word < 64; word++) begin
                 new_h[word] = exact_channel[word];
-                if (!data_bin(word) && exact_store[word] !== exact_channel[word]) begin
+                if (!data_bin(word) && (exact_store_known[word] !== '1 || exact_store[word] !== exact_channel[word])) begin
                     fail($sformatf("%s: exact_store.hex word %0d 0x%08h differs from exact_channel.hex 0x%08h", what, word,
                                    exact_store[word], exact_channel[word]));
                 end
@@ -748,6 +765,7 @@
         #1.0;
         rst_core_n = 1'b0;
         state_restart(state_now, $realtime + 8.0 * pclk_ns);
+        store_image_forget();
         capture_close();
         player_halt();
         core_reset_checks(what);
@@ -841,6 +859,7 @@
         reg_expect(REG_POSITION, 32'h0FFF0000, 32'd0, "reset_smp: LTF start of the aborted capture");
         reg_read(REG_POSITION, data);
         trigger_address_check("reset_smp abort", data);
+        exact_abort_expect("reset_smp abort", 1'b1);
         capture_interrupt("reset_smp abort", IRQ_DONE | IRQ_ABORT);
 
         // IRQ_STATUS clears bit by bit, and a zero clears nothing
@@ -926,6 +945,7 @@
         results_save();
         store_read(11, word_kept, error);
         if (error || $isunknown(word_kept)) fail($sformatf("%s: store read before the arm gave 0x%08h, SLVERR %0b", what, word_kept, error));
+        else store_exact_expect({what, ": store read before the arm"}, 11, word_kept);
         capture_setup("nominal");
         capture_start(what);
         detect_open     = 1'b0;
@@ -954,6 +974,7 @@
             reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
                        $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
         end
+        exact_abort_expect(what, 1'b0);
         capture_interrupt(what, IRQ_DONE | IRQ_ABORT);
         if (detects_seen != 0) fail($sformatf("%s: %0d detects", what, detects_seen));
 
@@ -1021,6 +1042,7 @@
             reg_expect(REG_RESULT + 12'(4 * index), 32'hFFFFFFFF, results_kept[index],
                        $sformatf("%s: result register 0x%03h kept", what, REG_RESULT + 4 * index));
         end
+        exact_abort_expect(what, finished);
         capture_interrupt(what, IRQ_DONE | IRQ_ABORT);
         capture_close();
         player_halt();
@@ -1229,6 +1251,7 @@
         // the release, which the core serves with the word it holds
         store_read(11, word_kept, error);
         if (error) fail("reset_apb: store read in done ended with SLVERR");
+        else store_exact_expect("reset_apb: store read in done", 11, word_kept);
         @(posedge pclk);
         #9.7;
         presetn = 1'b0;

@@ -152,6 +152,10 @@
     int          point_faults     = 0;
     int          point_modulation = 0;
     string       capture_name     = "";
+    bit          exact_points_on  = 1'b0;
+    int          exact_point_faults = 0;
+    int          exact_point_first  = -1;
+    int          exact_point_checks = 0;
 
     // packet detect of the capture under test
     bit          detect_open      = 1'b0;
@@ -219,6 +223,20 @@
         position = points_received % 48;
         if (last !== (position == 47)) begin
             fail($sformatf("%s: rx_tlast %0b on point %0d of symbol %0d", capture_name, last, position, symbol));
+        end
+
+        // against the bit-exact model's point, in stream order
+        if (exact_points_on) exact_point_checks++;
+        if (exact_points_on && data !== exact_points[points_received]) begin
+            exact_point_faults++;
+            if (exact_point_first < 0) exact_point_first = points_received;
+            if (exact_point_faults <= 6) begin
+                fail($sformatf("%s: symbol %0d point %0d (subcarrier %0d, point index %0d) 0x%08h, bit-exact model 0x%08h",
+                               capture_name, symbol, position, data_subcarrier(position), points_received, data,
+                               exact_points[points_received]));
+            end else begin
+                error_count++;
+            end
         end
 
         rx_i    = real'($signed(data[31:16]));
