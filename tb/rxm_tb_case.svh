@@ -287,9 +287,9 @@
                 byte character;
                 character = line[index];
                 if (character == " " || character == "\t" || character == "\n" || character == "\r") continue;
-                if (character >= "0" && character <= "9") value = character - "0";
-                else if (character >= "a" && character <= "f") value = character - "a" + 10;
-                else if (character >= "A" && character <= "F") value = character - "A" + 10;
+                if (character >= "0" && character <= "9") value = int'(character) - "0";
+                else if (character >= "a" && character <= "f") value = int'(character) - "a" + 10;
+                else if (character >= "A" && character <= "F") value = int'(character) - "A" + 10;
                 else if (character == "x" || character == "X") value = -1;
                 else bad = 1'b1;
                 digits++;
