@@ -211,6 +211,7 @@ units:
 # below 2^19.
 PROOF_DIR     := $(BUILD)/proofs
 PROOF_EQUAL   := split x_step_nonzero_stuck_1 x_step_bit1_stuck_0
+PROOF_EQUAL   += xyz_step_nonzero_stuck_1 xyz_step_bit1_stuck_0
 PROOF_UNEQUAL := x_skips_step_15
 YOSYS         ?= yosys
 

@@ -82,6 +82,14 @@ VARIANTS = {
     # bit 1 of step stuck at 0 in 'step != 5'd16', in the logic of x
     "x_step_bit1_stuck_0": ("step[1] stuck at 0 in 'step != 5'd16' of the update of x",
                             "step != 0 && {step[4:2], 1'b0, step[0]} != 5'd16", RTL_CONDITION, RTL_CONDITION),
+    # the drawn mutants as the mutated design applies them: the condition is
+    # one cell shared by x, y and z, so all three updates change
+    "xyz_step_nonzero_stuck_1": ("'step != 0' stuck at 1 in the update of x, y and z",
+                                 "1'b1 && step != 5'd16", "1'b1 && step != 5'd16", "1'b1 && step != 5'd16"),
+    "xyz_step_bit1_stuck_0": ("step[1] stuck at 0 in 'step != 5'd16' of the update of x, y and z",
+                              "step != 0 && {step[4:2], 1'b0, step[0]} != 5'd16",
+                              "step != 0 && {step[4:2], 1'b0, step[0]} != 5'd16",
+                              "step != 0 && {step[4:2], 1'b0, step[0]} != 5'd16"),
     # not equivalent: x skips the last iteration; the proof must fail
     "x_skips_step_15": ("x skips iteration 15, a change that must be found",
                         "step != 0 && step != 5'd15", RTL_CONDITION, RTL_CONDITION),
