@@ -240,6 +240,56 @@ mutant-proofs:
 	else failed=$$((failed+1)); echo "FAIL  exponent_bound ($(PROOF_DIR)/exponent_bound.log)"; fi; \
 	echo "mutant-proofs: $$failed failed"; test $$failed = 0
 
+# Survivors of the seed 2 and 3 draws: RTL copies with one mutant each
+# (tb/proofs/mutant_copies.py). estimator_exponent's copies are compared by
+# induction over matched signals, estimator_recip's by recip_miter.sv with
+# its invariant. The bad_* copies must fail. The FFT bin bound of
+# exponent_bound.py keeps the output clip of fft64 from ever acting.
+COPY_DIR          := $(BUILD)/proofs_copies
+COPY_EQUIV        := exponent_leading_bit2
+COPY_EQUIV_BAD    := bad_exponent_leading_bit3
+COPY_RECIP        := recip_handoff_pending
+COPY_RECIP_BAD    := bad_recip_handoff_square
+
+.PHONY: mutant-proofs-copies
+
+mutant-proofs: mutant-proofs-copies
+
+mutant-proofs-copies:
+	@rm -rf $(COPY_DIR) && mkdir -p $(COPY_DIR)
+	$(PYTHON) tb/proofs/mutant_copies.py rtl $(COPY_DIR)
+	@for copy in $(COPY_EQUIV) $(COPY_EQUIV_BAD); do \
+	    ( timeout 600 $(YOSYS) -p "read_slang $(ROOT)/rtl/estimator_exponent.sv $(COPY_DIR)/$$copy.sv; proc; async2sync; \
+	        opt_clean; equiv_make estimator_exponent estimator_exponent_copy equiv; hierarchy -top equiv; \
+	        equiv_simple; equiv_induct; equiv_status -assert" > $(COPY_DIR)/$$copy.log 2>&1; \
+	      echo $$? > $(COPY_DIR)/$$copy.rc ) & \
+	done; \
+	for copy in $(COPY_RECIP) $(COPY_RECIP_BAD); do \
+	    ( timeout 600 $(YOSYS) -p "read_slang $(ROOT)/rtl/estimator_recip.sv $(COPY_DIR)/$$copy.sv \
+	        $(ROOT)/tb/proofs/recip_miter.sv --top recip_miter; proc; memory_map; prep -top recip_miter; async2sync; \
+	        flatten; opt_clean; sat -tempinduct -prove mismatch 0 -prove invariant_broken 0 -set-init-zero \
+	        -maxsteps 40 -verify" > $(COPY_DIR)/$$copy.log 2>&1; echo $$? > $(COPY_DIR)/$$copy.rc ) & \
+	done; wait
+	@failed=0; \
+	for copy in $(COPY_EQUIV) $(COPY_EQUIV_BAD) $(COPY_RECIP) $(COPY_RECIP_BAD); do \
+	    rc=$$(cat $(COPY_DIR)/$$copy.rc 2>/dev/null || echo none); \
+	    proved=0; found=0; \
+	    case " $(COPY_EQUIV) $(COPY_EQUIV_BAD) " in \
+	        *" $$copy "*) grep -q 'Equivalence successfully proven' $(COPY_DIR)/$$copy.log && [ "$$rc" = 0 ] && proved=1; \
+	                      grep -q 'unproven \$$equiv cells' $(COPY_DIR)/$$copy.log && [ "$$rc" = 1 ] && found=1;; \
+	        *) grep -q 'Induction step proven: SUCCESS' $(COPY_DIR)/$$copy.log && [ "$$rc" = 0 ] && proved=1; \
+	           grep -q 'model found for base case: FAIL' $(COPY_DIR)/$$copy.log && found=1;; \
+	    esac; \
+	    case "$$copy" in bad_*) ok=$$found;; *) ok=$$proved;; esac; \
+	    if [ $$ok = 1 ]; then echo "PASS  $$copy: $$( [ $$proved = 1 ] && echo proved equal || echo not proved equal, as required)"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$copy: proved $$proved, difference $$found, exit $$rc ($(COPY_DIR)/$$copy.log)"; fi; \
+	done; \
+	if $(PYTHON) tb/proofs/exponent_bound.py rtl > $(COPY_DIR)/fft_clip.log 2>&1 \
+	    && grep -q 'so the output clip never acts' $(COPY_DIR)/fft_clip.log; then \
+	    echo "PASS  fft_clip: $$(grep 'bin magnitude <=' $(COPY_DIR)/fft_clip.log)"; \
+	else failed=$$((failed+1)); echo "FAIL  fft_clip ($(COPY_DIR)/fft_clip.log)"; fi; \
+	echo "mutant-proofs-copies: $$failed failed"; test $$failed = 0
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
