@@ -653,6 +653,13 @@ CASES.append({"name": "cfo_boundary", "seed": 131, "modulation": 2, "kind": "stf
               "channel": {"cfo_hz": BOUNDARY_CFO_FIRST},
               "config": {"PRETRIGGER": 256}})
 
+# The detector's correlation in the left half plane, where the CORDIC starts
+# from a half turn, which no packet case reaches below 312.5 kHz.
+CASES.append({"name": "cfo_left", "seed": 132, "modulation": 2, "kind": "stf_only",
+              "summary": "STF alone without noise, CFO -400 kHz, the correlation in the left half plane",
+              "channel": {"cfo_hz": -400e3},
+              "config": {"PRETRIGGER": 256}})
+
 
 # ----------------------------------------------------------------------------
 # Main

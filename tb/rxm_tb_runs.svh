@@ -249,6 +249,12 @@
         if (expected_end_code != 1 || key_int(tkey("cfo_coarse")) != 0) fail("cfo_boundary: the case is not an exact STF alone");
         capture_start("cfo_boundary");
         capture_finish("cfo_boundary", 1'b0);
+
+        // an STF alone whose correlation lies in the left half plane
+        capture_setup("cfo_left");
+        if (expected_end_code != 1) fail("cfo_left: the case is not an STF alone");
+        capture_start("cfo_left");
+        capture_finish("cfo_left", 1'b0);
     endtask
 
     // ------------------------------------------------------------------------
