@@ -280,3 +280,49 @@ classification, ``runs/repair_classes.rst``).
 
 The reviewer found no conflict between the targets and the idle ratio, the
 hold-buffer limit or the clk_core insertion target.
+
+9. Release 1.4 Bit-Exact Check
+==============================
+
+The plan of release 1.4, to check the datapath bit for bit against a
+bit-exact model written from the documents, was reviewed by one reviewer who
+read it without running anything. The faults are listed below with the test
+or run that covers each. The record of the findings is
+``runs/bit_exact.rst`` and that of the mutant draws ``runs/mutants_r15.rst``.
+
+.. table:: Review of the release 1.4 bit-exact plan
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   B1  high      A truncation in place of rounding at the  Every constant is defined in the          ``make model-faults`` (in
+                 FFT output biases each bin by half an     documents by formula and rounding, and    CI): truncation at the FFT
+                 LSB, about 9 LSB at a point, so a         the model computes it. Each unit of the   output fails the rms bound
+                 self-test held to the case tolerances     model is held to its document's bound     on noise bodies (0.553 LSB),
+                 passes it; and constants left open could  against exact arithmetic on the unit      at the derotator output
+                 only be transcribed from the RTL.         benches' stimulus.                        the maximum (1.366 LSB),
+                                                                                                     in Z the mean error
+                                                                                                     referred to Z (-0.504).
+   B2  medium    POSITION[11:0] depends on the pclk phase  Specified as (trigger sample - arm         Interface Specification,
+                 of the arm's crossing, so one exact       sample) modulo 4096, the arm sample one   sections 4.2 and 4.3;
+                 value fails a correct design at some      of two adjacent samples named from the    every capture with a
+                 seeds.                                    arm's access; the bench accepts exactly   detect, both values
+                                                           those two.                                accepted, no other.
+   B3  medium    A miter with the asynchronous resets      Every register on the gated sample        ``make mutant-proofs``
+                 made synchronous and one clock drops the  branch is proved, one by one, to be       (section 8 of the
+                 clock gate and proves mutant 103          asynchronously reset by the core reset    testbench description).
+                 vacuously.                                with scan mode off; the interface states
+                                                           that assumption and the reset's width.
+   B4  medium    The core reset amid the LTF 2 bins       A different case runs first, the reset    ``reset_core``: bins 45
+                 landed on the DC bin, whose word is       lands on a used bin ten or more cycles    and 44, then 44 and 43
+                 always zero, so mutant 4 escaped at some  from any zero bin at both allowed         (late FIFO synchronizer);
+                 placements.                               crossing latencies, and words 0 to 63     mutant 4 caught in every
+                                                           must be the new H or the earlier word     draw and on RTL copies at
+                                                           with one boundary.                        seven seeds.
+   B5  low       Seed 2's mutant 21 was read as moving     A stream that the bit-exact model builds  ``no_packet``:
+                 CFO_COARSE by one only on a rounding      with the angle on the boundary,           ``cfo_boundary`` on the
+                 boundary, about one capture in 256.       CFO_COARSE checked exactly.               boundary and ``cfo_left``
+                                                                                                     in the left half plane,
+                                                                                                     which the mutant moves
+                                                                                                     (``runs/bit_exact.rst``).
+   ==  ========  ========================================  ========================================  ==========================
