@@ -1,0 +1,40 @@
+// ----------------------------------------------------------------------------
+// cell_boxes.v : empty kit cells and macros for the reset proof
+// ----------------------------------------------------------------------------
+// Read with read_verilog -lib, so that the clock gates stay cells whose
+// output the proof traces.
+module sky130_fd_sc_hd__sdlclkp_4 (output GCLK, input SCE, input GATE, input CLK);
+endmodule
+
+module sky130_fd_sc_hd__clkinv_8 (output Y, input A);
+endmodule
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+    input         clk0,
+    input         csb0,
+    input         web0,
+    input  [3:0]  wmask0,
+    input  [7:0]  addr0,
+    input  [31:0] din0,
+    output [31:0] dout0,
+    input         clk1,
+    input         csb1,
+    input  [7:0]  addr1,
+    output [31:0] dout1
+);
+endmodule
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+    input         clk0,
+    input         csb0,
+    input         web0,
+    input  [3:0]  wmask0,
+    input  [8:0]  addr0,
+    input  [31:0] din0,
+    output [31:0] dout0,
+    input         clk1,
+    input         csb1,
+    input  [8:0]  addr1,
+    output [31:0] dout1
+);
+endmodule
