@@ -165,7 +165,7 @@ units:
 	echo "units: $$passed passed, $$failed failed"; test $$failed = 0
 
 # ----------------------------------------------------------------------------
-# Equivalence proofs of surviving mutants
+# Proofs of surviving mutants
 # ----------------------------------------------------------------------------
 # estimator_cordic against copies with one update condition changed
 # (tb/proofs/cordic_variants.py), proved by temporal induction from a start
@@ -173,30 +173,68 @@ units:
 # proved and the copy that skips an iteration must fail. The bound of the
 # exponent unit's LTF magnitude sum (tb/proofs/exponent_bound.py) must stay
 # below 2^19.
-PROOF_DIR     := $(BUILD)/proofs
-PROOF_EQUAL   := split x_step_nonzero_stuck_1 x_step_bit1_stuck_0
-PROOF_UNEQUAL := x_skips_step_15
-YOSYS         ?= yosys
+#
+# estimator_channel through its store against copies with the port-1 read
+# window changed (tb/proofs/channel_variants.py), by temporal induction from
+# zeros under the FFT's bin order: the draw's mutant and a copy that drops
+# only unused bins must be proved, the copy that loses bin 6 must fail. The
+# macro model's read words are undriven nets, and setundef -expose makes them
+# free inputs.
+#
+# Every register on the gated sample branch must be reset by the core reset
+# or hold its value in reset, scan off (tb/proofs/sample_branch_resets.py).
+# The RTL must pass, and each copy of tb/proofs/reset_variants.py must fail
+# with a counterexample.
+PROOF_DIR       := $(BUILD)/proofs
+PROOF_EQUAL     := split x_step_nonzero_stuck_1 x_step_bit1_stuck_0
+PROOF_UNEQUAL   := x_skips_step_15
+CHANNEL_EQUAL   := ltf1_window_inverted ltf2_window_from_3
+CHANNEL_UNEQUAL := ltf2_window_from_4
+RESET_BROKEN    := parity_unreset pointer_port_reset
+YOSYS           ?= yosys
+
+CHANNEL_SOURCES := $(ROOT)/rtl/estimator_channel.sv $(ROOT)/rtl/estimator_store.sv $(ROOT)/rtl/sram_store.sv \
+                   $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/proofs/store_macro.sv $(ROOT)/tb/proofs/channel_miter.sv
 
 .PHONY: mutant-proofs
 
 mutant-proofs:
 	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
 	$(PYTHON) tb/proofs/cordic_variants.py rtl/estimator_cordic.sv $(PROOF_DIR)
+	$(PYTHON) tb/proofs/channel_variants.py rtl $(PROOF_DIR)
+	$(PYTHON) tb/proofs/reset_variants.py rtl $(PROOF_DIR)
 	@for variant in $(PROOF_EQUAL) $(PROOF_UNEQUAL); do \
 	    ( timeout 600 $(YOSYS) -p "read_slang $(ROOT)/rtl/estimator_cordic.sv $(PROOF_DIR)/estimator_cordic_$$variant.sv \
 	        $(ROOT)/tb/proofs/cordic_miter.sv --top cordic_miter; proc; memory_map; prep -top cordic_miter; async2sync; \
 	        flatten; opt_clean; sat -tempinduct -prove mismatch 0 -prove invariant_broken 0 -set-init-zero \
 	        -maxsteps 40 -verify" > $(PROOF_DIR)/$$variant.log 2>&1; echo $$? > $(PROOF_DIR)/$$variant.rc ) & \
 	done; wait
+	@for variant in $(CHANNEL_EQUAL) $(CHANNEL_UNEQUAL); do \
+	    timeout 300 $(YOSYS) -p "read_slang $(CHANNEL_SOURCES) $(PROOF_DIR)/estimator_channel_$$variant.sv \
+	        --top channel_miter; proc; prep -top channel_miter; async2sync; flatten; setundef -undriven -expose; \
+	        opt_clean; sat -tempinduct -prove mismatch 0 -set stream_ok 1 -set same_words 1 -set-init-zero \
+	        -maxsteps 30 -verify" > $(PROOF_DIR)/channel_$$variant.log 2>&1; echo $$? > $(PROOF_DIR)/channel_$$variant.rc; \
+	done
+	@for variant in clean $(RESET_BROKEN); do \
+	    source=$(ROOT)/rtl; [ $$variant = clean ] || source=$(PROOF_DIR)/rtl_$$variant; \
+	    YOSYS=$(YOSYS) timeout 900 $(PYTHON) tb/proofs/sample_branch_resets.py $$source $(PROOF_DIR)/resets_$$variant \
+	        > $(PROOF_DIR)/resets_$$variant.log 2>&1; echo $$? > $(PROOF_DIR)/resets_$$variant.rc; \
+	done
 	@failed=0; \
-	for variant in $(PROOF_EQUAL) $(PROOF_UNEQUAL); do \
+	for variant in $(PROOF_EQUAL) $(PROOF_UNEQUAL) $(addprefix channel_,$(CHANNEL_EQUAL) $(CHANNEL_UNEQUAL)); do \
 	    rc=$$(cat $(PROOF_DIR)/$$variant.rc 2>/dev/null || echo none); \
 	    proved=0; grep -q 'Induction step proven: SUCCESS' $(PROOF_DIR)/$$variant.log && [ "$$rc" = 0 ] && proved=1; \
 	    found=0; grep -q 'model found for base case: FAIL' $(PROOF_DIR)/$$variant.log && found=1; \
-	    case " $(PROOF_EQUAL) " in *" $$variant "*) ok=$$proved;; *) ok=$$found;; esac; \
+	    case " $(PROOF_EQUAL) $(addprefix channel_,$(CHANNEL_EQUAL)) " in *" $$variant "*) ok=$$proved;; *) ok=$$found;; esac; \
 	    if [ $$ok = 1 ]; then echo "PASS  $$variant: $$( [ $$proved = 1 ] && echo proved equal || echo counterexample found, as required)"; \
 	    else failed=$$((failed+1)); echo "FAIL  $$variant: proved $$proved, counterexample $$found, exit $$rc ($(PROOF_DIR)/$$variant.log)"; fi; \
+	done; \
+	for variant in clean $(RESET_BROKEN); do \
+	    rc=$$(cat $(PROOF_DIR)/resets_$$variant.rc 2>/dev/null || echo none); \
+	    want=1; [ $$variant = clean ] && want=0; \
+	    summary=$$(grep -h '^registers on\|^proofs:' $(PROOF_DIR)/resets_$$variant.log | tr '\n' ' '); \
+	    if [ "$$rc" = $$want ]; then echo "PASS  resets_$$variant: $$summary$$( [ $$want = 1 ] && echo '(counterexample, as required)')"; \
+	    else failed=$$((failed+1)); echo "FAIL  resets_$$variant: exit $$rc, $$want required ($(PROOF_DIR)/resets_$$variant.log)"; fi; \
 	done; \
 	if $(PYTHON) tb/proofs/exponent_bound.py rtl > $(PROOF_DIR)/exponent_bound.log 2>&1; then \
 	    echo "PASS  exponent_bound: $$(grep 'total <=' $(PROOF_DIR)/exponent_bound.log)"; \

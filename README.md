@@ -244,9 +244,10 @@ target.
   behind `remap21986` stayed, though the last round's trial gives its worst
   path 0.329 ns without it ([runs/repair_classes.rst](runs/repair_classes.rst),
   section 2.3).
-- Six mutants of the release draw survive. Mutants 28 and 92 are proved
-  equivalent (`make mutant-proofs`); 103 and 105 change no port by argument
-  and probe runs, without a proof; 1 and 25 move points by up to 43 and
+- Six mutants of the release draw survive. Mutants 28, 92 and 105 are
+  proved equivalent (`make mutant-proofs`), and 103 with scan mode off, the
+  condition that the interface specification states for the core reset;
+  1 and 25 move points by up to 43 and
   17 LSB, inside the point tolerances, and catching them needs a bit-exact
   model of the derotator, FFT and equalizer, which the model does not have
   ([tb/README.rst](tb/README.rst), sections 7 and 8). Mutant 4 of the draw is
@@ -277,7 +278,7 @@ path reports use the hand-off extraction.
 | `make bench` | builds the testbench in Verilator and runs its thirteen runs |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make units` | runs the units' own benches |
-| `make mutant-proofs` | the proofs of surviving mutants: estimator_cordic against changed copies, and the bound of the exponent unit's sum |
+| `make mutant-proofs` | the proofs of surviving mutants: estimator_cordic and estimator_channel against changed copies, the resets of the sample branch, and the bound of the exponent unit's sum |
 | `make synth` | synthesis to `build/synth/rxm.v` |
 | `make unit-sizes` | synthesized cells and registers by unit, `build/unit_sizes/table.rst` |
 | `make place` | layout through detailed placement, `build/layout/5_detail.*` |
