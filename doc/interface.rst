@@ -212,3 +212,24 @@ of each reset is listed below.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
                    copies that capture's results.
    ==============  ====================================================================================
+
+The ``rst_core_n`` outcome holds in operation, with ``scan_mode`` and
+``scan_en`` low. The pin then clears the core's reset synchronizer and the
+sample FIFO's write-side synchronizer asynchronously, and every core
+register with a reset takes the synchronized reset ``rst_n`` asynchronously,
+the registers of the gated sample branch included. The sample gate's enable
+is cleared with them, so that branch takes no edge in reset. With
+``scan_mode`` high the synchronizer is bypassed and the pin clears the flops
+directly, and with ``scan_en`` high every clock gate passes every edge. A
+core reset with either of them high serves test only (Lanai-RXM Integration
+Notes, section 8).
+
+No clock edge is needed while ``rst_core_n`` is low, so its minimum width is
+set by the flops' reset pins. ``rst_core_n`` must stay low for at least
+2 ns, above the largest minimum reset pulse width of the sky130_fd_sc_hd
+flops at the slow corner with the block's 0.75 ns transition limit
+(1.72 ns). Whatever the width, ``rst_n`` is released on the second
+``clk_core`` edge after ``rst_core_n`` rises and the write side on the second
+``clk_smp`` edge, so the core stays in reset for at least one ``clk_core``
+period (12.5 ns) longer than the pin, and the write side for at least one
+``clk_smp`` period (50 ns).
