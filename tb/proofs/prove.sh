@@ -7,7 +7,8 @@
 # Undriven nets (cut macro outputs) take a free value in every cycle, before
 # any optimization can treat them as constants. Asynchronous resets act at
 # once (async2sync) and every register starts at 0. Logic that the two
-# sides of a miter share is then merged.
+# sides of a miter share is then merged, with PROOF_REDUCE=1 also where
+# they compute the same function in another form.
 # The line PASS or FAIL goes to OUT_DIR/summary.txt. A time-out, an
 # undecided proof or a tool error fails.
 set -u
@@ -41,6 +42,10 @@ sby_file="$out/$name.sby"
     echo "async2sync"
     echo "setundef -zero -init"
     echo "opt -full"
+    if [ "${PROOF_REDUCE:-0}" = 1 ]; then
+        echo "freduce"
+        echo "opt -full"
+    fi
 } > "$sby_file"
 
 start=$(date +%s)
