@@ -290,6 +290,145 @@ mutant-proofs-copies:
 	else failed=$$((failed+1)); echo "FAIL  fft_clip ($(COPY_DIR)/fft_clip.log)"; fi; \
 	echo "mutant-proofs-copies: $$failed failed"; test $$failed = 0
 
+# Survivors of the seed 2 and 3 draws, proved on RTL copies
+# (tb/proofs/survivor_copies.py) by PDR (prove.sh) or by induction over
+# matched signals (equiv.sh). Where a miter assumes a property of the unit
+# ahead of it, another proof here shows that unit guarantees it. Each proof
+# is a target of its own, run four at a time; the bad_* copies must fail.
+SURVIVOR_DIR   := $(BUILD)/proofs_survivors
+PROVE          := sh $(ROOT)/tb/proofs/prove.sh $(SURVIVOR_DIR)
+EQUIV          := sh $(ROOT)/tb/proofs/equiv.sh $(SURVIVOR_DIR)
+SURVIVOR_FFT   := $(ROOT)/rtl/fft64.sv $(ROOT)/rtl/fft_stage.sv $(ROOT)/rtl/fft_twiddle.sv
+SURVIVOR_EQ    := $(ROOT)/rtl/equalizer.sv $(ROOT)/rtl/equalizer_rotator.sv $(ROOT)/rtl/equalizer_multiplier.sv \
+                  $(ROOT)/rtl/equalizer_evm.sv
+SURVIVOR_BANKS := $(ROOT)/rtl/replay_sequencer.sv $(ROOT)/rtl/capture_bank.sv $(ROOT)/rtl/sram_bank.sv \
+                  $(ROOT)/tb/proofs/sram_cut.sv
+
+SURVIVOR_PROOFS :=
+SURVIVOR_PROOFS += survivor-sequencer-tags survivor-sequencer-tags-bad
+SURVIVOR_PROOFS += survivor-derotator-tags survivor-derotator-tags-bad
+SURVIVOR_PROOFS += survivor-sequencer-solve survivor-sequencer-solve-bad
+SURVIVOR_PROOFS += survivor-solve-done survivor-solve-done-bad
+SURVIVOR_PROOFS += survivor-solve-outputs survivor-solve-outputs-bad
+SURVIVOR_PROOFS += survivor-apb-saved survivor-apb-saved-bad
+SURVIVOR_PROOFS += survivor-capture-read survivor-capture-read-bad
+SURVIVOR_PROOFS += survivor-sequencer-pass survivor-sequencer-pass-bad
+SURVIVOR_PROOFS += survivor-derotator-pass survivor-derotator-pass-bad
+SURVIVOR_PROOFS += survivor-fft-pass survivor-fft-pass-bad
+SURVIVOR_PROOFS += survivor-equalizer-kind survivor-equalizer-kind-bad
+SURVIVOR_PROOFS += survivor-recip-sign survivor-recip-sign-bad survivor-recip-sign-store-bad
+
+.PHONY: mutant-proofs-survivors survivor-copies $(SURVIVOR_PROOFS)
+
+mutant-proofs: mutant-proofs-survivors
+
+mutant-proofs-survivors:
+	@rm -rf $(SURVIVOR_DIR) && mkdir -p $(SURVIVOR_DIR)
+	$(PYTHON) tb/proofs/survivor_copies.py rtl $(SURVIVOR_DIR)
+	@$(MAKE) --no-print-directory -k -j4 $(SURVIVOR_PROOFS); \
+	passed=$$(grep -c '^PASS' $(SURVIVOR_DIR)/summary.txt); \
+	echo "mutant-proofs-survivors: $$passed of $(words $(SURVIVOR_PROOFS)) passed"; \
+	test "$$passed" = "$(words $(SURVIVOR_PROOFS))" && ! grep -q '^FAIL' $(SURVIVOR_DIR)/summary.txt
+
+# seed 2 mutant 7: derotator entry tags, with the sequencer's tags held per body
+survivor-sequencer-tags:
+	@$(PROVE) sequencer_tags proved sequencer_tags_check $(ROOT)/rtl/replay_sequencer.sv \
+	    $(ROOT)/tb/proofs/sequencer_tags_check.sv
+survivor-sequencer-tags-bad:
+	@$(PROVE) bad_sequencer_body_start refuted sequencer_tags_check $(SURVIVOR_DIR)/bad_sequencer_body_start.sv \
+	    $(ROOT)/tb/proofs/sequencer_tags_check.sv
+survivor-derotator-tags:
+	@$(PROVE) derotator_entry_index1 proved derotator_tags_miter $(ROOT)/rtl/derotator.sv \
+	    $(SURVIVOR_DIR)/derotator_entry_index1.sv $(ROOT)/tb/proofs/derotator_tags_miter.sv
+survivor-derotator-tags-bad:
+	@$(PROVE) bad_derotator_entry_index1 refuted derotator_tags_miter $(ROOT)/rtl/derotator.sv \
+	    $(SURVIVOR_DIR)/bad_derotator_entry_index1.sv $(ROOT)/tb/proofs/derotator_tags_miter.sv
+
+# seed 2 mutant 91: solve_done without reset, read only in SOLVE after a restart
+survivor-sequencer-solve:
+	@$(PROVE) sequencer_solve proved sequencer_solve_check $(ROOT)/rtl/replay_sequencer.sv \
+	    $(ROOT)/tb/proofs/sequencer_solve_check.sv
+survivor-sequencer-solve-bad:
+	@$(PROVE) bad_sequencer_no_ltf1 refuted sequencer_solve_check $(SURVIVOR_DIR)/bad_sequencer_no_ltf1.sv \
+	    $(ROOT)/tb/proofs/sequencer_solve_check.sv
+survivor-solve-done:
+	@$(PROVE) solve_done_no_reset proved solve_done_miter $(ROOT)/rtl/estimator_solve.sv \
+	    $(SURVIVOR_DIR)/solve_done_no_reset.sv $(ROOT)/tb/proofs/solve_done_miter.sv
+survivor-solve-done-bad:
+	@$(PROVE) bad_solve_done_no_restart refuted solve_done_miter $(ROOT)/rtl/estimator_solve.sv \
+	    $(SURVIVOR_DIR)/bad_solve_done_no_restart.sv $(ROOT)/tb/proofs/solve_done_miter.sv
+survivor-solve-outputs:
+	@EQUIV_BLACKLIST=$(ROOT)/tb/proofs/solve_done.blacklist $(EQUIV) solve_outputs proved estimator_solve \
+	    estimator_solve_copy $(ROOT)/rtl/estimator_solve.sv $(SURVIVOR_DIR)/solve_done_no_reset.sv
+survivor-solve-outputs-bad:
+	@EQUIV_BLACKLIST=$(ROOT)/tb/proofs/solve_done.blacklist $(EQUIV) bad_solve_busy_done refuted estimator_solve \
+	    estimator_solve_copy $(ROOT)/rtl/estimator_solve.sv $(SURVIVOR_DIR)/bad_solve_busy_done.sv
+
+# The derotator and FFT half of mutant 91's argument is not yet decided:
+# PDR runs past 15 minutes and k-induction fails on unreachable states in
+# which the FFT's body positions are out of step with the bodies. It is kept
+# out of mutant-proofs until it finishes.
+.PHONY: mutant-proofs-open
+mutant-proofs-open:
+	@mkdir -p $(SURVIVOR_DIR)
+	@$(PROVE) replay_solve proved replay_solve_check $(ROOT)/rtl/derotator.sv $(SURVIVOR_FFT) \
+	    $(ROOT)/tb/proofs/replay_solve_check.sv
+
+# seed 2 mutant 106, seed 3 mutant 93: saved fields of apb_regs_core
+survivor-apb-saved:
+	@$(PROVE) apb_saved_accept_inverted proved apb_saved_miter $(ROOT)/rtl/apb_regs_core.sv $(ROOT)/rtl/sync_2ff.sv \
+	    $(SURVIVOR_DIR)/apb_saved_accept_inverted.sv $(ROOT)/tb/proofs/apb_saved_miter.sv
+survivor-apb-saved-bad:
+	@$(PROVE) bad_apb_saved_check_pending refuted apb_saved_miter $(ROOT)/rtl/apb_regs_core.sv $(ROOT)/rtl/sync_2ff.sv \
+	    $(SURVIVOR_DIR)/bad_apb_saved_check_pending.sv $(ROOT)/tb/proofs/apb_saved_miter.sv
+
+# seed 3 mutant 20: bank 5's extra reads never reach a valid replay word
+survivor-capture-read:
+	@$(PROVE) capture_bank_address11 proved capture_read_miter $(SURVIVOR_BANKS) \
+	    $(SURVIVOR_DIR)/capture_bank_address11.sv $(ROOT)/tb/proofs/capture_read_miter.sv
+survivor-capture-read-bad:
+	@$(PROVE) bad_capture_bank_address11_low refuted capture_read_miter $(SURVIVOR_BANKS) \
+	    $(SURVIVOR_DIR)/bad_capture_bank_address11_low.sv $(ROOT)/tb/proofs/capture_read_miter.sv
+
+# seed 3 mutant 101: pass 2 bins are data bins, from the sequencer to the equalizer
+survivor-sequencer-pass:
+	@$(PROVE) sequencer_pass proved sequencer_pass_check $(ROOT)/rtl/replay_sequencer.sv \
+	    $(ROOT)/tb/proofs/sequencer_pass_check.sv
+survivor-sequencer-pass-bad:
+	@$(PROVE) bad_sequencer_pass2_kind refuted sequencer_pass_check $(SURVIVOR_DIR)/bad_sequencer_pass2_kind.sv \
+	    $(ROOT)/tb/proofs/sequencer_pass_check.sv
+survivor-derotator-pass:
+	@$(PROVE) derotator_pass proved derotator_pass_check $(ROOT)/rtl/derotator.sv \
+	    $(ROOT)/tb/proofs/derotator_pass_check.sv
+survivor-derotator-pass-bad:
+	@$(PROVE) bad_derotator_pass refuted derotator_pass_check $(SURVIVOR_DIR)/bad_derotator_pass.sv \
+	    $(ROOT)/tb/proofs/derotator_pass_check.sv
+survivor-fft-pass:
+	@$(PROVE) fft_pass proved fft_pass_check $(SURVIVOR_FFT) $(ROOT)/tb/proofs/fft_pass_check.sv
+survivor-fft-pass-bad:
+	@$(PROVE) bad_fft_pass refuted fft_pass_check $(SURVIVOR_DIR)/bad_fft_pass.sv $(ROOT)/rtl/fft_stage.sv \
+	    $(ROOT)/rtl/fft_twiddle.sv $(ROOT)/tb/proofs/fft_pass_check.sv
+survivor-equalizer-kind:
+	@$(EQUIV) equalizer_pass2_kind proved equalizer_kind_clean equalizer_kind_copy $(SURVIVOR_EQ) \
+	    $(SURVIVOR_DIR)/equalizer_pass2_kind.sv $(ROOT)/tb/proofs/equalizer_kind_sides.sv
+survivor-equalizer-kind-bad:
+	@$(EQUIV) bad_equalizer_pass2_pass refuted equalizer_kind_clean equalizer_kind_copy $(SURVIVOR_EQ) \
+	    $(SURVIVOR_DIR)/bad_equalizer_pass2_pass.sv $(ROOT)/tb/proofs/equalizer_kind_sides.sv
+
+# seed 3 mutant 107: the sign of H_I taken in every fetch state, with the store
+survivor-recip-sign:
+	@$(PROVE) recip_negative_every_state proved recip_sign_miter $(ROOT)/rtl/estimator_recip.sv \
+	    $(ROOT)/rtl/estimator_store.sv $(ROOT)/rtl/sram_store.sv $(ROOT)/tb/proofs/sram_cut.sv \
+	    $(SURVIVOR_DIR)/recip_negative_every_state.sv $(ROOT)/tb/proofs/recip_sign_miter.sv
+survivor-recip-sign-bad:
+	@$(PROVE) bad_recip_negative_wait refuted recip_sign_miter $(ROOT)/rtl/estimator_recip.sv \
+	    $(ROOT)/rtl/estimator_store.sv $(ROOT)/rtl/sram_store.sv $(ROOT)/tb/proofs/sram_cut.sv \
+	    $(SURVIVOR_DIR)/bad_recip_negative_wait.sv $(ROOT)/tb/proofs/recip_sign_miter.sv
+survivor-recip-sign-store-bad:
+	@$(PROVE) bad_store_capture_every_edge refuted recip_sign_miter $(ROOT)/rtl/estimator_recip.sv \
+	    $(SURVIVOR_DIR)/bad_store_capture_every_edge.sv $(ROOT)/rtl/sram_store.sv $(ROOT)/tb/proofs/sram_cut.sv \
+	    $(SURVIVOR_DIR)/recip_negative_every_state.sv $(ROOT)/tb/proofs/recip_sign_miter.sv
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

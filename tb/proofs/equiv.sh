@@ -6,7 +6,7 @@
 #
 # Signals of the same name are paired and proved equal by induction, each
 # step assuming every pair equal before it. A copy counts as refuted when a
-# pair stays unproven. The line PASS or FAIL goes to OUT_DIR/summary.txt.
+# pair stays unproven. EQUIV_BLACKLIST names a file of signals left unpaired. The line PASS or FAIL goes to OUT_DIR/summary.txt.
 set -u
 out=$1; name=$2; expect=$3; gold=$4; gate=$5; shift 5
 limit=${PROOF_TIMEOUT:-600}
@@ -21,9 +21,15 @@ for file in "$@"; do
     files="$files $file"
 done
 
+blacklist=""
+if [ -n "${EQUIV_BLACKLIST:-}" ]; then
+    [ -f "$EQUIV_BLACKLIST" ] || { echo "FAIL  $name: missing $EQUIV_BLACKLIST" | tee -a "$summary"; exit 1; }
+    blacklist="-blacklist $EQUIV_BLACKLIST"
+fi
+
 start=$(date +%s)
 timeout "$limit" yosys -p "read_slang$files --top $gold --top $gate; proc; memory_map; async2sync; opt_clean; \
-    equiv_make $gold $gate equiv; hierarchy -top equiv; equiv_simple; equiv_induct; equiv_status -assert" \
+    equiv_make $blacklist $gold $gate equiv; hierarchy -top equiv; equiv_simple; equiv_induct; equiv_status -assert" \
     > "$out/$name.log" 2>&1
 rc=$?
 seconds=$(( $(date +%s) - start ))

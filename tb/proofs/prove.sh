@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# prove.sh : one property proof, by PDR from a start of zeros
+# prove.sh : one property proof from a start of zeros
 # ----------------------------------------------------------------------------
 # Usage: prove.sh OUT_DIR NAME proved|refuted TOP FILE...
 #
@@ -9,6 +9,7 @@
 # once (async2sync) and every register starts at 0. Logic that the two
 # sides of a miter share is then merged, with PROOF_REDUCE=1 also where
 # they compute the same function in another form.
+# PROOF_ENGINE and PROOF_DEPTH select another engine, such as k-induction.
 # The line PASS or FAIL goes to OUT_DIR/summary.txt. A time-out, an
 # undecided proof or a tool error fails.
 set -u
@@ -29,8 +30,9 @@ sby_file="$out/$name.sby"
 {
     echo "[options]"
     echo "mode prove"
+    [ -n "${PROOF_DEPTH:-}" ] && echo "depth $PROOF_DEPTH"
     echo "[engines]"
-    echo "abc pdr"
+    echo "${PROOF_ENGINE:-abc pdr}"
     echo "[script]"
     echo "read_slang$files --top $top"
     echo "hierarchy -top $top"

@@ -52,6 +52,10 @@ COPIES = {
                                   SOLVE_DONE + "\n            state      <= SOLVE_IDLE;\n            solve_done <= 1'b0;",
                                   "            count      <= '0;\n        end else if (restart) begin"
                                   "\n            state      <= SOLVE_IDLE;"),
+    # busy also high in SOLVE_DONE
+    "bad_solve_busy_done": ("estimator_solve.sv", "estimator_solve", True,
+                            "assign busy = (state != SOLVE_IDLE) && (state != SOLVE_DONE);",
+                            "assign busy = (state != SOLVE_IDLE);"),
     # pass 1 starts with a data body, so no LTF 1 bin restarts the estimator
     "bad_sequencer_no_ltf1": ("replay_sequencer.sv", "replay_sequencer", False, LTF1_RESTART,
                               LTF1_RESTART.replace("KIND_LTF1", "KIND_DATA")),
