@@ -21,7 +21,7 @@ the equalizer compare every output word exactly.
 The RTL equals the bit-exact model in every comparison that was run: 25,600
 FFT bins, 38,400 derotator samples and 2,208 equalizer points with their EVM
 sums in the unit benches, and every point, register and store word of the
-thirteen bench runs (table 3). No RTL arithmetic departs from a formula or
+twelve sign-off runs of the bench (section 3). No RTL arithmetic departs from a formula or
 rounding rule that the documents stated at release 1.3, so no functional ECO
 was needed. The disagreements that were found are all statements of the
 documents that did not describe the frozen design correctly. Each is listed
@@ -118,9 +118,9 @@ of offset, which no packet case reached (section 4).
 ====================
 
 The values that the bench compares exactly are listed below for each run, as
-the bench of commit b074734 counted them (``tb/README.rst``, section 5). The
-case ``cfo_left`` added after it in ``no_packet`` adds one capture with its
-registers.
+the bench printed them in the sign-off bench check of run R15 (commit
+307b88e, whose bench is the release's). ``armed_idle`` runs outside the
+sign-off check and compares none.
 
 .. table:: Values compared exactly with the bit-exact model
 
@@ -135,11 +135,10 @@ registers.
    stall              2,112   10                  0
    lazy_sink          2,112   10                  0
    pretrigger         2,448   30                  0
-   no_packet          0       9                   0
+   no_packet          0       12                  0
    apb_collide        5,184   90                  2
    short_symbols      6,480   170                 0
    impairments        4,944   30                  0
-   armed_idle         0       0                   0
    =================  ======  ==================  ===========
 
 Each kind of exact check was seen to fail once on altered files (a result one
