@@ -90,6 +90,9 @@ placement. Each run has a record in the file named.
    R13  b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
    R14  aea0501  release 1.3, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r14_make_signoff.txt
    RL5  aea0501  release 1.3, --release on R14's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl5_release.txt
+   M4   2f92594  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r15.rst
+                 release 1.4 (M4 to M6 before, M7 to M9 after)
+   R15  307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -184,3 +187,13 @@ a final DEF equal to R13's (``runs/excerpts/r14_make_signoff.txt``). RL5 is
 (``runs/excerpts/rl5_release.txt``). The repair
 count and the classification of release 1.2's repair cells are in
 ``runs/repair_classes.rst``.
+
+M4 to M9 are the sign-off command's mutant check alone on the three draws of
+release 1.2's record, before the bench of release 1.4 (commit 2f92594) and
+after it (M7 is R15's own mutant check, M8 and M9 ran on commit 983019a),
+with every survivor's answer (``runs/mutants_r15.rst``). R15 is ``make
+signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 307b88e, whose
+bench, model and cases are those of release 1.4, with an empty build folder:
+SIGNOFF PASS with 29 checks passed, every own check passing, and a final DEF
+byte for byte R14's (``runs/excerpts/r15_make_signoff.txt``). The findings of
+the bit-exact check are in ``runs/bit_exact.rst``.

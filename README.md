@@ -56,7 +56,7 @@ too; the tolerance checks stay.
 | Mutant 4 | caught at one run's clock phases | caught with the reset on a used bin at both latencies | bins 45 and 44, then 44 and 43; caught in every draw | met |
 | Coverage, lines and branches | 99.092% and 97.153% | no lower | 99.092% and 97.272% | met |
 | All bench runs together | under 40 s | under 40 s | 11.2 s for the twelve sign-off runs | met |
-| CI on a clean clone, empty HOME | about 10 minutes | at most 20 minutes | CI_TIME | met |
+| CI on a clean clone, empty HOME | about 10 minutes | at most 20 minutes | given with the release runs below | see below |
 | Every release 1.3 target | SIGNOFF PASS and own checks | unchanged, final DEF byte for byte R14's | SIGNOFF PASS, 29 passed, every own check (R15); final DEF equal to R14's | met |
 
 **Release 1.3** recovers the buffers and inverters that the layout's repair
@@ -217,7 +217,9 @@ The table below compares the specification's targets with the measured
 figures of release 1.3. Each figure names the run that gave it: R13, the
 clean rebuild of commit b79a30f, whose build inputs are release 1.3's, or a
 run on R13's build. R14, the run of record on the release commit aea0501,
-built the same final DEF and gave the same sign-off figures. Layout runs are recorded in [runs/](runs/runs.rst) and
+built the same final DEF and gave the same sign-off figures, and so did
+release 1.4's run R15 (commit 307b88e), apart from the bench's figures that
+release 1.4 adds. Layout runs are recorded in [runs/](runs/runs.rst) and
 the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
@@ -245,9 +247,9 @@ the sign-off lines in [runs/excerpts/](runs/excerpts/).
 | Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.142 ns of their clock's mean at the slow corner and 0.047 ns at the fast one (check at 0.25 ns); clk_core 3.541 ns; no sink behind an odd count | `make clock-report`, R13 | met |
 | Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | sign-off goals, R13 | met |
 | Detect latency | <= 16 cycles | 13 | sign-off goals, R13 | met |
-| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R13 | met |
-| Coverage | 90% of lines and branches, in CI | 99.1% of lines, 97.2% of branches | sign-off coverage, R13 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20); six survivors, each with its cause and reason | sign-off mutants, R13 | met |
+| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R13 and R15 (every point, register and store word also exact against the bit-exact model) | met |
+| Coverage | 90% of lines and branches, in CI | 99.092% of lines, 97.272% of branches (release 1.3: 99.092% and 97.153%) | sign-off coverage, R15 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors proved equivalent (`make mutant-proofs`) | sign-off mutants, R15 | met |
 | Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R13 | met |
 | Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 11.2 ps of the flat block at every port group and corner (tolerance 20 ps; the scan outputs' clock-to-output at the slow corner, on the safe side) | `make view-checks` in R13's `make signoff` | met |
 | Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and, from release 1.3, about 61,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 60,913 placed without taps and fill | sign-off size and placement, R13 | met against the planned size |
