@@ -5,7 +5,14 @@
 // 64 valid samples in a row from index 0, as sequencer_solve_check.sv
 // proves. After the first sample of a pass 1 LTF 1 body, the joint
 // estimator's restart (an LTF 1 bin of pass 1) comes before two more bodies
-// have started, and within 120 edges, which bounds the proof by k-induction.
+// have started, and within 120 edges.
+//
+// Induction alone fails on states whose body position counters are out of
+// step with the bodies, so the replay stream's last 92 edges are kept here
+// (valid, body run count and the last body start's tags) and every valid,
+// position and tag register of the two units is proved equal to its edge of
+// that history, together with the property. Latencies are 18 edges for the
+// derotator and 74 for the FFT, with the stage valid lines between them.
 module replay_solve_check (
     input  logic               clk_analysis,
     input  logic               rst_n,
@@ -98,6 +105,122 @@ module replay_solve_check (
         assume (!replay_valid || body_left != 6'd0 || replay_index == 6'd0);
         assert (!(waiting && later_starts == 2'd2));
         assert (!(waiting && wait_edges == 7'd120));
+    end
+
+    // ------------------------------------------------------------------------
+    // Replay history
+    // ------------------------------------------------------------------------
+    // Entry k holds edge k + 1 back: valid, body_left and the kind and pass
+    // of the last body start. A body starts where valid meets a zero
+    // body_left.
+    localparam int DEPTH = 92;
+
+    logic [2:0]       last_tags;
+    logic [DEPTH-1:0] valid_history;
+    logic [5:0]       left_history [DEPTH];
+    logic [2:0]       tags_history [DEPTH];
+
+    always_ff @(posedge clk_analysis or negedge rst_n) begin
+        if (!rst_n) begin
+            last_tags     <= '0;
+            valid_history <= '0;
+            for (int k = 0; k < DEPTH; k++) begin
+                left_history[k] <= '0;
+                tags_history[k] <= '0;
+            end
+        end else begin
+            if (replay_valid && replay_index == 6'd0) begin
+                last_tags <= {replay_kind, replay_pass};
+            end
+            valid_history   <= {valid_history[DEPTH-2:0], replay_valid};
+            left_history[0] <= body_left;
+            tags_history[0] <= last_tags;
+            for (int k = 1; k < DEPTH; k++) begin
+                left_history[k] <= left_history[k-1];
+                tags_history[k] <= tags_history[k-1];
+            end
+        end
+    end
+
+    // start[k]: a body started k + 1 edges back, with the kind and pass of
+    // tags[k] (the last start up to then)
+    logic [DEPTH-1:0] start;
+    logic [2:0]       tags [DEPTH];
+
+    always_comb begin
+        for (int k = 0; k < DEPTH; k++) begin
+            start[k] = valid_history[k] && left_history[k] == 6'd0;
+            tags[k]  = (k == 0) ? last_tags : tags_history[k-1];
+        end
+    end
+
+    function automatic logic [5:0] next_left(input logic [5:0] left, input logic valid);
+        next_left = (valid && left == 6'd0) ? 6'd63 : (left != 6'd0) ? left - 6'd1 : 6'd0;
+    endfunction
+
+    // history consistent with whole bodies
+    always_comb begin
+        assert (body_left == next_left(left_history[0], valid_history[0]));
+        for (int k = 0; k < DEPTH; k++) begin
+            assert (left_history[k] == 6'd0 || valid_history[k]);
+            if (k + 1 < DEPTH) begin
+                assert (left_history[k] == next_left(left_history[k+1], valid_history[k+1]));
+                assert (start[k] || tags[k] == tags[k+1]);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Units against the history
+    // ------------------------------------------------------------------------
+    always_comb begin
+        // derotator, 18 edges
+        assert (u_derotator.valid_line == valid_history[16:0]);
+        assert (u_derotator.start_line == start[16:0]);
+        assert ({u_derotator.entry_tags[8:7], u_derotator.entry_tags[0]} == last_tags);
+        assert (rotated_valid == valid_history[17]);
+        assert ({rotated_kind, rotated_pass} == tags[17]);
+
+        // FFT valid lines, 74 edges
+        assert (u_fft64.u_stage_1.valid_line == valid_history[19:18]);
+        assert (u_fft64.u_stage_2.valid_line == valid_history[22:20]);
+        assert (u_fft64.u_twiddle_1.product_valid == valid_history[23]);
+        assert (u_fft64.u_twiddle_1.out_valid == valid_history[24]);
+        assert (u_fft64.u_stage_3.valid_line == valid_history[29:25]);
+        assert (u_fft64.u_stage_4.valid_line == valid_history[38:30]);
+        assert (u_fft64.u_twiddle_2.product_valid == valid_history[39]);
+        assert (u_fft64.u_twiddle_2.out_valid == valid_history[40]);
+        assert (u_fft64.u_stage_5.valid_line == valid_history[57:41]);
+        assert (u_fft64.u_stage_6.valid_line == valid_history[90:58]);
+        assert (bin_valid == valid_history[91]);
+
+        // FFT body positions and tags
+        assert (u_fft64.entry_position == 6'(-left_history[17]));
+        assert (u_fft64.middle_position == 6'(-left_history[40]));
+        assert (u_fft64.output_position == 6'(-left_history[90]));
+        assert ({u_fft64.entry_tags[8:7], u_fft64.entry_tags[0]} == tags[18]);
+        assert ({u_fft64.middle_tags[8:7], u_fft64.middle_tags[0]} == tags[41]);
+        assert ({bin_kind, bin_pass} == tags[91]);
+    end
+
+    // the awaited LTF 1 start and the starts behind it
+    logic [1:0] starts_since;
+
+    always_comb begin
+        starts_since = '0;
+        for (int k = 0; k < DEPTH; k++) begin
+            if (k < 32'(wait_edges) && start[k]) begin
+                starts_since = starts_since + 2'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        if (waiting) begin
+            assert (wait_edges < 7'(DEPTH));
+            assert (start[wait_edges] && tags[wait_edges] == 3'b000);
+            assert (later_starts == starts_since);
+        end
     end
 
 endmodule
