@@ -347,7 +347,8 @@ SURVIVOR_PROOFS += survivor-sequencer-tags survivor-sequencer-tags-bad
 SURVIVOR_PROOFS += survivor-derotator-tags survivor-derotator-tags-bad
 SURVIVOR_PROOFS += survivor-sequencer-solve survivor-sequencer-solve-bad
 SURVIVOR_PROOFS += survivor-solve-done survivor-solve-done-bad
-SURVIVOR_PROOFS += survivor-solve-outputs survivor-solve-outputs-bad
+SURVIVOR_PROOFS += survivor-solve-outputs survivor-solve-outputs-bad survivor-sequencer-solve-early
+SURVIVOR_PROOFS += survivor-replay-solve survivor-replay-solve-derotator-bad survivor-replay-solve-fft-bad
 SURVIVOR_PROOFS += survivor-apb-saved survivor-apb-saved-bad
 SURVIVOR_PROOFS += survivor-capture-read survivor-capture-read-bad
 SURVIVOR_PROOFS += survivor-sequencer-pass survivor-sequencer-pass-bad
@@ -401,15 +402,25 @@ survivor-solve-outputs:
 survivor-solve-outputs-bad:
 	@EQUIV_BLACKLIST=$(ROOT)/tb/proofs/solve_done.blacklist $(EQUIV) bad_solve_busy_done refuted estimator_solve \
 	    estimator_solve_copy $(ROOT)/rtl/estimator_solve.sv $(SURVIVOR_DIR)/bad_solve_busy_done.sv
+survivor-sequencer-solve-early:
+	@$(PROVE) bad_sequencer_solve_after_ltf2 refuted sequencer_solve_check \
+	    $(SURVIVOR_DIR)/bad_sequencer_solve_after_ltf2.sv $(ROOT)/tb/proofs/sequencer_solve_check.sv
 
-# The derotator and FFT half of mutant 91's argument is not yet decided:
-# PDR runs past 15 minutes and k-induction fails on unreachable states in
-# which the FFT's body positions are out of step with the bodies. It is kept
-# out of mutant-proofs until it finishes.
-.PHONY: mutant-proofs-open
-mutant-proofs-open:
-	@mkdir -p $(SURVIVOR_DIR)
-	@$(PROVE) replay_solve proved replay_solve_check $(ROOT)/rtl/derotator.sv $(SURVIVOR_FFT) \
+# The restart proof is inductive with its replay history, so k-induction
+# decides it at depth 2. The bad copies drop that history and are searched
+# to 140 edges, so that their counterexample is one of the property.
+REPLAY_INDUCTION := PROOF_ENGINE="smtbmc yices" PROOF_DEPTH=2
+REPLAY_SEARCH    := PROOF_ENGINE="smtbmc yices" PROOF_DEPTH=140 PROOF_DEFINES=WITHOUT_HISTORY
+
+survivor-replay-solve:
+	@$(REPLAY_INDUCTION) $(PROVE) replay_solve proved replay_solve_check $(ROOT)/rtl/derotator.sv $(SURVIVOR_FFT) \
+	    $(ROOT)/tb/proofs/replay_solve_check.sv
+survivor-replay-solve-derotator-bad:
+	@$(REPLAY_SEARCH) $(PROVE) bad_derotator_latency refuted replay_solve_check \
+	    $(SURVIVOR_DIR)/bad_derotator_latency.sv $(SURVIVOR_FFT) $(ROOT)/tb/proofs/replay_solve_check.sv
+survivor-replay-solve-fft-bad:
+	@$(REPLAY_SEARCH) $(PROVE) bad_fft_latency refuted replay_solve_check $(ROOT)/rtl/derotator.sv \
+	    $(SURVIVOR_DIR)/bad_fft_latency.sv $(ROOT)/rtl/fft_stage.sv $(ROOT)/rtl/fft_twiddle.sv \
 	    $(ROOT)/tb/proofs/replay_solve_check.sv
 
 # seed 2 mutant 106, seed 3 mutant 93: saved fields of apb_regs_core

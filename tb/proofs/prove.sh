@@ -10,6 +10,7 @@
 # sides of a miter share is then merged, with PROOF_REDUCE=1 also where
 # they compute the same function in another form.
 # PROOF_ENGINE and PROOF_DEPTH select another engine, such as k-induction.
+# PROOF_DEFINES names macros for the checker, separated by spaces.
 # The line PASS or FAIL goes to OUT_DIR/summary.txt. A time-out, an
 # undecided proof or a tool error fails.
 set -u
@@ -34,7 +35,11 @@ sby_file="$out/$name.sby"
     echo "[engines]"
     echo "${PROOF_ENGINE:-abc pdr}"
     echo "[script]"
-    echo "read_slang$files --top $top"
+    defines=""
+    for define in ${PROOF_DEFINES:-}; do
+        defines="$defines -D $define"
+    done
+    echo "read_slang$defines$files --top $top"
     echo "hierarchy -top $top"
     echo "proc"
     echo "flatten"

@@ -5,7 +5,8 @@
 // 64 valid samples in a row from index 0, as sequencer_solve_check.sv
 // proves. After the first sample of a pass 1 LTF 1 body, the joint
 // estimator's restart (an LTF 1 bin of pass 1) comes before two more bodies
-// have started, and within 120 edges.
+// have started. The history below shows that it comes 92 edges after that
+// first sample.
 //
 // Induction alone fails on states whose body position counters are out of
 // step with the bodies, so the replay stream's last 92 edges are kept here
@@ -104,8 +105,11 @@ module replay_solve_check (
         assume (body_left == 6'd0 || (replay_valid && replay_index != 6'd0));
         assume (!replay_valid || body_left != 6'd0 || replay_index == 6'd0);
         assert (!(waiting && later_starts == 2'd2));
-        assert (!(waiting && wait_edges == 7'd120));
     end
+
+    // Bad copies are run without the history, so that their counterexample
+    // is one of the property itself and not of an exact latency.
+`ifndef WITHOUT_HISTORY
 
     // ------------------------------------------------------------------------
     // Replay history
@@ -222,5 +226,7 @@ module replay_solve_check (
             assert (later_starts == starts_since);
         end
     end
+
+`endif
 
 endmodule

@@ -30,6 +30,9 @@ SOLVE_KIND = "body_kind   <= KIND_DATA;\n                        body_symbol <= 
 DEROTATOR_TAGS = "entry_tags <= {replay_kind, replay_symbol, replay_pass};"
 FFT_TAGS = "entry_tags <= {rotated_kind, rotated_symbol, rotated_pass};"
 STORE_CAPTURE = "if (port0_read_2) begin\n            port0_read_data <= port0_macro_data;"
+DEROTATOR_LATENCY = "localparam int LATENCY    = ITERATIONS + 4;"
+FFT_LAST_STAGE = ".DELAY     (32),"
+LTF2_END = "KIND_LTF2: begin\n                                body_kind  <= KIND_DATA;\n                                body_first <= body_first + 12'd80;"
 LTF1_RESTART = "body_kind   <= KIND_LTF1;\n                        body_symbol <= '0;\n                        body_pass   <= 1'b0;"
 
 # name: (file, module, renamed, RTL text, copy text)
@@ -59,6 +62,15 @@ COPIES = {
     # pass 1 starts with a data body, so no LTF 1 bin restarts the estimator
     "bad_sequencer_no_ltf1": ("replay_sequencer.sv", "replay_sequencer", False, LTF1_RESTART,
                               LTF1_RESTART.replace("KIND_LTF1", "KIND_DATA")),
+
+    # 40 more edges through the derotator, or through the FFT's last stage
+    "bad_derotator_latency": ("derotator.sv", "derotator", False, DEROTATOR_LATENCY,
+                              DEROTATOR_LATENCY.replace("+ 4", "+ 44")),
+    "bad_fft_latency": ("fft64.sv", "fft64", False, FFT_LAST_STAGE, FFT_LAST_STAGE.replace("32", "72")),
+    # SOLVE at the end of the LTF 2 body
+    "bad_sequencer_solve_after_ltf2": ("replay_sequencer.sv", "replay_sequencer", False, LTF2_END,
+                                       LTF2_END + "\n                                solve_request <= 1'b1;"
+                                       "\n                                state         <= SOLVE;"),
 
     # seed 2 mutant 106 and seed 3 mutant 93: accept inverted in the saved fields
     "apb_saved_accept_inverted": ("apb_regs_core.sv", "apb_regs_core", True, SAVED,
