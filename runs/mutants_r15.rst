@@ -77,7 +77,11 @@ after the changes.
    2: 13     bit 2 of the exponent's leading-bit compare      proved equal (``leading < 8`` never reads bit 2)
    2: 21     left-half-plane load angle of the detector       caught by ``no_packet`` on ``cfo_left``
              CORDIC loses bit 23
-   2: 91     ``solve_done`` never reset                       SEE_91
+   2: 91     ``solve_done`` never reset                       proved in a chain: the copy's ``solve_done`` equals
+                                                              the RTL's once a restart has come; the sequencer
+                                                              asks for the solve only two bodies after the first
+                                                              LTF 1 sample, and that LTF 1 bin, which restarts
+                                                              the estimator, leaves the FFT before then
    2: 106,   ``accept`` inverted in the saved fields of the   proved equal, every output of ``apb_regs_core``
    3: 93     register core
    3: 1      pilot CORDIC step compare bit stuck at 0         proved equal by induction
@@ -96,5 +100,5 @@ after the changes.
    ========  ===============================================  ===================================================
 
 The proofs of the seed 2 and 3 survivors take every gated clock branch as
-one clock, and the chains for 7 and 101 join their steps by matching
+one clock, and the chains for 7, 91 and 101 join their steps by matching
 property text, not by a tool (``tb/README.rst``, section 8).

@@ -44,15 +44,16 @@ too; the tolerance checks stay.
   The core reset amid the LTF 2 bins lands on bins 45 and 44 at the two
   allowed crossing latencies. Cases `cfo_boundary` and `cfo_left` check
   CFO_COARSE on a rounding boundary and in the left half plane.
-- Every survivor of the three mutant draws is caught or proved equivalent,
-  apart from seed 2's mutant 91, whose proof has one undecided step
+- Every survivor of the three mutant draws is caught or proved equivalent
+  (`make mutant-proofs`, in CI), one of them (seed 3's mutant 20) with part
+  of its argument resting on reading the RTL
   ([runs/mutants_r15.rst](runs/mutants_r15.rst)).
 
 | Release 1.4 target | Release 1.3 | Limit | Release 1.4 | State |
 |---|---|---|---|---|
 | Points, store words and results compared exactly with a bit-exact model | none | every one that the bench compares | every one: 48,935 points, 595 register reads and 308 store words in the twelve sign-off runs of R15, and the unit benches' 25,600 bins, 38,400 samples and 2,208 points | met |
 | Sign-off draw, all and control | 27 of 30, 17 of 20 | every survivor caught or proved equivalent | 29 of 30, 17 of 20 (R15); survivors 28, 92, 103 and 105 proved equivalent | met |
-| Seeds 2 and 3, all and control | 25 and 26 of 30, 18 and 16 of 20 | at or above 85% and 70%, each survivor answered | 28 and 27 of 30, 18 and 16 of 20 (M8, M9); every survivor proved equivalent but seed 2's 91 | partly met: 91 open |
+| Seeds 2 and 3, all and control | 25 and 26 of 30, 18 and 16 of 20 | at or above 85% and 70%, each survivor answered | 28 and 27 of 30, 18 and 16 of 20 (M8, M9); every other survivor proved equivalent, seed 3's 20 in part | met, 20 in part |
 | Mutant 4 | caught at one run's clock phases | caught with the reset on a used bin at both latencies | bins 45 and 44, then 44 and 43; caught in every draw | met |
 | Coverage, lines and branches | 99.092% and 97.153% | no lower | 99.092% and 97.272% | met |
 | All bench runs together | under 40 s | under 40 s | 11.2 s for the twelve sign-off runs | met |
@@ -286,14 +287,12 @@ target.
   behind `remap21986` stayed, though the last round's trial gives its worst
   path 0.329 ns without it ([runs/repair_classes.rst](runs/repair_classes.rst),
   section 2.3).
-- Seed 2's mutant 91 (`solve_done` never reset) changes no port in the
-  twelve runs, and its proof chain has one undecided step: that the first
-  LTF 1 bin leaves the FFT before two more bodies start, which the
-  documented latencies place well inside them (`make mutant-proofs-open`,
-  outside CI). The proofs of the seed 2 and 3 survivors take every gated
-  clock branch as one clock, the chains for mutants 7 and 101 are joined by
-  matching property text, and that the extra reads of seed 3's mutant 20
-  never reach a valid bin rests on reading the RTL
+- The proofs of the seed 2 and 3 survivors take every gated clock branch as
+  one clock, and the chains for mutants 7, 91 and 101 are joined by matching
+  property text, not by one proof of the joined design; the proof for 91
+  fixes the derotator's and FFT's latencies at 18 and 74 edges. That the
+  extra reads of seed 3's mutant 20 never reach a valid bin rests on reading
+  the RTL
   ([tb/README.rst](tb/README.rst), section 8).
 - The documented accuracy of the equalizer's rotation factor was corrected
   from 0.7 to 1.03 LSB a part, and the point bound's coefficient from 6e-4
