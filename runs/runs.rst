@@ -93,6 +93,8 @@ placement. Each run has a record in the file named.
    M4   2f92594  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r15.rst
                  release 1.4 (M4 to M6 before, M7 to M9 after)
    R15  307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
+   R16  637ea6c  release 1.4, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r16_make_signoff.txt
+   RL6  637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -195,5 +197,13 @@ with every survivor's answer (``runs/mutants_r15.rst``). R15 is ``make
 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 307b88e, whose
 bench, model and cases are those of release 1.4, with an empty build folder:
 SIGNOFF PASS with 29 checks passed, every own check passing, and a final DEF
-byte for byte R14's (``runs/excerpts/r15_make_signoff.txt``). The findings of
-the bit-exact check are in ``runs/bit_exact.rst``.
+byte for byte R14's (``runs/excerpts/r15_make_signoff.txt``). R16 is the same
+command on a clean clone of release 1.4 (commit 637ea6c) with a new, empty
+build folder, the run of record of release 1.4: SIGNOFF PASS with 29 checks
+passed, every own check passing with R15's figures, ``runs/signoff.csv``
+written again with R14's figures and the four landing bins of ``reset_core``
+that the bench now prints, and a final DEF equal to R14's
+(``runs/excerpts/r16_make_signoff.txt``). RL6 is ``signoff run
+signoff/rxm.toml --release`` on R16's build right after it
+(``runs/excerpts/rl6_release.txt``). The findings of the bit-exact check are
+in ``runs/bit_exact.rst``.

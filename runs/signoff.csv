@@ -3,6 +3,10 @@ rxm,bench_analysis_cycles,6634
 rxm,bench_analysis_end_ns,312281
 rxm,bench_analysis_start_ns,229669
 rxm,bench_detect_latency_cycles,13
+rxm,bench_pass1_reset_bin_nominal_latency3,45
+rxm,bench_pass1_reset_bin_nominal_latency4,44
+rxm,bench_pass1_reset_bin_workload_a_latency3,44
+rxm,bench_pass1_reset_bin_workload_a_latency4,43
 rxm,cell_area_um2,807852
 rxm,core_area_um2,6.74579e+06
 rxm,die_area_um2,6.85927e+06

@@ -11,8 +11,8 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.3 (run R13, commit b79a30f; run R14 on the release
-commit aea0501 gives the same final DEF): eight capture banks
+*Routed block of release 1.3 (run R13, commit b79a30f; runs R14 on release
+1.3 and R16 on release 1.4 give the same final DEF): eight capture banks
 in mirrored pairs along the north and south edges, the estimator store at the
 east end, the logic in the band between, signals on met1 to met4 and the
 supply straps on met5.*
@@ -57,8 +57,25 @@ too; the tolerance checks stay.
 | Mutant 4 | caught at one run's clock phases | caught with the reset on a used bin at both latencies | bins 45 and 44, then 44 and 43; caught in every draw | met |
 | Coverage, lines and branches | 99.092% and 97.153% | no lower | 99.092% and 97.272% | met |
 | All bench runs together | under 40 s | under 40 s | 11.2 s for the twelve sign-off runs | met |
-| CI on a clean clone, empty HOME | about 10 minutes | at most 20 minutes | given with the release runs below | see below |
-| Every release 1.3 target | SIGNOFF PASS and own checks | unchanged, final DEF byte for byte R14's | SIGNOFF PASS, 29 passed, every own check (R15); final DEF equal to R14's | met |
+| CI on a clean clone, empty HOME | about 10 minutes | at most 20 minutes | 865 s on 637ea6c | met |
+| Every release 1.3 target | SIGNOFF PASS and own checks | unchanged, final DEF byte for byte R14's | SIGNOFF PASS, 29 passed, every own check (R15, R16); final DEF equal to R14's | met |
+
+**Release 1.4 is commit 637ea6c.** Its run of record, **run R16**, is `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of 637ea6c with an empty
+build folder and HOME set to an empty folder: **SIGNOFF PASS** with 29
+checks passed and 5 not applicable, and then every own check passed, in
+2,646 s. Its final DEF is byte for byte R14's, its own checks' figures equal
+R15's, and the record it wrote to `runs/signoff.csv` adds the four landing
+bins of the `reset_core` run to R14's figures
+([runs/excerpts/r16_make_signoff.txt](runs/excerpts/r16_make_signoff.txt)).
+**Run RL6**, `signoff run signoff/rxm.toml --release` on R16's build right
+after it, gave **SIGNOFF PASS** with 30 checks passed, the record compared
+with the figures that R16 wrote (23 of 23 items) and nothing unrun, in
+1,681 s ([runs/excerpts/rl6_release.txt](runs/excerpts/rl6_release.txt)).
+CI (`.ci/run` on a clean clone with an empty HOME) passed its
+11 steps in 865 s on 637ea6c, and on the final commit of these records as the runs table says. The commits after 637ea6c add the proof of seed 2's
+mutant 91 (`tb/proofs`, the proof target and the testbench description)
+and the records; none changes an input of `make signoff`.
 
 **Release 1.3** recovers the buffers and inverters that the layout's repair
 had added, at their cause, and keeps every target of release 1.2. RTL,
