@@ -73,7 +73,7 @@ after it, gave **SIGNOFF PASS** with 30 checks passed, the record compared
 with the figures that R16 wrote (23 of 23 items) and nothing unrun, in
 1,681 s ([runs/excerpts/rl6_release.txt](runs/excerpts/rl6_release.txt)).
 CI (`.ci/run` on a clean clone with an empty HOME) passed its
-11 steps in 865 s on 637ea6c, and on the final commit of these records as the runs table says. The commits after 637ea6c add the proof of seed 2's
+11 steps in 865 s on 637ea6c. The commits after 637ea6c add the proof of seed 2's
 mutant 91 (`tb/proofs`, the proof target and the testbench description)
 and the records; none changes an input of `make signoff`.
 
