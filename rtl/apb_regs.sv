@@ -30,6 +30,7 @@ module apb_regs (
     output logic [15:0] cfg_ltf_min,
     output logic [1:0]  arm_count,
     input  logic [1:0]  writer_state,
+    input  logic        capture_pending,
     input  logic        analysis_active,
     input  logic        sample_reset_active,
 
@@ -136,6 +137,19 @@ module apb_regs (
         .async_in (core_alive),
         .sync_out (core_alive_sync)
     );
+
+    // Returned to the core one edge after core_lost can act on it, so the
+    // core sees it low only after a request started on a stale sample is
+    // dropped.
+    logic alive_seen;
+
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            alive_seen <= 1'b0;
+        end else begin
+            alive_seen <= core_alive_sync;
+        end
+    end
 
     for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_state_sync
         sync_2ff u_sync (
@@ -471,6 +485,7 @@ module apb_regs (
         .held_modulation    (held_modulation),
         .held_ltf_min       (held_ltf_min),
         .done_seen          (done_seen),
+        .alive_seen         (alive_seen),
         .answer             (answer),
         .answer_refused     (answer_refused),
         .core_alive         (core_alive),
@@ -486,6 +501,7 @@ module apb_regs (
         .cfg_ltf_min        (cfg_ltf_min),
         .arm_count          (arm_count),
         .writer_state       (writer_state),
+        .capture_pending    (capture_pending),
         .analysis_active    (analysis_active),
         .sample_reset_active (sample_reset_active),
         .sample_reset_flag  (sample_reset_flag),

@@ -17,6 +17,7 @@ module apb_regs_core (
     input  logic [1:0]  held_modulation,
     input  logic [15:0] held_ltf_min,
     input  logic        done_seen,
+    input  logic        alive_seen,
 
     // to the pclk side
     output logic        answer,
@@ -38,6 +39,7 @@ module apb_regs_core (
 
     // core status
     input  logic [1:0]  writer_state,
+    input  logic        capture_pending,
     input  logic        analysis_active,
     input  logic        sample_reset_active,
     output logic        sample_reset_flag,
@@ -74,6 +76,7 @@ module apb_regs_core (
     // ------------------------------------------------------------------------
     logic request_sync;
     logic done_seen_sync;
+    logic alive_seen_sync;
 
     // request synchronizer resets to "request seen"
     sync_2ff #(
@@ -92,10 +95,21 @@ module apb_regs_core (
         .sync_out (done_seen_sync)
     );
 
+    // pclk side's view of core_alive, reset to "seen alive"
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_alive_seen_sync (
+        .clk      (clk_free),
+        .rst_n    (rst_n),
+        .async_in (alive_seen),
+        .sync_out (alive_seen_sync)
+    );
+
     // ------------------------------------------------------------------------
     // Request decisions
     // ------------------------------------------------------------------------
     channel_t    channel;
+    logic        store_withdrawn;
     logic        check_pending;
     logic [11:0] saved_pretrigger;
     logic [5:0]  saved_symbols;
@@ -108,7 +122,10 @@ module apb_regs_core (
     logic collision;
     logic confirm;
 
-    assign busy = (state_code == STATE_ANALYZING) || analysis_active;
+    // A stopped capture counts from the edge after the stop, so an arm that
+    // would be taken back never writes the configuration that the analysis
+    // reads on its first edge.
+    assign busy = (state_code == STATE_ANALYZING) || analysis_active || capture_pending;
 
     // An arm in done waits until the pclk side has taken the results.
     assign take_arm   = (channel == CHANNEL_IDLE) && request_sync && !request_store
@@ -132,29 +149,30 @@ module apb_regs_core (
     // Request channel
     // ------------------------------------------------------------------------
     // The channel resets to its release state, so a request that is still
-    // high when the core leaves reset is not taken as a new one.
+    // high when the core leaves reset is not taken as a new one. core_alive
+    // rises only once the pclk side has seen it low, however short the
+    // reset, and the channel leaves its release state after it.
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             channel            <= CHANNEL_RELEASE;
             answer             <= 1'b0;
-            answer_refused     <= 1'b0;
             core_alive         <= 1'b0;
             store_read_request <= 1'b0;
             store_read_address <= 8'd0;
+            store_withdrawn    <= 1'b0;
         end else begin
-            if (!request_sync) begin
+            if (!request_sync && !alive_seen_sync) begin
                 core_alive <= 1'b1;
             end
 
             case (channel)
                 CHANNEL_IDLE: begin
+                    store_withdrawn <= 1'b0;
                     if (take_arm) begin
-                        answer_refused <= busy;
-                        channel        <= CHANNEL_CHECK;
+                        channel <= CHANNEL_CHECK;
                     end else if (take_store && busy) begin
-                        answer         <= 1'b1;
-                        answer_refused <= 1'b1;
-                        channel        <= CHANNEL_RELEASE;
+                        answer  <= 1'b1;
+                        channel <= CHANNEL_RELEASE;
                     end else if (take_store) begin
                         store_read_request <= 1'b1;
                         store_read_address <= held_store_address;
@@ -165,27 +183,29 @@ module apb_regs_core (
                 CHANNEL_CHECK: begin
                     answer  <= 1'b1;
                     channel <= CHANNEL_RELEASE;
-                    if (collision) begin
-                        answer_refused <= 1'b1;
-                    end
                 end
 
-                // A request withdrawn by presetn gets no answer, or it would
-                // be taken as the answer to the next request.
+                // A read withdrawn by presetn keeps the store's request up
+                // until the store answers, so the gated store branch never
+                // stops with the read part way. It then ends without an
+                // answer, or the answer would be taken for the next request.
                 CHANNEL_STORE: begin
                     if (!request_sync) begin
+                        store_withdrawn <= 1'b1;
+                    end
+                    if (store_read_ack || analysis_active) begin
                         store_read_request <= 1'b0;
-                        channel            <= CHANNEL_RELEASE;
-                    end else if (store_read_ack || analysis_active) begin
-                        store_read_request <= 1'b0;
-                        answer             <= 1'b1;
-                        answer_refused     <= !store_read_ack;
-                        channel            <= CHANNEL_RELEASE;
+                        if (store_withdrawn || !request_sync) begin
+                            channel <= CHANNEL_IDLE;
+                        end else begin
+                            answer  <= 1'b1;
+                            channel <= CHANNEL_RELEASE;
+                        end
                     end
                 end
 
                 CHANNEL_RELEASE: begin
-                    if (!request_sync) begin
+                    if (!request_sync && core_alive) begin
                         answer  <= 1'b0;
                         channel <= CHANNEL_IDLE;
                     end
@@ -194,6 +214,29 @@ module apb_regs_core (
                 default: channel <= CHANNEL_RELEASE;
             endcase
         end
+    end
+
+    // Held for the pclk side without reset, so a core reset while the answer
+    // crosses cannot turn a refusal into OKAY.
+    always_ff @(posedge clk_free) begin
+        case (channel)
+            CHANNEL_IDLE: begin
+                if (take_arm || (take_store && busy)) begin
+                    answer_refused <= busy;
+                end
+            end
+            CHANNEL_CHECK: begin
+                if (collision) begin
+                    answer_refused <= 1'b1;
+                end
+            end
+            CHANNEL_STORE: begin
+                if (store_read_ack || analysis_active) begin
+                    answer_refused <= !store_read_ack;
+                end
+            end
+            default: ;
+        endcase
     end
 
     // ------------------------------------------------------------------------

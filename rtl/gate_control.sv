@@ -19,6 +19,7 @@ module gate_control (
     output logic [7:0] bank_enable,
     output logic       analysis_enable,
     output logic       store_enable,
+    output logic       capture_pending,
     output logic       analysis_active,
     output logic       rx_detect
 );
@@ -44,7 +45,6 @@ module gate_control (
     // ------------------------------------------------------------------------
     // The stall is already a register of stream_out, so it enters the gate
     // enables directly and the gates close on the edge after it is set.
-    logic capture_pending;
     logic analysis_running;
     logic store_read_pending;
 

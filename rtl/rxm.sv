@@ -196,6 +196,7 @@ module rxm #(
     logic [7:0]  store_read_address;
     logic [31:0] store_read_data;
     logic        store_read_ack;
+    logic        capture_pending;
     logic        analysis_active;
 
     // ------------------------------------------------------------------------
@@ -219,6 +220,7 @@ module rxm #(
         .bank_enable         (bank_enable),
         .analysis_enable     (analysis_enable),
         .store_enable        (store_enable),
+        .capture_pending     (capture_pending),
         .analysis_active     (analysis_active),
         .rx_detect           (rx_detect)
     );
@@ -486,6 +488,7 @@ module rxm #(
         .cfg_ltf_min         (cfg_ltf_min),
         .arm_count           (arm_count),
         .writer_state        (writer_state),
+        .capture_pending     (capture_pending),
         .analysis_active     (analysis_active),
         .sample_reset_active (sample_reset_active),
         .end_code            (end_code),
