@@ -105,7 +105,11 @@ Specification, section 5. The internal rules are as follows.
   detector of each request synchronizer resets to "request seen", so a
   request that is still high when the receiver leaves reset is not taken as a
   new one. The requester drops a request that the receiver's reset ended and
-  reports it.
+  reports it. After its own reset the receiver shows that it is alive only
+  once the requester has shown that it saw the reset, so a reset shorter than
+  the requester's synchronizer cannot let through a request started on the
+  sample from before it. A request that the requester's reset withdraws is
+  finished by the receiver and then dropped without an answer.
 
 2.4 Modes
 ---------

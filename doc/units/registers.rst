@@ -73,6 +73,7 @@ directly, only while a synchronized level guarantees that they are stable.
    ``answer``                    to pclk       level       1            .
    ``answer_refused``            to pclk       held word   .            ``answer`` is high
    ``core_alive``                to pclk       level       0            .
+   ``alive_seen``                to core       level       1            .
    ``state_code[2:0]``           to pclk       levels      0            .
    ``arm_waiting``               to pclk       level       0            .
    ``done_level``                to pclk       level       1            .
@@ -81,8 +82,10 @@ directly, only while a synchronized level guarantees that they are stable.
    result words                  to pclk       held word   .            from done to the next accepted arm
    ============================  ============  ==========  ===========  ===========================================
 
-The held configuration words have no reset, so a ``presetn`` during an arm
-never changes a word that the core is copying. Each path from a held word to
+The held words have no reset, so a ``presetn`` during an arm never changes a
+word that the core is copying, and a core reset while an answer crosses
+leaves ``answer_refused`` as the core set it. ``alive_seen`` is the
+synchronized ``core_alive`` registered once more on ``pclk`` (section 6.1). Each path from a held word to
 its receiving register needs a maximum delay of one core period in the
 constraints, as every crossing of the block does.
 
@@ -131,17 +134,21 @@ The core side has the states below.
                         ``answer``.
    ``CHANNEL_STORE``    Holds ``store_read_request`` until ``store_read_ack`` rises and then
                         answers served. An analysis that starts first ends the read as refused.
-                        A request that falls first ends the read without an answer.
-   ``CHANNEL_RELEASE``  Holds ``answer`` until the synchronized request is low. Reset state.
+                        A request that falls first ends the read at ``store_read_ack`` without
+                        an answer, and the channel returns to idle.
+   ``CHANNEL_RELEASE``  Holds ``answer`` until the synchronized request is low and
+                        ``core_alive`` is high. Reset state.
    ===================  ===========================================================================
 
 4.2 Outcomes
 ------------
 
-The core decides with its own state register (section 5) and
-``analysis_active``. It counts as busy in state analyzing and while
-``analysis_active`` is high. A capture that stops one cycle before
-``analysis_active`` rises is caught by the check of section 5.3.
+The core decides with its own state register (section 5),
+``analysis_active`` and ``capture_pending``. It counts as busy in state
+analyzing, while ``analysis_active`` is high, and while ``capture_pending``
+shows a stopped capture whose analysis has not begun, which covers the cycle
+between the stop and ``analysis_active``. An arm taken on the edge at which
+the capture stops is caught by the check of section 5.3.
 
 .. table:: Outcomes on the core side
 
@@ -208,18 +215,19 @@ ignores it.
 5.3 Arm at the end of a capture
 -------------------------------
 
-The writer stops a capture on a sample edge, and it sees a new ``arm_count``
-only on a later sample edge. ``analysis_active`` rises one cycle after the
-stop. An arm accepted on the edge at which the capture stops, or on the edge
-after it, would therefore restart the writer in the middle of the analysis of
-that capture. The core detects both cases in ``CHANNEL_CHECK``, one cycle
-after the accept, from a writer that was armed or capturing for the current
-arm and now reports stopped. It then restores ``arm_count``,
-``cfg_pretrigger``, ``cfg_symbols`` and ``cfg_modulation`` and answers
-refused, and the state follows the stopped capture. The restore is complete
-two cycles after the stop, before the next sample edge, which comes at least
-four cycles after it. The detection settings are not restored, because
-nothing reads them until the next accepted arm.
+The writer stops a capture on a sample edge X, and it sees a new
+``arm_count`` only on a later sample edge. ``capture_pending`` is high from
+X, so an arm that reaches the core on edge X + 1 or later is refused before
+it copies anything. An arm accepted on edge X itself was decided before the
+stop and would restart the writer in the middle of the analysis of that
+capture. The core detects it in ``CHANNEL_CHECK`` on edge X + 1, from a
+writer that was armed or capturing for the current arm and now reports
+stopped. It then restores ``arm_count``, ``cfg_pretrigger``, ``cfg_symbols``
+and ``cfg_modulation`` and answers refused, and the state follows the stopped
+capture. The restore is complete on edge X + 1, one edge before the first
+edge of the analysis branch, which reads ``cfg_pretrigger``, and before the
+next sample edge. The detection settings are not restored, because nothing
+reads them until the next accepted arm.
 
 5.4 Done
 --------
@@ -248,14 +256,20 @@ the next values of IRQ_STATUS and IRQ_ENABLE.
 ``rst_n`` returns the core state to idle, the configuration to the reset
 values of the register map and ``arm_count`` to zero. The channel resets to
 ``CHANNEL_RELEASE`` and ``core_alive`` to zero. ``core_alive`` rises only
-when the core has seen the request low, so a request that is still high when
-the core leaves reset is not taken as new, and a core reset shorter than a
-``pclk`` cycle still holds ``core_alive`` low until the ``pclk`` side has
-seen it and withdrawn its request. STATUS.CORE_IN_RESET is the synchronized
-``core_alive``, inverted.
+when the core sees both the request and ``alive_seen`` low. The first keeps
+a request that is still high when the core leaves reset from being taken as
+new. The second holds ``core_alive`` low, however short the core reset, until
+the ``pclk`` side has seen it low. ``alive_seen`` falls one ``pclk`` edge
+after the synchronized ``core_alive``, which is the edge on which the
+``pclk`` side drops a request started on the sample from before the reset,
+so the core never takes such a request. STATUS.CORE_IN_RESET is the
+synchronized ``core_alive``, inverted.
 
-``core_alive`` rises five core edges after ``rst_core_n`` rises, and the
-``pclk`` side sees it up to three ``pclk`` edges later. An arm or store read
+``core_alive`` rises five core edges after ``rst_core_n`` rises, or two to
+three core edges after ``alive_seen`` falls when that is later. ``alive_seen``
+falls three to four ``pclk`` edges after ``rst_core_n`` falls, so a core reset
+of 160 ns or more is not lengthened. The ``pclk`` side sees ``core_alive``
+up to three ``pclk`` edges after it rises. An arm or store read
 that reaches ``ACCESS_CHANNEL`` before then ends with ``apb_pslverr``, and an
 arm sets ABORT. When the core answers and ``core_alive`` falls in the same
 ``pclk`` cycle, the core reset wins.
@@ -268,7 +282,9 @@ copies, and drops ``request``. The core continues. A request that the core
 took before it fell is completed by the core, so an arm cut by ``presetn``
 may still take effect. A store read that the core is still serving when the
 request falls ends without an answer, so the answer cannot be taken for the
-next request.
+next request. The core keeps ``store_read_request`` up until the store
+answers, so the gated store branch never stops with the read part way, and a
+later read always gets its own word.
 
 The synchronizers of ``answer`` and ``done_level`` reset to one. The first
 keeps the ``pclk`` side from starting a request before it has seen the answer
