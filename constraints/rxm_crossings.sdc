@@ -67,9 +67,11 @@ set core_side_cells [get_cells {u_apb_regs.u_core.*}]
 # ----------------------------------------------------------------------------
 # Register file: pclk to clk_core
 # ----------------------------------------------------------------------------
-set request_stages [get_pins {u_apb_regs.u_core.u_request_sync.stage1*/D u_apb_regs.u_core.u_done_seen_sync.stage1*/D}]
+set request_stages [get_pins {u_apb_regs.u_core.u_request_sync.stage1*/D u_apb_regs.u_core.u_done_seen_sync.stage1*/D
+                              u_apb_regs.u_core.u_alive_seen_sync.stage1*/D}]
 
-# The request and done-seen levels of four-phase handshakes are synchronized.
+# The request, done-seen and alive-seen levels of four-phase handshakes are
+# synchronized.
 set_max_delay $crossing_ns -ignore_clock_latency -to $request_stages
 # The handshake levels are asynchronous to the core and need no hold check.
 set_false_path -hold -to $request_stages

@@ -53,11 +53,11 @@ reason   = "the request level into a two-flop synchronizer; its kind (arm or sto
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.done_seen", "u_apb_regs.u_core.answer",
+from   = ["u_apb_regs.done_seen", "u_apb_regs.alive_seen", "u_apb_regs.u_core.answer",
           "u_apb_regs.u_core.arm_waiting", "u_apb_regs.u_core.core_alive", "u_apb_regs.u_core.done_level",
           "u_apb_regs.u_core.sample_reset_flag", "u_apb_regs.u_core.state_code",
           "u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
-reason = "answer, done and status levels and the FIFO's Gray pointers, each bit into its own two-flop synchronizer"
+reason = "answer, done, alive and status levels and the FIFO's Gray pointers, each bit into its own two-flop synchronizer"
 
 # Each domain's reset is released through its own synchronizer; the core
 # also synchronizes the sample side's reset register.
