@@ -276,7 +276,7 @@ def build_stream(case, config):
         real, imag = packet.quantize(signal)
         return {"packet": None, "channel": channel, "packet_start": None, "real": real, "imag": imag}
 
-    burst = packet.Packet(48, case["modulation"], rng, stf_only=(kind == "stf_only"))
+    burst = packet.Packet(case.get("symbols", 48), case["modulation"], rng, stf_only=(kind == "stf_only"))
     real, imag = channel.receive(burst, length, packet_start, rng)
     return {"packet": burst, "channel": channel, "packet_start": packet_start, "real": real, "imag": imag}
 
@@ -490,7 +490,8 @@ def write_case(case, out_dir):
         for count in case.get("sweep", [None]):
             local = config if count is None else dict(config, SYMBOLS=count)
             results[count] = receiver.analyze(acquisition, local)
-            check_unwrap(results[count])
+            if case.get("unwrap_guard", True):
+                check_unwrap(results[count])
         exact_results = exact_analyses(stream, config, case.get("sweep", [None]), detection["trigger"])
 
     entries = acquisition_lines(case, config, stream, acquisition, enable_index)
@@ -659,6 +660,19 @@ CASES.append({"name": "cfo_left", "seed": 132, "modulation": 2, "kind": "stf_onl
               "summary": "STF alone without noise, CFO -400 kHz, the correlation in the left half plane",
               "channel": {"cfo_hz": -400e3},
               "config": {"PRETRIGGER": 256}})
+
+# A packet inside the capture range whose echoes and CFO turn the two LTF
+# bodies' correlations so that, at this carrier phase, q on the last sample
+# of the first body exceeds q on the last sample of the second. The bench
+# holds the LTF start to the body start of the construction. A peak on the
+# first body puts the pilot phases of this packet near the wrap, so the
+# guard against that is off and its points are held to the bit-exact model.
+CASES.append({"name": "ltf_echoes", "seed": 141, "modulation": 1, "symbols": 8, "unwrap_guard": False,
+              "summary": "QPSK, 8 symbols at rms 328, CFO -108,957 Hz, SFO -5.8 ppm, two echoes, no noise, PRETRIGGER 100",
+              "channel": {"cfo_hz": -108957.0, "sfo_ppm": -5.8, "timing_offset": 0.545, "rms": 328.0,
+                          "phase": 9.0 / 64.0,
+                          "taps": ((0.0, 1.0), (3.69, 0.0128 - 0.1493j), (7.78, -0.1981 - 0.1164j))},
+              "config": {"PRETRIGGER": 100, "LTF_MIN": 0x200, "DETECT": 0x2080, "SYMBOLS": 8}})
 
 
 # ----------------------------------------------------------------------------
