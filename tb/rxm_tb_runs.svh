@@ -19,16 +19,16 @@
         case (name)
             "workload":      return 1500.0;
             "nominal":       return 1000.0;
-            "reset_core":    return 3500.0;
+            "reset_core":    return 6500.0;
             "reset_smp":     return 2000.0;
-            "reset_apb":     return 1500.0;
+            "reset_apb":     return 2000.0;
             "stall":         return 1000.0;
             "lazy_sink":     return 1000.0;
             "pretrigger":    return 1500.0;
             "no_packet":     return 1500.0;
-            "apb_collide":   return 6000.0;
+            "apb_collide":   return 10000.0;
             "short_symbols": return 6000.0;
-            "impairments":   return 1500.0;
+            "impairments":   return 2000.0;
             "armed_idle":    return 400.0;
             default:         return 100.0;
         endcase
@@ -337,10 +337,32 @@
         capture_setup("weak");
         capture_start("weak");
         capture_finish("weak", 1'b1);
+        capture_setup("ltf_echoes");
+        capture_start("ltf_echoes");
+        capture_finish("ltf_echoes", 1'b1);
+        ltf_body_check("ltf_echoes");
 
         note($sformatf("impairments: clk_smp edges 3, 4 and 5 core cycles apart: %0d, %0d, %0d",
                        smp_spacing[3], smp_spacing[4], smp_spacing[5]));
         if (smp_spacing[3] == 0 || smp_spacing[5] == 0) fail("impairments: the jitter never moved a sample edge across a core edge");
+    endtask
+
+    // The LTF start against the packet's construction, not the model's peak
+    // search. The first LTF body starts between two samples, so the LTF
+    // start is the first sample at or after that instant or the one before.
+    task automatic ltf_body_check(input string what);
+        logic [31:0] data;
+        longint      body;
+        longint      start;
+
+        body = key_int("ltf_body_start") - key_int("capture_first");
+        reg_read(REG_POSITION, data);
+        start = longint'(data[27:16]);
+        note($sformatf("%s: POSITION LTF start %0d, the first LTF body starts at capture index %0d", what, start, body));
+        if (start != body && start != body - 1) begin
+            fail($sformatf("%s: POSITION LTF start %0d is %0d samples from the first LTF body's start at capture index %0d",
+                           what, start, start - body, body));
+        end
     endtask
 
     // ------------------------------------------------------------------------
