@@ -325,8 +325,10 @@
     endfunction
 
     function automatic void capture_close();
-        points_open = 1'b0;
-        detect_open = 1'b0;
+        points_open  = 1'b0;
+        detect_open  = 1'b0;
+        detect_pause = 0;
+        pause_sample = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -432,7 +434,10 @@
         if (expected_trigger >= 0 && detects_seen != 1) begin
             fail($sformatf("%s: %0d packet detects, expected one", what, detects_seen));
         end
-        if (detect_latency >= 0) note($sformatf("%s: detect %0d core cycles after the completing sample", what, detect_latency));
+        if (detect_latency >= 0) begin
+            note($sformatf("%s: detect %0d core cycles after the completing sample%s", what, detect_latency,
+                           (detect_pause > 0) ? $sformatf(", source paused for %0d clk_smp edges after it", detect_pause) : ""));
+        end
 
         // points
         if (points_received != points_expected) begin

@@ -303,7 +303,10 @@
     // Symbol counts 2 to 16 on one packet
     // ------------------------------------------------------------------------
     // SYMBOLS 0 and 1 come last. They end with END_CODE 2, which must keep
-    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols.
+    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols. In the first
+    // six captures the source pauses for 1 to 6 clk_smp edges right after
+    // the edge that takes the trigger sample, and the detect latency must
+    // still hold.
     task automatic run_short_symbols();
         int symbols;
         irq_enable(IRQ_DONE | IRQ_ABORT);
@@ -311,6 +314,11 @@
             symbols = (index + 2) % 17;
             if (symbols < 2) results_save();
             capture_setup("short_symbols", symbols);
+            if (index < 6) begin
+                pause_sample = expected_trigger;
+                pause_edges  = index + 1;
+                detect_pause = index + 1;
+            end
             capture_start(capture_name);
             capture_finish(capture_name, 1'b1);
             if (symbols < 2) begin

@@ -39,6 +39,13 @@
         wait (!play_stop);
     endtask
 
+    // A source that pauses: smp_valid low on the given number of clk_smp
+    // edges after the edge that takes the given case sample, once.
+    int          pause_sample   = -1;
+    int          pause_edges    = 0;
+    int          pause_left     = 0;
+    int          detect_pause   = 0;
+
     // core edges between sample edges, which jitter spreads to 3 and 5
     longint      smp_previous_edges = -1;
     int          smp_spacing [8] = '{default: 0};
@@ -105,8 +112,17 @@
             play_request = 1'b0;
         end
 
+        if (taken && play_on_port >= 0 && play_on_port == pause_sample) begin
+            pause_left   = pause_edges;
+            pause_sample = -1;
+        end
+
         smp_valid <= 1'b1;
-        if (play_active && play_next < PLAY_MAX) begin
+        if (play_active && pause_left > 0) begin
+            smp_valid    <= 1'b0;
+            play_on_port = -1;
+            pause_left--;
+        end else if (play_active && play_next < PLAY_MAX) begin
             if (play_next < case_sample_count) begin
                 smp_i <= case_samples[play_next][23:12];
                 smp_q <= case_samples[play_next][11:0];
@@ -362,7 +378,8 @@
         detect_latency = int'(core_edges - first_edge);
         if (detect_latency > worst_detect) worst_detect = detect_latency;
         if (detect_latency > 16) begin
-            fail($sformatf("rx_detect %0d core cycles after the completing sample, limit 16", detect_latency));
+            fail($sformatf("rx_detect %0d core cycles after the completing sample, limit 16%s", detect_latency,
+                           (detect_pause > 0) ? $sformatf(", smp_valid low on the %0d clk_smp edges after it", detect_pause) : ""));
         end
     endfunction
 
