@@ -471,95 +471,166 @@
     // later is refused and the capture is analyzed. The start of the case is
     // chosen among four sample edges (50 ns apart, 10 ns apart modulo the
     // pclk period), so that a pclk edge falls within 5 ns of each target.
+    // Every swept arm carries PRETRIGGER 20 lower, SYMBOLS 1 and MODULATION
+    // 0, written while the capture runs. A refused arm copies nothing
+    // (Lanai-RXM Interface Specification, section 4.3), so its capture must
+    // still be analyzed with the case's values. The arm's core edge is the
+    // first core edge after its access phase begins, counted from the first
+    // core edge after the clk_smp edge of the last sample. Aimed arms follow
+    // until refused arms have come on the lowest refused core edge and the
+    // one after it, and a restarting arm on the edge before.
     real     pclk_last_ns = 0.0;
     int      sweep_sample = 0;
     realtime sweep_taken  = 0;
 
     always @(posedge pclk) pclk_last_ns = $realtime;
 
+    localparam int STOP_AIMED_ARMS = 6;
+
     task automatic arm_stop_sweep();
+        bit  refused;
+        int  arm_edge;
+        int  taken_count;
+        int  refused_count;
+        int  lowest;
+        bit  edge_taken [int];
+        bit  edge_refused [int];
+        int  wanted;
+        real phase;
+        real target;
+
+        taken_count   = 0;
+        refused_count = 0;
+        for (int step = 0; step <= 12; step++) begin
+            target = -140.0 + 10.0 * step;
+            arm_at_stop(target, refused, arm_edge);
+            if (refused) begin
+                refused_count++;
+                edge_refused[arm_edge] = 1'b1;
+            end else begin
+                taken_count++;
+                edge_taken[arm_edge] = 1'b1;
+            end
+        end
+        note($sformatf("apb_collide: arms at the stop, %0d restarted and %0d refused", taken_count, refused_count));
+        if (taken_count == 0 || refused_count == 0) fail("apb_collide: the arms at the stop did not span it");
+
+        // Aimed arms: the setup edge whose first access-phase edge falls
+        // mid-cycle before core edge k, which the miss of 5 ns at most keeps
+        // in that cycle, for the core edge before the lowest refused one, that
+        // edge and the one after, as long as any of them lacks an arm.
+        phase = smp_phase_ns - period_ns * $floor(smp_phase_ns / period_ns);
+        for (int arm = 0; arm < STOP_AIMED_ARMS; arm++) begin
+            lowest = 1000;
+            foreach (edge_refused[index]) if (index < lowest) lowest = index;
+            if (!edge_taken.exists(lowest - 1)) wanted = lowest - 1;
+            else if (!edge_refused.exists(lowest + 1)) wanted = lowest + 1;
+            else break;
+            target = period_ns - phase + (real'(wanted) - 0.5) * period_ns - 2.0 * pclk_ns;
+            arm_at_stop(target, refused, arm_edge);
+            if (arm_edge != wanted) note($sformatf("apb_collide: the arm aimed at core edge %0d came on edge %0d", wanted, arm_edge));
+            if (refused) edge_refused[arm_edge] = 1'b1;
+            else edge_taken[arm_edge] = 1'b1;
+        end
+        lowest = 1000;
+        foreach (edge_refused[index]) if (index < lowest) lowest = index;
+        note($sformatf("apb_collide: the lowest core edge of a refused arm is %0d", lowest));
+        if (!edge_taken.exists(lowest - 1) || !edge_refused.exists(lowest + 1)) begin
+            fail($sformatf("apb_collide: no refused arm on core edge %0d or no restart on edge %0d", lowest + 1, lowest - 1));
+        end
+        foreach (edge_taken[index]) begin
+            if (index >= lowest) fail($sformatf("apb_collide: an arm on core edge %0d restarted the capture, and one on edge %0d was refused", index, lowest));
+        end
+    endtask
+
+    // One arm at the given setup offset from the clk_smp edge of the last
+    // sample, with the changed configuration written while the capture runs.
+    task automatic arm_at_stop(input real target, output bit refused, output int arm_edge);
         bit      error;
         int      last_sample;
-        int      taken;
-        int      refused;
         int      delay;
         int      edges;
+        longint  access_edge;
         real     smp_ns;
-        real     target;
         real     edge_time;
         real     last_time;
         real     miss;
         real     best;
         realtime start_time;
+        logic [31:0] data;
 
-        smp_ns  = 4.0 * period_ns;
-        taken   = 0;
-        refused = 0;
-        for (int step = 0; step <= 12; step++) begin
-            target = -140.0 + 10.0 * step;
-            capture_setup("pretrigger_max");
-            capture_name = $sformatf("apb_collide stop %0.0f ns", target);
-            last_sample  = expected_trigger + 4095 - capture_depth;
-            irq_clear();
-            capture_open();
+        smp_ns = 4.0 * period_ns;
+        capture_setup("pretrigger_max");
+        capture_name = $sformatf("apb_collide stop %0.1f ns", target);
+        last_sample  = expected_trigger + 4095 - capture_depth;
+        irq_clear();
+        capture_open();
 
-            // sample 0 is taken one edge after the start, sample k k edges later
-            @(posedge clk_smp);
-            start_time = $realtime;
-            best  = 1.0e9;
-            delay = 0;
-            for (int candidate = 0; candidate < 4; candidate++) begin
-                last_time = start_time + smp_ns * real'(candidate + 2 + last_sample);
-                edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
-                miss      = last_time + target - (pclk_last_ns + pclk_ns * real'(edges));
-                if (miss > pclk_ns / 2.0) miss -= pclk_ns;
-                if (absolute(miss) < best) begin
-                    best  = absolute(miss);
-                    delay = candidate;
-                end
-            end
-            repeat (delay) @(posedge clk_smp);
-            #1;
-            last_time = start_time + smp_ns * real'(delay + 2 + last_sample);
-            play_to_arm();
-            capture_arm(error);
-            if (error) fail($sformatf("%s: arm ended with SLVERR", capture_name));
-            capture_armed(capture_name);
-
-            // no APB access near the arm, so its setup starts on the chosen edge
-            poll_samples(last_sample - 40, capture_name);
+        // sample 0 is taken one edge after the start, sample k k edges later
+        @(posedge clk_smp);
+        start_time = $realtime;
+        best  = 1.0e9;
+        delay = 0;
+        for (int candidate = 0; candidate < 4; candidate++) begin
+            last_time = start_time + smp_ns * real'(candidate + 2 + last_sample);
             edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
-            edge_time = pclk_last_ns + pclk_ns * real'(edges);
-            sweep_sample = last_sample;
-            sweep_taken  = 0;
-            fork
-                begin
-                    wait (play_edge[sweep_sample] >= 0);
-                    sweep_taken = $realtime;
-                end
-            join_none
-            #(edge_time - pclk_ns / 2.0 - $realtime);
-            arm_request(error);
-            wait (sweep_taken > 0);
-            note($sformatf("%s: arm setup %0.1f ns from the edge of sample %0d (at %0.1f ns, predicted %0.1f ns), %s",
-                           capture_name, edge_time - last_time, last_sample, sweep_taken, last_time,
-                           error ? "refused" : "taken"));
-            if (error) begin
-                refused++;
-                capture_finish(capture_name, 1'b0);
-            end else begin
-                taken++;
-                capture_close();
-                player_halt();
-                state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
-                capture_armed(capture_name);
-                poll_core_cycles(3000);
-                if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
-                captures_done++;
+            miss      = last_time + target - (pclk_last_ns + pclk_ns * real'(edges));
+            if (miss > pclk_ns / 2.0) miss -= pclk_ns;
+            if (absolute(miss) < best) begin
+                best  = absolute(miss);
+                delay = candidate;
             end
         end
-        note($sformatf("apb_collide: arms at the stop, %0d restarted and %0d refused", taken, refused));
-        if (taken == 0 || refused == 0) fail("apb_collide: the arms at the stop did not span it");
+        repeat (delay) @(posedge clk_smp);
+        #1;
+        last_time = start_time + smp_ns * real'(delay + 2 + last_sample);
+        play_to_arm();
+        capture_arm(error);
+        if (error) fail($sformatf("%s: arm ended with SLVERR", capture_name));
+        capture_armed(capture_name);
+
+        // the configuration that the arm at the stop carries
+        reg_write(REG_PRETRIGGER, 32'(cfg_pretrigger - 20));
+        reg_write(REG_SYMBOLS,    32'd1);
+        reg_write(REG_MODULATION, 32'd0);
+
+        // no APB access near the arm, so its setup starts on the chosen edge
+        poll_samples(last_sample - 40, capture_name);
+        edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
+        edge_time = pclk_last_ns + pclk_ns * real'(edges);
+        sweep_sample = last_sample;
+        sweep_taken  = 0;
+        fork
+            begin
+                wait (play_edge[sweep_sample] >= 0);
+                sweep_taken = $realtime;
+            end
+        join_none
+        #(edge_time - pclk_ns / 2.0 - $realtime);
+        arm_request(error);
+        access_edge = access_core_edge;
+        wait (sweep_taken > 0);
+        arm_edge = int'(access_edge - play_edge[last_sample]);
+        refused  = error;
+        note($sformatf("%s: arm setup %0.1f ns from the edge of sample %0d (at %0.1f ns, predicted %0.1f ns), core edge %0d, %s",
+                       capture_name, edge_time - last_time, last_sample, sweep_taken, last_time, arm_edge,
+                       error ? "refused" : "taken"));
+        if (error) begin
+            capture_finish(capture_name, 1'b0);
+            reg_read(REG_POSITION, data);
+            if (longint'(data[27:16]) != exact_int("ltf_start")) begin
+                fail($sformatf("%s: the arm refused on core edge %0d changed the analysis: LTF start %0d, where the capture's PRETRIGGER %0d gives %0d and the refused arm carried %0d",
+                               capture_name, arm_edge, data[27:16], capture_depth, exact_int("ltf_start"), cfg_pretrigger - 20));
+            end
+        end else begin
+            capture_close();
+            player_halt();
+            state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
+            capture_armed(capture_name);
+            poll_core_cycles(3000);
+            if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
+            captures_done++;
+        end
     endtask
 
     // ------------------------------------------------------------------------
