@@ -1370,4 +1370,87 @@
             fail($sformatf("reset_apb: store read in the first cycle after the release gave 0x%08h, SLVERR %0b, word 0x%08h",
                            data, error, word_kept));
         end
+
+        cut_read_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Store read cut by an APB reset
+    // ------------------------------------------------------------------------
+    // With the core armed, an arm and at once a read of store word w1, which
+    // waits behind the arm's answer. presetn falls 16 to 35 ns after the
+    // read's first access-phase edge and stays low 13 to 240 ns. The cut
+    // read ends without an answer (Register File, section 6.2), so the next
+    // store read, of w2, at once, 200 pclk cycles later or after another
+    // arm, must return word w2.
+    task automatic cut_read_sweep();
+        real   cuts [5]   = '{16.0, 21.0, 26.0, 31.0, 35.0};
+        real   lows [3]   = '{13.0, 100.0, 240.0};
+        int    firsts [3] = '{199, 124, 11};
+        int    seconds [3] = '{124, 11, 199};
+        int    trial;
+        int    waiting;
+        int    first;
+        int    second;
+        bit    error;
+        string what;
+        string after;
+        logic [31:0] data;
+
+        // the words of the last analysis, which must differ pairwise
+        foreach (firsts[index]) begin
+            if (store_image_known[firsts[index]] != 32'hFFFFFFFF || store_image[firsts[index]] == store_image[seconds[index]]) begin
+                fail($sformatf("reset_apb cut read: store words %0d and %0d are not known and distinct", firsts[index], seconds[index]));
+            end
+        end
+        arm_request(error);
+        if (error) fail("reset_apb cut read: the first arm ended with SLVERR");
+        trial   = 0;
+        waiting = 0;
+        foreach (cuts[cut_index]) begin
+            foreach (lows[low_index]) begin
+                first  = firsts[trial % 3];
+                second = seconds[trial % 3];
+                after  = (trial % 3 == 0) ? "at once" : (trial % 3 == 1) ? "200 pclk cycles later" : "after another arm";
+                what   = $sformatf("reset_apb read of word %0d cut %0.0f ns after its access phase began, presetn low %0.0f ns",
+                                   first, cuts[cut_index], lows[low_index]);
+                arm_request(error);
+                if (error) fail($sformatf("%s: the arm before it ended with SLVERR", what));
+
+                // the read, driven here so that the reset can cut it
+                @(posedge pclk);
+                apb_psel    <= 1'b1;
+                apb_penable <= 1'b0;
+                apb_pwrite  <= 1'b0;
+                apb_paddr   <= REG_STORE + 12'(4 * first);
+                @(posedge pclk);
+                apb_penable <= 1'b1;
+                @(posedge pclk);
+                if (apb_pready === 1'b0) waiting++;
+                else note($sformatf("%s: the read completed at its first access-phase edge", what));
+                #(cuts[cut_index]);
+                presetn     = 1'b0;
+                apb_psel    <= 1'b0;
+                apb_penable <= 1'b0;
+                #(lows[low_index]);
+                presetn = 1'b1;
+
+                if (trial % 3 == 1) repeat (200) @(posedge pclk);
+                if (trial % 3 == 2) begin
+                    arm_request(error);
+                    if (error) fail($sformatf("%s: the arm after the release ended with SLVERR", what));
+                end
+                store_read(second, data, error);
+                if (error) begin
+                    fail($sformatf("%s: the read of word %0d %s ended with SLVERR", what, second, after));
+                end else if ((data & store_image_known[second]) !== (store_image[second] & store_image_known[second])) begin
+                    fail($sformatf("%s: the read of word %0d %s returned 0x%08h, word %0d is 0x%08h and word %0d 0x%08h",
+                                   what, second, after, data, second, store_image[second], first, store_image[first]));
+                end
+                exact_store_checks++;
+                trial++;
+            end
+        end
+        note($sformatf("reset_apb: %0d of %0d cut store reads were still waiting at their first access-phase edge", waiting, trial));
+        if (waiting == 0) fail("reset_apb: no cut store read was waiting for the core");
     endtask
