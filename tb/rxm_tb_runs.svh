@@ -768,6 +768,133 @@
         // the same one core edge earlier, where the first reset lands with a
         // late FIFO synchronizer: bin 44 or 43
         pass1_reset("workload_a", 216);
+
+        refusal_reset_sweep();
+        short_reset_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset while a refusal crosses
+    // ------------------------------------------------------------------------
+    // A store read or an arm during an analysis is refused (Lanai-RXM
+    // Interface Specification, section 4.4). A core reset that falls while
+    // the refusal crosses to pclk must not turn it into OKAY, and the store
+    // read must return zero (section 5). The reset falls 45 to 115 ns after
+    // the access phase begins and stays low 300 to 600 ns.
+    task automatic refusal_reset_sweep();
+        real   delays [3] = '{45.0, 80.0, 115.0};
+        real   widths [3] = '{300.0, 450.0, 600.0};
+        real   delay;
+        real   width;
+        bit    arm;
+        bit    error;
+        int    reads;
+        string what;
+        string kind;
+        string answer;
+        logic [31:0] data;
+
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        for (int trial = 0; trial < 6; trial++) begin
+            arm   = (trial % 2) == 1;
+            delay = delays[trial / 2];
+            width = widths[trial % 3];
+            kind  = "store read";
+            if (arm) kind = "arm";
+            what  = $sformatf("reset_core %s in analysis, reset %0.0f ns after its access phase began", kind, delay);
+            capture_setup("nominal");
+            capture_start(what);
+            wait_state(STATE_ANALYZING, 400.0, what);
+            irq_quiet = 1'b0;
+            access_phase_time = 0;
+            fork
+                begin
+                    if (arm) arm_request(error);
+                    else store_read(150, data, error);
+                end
+                begin
+                    wait (access_phase_time > 0);
+                    #(delay);
+                    rst_core_n = 1'b0;
+                    #(width);
+                    rst_core_n = 1'b1;
+                end
+            join
+            state_restart(state_now, $realtime + 8.0 * pclk_ns);
+            store_image_forget();
+            capture_close();
+            player_halt();
+            captures_done++;
+            answer = "OKAY";
+            if (error) answer = "SLVERR";
+            if (arm) begin
+                note($sformatf("%s: %s", what, answer));
+                if (!error) fail($sformatf("%s: the arm ended with OKAY", what));
+            end else begin
+                note($sformatf("%s: %s, data 0x%08h", what, answer, data));
+                if (!error || data !== 32'd0) begin
+                    fail($sformatf("%s: the store read ended with %s and data 0x%08h, expected SLVERR and zero", what, answer, data));
+                end
+            end
+            reads = 0;
+            do begin
+                status_read();
+                reads++;
+            end while (core_in_reset_now && reads < 40);
+            if (state_now != STATE_IDLE) fail($sformatf("%s: STATE %0d after the core reset", what, state_now));
+            reg_write(REG_IRQ_STATUS, 32'h3);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset shorter than a pclk cycle just before an arm
+    // ------------------------------------------------------------------------
+    // The reset ends 1 to 17 ns after the pclk edge S on which the arm's
+    // setup phase begins, that is 63 to 79 ns before its first access-phase
+    // edge, and is 2.4 to 12 ns wide. The arm may be refused, which leaves
+    // the core idle, or taken, which arms it (Register File, section 6.1).
+    // A refused arm after which the core arms fails.
+    task automatic short_reset_sweep();
+        real   ends [5]   = '{1.0, 5.0, 9.0, 13.0, 17.0};
+        real   widths [3] = '{2.4, 6.0, 12.0};
+        bit    error;
+        int    refused;
+        string what;
+        string answer;
+
+        irq_enable(IRQ_ABORT);
+        irq_quiet = 1'b0;
+        refused   = 0;
+        foreach (ends[end_index]) begin
+            foreach (widths[width_index]) begin
+                what = $sformatf("reset_core %0.1f ns reset ending %0.1f ns before the arm's access phase", widths[width_index],
+                                 2.0 * pclk_ns - ends[end_index]);
+                reg_write(REG_IRQ_STATUS, 32'h3);
+                @(posedge pclk);
+                fork
+                    arm_request(error);
+                    begin
+                        #(pclk_ns + ends[end_index] - widths[width_index]);
+                        rst_core_n = 1'b0;
+                        #(widths[width_index]);
+                        rst_core_n = 1'b1;
+                    end
+                join
+                state_restart(STATE_IDLE, $realtime + 8.0 * pclk_ns);
+                repeat (10) @(posedge pclk);
+                repeat (20) status_read();
+                answer = "OKAY";
+                if (error) answer = "SLVERR";
+                note($sformatf("%s: %s, STATE %0d", what, answer, state_now));
+                if (error) begin
+                    refused++;
+                    if (state_now != STATE_IDLE) fail($sformatf("%s: the arm ended with SLVERR, then STATE %0d", what, state_now));
+                end else if (state_now != STATE_ARMED) begin
+                    fail($sformatf("%s: the arm ended with OKAY, then STATE %0d", what, state_now));
+                end
+            end
+        end
+        note($sformatf("reset_core: %0d of 15 arms after a short core reset refused", refused));
     endtask
 
     // ------------------------------------------------------------------------

@@ -409,8 +409,11 @@
         return write && address[11:2] == REG_CONTROL[11:2] && data[0];
     endfunction
 
+    realtime access_phase_time = 0;
+
     function automatic void access_phase_begins(bit write, logic [11:0] address, logic [31:0] data);
-        access_core_edge = core_edges;
+        access_core_edge  = core_edges;
+        access_phase_time = $realtime;
         access_in_time   = ($realtime - core_access_end) > 3.5 * pclk_ns;
         if (arm_write(write, address, data) && on_core_edge($realtime)) begin
             fail("the access phase of an arm begins on a clk_core edge, so its arm sample is undecided");
