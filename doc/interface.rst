@@ -180,9 +180,9 @@ reaches it.
    ==========================  ==============================================================  ========
 
 The arm sample is the sample written at ring address 0, from which the
-capture counts its samples. It is named from the ``pclk`` edge P on which the
-access phase of the arm's write begins (``apb_psel`` and ``apb_penable``
-sampled high) and from C, the last ``clk_core`` edge at or before P. The
+capture counts its samples. It is named from the first ``pclk`` edge P at
+which ``apb_psel`` and ``apb_penable`` of the arm's write are both sampled
+high, and from C, the last ``clk_core`` edge at or before P. The
 request leaves the register file on P and reaches the core through a
 two-stage synchronizer, which takes it on the first or the second
 ``clk_core`` edge after P. The arm sample is therefore the first or the
