@@ -263,8 +263,8 @@ the same for the LTF and the data, so the channel estimate removes it.
 
 The number of data symbols is the smaller of ``SYMBOLS`` and the number of
 whole data symbol bodies that the capture holds. All 48 fit only when
-``ltf_start`` is at most 131, which needs a small D and a trigger at least 61
-samples into the STF. Each body is read in
+``ltf_start`` is at most 132, which needs a trigger sample at least D + 60
+samples after the first sample of the STF. Each body is read in
 bit-reversed order, one sample a cycle, with no gap between bodies. Because of
 the bit-reversed order the FFT delivers bins in natural order.
 

@@ -76,9 +76,11 @@ exact over the range used, and adds 1. The number
 analyzed is ``N = min(cfg_symbols, held)``.
 
 The capture is 4,096 samples long and a packet with 48 data symbols is 4,160
-samples long, so no capture holds all 48. With a trigger 48 samples into the
-STF and ``cfg_pretrigger`` at 0, 47 symbols are held. At the PRETRIGGER
-default of 256, 44 are held.
+samples long, so no capture holds the whole packet. Its 48 data symbol bodies
+are held when the trigger comes late enough in the STF (Lanai-RXM Receiver
+Block specification, section 4.4). With a trigger 48 samples into the STF
+and ``cfg_pretrigger`` at 0, 47 symbols are held. At the PRETRIGGER default
+of 256, 44 are held.
 
 2.3 Passes
 ----------
