@@ -107,7 +107,7 @@ apply after ``presetn``.
    Address  Name              Access  Reset        Fields
    =======  ================  ======  ===========  =============================================================
    0x000    ID                RO      0x52584D01   block identifier
-   0x004    CONTROL           WO      .            [0] ARM: write 1 to arm, see section 4.3
+   0x004    CONTROL           WO      .            [0] ARM: write 1 to arm, see section 4.3, reads as zero
    0x008    STATUS            RO      .            [2:0] STATE, [4] RESULT_VALID, [5] CORE_IN_RESET,
                                                    [6] ARM_PENDING, [7] SAMPLE_IN_RESET
    0x00C    IRQ_STATUS        W1C     0            [0] DONE, [1] ABORT
