@@ -229,9 +229,16 @@ of each reset is listed below.
    ==============  ====================================================================================
    ``rst_core_n``  Any capture or analysis stops and the core returns to idle. ``rx_tvalid`` and
                    ``rx_detect`` are low during the reset. Samples are dropped. The register file keeps
-                   its configuration and the last results, STATUS.CORE_IN_RESET is set, and an arm or
-                   store read that is waiting ends with ``apb_pslverr``. A request still held when the
-                   core leaves reset is not taken as new.
+                   its configuration and the last results, and an arm or store read that is waiting
+                   ends with ``apb_pslverr``. From three ``pclk`` edges after ``rst_core_n`` falls
+                   until it rises, STATUS shows STATE 0 with CORE_IN_RESET set and ARM_PENDING and
+                   SAMPLE_IN_RESET clear, also during a sample domain reset, and RESULT_VALID keeps
+                   its value. After the release SAMPLE_IN_RESET can be set with ``rst_smp_n`` high,
+                   because the sample FIFO's write side leaves the core reset later than the core
+                   (Lanai-RXM Acquisition Units, section 2.3). A STATUS read whose setup phase begins
+                   at least eight ``pclk`` cycles after ``rst_core_n`` rises shows the bit as
+                   ``rst_smp_n`` sets it. A request still held when the core leaves reset is not
+                   taken as new.
    ``rst_smp_n``   Samples are dropped, also on the first two ``clk_smp`` edges after the release. A
                    capture in progress is aborted and ends with END_CODE 3, DONE and ABORT. An
                    armed receiver that has not yet detected a packet ends in the same way, with no

@@ -286,8 +286,12 @@ STATUS read whose setup phase begins at least four ``pclk`` cycles after
 -----------------------
 
 The register file only reports it. STATUS.SAMPLE_IN_RESET is
-``sample_reset_active`` through a ``sync_2ff``. The aborted capture reaches
-done with END_CODE 3 through the normal path and sets DONE and ABORT.
+``sample_reset_active`` registered on the free branch in
+``sample_reset_flag``, which ``rst_n`` clears, and then passed through a
+``sync_2ff``. The bit therefore reads 0 during a core reset, and after one it
+follows ``sample_reset_active``, which stays high until the sample FIFO's
+write side has left the core reset too. The aborted capture reaches done with
+END_CODE 3 through the normal path and sets DONE and ABORT.
 
 7. Output Stream
 ================
