@@ -142,9 +142,13 @@ to 53 samples after the trigger sample depending on the magnitude of the
 correlation C (4 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
 the earlier value. RESULT to
 RECIP_EXP are copied from the core when it reports done, and hold until the
-next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with
-its IRQ_ENABLE bit. DONE is set on every done and ABORT when END_CODE is 3 or
-an arm request is ended by a core reset.
+next done. RESULT_VALID and IRQ_STATUS.DONE are set with the copy, so they
+show that the results are copied. STATE crosses to ``pclk`` apart from the
+done, so it can show done for up to two ``pclk`` cycles before them, and a
+STATUS read can then return STATE 4 with RESULT_VALID 0. ``apb_irq`` is
+high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit.
+DONE is set on every done and ABORT when END_CODE is 3 or an arm request is
+ended by a core reset.
 
 POSITION[11:0] is the ring address of the trigger sample, which equals
 (trigger sample - arm sample) modulo 4096 with the arm sample of section 4.3.
