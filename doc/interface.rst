@@ -136,7 +136,11 @@ END_CODE takes the values 0 complete, 1 no valid LTF timing, 2 fewer than two
 data symbols and 3 capture aborted by a sample domain reset. With END_CODE 1
 or 3 the LTF start of POSITION reads 0, and with any END_CODE other than 0
 SYMBOLS_ANALYZED reads 0. With any END_CODE other than 0, CFO_RESIDUAL to
-RECIP_EXP keep the values of an earlier capture. With END_CODE 3, CFO_COARSE
+RECIP_EXP keep the values of an earlier capture, unless a core reset has
+stopped an analysis since. After such a reset CFO_RESIDUAL to RECIP_EXP are
+undefined from the next done on, and the store words that an analysis writes
+are undefined at once, until an analysis that ends with END_CODE 0 writes
+them again. With END_CODE 3, CFO_COARSE
 is that of the aborted capture only if its coarse estimate had finished, 25
 to 53 samples after the trigger sample depending on the magnitude of the
 correlation C (4 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
