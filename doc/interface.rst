@@ -258,7 +258,8 @@ of each reset is listed below.
                    the reset lasts. The reset must stay low for at least two ``clk_smp`` periods.
    ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
-                   copies that capture's results.
+                   copies that capture's results. The reset must stay low for at least 2 ns, as
+                   ``rst_core_n`` (below).
    ==============  ====================================================================================
 
 The ``rst_core_n`` outcome holds in operation, with ``scan_mode`` and
@@ -272,12 +273,16 @@ directly, and with ``scan_en`` high every clock gate passes every edge. A
 core reset with either of them high serves test only (Lanai-RXM Integration
 Notes, section 8).
 
-No clock edge is needed while ``rst_core_n`` is low, so its minimum width is
-set by the flops' reset pins. ``rst_core_n`` must stay low for at least
-2 ns, above the largest minimum reset pulse width of the sky130_fd_sc_hd
-flops at the slow corner with the block's 0.75 ns transition limit
-(1.72 ns). Whatever the width, ``rst_n`` is released on the second
-``clk_core`` edge after ``rst_core_n`` rises and the write side on the second
-``clk_smp`` edge, so the core stays in reset for at least one ``clk_core``
-period (12.5 ns) longer than the pin, and the write side for at least one
-``clk_smp`` period (50 ns).
+``presetn`` clears the register file's reset synchronizer asynchronously,
+and through it every ``pclk`` register with a reset, as ``rst_core_n`` does
+for the core. No clock edge is needed while either pin is low, so the
+minimum width of both is set by the flops' reset pins. ``rst_core_n`` must
+stay low for at least 2 ns, above the largest minimum reset pulse width of
+the sky130_fd_sc_hd flops at the slow corner with the block's 0.75 ns
+transition limit (1.72 ns). Whatever the width, ``rst_n`` is released on the
+second ``clk_core`` edge after ``rst_core_n`` rises and the write side on the
+second ``clk_smp`` edge, so the core stays in reset for at least one
+``clk_core`` period (12.5 ns) longer than the pin, and the write side for at
+least one ``clk_smp`` period (50 ns). The register file is released on the
+second ``pclk`` edge after ``presetn`` rises, at least one ``pclk`` period
+(40 ns) after the pin.
