@@ -88,7 +88,14 @@ The register file is an APB3 slave on ``pclk``. Register accesses complete in
 the access phase with no wait state, except the first access after
 ``presetn`` rises, which may take one wait state while the slave leaves
 reset. An arm and a store read need the core,
-so ``apb_pready`` stays low until the core has answered. An access ends with
+so ``apb_pready`` stays low until the core has answered. Outside a core reset
+and apart from the first access after ``presetn`` rises, an arm takes at most
+6 wait states and a store read at most 7. An arm or store read whose access
+phase begins less than four ``pclk`` cycles after the previous one completed
+can take up to 2 more while the previous answer clears, and an arm in done
+whose access phase begins before the done status has shown at the ports can
+take up to 4 more while the results are copied. These counts allow for each
+synchronizer on the way resolving one edge late. An access ends with
 ``apb_pslverr`` in the cases listed in section 4.4. A read of an unmapped
 address returns zero. A write to a read-only register or to an unmapped
 address is ignored, with an OKAY response. Every access is a 32-bit word
