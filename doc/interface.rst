@@ -76,7 +76,11 @@ and resumes when the sink takes points again.
 
 ``rx_detect`` is high for exactly one ``clk_core`` cycle for each detected
 packet, at most 16 core cycles after the first ``clk_core`` edge that follows
-the ``clk_smp`` edge sampling the completing sample.
+the ``clk_smp`` edge sampling the completing sample. An arm that replaces an
+armed receiver can still be followed by an ``rx_detect`` of the replaced arm,
+for a trigger sample at least three samples before the new arm sample
+(section 4.3). The new capture does not take that detect, so no capture
+results from it.
 
 4. Registers
 ============
