@@ -265,8 +265,12 @@ of each reset is listed below.
                    the core takes more than seven ``clk_core`` cycles after ``rst_smp_n`` falls
                    arms the receiver for the samples after the release, and one taken earlier may
                    instead end as an armed receiver does. An analysis in progress completes, and
-                   in idle or done only samples are dropped. STATUS.SAMPLE_IN_RESET is set while
-                   the reset lasts. The reset must stay low for at least two ``clk_smp`` periods.
+                   in idle or done only samples are dropped. A reset that falls between the first
+                   and the third ``clk_core`` edge after the ``clk_smp`` edge that takes the
+                   capture's last sample, within three core cycles of it, can end either way, with
+                   END_CODE 3 or with a completed analysis. Earlier the capture is aborted, and
+                   later the analysis completes. STATUS.SAMPLE_IN_RESET is set while the reset
+                   lasts. The reset must stay low for at least two ``clk_smp`` periods.
    ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
                    copies that capture's results. The reset must stay low for at least 2 ns, as
