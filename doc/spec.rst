@@ -467,8 +467,10 @@ The store's words are used as follows.
 --------------------
 
 The analysis latency is counted from the first clk_core edge after the
-clk_smp edge that samples the capture's last sample at the port, to the edge
-at which the done status is set. The budget for 48 data symbols is below.
+clk_smp edge that samples the capture's last sample at the port, to the
+clk_core edge at which the core's state moves from analyzing to done
+(Lanai-RXM Register File and Output Stream Units, section 5.1). The budget
+for 48 data symbols is below.
 
 .. table:: Analysis latency budget
 

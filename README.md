@@ -263,7 +263,7 @@ the sign-off lines in [runs/excerpts/](runs/excerpts/).
 | Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R13 | met |
 | Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R13 | met |
 | Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.142 ns of their clock's mean at the slow corner and 0.047 ns at the fast one (check at 0.25 ns); clk_core 3.541 ns; no sink behind an odd count | `make clock-report`, R13 | met |
-| Analysis latency, full capture | <= 8,600 cycles | 6,641 to the first edge at which the ports show done, an upper bound (the last point at 6,609) | sign-off goals, R13 | met |
+| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done (the last point at 6,609) | sign-off goals, R13 | met |
 | Detect latency | <= 16 cycles | 13 | sign-off goals, R13 | met |
 | Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R13 and R15 (every point, register and store word also exact against the bit-exact model) | met |
 | Coverage | 90% of lines and branches, in CI | 99.092% of lines, 97.272% of branches (release 1.3: 99.092% and 97.153%) | sign-off coverage, R15 | met |
