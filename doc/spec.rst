@@ -267,8 +267,8 @@ the same for the LTF and the data, so the channel estimate removes it.
 
 The number of data symbols is the smaller of ``SYMBOLS`` and the number of
 whole data symbol bodies that the capture holds. All 48 fit only when
-``ltf_start`` is at most 131, which needs a small D and a trigger at least 61
-samples into the STF. Each body is read in
+``ltf_start`` is at most 132, which needs a trigger sample at least D + 60
+samples after the first sample of the STF. Each body is read in
 bit-reversed order, one sample a cycle, with no gap between bodies. Because of
 the bit-reversed order the FFT delivers bins in natural order.
 
@@ -471,8 +471,10 @@ The store's words are used as follows.
 --------------------
 
 The analysis latency is counted from the first clk_core edge after the
-clk_smp edge that samples the capture's last sample at the port, to the edge
-at which the done status is set. The budget for 48 data symbols is below.
+clk_smp edge that samples the capture's last sample at the port, to the
+clk_core edge at which the core's state moves from analyzing to done
+(Lanai-RXM Register File and Output Stream Units, section 5.1). The budget
+for 48 data symbols is below.
 
 .. table:: Analysis latency budget
 
