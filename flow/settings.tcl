@@ -174,6 +174,6 @@ set cts(setup_margin)       0.1
 # Repair trees stay where their root would keep less setup slack than the
 # post-tree repair's margin without them (runs/repair_classes.rst).
 set cts(prune_margin)       0.1
-set cts(prune_rounds)       4
+set cts(prune_rounds)       8
 set cts(hold_margin)        0.1
 set cts(hold_buffer_percent) 8
