@@ -27,10 +27,9 @@ module capture_writer (
     localparam logic [1:0] CAPTURING = 2'd2;
     localparam logic [1:0] STOPPED   = 2'd3;
 
-    // The detector decides on sample n while sample n+2 is current, and its
-    // count changes before the next sample edge. The writer sees the detect
-    // on the edge that writes sample n+3.
-    localparam logic [11:0] DETECT_DEPTH = 12'd3;
+    // The detector decides on sample n before the next sample edge, which
+    // writes sample n+1 and sees the detect.
+    localparam logic [11:0] DETECT_DEPTH = 12'd1;
 
     // ------------------------------------------------------------------------
     // Sample edge events
@@ -60,8 +59,10 @@ module capture_writer (
     // ------------------------------------------------------------------------
     // Capture control
     // ------------------------------------------------------------------------
-    // Detection is allowed from the edge that writes sample D+2, so that the
-    // trigger sample has D written samples before it.
+    // Detection is allowed from the edge that writes sample D, so that the
+    // trigger sample has D written samples before it. The arm edge writes
+    // sample 0, and written still holds the previous capture's count there,
+    // so that edge compares D alone.
     always_ff @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
             arm_seen      <= '0;
@@ -89,7 +90,7 @@ module capture_writer (
                 write_active  <= 1'b1;
                 ring_address  <= '0;
                 written       <= 12'd1;
-                detect_enable <= 1'b0;
+                detect_enable <= cfg_pretrigger == 12'd0;
             end else begin
                 case (writer_state)
                     ARMED: begin

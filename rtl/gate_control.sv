@@ -6,6 +6,7 @@ module gate_control (
     input  logic       rst_n,
     input  logic       sample_request,
     input  logic [1:0] detect_count,
+    input  logic [1:0] matched_detect_count,
     input  logic [1:0] ltf_done_count,
     input  logic       write_active,
     input  logic [2:0] write_bank,
@@ -15,6 +16,8 @@ module gate_control (
     input  logic       store_read_request,
     input  logic       store_read_ack,
     output logic       sample_enable,
+    output logic       detector_enable,
+    output logic       detector_second,
     output logic       mf_enable,
     output logic [7:0] bank_enable,
     output logic       analysis_enable,
@@ -41,6 +44,14 @@ module gate_control (
     end
 
     // ------------------------------------------------------------------------
+    // Detector edges
+    // ------------------------------------------------------------------------
+    // The detector gate passes the second and third core edges after each
+    // sample edge. Sample edges are at least four cycles apart, so both come
+    // before the next one.
+    logic detector_first;
+
+    // ------------------------------------------------------------------------
     // Analysis, store and matched filter activity
     // ------------------------------------------------------------------------
     // The stall is already a register of stream_out, so it enters the gate
@@ -61,6 +72,9 @@ module gate_control (
         if (!rst_n) begin
             sample_enable     <= 1'b0;
             after_sample_edge <= 1'b0;
+            detector_first    <= 1'b0;
+            detector_second   <= 1'b0;
+            detector_enable   <= 1'b0;
             write_second_edge <= '0;
             bank_enable       <= '0;
             mf_enable         <= 1'b0;
@@ -72,9 +86,12 @@ module gate_control (
         end else begin
             sample_enable     <= sample_request;
             after_sample_edge <= sample_enable;
+            detector_first    <= after_sample_edge;
+            detector_second   <= detector_first;
+            detector_enable   <= after_sample_edge | detector_first;
             write_second_edge <= write_first_edge;
             bank_enable       <= write_first_edge | write_second_edge | {8{analysis_running}};
-            mf_enable         <= detect_count != ltf_done_count;
+            mf_enable         <= matched_detect_count != ltf_done_count;
             analysis_enable   <= analysis_running;
             store_enable      <= analysis_running | store_read_pending;
             analysis_active   <= capture_pending;

@@ -46,12 +46,15 @@ module rxm #(
     logic       rst_n;
     logic       clk_free;
     logic       clk_sample;
+    logic       clk_detector;
     logic       clk_mf;
     logic [7:0] clk_bank;
     logic       clk_analysis;
     logic       clk_store;
 
     logic       sample_enable;
+    logic       detector_enable;
+    logic       detector_second;
     logic       mf_enable;
     logic [7:0] bank_enable;
     logic       analysis_enable;
@@ -71,6 +74,13 @@ module rxm #(
         .enable      (sample_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_sample)
+    );
+
+    clock_gate u_detector_gate (
+        .clk         (clk_core),
+        .enable      (detector_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_detector)
     );
 
     clock_gate u_mf_gate (
@@ -126,6 +136,7 @@ module rxm #(
 
     logic        detect_enable;
     logic [1:0]  detect_count;
+    logic [1:0]  matched_detect_count;
     logic [19:0] cfo_coarse;
     logic [1:0]  ltf_done_count;
     logic        ltf_valid;
@@ -203,26 +214,29 @@ module rxm #(
     // Gate enables
     // ------------------------------------------------------------------------
     gate_control u_gate_control (
-        .clk_free            (clk_free),
-        .rst_n               (rst_n),
-        .sample_request      (sample_request),
-        .detect_count        (detect_count),
-        .ltf_done_count      (ltf_done_count),
-        .write_active        (write_active),
-        .write_bank          (write_bank),
-        .capture_count       (capture_count),
-        .analysis_count      (analysis_count),
-        .stall               (stall),
-        .store_read_request  (store_read_request),
-        .store_read_ack      (store_read_ack),
-        .sample_enable       (sample_enable),
-        .mf_enable           (mf_enable),
-        .bank_enable         (bank_enable),
-        .analysis_enable     (analysis_enable),
-        .store_enable        (store_enable),
-        .capture_pending     (capture_pending),
-        .analysis_active     (analysis_active),
-        .rx_detect           (rx_detect)
+        .clk_free             (clk_free),
+        .rst_n                (rst_n),
+        .sample_request       (sample_request),
+        .detect_count         (detect_count),
+        .matched_detect_count (matched_detect_count),
+        .ltf_done_count       (ltf_done_count),
+        .write_active         (write_active),
+        .write_bank           (write_bank),
+        .capture_count        (capture_count),
+        .analysis_count       (analysis_count),
+        .stall                (stall),
+        .store_read_request   (store_read_request),
+        .store_read_ack       (store_read_ack),
+        .sample_enable        (sample_enable),
+        .detector_enable      (detector_enable),
+        .detector_second      (detector_second),
+        .mf_enable            (mf_enable),
+        .bank_enable          (bank_enable),
+        .analysis_enable      (analysis_enable),
+        .store_enable         (store_enable),
+        .capture_pending      (capture_pending),
+        .analysis_active      (analysis_active),
+        .rx_detect            (rx_detect)
     );
 
     // ------------------------------------------------------------------------
@@ -248,16 +262,19 @@ module rxm #(
     );
 
     stf_detector u_stf_detector (
-        .clk_sample          (clk_sample),
-        .rst_n               (rst_n),
-        .sample_i            (sample_i),
-        .sample_q            (sample_q),
-        .detect_enable       (detect_enable),
-        .cfg_threshold       (cfg_threshold),
-        .cfg_hold            (cfg_hold),
-        .cfg_power_min       (cfg_power_min),
-        .detect_count        (detect_count),
-        .cfo_coarse          (cfo_coarse)
+        .clk_sample           (clk_sample),
+        .clk_detector         (clk_detector),
+        .rst_n                (rst_n),
+        .detector_second      (detector_second),
+        .sample_i             (sample_i),
+        .sample_q             (sample_q),
+        .detect_enable        (detect_enable),
+        .cfg_threshold        (cfg_threshold),
+        .cfg_hold             (cfg_hold),
+        .cfg_power_min        (cfg_power_min),
+        .detect_count         (detect_count),
+        .matched_detect_count (matched_detect_count),
+        .cfo_coarse           (cfo_coarse)
     );
 
     ltf_timing #(
@@ -268,7 +285,7 @@ module rxm #(
         .sample_i            (sample_i),
         .sample_q            (sample_q),
         .sample_parity       (sample_parity),
-        .detect_count        (detect_count),
+        .detect_count        (matched_detect_count),
         .cfg_ltf_min         (cfg_ltf_min),
         .ltf_done_count      (ltf_done_count),
         .ltf_valid           (ltf_valid),

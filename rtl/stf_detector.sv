@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 module stf_detector (
     input  logic        clk_sample,
+    input  logic        clk_detector,
     input  logic        rst_n,
+    input  logic        detector_second,
     input  logic [11:0] sample_i,
     input  logic [11:0] sample_q,
     input  logic        detect_enable,
@@ -11,6 +13,7 @@ module stf_detector (
     input  logic [7:0]  cfg_hold,
     input  logic [19:0] cfg_power_min,
     output logic [1:0]  detect_count,
+    output logic [1:0]  matched_detect_count,
     output logic [19:0] cfo_coarse
 );
 
@@ -79,8 +82,16 @@ module stf_detector (
     assign lag_i = history_i[15];
     assign lag_q = history_q[15];
 
-    always_ff @(posedge clk_sample or negedge rst_n) begin
+    // Stage 1 loads on the second detector edge after the sample edge, two
+    // cycles after its inputs change (a multicycle path in the constraints).
+    // The third edge clears it, so that stage 2 adds nothing on the next
+    // sample's second edge.
+    always_ff @(posedge clk_detector or negedge rst_n) begin
         if (!rst_n) begin
+            corr_re_delta <= '0;
+            corr_im_delta <= '0;
+            power_delta   <= '0;
+        end else if (detector_second) begin
             corr_re_delta <= '0;
             corr_im_delta <= '0;
             power_delta   <= '0;
@@ -106,7 +117,7 @@ module stf_detector (
 
     assign power_next = power + 30'(power_delta);
 
-    always_ff @(posedge clk_sample or negedge rst_n) begin
+    always_ff @(posedge clk_detector or negedge rst_n) begin
         if (!rst_n) begin
             corr_re         <= '0;
             corr_im         <= '0;
@@ -148,10 +159,12 @@ module stf_detector (
     // ------------------------------------------------------------------------
     // Run of HOLD samples, detect count
     // ------------------------------------------------------------------------
-    // The run counts the met samples on every sample edge. run_ready says that
-    // the run, with sample n, reaches HOLD if sample n meets the threshold.
-    logic       locked;
-    logic       searching;
+    // The run and the count load on the third detector edge, with the
+    // decision on the previous sample. run_ready says that the run, with
+    // sample n, reaches HOLD if sample n meets the threshold. enable_seen
+    // keeps the decision steady until detect_total has taken it, although
+    // the writer drops detect_enable on the next sample edge.
+    logic       enable_seen;
     logic [7:0] run_length;
     logic [7:0] run_next;
     logic       run_ready;
@@ -160,8 +173,7 @@ module stf_detector (
     logic [1:0] detect_total;
 
     assign hold_samples = (cfg_hold == 8'd0) ? 8'd1 : cfg_hold;
-    assign searching    = detect_enable & ~locked;
-    assign detect_now   = searching & sample_met & run_ready;
+    assign detect_now   = enable_seen & sample_met & run_ready;
     assign detect_count = detect_total + {1'b0, detect_now};
 
     always_comb begin
@@ -174,17 +186,32 @@ module stf_detector (
         end
     end
 
-    always_ff @(posedge clk_sample or negedge rst_n) begin
+    always_ff @(posedge clk_detector or negedge rst_n) begin
         if (!rst_n) begin
             detect_total <= '0;
-            locked       <= 1'b0;
+            enable_seen  <= 1'b0;
             run_length   <= '0;
             run_ready    <= 1'b0;
-        end else begin
+        end else if (detector_second) begin
             detect_total <= detect_count;
-            locked       <= detect_enable & (locked | detect_now);
+            enable_seen  <= detect_enable;
             run_length   <= run_next;
             run_ready    <= (9'(run_next) + 9'd1) >= 9'(hold_samples);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Detect count for the matched filter, two sample edges later
+    // ------------------------------------------------------------------------
+    logic [1:0] detect_copy;
+
+    always_ff @(posedge clk_sample or negedge rst_n) begin
+        if (!rst_n) begin
+            detect_copy          <= '0;
+            matched_detect_count <= '0;
+        end else begin
+            detect_copy          <= detect_count;
+            matched_detect_count <= detect_copy;
         end
     end
 

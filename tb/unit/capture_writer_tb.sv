@@ -7,7 +7,7 @@ module capture_writer_tb;
     timeprecision 1ps;
 
     localparam real CORE_PERIOD     = 12.5;
-    localparam int  DETECT_DEPTH    = 2;
+    localparam int  DETECT_DEPTH    = 0;
     localparam int  WATCHDOG_CYCLES = 400000;
 
     // ------------------------------------------------------------------------
@@ -106,9 +106,10 @@ module capture_writer_tb;
     // ------------------------------------------------------------------------
     // Detector model
     // ------------------------------------------------------------------------
-    // The detector decides on sample n after the edge that loads sample n+2
-    // and counts the detect before the next edge. It detects on the first
-    // sample at or after detect_target that it sees with detection enabled.
+    // The detector decides on sample n after the edge that loads it, with
+    // the enable of that edge, and counts the detect before the next edge.
+    // It detects on the first sample at or after detect_target that it sees
+    // with detection enabled. first_enabled counts from the arm sample on.
     int detect_target   = -1;
     int first_enabled   = -1;
     int trigger_sample  = -1;
@@ -116,7 +117,7 @@ module capture_writer_tb;
 
     always @(posedge clk_sample) begin
         #1;
-        if (detect_enable && first_enabled < 0) begin
+        if (detect_enable && first_enabled < 0 && sample_index >= arm_sample) begin
             first_enabled = sample_index - DETECT_DEPTH;
         end
         if (detect_target >= 0 && detect_enable && sample_index - DETECT_DEPTH >= detect_target) begin
@@ -152,14 +153,20 @@ module capture_writer_tb;
     endtask
 
     // The arm is seen on the next sample edge, whose sample is written at 0.
-    task automatic arm(input int pretrigger);
+    // A trigger delay of 0 or more sets the detect target before that edge,
+    // so that the arm sample itself can be detected.
+    task automatic arm(input int pretrigger, input int trigger_delay = -1);
         @(negedge clk_core);
         cfg_pretrigger = 12'(pretrigger);
         arm_count      = arm_count + 2'd1;
+        arm_sample     = sample_index + 1;
+        first_enabled  = -1;
+        if (trigger_delay >= 0) begin
+            detect_target = arm_sample + trigger_delay;
+        end
         @(posedge clk_sample);
         #1;
-        arm_sample    = sample_index;
-        first_enabled = -1;
+        check(sample_index == arm_sample, "arm sample mispredicted");
         check(writer_state == 2'd1, "writer not armed");
         check(write_active && {write_bank, write_addr} == 12'd0, "first write not at ring address 0");
     endtask
@@ -168,8 +175,7 @@ module capture_writer_tb;
         int count_before;
         int start_address;
         count_before = int'(capture_count);
-        arm(pretrigger);
-        detect_target = arm_sample + trigger_delay;
+        arm(pretrigger, trigger_delay);
         wait (trigger_sample >= 0);
         #1;
         check(first_enabled == arm_sample + pretrigger,
@@ -247,7 +253,26 @@ module capture_writer_tb;
         wait (trigger_sample >= 0);
         trigger_sample = -1;
         wait_samples(300);
-        full_capture(64, 80);
+        full_capture(64, 200);
+
+        // re-arms with D > 0 after a full capture, and while armed past D
+        // samples with detection enabled, must not enable on the arm edge
+        full_capture(100, 0);
+        arm(10);
+        wait_samples(30);
+        check(detect_enable, "detection not enabled 20 samples past D");
+        full_capture(200, 0);
+
+        // an arm seen on the edge that sees a detect restarts the ring, and
+        // with D = 0 the arm sample itself can be detected
+        arm(40, 60);
+        wait (trigger_sample >= 0);
+        trigger_sample = -1;
+        full_capture(0, 0);
+        arm(40, 60);
+        wait (trigger_sample >= 0);
+        trigger_sample = -1;
+        full_capture(30, 0);
 
         abort_capture(1'b0);
         abort_capture(1'b1);

@@ -35,26 +35,31 @@ module ltf_timing_tb #(
     logic [8:0]  ltf_peak_offset;
     logic        mf_enable;
 
+    // The bench's detect count stands for the copy that the matched filter
+    // takes from the sample branch.
     gate_control u_gate_control (
-        .clk_free           (clk_core),
-        .rst_n              (rst_n),
-        .sample_request     (1'b0),
-        .detect_count       (detect_count),
-        .ltf_done_count     (ltf_done_count),
-        .write_active       (1'b0),
-        .write_bank         (3'd0),
-        .capture_count      (2'd0),
-        .analysis_count     (2'd0),
-        .stall              (1'b0),
-        .store_read_request (1'b0),
-        .store_read_ack     (1'b0),
-        .sample_enable      (),
-        .mf_enable          (mf_enable),
-        .bank_enable        (),
-        .analysis_enable    (),
-        .store_enable       (),
-        .analysis_active    (),
-        .rx_detect          ()
+        .clk_free             (clk_core),
+        .rst_n                (rst_n),
+        .sample_request       (1'b0),
+        .detect_count         (detect_count),
+        .matched_detect_count (detect_count),
+        .ltf_done_count       (ltf_done_count),
+        .write_active         (1'b0),
+        .write_bank           (3'd0),
+        .capture_count        (2'd0),
+        .analysis_count       (2'd0),
+        .stall                (1'b0),
+        .store_read_request   (1'b0),
+        .store_read_ack       (1'b0),
+        .sample_enable        (),
+        .detector_enable      (),
+        .detector_second      (),
+        .mf_enable            (mf_enable),
+        .bank_enable          (),
+        .analysis_enable      (),
+        .store_enable         (),
+        .analysis_active      (),
+        .rx_detect            ()
     );
 
     clock_gate u_sample_gate (

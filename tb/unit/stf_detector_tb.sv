@@ -32,6 +32,9 @@ module stf_detector_tb;
 
     logic        rst_n;
     logic        clk_sample;
+    logic        clk_detector;
+    logic        detector_enable;
+    logic        detector_second;
     logic [11:0] smp_i     = '0;
     logic [11:0] smp_q     = '0;
     logic        smp_valid = 1'b0;
@@ -46,6 +49,7 @@ module stf_detector_tb;
     logic [7:0]  cfg_hold       = 8'h10;
     logic [19:0] cfg_power_min  = 20'h100;
     logic [1:0]  detect_count;
+    logic [1:0]  matched_detect_count;
     logic [19:0] cfo_coarse;
     logic        rx_detect;
 
@@ -59,25 +63,28 @@ module stf_detector_tb;
     );
 
     gate_control u_gate_control (
-        .clk_free           (clk_core),
-        .rst_n              (rst_n),
-        .sample_request     (sample_request),
-        .detect_count       (detect_count),
-        .ltf_done_count     (detect_count),
-        .write_active       (1'b0),
-        .write_bank         (3'd0),
-        .capture_count      (2'd0),
-        .analysis_count     (2'd0),
-        .stall              (1'b0),
-        .store_read_request (1'b0),
-        .store_read_ack     (1'b0),
-        .sample_enable      (sample_enable),
-        .mf_enable          (),
-        .bank_enable        (),
-        .analysis_enable    (),
-        .store_enable       (),
-        .analysis_active    (),
-        .rx_detect          (rx_detect)
+        .clk_free             (clk_core),
+        .rst_n                (rst_n),
+        .sample_request       (sample_request),
+        .detect_count         (detect_count),
+        .matched_detect_count (matched_detect_count),
+        .ltf_done_count       (matched_detect_count),
+        .write_active         (1'b0),
+        .write_bank           (3'd0),
+        .capture_count        (2'd0),
+        .analysis_count       (2'd0),
+        .stall                (1'b0),
+        .store_read_request   (1'b0),
+        .store_read_ack       (1'b0),
+        .sample_enable        (sample_enable),
+        .detector_enable      (detector_enable),
+        .detector_second      (detector_second),
+        .mf_enable            (),
+        .bank_enable          (),
+        .analysis_enable      (),
+        .store_enable         (),
+        .analysis_active      (),
+        .rx_detect            (rx_detect)
     );
 
     clock_gate u_sample_gate (
@@ -85,6 +92,13 @@ module stf_detector_tb;
         .enable      (sample_enable),
         .test_enable (1'b0),
         .gated_clk   (clk_sample)
+    );
+
+    clock_gate u_detector_gate (
+        .clk         (clk_core),
+        .enable      (detector_enable),
+        .test_enable (1'b0),
+        .gated_clk   (clk_detector)
     );
 
     sample_fifo u_sample_fifo (
@@ -107,16 +121,19 @@ module stf_detector_tb;
     );
 
     stf_detector dut (
-        .clk_sample    (clk_sample),
-        .rst_n         (rst_n),
-        .sample_i      (sample_i),
-        .sample_q      (sample_q),
-        .detect_enable (detect_enable),
-        .cfg_threshold (cfg_threshold),
-        .cfg_hold      (cfg_hold),
-        .cfg_power_min (cfg_power_min),
-        .detect_count  (detect_count),
-        .cfo_coarse    (cfo_coarse)
+        .clk_sample           (clk_sample),
+        .clk_detector         (clk_detector),
+        .rst_n                (rst_n),
+        .detector_second      (detector_second),
+        .sample_i             (sample_i),
+        .sample_q             (sample_q),
+        .detect_enable        (detect_enable),
+        .cfg_threshold        (cfg_threshold),
+        .cfg_hold             (cfg_hold),
+        .cfg_power_min        (cfg_power_min),
+        .detect_count         (detect_count),
+        .matched_detect_count (matched_detect_count),
+        .cfo_coarse           (cfo_coarse)
     );
 
     // ------------------------------------------------------------------------
@@ -163,7 +180,13 @@ module stf_detector_tb;
     // ------------------------------------------------------------------------
     // The source plays a queue of samples at 20 Msps, with faint noise when
     // the queue is empty, and notes the clk_smp edge that takes each sample.
+    // With pause_length above 0 it holds smp_valid low for that many edges
+    // after every pause_every-th sample.
     bit      source_on = 1'b0;
+    int      pause_length = 0;
+    int      pause_every  = 1;
+    int      pause_left   = 0;
+    int      delivered    = 0;
     int      wave_i [$];
     int      wave_q [$];
     realtime taken_time [$];
@@ -226,13 +249,24 @@ module stf_detector_tb;
             taken_time.push_back($realtime);
             taken_edge.push_back(core_edges);
         end
-        smp_valid <= source_on;
-        if (wave_i.size() > 0) begin
-            smp_i <= 12'(wave_i.pop_front());
-            smp_q <= 12'(wave_q.pop_front());
+        if (pause_left > 0) begin
+            pause_left--;
+            smp_valid <= 1'b0;
         end else begin
-            smp_i <= 12'(clip(noise(4.0)));
-            smp_q <= 12'(clip(noise(4.0)));
+            smp_valid <= source_on;
+            if (wave_i.size() > 0) begin
+                smp_i <= 12'(wave_i.pop_front());
+                smp_q <= 12'(wave_q.pop_front());
+            end else begin
+                smp_i <= 12'(clip(noise(4.0)));
+                smp_q <= 12'(clip(noise(4.0)));
+            end
+            if (source_on) begin
+                delivered++;
+                if (delivered % pause_every == 0) begin
+                    pause_left = pause_length;
+                end
+            end
         end
     end
 
@@ -249,16 +283,13 @@ module stf_detector_tb;
     // ------------------------------------------------------------------------
     // Reference model, one step per sample edge
     // ------------------------------------------------------------------------
-    // Sample n is decided after the edge that loads sample n+2, with the
-    // detection enable of that edge.
+    // Sample n is decided after the edge that loads it, with the detection
+    // enable of that edge. The decision reaches detect_count three cycles
+    // later, so the count is checked at the next sample edge.
     longint history_i [$];
     longint history_q [$];
-    bit     met_queue [$];
-    longint corr_re_queue [$];
-    longint corr_im_queue [$];
     int     sample_number  = 0;
     int     model_count    = 0;
-    bit     model_locked   = 1'b0;
     int     model_run      = 0;
     int     error_count    = 0;
     int     detects        = 0;
@@ -302,6 +333,10 @@ module stf_detector_tb;
     endfunction
 
     always @(posedge clk_sample) begin
+        if (model_on && detect_count !== 2'(model_count)) begin
+            error($sformatf("detect_count %0d after sample %0d, model %0d", detect_count,
+                            sample_number - 1, model_count % 4));
+        end
         #1;
         if (model_on) begin
             longint corr_re;
@@ -333,40 +368,27 @@ module stf_detector_tb;
             end
             met = (256 * (magnitude_max + magnitude_min / 2) >= longint'(cfg_threshold) * power)
                 && (power / 256 >= longint'(cfg_power_min));
-            met_queue.push_back(met);
-            corr_re_queue.push_back(corr_re);
-            corr_im_queue.push_back(corr_im);
             if (history_i.size() > 64) begin
                 void'(history_i.pop_front());
                 void'(history_q.pop_front());
             end
 
-            // decision on the sample two edges back
-            if (met_queue.size() == 3) begin
-                bit searching;
+            // decision on the sample just loaded
+            begin
                 bit detect_now;
                 hold       = (cfg_hold == 0) ? 1 : int'(cfg_hold);
-                searching  = detect_enable && !model_locked;
-                detect_now = searching && met_queue[0] && (model_run + 1 >= hold);
-                model_run  = met_queue[0] ? ((model_run == 255) ? 255 : model_run + 1) : 0;
-                model_locked = detect_enable && (model_locked || detect_now);
+                detect_now = detect_enable && met && (model_run + 1 >= hold);
+                model_run  = met ? ((model_run == 255) ? 255 : model_run + 1) : 0;
                 if (detect_now) begin
                     model_count++;
                     detects++;
                     detect_seen    = 1'b1;
-                    trigger_re     = corr_re_queue[0];
-                    trigger_im     = corr_im_queue[0];
-                    trigger_sample = sample_number - 2;
+                    trigger_re     = corr_re;
+                    trigger_im     = corr_im;
+                    trigger_sample = sample_number;
                     pending_edges.push_back(taken_edge[trigger_sample]);
                     pending_sample.push_back(trigger_sample);
                 end
-                void'(met_queue.pop_front());
-                void'(corr_re_queue.pop_front());
-                void'(corr_im_queue.pop_front());
-            end
-            if (detect_count !== 2'(model_count)) begin
-                error($sformatf("detect_count %0d after sample %0d, model %0d", detect_count,
-                                sample_number, model_count % 4));
             end
             sample_number++;
         end
@@ -415,6 +437,54 @@ module stf_detector_tb;
                 error("rx_detect longer than one cycle");
             end
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Detector edges against sample edges
+    // ------------------------------------------------------------------------
+    // Stage 1 is timed as a two-cycle path from the sample branch, so every
+    // detector edge that loads it must come exactly two core edges after the
+    // last sample edge, and each sample edge must have its two detector edges.
+    bit sample_pulse    = 1'b0;
+    bit detector_pulse  = 1'b0;
+    bit second_at_edge  = 1'b0;
+    int sample_edge_at  = -100;
+    int detector_loads  = 0;
+    int detector_clears = 0;
+
+    always @(posedge clk_sample) begin
+        sample_pulse = 1'b1;
+    end
+
+    always @(posedge clk_detector) begin
+        detector_pulse = 1'b1;
+        second_at_edge = detector_second;
+    end
+
+    always @(posedge clk_core) begin
+        #1;
+        if (model_on && detector_pulse) begin
+            if (!second_at_edge) begin
+                detector_loads++;
+                if (sample_pulse || core_edges - sample_edge_at != 2) begin
+                    error($sformatf("stage 1 load %0d core edges after the sample edge",
+                                    sample_pulse ? 0 : core_edges - sample_edge_at));
+                end
+            end else begin
+                detector_clears++;
+                if (sample_pulse || core_edges - sample_edge_at != 3) begin
+                    error("stage 1 clear is not the third edge after the sample edge");
+                end
+            end
+        end
+        if (model_on && sample_pulse && sample_edge_at > 0 && core_edges - sample_edge_at < 4) begin
+            error($sformatf("sample edges %0d core edges apart", core_edges - sample_edge_at));
+        end
+        if (sample_pulse) begin
+            sample_edge_at = core_edges;
+        end
+        sample_pulse   = 1'b0;
+        detector_pulse = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -498,6 +568,20 @@ module stf_detector_tb;
             packet_case(300.0 + 400.0 * packet, 10.0, 10, 1'b1);
         end
 
+        // a source that pauses for 1 to 6 edges after every sample, so also
+        // after the completing one, then after every third sample
+        for (int pause = 1; pause <= 6; pause++) begin
+            pause_length = pause;
+            packet_case(1000.0, 20.0, 10, 1'b1);
+        end
+        pause_every = 3;
+        for (int pause = 1; pause <= 6; pause++) begin
+            pause_length = pause;
+            packet_case(1000.0, 20.0, 10, 1'b1);
+        end
+        pause_length = 0;
+        pause_every  = 1;
+
         // noise alone, and a weak packet below the power floor
         cfg_power_min = 20'hFFFFF;
         packet_case(1000.0, 20.0, 10, 1'b0);
@@ -551,8 +635,13 @@ module stf_detector_tb;
         wait_samples(100);
         $display("INFO %0d detects, %0d strobes, worst latency %0d core cycles, mean %0.1f",
                  detects, strobes, worst_latency, real'(latency_total) / real'(detects > 0 ? detects : 1));
+        $display("INFO %0d stage 1 loads and %0d clears on the detector branch", detector_loads,
+                 detector_clears);
         if (strobes != detects) begin
             error("rx_detect strobes do not match the detects");
+        end
+        if (detector_loads < sample_number - 1 || detector_loads != detector_clears) begin
+            error("stage 1 loads and clears do not match the samples");
         end
         if (error_count == 0) begin
             $display("BENCH PASS");
