@@ -128,6 +128,21 @@ set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------
+# Detector stage 1
+# ----------------------------------------------------------------------------
+# Stage 1's inputs change on a sample edge, and the detector branch clocks it
+# first on the second core edge after that one. Sample edges are at least four
+# core cycles apart, so the inputs hold through both edges, and the testbench
+# asserts that no sample edge falls between them.
+set stage_one_sources [get_cells {u_sample_fifo.sample_i* u_sample_fifo.sample_q*
+                                  u_stf_detector.history_* u_stf_detector.old_*}]
+set stage_one_loads   [get_cells {u_stf_detector.corr_re_delta* u_stf_detector.corr_im_delta*
+                                  u_stf_detector.power_delta*}]
+
+set_multicycle_path 2 -setup -from $stage_one_sources -to $stage_one_loads
+set_multicycle_path 1 -hold  -from $stage_one_sources -to $stage_one_loads
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 source constraints/rxm_crossings.sdc
