@@ -23,8 +23,8 @@ ANGLE_SCALE    = 1 << 24
 NORMAL_LIMIT   = 1 << 27
 RESULT_SHIFT   = 8
 RESULT_BITS    = 20
-LOAD_EDGES     = 3
-ZERO_EDGE      = 4
+LOAD_EDGES     = 1
+ZERO_EDGE      = 2
 
 # matched filter and search
 TAPS           = 64

@@ -196,10 +196,10 @@ def check_cfo_coarse():
              worst[1], worst[2], worst[3]))
     check(max(abs(value) for value in rounded_errors) <= 1,
           "CFO_COARSE within %d of the rounded angle, bound 1" % max(abs(value) for value in rounded_errors))
-    check(exact_acquisition.cfo_coarse_of(0, 0) == 0 and exact_acquisition.coarse_edge(0, 0) == 4,
-          "C of zero gives CFO_COARSE 0 on the fourth sample edge")
+    check(exact_acquisition.cfo_coarse_of(0, 0) == 0 and exact_acquisition.coarse_edge(0, 0) == 2,
+          "C of zero gives CFO_COARSE 0 on the second sample edge")
     edges = [exact_acquisition.coarse_edge(*value) for value in [(1, 0), (0, -1), (1 << 28, 0)]]
-    check(edges == [25 + 27, 25 + 28, 25], "CFO_COARSE edge 25 + n, n from 0 to 28 (%s)" % edges)
+    check(edges == [23 + 27, 23 + 28, 23], "CFO_COARSE edge 23 + n, n from 0 to 28 (%s)" % edges)
 
 
 def check_acquisition_cases():

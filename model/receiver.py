@@ -83,14 +83,14 @@ def coarse_edge(correlation_real, correlation_imag):
     """Sample edges after the trigger sample's edge to the one that sets CFO_COARSE.
 
     The detector's sequential CORDIC (Lanai-RXM Acquisition Units, section
-    3.4) loads C on the third edge after the trigger, turns it into the right
+    3.4) loads C on the first edge after the trigger, turns it into the right
     half plane, takes one edge for each doubling of both words while both stay
     below 2^27 in magnitude and one more to leave that step, runs 20
     vectoring steps, and sets CFO_COARSE on the edge after the last step. A C
     of zero sets it on the edge after the load.
     """
     if correlation_real == 0 and correlation_imag == 0:
-        return 4
+        return 2
     x = -correlation_real if correlation_real < 0 else correlation_real
     y = -correlation_imag if correlation_real < 0 else correlation_imag
     doublings = 0
@@ -98,7 +98,7 @@ def coarse_edge(correlation_real, correlation_imag):
         x *= 2
         y *= 2
         doublings += 1
-    return 3 + doublings + 1 + 20 + 1
+    return 1 + doublings + 1 + 20 + 1
 
 
 # ----------------------------------------------------------------------------
