@@ -217,7 +217,7 @@ units:
 # macro model's read words are undriven nets, and setundef -expose makes them
 # free inputs.
 #
-# Every register on the gated sample branch must be reset by the core reset
+# Every register on the gated sample and detector branches must be reset by the core reset
 # or hold its value in reset, scan off (tb/proofs/sample_branch_resets.py).
 # The RTL must pass, and each copy of tb/proofs/reset_variants.py must fail
 # with a counterexample.
@@ -227,7 +227,7 @@ PROOF_EQUAL     += xyz_step_nonzero_stuck_1 xyz_step_bit1_stuck_0
 PROOF_UNEQUAL   := x_skips_step_15
 CHANNEL_EQUAL   := ltf1_window_inverted ltf2_window_from_3
 CHANNEL_UNEQUAL := ltf2_window_from_4
-RESET_BROKEN    := parity_unreset pointer_port_reset
+RESET_BROKEN    := parity_unreset pointer_port_reset stage_one_unreset
 YOSYS           ?= yosys
 
 CHANNEL_SOURCES := $(ROOT)/rtl/estimator_channel.sv $(ROOT)/rtl/estimator_store.sv $(ROOT)/rtl/sram_store.sv \
@@ -270,7 +270,8 @@ mutant-proofs:
 	    rc=$$(cat $(PROOF_DIR)/resets_$$variant.rc 2>/dev/null || echo none); \
 	    want=1; [ $$variant = clean ] && want=0; \
 	    summary=$$(grep -h '^registers on\|^proofs:' $(PROOF_DIR)/resets_$$variant.log | tr '\n' ' '); \
-	    if [ "$$rc" = $$want ]; then echo "PASS  resets_$$variant: $$summary$$( [ $$want = 1 ] && echo '(counterexample, as required)')"; \
+	    found=0; grep -q '^proofs: .* [1-9][0-9]* counterexamples' $(PROOF_DIR)/resets_$$variant.log && found=1; \
+	    if [ "$$rc" = $$want ] && [ $$found = $$want ]; then echo "PASS  resets_$$variant: $$summary$$( [ $$want = 1 ] && echo '(counterexample, as required)')"; \
 	    else failed=$$((failed+1)); echo "FAIL  resets_$$variant: exit $$rc, $$want required ($(PROOF_DIR)/resets_$$variant.log)"; fi; \
 	done; \
 	if $(PYTHON) tb/proofs/exponent_bound.py rtl > $(PROOF_DIR)/exponent_bound.log 2>&1; then \

@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# sample_branch_resets.py : core reset of every sample-branch register
+# sample_branch_resets.py : core reset of every sample and detector register
 # ----------------------------------------------------------------------------
 # Usage: sample_branch_resets.py RTL_FOLDER OUT_FOLDER
 #
-# Elaborates rxm from RTL_FOLDER, finds the clock gate whose enable is
-# gate_control's sample_enable and follows its output through buffers and
-# inverters to every register it clocks. With scan_mode and scan_en at 0, a
-# SAT proof is run for each register:
+# Elaborates rxm from RTL_FOLDER, finds the clock gates whose enables are
+# gate_control's sample_enable and detector_enable and follows each output
+# through buffers and inverters to every register it clocks. With scan_mode
+# and scan_en at 0, a SAT proof is run for each register:
 #   reset      its asynchronous reset (or set) is active exactly when the
 #              internal core reset rst_n is;
 #   hold       a register without one keeps its value on any edge while
 #              rst_n is low, the other registers reading their reset values.
-# The gate's enable register must also load 0 on any core edge in reset,
+# Each gate's enable register must also load 0 on any core edge in reset,
 # with its own reset taken out of the netlist, so that the proof holds
 # whether or not it is reset.
 # Exit 0 when every proof holds, 1 when one finds a counterexample, 2 when a
@@ -31,7 +31,9 @@ SAT_TIMEOUT = 120
 # are free. async2sync leaves every register a $dff or $dffe.
 CONE = "%ci*:-$dff,$dffe"
 
-GATE_ENABLE = "u_gate_control.sample_enable"
+# branch name and the gate_control register that enables its gate
+BRANCHES = (("sample", "u_gate_control.sample_enable"),
+            ("detector", "u_gate_control.detector_enable"))
 CORE_RESET = "rst_n"
 SCAN_INPUTS = ("scan_mode", "scan_en")
 
@@ -146,16 +148,16 @@ class Netlist:
         return ", ".join(text)
 
 
-def find_sample_gate(netlist):
-    enable = netlist.bits(GATE_ENABLE)
+def find_gate(netlist, enable_name):
+    enable = netlist.bits(enable_name)
     gates = [name for name, cell in netlist.cells.items()
              if "sdlclkp" in cell["type"] and cell["connections"]["GATE"] == enable]
     if len(gates) != 1:
-        raise Failure("%d clock gates take %s, expected exactly one" % (len(gates), GATE_ENABLE))
+        raise Failure("%d clock gates take %s, expected exactly one" % (len(gates), enable_name))
     return gates[0]
 
 
-def trace_branch(netlist, gate):
+def trace_branch(netlist, gate, branch_name):
     start = netlist.cells[gate]["connections"]["GCLK"][0]
     branch = {start}
     frontier = [start]
@@ -169,7 +171,7 @@ def trace_branch(netlist, gate):
             if kind in CLOCK_PATH or CLOCK_PATH_CELL.match(kind):
                 in_port, out_port = CLOCK_PATH.get(kind, ("A", "X" if "X" in cell["connections"] else "Y"))
                 if port != in_port:
-                    raise Failure("sample branch reaches %s.%s" % (cell_name, port))
+                    raise Failure("%s branch reaches %s.%s" % (branch_name, cell_name, port))
                 out = cell["connections"][out_port][0]
                 if out not in branch:
                     branch.add(out)
@@ -178,12 +180,12 @@ def trace_branch(netlist, gate):
             elif (kind in RESET_FLOPS or kind in PLAIN_FLOPS) and port == "CLK":
                 registers.append(cell_name)
             else:
-                raise Failure("sample branch reaches %s.%s (%s), which the proof does not cover"
-                              % (cell_name, port, kind))
+                raise Failure("%s branch reaches %s.%s (%s), which the proof does not cover"
+                              % (branch_name, cell_name, port, kind))
     top_outputs = [name for name, port in netlist.module["ports"].items()
                    if port["direction"] != "input" and set(port["bits"]) & branch]
     if top_outputs:
-        raise Failure("sample branch reaches output ports %s" % ", ".join(top_outputs))
+        raise Failure("%s branch reaches output ports %s" % (branch_name, ", ".join(top_outputs)))
     return path_cells, sorted(set(registers))
 
 
@@ -255,18 +257,18 @@ def polarity(cell, parameter):
     return int(cell["parameters"][parameter], 2) & 1
 
 
-def build_checks(netlist, registers, enable_register):
-    checks = Checks(netlist)
+def build_checks(netlist, checks, branch_name, registers, enable_register):
     core_reset = netlist.bits(CORE_RESET)
     core_reset_active = checks.invert(core_reset)
     entries = []
-    for index, cell_name in enumerate(registers):
+    for number, cell_name in enumerate(registers):
+        index = "%s_%d" % (branch_name, number)
         cell = netlist.cells[cell_name]
         kind = cell["type"]
         connections = cell["connections"]
         width = len(connections["Q"])
         label = register_name(netlist, cell_name)
-        signal = "reset_check_%d" % index
+        signal = "reset_check_%s" % index
         if kind in RESET_FLOPS:
             control = connections[RESET_FLOPS[kind]]
             if kind.startswith("$aldff") and any(isinstance(bit, int) for bit in connections["AD"]):
@@ -275,7 +277,7 @@ def build_checks(netlist, registers, enable_register):
             checks.name(signal, checks.equal(active, core_reset_active))
             value = "".join(str(bit) for bit in reversed(connections.get("AD", []))) or \
                 cell["parameters"].get("ARST_VALUE", "")[-width:]
-            entries.append(dict(signal=signal, label=label, width=width, kind="reset",
+            entries.append(dict(signal=signal, label=label, width=width, kind="reset", branch=branch_name,
                                 note=("cleared by %s" if int(value, 2) == 0 else "set to 'h%x by %%s" % int(value, 2))
                                 % netlist.label(control)))
         elif kind in PLAIN_FLOPS:
@@ -286,7 +288,7 @@ def build_checks(netlist, registers, enable_register):
                     enable = checks.invert(enable)
                 same = checks.either(checks.invert(enable), same)
             checks.name(signal, same)
-            entries.append(dict(signal=signal, label=label, width=width, kind="hold",
+            entries.append(dict(signal=signal, label=label, width=width, kind="hold", branch=branch_name,
                                 note="holds, no reset"))
         else:
             raise Failure("register %s is a %s, which the proof does not cover" % (cell_name, kind))
@@ -295,9 +297,10 @@ def build_checks(netlist, registers, enable_register):
     cell = netlist.cells[enable_register]
     remove_reset(cell)
     data = cell["connections"]["D"]
-    checks.name("reset_check_enable", checks.equal(data, ["0"] * len(data)))
-    entries.append(dict(signal="reset_check_enable", label=register_name(netlist, enable_register),
-                        width=len(data), kind="enable", note="loads 0 in reset, with or without its own reset"))
+    signal = "reset_check_%s_enable" % branch_name
+    checks.name(signal, checks.equal(data, ["0"] * len(data)))
+    entries.append(dict(signal=signal, label=register_name(netlist, enable_register), width=len(data),
+                        kind="enable", branch=branch_name, note="loads 0 in reset, with or without its own reset"))
     return entries
 
 
@@ -305,7 +308,7 @@ def enable_register(netlist, gate):
     bit = netlist.cells[gate]["connections"]["GATE"][0]
     while True:
         if bit not in netlist.drivers:
-            raise Failure("the sample gate's enable has no driver")
+            raise Failure("the gate %s has an enable without a driver" % gate)
         cell_name, port = netlist.drivers[bit]
         cell = netlist.cells[cell_name]
         if cell["type"] in ("$buf", "$pos", "$_BUF_"):
@@ -313,7 +316,7 @@ def enable_register(netlist, gate):
             continue
         if cell["type"] in RESET_FLOPS or cell["type"] in PLAIN_FLOPS:
             return cell_name
-        raise Failure("the sample gate's enable is driven by %s (%s), not a register" % (cell_name, cell["type"]))
+        raise Failure("the gate %s has an enable driven by %s (%s), not a register" % (gate, cell_name, cell["type"]))
 
 
 # ----------------------------------------------------------------------------
@@ -360,29 +363,39 @@ def main():
     os.makedirs(out, exist_ok=True)
     try:
         netlist = Netlist(elaborate(rtl, out))
-        gate = find_sample_gate(netlist)
-        path_cells, registers = trace_branch(netlist, gate)
-        enable = enable_register(netlist, gate)
-        entries = build_checks(netlist, registers, enable)
+        checks = Checks(netlist)
+        gates = []
+        entries = []
+        for branch_name, enable_name in BRANCHES:
+            gate = find_gate(netlist, enable_name)
+            path_cells, registers = trace_branch(netlist, gate, branch_name)
+            enable = enable_register(netlist, gate)
+            gates.append((branch_name, gate, enable_name, len(path_cells)))
+            entries += build_checks(netlist, checks, branch_name, registers, enable)
         prove(netlist, entries, out)
     except Failure as failure:
         print("sample_branch_resets: %s" % failure)
         return 2
 
     print("RTL folder %s" % rtl)
-    print("sample gate %s, enable %s, %d buffers and inverters on the branch"
-          % (gate, GATE_ENABLE, len(path_cells)))
+    for branch_name, gate, enable_name, buffers in gates:
+        print("%s gate %s, enable %s, %d buffers and inverters on the branch"
+              % (branch_name, gate, enable_name, buffers))
+    for branch_name, _, _, _ in gates:
+        print()
+        print("%-4s  %-58s  %5s  %-9s  %s" % ("", "%s branch register" % branch_name, "bits", "proof", "in reset"))
+        branch_entries = [entry for entry in entries if entry["branch"] == branch_name]
+        for number, entry in enumerate(branch_entries, 1):
+            print("%-4s  %-58s  %5d  %-9s  %s" % (number if entry["kind"] != "enable" else "",
+                                                  entry["label"], entry["width"], entry["result"], entry["note"]))
     print()
-    print("%-4s  %-58s  %5s  %-9s  %s" % ("", "register", "bits", "proof", "in reset"))
-    for number, entry in enumerate(entries, 1):
-        print("%-4s  %-58s  %5d  %-9s  %s" % (number if entry["kind"] != "enable" else "",
-                                              entry["label"], entry["width"], entry["result"], entry["note"]))
-    branch = [entry for entry in entries if entry["kind"] != "enable"]
-    reset = [entry for entry in branch if entry["kind"] == "reset"]
-    print()
-    print("registers on the sample branch: %d (%d bits), %d with the core reset (%d bits), %d without reset (%d bits)"
-          % (len(branch), sum(entry["width"] for entry in branch), len(reset), sum(entry["width"] for entry in reset),
-             len(branch) - len(reset), sum(entry["width"] for entry in branch) - sum(entry["width"] for entry in reset)))
+    for branch_name, _, _, _ in gates:
+        branch = [entry for entry in entries if entry["branch"] == branch_name and entry["kind"] != "enable"]
+        reset = [entry for entry in branch if entry["kind"] == "reset"]
+        print("registers on the %s branch: %d (%d bits), %d with the core reset (%d bits), %d without reset (%d bits)"
+              % (branch_name, len(branch), sum(entry["width"] for entry in branch), len(reset),
+                 sum(entry["width"] for entry in reset), len(branch) - len(reset),
+                 sum(entry["width"] for entry in branch) - sum(entry["width"] for entry in reset)))
     undecided = [entry for entry in entries if entry["result"] == "UNDECIDED"]
     failed = [entry for entry in entries if entry["result"] == "FAILS"]
     print("proofs: %d proved, %d counterexamples, %d undecided"
