@@ -88,6 +88,7 @@ set branch_names {
     clk_smp          clk_smp
     pclk             pclk
     u_sample_gate    sample
+    u_detector_gate  detector
     u_mf_gate        matched
     u_analysis_gate  analysis
     u_store_gate     store
