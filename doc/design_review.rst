@@ -326,3 +326,46 @@ or run that covers each. The record of the findings is
                                                                                                      which the mutant moves
                                                                                                      (``runs/bit_exact.rst``).
    ==  ========  ========================================  ========================================  ==========================
+
+10. Detector Branch
+===================
+
+A source that holds ``smp_valid`` low after the completing sample delayed
+the detect, because the decision waited for the next two samples. The plan
+to move the detector's stages onto a branch of their own was reviewed by one
+reviewer who read it, the RTL it changes and these documents, and ran a cycle
+model of the decision registers and the capture writer (3,000 trials with
+pauses, arms at random core edges and D from 0 to 30). The first case below
+is the one that the plan answers, the other two are the review's.
+
+.. table:: Review of the detector branch plan
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   D1  high      ``smp_valid`` low for k edges after the   Stages 1 and 2, the run and the count on  ``short_symbols``: pauses
+                 completing sample: ``rx_detect`` after    a detector branch at the second and       of 1 to 6 edges, 8 cycles;
+                 13 + 4k cycles, 37 at k = 6, without      third core edges after each sample edge;  ``stf_detector_tb``: 8
+                 bound if the source stops.                writer depth 1.                           cycles with pauses after
+                                                                                                     every sample.
+   D2  medium    The writer's enable formula applied on    The arm edge enables detection only for   ``capture_writer_tb``:
+                 the arm edge reads the previous           D = 0.                                    re-arms with D > 0 after a
+                 capture's count: a re-arm with D = 100                                              capture and while armed
+                 after a capture detects on the arm                                                  past D. The formula fails
+                 sample, and capture indexes 0 to 99 hold                                            it.
+                 an earlier arm's samples. The model
+                 found 2,780 of 26,133 triggers wrong.
+   D3  low       The plan's text took the configuration    Acquisition Units, section 3.2, names     Document only. The arm
+                 of a decision as it stood after S(n),     the edge on which each field is taken.    that makes the copy
+                 but THRESHOLD, HOLD and POWER_MIN are                                               restarts the writer, so
+                 taken on other edges, so a re-arm's copy                                            no capture takes such a
+                 can change a decision after the writer                                              decision.
+                 took it.
+   ==  ========  ========================================  ========================================  ==========================
+
+The reviewer found no fault in the gate timing, the latency count (f + 5), the
+removal of the lock, the CORDIC and matched filter timing or the register
+counts. Hold between the detector branch and the sample and free branches is
+left to the flow's hold repair. The decision's path into the CORDIC and the
+writer crosses branches, and a trial placement gave it 1.24 ns of setup slack
+after the clock tree, so the magnitudes are not registered in stage 2.

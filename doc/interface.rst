@@ -76,11 +76,11 @@ and resumes when the sink takes points again.
 
 ``rx_detect`` is high for exactly one ``clk_core`` cycle for each detected
 packet, at most 16 core cycles after the first ``clk_core`` edge that follows
-the ``clk_smp`` edge sampling the completing sample. An arm that replaces an
-armed receiver can still be followed by an ``rx_detect`` of the replaced arm,
-for a trigger sample at least three samples before the new arm sample
-(section 4.3). The new capture does not take that detect, so no capture
-results from it.
+the ``clk_smp`` edge sampling the completing sample, whatever ``smp_valid``
+does after that edge. An arm that replaces an armed receiver can still be
+followed by an ``rx_detect`` of the replaced arm, for a trigger sample before
+the new arm sample (section 4.3). The new capture does not take that detect,
+so no capture results from it.
 
 4. Registers
 ============
@@ -281,12 +281,12 @@ The ``rst_core_n`` outcome holds in operation, with ``scan_mode`` and
 ``scan_en`` low. The pin then clears the core's reset synchronizer and the
 sample FIFO's write-side synchronizer asynchronously, and every core
 register with a reset takes the synchronized reset ``rst_n`` asynchronously,
-the registers of the gated sample branch included. The sample gate's enable
-is cleared with them, so that branch takes no edge in reset. With
-``scan_mode`` high the synchronizer is bypassed and the pin clears the flops
-directly, and with ``scan_en`` high every clock gate passes every edge. A
-core reset with either of them high serves test only (Lanai-RXM Integration
-Notes, section 8).
+the registers of the gated sample and detector branches included. The
+enables of both gates are cleared with them, so neither branch takes an edge
+in reset. With ``scan_mode`` high the synchronizer is bypassed and the pin
+clears the flops directly, and with ``scan_en`` high every clock gate passes
+every edge. A core reset with either of them high serves test only
+(Lanai-RXM Integration Notes, section 8).
 
 ``presetn`` clears the register file's reset synchronizer asynchronously,
 and through it every ``pclk`` register with a reset, as ``rst_core_n`` does

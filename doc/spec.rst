@@ -64,6 +64,7 @@ the clock edge *t + 1*. The branches are listed below.
    free      ``clk_free``      always (gate enables, stall register, output stream pointers and
                                registers, crossings)
    sample    ``clk_sample``    one edge for each sample taken from the FIFO
+   detector  ``clk_detector``  the second and third edges after each sample edge
    matched   ``clk_mf``        from packet detect until the LTF timing is found
    bank *b*  ``clk_bank[b]``   two edges for each capture write to bank *b*, and during replay
                                unless stalled
@@ -78,9 +79,10 @@ two gated branches, is therefore a level or a toggle, never a one-cycle pulse.
 Control handshakes between branches use a toggle on the requesting side and a
 copy of the toggle on the answering side.
 
-In armed idle only the sample branch, one bank branch (two edges a sample),
-the free branch and the other two clock domains toggle. This is how the idle
-power limit of 15% of full-analysis power is met.
+In armed idle only the sample branch, the detector branch (two edges a
+sample), one bank branch (two edges a sample), the free branch and the other
+two clock domains toggle. This is how the idle power limit of 15% of
+full-analysis power is met.
 
 2.3 Resets
 ----------
@@ -165,7 +167,7 @@ listed below in data-flow order.
    Module                Branches               Function
    ====================  =====================  ================================================
    ``sample_fifo``       clk_smp, free, sample  8-entry asynchronous FIFO with Gray pointers
-   ``stf_detector``      sample                 delay-16 autocorrelation, power, threshold,
+   ``stf_detector``      sample, detector       delay-16 autocorrelation, power, threshold,
                                                 coarse CFO
    ``ltf_timing``        matched                64-tap matched filter, sign-quantized reference,
                                                 ``MF_TAPS_PER_CYCLE`` taps a cycle, peak search
@@ -509,17 +511,20 @@ the clk_smp edge that writes the completing sample into the FIFO.
    write pointer synchronizer, stages 1 and 2           0, 1
    ``sample_enable``                                    2
    sample output register, sample edge S(n)             3
-   detector stage 1, sample edge S(n+1)                 7
-   detector stage 2, sample edge S(n+2)                 11
-   ``rx_detect`` register                               12
-   first edge that sees ``rx_detect`` high              13
+   detector stage 1, detector edge D2(n)                5
+   detector stage 2, detector edge D3(n)                6
+   ``rx_detect`` register                               7
+   first edge that sees ``rx_detect`` high              8
    ===================================================  ==========
 
-The bench measures 13 in every detecting run. A synchronizer that resolves
-one cycle late gives 14, and two sample spacings of 5 cycles after it give
-16, the limit. The threshold decision is combinational from stage 2 into the
-detect count, because a third stage on the sample branch would cost four
-cycles.
+The bench measures 8 in every detecting run, also where the source pauses
+for 1 to 6 clk_smp edges after the completing sample. No later sample is
+needed, so the latency is f + 5 for a sample edge f cycles after edge 0: 9
+with a synchronizer that resolves one cycle late, and at most 10 where the
+four-cycle spacing of section 4.2 holds the sample edge back by one more. The
+threshold decision is combinational from stage 2 into the detect count,
+because a third detector edge would add a cycle and keep the branch open
+longer.
 
 7. Unit Connections
 ===================
@@ -559,9 +564,16 @@ register.
    ``sample_parity``         1      sample_fifo         sample                  toggles on every sample edge
    ``sample_reset_active``   1      sample_fifo         free                    sample domain in reset, synchronized
    ``detect_enable``         1      capture_writer      sample                  pre-trigger depth written, detection allowed
-   ``detect_count``          2      stf_detector        sample                  packet detects
+   ``detector_enable``       1      gate_control        free                    enable of the detector gate
+   ``detector_second``       1      gate_control        free                    the next detector edge is the third after a
+                                                                                sample edge
+   ``detect_count``          2      stf_detector        detector                packet detects, stable from one cycle after the
+                                                                                third detector edge
+   ``matched_detect_count``  2      stf_detector        sample                  ``detect_count`` two sample edges later, for
+                                                                                ``ltf_timing`` and ``mf_enable``
    ``cfo_coarse``            20     stf_detector        sample                  CFO_COARSE of the last detect, no reset
-   ``ltf_done_count``        2      ltf_timing          matched                 equals ``detect_count`` when the search ended
+   ``ltf_done_count``        2      ltf_timing          matched                 equals ``matched_detect_count`` when the search
+                                                                                ended
    ``ltf_valid``             1      ltf_timing          matched                 LTF timing valid, no reset
    ``ltf_peak_offset``       9      ltf_timing          matched                 peak position, samples after the trigger
    ``writer_state``          2      capture_writer      sample                  0 idle, 1 armed, 2 capturing, 3 stopped
@@ -633,6 +645,8 @@ named.
    analysis edge t                                 t + 3 on, until edge t + 4
    sample edge t                                   ``write_*`` hold the sample from edge t until the next
                                                    sample edge, at least four core cycles later
+   sample edge t                                   detector edges t + 2 and t + 3, ``detect_count`` of the
+                                                   sample of edge t stable from t + 4
    ==============================================  =======================================================
 
 During replay the bank, store and analysis branches take exactly the same
@@ -662,8 +676,16 @@ ones that need an argument beyond that reason are these.
 * The reset ports have only a maximum delay and no hold check, because their
   assertion is asynchronous and their release is synchronized in each
   domain.
+* Detector stage 1 has a setup multicycle of 2 from its sources (the sample
+  output register, the history and the leaving terms), with the hold check
+  left on the launch edge. The sources change only on sample edges, and
+  stage 1 loads on the second detector edge after one, two core cycles
+  later. Sample edges are at least four cycles apart, so no source changes
+  on the edge between. The detector unit testbench asserts that every
+  stage 1 load comes exactly two core edges after the last sample edge, and
+  the sample FIFO's testbench asserts the four-cycle spacing, abort edges included.
 
-No multicycle path is used.
+No other multicycle path is used.
 
 9. Unit Sections
 ================

@@ -12,8 +12,10 @@ Acquisition Units
 The acquisition units take the samples from the port, find a packet and
 store the capture. ``sample_fifo`` carries each sample from ``clk_smp`` to the
 core and asks ``gate_control`` for one edge of the sample branch per sample.
-On that branch ``stf_detector`` finds the packet and its coarse CFO, and
-``capture_writer`` fills the eight ``capture_bank`` units as a ring. The
+On that branch ``stf_detector`` keeps the sample history, and on the detector
+branch, which takes the second and third core edges after each sample edge,
+it decides on each sample. ``capture_writer`` fills the eight ``capture_bank``
+units as a ring. The
 matched filter ``ltf_timing`` runs on its own branch from packet detect until
 it has found the LTF timing. ``gate_control`` holds every gate enable of the
 core on the free branch.
@@ -30,8 +32,10 @@ that each unit holds on them are listed below.
    ``sample_fifo``      clk_smp, free, sample           memory and write pointer on clk_smp, pointer
                                                         synchronizers and request on free, read pointer
                                                         and output register on sample
-   ``stf_detector``     sample                          47-sample history, three pipeline stages, run
-                                                        counter, CORDIC
+   ``stf_detector``     sample, detector                47-sample history, leaving terms, CORDIC and the
+                                                        matched filter's copy of the detect count on
+                                                        sample, stages 1 and 2, run counter and detect
+                                                        count on detector
    ``ltf_timing``       matched                         64-sample window, four pipeline stages, 64 past
                                                         values of m, peak search
    ``capture_writer``   sample                          ring address, counters, results
@@ -49,10 +53,12 @@ units are listed in the following table, each in edges of the branch named.
    Path                                              Latency
    ================================================  ==================================================
    clk_smp edge of a sample to its sample edge       3 core cycles, 4 if the synchronizer resolves late
-   sample edge of sample *n* to its decision         2 sample edges, then combinational
+   sample edge of sample *n* to its decision         3 core cycles (detector edges 2 and 3 after it),
+                                                     then combinational
    decision of sample *n* to ``rx_detect`` high      1 core cycle
-   sample edge of sample *n* to the writer's detect  3 sample edges
-   detect to the first matched filter edge           2 core cycles
+   sample edge of sample *n* to the writer's detect  1 sample edge
+   sample edge of *n* to the matched detect count    2 sample edges
+   matched filter's detect count to its first edge   2 core cycles
    sample edge *t* to the bank edges of its write    core edges *t* + 2 and *t* + 3
    ================================================  ==================================================
 
@@ -132,26 +138,33 @@ so that the write side leaves reset only after the read pointer is clear.
 
 The detector holds the last 47 samples in a shift register with reset, so
 the window sums start consistent with zero samples after a reset. It
-computes C(n) and P(n) of sample *n* by running sums. Each stage is one
-register stage on the sample branch, so it advances once per sample edge.
-The stages are listed below. Sample *n* is in ``sample_i`` from its sample
-edge *S(n)* on.
+computes C(n) and P(n) of sample *n* by running sums. The history and the
+leaving terms are on the sample branch. Stages 1 and 2, the run and the
+detect count are on the detector branch, which passes the second and third
+core edges after each sample edge, *D2(n)* and *D3(n)*. Sample edges are at
+least four core cycles apart, so both edges come before the next sample
+edge. Sample *n* is in ``sample_i`` from its sample edge *S(n)* on. The
+stages are listed below.
 
 .. table:: Detector stages
 
-   ======================  ===========================================================  ===============
+   ======================  ===========================================================  =========================
    Registers               Content                                                      Loaded on
-   ======================  ===========================================================  ===============
+   ======================  ===========================================================  =========================
    leaving terms           r(n-32) conj(r(n-48)) and abs(r(n-32))^2                     *S(n)*
-   stage 1                 r(n) conj(r(n-16)) and abs(r(n))^2 less the leaving terms    *S(n+1)*
-   stage 2                 C(n), P(n) and THRESHOLD x P(n)                              *S(n+2)*
-   decision                threshold test and run, combinational into ``detect_count``  after *S(n+2)*
-   run, lock, count        run length, lock, detect count                               *S(n+3)*
-   ======================  ===========================================================  ===============
+   stage 1                 r(n) conj(r(n-16)) and abs(r(n))^2 less the leaving terms    *D2(n)*, zero on *D3(n)*
+   stage 2                 C(n), P(n) and THRESHOLD x P(n)                              *D3(n)*, unchanged on
+                                                                                        *D2(n+1)*
+   decision                threshold test and run, combinational into ``detect_count``  after *D3(n)*
+   enable copy             ``detect_enable`` as set on *S(n)*                           *D3(n)*
+   run and count           run length and detect total through sample *n*               *D3(n+1)*
+   ======================  ===========================================================  =========================
 
 The leaving terms of sample *n* are formed while sample *n-1* is current,
 from history entries 30 and 46. Stage 1 holds two 12 x 12 products and a
-subtraction per word. Stage 2 adds stage 1 to the running sums and
+subtraction per word, and has two cycles from the sample edge (section 8 of
+the Receiver Block specification). It is cleared on *D3(n)*, so stage 2's
+load on *D2(n+1)* adds nothing. Stage 2 adds stage 1 to the running sums and
 multiplies P(n) by THRESHOLD in the same cycle, so that the decision needs
 only additions and compares.
 
@@ -168,9 +181,11 @@ each part as a 30-bit two's complement word. No part exceeds 2^28 in
 magnitude, so the running sums never wrap and nothing is rounded.
 
 ``detect_count`` is the registered detect count plus the decision of sample
-*n*. It is therefore a level that changes once, shortly after *S(n+2)*, and
-holds while the sample branch is stopped. ``gate_control``, the capture
-writer and the matched filter all register it on their next edge.
+*n*. It is therefore a level that changes once, shortly after *D3(n)*, and
+holds until *D3(n+1)*, also while both branches are stopped. The capture
+writer and the CORDIC take it on the next sample edge, ``gate_control`` on
+the next core edge, and the matched filter through a copy that the sample
+branch delays by two sample edges (``matched_detect_count``).
 
 3.2 Threshold test and run
 --------------------------
@@ -186,17 +201,36 @@ magnitudes.
 The run counts the consecutive samples that meet the threshold, on every
 sample, and saturates at 255. Packet detect occurs on the first sample that
 meets the threshold, completes a run of HOLD samples (HOLD 0 counts as 1)
-and is decided with ``detect_enable`` high while the detector is not locked.
-That sample is the trigger sample. A run that started before detection was
-enabled counts in full, so a packet whose STF is already running when
-detection is enabled is detected on its first enabled sample. The detect
-locks the detector until ``detect_enable`` is seen low on a sample edge. The
-writer drops ``detect_enable`` on the edge after the detect and raises it
-again only after the next arm, so each arm gives one detect.
-``detect_enable`` and the configuration are taken as they stand after
-*S(n+2)*. The core's copy of the configuration changes only at an arm,
-while detection is disabled: a register write while armed changes only the
-register file's word, which the next arm copies.
+and is decided with ``detect_enable`` high. That sample is the trigger
+sample. A run that started before detection was enabled counts in full, so
+a packet whose STF is already running when detection is enabled is
+detected on its first enabled sample. The writer drops ``detect_enable`` on
+the first sample edge after the detect, which always comes before the next
+decision, and raises it again only after the next arm, so each arm gives
+one detect.
+
+The decision on sample *n* takes each input on its own edge, as listed
+below.
+
+.. table:: Inputs of the decision on sample n
+
+   ==================  ===================================================================
+   Input               Taken
+   ==================  ===================================================================
+   ``detect_enable``   as set on *S(n)*, copied on *D3(n)*
+   THRESHOLD           on *D3(n)*, into ``threshold_power``, and again on *D2(n+1)*
+   HOLD                on *D3(n)*, into ``run_ready``
+   POWER_MIN           combinationally, from *D3(n)* until *D3(n+1)*
+   ==================  ===================================================================
+
+The core's copy of the configuration changes only at an arm: a register
+write while armed changes only the register file's word, which the next arm
+copies. A copy at a re-arm that lands between *S(n)* and *D3(n+1)* can
+therefore decide sample *n* with the new configuration and the replaced
+arm's enable, and a THRESHOLD or POWER_MIN copy after *D3(n)* can change
+the decision after the writer and the CORDIC have taken it, so that
+``rx_detect`` pulses twice. The arm that made the copy restarts the writer
+on *S(n+1)* or *S(n+2)*, so no capture takes such a decision.
 
 3.3 Detect latency
 ------------------
@@ -204,44 +238,46 @@ register file's word, which the next arm copies.
 The detect latency is counted from the first core edge after the
 ``clk_smp`` edge that takes the completing sample (edge 0), to the first
 core edge at which a register sees ``rx_detect`` high. The registers on the
-way are listed below, for sample edges four core cycles apart.
+way are listed below.
 
 .. table:: Detect latency
 
-   ==========================================  ====  ==========================================
+   ==========================================  ====  ===============================================
    Register                                    Edge  Note
-   ==========================================  ====  ==========================================
+   ==========================================  ====  ===============================================
    write pointer, Gray code                    none  on the ``clk_smp`` edge
    write pointer synchronizer, first stage     0
    write pointer synchronizer, second stage    1     request is combinational from here
    ``sample_enable``                           2
-   ``sample_i``, ``sample_q``                  3     sample edge *S(n)*
-   detector stage 1                            7     *S(n+1)*
-   detector stage 2                            11    *S(n+2)*, decision combinational
-   ``rx_detect``                               12
-   first edge that sees ``rx_detect`` high     13    latency 13
-   ==========================================  ====  ==========================================
+   ``sample_i``, ``sample_q``                  3     sample edge *S(n)*, ``after_sample_edge`` set
+   ``detector_first``, ``detector_enable``     4     free branch, no detector edge
+   detector stage 1                            5     *D2(n)*, ``detector_second`` set
+   detector stage 2, run, count, enable copy   6     *D3(n)*, decision combinational
+   ``rx_detect``                               7
+   first edge that sees ``rx_detect`` high     8     latency 8
+   ==========================================  ====  ===============================================
 
-A synchronizer that resolves one cycle late adds one cycle. With the sample
-and core clocks rate-locked, later samples keep the same offset, so sample
-edges stay four cycles apart and the latency is at most 14 cycles. If two
-sample edges in a row came five cycles apart after a late synchronizer, the
-latency would be 16 cycles, which is the limit of the specification. The
-unit testbench measured 13 cycles on every one of its 37 detects.
+A synchronizer that resolves one cycle late adds one cycle. The decision
+needs no sample after sample *n*, so the latency does not depend on
+``smp_valid`` after the completing sample. It is f + 5 cycles for a sample
+edge f cycles after edge 0, and at most 10 for the FIFO latencies of
+section 2. The unit testbench measured 8 cycles on every one of its 49
+detects, 12 of them with a source that pauses for 1 to 6 ``clk_smp`` edges
+after every sample or after every third.
 
-The decision cannot run on more edges of the sample branch, because that
-branch ticks once per sample. The detector therefore spends its two pipeline
-stages on the products and the sums, and takes the threshold test and the
-run combinationally from the second stage into ``detect_count``. The
-decision path ends in ``rx_detect`` on the free branch one core cycle after
-*S(n+2)*. The trigger sample is known to the writer on *S(n+3)*, and the
-writer corrects the ring address for this depth.
+The stages run on a branch of their own, because the sample branch ticks
+once per sample. Stage 1 takes two cycles, so the detector branch uses the
+second and third edges after the sample edge. The decision path ends in
+``rx_detect`` on the free branch one core cycle after *D3(n)*. The trigger
+sample is known to the writer on *S(n+1)*, and the writer corrects the ring
+address for this depth.
 
 3.4 Coarse CFO
 --------------
 
-On the edge after the detect, a sequential CORDIC on the sample branch
-takes C of the trigger sample from stage 2. It rotates C by half a turn into
+On the first sample edge after the detect, a sequential CORDIC on the sample
+branch takes C of the trigger sample from stage 2, which holds it until
+*D3(n+1)*. It rotates C by half a turn into
 the right half plane where Re C is negative, shifts both words up until one
 of them reaches 2^27 to keep the angle precise for small C, and then runs 20
 vectoring steps with the angle in 2^-24 turn. The edge after the last step
@@ -275,12 +311,12 @@ earlier result is not written.
 CFO_COARSE is the measured offset with its own sign. The
 derotator rotates by minus its NCO phase, and this sign makes that rotation
 remove the offset. The result differs from the exact value by at most 1. The
-detect decision takes two sample edges after the trigger sample's, so the load
-is on the third. The normalization takes one edge for each of its n doublings
-and one to leave, so ``cfo_coarse`` is set on sample edge 25 + n after the
-trigger sample's, with n from 0 to 28 (25 to 53 samples, 30 or 31 for a packet
-at the level of the bench's cases), long before analysis can start. A C of
-zero sets it on the fourth sample edge.
+detect decision is complete three core cycles after the trigger sample's edge,
+so the load is on the next sample edge. The normalization takes one edge for
+each of its n doublings and one to leave, so ``cfo_coarse`` is set on sample
+edge 23 + n after the trigger sample's, with n from 0 to 28 (23 to 51 samples,
+28 or 29 for a packet at the level of the bench's cases), long before analysis
+can start. A C of zero sets it on the second sample edge.
 ``cfo_coarse`` has no reset.
 
 4. LTF Timing
@@ -292,8 +328,10 @@ zero sets it on the fourth sample edge.
 The matched branch runs from packet detect until the search ends. It
 cannot hold samples from before the detect, so the filter output is taken
 only once 64 new samples are in the window. The first sample that the branch
-sees is the trigger sample plus 2, because the detect count changes after
-the sample edge of that sample and the gate opens two cycles later. A sample
+sees is the trigger sample plus 2. The branch follows a copy of the detect
+count that the sample branch takes two sample edges after the detect, on the
+sample edge of the trigger sample plus 2, and the gate opens two cycles
+later. A sample
 is new when ``sample_parity`` differs from its value on the previous matched
 edge, and the first sample of a search is always taken.
 
@@ -392,15 +430,19 @@ edge. The states are listed below.
 An arm is a change of ``arm_count``. The sample of the edge that sees it is
 written at ring address 0, whatever the state, so a new arm restarts a
 capture. The writer counts the samples written since the arm. It raises
-``detect_enable`` on the edge that writes sample D + 2 after the arm sample,
-where the arm sample is sample 0. The detector then decides on sample D with
+``detect_enable`` on the edge that writes sample D after the arm sample,
+where the arm sample is sample 0, or on the arm edge itself when D is 0. The
+arm edge compares D alone, because the count of written samples still holds
+the previous capture's on that edge. The detector decides on sample D with
 detection enabled, so the trigger sample has at least D written samples
 before it.
 
 The writer sees the detect on the edge that writes the trigger sample plus
-3. It records ``trigger_address`` as the ring address of that write less 3,
+1. It records ``trigger_address`` as the ring address of that write less 1,
 ``capture_start`` as ``trigger_address - D``, drops ``detect_enable`` and
-writes ``4095 - D - 3`` more samples. The capture then holds capture indexes
+writes ``4095 - D - 1`` more samples. An arm seen on the same edge as a
+detect restarts the ring and the detect is not taken. With D = 0 the arm
+sample itself can then be the trigger sample. The capture then holds capture indexes
 0 to 4095 at ring addresses ``capture_start`` to ``capture_start + 4095``,
 and ``cfg_pretrigger`` is taken as already clamped to 3,615 by the register
 file.
@@ -468,7 +510,11 @@ edge *t* passes edge *t + 1*. The enables are listed below.
    Enable                Registered from
    ====================  =============================================================================
    ``sample_enable``     ``sample_request``
-   ``mf_enable``         ``detect_count != ltf_done_count``
+   ``detector_enable``   ``after_sample_edge`` or its copy one cycle later (``detector_first``), so
+                         that the detector branch takes the second and third edges after each
+                         sample edge. ``detector_second``, the copy of ``detector_first``, marks
+                         the third.
+   ``mf_enable``         ``matched_detect_count != ltf_done_count``
    ``bank_enable[b]``    the cycle after a sample edge with ``write_active`` and ``write_bank == b``,
                          and the cycle after that, so that bank *b* receives two edges. All banks
                          while ``capture_count != analysis_count`` and not ``stall``.
@@ -480,8 +526,8 @@ edge *t* passes edge *t + 1*. The enables are listed below.
 so the gates close on the edge after it is set. ``analysis_active`` is
 ``capture_count != analysis_count`` registered. ``rx_detect`` is high for
 one cycle after each change of ``detect_count``. In armed idle only the
-sample branch, one bank branch for two edges a sample and the free branch
-toggle in the core.
+sample branch, the detector branch and one bank branch for two edges a
+sample each, and the free branch toggle in the core.
 
 8. Verification and Size
 ========================
@@ -500,29 +546,37 @@ Each unit has a self-checking testbench. The checks are listed below.
                            sample reset
    ``stf_detector_tb``     802.11a STF and LTF built from their definitions, at random CFO and noise;
                            ``detect_count`` against a model of C, P, the threshold and the run on
-                           every sample; detect latency from the port; ``rx_detect`` one cycle long;
-                           ``cfo_coarse`` within 1; lock and re-enable; full-scale samples
+                           every sample; detect latency from the port, also with a source that
+                           pauses 1 to 6 ``clk_smp`` edges after every sample and after every
+                           third; ``rx_detect`` one cycle long; ``cfo_coarse`` within 1; enable
+                           dropped and raised again; full-scale samples; every stage 1 load two
+                           core edges after the last sample edge and its clear on the third
    ``ltf_timing_tb``       synthetic LTF, peak at the end of the second LTF body; result against a
                            model of y, m and q; peak below ``LTF_MIN`` and in the last 8 samples; a
                            restarted search; no matched edge while idle; run at 16, 32 and 64 taps
    ``capture_writer_tb``   ring content of each capture against the trigger and D, for D of 0, 17,
-                           64, 256, 1000 and 3,615; enable at sample D; re-arm while capturing;
-                           abort while armed and while capturing
+                           30, 64, 100, 200, 256, 1000 and 3,615; enable at sample D, on the arm edge
+                           for D = 0; re-arm with D > 0 after a capture of more than D samples and
+                           while armed past D; an arm on the edge that sees a detect, with D = 0 and
+                           30; re-arm while capturing; abort while armed and while capturing
    ``capture_bank_tb``     writes with extra bank edges and the replay overlap, macro content and
                            read data at *t + 3* and until *t + 4*, through a stall
-   ``gate_control_tb``     edges passed to every branch against the inputs, with random stimulus
+   ``gate_control_tb``     edges passed to every branch against the inputs, with random stimulus;
+                           two detector edges per sample edge and ``detector_second`` on the third
    ======================  ==========================================================================
 
 Each testbench passed in Verilator and in the four-state simulator, and
 each was seen to fail on a deliberate fault in its own unit. The testbenches
-do not model a synchronizer that resolves late, so the detect latency of 14
+do not model a synchronizer that resolves late, so the detect latency of 9
 cycles in that case rests on the count in section 3.3. A write left in the
 bank registers across a ring wrap is excluded by design and not tested.
 
 Trial synthesis of each unit alone at the slow corner met 12.5 ns with
 1.5 ns held back, so no path is longer than about 11 ns. The cell counts of
-these runs are listed below. The 3,067 registers of the matched filter
-(window and m history) dominate its size at every tap count.
+these runs are listed below. The rows of ``stf_detector``, ``capture_writer``
+and ``gate_control`` come instead from the synthesis of the whole block with
+its units kept, run again for the detector branch. The 3,067 registers of the
+matched filter (window and m history) dominate its size at every tap count.
 
 .. table:: Trial synthesis
 
@@ -530,11 +584,11 @@ these runs are listed below. The 3,067 registers of the matched filter
    Unit                                   Cells   Registers
    =====================================  ======  =========
    ``sample_fifo``                        680     256
-   ``stf_detector``                       7,701   1,529
+   ``stf_detector``                       7,801   1,537
    ``ltf_timing``, 16 taps a cycle        9,138   3,065
    ``ltf_timing``, 32 taps a cycle        10,195  3,067
    ``ltf_timing``, 64 taps a cycle        10,098  3,067
-   ``capture_writer``                     375     71
+   ``capture_writer``                     350     71
    ``capture_bank``, one of eight         151     60
-   ``gate_control``                       58      25
+   ``gate_control``                       64      28
    =====================================  ======  =========
