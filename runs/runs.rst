@@ -95,6 +95,8 @@ placement. Each run has a record in the file named.
    R15  307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
    R16  637ea6c  release 1.4, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r16_make_signoff.txt
    RL6  637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
+   D1   8846faa  detector branch, trial to placement           detail        +0.364    0.000     .       .         .    858,771     detect_d1.rst
+   D2   8846faa  detector branch, trial clock tree             tree          +0.181 p  0.000     .       .         .    857,526     detect_d1.rst
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
