@@ -313,7 +313,7 @@ or run that covers each. The record of the findings is
                  clock gate and proves mutant 103          asynchronously reset by the core reset    testbench description).
                  vacuously.                                with scan mode off; the interface states
                                                            that assumption and the reset's width.
-   B4  medium    The core reset amid the LTF 2 bins       A different case runs first, the reset    ``reset_core``: bins 45
+   B4  medium    The core reset amid the LTF 2 bins        A different case runs first, the reset    ``reset_core``: bins 45
                  landed on the DC bin, whose word is       lands on a used bin ten or more cycles    and 44, then 44 and 43
                  always zero, so mutant 4 escaped at some  from any zero bin at both allowed         (late FIFO synchronizer);
                  placements.                               crossing latencies, and words 0 to 63     mutant 4 caught in every
@@ -327,7 +327,50 @@ or run that covers each. The record of the findings is
                                                                                                      (``runs/bit_exact.rst``).
    ==  ========  ========================================  ========================================  ==========================
 
-10. Detector Branch
+10. Release 1.5 Port Faults
+===========================
+
+Release 1.4 was simulated at its ports against the requirements and the
+documents, and six faults were found. Each is listed below with its mend and
+the check that covers it. Every check fails on release 1.4's RTL and passes
+on release 1.5's. The runs and figures are recorded in
+``runs/port_faults.rst``.
+
+.. table:: Port faults of release 1.4
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   F1  high      An arm that reaches the core on the edge  The core counts as busy while             ``apb_collide``: arms at
+                 after the capture stops is accepted, and  ``capture_pending`` shows a stopped       the stop carry PRETRIGGER
+                 its PRETRIGGER reaches the replay         capture whose analysis has not begun, so  20 lower, SYMBOLS 1 and
+                 sequencer on the analysis's first edge    that arm is refused before it copies      MODULATION 0; aimed arms
+                 before the collision restores it. The     anything (Register File, sections 4.2     cover the edge after the
+                 capture is analyzed 20 samples off under  and 5.3).                                 stop.
+                 END_CODE 0.
+   F2  high      A store read cut by ``presetn`` leaves    The core keeps ``store_read_request`` up  ``reset_apb``: 15 cut
+                 the store branch's gate closed with the   until the store answers and then ends     reads, then a read of
+                 read part way, and the next store read    the read without an answer (Register      another word at once,
+                 returns the cut read's word with OKAY.    File, section 6.2).                       200 cycles later or after
+                                                                                                     an arm.
+   F3  high      A core reset while a refusal crosses      ``answer_refused`` is a held word         ``reset_core``: store reads
+                 clears ``answer_refused``, and the        without reset, as every word that         and arms in analysis with
+                 store read or arm ends with OKAY.         crosses (Receiver Block, section 2.3).    a core reset 45, 80 and
+                                                                                                     115 ns into the access.
+   F4  high      At a CFO near the capture range, with     See section 12.                           ``impairments``: case
+                 echoes inside the guard interval, the                                               ``ltf_echoes``, LTF start
+                 LTF peak falls on the first body and                                                held to the packet's
+                 every result is wrong under END_CODE 0.                                             construction.
+   F5  medium    A core reset of 2 to 12 ns just before    ``core_alive`` rises only once the        ``reset_core``: resets of
+                 an arm's access phase: the arm ends with  ``pclk`` side has shown through           2.4, 6 and 12 ns ending
+                 SLVERR and ABORT, yet the core arms.      ``alive_seen`` that it saw it low         63 to 79 ns before the
+                                                           (Register File, section 6.1).             access phase.
+   F6  medium    ``smp_valid`` low after the completing    See section 11.                           ``short_symbols``: k = 1
+                 sample delays ``rx_detect`` by four                                                 to 6 paused edges inside
+                 cycles a paused edge, to 37 at k = 6.                                               the detect latency figure.
+   ==  ========  ========================================  ========================================  ==========================
+
+11. Detector Branch
 ===================
 
 A source that holds ``smp_valid`` low after the completing sample delayed

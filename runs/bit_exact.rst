@@ -49,10 +49,10 @@ design; no finding changed the RTL.
         16) 2^20) (specification 4.2)                 give one unit apart (worst 0.53 of 300,000)     4.2, Acquisition 3.4)
    D3   Each part of the rotation factor W is         The table entries and the correction products   Document (Analysis 4.3,
         within 0.7 LSB of the exact value; the        are each rounded as stated, so a part reaches   4.4), see below
-        point bound of section 4.4 has 6e-4 |P|       1.028 LSB and the complex error 1.355 LSB over
-                                                      all 2^20 phases; 68 of 12,000,000 random points
-                                                      exceed the 6e-4 bound, by at most 0.93 LSB;
-                                                      none exceeds it with 6.7e-4
+        point bound of section 4.4 has 6e-4 abs(P)    1.028 LSB and the complex error 1.355 LSB over
+                                                      all 2^20 phases; 68 of 12,000,000 random
+                                                      points exceed the 6e-4 bound, by at most 0.93
+                                                      LSB; none exceeds it with 6.7e-4
    D4   The difference of the two pilot angles        Each angle is within 13 units except for rare   Document (Analysis 3.3)
         stays within 13 units (a bench figure)        operands: six of about 2.2 x 10^8 random
                                                       operands exceed it, the largest by 13.89
@@ -82,7 +82,7 @@ equals both in all 2^20 phases. The 0.7 LSB figure was derived wrongly from
 those formulas, which cannot reach it because two roundings of 0.5 LSB add.
 The bound of section 4.4 was derived from the 0.7 LSB figure. Both were
 corrected to what the stated arithmetic gives: 1.03 LSB a part and 1.36 LSB
-in magnitude for W, and 6.7e-4 |P| in the point bound, which is 6.6e-4
+in magnitude for W, and 6.7e-4 abs(P) in the point bound, which is 6.6e-4
 (1.355 / 2048) rounded up. The effect on a measured EVM is an error of
 W below -63 dB of the point, against the release 1.3 statement's -66 dB. The
 RTL was not changed, because its arithmetic is the one the document stated;
@@ -185,7 +185,7 @@ The FFT's rms bound catches a planted truncation only on large noise-like
 bodies (0.553 against 0.5), and over all 400 bodies together a truncated
 output reads 0.437 and would pass, so the check holds the bound for each kind
 of body as well. The equalizer's section 4.4 bound does not catch a
-truncation in Z (its 6.7e-4 |P| term is several LSB); the mean error
+truncation in Z (its 6.7e-4 abs(P) term is several LSB); the mean error
 referred to Z and the rms of Z's rounding do, with bounds of 0.10 and 0.35
 that are the self-test's own, set from rounding statistics. In
 ``short_symbols`` at N = 8 the bit-exact CFO_RESIDUAL is one unit from the

@@ -90,8 +90,8 @@ placement. Each run has a record in the file named.
    R13  b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
    R14  aea0501  release 1.3, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r14_make_signoff.txt
    RL5  aea0501  release 1.3, --release on R14's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl5_release.txt
-   M4   2f92594  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r15.rst
-                 release 1.4 (M4 to M6 before, M7 to M9 after)
+   M4   2f92594  mutant draws around the release 1.4 bench     mutants       .         .         .       .         .    .           mutants_r15.rst
+                 (M4 to M6 before, M7 to M9 after)
    R15  307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
    R16  637ea6c  release 1.4, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r16_make_signoff.txt
    RL6  637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
