@@ -27,13 +27,59 @@ pad_cells
 # edges stayed one track over the held-back capacity in every run after the
 # clock trees and their repairs had added their cells, since the nets through
 # them could not detour (runs O6 and O7). Overflow is accepted only so that
-# the report is written. The stage stops on any overflow, because the
-# detailed router would take the held-back capacity for it.
-tee -variable route_log [list global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
-    -critical_nets_percentage 0 -congestion_report_file $layout_dir/reports/8_route_congestion.rpt]
-set table [string range $route_log [string first "Final congestion report" $route_log] end]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $table -> overflow]} {
-    fail "no total in the router's congestion table"
+# the report is written. The stage stops on any overflow that is left,
+# because the detailed router would take the held-back capacity for it.
+proc route_global {} {
+    global layout_dir route_log
+    tee -variable route_log [list global_route -guide_file $layout_dir/8_route.guide -allow_congestion -verbose \
+        -critical_nets_percentage 0 -congestion_report_file $layout_dir/reports/8_route_congestion.rpt]
+    set table [string range $route_log [string first "Final congestion report" $route_log] end]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $table -> overflow]} {
+        fail "no total in the router's congestion table"
+    }
+    return $overflow
+}
+
+# cells of the core rows that touch the report's overflowing gcells
+proc overflow_cells {report reach} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
+    if {![llength $boxes]} {
+        fail "no overflowing gcell in $report"
+    }
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        foreach {all x1 y1 x2 y2} $boxes {
+            if {[$box xMax] >= ($x1 - $reach) * $units && [$box xMin] <= ($x2 + $reach) * $units
+                && [$box yMax] >= ($y1 - $reach) * $units && [$box yMin] <= ($y2 + $reach) * $units} {
+                lappend cells [$inst getName]
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# The overflow is local: one or two gcell edges a track over, with raw
+# tracks free (GRT-9010), at the detector's adder arrays, where the clock
+# tree and its repairs add buffers after the placement's route was judged.
+# Padding the cells around those edges by a site or two and legalizing
+# spreads them into the free rows nearby and makes room for the track.
+set overflow [route_global]
+for {set round 1} {$overflow > 0 && $round <= $route(spread_rounds)} {incr round} {
+    set names [overflow_cells $layout_dir/reports/8_route_congestion.rpt $route(spread_reach)]
+    set_placement_padding -instances [get_cells $names] -left $route(spread_sites) -right $route(spread_sites)
+    detailed_placement
+    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    pad_cells
+    puts [format "spread round %d: %d overflowing edges, %d cells padded" $round $overflow [llength $names]]
+    set overflow [route_global]
 }
 puts [format "%-28s %12d" "global route overflow" $overflow]
 if {$overflow > 0} {

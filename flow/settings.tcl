@@ -99,6 +99,11 @@ set route(routed_antenna_margin) 40
 set route(routed_rounds)    3
 set route(routed_setup_margin) 0.0
 set route(routed_hold_margin)  0.05
+# Local spreading where the route after the tree overflows: cells within
+# reach (um) of an overflowing gcell get this many sites each side.
+set route(spread_rounds)    3
+set route(spread_reach)     14.0
+set route(spread_sites)     2
 
 # ----------------------------------------------------------------------------
 # Placement
