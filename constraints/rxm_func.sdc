@@ -139,7 +139,9 @@ set stage_one_sources [get_cells {u_sample_fifo.sample_i* u_sample_fifo.sample_q
 set stage_one_loads   [get_cells {u_stf_detector.corr_re_delta* u_stf_detector.corr_im_delta*
                                   u_stf_detector.power_delta*}]
 
+# Two cycles from the sample edge to stage 1's load on the detector branch.
 set_multicycle_path 2 -setup -from $stage_one_sources -to $stage_one_loads
+# Hold stays on the launching edge, as for any two-cycle setup.
 set_multicycle_path 1 -hold  -from $stage_one_sources -to $stage_one_loads
 
 # ----------------------------------------------------------------------------
