@@ -29,6 +29,7 @@ ZERO_EDGE      = 4
 # matched filter and search
 TAPS           = 64
 FILTER_BITS    = 20
+MAGNITUDE_BITS = 19
 FIRST_OUTPUT   = 65
 SEARCH_FIRST   = 129
 SEARCH_LAST    = 320
@@ -289,19 +290,35 @@ def filter_output(real, imag, trigger, offset):
     return total_real, total_imag
 
 
+def filter_magnitude(output):
+    """m = max(|Re y|, |Im y|) + floor(min / 4) + floor(min / 8)."""
+    first = abs(output[0])
+    second = abs(output[1])
+    larger = max(first, second)
+    smaller = min(first, second)
+    magnitude = larger + (smaller >> 2) + (smaller >> 3)
+    if magnitude >= 1 << MAGNITUDE_BITS:
+        raise OverflowError("m = %d leaves its %d-bit word" % (magnitude, MAGNITUDE_BITS))
+    return magnitude
+
+
+def pair_metric(magnitude_new, magnitude_old):
+    """q = 2 min(m(n), m(n - 64))."""
+    return 2 * min(magnitude_new, magnitude_old)
+
+
 def ltf_search(real, imag, trigger, ltf_min):
     """Peak of q over offsets 129 to 320, first of equal values kept."""
     if trigger + SEARCH_LAST >= len(real):
         raise ValueError("stream ends inside the LTF search")
     metric = {}
     for offset in range(FIRST_OUTPUT, SEARCH_LAST + 1):
-        output = filter_output(real, imag, trigger, offset)
-        metric[offset] = abs(output[0]) + abs(output[1])
+        metric[offset] = filter_magnitude(filter_output(real, imag, trigger, offset))
 
     peak_value = 0
     peak_offset = 0
     for offset in range(SEARCH_FIRST, SEARCH_LAST + 1):
-        value = metric[offset] + metric[offset - TAPS]
+        value = pair_metric(metric[offset], metric[offset - TAPS])
         if value > peak_value:
             peak_value = value
             peak_offset = offset

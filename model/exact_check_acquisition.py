@@ -440,6 +440,46 @@ def check_cfo_boundary():
 
 
 # ----------------------------------------------------------------------------
+# LTF peak decision
+# ----------------------------------------------------------------------------
+# QPSK at 328 LSB rms, CFO -108,957 Hz, SFO -5.8 ppm, two echoes inside the
+# guard interval, no noise. At this carrier phase the sum of L1 magnitudes
+# puts the peak on the end of the first LTF body, 64 samples early.
+FAILING_PATHS = ((0.0, 1.0), (3.69, 0.0128 - 0.1493j), (7.78, -0.1981 - 0.1164j))
+FAILING_PHASE = 0.197265625
+FAILING_START = 300
+
+
+def check_ltf_peak_decision():
+    rng = np.random.default_rng(1)
+    burst = packet.Packet(8, 1, rng)
+    channel = packet.Channel(cfo_hz=-108957.0, sfo_ppm=-5.8, timing_offset=0.545, taps=FAILING_PATHS,
+                             rms=328.0, phase=FAILING_PHASE)
+    real, imag = channel.receive(burst, FAILING_START + burst.length + 200, FAILING_START, rng)
+    body = int(np.round(channel.receive_index(packet.STF_LENGTH + packet.LTF_GUARD, FAILING_START)))
+    last = body + 127
+    trigger = last - 258
+    search = exact_acquisition.ltf_search(real, imag, trigger, 0x200)
+    check(search["valid"] and search["peak_index"] == last,
+          "LTF peak at the end of LTF 2 with CFO -108,957 Hz and two echoes (offset %d, expected 258)"
+          % search["peak_offset"])
+
+    floating = receiver.ltf_search(np.array(real), np.array(imag), trigger, 0x200)
+    check(floating["peak_offset"] == search["peak_offset"] and floating["peak_value"] == search["peak_value"],
+          "floating search equals the bit-exact one on that packet (offset %d, q %d)"
+          % (floating["peak_offset"], floating["peak_value"]))
+
+    # Largest parts: |I + Q| reaches 4,096 and |I - Q| 4,095, and each part
+    # takes the sum at half the taps.
+    sum_taps = sum(1 for k in range(exact_acquisition.TAPS)
+                   if (exact_acquisition.REAL_MASK >> k) & 1 == (exact_acquisition.IMAG_MASK >> k) & 1)
+    part = sum_taps * 4096 + (exact_acquisition.TAPS - sum_taps) * 4095
+    largest = exact_acquisition.filter_magnitude((part, part))
+    check(part < 1 << 18 and largest < 1 << exact_acquisition.MAGNITUDE_BITS,
+          "largest |Re y| %d fits 18 bits and largest m %d fits 19 bits" % (part, largest))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def checks():

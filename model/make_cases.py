@@ -26,8 +26,8 @@ CAPTURE_TAIL      = 64
 SENSITIVITY_RUNS  = 8
 SENSITIVITY_ERROR = 1.0
 
-# An STF alone reaches q of about 25,000 at rms 400, above the reset value's
-# 4,096, so the cases ask for half of a typical LTF peak.
+# An STF alone reaches q of about 19,500 at rms 400, above the reset value's
+# 4,096, so the cases ask for about two thirds of a typical LTF peak.
 LTF_MIN           = 0x800
 
 DEFAULT_CONFIG = {

@@ -113,7 +113,8 @@ def sign_reference():
 
 
 def matched_filter(real, imag):
-    """m(n) = |Re y(n)| + |Im y(n)|, y(n) = sum_k r(n-63+k) conj(s(k))."""
+    """m(n) = max + floor(min / 4) + floor(min / 8) of |Re y(n)| and |Im y(n)|,
+    y(n) = sum_k r(n-63+k) conj(s(k))."""
     reference_real, reference_imag = sign_reference()
     length = len(real)
     out_real = np.zeros(length, dtype=np.int64)
@@ -124,7 +125,9 @@ def matched_filter(real, imag):
         sample_imag = np.concatenate([np.zeros(shift, dtype=np.int64), imag[:length - shift]])
         out_real += sample_real * reference_real[k] + sample_imag * reference_imag[k]
         out_imag += sample_imag * reference_real[k] - sample_real * reference_imag[k]
-    return np.abs(out_real) + np.abs(out_imag)
+    larger = np.maximum(np.abs(out_real), np.abs(out_imag))
+    smaller = np.minimum(np.abs(out_real), np.abs(out_imag))
+    return larger + (smaller >> 2) + (smaller >> 3)
 
 
 def ltf_search(real, imag, trigger, ltf_min):
@@ -135,7 +138,7 @@ def ltf_search(real, imag, trigger, ltf_min):
         index = trigger + offset
         if index >= len(real):
             break
-        value = int(metric[index] + metric[index - 64])
+        value = 2 * int(min(metric[index], metric[index - 64]))
         if value > best_value:
             best_value = value
             best_offset = offset
