@@ -76,7 +76,11 @@ and resumes when the sink takes points again.
 
 ``rx_detect`` is high for exactly one ``clk_core`` cycle for each detected
 packet, at most 16 core cycles after the first ``clk_core`` edge that follows
-the ``clk_smp`` edge sampling the completing sample.
+the ``clk_smp`` edge sampling the completing sample, whatever ``smp_valid``
+does after that edge. An arm that replaces an armed receiver can still be
+followed by an ``rx_detect`` of the replaced arm, for a trigger sample before
+the new arm sample (section 4.3). The new capture does not take that detect,
+so no capture results from it.
 
 4. Registers
 ============
@@ -88,7 +92,14 @@ The register file is an APB3 slave on ``pclk``. Register accesses complete in
 the access phase with no wait state, except the first access after
 ``presetn`` rises, which may take one wait state while the slave leaves
 reset. An arm and a store read need the core,
-so ``apb_pready`` stays low until the core has answered. An access ends with
+so ``apb_pready`` stays low until the core has answered. Outside a core reset
+and apart from the first access after ``presetn`` rises, an arm takes at most
+6 wait states and a store read at most 7. An arm or store read whose access
+phase begins less than four ``pclk`` cycles after the previous one completed
+can take up to 2 more while the previous answer clears, and an arm in done
+whose access phase begins before the done status has shown at the ports can
+take up to 4 more while the results are copied. These counts allow for each
+synchronizer on the way resolving one edge late. An access ends with
 ``apb_pslverr`` in the cases listed in section 4.4. A read of an unmapped
 address returns zero. A write to a read-only register or to an unmapped
 address is ignored, with an OKAY response. Every access is a 32-bit word
@@ -107,7 +118,7 @@ apply after ``presetn``.
    Address  Name              Access  Reset        Fields
    =======  ================  ======  ===========  =============================================================
    0x000    ID                RO      0x52584D01   block identifier
-   0x004    CONTROL           WO      .            [0] ARM: write 1 to arm, see section 4.3
+   0x004    CONTROL           WO      .            [0] ARM: write 1 to arm, see section 4.3, reads as zero
    0x008    STATUS            RO      .            [2:0] STATE, [4] RESULT_VALID, [5] CORE_IN_RESET,
                                                    [6] ARM_PENDING, [7] SAMPLE_IN_RESET
    0x00C    IRQ_STATUS        W1C     0            [0] DONE, [1] ABORT
@@ -136,15 +147,23 @@ END_CODE takes the values 0 complete, 1 no valid LTF timing, 2 fewer than two
 data symbols and 3 capture aborted by a sample domain reset. With END_CODE 1
 or 3 the LTF start of POSITION reads 0, and with any END_CODE other than 0
 SYMBOLS_ANALYZED reads 0. With any END_CODE other than 0, CFO_RESIDUAL to
-RECIP_EXP keep the values of an earlier capture. With END_CODE 3, CFO_COARSE
+RECIP_EXP keep the values of an earlier capture, unless a core reset has
+stopped an analysis since. After such a reset CFO_RESIDUAL to RECIP_EXP are
+undefined from the next done on, and the store words that an analysis writes
+are undefined at once, until an analysis that ends with END_CODE 0 writes
+them again. With END_CODE 3, CFO_COARSE
 is that of the aborted capture only if its coarse estimate had finished, 25
 to 53 samples after the trigger sample depending on the magnitude of the
 correlation C (4 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
 the earlier value. RESULT to
 RECIP_EXP are copied from the core when it reports done, and hold until the
-next done. ``apb_irq`` is high while any bit of IRQ_STATUS is set together with
-its IRQ_ENABLE bit. DONE is set on every done and ABORT when END_CODE is 3 or
-an arm request is ended by a core reset.
+next done. RESULT_VALID and IRQ_STATUS.DONE are set with the copy, so they
+show that the results are copied. STATE crosses to ``pclk`` apart from the
+done, so it can show done for up to two ``pclk`` cycles before them, and a
+STATUS read can then return STATE 4 with RESULT_VALID 0. ``apb_irq`` is
+high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit.
+DONE is set on every done and ABORT when END_CODE is 3 or an arm request is
+ended by a core reset.
 
 POSITION[11:0] is the ring address of the trigger sample, which equals
 (trigger sample - arm sample) modulo 4096 with the arm sample of section 4.3.
@@ -180,9 +199,9 @@ reaches it.
    ==========================  ==============================================================  ========
 
 The arm sample is the sample written at ring address 0, from which the
-capture counts its samples. It is named from the ``pclk`` edge P on which the
-access phase of the arm's write begins (``apb_psel`` and ``apb_penable``
-sampled high) and from C, the last ``clk_core`` edge at or before P. The
+capture counts its samples. It is named from the first ``pclk`` edge P at
+which ``apb_psel`` and ``apb_penable`` of the arm's write are both sampled
+high, and from C, the last ``clk_core`` edge at or before P. The
 request leaves the register file on P and reaches the core through a
 two-stage synchronizer, which takes it on the first or the second
 ``clk_core`` edge after P. The arm sample is therefore the first or the
@@ -229,9 +248,16 @@ of each reset is listed below.
    ==============  ====================================================================================
    ``rst_core_n``  Any capture or analysis stops and the core returns to idle. ``rx_tvalid`` and
                    ``rx_detect`` are low during the reset. Samples are dropped. The register file keeps
-                   its configuration and the last results, STATUS.CORE_IN_RESET is set, and an arm or
-                   store read that is waiting ends with ``apb_pslverr``. A request still held when the
-                   core leaves reset is not taken as new.
+                   its configuration and the last results, and an arm or store read that is waiting
+                   ends with ``apb_pslverr``. From three ``pclk`` edges after ``rst_core_n`` falls
+                   until it rises, STATUS shows STATE 0 with CORE_IN_RESET set and ARM_PENDING and
+                   SAMPLE_IN_RESET clear, also during a sample domain reset, and RESULT_VALID keeps
+                   its value. After the release SAMPLE_IN_RESET can be set with ``rst_smp_n`` high,
+                   because the sample FIFO's write side leaves the core reset later than the core
+                   (Lanai-RXM Acquisition Units, section 2.3). A STATUS read whose setup phase begins
+                   at least eight ``pclk`` cycles after ``rst_core_n`` rises shows the bit as
+                   ``rst_smp_n`` sets it. A request still held when the core leaves reset is not
+                   taken as new.
    ``rst_smp_n``   Samples are dropped, also on the first two ``clk_smp`` edges after the release. A
                    capture in progress is aborted and ends with END_CODE 3, DONE and ABORT. An
                    armed receiver that has not yet detected a packet ends in the same way, with no
@@ -239,30 +265,39 @@ of each reset is listed below.
                    the core takes more than seven ``clk_core`` cycles after ``rst_smp_n`` falls
                    arms the receiver for the samples after the release, and one taken earlier may
                    instead end as an armed receiver does. An analysis in progress completes, and
-                   in idle or done only samples are dropped. STATUS.SAMPLE_IN_RESET is set while
-                   the reset lasts. The reset must stay low for at least two ``clk_smp`` periods.
+                   in idle or done only samples are dropped. A reset that falls between the first
+                   and the third ``clk_core`` edge after the ``clk_smp`` edge that takes the
+                   capture's last sample, within three core cycles of it, can end either way, with
+                   END_CODE 3 or with a completed analysis. Earlier the capture is aborted, and
+                   later the analysis completes. STATUS.SAMPLE_IN_RESET is set while the reset
+                   lasts. The reset must stay low for at least two ``clk_smp`` periods.
    ``presetn``     Registers return to their reset values and IRQ_STATUS clears. The core continues.
                    STATUS shows the core's state again within four ``pclk`` cycles. A later done
-                   copies that capture's results.
+                   copies that capture's results. The reset must stay low for at least 2 ns, as
+                   ``rst_core_n`` (below).
    ==============  ====================================================================================
 
 The ``rst_core_n`` outcome holds in operation, with ``scan_mode`` and
 ``scan_en`` low. The pin then clears the core's reset synchronizer and the
 sample FIFO's write-side synchronizer asynchronously, and every core
 register with a reset takes the synchronized reset ``rst_n`` asynchronously,
-the registers of the gated sample branch included. The sample gate's enable
-is cleared with them, so that branch takes no edge in reset. With
-``scan_mode`` high the synchronizer is bypassed and the pin clears the flops
-directly, and with ``scan_en`` high every clock gate passes every edge. A
-core reset with either of them high serves test only (Lanai-RXM Integration
-Notes, section 8).
+the registers of the gated sample and detector branches included. The
+enables of both gates are cleared with them, so neither branch takes an edge
+in reset. With ``scan_mode`` high the synchronizer is bypassed and the pin
+clears the flops directly, and with ``scan_en`` high every clock gate passes
+every edge. A core reset with either of them high serves test only
+(Lanai-RXM Integration Notes, section 8).
 
-No clock edge is needed while ``rst_core_n`` is low, so its minimum width is
-set by the flops' reset pins. ``rst_core_n`` must stay low for at least
-2 ns, above the largest minimum reset pulse width of the sky130_fd_sc_hd
-flops at the slow corner with the block's 0.75 ns transition limit
-(1.72 ns). Whatever the width, ``rst_n`` is released on the second
-``clk_core`` edge after ``rst_core_n`` rises and the write side on the second
-``clk_smp`` edge, so the core stays in reset for at least one ``clk_core``
-period (12.5 ns) longer than the pin, and the write side for at least one
-``clk_smp`` period (50 ns).
+``presetn`` clears the register file's reset synchronizer asynchronously,
+and through it every ``pclk`` register with a reset, as ``rst_core_n`` does
+for the core. No clock edge is needed while either pin is low, so the
+minimum width of both is set by the flops' reset pins. ``rst_core_n`` must
+stay low for at least 2 ns, above the largest minimum reset pulse width of
+the sky130_fd_sc_hd flops at the slow corner with the block's 0.75 ns
+transition limit (1.72 ns). Whatever the width, ``rst_n`` is released on the
+second ``clk_core`` edge after ``rst_core_n`` rises and the write side on the
+second ``clk_smp`` edge, so the core stays in reset for at least one
+``clk_core`` period (12.5 ns) longer than the pin, and the write side for at
+least one ``clk_smp`` period (50 ns). The register file is released on the
+second ``pclk`` edge after ``presetn`` rises, at least one ``pclk`` period
+(40 ns) after the pin.

@@ -19,16 +19,16 @@
         case (name)
             "workload":      return 1500.0;
             "nominal":       return 1000.0;
-            "reset_core":    return 3500.0;
+            "reset_core":    return 6500.0;
             "reset_smp":     return 2000.0;
-            "reset_apb":     return 1500.0;
+            "reset_apb":     return 2000.0;
             "stall":         return 1000.0;
             "lazy_sink":     return 1000.0;
             "pretrigger":    return 1500.0;
             "no_packet":     return 1500.0;
-            "apb_collide":   return 6000.0;
+            "apb_collide":   return 10000.0;
             "short_symbols": return 6000.0;
-            "impairments":   return 1500.0;
+            "impairments":   return 2000.0;
             "armed_idle":    return 400.0;
             default:         return 100.0;
         endcase
@@ -303,7 +303,10 @@
     // Symbol counts 2 to 16 on one packet
     // ------------------------------------------------------------------------
     // SYMBOLS 0 and 1 come last. They end with END_CODE 2, which must keep
-    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols.
+    // CFO_RESIDUAL to RECIP_EXP of the analysis of 16 symbols. In the first
+    // six captures the source pauses for 1 to 6 clk_smp edges right after
+    // the edge that takes the trigger sample, and the detect latency must
+    // still hold.
     task automatic run_short_symbols();
         int symbols;
         irq_enable(IRQ_DONE | IRQ_ABORT);
@@ -311,6 +314,11 @@
             symbols = (index + 2) % 17;
             if (symbols < 2) results_save();
             capture_setup("short_symbols", symbols);
+            if (index < 6) begin
+                pause_sample = expected_trigger;
+                pause_edges  = index + 1;
+                detect_pause = index + 1;
+            end
             capture_start(capture_name);
             capture_finish(capture_name, 1'b1);
             if (symbols < 2) begin
@@ -337,10 +345,32 @@
         capture_setup("weak");
         capture_start("weak");
         capture_finish("weak", 1'b1);
+        capture_setup("ltf_echoes");
+        capture_start("ltf_echoes");
+        capture_finish("ltf_echoes", 1'b1);
+        ltf_body_check("ltf_echoes");
 
         note($sformatf("impairments: clk_smp edges 3, 4 and 5 core cycles apart: %0d, %0d, %0d",
                        smp_spacing[3], smp_spacing[4], smp_spacing[5]));
         if (smp_spacing[3] == 0 || smp_spacing[5] == 0) fail("impairments: the jitter never moved a sample edge across a core edge");
+    endtask
+
+    // The LTF start against the packet's construction, not the model's peak
+    // search. The first LTF body starts between two samples, so the LTF
+    // start is the first sample at or after that instant or the one before.
+    task automatic ltf_body_check(input string what);
+        logic [31:0] data;
+        longint      body;
+        longint      start;
+
+        body = key_int("ltf_body_start") - key_int("capture_first");
+        reg_read(REG_POSITION, data);
+        start = longint'(data[27:16]);
+        note($sformatf("%s: POSITION LTF start %0d, the first LTF body starts at capture index %0d", what, start, body));
+        if (start != body && start != body - 1) begin
+            fail($sformatf("%s: POSITION LTF start %0d is %0d samples from the first LTF body's start at capture index %0d",
+                           what, start, start - body, body));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -441,95 +471,166 @@
     // later is refused and the capture is analyzed. The start of the case is
     // chosen among four sample edges (50 ns apart, 10 ns apart modulo the
     // pclk period), so that a pclk edge falls within 5 ns of each target.
+    // Every swept arm carries PRETRIGGER 20 lower, SYMBOLS 1 and MODULATION
+    // 0, written while the capture runs. A refused arm copies nothing
+    // (Lanai-RXM Interface Specification, section 4.3), so its capture must
+    // still be analyzed with the case's values. The arm's core edge is the
+    // first core edge after its access phase begins, counted from the first
+    // core edge after the clk_smp edge of the last sample. Aimed arms follow
+    // until refused arms have come on the lowest refused core edge and the
+    // one after it, and a restarting arm on the edge before.
     real     pclk_last_ns = 0.0;
     int      sweep_sample = 0;
     realtime sweep_taken  = 0;
 
     always @(posedge pclk) pclk_last_ns = $realtime;
 
+    localparam int STOP_AIMED_ARMS = 6;
+
     task automatic arm_stop_sweep();
+        bit  refused;
+        int  arm_edge;
+        int  taken_count;
+        int  refused_count;
+        int  lowest;
+        bit  edge_taken [int];
+        bit  edge_refused [int];
+        int  wanted;
+        real phase;
+        real target;
+
+        taken_count   = 0;
+        refused_count = 0;
+        for (int step = 0; step <= 12; step++) begin
+            target = -140.0 + 10.0 * step;
+            arm_at_stop(target, refused, arm_edge);
+            if (refused) begin
+                refused_count++;
+                edge_refused[arm_edge] = 1'b1;
+            end else begin
+                taken_count++;
+                edge_taken[arm_edge] = 1'b1;
+            end
+        end
+        note($sformatf("apb_collide: arms at the stop, %0d restarted and %0d refused", taken_count, refused_count));
+        if (taken_count == 0 || refused_count == 0) fail("apb_collide: the arms at the stop did not span it");
+
+        // Aimed arms: the setup edge whose first access-phase edge falls
+        // mid-cycle before core edge k, which the miss of 5 ns at most keeps
+        // in that cycle, for the core edge before the lowest refused one, that
+        // edge and the one after, as long as any of them lacks an arm.
+        phase = smp_phase_ns - period_ns * $floor(smp_phase_ns / period_ns);
+        for (int arm = 0; arm < STOP_AIMED_ARMS; arm++) begin
+            lowest = 1000;
+            foreach (edge_refused[index]) if (index < lowest) lowest = index;
+            if (!edge_taken.exists(lowest - 1)) wanted = lowest - 1;
+            else if (!edge_refused.exists(lowest + 1)) wanted = lowest + 1;
+            else break;
+            target = period_ns - phase + (real'(wanted) - 0.5) * period_ns - 2.0 * pclk_ns;
+            arm_at_stop(target, refused, arm_edge);
+            if (arm_edge != wanted) note($sformatf("apb_collide: the arm aimed at core edge %0d came on edge %0d", wanted, arm_edge));
+            if (refused) edge_refused[arm_edge] = 1'b1;
+            else edge_taken[arm_edge] = 1'b1;
+        end
+        lowest = 1000;
+        foreach (edge_refused[index]) if (index < lowest) lowest = index;
+        note($sformatf("apb_collide: the lowest core edge of a refused arm is %0d", lowest));
+        if (!edge_taken.exists(lowest - 1) || !edge_refused.exists(lowest + 1)) begin
+            fail($sformatf("apb_collide: no refused arm on core edge %0d or no restart on edge %0d", lowest + 1, lowest - 1));
+        end
+        foreach (edge_taken[index]) begin
+            if (index >= lowest) fail($sformatf("apb_collide: an arm on core edge %0d restarted the capture, and one on edge %0d was refused", index, lowest));
+        end
+    endtask
+
+    // One arm at the given setup offset from the clk_smp edge of the last
+    // sample, with the changed configuration written while the capture runs.
+    task automatic arm_at_stop(input real target, output bit refused, output int arm_edge);
         bit      error;
         int      last_sample;
-        int      taken;
-        int      refused;
         int      delay;
         int      edges;
+        longint  access_edge;
         real     smp_ns;
-        real     target;
         real     edge_time;
         real     last_time;
         real     miss;
         real     best;
         realtime start_time;
+        logic [31:0] data;
 
-        smp_ns  = 4.0 * period_ns;
-        taken   = 0;
-        refused = 0;
-        for (int step = 0; step <= 12; step++) begin
-            target = -140.0 + 10.0 * step;
-            capture_setup("pretrigger_max");
-            capture_name = $sformatf("apb_collide stop %0.0f ns", target);
-            last_sample  = expected_trigger + 4095 - capture_depth;
-            irq_clear();
-            capture_open();
+        smp_ns = 4.0 * period_ns;
+        capture_setup("pretrigger_max");
+        capture_name = $sformatf("apb_collide stop %0.1f ns", target);
+        last_sample  = expected_trigger + 4095 - capture_depth;
+        irq_clear();
+        capture_open();
 
-            // sample 0 is taken one edge after the start, sample k k edges later
-            @(posedge clk_smp);
-            start_time = $realtime;
-            best  = 1.0e9;
-            delay = 0;
-            for (int candidate = 0; candidate < 4; candidate++) begin
-                last_time = start_time + smp_ns * real'(candidate + 2 + last_sample);
-                edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
-                miss      = last_time + target - (pclk_last_ns + pclk_ns * real'(edges));
-                if (miss > pclk_ns / 2.0) miss -= pclk_ns;
-                if (absolute(miss) < best) begin
-                    best  = absolute(miss);
-                    delay = candidate;
-                end
-            end
-            repeat (delay) @(posedge clk_smp);
-            #1;
-            last_time = start_time + smp_ns * real'(delay + 2 + last_sample);
-            play_to_arm();
-            capture_arm(error);
-            if (error) fail($sformatf("%s: arm ended with SLVERR", capture_name));
-            capture_armed(capture_name);
-
-            // no APB access near the arm, so its setup starts on the chosen edge
-            poll_samples(last_sample - 40, capture_name);
+        // sample 0 is taken one edge after the start, sample k k edges later
+        @(posedge clk_smp);
+        start_time = $realtime;
+        best  = 1.0e9;
+        delay = 0;
+        for (int candidate = 0; candidate < 4; candidate++) begin
+            last_time = start_time + smp_ns * real'(candidate + 2 + last_sample);
             edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
-            edge_time = pclk_last_ns + pclk_ns * real'(edges);
-            sweep_sample = last_sample;
-            sweep_taken  = 0;
-            fork
-                begin
-                    wait (play_edge[sweep_sample] >= 0);
-                    sweep_taken = $realtime;
-                end
-            join_none
-            #(edge_time - pclk_ns / 2.0 - $realtime);
-            arm_request(error);
-            wait (sweep_taken > 0);
-            note($sformatf("%s: arm setup %0.1f ns from the edge of sample %0d (at %0.1f ns, predicted %0.1f ns), %s",
-                           capture_name, edge_time - last_time, last_sample, sweep_taken, last_time,
-                           error ? "refused" : "taken"));
-            if (error) begin
-                refused++;
-                capture_finish(capture_name, 1'b0);
-            end else begin
-                taken++;
-                capture_close();
-                player_halt();
-                state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
-                capture_armed(capture_name);
-                poll_core_cycles(3000);
-                if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
-                captures_done++;
+            miss      = last_time + target - (pclk_last_ns + pclk_ns * real'(edges));
+            if (miss > pclk_ns / 2.0) miss -= pclk_ns;
+            if (absolute(miss) < best) begin
+                best  = absolute(miss);
+                delay = candidate;
             end
         end
-        note($sformatf("apb_collide: arms at the stop, %0d restarted and %0d refused", taken, refused));
-        if (taken == 0 || refused == 0) fail("apb_collide: the arms at the stop did not span it");
+        repeat (delay) @(posedge clk_smp);
+        #1;
+        last_time = start_time + smp_ns * real'(delay + 2 + last_sample);
+        play_to_arm();
+        capture_arm(error);
+        if (error) fail($sformatf("%s: arm ended with SLVERR", capture_name));
+        capture_armed(capture_name);
+
+        // the configuration that the arm at the stop carries
+        reg_write(REG_PRETRIGGER, 32'(cfg_pretrigger - 20));
+        reg_write(REG_SYMBOLS,    32'd1);
+        reg_write(REG_MODULATION, 32'd0);
+
+        // no APB access near the arm, so its setup starts on the chosen edge
+        poll_samples(last_sample - 40, capture_name);
+        edges     = int'((last_time + target - pclk_last_ns) / pclk_ns);
+        edge_time = pclk_last_ns + pclk_ns * real'(edges);
+        sweep_sample = last_sample;
+        sweep_taken  = 0;
+        fork
+            begin
+                wait (play_edge[sweep_sample] >= 0);
+                sweep_taken = $realtime;
+            end
+        join_none
+        #(edge_time - pclk_ns / 2.0 - $realtime);
+        arm_request(error);
+        access_edge = access_core_edge;
+        wait (sweep_taken > 0);
+        arm_edge = int'(access_edge - play_edge[last_sample]);
+        refused  = error;
+        note($sformatf("%s: arm setup %0.1f ns from the edge of sample %0d (at %0.1f ns, predicted %0.1f ns), core edge %0d, %s",
+                       capture_name, edge_time - last_time, last_sample, sweep_taken, last_time, arm_edge,
+                       error ? "refused" : "taken"));
+        if (error) begin
+            capture_finish(capture_name, 1'b0);
+            reg_read(REG_POSITION, data);
+            if (longint'(data[27:16]) != exact_int("ltf_start")) begin
+                fail($sformatf("%s: the arm refused on core edge %0d changed the analysis: LTF start %0d, where the capture's PRETRIGGER %0d gives %0d and the refused arm carried %0d",
+                               capture_name, arm_edge, data[27:16], capture_depth, exact_int("ltf_start"), cfg_pretrigger - 20));
+            end
+        end else begin
+            capture_close();
+            player_halt();
+            state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
+            capture_armed(capture_name);
+            poll_core_cycles(3000);
+            if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
+            captures_done++;
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -667,6 +768,133 @@
         // the same one core edge earlier, where the first reset lands with a
         // late FIFO synchronizer: bin 44 or 43
         pass1_reset("workload_a", 216);
+
+        refusal_reset_sweep();
+        short_reset_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset while a refusal crosses
+    // ------------------------------------------------------------------------
+    // A store read or an arm during an analysis is refused (Lanai-RXM
+    // Interface Specification, section 4.4). A core reset that falls while
+    // the refusal crosses to pclk must not turn it into OKAY, and the store
+    // read must return zero (section 5). The reset falls 45 to 115 ns after
+    // the access phase begins and stays low 300 to 600 ns.
+    task automatic refusal_reset_sweep();
+        real   delays [3] = '{45.0, 80.0, 115.0};
+        real   widths [3] = '{300.0, 450.0, 600.0};
+        real   delay;
+        real   width;
+        bit    arm;
+        bit    error;
+        int    reads;
+        string what;
+        string kind;
+        string answer;
+        logic [31:0] data;
+
+        irq_enable(IRQ_DONE | IRQ_ABORT);
+        for (int trial = 0; trial < 6; trial++) begin
+            arm   = (trial % 2) == 1;
+            delay = delays[trial / 2];
+            width = widths[trial % 3];
+            kind  = "store read";
+            if (arm) kind = "arm";
+            what  = $sformatf("reset_core %s in analysis, reset %0.0f ns after its access phase began", kind, delay);
+            capture_setup("nominal");
+            capture_start(what);
+            wait_state(STATE_ANALYZING, 400.0, what);
+            irq_quiet = 1'b0;
+            access_phase_time = 0;
+            fork
+                begin
+                    if (arm) arm_request(error);
+                    else store_read(150, data, error);
+                end
+                begin
+                    wait (access_phase_time > 0);
+                    #(delay);
+                    rst_core_n = 1'b0;
+                    #(width);
+                    rst_core_n = 1'b1;
+                end
+            join
+            state_restart(state_now, $realtime + 8.0 * pclk_ns);
+            store_image_forget();
+            capture_close();
+            player_halt();
+            captures_done++;
+            answer = "OKAY";
+            if (error) answer = "SLVERR";
+            if (arm) begin
+                note($sformatf("%s: %s", what, answer));
+                if (!error) fail($sformatf("%s: the arm ended with OKAY", what));
+            end else begin
+                note($sformatf("%s: %s, data 0x%08h", what, answer, data));
+                if (!error || data !== 32'd0) begin
+                    fail($sformatf("%s: the store read ended with %s and data 0x%08h, expected SLVERR and zero", what, answer, data));
+                end
+            end
+            reads = 0;
+            do begin
+                status_read();
+                reads++;
+            end while (core_in_reset_now && reads < 40);
+            if (state_now != STATE_IDLE) fail($sformatf("%s: STATE %0d after the core reset", what, state_now));
+            reg_write(REG_IRQ_STATUS, 32'h3);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset shorter than a pclk cycle just before an arm
+    // ------------------------------------------------------------------------
+    // The reset ends 1 to 17 ns after the pclk edge S on which the arm's
+    // setup phase begins, that is 63 to 79 ns before its first access-phase
+    // edge, and is 2.4 to 12 ns wide. The arm may be refused, which leaves
+    // the core idle, or taken, which arms it (Register File, section 6.1).
+    // A refused arm after which the core arms fails.
+    task automatic short_reset_sweep();
+        real   ends [5]   = '{1.0, 5.0, 9.0, 13.0, 17.0};
+        real   widths [3] = '{2.4, 6.0, 12.0};
+        bit    error;
+        int    refused;
+        string what;
+        string answer;
+
+        irq_enable(IRQ_ABORT);
+        irq_quiet = 1'b0;
+        refused   = 0;
+        foreach (ends[end_index]) begin
+            foreach (widths[width_index]) begin
+                what = $sformatf("reset_core %0.1f ns reset ending %0.1f ns before the arm's access phase", widths[width_index],
+                                 2.0 * pclk_ns - ends[end_index]);
+                reg_write(REG_IRQ_STATUS, 32'h3);
+                @(posedge pclk);
+                fork
+                    arm_request(error);
+                    begin
+                        #(pclk_ns + ends[end_index] - widths[width_index]);
+                        rst_core_n = 1'b0;
+                        #(widths[width_index]);
+                        rst_core_n = 1'b1;
+                    end
+                join
+                state_restart(STATE_IDLE, $realtime + 8.0 * pclk_ns);
+                repeat (10) @(posedge pclk);
+                repeat (20) status_read();
+                answer = "OKAY";
+                if (error) answer = "SLVERR";
+                note($sformatf("%s: %s, STATE %0d", what, answer, state_now));
+                if (error) begin
+                    refused++;
+                    if (state_now != STATE_IDLE) fail($sformatf("%s: the arm ended with SLVERR, then STATE %0d", what, state_now));
+                end else if (state_now != STATE_ARMED) begin
+                    fail($sformatf("%s: the arm ended with OKAY, then STATE %0d", what, state_now));
+                end
+            end
+        end
+        note($sformatf("reset_core: %0d of 15 arms after a short core reset refused", refused));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1269,4 +1497,87 @@
             fail($sformatf("reset_apb: store read in the first cycle after the release gave 0x%08h, SLVERR %0b, word 0x%08h",
                            data, error, word_kept));
         end
+
+        cut_read_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Store read cut by an APB reset
+    // ------------------------------------------------------------------------
+    // With the core armed, an arm and at once a read of store word w1, which
+    // waits behind the arm's answer. presetn falls 16 to 35 ns after the
+    // read's first access-phase edge and stays low 13 to 240 ns. The cut
+    // read ends without an answer (Register File, section 6.2), so the next
+    // store read, of w2, at once, 200 pclk cycles later or after another
+    // arm, must return word w2.
+    task automatic cut_read_sweep();
+        real   cuts [5]   = '{16.0, 21.0, 26.0, 31.0, 35.0};
+        real   lows [3]   = '{13.0, 100.0, 240.0};
+        int    firsts [3] = '{199, 124, 11};
+        int    seconds [3] = '{124, 11, 199};
+        int    trial;
+        int    waiting;
+        int    first;
+        int    second;
+        bit    error;
+        string what;
+        string after;
+        logic [31:0] data;
+
+        // the words of the last analysis, which must differ pairwise
+        foreach (firsts[index]) begin
+            if (store_image_known[firsts[index]] != 32'hFFFFFFFF || store_image[firsts[index]] == store_image[seconds[index]]) begin
+                fail($sformatf("reset_apb cut read: store words %0d and %0d are not known and distinct", firsts[index], seconds[index]));
+            end
+        end
+        arm_request(error);
+        if (error) fail("reset_apb cut read: the first arm ended with SLVERR");
+        trial   = 0;
+        waiting = 0;
+        foreach (cuts[cut_index]) begin
+            foreach (lows[low_index]) begin
+                first  = firsts[trial % 3];
+                second = seconds[trial % 3];
+                after  = (trial % 3 == 0) ? "at once" : (trial % 3 == 1) ? "200 pclk cycles later" : "after another arm";
+                what   = $sformatf("reset_apb read of word %0d cut %0.0f ns after its access phase began, presetn low %0.0f ns",
+                                   first, cuts[cut_index], lows[low_index]);
+                arm_request(error);
+                if (error) fail($sformatf("%s: the arm before it ended with SLVERR", what));
+
+                // the read, driven here so that the reset can cut it
+                @(posedge pclk);
+                apb_psel    <= 1'b1;
+                apb_penable <= 1'b0;
+                apb_pwrite  <= 1'b0;
+                apb_paddr   <= REG_STORE + 12'(4 * first);
+                @(posedge pclk);
+                apb_penable <= 1'b1;
+                @(posedge pclk);
+                if (apb_pready === 1'b0) waiting++;
+                else note($sformatf("%s: the read completed at its first access-phase edge", what));
+                #(cuts[cut_index]);
+                presetn     = 1'b0;
+                apb_psel    <= 1'b0;
+                apb_penable <= 1'b0;
+                #(lows[low_index]);
+                presetn = 1'b1;
+
+                if (trial % 3 == 1) repeat (200) @(posedge pclk);
+                if (trial % 3 == 2) begin
+                    arm_request(error);
+                    if (error) fail($sformatf("%s: the arm after the release ended with SLVERR", what));
+                end
+                store_read(second, data, error);
+                if (error) begin
+                    fail($sformatf("%s: the read of word %0d %s ended with SLVERR", what, second, after));
+                end else if ((data & store_image_known[second]) !== (store_image[second] & store_image_known[second])) begin
+                    fail($sformatf("%s: the read of word %0d %s returned 0x%08h, word %0d is 0x%08h and word %0d 0x%08h",
+                                   what, second, after, data, second, store_image[second], first, store_image[first]));
+                end
+                exact_store_checks++;
+                trial++;
+            end
+        end
+        note($sformatf("reset_apb: %0d of %0d cut store reads were still waiting at their first access-phase edge", waiting, trial));
+        if (waiting == 0) fail("reset_apb: no cut store read was waiting for the core");
     endtask
