@@ -167,15 +167,12 @@ module ltf_timing #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage B: filter output y, stage C: m = |Re y| + |Im y|
+    // Stage B: filter output y
     // ------------------------------------------------------------------------
     logic signed [19:0] filter_real;
     logic signed [19:0] filter_imag;
     logic               filter_valid;
     logic [8:0]         filter_offset;
-    logic [19:0]        magnitude;
-    logic               magnitude_valid;
-    logic [8:0]         magnitude_offset;
 
     always_ff @(posedge clk_mf) begin
         if (partial_valid) begin
@@ -183,21 +180,61 @@ module ltf_timing #(
             filter_imag   <= (partial_first ? 20'sd0 : filter_imag) + partial_imag;
             filter_offset <= partial_offset;
         end
-        magnitude        <= 20'(filter_real[19] ? -filter_real : filter_real)
-                          + 20'(filter_imag[19] ? -filter_imag : filter_imag);
-        magnitude_offset <= filter_offset;
     end
 
     // ------------------------------------------------------------------------
-    // Stage D: q = m(n) + m(n-64), largest q and its offset
+    // Stages C1 to C3: m = max + floor(min / 4) + floor(min / 8)
     // ------------------------------------------------------------------------
-    logic [19:0] magnitude_history [64];
-    logic [20:0] pair_sum;
+    // |Re y| and |Im y| are at most 262,112, so 18 bits hold them and the
+    // 20-bit negation never wraps. y holds for at least four cycles, so the
+    // three stages load on every edge and their valid bits mark the sample.
+    logic [19:0] negated_real;
+    logic [19:0] negated_imag;
+    logic [17:0] absolute_real;
+    logic [17:0] absolute_imag;
+    logic        absolute_valid;
+    logic [8:0]  absolute_offset;
+    logic [17:0] larger;
+    logic [17:0] smaller;
+    logic        ordered_valid;
+    logic [8:0]  ordered_offset;
+    logic [18:0] magnitude;
+    logic        magnitude_valid;
+    logic [8:0]  magnitude_offset;
+
+    assign negated_real = -filter_real;
+    assign negated_imag = -filter_imag;
+
+    always_ff @(posedge clk_mf) begin
+        absolute_real   <= filter_real[19] ? negated_real[17:0] : filter_real[17:0];
+        absolute_imag   <= filter_imag[19] ? negated_imag[17:0] : filter_imag[17:0];
+        absolute_offset <= filter_offset;
+
+        if (absolute_real >= absolute_imag) begin
+            larger  <= absolute_real;
+            smaller <= absolute_imag;
+        end else begin
+            larger  <= absolute_imag;
+            smaller <= absolute_real;
+        end
+        ordered_offset <= absolute_offset;
+
+        magnitude        <= 19'(larger) + 19'(smaller[17:2]) + 19'(smaller[17:3]);
+        magnitude_offset <= ordered_offset;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage D: q = 2 min(m(n), m(n-64)), largest q and its offset
+    // ------------------------------------------------------------------------
+    logic [18:0] magnitude_history [64];
+    logic [18:0] pair_smaller;
+    logic [19:0] pair_value;
     logic        pair_in_window;
-    logic [20:0] peak_value;
+    logic [19:0] peak_value;
     logic [8:0]  peak_offset;
 
-    assign pair_sum       = 21'(magnitude) + 21'(magnitude_history[63]);
+    assign pair_smaller   = (magnitude < magnitude_history[63]) ? magnitude : magnitude_history[63];
+    assign pair_value     = {pair_smaller, 1'b0};
     assign pair_in_window = (magnitude_offset >= Q_VALID_OFFSET) && (magnitude_offset <= LAST_OFFSET);
 
     always_ff @(posedge clk_mf) begin
@@ -223,6 +260,8 @@ module ltf_timing #(
             group_busy      <= 1'b0;
             partial_valid   <= 1'b0;
             filter_valid    <= 1'b0;
+            absolute_valid  <= 1'b0;
+            ordered_valid   <= 1'b0;
             magnitude_valid <= 1'b0;
             peak_value      <= '0;
             peak_offset     <= '0;
@@ -231,8 +270,10 @@ module ltf_timing #(
             parity_seen     <= sample_parity;
             partial_valid   <= group_busy & ~start;
             filter_valid    <= partial_valid & partial_last & ~start;
-            magnitude_valid <= filter_valid & ~start
+            absolute_valid  <= filter_valid & ~start
                              & (filter_offset >= Y_VALID_OFFSET) & (filter_offset <= LAST_OFFSET);
+            ordered_valid   <= absolute_valid & ~start;
+            magnitude_valid <= ordered_valid & ~start;
 
             if (shift) begin
                 group      <= '0;
@@ -253,8 +294,8 @@ module ltf_timing #(
                 if (shift) begin
                     sample_offset <= sample_offset + 9'd1;
                 end
-                if (magnitude_valid && pair_in_window && pair_sum > peak_value) begin
-                    peak_value  <= pair_sum;
+                if (magnitude_valid && pair_in_window && pair_value > peak_value) begin
+                    peak_value  <= pair_value;
                     peak_offset <= magnitude_offset;
                 end
                 finishing <= searching & magnitude_valid & (magnitude_offset == LAST_OFFSET);
@@ -271,7 +312,7 @@ module ltf_timing #(
     // ------------------------------------------------------------------------
     always_ff @(posedge clk_mf) begin
         if (finishing && !start) begin
-            ltf_valid       <= (peak_value >= {1'b0, cfg_ltf_min, 4'd0}) && (peak_offset <= LAST_VALID);
+            ltf_valid       <= (peak_value >= {cfg_ltf_min, 4'd0}) && (peak_offset <= LAST_VALID);
             ltf_peak_offset <= peak_offset;
         end
     end
