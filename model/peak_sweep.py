@@ -25,16 +25,19 @@ PEAK_AFTER     = 127
 # |CFO| bands in Hz, each drawn with both signs
 BANDS = [(0.0, 50e3), (50e3, 100e3), (100e3, 116e3), (116e3, 150e3), (150e3, 175e3), (175e3, 200e3)]
 
-# echoes: None or two paths of -12 to -26 dB inside the 16-sample guard interval
+# echoes: None or two paths inside the 16-sample guard interval, level range in dB
+WEAK   = (-26.0, -12.0)
 CONDITIONS = [
-    ("clean",  None, False),
-    ("echoes", None, True),
-    ("echoes", 30.0, True),
-    ("echoes", 20.0, True),
-    ("echoes", 15.0, True),
-    ("echoes", 12.0, True),
-    ("clean",  10.0, False),
-    ("echoes", 10.0, True),
+    ("clean",  None, None),
+    ("echoes", None, WEAK),
+    ("echoes", 30.0, WEAK),
+    ("echoes", 20.0, WEAK),
+    ("echoes", 15.0, WEAK),
+    ("echoes", 12.0, WEAK),
+    ("clean",  10.0, None),
+    ("echoes", 10.0, WEAK),
+    ("-12/-6", None, (-12.0, -6.0)),
+    ("-6/-3",  None, (-6.0, -3.0)),
 ]
 
 # packet of the failure report, at a carrier phase at which release 1.4 fails
@@ -105,12 +108,21 @@ def stream(cfo_hz, sfo_ppm, timing_offset, taps, snr_db, rms, phase, rng, symbol
 
 
 def classify(peak, right):
-    """Right (on the sample, or next to it for a start near half a sample), 64 early, other."""
-    if abs(peak - right) <= 1:
-        return "right"
+    """On the sample, one early, one late, 64 early, 2 to 16 late, other."""
+    if peak == right:
+        return "exact"
+    if peak == right - 1:
+        return "minus1"
+    if peak == right + 1:
+        return "plus1"
     if abs(peak - right + 64) <= 1:
         return "early"
+    if 2 <= peak - right <= 16:
+        return "late"
     return "other"
+
+
+FAILURES = ("early", "late", "other")
 
 
 def margin(window, trigger, right):
@@ -122,18 +134,24 @@ def margin(window, trigger, right):
     return float(window[near].max()) / max(1.0, float(window[~near].max()))
 
 
-def run_packet(job):
-    seed, cfo_hz, snr_db, echoes = job
+def sweep_packet(seed, cfo_hz, snr_db, echoes):
+    """Samples, the right peak sample and the trigger sample of one drawn packet."""
     rng = np.random.default_rng(seed)
     taps = [(0.0, 1.0)]
-    if echoes:
+    if echoes is not None:
         for _ in range(2):
             delay = rng.uniform(0.5, 15.5)
-            level = rng.uniform(-26.0, -12.0)
+            level = rng.uniform(*echoes)
             taps.append((delay, 10.0 ** (level / 20.0) * np.exp(2j * np.pi * rng.random())))
     real, imag, right = stream(cfo_hz, rng.uniform(-20.0, 20.0), -rng.random(), taps, snr_db,
                                rng.uniform(150.0, 800.0), rng.random(), rng)
     trigger = PACKET_START + int(rng.integers(7, packet.STF_LENGTH))
+    return real, imag, right, trigger
+
+
+def run_packet(job):
+    seed, cfo_hz, snr_db, echoes = job
+    real, imag, right, trigger = sweep_packet(seed, cfo_hz, snr_db, echoes)
     results = {}
     for taps_per_cycle in TAPS_PER_CYCLE:
         output_real, output_imag = filter_outputs(real, imag, taps_per_cycle)
@@ -176,39 +194,42 @@ def sweep(count, processes):
     with multiprocessing.Pool(processes) as pool:
         outcomes = pool.map(run_packet, [job[2] for job in jobs], chunksize=16)
 
-    print("Failures (64 early + other) of %d packets a cell; margin is the least q at the peak over"
+    print("Failures of %d packets a cell as 64 early + 2 to 16 late + other, and the new decision's"
           % count)
-    print("the largest q elsewhere in the search, new decision.")
+    print("landings one sample early and one late; margin is the least q within one sample of the")
+    print("right sample over the largest q elsewhere in the search, new decision, 64 taps a cycle.")
     print()
-    header = "%-7s %-5s %-11s" % ("paths", "SNR", "|CFO| kHz")
-    for taps_per_cycle in TAPS_PER_CYCLE:
-        header += " %13s %13s" % ("release/%d" % taps_per_cycle, "new/%d" % taps_per_cycle)
-    header += " %7s" % "margin"
-    print(header)
+    print("%-7s %-5s %-11s %11s %11s %7s %7s" % ("paths", "SNR", "|CFO| kHz", "release", "new",
+                                                 "-1/+1", "margin"))
     total = {}
     for condition, (label, snr_db, _) in enumerate(CONDITIONS):
         for band, (low, high) in enumerate(BANDS):
             cell = [outcomes[i] for i, job in enumerate(jobs) if job[0] == condition and job[1] == band]
             line = "%-7s %-5s %4.0f to %3.0f" % (label, "none" if snr_db is None else "%.0f" % snr_db,
                                                low / 1e3, high / 1e3)
-            for taps_per_cycle in TAPS_PER_CYCLE:
-                for name in DECISIONS:
-                    kinds = [result[(name, taps_per_cycle)][0] for _, result in cell]
-                    early = kinds.count("early")
-                    other = kinds.count("other")
-                    inside = high <= 150e3
-                    key = (name, taps_per_cycle, inside)
-                    total[key] = total.get(key, 0) + early + other
-                    line += " %13s" % ("%d + %d" % (early, other))
+            inside = high <= 150e3
+            for name in DECISIONS:
+                kinds = [result[(name, 64)][0] for _, result in cell]
+                counts = [kinds.count(kind) for kind in FAILURES]
+                for kind, number in zip(FAILURES + ("minus1", "plus1"),
+                                        counts + [kinds.count("minus1"), kinds.count("plus1")]):
+                    key = (name, label, snr_db, inside, kind)
+                    total[key] = total.get(key, 0) + number
+                line += " %11s" % " + ".join(str(number) for number in counts)
+            kinds = [result[("new", 64)][0] for _, result in cell]
+            line += " %7s" % ("%d/%d" % (kinds.count("minus1"), kinds.count("plus1")))
             margins = [result[("new", 64)][1] for _, result in cell]
             line += " %7.3f" % np.nanmin(margins)
             print(line)
     print()
-    for inside in (True, False):
-        text = "inside 150 kHz" if inside else "150 to 200 kHz"
-        print("Total failures %s: %s" % (text, ", ".join(
-            "%s/%d %d" % (name, taps_per_cycle, total[(name, taps_per_cycle, inside)])
-            for taps_per_cycle in TAPS_PER_CYCLE for name in DECISIONS)))
+    print("Totals inside 150 kHz by condition (failures of release and new, new -1 and +1):")
+    for label, snr_db, _ in CONDITIONS:
+        def value(name, kind):
+            return total[(name, label, snr_db, True, kind)]
+        print("  %-7s %-5s release %4d  new %4d  new -1 %4d  +1 %4d" % (
+            label, "none" if snr_db is None else "%.0f" % snr_db,
+            sum(value("release", kind) for kind in FAILURES), sum(value("new", kind) for kind in FAILURES),
+            value("new", "minus1"), value("new", "plus1")))
 
     # The sums are exact, so the tap grouping must not change a result.
     for outcome in outcomes:
