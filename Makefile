@@ -121,18 +121,21 @@ model-faults:
 	done; \
 	echo "model-faults: $(words $(PLANTED_FAULTS)) planted, $$failed not caught"; test $$failed = 0
 
-# Stimulus and exact results of the FFT, derotator and equalizer unit benches
+# Stimulus and exact results of the FFT, derotator, equalizer and matched
+# filter unit benches
 UNITS_DIR  := tests/units
-UNIT_NAMES := fft64 derotator equalizer
+UNIT_NAMES := fft64 derotator equalizer ltf_timing
 
 unit-vectors:
 	$(PYTHON) model/make_unit_vectors.py --out $(UNITS_DIR)
 	$(PYTHON) model/make_unit_vectors_equalizer.py --out $(UNITS_DIR)
+	$(PYTHON) model/make_unit_vectors_ltf.py --out $(UNITS_DIR)
 
 unit-vectors-check:
 	@rm -rf $(MODEL_DIR)/units && mkdir -p $(MODEL_DIR)/units
 	$(PYTHON) model/make_unit_vectors.py --out $(MODEL_DIR)/units
 	$(PYTHON) model/make_unit_vectors_equalizer.py --out $(MODEL_DIR)/units > /dev/null
+	$(PYTHON) model/make_unit_vectors_ltf.py --out $(MODEL_DIR)/units
 	@for unit in $(UNIT_NAMES); do \
 	    diff -rq $(UNITS_DIR)/$$unit $(MODEL_DIR)/units/$$unit || { echo "unit-vectors-check: $$unit differs"; exit 1; }; \
 	done
@@ -182,21 +185,24 @@ bench: $(BENCH_DIR)/obj/rxm_tb
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; test $$failed = 0
 
-# The units' own benches.
+# The units' own benches, and the matched filter's also at 16 and 64 taps a cycle.
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_RUNS    := $(UNIT_BENCHES) ltf_timing_tb:16 ltf_timing_tb:64
 
 units:
 	@mkdir -p $(BUILD)/units
 	@passed=0; failed=0; \
-	for bench in $(UNIT_BENCHES); do \
-	    unit=$${bench%_tb}; rm -f $(BUILD)/units/$$bench.log; \
-	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-	        --top-module $$bench -I$(ROOT)/tb --Mdir $(BUILD)/units/$$bench -o $$bench \
+	for run in $(UNIT_RUNS); do \
+	    bench=$${run%%:*}; taps=$${run#*:}; name=$$bench; parameter=; \
+	    if [ "$$taps" != "$$run" ]; then name=$${bench}_$$taps; parameter=-GMF_TAPS_PER_CYCLE=$$taps; fi; \
+	    rm -f $(BUILD)/units/$$name.log; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 $$parameter \
+	        --top-module $$bench -I$(ROOT)/tb --Mdir $(BUILD)/units/$$name -o $$bench \
 	        $(RTL_FILES) $(ROOT)/tb/models/kit_cells.sv $(ROOT)/tb/models/sram_macros.sv $(ROOT)/tb/unit/$$bench.sv \
-	        > $(BUILD)/units/$$bench.build.log 2>&1 \
-	    && $(BUILD)/units/$$bench/$$bench > $(BUILD)/units/$$bench.log 2>&1; \
-	    if tail -5 $(BUILD)/units/$$bench.log 2>/dev/null | grep -q 'BENCH PASS'; then passed=$$((passed+1)); echo "PASS  $$bench"; \
-	    else failed=$$((failed+1)); echo "FAIL  $$bench ($(BUILD)/units/$$bench.log)"; fi; \
+	        > $(BUILD)/units/$$name.build.log 2>&1 \
+	    && $(BUILD)/units/$$name/$$bench > $(BUILD)/units/$$name.log 2>&1; \
+	    if tail -5 $(BUILD)/units/$$name.log 2>/dev/null | grep -q 'BENCH PASS'; then passed=$$((passed+1)); echo "PASS  $$name"; \
+	    else failed=$$((failed+1)); echo "FAIL  $$name ($(BUILD)/units/$$name.log)"; fi; \
 	done; \
 	echo "units: $$passed passed, $$failed failed"; test $$failed = 0
 

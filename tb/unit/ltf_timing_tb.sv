@@ -13,6 +13,10 @@ module ltf_timing_tb #(
     localparam int  FIRST_Q_OFFSET  = 129;
     localparam int  WINDOW          = 320;
     localparam int  WATCHDOG_CYCLES = 1000000;
+    localparam int  VECTOR_PACKETS  = 5;
+
+    localparam string PACKETS_FILE = "tests/units/ltf_timing/packets.txt";
+    localparam string SAMPLES_FILE = "tests/units/ltf_timing/samples.hex";
 
     // ------------------------------------------------------------------------
     // Clocks, gates and device
@@ -223,6 +227,7 @@ module ltf_timing_tb #(
     // ------------------------------------------------------------------------
     // Reference model of the search
     // ------------------------------------------------------------------------
+    // m = max + floor(min / 4) + floor(min / 8) of |Re y| and |Im y|
     function automatic longint filter_magnitude(input int last);
         longint sum_re;
         longint sum_im;
@@ -236,7 +241,12 @@ module ltf_timing_tb #(
             sum_re += ri * reference_re[tap] + rq * reference_im[tap];
             sum_im += rq * reference_re[tap] - ri * reference_im[tap];
         end
-        return (sum_re < 0 ? -sum_re : sum_re) + (sum_im < 0 ? -sum_im : sum_im);
+        sum_re = (sum_re < 0) ? -sum_re : sum_re;
+        sum_im = (sum_im < 0) ? -sum_im : sum_im;
+        if (sum_re >= sum_im) begin
+            return sum_re + (sum_im >>> 2) + (sum_im >>> 3);
+        end
+        return sum_im + (sum_re >>> 2) + (sum_re >>> 3);
     endfunction
 
     task automatic model_search(input int trigger, output bit valid, output int offset, output longint peak);
@@ -244,7 +254,11 @@ module ltf_timing_tb #(
         offset = 0;
         for (int candidate = FIRST_Q_OFFSET; candidate <= WINDOW; candidate++) begin
             longint pair;
-            pair = filter_magnitude(trigger + candidate) + filter_magnitude(trigger + candidate - 64);
+            longint newer;
+            longint older;
+            newer = filter_magnitude(trigger + candidate);
+            older = filter_magnitude(trigger + candidate - 64);
+            pair  = 2 * ((newer < older) ? newer : older);
             if (pair > peak) begin
                 peak   = pair;
                 offset = candidate;
@@ -290,10 +304,10 @@ module ltf_timing_tb #(
         detect_count = detect_count + 2'd1;
     endtask
 
-    task automatic check_search(input int trigger, input int expected_end, input string name);
+    task automatic check_search(input int trigger, input int expected_end, input string name,
+                                output longint model_peak);
         bit     model_valid;
         int     model_offset;
-        longint model_peak;
         while (ltf_done_count != detect_count) begin
             @(posedge clk_core);
         end
@@ -313,17 +327,113 @@ module ltf_timing_tb #(
 
     task automatic packet_case(input int trigger_in_stf, input real cfo, input real sigma,
                                input bit expect_end, input string name);
-        int packet_end;
-        int trigger;
+        int     packet_end;
+        int     trigger;
+        longint peak;
         add_noise(100 + $urandom_range(20), sigma);
         add_packet(1000.0, cfo, sigma);
         packet_end = ltf_end[$];
         trigger    = packet_end - 319 + trigger_in_stf;
         detect_at(trigger);
-        check_search(trigger, expect_end ? packet_end : -1, name);
+        check_search(trigger, expect_end ? packet_end : -1, name, peak);
         while (wave_i.size() > 0) begin
             @(posedge clk_sample);
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Packets of the model with CFO and echoes
+    // ------------------------------------------------------------------------
+    string       vector_name   [VECTOR_PACKETS];
+    int          vector_lead   [VECTOR_PACKETS];
+    int          vector_count  [VECTOR_PACKETS];
+    int          vector_offset [VECTOR_PACKETS];
+    longint      vector_peak   [VECTOR_PACKETS];
+    int          vector_first  [VECTOR_PACKETS];
+    logic [23:0] vector_words  [$];
+
+    task automatic load_vectors();
+        int          handle;
+        int          packets;
+        string       line;
+        logic [23:0] word;
+        handle = $fopen(PACKETS_FILE, "r");
+        if (handle == 0) begin
+            error($sformatf("cannot open %s", PACKETS_FILE));
+            return;
+        end
+        packets = 0;
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
+            if (packets == VECTOR_PACKETS) begin
+                error($sformatf("%s holds more than %0d packets", PACKETS_FILE, VECTOR_PACKETS));
+                break;
+            end
+            if ($sscanf(line, "%s %d %d %d %d", vector_name[packets], vector_lead[packets], vector_count[packets],
+                        vector_offset[packets], vector_peak[packets]) != 5) begin
+                error($sformatf("%s: unparsed line %s", PACKETS_FILE, line));
+                continue;
+            end
+            packets++;
+        end
+        $fclose(handle);
+        if (packets != VECTOR_PACKETS) error($sformatf("%s holds %0d packets", PACKETS_FILE, packets));
+
+        handle = $fopen(SAMPLES_FILE, "r");
+        if (handle == 0) begin
+            error($sformatf("cannot open %s", SAMPLES_FILE));
+            return;
+        end
+        while ($fgets(line, handle) > 0) begin
+            if (line.len() < 2 || (line[0] == "/" && line[1] == "/")) continue;
+            if ($sscanf(line, "%h", word) != 1) begin
+                error($sformatf("%s: unparsed line %s", SAMPLES_FILE, line));
+                continue;
+            end
+            vector_words.push_back(word);
+        end
+        $fclose(handle);
+
+        vector_first[0] = 0;
+        for (int index = 1; index < VECTOR_PACKETS; index++) begin
+            vector_first[index] = vector_first[index-1] + vector_count[index-1];
+        end
+        if (vector_words.size() != vector_first[VECTOR_PACKETS-1] + vector_count[VECTOR_PACKETS-1]) begin
+            error($sformatf("%s holds %0d samples", SAMPLES_FILE, vector_words.size()));
+        end
+    endtask
+
+    // The peak must lie on the end of the second LTF body, as the model
+    // found, and the bench's model must give the model's q there.
+    task automatic vector_case(input int index, input int ltf_min);
+        int     base;
+        int     trigger;
+        longint peak;
+        string  name;
+        name = $sformatf("%s, LTF_MIN %0d", vector_name[index], ltf_min);
+        if (vector_words.size() < vector_first[index] + vector_count[index]) begin
+            error($sformatf("%s: no samples", name));
+            return;
+        end
+        add_noise(100, 4.0);
+        base = played_i.size() + wave_i.size();
+        for (int n = 0; n < vector_count[index]; n++) begin
+            logic [23:0] word;
+            word = vector_words[vector_first[index] + n];
+            wave_i.push_back(int'(signed'(word[23:12])));
+            wave_q.push_back(int'(signed'(word[11:0])));
+        end
+        trigger     = base + vector_lead[index];
+        cfg_ltf_min = 16'(ltf_min);
+        detect_at(trigger);
+        check_search(trigger, trigger + vector_offset[index], name, peak);
+        if (peak != vector_peak[index]) begin
+            error($sformatf("%s: model q %0d, the model's file gives %0d", name, peak, vector_peak[index]));
+        end
+        while (wave_i.size() > 0) begin
+            @(posedge clk_sample);
+        end
+        cfg_ltf_min = 16'h0100;
     endtask
 
     initial begin
@@ -350,17 +460,26 @@ module ltf_timing_tb #(
         packet_case(100, 0.0, 0.0, 1'b0, "below LTF_MIN");
         cfg_ltf_min = 16'h0100;
 
+        // model packets, then LTF_MIN at the report packet's q / 16 and one above
+        load_vectors();
+        for (int index = 0; index < VECTOR_PACKETS; index++) begin
+            vector_case(index, 16'h0100);
+        end
+        vector_case(0, int'(vector_peak[0] / 16));
+        vector_case(0, int'(vector_peak[0] / 16) + 1);
+
         // a second detect during the search restarts it
         begin
-            int packet_end;
-            int first_trigger;
+            int     packet_end;
+            int     first_trigger;
+            longint peak;
             add_noise(400, 20.0);
             add_packet(1000.0, 0.0, 20.0);
             packet_end    = ltf_end[$];
             first_trigger = packet_end - 319 - 150;
             detect_at(first_trigger);
             detect_at(packet_end - 319 + 110);
-            check_search(packet_end - 319 + 110, packet_end, "restarted search");
+            check_search(packet_end - 319 + 110, packet_end, "restarted search", peak);
             while (wave_i.size() > 0) begin
                 @(posedge clk_sample);
             end
