@@ -490,8 +490,7 @@ def write_case(case, out_dir):
         for count in case.get("sweep", [None]):
             local = config if count is None else dict(config, SYMBOLS=count)
             results[count] = receiver.analyze(acquisition, local)
-            if case.get("unwrap_guard", True):
-                check_unwrap(results[count])
+            check_unwrap(results[count])
         exact_results = exact_analyses(stream, config, case.get("sweep", [None]), detection["trigger"])
 
     entries = acquisition_lines(case, config, stream, acquisition, enable_index)
@@ -662,14 +661,13 @@ CASES.append({"name": "cfo_left", "seed": 132, "modulation": 2, "kind": "stf_onl
               "config": {"PRETRIGGER": 256}})
 
 # A packet inside the capture range whose echoes and CFO turn the two LTF
-# bodies' correlations so that, at this carrier phase, q on the last sample
-# of the first body exceeds q on the last sample of the second. The bench
-# holds the LTF start to the body start of the construction. A peak on the
-# first body puts the pilot phases of this packet near the wrap, so the
-# guard against that is off and its points are held to the bit-exact model.
-CASES.append({"name": "ltf_echoes", "seed": 141, "modulation": 1, "symbols": 8, "unwrap_guard": False,
-              "summary": "QPSK, 8 symbols at rms 328, CFO -108,957 Hz, SFO -5.8 ppm, two echoes, no noise, PRETRIGGER 100",
-              "channel": {"cfo_hz": -108957.0, "sfo_ppm": -5.8, "timing_offset": 0.545, "rms": 328.0,
+# bodies' correlations so that, at this carrier phase, the sum of their L1
+# magnitudes peaks on the last sample of the first body. The bench holds the
+# LTF start to the body start of the construction. The noise keeps the
+# bench's EVM rule above the RTL's own rounding.
+CASES.append({"name": "ltf_echoes", "seed": 141, "modulation": 1, "symbols": 8,
+              "summary": "QPSK, 8 symbols at rms 328, CFO -108,957 Hz, SFO -5.8 ppm, two echoes, SNR 35 dB, PRETRIGGER 100",
+              "channel": {"cfo_hz": -108957.0, "sfo_ppm": -5.8, "timing_offset": 0.545, "rms": 328.0, "snr_db": 35.0,
                           "phase": 9.0 / 64.0,
                           "taps": ((0.0, 1.0), (3.69, 0.0128 - 0.1493j), (7.78, -0.1981 - 0.1164j))},
               "config": {"PRETRIGGER": 100, "LTF_MIN": 0x200, "DETECT": 0x2080, "SYMBOLS": 8}})
