@@ -217,18 +217,61 @@ enabled, whose run has reached ``HOLD``.
 The LTF matched filter correlates the last 64 samples with the sign-quantized
 conjugate of the 64-sample LTF body, ``s(k) = sign(Re L(k)) + j sign(Im L(k))``
 with sign(0) taken as +1, where L is the time-domain LTF body. Its output
-``y(n)`` is measured as ``m(n) = |Re y(n)| + |Im y(n)|``. The peak search
-forms ``q(n) = m(n) + m(n-64)`` and keeps its largest value and position over
-the 320 samples that follow the trigger sample, and of equal values keeps the
-first. The largest ``q`` lies on the
-last sample of the second LTF body. The LTF timing is valid when the peak
-value is at least ``LTF_MIN`` and the peak is not among the last eight samples
-of the search window. The first LTF body then starts 127 samples before the
-peak. The matched filter works on samples without CFO correction. Its peak
-stays on the right sample up to a CFO of about 150 kHz, which is the block's
-capture range. The 802.11a tolerance of 20 ppm allows up to 232 kHz at 5.8 GHz,
-so a test port at that band relies on the instrument's own frequency
-reference.
+``y(n)`` is measured as ``m(n) = max + floor(min / 4) + floor(min / 8)`` of
+``|Re y(n)|`` and ``|Im y(n)|``. For ``|y(n)|`` of 1,000 and more, m lies
+between 0.97 and 1.07 of ``|y(n)|`` at every angle. Below that the truncation
+of the two shifted terms lowers the ratio, to 0.96 at 140, far below the LTF
+peaks. The peak search forms ``q(n) = 2 min(m(n), m(n-64))``, so both LTF
+bodies must match, and keeps its largest value and position over the 320
+samples that follow the trigger sample. Of equal values it keeps the first.
+The largest ``q`` lies within one sample of the last sample of the second LTF
+body. The LTF timing is valid when the peak value is at least ``LTF_MIN`` and the peak
+is not among the last eight samples of the search window. The first LTF body
+then starts 127 samples before the peak.
+
+The matched filter works on samples without CFO correction. Its capture
+range is a CFO of 150 kHz. The model's sweep of the peak (random SFO within
+20 ppm, start offset, carrier phase, level and trigger position) gave the
+landings below inside that range, 8,000 packets a row, with both echoes
+inside the guard interval. The nearest sample is the sample nearest the end
+of the second LTF body. In the first five rows the largest q within one
+sample of it was at least 6% above any other q of the search, and 12% above
+without noise.
+
+.. table:: LTF peak landings within 150 kHz
+
+   ===========================  =========  =========  ==========  ==========  =========================
+   Channel                      SNR        Nearest    One early   One late    Elsewhere
+   ===========================  =========  =========  ==========  ==========  =========================
+   no echoes                    no noise   7,857      140         3           none
+   two echoes, -26 to -12 dB    no noise   7,842      130         28          none
+   two echoes, -26 to -12 dB    30 dB      7,819      145         36          none
+   two echoes, -26 to -12 dB    20 dB      7,797      162         41          none
+   two echoes, -26 to -12 dB    15 dB      7,798      155         47          none
+   two echoes, -26 to -12 dB    12 dB      7,805      146         47          2 on the first body
+   no echoes                    10 dB      7,834      132         34          none
+   two echoes, -26 to -12 dB    10 dB      7,764      179         56          1 on the first body
+   two echoes, -12 to -6 dB     no noise   7,660      218         119         2 on the first body,
+                                                                              1 eight samples late
+   two echoes, -6 to -3 dB      no noise   7,204      241         248         16 on the first body,
+                                                                              283 2 to 16 samples late,
+                                                                              8 other
+   ===========================  =========  =========  ==========  ==========  =========================
+
+A landing one sample early or late moves every body read by one sample
+inside its cyclic prefix, and the channel estimate removes the resulting
+linear phase (section 4.4). The landings on the first body with echoes at 10
+and 12 dB all lie between 116 and 150 kHz, 2 of 2,000 packets at 12 dB and 1
+of 2,000 at 10 dB. Echoes
+stronger than -12 dB turn the peak of the sign-quantized filter toward the
+echo path, so 3.5% of the packets with echoes of -6 to -3 dB land 2 to 16
+samples late. Beyond 4 samples late each body read reaches into the next
+symbol. This comes from the filter itself and is a limit of the block.
+Without noise and with the weaker echoes the peak lands within one sample up
+to 175 kHz. The
+802.11a tolerance of 20 ppm allows up to 232 kHz between two devices at
+5.8 GHz, so a test port at that band relies on the instrument's own frequency
+reference, which leaves 116 kHz for the device under test.
 
 4.3 Capture
 -----------
