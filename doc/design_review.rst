@@ -412,3 +412,44 @@ counts. Hold between the detector branch and the sample and free branches is
 left to the flow's hold repair. The decision's path into the CORDIC and the
 writer crosses branches, and a trial placement gave it 1.24 ns of setup slack
 after the clock tree, so the magnitudes are not registered in stage 2.
+
+12. LTF Peak Decision
+=====================
+
+At a CFO near the capture range, echoes inside the guard interval and the L1
+magnitude of the matched filter brought the end of the first LTF body above
+the end of the second (section 10, F4). The plan measures y as
+max + 3/8 min and takes q as twice the smaller of the two body matches
+(Receiver Block, section 4.2). It was reviewed by one reviewer who read it,
+the RTL it changes and these documents, and reran the model's sweep with
+the exact landing recorded, the magnitude bound over all parts below 300 and
+the report packet at 512 carrier phases. The first case below is the one
+that the plan answers, the others are the review's.
+
+.. table:: Review of the LTF peak decision
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   P1  high      QPSK at -108,957 Hz, SFO -5.8 ppm, two    m = max + floor(min / 4) +                ``ltf_timing_tb``: the
+                 echoes at 3.69 and 7.78 samples: q 64     floor(min / 8), q = 2 min(m(n),           packet and four drawn
+                 samples early at 56 of 512 carrier        m(n-64)) in stages C1 to C3 and D.        packets; ``impairments``:
+                 phases.                                                                             ``ltf_echoes``.
+   P2  medium    The sweep counts a peak one sample off    Receiver Block, section 4.2, says         Sweep: 887 of 40,000
+                 as right, so the text's "right sample"    "within one sample" and gives the three   packets one sample off at
+                 does not hold in 1 to 2.7% of packets.    landings apart.                           15 dB or better.
+   P3  low       y = 1 + j gives m = 1, y = 7 + 7j gives   The bound is stated for ``|y|`` of 1,000  Document only.
+                 m = 8: the bound of 0.97 does not hold    and more.
+                 for small y.
+   P4  low       Echoes stronger than -12 dB land the      None in this decision: the sign-          Sweep rows at -12 to -6 dB
+                 peak 2 to 16 samples late, with both      quantized filter itself peaks on the      and -6 to -3 dB.
+                 decisions.                                echo path. Receiver Block, section 4.2,
+                                                           gives the rates as a limit of the block.
+   ==  ========  ========================================  ========================================  ==========================
+
+Two statements of the plan did not match its own sweep. Release 1.4 also
+failed other than 64 early inside 150 kHz (2 of the 4,000 packets with
+echoes between 116 and 150 kHz at 10 and 20 dB), and the residual at 10 to 12 dB is a rate of about 1e-3 in the
+116 to 150 kHz band, not 1e-4 over all bands. The reviewer found no fault in
+the widths, the register count, the pipeline, the latency, the stage D depth
+or the LTF_MIN threshold.

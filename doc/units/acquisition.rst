@@ -36,7 +36,7 @@ that each unit holds on them are listed below.
                                                         matched filter's copy of the detect count on
                                                         sample, stages 1 and 2, run counter and detect
                                                         count on detector
-   ``ltf_timing``       matched                         64-sample window, four pipeline stages, 64 past
+   ``ltf_timing``       matched                         64-sample window, six pipeline stages, 64 past
                                                         values of m, peak search
    ``capture_writer``   sample                          ring address, counters, results
    ``capture_bank``     bank *b*                        macro input registers, read capture register
@@ -378,8 +378,11 @@ after the window is listed below.
    ===========  ==================================================================================
    A            sum of one group of taps, real and imaginary
    B            y, the sum of the groups of a sample
-   C            ``m = abs(Re y) + abs(Im y)``, 20 bits unsigned
-   D            ``q = m(n) + m(n-64)``, 21 bits unsigned, from a 64-deep history of m, peak compare
+   C1           ``abs(Re y)`` and ``abs(Im y)``, 18 bits unsigned each
+   C2           the larger and the smaller of the two
+   C3           ``m = larger + floor(smaller / 4) + floor(smaller / 8)``, 19 bits unsigned
+   D            ``q = 2 min(m(n), m(n-64))``, 20 bits unsigned, from a 64-deep history of m, peak
+                compare
    ===========  ==================================================================================
 
 4.3 Search and results
@@ -393,10 +396,13 @@ packet start, so any trigger between 7 and 190 samples after the packet
 start puts it at a valid offset, from 129 to 312. Every search starts its
 peak at q = 0 and offset 0, and only a larger q replaces it. The first of
 equal values is therefore kept, and a search in which every q is 0 ends with
-offset 0. Neither m nor q is rounded or saturated.
+offset 0. m truncates its two shifted terms. Neither m nor q is saturated.
+Each part of y holds the sum of one word at 32 taps and the other at 32, so
+its magnitude is at most 32 x 4,096 + 32 x 4,095 = 262,112, below 2^18. m is
+then at most 360,404, below 2^19, and q below 2^20.
 
 After offset 320 the unit sets ``ltf_valid`` when the peak is at least
-``16 x LTF_MIN`` and its offset is at most 312, sets ``ltf_peak_offset`` and
+``16 x LTF_MIN``, compared at 20 bits, and its offset is at most 312, sets ``ltf_peak_offset`` and
 sets ``ltf_done_count`` to the detect count that the search served. The gate
 closes on the next cycles. A new detect during a search restarts it with the
 new trigger and drops all values in the pipeline. ``ltf_valid`` and
@@ -552,8 +558,12 @@ Each unit has a self-checking testbench. The checks are listed below.
                            dropped and raised again; full-scale samples; every stage 1 load two
                            core edges after the last sample edge and its clear on the third
    ``ltf_timing_tb``       synthetic LTF, peak at the end of the second LTF body; result against a
-                           model of y, m and q; peak below ``LTF_MIN`` and in the last 8 samples; a
-                           restarted search; no matched edge while idle; run at 16, 32 and 64 taps
+                           model of y, m and q; five packets of the model with CFO of -103 to
+                           -150 kHz and two echoes, two at 15 dB, whose peak lies at the end of
+                           LTF 2 and whose sum of L1 magnitudes peaks at the end of LTF 1, held
+                           to the model's offset and q; ``LTF_MIN`` at q / 16 and one above; peak
+                           below ``LTF_MIN`` and in the last 8 samples; a restarted search; no
+                           matched edge while idle; run at 16, 32 and 64 taps
    ``capture_writer_tb``   ring content of each capture against the trigger and D, for D of 0, 17,
                            30, 64, 100, 200, 256, 1000 and 3,615; enable at sample D, on the arm edge
                            for D = 0; re-arm with D > 0 after a capture of more than D samples and
@@ -575,8 +585,9 @@ Trial synthesis of each unit alone at the slow corner met 12.5 ns with
 1.5 ns held back, so no path is longer than about 11 ns. The cell counts of
 these runs are listed below. The rows of ``stf_detector``, ``capture_writer``
 and ``gate_control`` come instead from the synthesis of the whole block with
-its units kept, run again for the detector branch. The 3,067 registers of the
+its units kept, run again for the detector branch. The 3,090 registers of the
 matched filter (window and m history) dominate its size at every tap count.
+Its worst path at every tap count is the adder tree of stage A.
 
 .. table:: Trial synthesis
 
@@ -585,9 +596,9 @@ matched filter (window and m history) dominate its size at every tap count.
    =====================================  ======  =========
    ``sample_fifo``                        680     256
    ``stf_detector``                       7,801   1,537
-   ``ltf_timing``, 16 taps a cycle        9,138   3,065
-   ``ltf_timing``, 32 taps a cycle        10,195  3,067
-   ``ltf_timing``, 64 taps a cycle        10,098  3,067
+   ``ltf_timing``, 16 taps a cycle        9,056   3,088
+   ``ltf_timing``, 32 taps a cycle        10,270  3,090
+   ``ltf_timing``, 64 taps a cycle        10,049  3,090
    ``capture_writer``                     350     71
    ``capture_bank``, one of eight         151     60
    ``gate_control``                       64      28
