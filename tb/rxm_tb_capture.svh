@@ -611,12 +611,16 @@
 
     // POSITION[11:0] is (trigger sample - arm sample) modulo 4096, with the
     // arm sample the first or the second sample counted after the arm's core
-    // edge. Samples are numbered as the FIFO takes them, like the ring.
+    // edge. Samples are numbered as the FIFO takes them, like the ring. A
+    // trigger that depends on the arm sample gives its case sample for the
+    // second arm sample as late_trigger.
     int position_first  = 0;
     int position_second = 0;
+    int position_bounds = 0;
 
-    function automatic void trigger_address_check(string what, logic [31:0] position);
+    function automatic void trigger_address_check(string what, logic [31:0] position, int late_trigger = -1);
         longint trigger;
+        longint trigger_late;
         int     first;
         int     second;
         int     address;
@@ -633,10 +637,27 @@
             fail($sformatf("%s: the trigger sample %0d was not taken", what, expected_trigger));
             return;
         end
-        trigger = play_taken[expected_trigger];
-        first   = int'((trigger - arm_first_taken) & 4095);
-        second  = int'((trigger - arm_first_taken - 1) & 4095);
-        address = int'(position[11:0]);
+        if (late_trigger < 0) late_trigger = expected_trigger;
+        if (late_trigger >= PLAY_MAX || play_taken[late_trigger] < 0) begin
+            fail($sformatf("%s: the trigger sample %0d was not taken", what, late_trigger));
+            return;
+        end
+        trigger      = play_taken[expected_trigger];
+        trigger_late = play_taken[late_trigger];
+        first        = int'((trigger - arm_first_taken) & 4095);
+        second       = int'((trigger_late - arm_first_taken - 1) & 4095);
+        address      = int'(position[11:0]);
+
+        // Before the ring wraps, the trigger sample must have D samples of
+        // this arm before it (Acquisition Units, section 5.2).
+        if (trigger - arm_first_taken < 4096) begin
+            position_bounds++;
+            if (address < capture_depth) begin
+                fail($sformatf("%s: POSITION[11:0] is %0d, below PRETRIGGER %0d, so capture indexes 0 to %0d precede the arm sample",
+                               what, address, capture_depth, capture_depth - address - 1));
+            end
+        end
+
         if (address == first) begin
             position_first++;
             note($sformatf("%s: POSITION[11:0] %0d, the first sample after the arm's core edge is the arm sample", what, address));

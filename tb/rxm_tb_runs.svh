@@ -61,6 +61,7 @@
             note($sformatf("POSITION[11:0] checked in %0d captures: arm sample the first after the arm's core edge in %0d, the second in %0d",
                            position_first + position_second, position_first, position_second));
         end
+        if (position_bounds > 0) note($sformatf("POSITION[11:0] held to at least PRETRIGGER in %0d captures", position_bounds));
         note($sformatf("compared with the bit-exact model: %0d points, %0d result registers, %0d store words",
                        exact_point_checks, exact_result_checks, exact_store_checks));
         $display("RUN %s: %0d captures, %0d core cycles, %0d errors", test_name, captures_done, core_edges, error_count);
@@ -255,6 +256,129 @@
         if (expected_end_code != 1) fail("cfo_left: the case is not an STF alone");
         capture_start("cfo_left");
         capture_finish("cfo_left", 1'b0);
+
+        arm_amid_stf();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Arm amid an STF
+    // ------------------------------------------------------------------------
+    // A re-arm after a full capture, with D = 32, lands some 16 samples after
+    // the STF has completed the detector's run of HOLD samples. The run
+    // counts in full, so the decision on sample D of the arm must be the
+    // trigger, and none before it. The trigger samples for both arm samples
+    // and the coarse CFO come from the detector model of the reset_smp run,
+    // which must first give the case's own detect sample and CFO_COARSE.
+    // LTF_MIN at its maximum puts 16 x LTF_MIN above any q, which is at most
+    // 2 x 360,404, so the capture must end with END_CODE 1.
+    // The detect is timed from the first arm sample's trigger, so it reads
+    // four cycles long where the core takes the second arm sample.
+    localparam int AMID_DEPTH = 32;
+    localparam int AMID_LEAD  = 16;
+
+    // within one unit, modulo 2^20
+    function automatic bit cfo_within(longint value, longint model);
+        longint difference;
+        difference = (value - model) & 20'hFFFFF;
+        return difference <= 1 || difference >= 20'hFFFFF;
+    endfunction
+
+    task automatic arm_amid_stf();
+        string       what;
+        int          sequence_i [];
+        int          sequence_q [];
+        int          threshold;
+        int          hold;
+        int          arm_sample;
+        longint      trigger_first;
+        longint      trigger_second;
+        longint      coarse;
+        longint      coarse_late;
+        logic [31:0] data;
+        bit          error;
+
+        what = "stf_only armed amid the STF";
+        capture_setup("stf_only");
+        cfg_pretrigger = AMID_DEPTH;
+        cfg_ltf_min    = 16'hFFFF;
+        capture_depth  = AMID_DEPTH;
+        reg_write(REG_PRETRIGGER, 32'(cfg_pretrigger));
+        reg_write(REG_LTF_MIN,    32'(cfg_ltf_min));
+        config_expect(what);
+
+        // detector model on the case's samples, held to the case first
+        sequence_i = new[case_sample_count];
+        sequence_q = new[case_sample_count];
+        for (int n = 0; n < case_sample_count; n++) begin
+            sequence_i[n] = $signed(case_samples[n][23:12]);
+            sequence_q[n] = $signed(case_samples[n][11:0]);
+        end
+        threshold = cfg_detect & 255;
+        hold      = (cfg_detect >> 8) & 255;
+        trigger_first = model_trigger(sequence_i, sequence_q, int'(key_int("enable_sample")), threshold, hold, cfg_power_min);
+        coarse        = model_cfo_coarse(sequence_i, sequence_q, expected_trigger);
+        if (trigger_first != expected_trigger || coarse - key_int("cfo_coarse") > 1 || coarse - key_int("cfo_coarse") < -1) begin
+            abort_run($sformatf("%s: the detector model gives sample %0d and CFO %0d, the case %0d and %0d", what,
+                                trigger_first, coarse, expected_trigger, key_int("cfo_coarse")));
+        end
+
+        // re-arm once the run is complete
+        irq_clear();
+        capture_open();
+        detect_open = 1'b0;
+        player_start();
+        wait (play_next >= expected_trigger + AMID_LEAD);
+        capture_arm(error);
+        if (error) abort_run($sformatf("%s: arm ended with SLVERR", what));
+        wait (arm_first_taken >= 0);
+        arm_sample = -1;
+        for (int index = 0; index < play_next; index++) begin
+            if (play_taken[index] == arm_first_taken) arm_sample = index;
+        end
+        if (arm_sample < 0) abort_run($sformatf("%s: no case sample is the arm sample", what));
+        if (model_trigger(sequence_i, sequence_q, arm_sample, threshold, hold, cfg_power_min) != arm_sample) begin
+            abort_run($sformatf("%s: the run of HOLD is not complete on arm sample %0d", what, arm_sample));
+        end
+        trigger_first  = model_trigger(sequence_i, sequence_q, arm_sample + AMID_DEPTH, threshold, hold, cfg_power_min);
+        trigger_second = model_trigger(sequence_i, sequence_q, arm_sample + 1 + AMID_DEPTH, threshold, hold, cfg_power_min);
+        if (trigger_first < 0 || trigger_second < 0) abort_run($sformatf("%s: the model sees no trigger after the arm", what));
+        expected_trigger = int'(trigger_first);
+        detect_sample    = int'(trigger_first);
+        detect_open      = 1'b1;
+        note($sformatf("%s: arm sample %0d, model trigger sample %0d, %0d for the second arm sample", what,
+                       arm_sample, trigger_first, trigger_second));
+        capture_armed(what);
+
+        wait_state(STATE_DONE, 600.0, what);
+        repeat (40) @(posedge clk_core);
+        player_halt();
+        if ((states_seen & (1 << STATE_CAPTURING)) == 0) fail($sformatf("%s: STATE never showed capturing", what));
+        if (detects_seen != 1) fail($sformatf("%s: %0d packet detects, expected one", what, detects_seen));
+        if (detect_latency >= 0) note($sformatf("%s: detect %0d core cycles after sample %0d", what, detect_latency, trigger_first));
+        if (points_received != 0) fail($sformatf("%s: %0d points after END_CODE 1", what, points_received));
+
+        // results
+        reg_expect(REG_RESULT, 32'h00003F0F, 32'd1, {what, ": END_CODE 1 and no symbols"});
+        reg_read(REG_POSITION, data);
+        if (data[27:16] != 12'd0) fail($sformatf("%s: LTF start %0d with END_CODE 1", what, data[27:16]));
+        trigger_address_check(what, data, int'(trigger_second));
+
+        // Both arm samples give POSITION[11:0] = D, so CFO_COARSE may be that
+        // of either trigger sample.
+        coarse      = model_cfo_coarse(sequence_i, sequence_q, int'(trigger_first));
+        coarse_late = model_cfo_coarse(sequence_i, sequence_q, int'(trigger_second));
+        reg_read(REG_CFO_COARSE, data);
+        if (!cfo_within(signed_field(data, 20), coarse) && !cfo_within(signed_field(data, 20), coarse_late)) begin
+            fail($sformatf("%s: CFO_COARSE is %0d, the angle of C gives %0d on sample %0d and %0d on sample %0d", what,
+                           signed_field(data, 20), coarse, trigger_first, coarse_late, trigger_second));
+        end
+        exact_result_set(0, 1);
+        exact_result_set(1, 0);
+        exact_result_mask[2] = '0;
+        exact_results_step(what);
+        capture_interrupt(what, IRQ_DONE);
+        capture_close();
+        captures_done++;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1311,8 +1435,9 @@
     localparam int STALE_HOLD      = 32;
     localparam int STALE_POWER_MIN = 256;
 
-    function automatic longint model_trigger(input int sequence_i [], input int sequence_q [], input int first);
-        // first element whose decision may be the trigger; returns its index or -1
+    // first element from which a decision may be the trigger; returns its index or -1
+    function automatic longint model_trigger(input int sequence_i [], input int sequence_q [], input int first,
+                                             input int threshold, input int hold, input int power_min);
         longint corr_re;
         longint corr_im;
         longint power;
@@ -1334,11 +1459,24 @@
             if (corr_im < 0) corr_im = -corr_im;
             major = (corr_re > corr_im) ? corr_re : corr_im;
             minor = (corr_re > corr_im) ? corr_im : corr_re;
-            meets = ((major + minor / 2) * 256 >= longint'(STALE_THRESHOLD) * power) && (power >= longint'(STALE_POWER_MIN) * 256);
+            meets = ((major + minor / 2) * 256 >= longint'(threshold) * power) && (power >= longint'(power_min) * 256);
             run = meets ? ((run == 255) ? 255 : run + 1) : 0;
-            if (n >= first && meets && run >= STALE_HOLD) return n;
+            if (n >= first && meets && run >= ((hold == 0) ? 1 : hold)) return n;
         end
         return -1;
+    endfunction
+
+    // round(angle(C(n)) / (2 pi 16) x 2^20), the coarse CFO of a trigger on element n
+    function automatic longint model_cfo_coarse(input int sequence_i [], input int sequence_q [], input int n);
+        real corr_re;
+        real corr_im;
+        corr_re = 0.0;
+        corr_im = 0.0;
+        for (int m = n - 31; m <= n; m++) begin
+            corr_re += real'(sequence_i[m]) * sequence_i[m-16] + real'(sequence_q[m]) * sequence_q[m-16];
+            corr_im += real'(sequence_q[m]) * sequence_i[m-16] - real'(sequence_i[m]) * sequence_q[m-16];
+        end
+        return longint'($atan2(corr_im, corr_re) / (2.0 * 3.14159265358979 * 16.0) * 1048576.0);
     endfunction
 
     // shared with the forked branches below
@@ -1404,7 +1542,7 @@
             sequence_i[n] = $signed(case_samples[source][23:12]);
             sequence_q[n] = $signed(case_samples[source][11:0]);
         end
-        trigger_element = model_trigger(sequence_i, sequence_q, last_before + 1);
+        trigger_element = model_trigger(sequence_i, sequence_q, last_before + 1, STALE_THRESHOLD, STALE_HOLD, STALE_POWER_MIN);
         if (trigger_element < 0) abort_run("reset_smp stale sample: the model sees no detect");
         expected = stale_first_after + int'(trigger_element) - (last_before + 2);
         note($sformatf("reset_smp stale sample: last sample before the reset %0d, first after %0d, model trigger sample %0d",
