@@ -35,6 +35,7 @@ LAYOUT_ENV = RXM_LAYOUT=$(LAYOUT_DIR) \
              RXM_MACRO_LIBS="$(SRAM_FLOW_LIBS)" \
              RXM_RCX_RULES=$(RCX_MAX_RULES) \
              RXM_ROUTED_REPAIR=$(ROOT)/tools/routed_repair.tcl \
+             RXM_ROUTE_REPAIR=$(ROOT)/tools/route_repair.tcl \
              RXM_LAYOUT_TRIALS=$(ROOT)/tools/layout_trials.tcl
 
 # ----------------------------------------------------------------------------
@@ -64,7 +65,7 @@ $(eval $(call layout_stage,4_scan,scan_stitch,$(LAYOUT_DIR)/3_global.odb $(FLOW_
 $(eval $(call layout_stage,5_detail,detail_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl))
 $(eval $(call layout_stage,6_groute,global_route,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/global_route.tcl))
 $(eval $(call layout_stage,7_cts,clock_tree,$(LAYOUT_DIR)/5_detail.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/repeaters.tcl $(ROOT)/tools/layout_trials.tcl $(FLOW_DIR)/report.tcl $(LAYOUT_SCENES)))
-$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(LAYOUT_SCENES)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(ROOT)/tools/route_repair.tcl $(LAYOUT_SCENES)))
 
 # OpenROAD's antenna check of the routed DEF, whose list the finish stage reads
 $(LAYOUT_DIR)/reports/8_route_antenna.rpt: $(LAYOUT_DIR)/8_route.def $(FLOW_DIR)/antenna_list.tcl
