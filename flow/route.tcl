@@ -86,9 +86,11 @@ if {$overflow > 0} {
     fail "global route overflows on $overflow gcell edges, see $layout_dir/reports/8_route_congestion.rpt"
 }
 
+# Slew and load are repaired on the extracted routes by the ECO stage. On
+# the global routes' estimate, with the placement's 10% margin, they took
+# 366 buffers that the extracted routes did not need (run T2).
 estimate_parasitics -global_routing
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $route(setup_margin)
+source $::env(RXM_ROUTE_REPAIR)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 # the repairs' new and moved cells get legal places and their own routes
