@@ -88,7 +88,7 @@ if {$overflow > 0} {
 
 # Slew and load are repaired on the extracted routes by the ECO stage. On
 # the global routes' estimate, with the placement's 10% margin, they took
-# 366 buffers that the extracted routes did not need (run T2).
+# 366 buffers that the extracted routes did not need (run L2).
 estimate_parasitics -global_routing
 source $::env(RXM_ROUTE_REPAIR)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)

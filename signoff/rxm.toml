@@ -122,7 +122,7 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # address pin has a clkinv_8 against it and a buf_8 behind that, and
 # 47 of the 88 meet the limit at every corner. The pins below miss it at the
 # slow corner alone, in the sign-off extraction or the hand-off one, by 0.002
-# to 4.22 ps (run T2, the layout of release 1.5; 32 of them in both). Their
+# to 4.22 ps (run L2, the layout of release 1.5; 32 of them in both). Their
 # inverters, the strongest approved, see inputs of 77.7 to 82.4 ps and loads
 # of 7.4 to 9.6 fF with the access wires. They meet it at the typical and
 # fast corners (28.4 and 21.5 ps at worst). They are held to the
@@ -171,7 +171,7 @@ name   = [
     "u_joint_estimator.u_store.u_store.u_macro/addr1[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[7]"
 ]
-reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.002 to 4.22 ps (run T2) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.4 ps) and fast (21.5 ps)"
+reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.002 to 4.22 ps (run L2) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.4 ps) and fast (21.5 ps)"
 
 # ----------------------------------------------------------------------------
 # Port environment
