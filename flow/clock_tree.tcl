@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 # trees. The builder's wire estimate is the trunk's layer. The slew aim at
 # the slow corner keeps register clock pins under 150 ps at the typical one,
 # which reads about 0.6 times as fast (run R1: 265 ps slow, 157 ps typical).
+# The routed leaves read longer than the estimate: with an aim of 0.2 ns,
+# 16 pins of an analysis leaf reached 150.9 ps at typical (run L2).
 set_wire_rc -clock -layer $cts(wire_layer)
 source [file join [file dirname [info script]] clock_trunk.tcl]
 set leaf_nets [expr {$cts(leaf_cell) eq "" ? $trunk_taps : {}}]

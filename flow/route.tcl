@@ -70,11 +70,13 @@ proc overflow_cells {report reach} {
 # tracks free (GRT-9010), at the detector's adder arrays, where the clock
 # tree and its repairs add buffers after the placement's route was judged.
 # Padding the cells around those edges by a site or two and legalizing
-# spreads them into the free rows nearby and makes room for the track.
+# spreads them into the free rows nearby and makes room for the track. Each
+# round pads further and wider, since the same padding again moves nothing.
 set overflow [route_global]
 for {set round 1} {$overflow > 0 && $round <= $route(spread_rounds)} {incr round} {
-    set names [overflow_cells $layout_dir/reports/8_route_congestion.rpt $route(spread_reach)]
-    set_placement_padding -instances [get_cells $names] -left $route(spread_sites) -right $route(spread_sites)
+    set names [overflow_cells $layout_dir/reports/8_route_congestion.rpt [expr {$route(spread_reach) * $round}]]
+    set sites [expr {$route(spread_sites) * $round}]
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
     detailed_placement
     set_placement_padding -instances [get_cells $names] -left 0 -right 0
     pad_cells

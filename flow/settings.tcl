@@ -100,7 +100,8 @@ set route(routed_rounds)    3
 set route(routed_setup_margin) 0.0
 set route(routed_hold_margin)  0.05
 # Local spreading where the route after the tree overflows: cells within
-# reach (um) of an overflowing gcell get this many sites each side.
+# reach (um) of an overflowing gcell get this many sites each side, both
+# times the round.
 set route(spread_rounds)    3
 set route(spread_reach)     14.0
 set route(spread_sites)     2
@@ -170,7 +171,7 @@ set cts(buffers)            {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 set cts(cluster_size)       24
 set cts(cluster_diameter)   120.0
 set cts(max_skew)           0.2
-set cts(max_slew)           0.2
+set cts(max_slew)           0.18
 set cts(delay_buffer)       sky130_fd_sc_hd__clkbuf_4
 set cts(balance_step)       0.3
 set cts(branch_tolerance)   0.12
