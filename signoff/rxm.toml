@@ -120,12 +120,12 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # taken between 10 and 90% of the swing, which is 30 ps in the kit's 20 to 80%
 # tables. Mask pins have a tie cell of their own and do not switch. Each
 # address pin has a clkinv_8 against it and a buf_8 behind that, and
-# 47 of the 88 meet the limit at every corner. The pins below miss it at the
-# slow corner alone, in the sign-off extraction or the hand-off one, by 0.002
-# to 4.22 ps (run L2, the layout of release 1.5; 32 of them in both). Their
-# inverters, the strongest approved, see inputs of 77.7 to 82.4 ps and loads
-# of 7.4 to 9.6 fF with the access wires. They meet it at the typical and
-# fast corners (28.4 and 21.5 ps at worst). They are held to the
+# 45 of the 88 meet the limit at every corner. The pins below miss it at the
+# slow corner alone, in the sign-off extraction or the hand-off one, by 0.033
+# to 4.43 ps (run L3, the layout of release 1.5; 31 of them in both). Their
+# inverters, the strongest approved, see inputs of 77.7 to 83.0 ps and loads
+# of 7.4 to 9.7 fF with the access wires. They meet it at the typical and
+# fast corners (28.5 and 21.6 ps at worst). They are held to the
 # constraints' 0.75 ns.
 [[timing.macro_pin]]
 name   = [
@@ -154,6 +154,7 @@ name   = [
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[1]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[3]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[5]",
+    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[6]",
     "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[1]",
     "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[5]",
@@ -166,12 +167,13 @@ name   = [
     "u_joint_estimator.u_store.u_store.u_macro/addr0[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr0[7]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[0]",
+    "u_joint_estimator.u_store.u_store.u_macro/addr1[3]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[4]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[5]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[7]"
 ]
-reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.002 to 4.22 ps (run L2) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.4 ps) and fast (21.5 ps)"
+reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.033 to 4.43 ps (run L3) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.5 ps) and fast (21.6 ps)"
 
 # ----------------------------------------------------------------------------
 # Port environment
