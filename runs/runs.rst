@@ -97,6 +97,13 @@ placement. Each run has a record in the file named.
    RL6  637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
    D1   8846faa  detector branch, trial to placement           detail        +0.364    0.000     .       .         .    858,771     detect_d1.rst
    D2   8846faa  detector branch, trial clock tree             tree          +0.181 p  0.000     .       .         .    857,526     detect_d1.rst
+   H1   5333d16  release 1.5 bench on release 1.4's RTL        bench         .         .         .       .         .    .           port_faults.rst
+   L1   e08ea87  release 1.5 RTL, first layout                 sign-off      +0.887    0.000     +0.104  0         0    802,390     port_faults.rst
+   L2   e8d6804  L1 with the routing stage's repair mended     electrical    +0.221    0.000     +0.114  0         .    785,910     port_faults.rst
+   R17  5333d16  release 1.5 candidate, make signoff --record  sign-off      +0.221    0.000     +0.114  0         0    785,910     port_faults.rst
+   L3   627c546  L2 with the tree's slew aim at 0.18 ns        clocks        +0.258    0.000     +0.113  0         .    .           port_faults.rst
+   R18  7456ddd  release 1.5, make signoff --record            sign-off      +0.258    0.000     +0.113  0         0    785,993     r18_make_signoff.txt
+   RL8  7456ddd  release 1.5, --release on R18's build         sign-off      @RLS@     0.000     @RLH@   0         0    @RLA@       rl8_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -209,3 +216,21 @@ that the bench now prints, and a final DEF equal to R14's
 signoff/rxm.toml --release`` on R16's build right after it
 (``runs/excerpts/rl6_release.txt``). The findings of the bit-exact check are
 in ``runs/bit_exact.rst``.
+
+D1 and D2 are the trial placement and clock tree of the detector branch of
+release 1.5 (``runs/detect_d1.rst``). H1 is the bench of release 1.5 with
+``rtl/`` taken from release 1.4, on a clean clone: each of the six checks of
+the port faults fails there (``runs/port_faults.rst``, section 3). L1 is the
+first layout of release 1.5's RTL, with a full sign-off run that failed only
+its record comparison (the figures had changed, as expected) and an own
+check, the repair count at 6,380. L2 is L1's clock-tree database routed again
+with the routing stage's repair mended, judged by the sign-off electrical and
+slack checks. R17 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of commit 5333d16, L2's layout: the sign-off command failed its clocks check
+alone (16 clock pins at 150.94 ps at the typical corner, limit 150 ps) and
+was stopped during its own checks. L3 is the layout with the tree's slew aim
+at 0.18 ns, judged by the sign-off clocks, electrical and slack checks. R18
+is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of release 1.5
+(commit 7456ddd) with an empty build folder, the run of record of release
+1.5, and its final DEF equals L3's; RL8 is ``signoff run signoff/rxm.toml
+--release`` on R18's build right after it.

@@ -11,13 +11,59 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.3 (run R13, commit b79a30f; runs R14 on release
-1.3 and R16 on release 1.4 give the same final DEF): eight capture banks
-in mirrored pairs along the north and south edges, the estimator store at the
-east end, the logic in the band between, signals on met1 to met4 and the
-supply straps on met5.*
+*Routed block of release 1.5 (run R18, commit 7456ddd; the same final DEF as
+run L3): eight capture banks in mirrored pairs along the north and south
+edges, the estimator store at the east end, the logic in the band between,
+signals on met1 to met4 and the supply straps on met5.*
 
 ## Status
+
+**Release 1.5** mends six faults that a simulation of release 1.4 at its
+ports found, each at its cause, and lays the block out again from the
+changed RTL at the frozen outline. Two of the mends change the architecture
+(the detector's decision and the LTF peak search), so a new layout run was
+chosen over a functional ECO on the frozen database, which would have had to
+add a root clock gate, a trunk and 215 re-clocked registers to a routed
+block ([runs/port_faults.rst](runs/port_faults.rst)).
+
+| Release 1.5 fault | Release 1.4 | Mend | Check (fails on release 1.4's RTL, run H1) | State |
+|---|---|---|---|---|
+| 1. Arm refused at the capture stop | its PRETRIGGER reached the analysis, every result 20 samples off under END_CODE 0 | a stopped capture awaiting analysis counts as busy | `apb_collide` | met |
+| 2. Store read after one that `presetn` cut | returned the cut read's word with OKAY | the store's request stays up until the store answers | `reset_apb` | met |
+| 3. Core reset while a refusal crosses | OKAY in place of SLVERR | `answer_refused` held without reset | `reset_core` | met |
+| 4. LTF peak 64 samples early inside 150 kHz | 84 of 64,000 packets of the sweep, one case END_CODE 0 with every result wrong | magnitude max + 3/8 min, q twice the smaller body match | `impairments` (`ltf_echoes`), `ltf_timing_tb`; 3 of 64,000 in the sweep, all at 10 to 12 dB | met, see open items |
+| 5. Short core reset before an arm | SLVERR and ABORT, yet armed | `core_alive` waits for the `pclk` side's `alive_seen` | `reset_core` | met |
+| 6. Detect latency with a pausing source | 17 to 37 cycles, unbounded if the source stops | detector stages on a branch of their own | `short_symbols` | met: 8 cycles |
+| Every release 1.4 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed; every own check passes (R18); CI 11 of 11 | met |
+
+**Release 1.5 is commit 7456ddd.** Its run of record, **run R18**, is `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of 7456ddd with an empty
+build folder and HOME set to an empty folder: **SIGNOFF PASS** with 29
+checks passed and 5 not applicable, and then every own check passed, in
+3,419 s; its final DEF is byte for byte L3's, and it wrote the record to
+`runs/signoff.csv`
+([runs/excerpts/r18_make_signoff.txt](runs/excerpts/r18_make_signoff.txt)).
+**Run RL8**, `signoff run signoff/rxm.toml --release` on R18's build right
+after it, gave @RL7TEXT@
+([runs/excerpts/rl8_release.txt](runs/excerpts/rl8_release.txt)). CI
+(`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in
+1,292 s on 7456ddd. The commits after 7456ddd add the records and pictures; none
+changes an input of `make signoff`. No ECO script or metal patch of an
+earlier release is left in the tree.
+
+- The layout needed four flow changes, each for a failure of a run: up to
+  eight rounds of repair-tree pruning after the clock tree, local spreading
+  where the route after the tree overflows, the routing stage's setup repair
+  kept to the failing paths with slew and load left to the extracted routes
+  (repair buffers and inverters from 6,380 in run L1 to 5,228 in L2), and a
+  clock-tree slew aim of 0.18 ns in place of 0.2 ns, after 16 clock pins read
+  150.94 ps at the typical corner in L2 and in run R17, a `make signoff` of
+  5333d16 that failed only that check.
+- The SRAM address pins over 40 ps at the slow corner are listed again from
+  the new layout: 43 in place of 35.
+- Eleven statements of the documents that a reader verifying from the ports
+  could not settle are stated (wait states, `presetn` width, STATUS in and
+  after a core reset, results after a core reset, and others).
 
 **Release 1.4** checks the datapath bit for bit. RTL, constraints and layout
 scripts are release 1.3's, and the final DEF is the same. The unit documents
@@ -232,78 +278,90 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures of release 1.3. Each figure names the run that gave it: R13, the
-clean rebuild of commit b79a30f, whose build inputs are release 1.3's, or a
-run on R13's build. R14, the run of record on the release commit aea0501,
-built the same final DEF and gave the same sign-off figures, and so did
-release 1.4's run R15 (commit 307b88e), apart from the bench's figures that
-release 1.4 adds. Layout runs are recorded in [runs/](runs/runs.rst) and
+figures of release 1.5. Each figure names the run that gave it: R18, the run
+of record on the release commit 7456ddd, or L3, the layout run whose final
+DEF R18 rebuilt. Layout runs are recorded in [runs/](runs/runs.rst) and
 the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R13's and R14's `make signoff`, each writing the record; SIGNOFF PASS, 30 passed, record compared, in RL5 (`--release` on R14's build) (release 1.2: RL4 and R12, e706a9b) | runs R13 (b79a30f), R14 and RL5 (aea0501) | met |
-| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional (STF detector's CFO register into the derotator), +6.505 ns shift, TNS 0 | sign-off slack, R13 | met |
-| Hold, all three corners, both modes | >= 0 | +0.103 ns (worst: fast corner, both modes, an STF detector history register) | sign-off slack, R13 | met |
-| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R13 | met |
-| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.261 ns for clk_core (at most 0.5), 0.264 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R13 | met |
-| Clock-pin slew, typical corner | <= 150 ps | 132.82 ps, no pin over (the 13,569 flip-flop clock pins; the SRAM macros' clock pins are outside the check, 150.7 ps at worst on release 1.1's layout in `make clock-report`, run C1, not run again) | sign-off clocks, R13 | met |
-| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R13 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 35 SRAM address pins listed as macro pins, 40.008 to 43.808 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions; 43.048 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R13 | met, with the listing |
-| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R13 | met, frozen with RTL 643c257 |
-| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R13 | met |
-| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,689 signal nets; 0 gcell edges over after the routing stage's global route | sign-off routing and the routing stage's report, R13 | met |
-| Antennas | none | 0 nets | sign-off antenna, R13 | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 565,506 instances, 65,904 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R13 | met |
-| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps; 0.73% and 0.66% fed at the west ends alone | sign-off ir, R13, and an `--only ir` run on R13's build (macro power estimated) | met |
-| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R13 | met |
-| Hold buffers | <= 8% of cell area | 0.36% (573 hold buffers) | `make hold-area`, R13 | met |
-| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 5,243 and 3,937 | `make repair-count`, R13 | met |
-| Idle power | armed-idle standard-cell power <= 15% of full analysis | 11.82% at typical (8.41 against 71.15 mW), 12.67% at slow (7.19 against 56.73 mW) | `make power-idle-final`, R13 | met (SRAM power estimated) |
-| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,158 x5, 2,154, 210, 415 flops; each chain shifts with its length | `make scan-shift` and layout check, R13 | met |
-| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R13 | met |
-| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.142 ns of their clock's mean at the slow corner and 0.047 ns at the fast one (check at 0.25 ns); clk_core 3.541 ns; no sink behind an odd count | `make clock-report`, R13 | met |
-| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done (the last point at 6,609) | sign-off goals, R13 | met |
-| Detect latency | <= 16 cycles | 13 | sign-off goals, R13 | met |
-| Bench on the RTL and netlists | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R13 and R15 (every point, register and store word also exact against the bit-exact model) | met |
-| Coverage | 90% of lines and branches, in CI | 99.092% of lines, 97.272% of branches (release 1.3: 99.092% and 97.153%) | sign-off coverage, R15 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors proved equivalent (`make mutant-proofs`) | sign-off mutants, R15 | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every point proved (sign-off equiv) | CI and sign-off equiv, R13 | met |
-| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the 50 VGND and 51 VPWR met5 straps); timing models within 11.2 ps of the flat block at every port group and corner (tolerance 20 ps; the scan outputs' clock-to-output at the slow corner, on the safe side) | `make view-checks` in R13's `make signoff` | met |
-| Cell count | about 38,000 placed in the statement of work, an estimate; planned size about 52,000 synthesized and, from release 1.3, about 61,000 placed (specification, section 4.8); ceiling 76,000 | 51,760 synthesized, 60,913 placed without taps and fill | sign-off size and placement, R13 | met against the planned size |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R18's `make signoff`, writing the record; @RL8ROW@ | runs R18 and RL8 (7456ddd) | met |
+| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.258 ns functional, +6.255 ns shift, TNS 0 | sign-off slack, R18 | met |
+| Hold, all three corners, both modes | >= 0 | +0.113 ns (worst: fast corner) | sign-off slack, R18 | met |
+| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R18 | met |
+| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.269 ns for clk_core (at most 0.5), 0.290 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R18 | met |
+| Clock-pin slew, typical corner | <= 150 ps | 149.90 ps, no pin over (the 13,603 flip-flop clock pins; the SRAM macros' clock pins are outside the check) | sign-off clocks, R18 | met, 0.1 ps to spare |
+| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R18 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 43 SRAM address pins listed as macro pins, 40.033 to 44.428 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions of L3; 43.793 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R18 and L3 | met, with the listing |
+| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R18 | met, frozen with RTL 643c257 |
+| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R18 | met |
+| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,372 signal nets; 0 gcell edges over after the routing stage's global route and its spreading | sign-off routing and the routing stage's report, R18 | met |
+| Antennas | none | 0 nets | sign-off antenna, R18 | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 571,252 instances, 65,654 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R18 | met |
+| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps (the west-end feed of release 1.3 was not run again) | sign-off ir, R18 | met |
+| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R18 | met |
+| Hold buffers | <= 8% of cell area | 0.28% (467 hold buffers) | `make hold-area`, R18 | met |
+| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 5,230 and 3,746 | `make repair-count`, R18 | met |
+| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.43% at typical (8.83 against 71.00 mW), 13.29% at slow (7.53 against 56.64 mW) | `make power-idle-final`, R18 | met (SRAM power estimated) |
+| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,163 x5, 2,162, 210, 416 flops; each chain shifts with its length | `make scan-shift` and layout check, R18 | met |
+| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R18 | met |
+| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.25 ns of their clock's mean; clk_core 3.516 ns; no sink behind an odd count | `make clock-report`, R18 | met |
+| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done | sign-off goals, R18 | met |
+| Detect latency | <= 16 cycles | 8 in every run, including a source that holds smp_valid low for 1 to 6 edges after the completing sample (`short_symbols`) | sign-off goals, R18 | met |
+| Bench on the RTL and netlists | every run passes | 13 of 13 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R18 (every point, register and store word also exact against the bit-exact model) | met |
+| Coverage | 90% of lines and branches, in CI | 99.392% of lines, 97.696% of branches | sign-off coverage, R18 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors proved equivalent (`make mutant-proofs`) | sign-off mutants, R18 | met |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every register proved (sign-off equiv); 1,002 of 41,418 RTL compare points by 20,000 random cycles | CI and sign-off equiv and rtl, R18 | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the met5 straps); timing models within 18.6 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs at the slow corner) | `make view-checks` in R18's `make signoff` | met |
 
 ## Open items
 
 No target of the specification is missed, and the sign-off command's pending
-list (`signoff/pending`) is absent. The following stand open, none of them a
-target.
+list (`signoff/pending`) is absent. The following stand open. The first
+misses a figure that release 1.3 held as a target (the worst SRAM address
+pin's transition), the others are none.
 
-- 35 of the 88 switching SRAM address pins miss the macro's 40 ps transition
-  limit at the slow corner by 0.008 to 3.81 ps (worst of the hand-off and
-  sign-off extractions of R13), and are listed under `[[timing.macro_pin]]`
-  in [signoff/rxm.toml](signoff/rxm.toml) with the figure and its cause;
-  release 1.2 listed 42 and release 1.0 28. The limit is taken between 10
-  and 90% of the swing, 30 ps in the kit's terms, and clkinv_8, the
-  strongest approved inverter, reaches it at the pin only into about 8.5 fF
-  with a sharp input. Every pin meets it at the typical and fast corners.
-  See [runs/closure_r9.rst](runs/closure_r9.rst), section 2.
+- 43 of the 88 switching SRAM address pins miss the macro's 40 ps transition
+  limit at the slow corner by 0.033 to 4.43 ps (worst of the hand-off and
+  sign-off extractions of run L3, the release's layout), and are listed under
+  `[[timing.macro_pin]]` in [signoff/rxm.toml](signoff/rxm.toml) with the
+  figure and its cause; release 1.3 listed 35. The worst, the store's
+  addr1[7], reads 44.428 ps in the hand-off extraction, above release 1.3's
+  figure of 43.90 ps that its target held (43.793 ps in the sign-off one).
+  The limit is taken between 10 and 90% of the swing, 30 ps in the kit's
+  terms, and clkinv_8, the strongest approved inverter, reaches it at the pin
+  only into about 8.5 fF with a sharp input. Every pin meets it at the
+  typical and fast corners. See [runs/closure_r9.rst](runs/closure_r9.rst),
+  section 2.
+- Echoes stronger than -12 dB inside the guard interval land the LTF peak 2
+  to 16 samples late with release 1.4's decision and with the new one alike
+  (3.5% of packets at -6 to -3 dB in the sweep), because the sign-quantized
+  filter peaks on the echo path. At 10 to 12 dB with two echoes, 3 of 4,000
+  packets between 116 and 150 kHz took the end of the first body. Receiver
+  Block, section 4.2, gives the rates; the capture range stays 150 kHz.
+- The register-file mends of release 1.5 have no formal proof. They rest on
+  the bench's sweeps of clock phases and reset timings, and the store read's
+  on the request staying low for several core cycles after `presetn`, which
+  the specified clocks give.
+- `make unit-sizes` stops on a crossing constraint that finds nothing once
+  the units are kept (`u_sample_fifo.u_write_reset.stage2`), so the size
+  table of the specification, section 4.8, is release 1.4's. Flat synthesis
+  gives 51,576 cells for release 1.5 against 51,760.
 - The sign-off command's clocks check counts the flip-flops' clock pins
-  only (132.82 ps at worst at the typical corner in R13). The clock report
-  at the typical corner on R13's sign-off extraction (`make clock-report
-  CLOCK_CORNERS=typical`) finds 3 of the 18 SRAM macro clock pins over
-  150 ps, banks 3, 5 and 7 at up to 159.9 ps; on release 1.1's layout it
-  found one, the store's, at 150.7 ps (run C1). Each bank's leaf counts the
+  only (149.90 ps at worst at the typical corner in R18, 0.1 ps under the
+  limit). The clock report at the typical corner (`make clock-report
+  CLOCK_CORNERS=typical`) found none of the 18 SRAM macro clock pins over
+  150 ps on run L2's layout (145.4 ps at worst) and was not run on L3's;
+  on release 1.3's layout it found 3, banks 3, 5 and 7 at up to 159.9 ps. Each bank's leaf counts the
   macro pin as one sink where it loads as three to four. The macro Liberty
   sets no limit of its own on that pin (default 0.5 ns), so no limit is
   broken; the leaf clusters are left as release 1.1 sized them
   ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 7).
-- Setup slack fell from +0.805 ns in release 1.2 to +0.349 ns, since the
-  repair cells taken out had bought speed that the constraints did not need.
-  The classification's rounds never try again a tree that they put back
-  once, when all trees were out together: the LTF timing unit's 34-cell tree
-  behind `remap21986` stayed, though the last round's trial gives its worst
-  path 0.329 ns without it ([runs/repair_classes.rst](runs/repair_classes.rst),
-  section 2.3).
+- Setup slack is +0.258 ns in release 1.5 (+0.349 ns in releases 1.3 and
+  1.4, +0.805 ns in release 1.2), since the repair cells that release 1.3
+  took out had bought speed that the constraints did not need. The
+  classification's rounds never try again a tree that they put back once
+  ([runs/repair_classes.rst](runs/repair_classes.rst), section 2.3).
 - The proofs of the seed 2 and 3 survivors take every gated clock branch as
   one clock, and the chains for mutants 7, 91 and 101 are joined by matching
   property text, not by one proof of the joined design; the proof for 91
