@@ -207,7 +207,8 @@ R18 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of release
 PASS with 29 checks passed and 5 not applicable, every own check passing, in
 3,419 s, and a final DEF byte for byte L3's. It wrote ``runs/signoff.csv``
 again. RL8 is ``signoff run signoff/rxm.toml --release`` on R18's build
-right after it: @RL8@. The lines are in ``runs/excerpts/r18_make_signoff.txt``
+right after it: SIGNOFF PASS with 30 checks passed, the record compared
+(24 of 24 items), in 1,886 s. The lines are in ``runs/excerpts/r18_make_signoff.txt``
 and ``runs/excerpts/rl8_release.txt``. CI passed its 11 steps on 7456ddd in
 1,292 s.
 

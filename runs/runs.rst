@@ -103,7 +103,7 @@ placement. Each run has a record in the file named.
    R17  5333d16  release 1.5 candidate, make signoff --record  sign-off      +0.221    0.000     +0.114  0         0    785,910     port_faults.rst
    L3   627c546  L2 with the tree's slew aim at 0.18 ns        clocks        +0.258    0.000     +0.113  0         .    .           port_faults.rst
    R18  7456ddd  release 1.5, make signoff --record            sign-off      +0.258    0.000     +0.113  0         0    785,993     r18_make_signoff.txt
-   RL8  7456ddd  release 1.5, --release on R18's build         sign-off      @RLS@     0.000     @RLH@   0         0    @RLA@       rl8_release.txt
+   RL8  7456ddd  release 1.5, --release on R18's build         sign-off      +0.258    0.000     +0.113  0         0    785,993     rl8_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an

@@ -44,7 +44,9 @@ checks passed and 5 not applicable, and then every own check passed, in
 `runs/signoff.csv`
 ([runs/excerpts/r18_make_signoff.txt](runs/excerpts/r18_make_signoff.txt)).
 **Run RL8**, `signoff run signoff/rxm.toml --release` on R18's build right
-after it, gave @RL7TEXT@
+after it, gave **SIGNOFF PASS** with 30 checks passed, the record compared
+with the figures that R18 wrote (24 of 24 items) and nothing unrun, in
+1,886 s
 ([runs/excerpts/rl8_release.txt](runs/excerpts/rl8_release.txt)). CI
 (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in
 1,292 s on 7456ddd. The commits after 7456ddd add the records and pictures; none
@@ -285,7 +287,7 @@ the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R18's `make signoff`, writing the record; @RL8ROW@ | runs R18 and RL8 (7456ddd) | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R18's `make signoff`, writing the record; SIGNOFF PASS, 30 passed, record compared (24 of 24), in RL8 (`--release` on R18's build) | runs R18 and RL8 (7456ddd) | met |
 | Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.258 ns functional, +6.255 ns shift, TNS 0 | sign-off slack, R18 | met |
 | Hold, all three corners, both modes | >= 0 | +0.113 ns (worst: fast corner) | sign-off slack, R18 | met |
 | Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R18 | met |
