@@ -113,9 +113,18 @@ module stf_detector (
     logic signed [29:0] corr_im;
     logic signed [29:0] power;
     logic signed [29:0] power_next;
+    logic        [7:0]  threshold_taken;
+    logic        [7:0]  threshold_used;
     logic        [35:0] threshold_power;
+    logic               power_met;
 
     assign power_next = power + 30'(power_delta);
+
+    // THRESHOLD and POWER_MIN are taken on the third edge only, and the
+    // second edge multiplies by the copy taken then. A re-arm's copy of the
+    // configuration thus cannot change a decision that the writer, the
+    // CORDIC and gate_control have already taken.
+    assign threshold_used = detector_second ? cfg_threshold : threshold_taken;
 
     always_ff @(posedge clk_detector or negedge rst_n) begin
         if (!rst_n) begin
@@ -123,11 +132,17 @@ module stf_detector (
             corr_im         <= '0;
             power           <= '0;
             threshold_power <= '0;
+            threshold_taken <= '0;
+            power_met       <= 1'b0;
         end else begin
             corr_re         <= corr_re + 30'(corr_re_delta);
             corr_im         <= corr_im + 30'(corr_im_delta);
             power           <= power_next;
-            threshold_power <= 36'(cfg_threshold) * 36'(unsigned'(power_next[28:0]));
+            threshold_power <= 36'(threshold_used) * 36'(unsigned'(power_next[28:0]));
+            if (detector_second) begin
+                threshold_taken <= cfg_threshold;
+                power_met       <= power_next[28:8] >= {1'b0, cfg_power_min};
+            end
         end
     end
 
@@ -142,7 +157,6 @@ module stf_detector (
     logic [37:0] re_major;
     logic [37:0] im_major;
     logic        threshold_met;
-    logic        power_met;
     logic        sample_met;
 
     assign re_magnitude = 29'(corr_re[29] ? -corr_re : corr_re);
@@ -153,7 +167,6 @@ module stf_detector (
 
     assign threshold_met = (re_major >= {2'b0, threshold_power})
                          | (im_major >= {2'b0, threshold_power});
-    assign power_met     = power[28:8] >= {1'b0, cfg_power_min};
     assign sample_met    = threshold_met & power_met;
 
     // ------------------------------------------------------------------------
