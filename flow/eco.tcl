@@ -38,12 +38,21 @@ proc survey {} {
     extract_parasitics -ext_model_file $::env(RXM_RCX_RULES)
     write_spef $spef_file
     read_spef $spef_file
-    return [dict create \
+    set figures [dict create \
         setup    [worst_slack -max] \
         hold     [worst_slack -min] \
-        slew     [count_violators -max_slew] \
-        load     [count_violators -max_capacitance] \
         fanout   [count_violators -max_fanout]]
+
+    # The timer holds the nets of the scan ports as constants under case
+    # analysis and reports no slew or load on them, but sign-off checks them
+    # as switching nets (scan_mode reached 0.83 ns in run A3). They are
+    # counted with the case analysis lifted, and the modes read again.
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    dict set figures slew [count_violators -max_slew]
+    dict set figures load [count_violators -max_capacitance]
+    read_modes
+    set_propagated_clock [all_clocks]
+    return $figures
 }
 
 proc antenna_pins {} {
