@@ -121,12 +121,12 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 # tables. Mask pins have a tie cell of their own and do not switch. Each
 # address pin has a clkinv_8 against it and a buf_8 behind that, and
 # 45 of the 88 meet the limit at every corner. The pins below miss it at the
-# slow corner alone, in the sign-off extraction or the hand-off one, by 0.033
-# to 4.43 ps (run L3, the layout of release 1.5; 31 of them in both). Their
-# inverters, the strongest approved, see inputs of 77.7 to 83.0 ps and loads
-# of 7.4 to 9.7 fF with the access wires. They meet it at the typical and
-# fast corners (28.5 and 21.6 ps at worst). They are held to the
-# constraints' 0.75 ns.
+# slow corner alone, in the sign-off extraction or the hand-off one, by 0.002
+# to 4.16 ps (run A4, the layout of release 1.6; 37 of them in both). Their
+# inverters, the strongest approved, see inputs of 77.3 to 82.6 ps and loads
+# of 7.4 to 9.6 fF with the access wires. They meet it at the typical and
+# fast corners (28.4 and 21.5 ps at worst in the hand-off extraction). They
+# are held to the constraints' 0.75 ns.
 [[timing.macro_pin]]
 name   = [
     "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[0]",
@@ -134,46 +134,46 @@ name   = [
     "g_bank[0].u_capture_bank.u_sram.u_macro/addr0[5]",
     "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[3]",
-    "g_bank[1].u_capture_bank.u_sram.u_macro/addr0[4]",
     "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[1]",
     "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[2]",
+    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[3]",
+    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[4]",
+    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[6]",
+    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[7]",
+    "g_bank[2].u_capture_bank.u_sram.u_macro/addr0[8]",
     "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[2]",
-    "g_bank[3].u_capture_bank.u_sram.u_macro/addr0[8]",
     "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[1]",
     "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[2]",
     "g_bank[4].u_capture_bank.u_sram.u_macro/addr0[8]",
     "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[1]",
+    "g_bank[5].u_capture_bank.u_sram.u_macro/addr0[5]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[1]",
+    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[2]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[3]",
+    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[4]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[5]",
     "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[6]",
+    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[7]",
+    "g_bank[6].u_capture_bank.u_sram.u_macro/addr0[8]",
     "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[0]",
     "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[1]",
-    "g_bank[7].u_capture_bank.u_sram.u_macro/addr0[5]",
     "u_joint_estimator.u_store.u_store.u_macro/addr0[0]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[1]",
     "u_joint_estimator.u_store.u_store.u_macro/addr0[2]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[3]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[4]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr0[5]",
     "u_joint_estimator.u_store.u_store.u_macro/addr0[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr0[7]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[0]",
-    "u_joint_estimator.u_store.u_store.u_macro/addr1[3]",
+    "u_joint_estimator.u_store.u_store.u_macro/addr1[2]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[4]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[5]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[6]",
     "u_joint_estimator.u_store.u_store.u_macro/addr1[7]"
 ]
-reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.033 to 4.43 ps (run L3) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.5 ps) and fast (21.6 ps)"
+reason = "40 ps (10 to 90%) limit of the typical-only macro Liberty, missed at the slow corner alone by 0.002 to 4.16 ps (run A4) with a clkinv_8 against the pin and a buf_8 behind it; met at typical (28.4 ps) and fast (21.5 ps)"
 
 # ----------------------------------------------------------------------------
 # Port environment
