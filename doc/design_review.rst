@@ -398,12 +398,12 @@ is the one that the plan answers, the other two are the review's.
                  sample, and capture indexes 0 to 99 hold                                            it.
                  an earlier arm's samples. The model
                  found 2,780 of 26,133 triggers wrong.
-   D3  low       The plan's text took the configuration    Acquisition Units, section 3.2, names     Document only. The arm
-                 of a decision as it stood after S(n),     the edge on which each field is taken.    that makes the copy
-                 but THRESHOLD, HOLD and POWER_MIN are                                               restarts the writer, so
-                 taken on other edges, so a re-arm's copy                                            no capture takes such a
-                 can change a decision after the writer                                              decision.
-                 took it.
+   D3  low       The plan's text took the configuration    Acquisition Units, section 3.2, names     Document only. The
+                 of a decision as it stood after S(n),     the edge on which each field is taken.    review's severity and its
+                 but THRESHOLD, HOLD and POWER_MIN are                                               claim that no capture
+                 taken on other edges, so a re-arm's copy                                            takes such a decision were
+                 can change a decision after the writer                                              wrong; see R1 in
+                 took it.                                                                            section 13.
    ==  ========  ========================================  ========================================  ==========================
 
 The reviewer found no fault in the gate timing, the latency count (f + 5), the
@@ -453,3 +453,30 @@ echoes between 116 and 150 kHz at 10 and 20 dB), and the residual at 10 to 12 dB
 116 to 150 kHz band, not 1e-4 over all bands. The reviewer found no fault in
 the widths, the register count, the pipeline, the latency, the stage D depth
 or the LTF_MIN threshold.
+
+13. Re-Arm at a Detect Decision
+===============================
+
+A re-arm that changes THRESHOLD or POWER_MIN, taken by the core between the
+third core edge after the trigger sample and the next sample edge, changed
+the decision on that sample after the capture writer, the coarse CORDIC and
+``gate_control`` had taken it. The case and its mend are listed below. The
+mend adds no stage, edge or clock to the detector branch, so it was not
+reviewed as an architecture change. The run records are in
+``runs/rearm_decision.rst``.
+
+.. table:: Re-arm fault of release 1.5
+
+   ==  ========  ========================================  ========================================  ==========================
+   ID  Severity  Failing case                              Fix                                       Cover
+   ==  ========  ========================================  ========================================  ==========================
+   R1  high      THRESHOLD 0x50 detects sample n. A        Every input of the decision is taken on   ``apb_collide``: re-arms
+                 re-arm to THRESHOLD 0xC0 is copied after  *D3(n)*: ``power_met`` and the            of cases ``rearm_threshold``
+                 *D3(n)*, and stage 2 loads the new        threshold operand are registered there,   and ``rearm_power`` copied
+                 threshold on *D2(n+1)*. The count falls   and *D2(n+1)* multiplies by the copy      from *D3(n)* - 1 to + 8;
+                 back, ``rx_detect`` pulses twice, and     taken on *D3(n)* (Acquisition Units,      ``stf_detector_tb``: count
+                 the writer takes the fall as a detect     section 3.2).                             fixed between *D3* edges.
+                 at the arm sample: END_CODE 0 on a
+                 stale LTF offset. A POWER_MIN copy gives
+                 a two-cycle ``rx_detect``.
+   ==  ========  ========================================  ========================================  ==========================

@@ -78,9 +78,10 @@ and resumes when the sink takes points again.
 packet, at most 16 core cycles after the first ``clk_core`` edge that follows
 the ``clk_smp`` edge sampling the completing sample, whatever ``smp_valid``
 does after that edge. An arm that replaces an armed receiver can still be
-followed by an ``rx_detect`` of the replaced arm, for a trigger sample before
-the new arm sample (section 4.3). The new capture does not take that detect,
-so no capture results from it.
+followed by one ``rx_detect`` of the replaced arm, for a trigger sample before
+the new arm sample (section 4.3), decided with either configuration. The new
+capture does not take that detect, so no capture results from it. It
+triggers on a detect of its own under the new configuration.
 
 4. Registers
 ============
@@ -152,10 +153,10 @@ stopped an analysis since. After such a reset CFO_RESIDUAL to RECIP_EXP are
 undefined from the next done on, and the store words that an analysis writes
 are undefined at once, until an analysis that ends with END_CODE 0 writes
 them again. With END_CODE 3, CFO_COARSE
-is that of the aborted capture only if its coarse estimate had finished, 25
-to 53 samples after the trigger sample depending on the magnitude of the
-correlation C (4 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4), and otherwise keeps
-the earlier value. RESULT to
+is that of the aborted capture only if its coarse estimate had finished, 23
+to 51 samples after the trigger sample depending on the magnitude of the
+correlation C (2 for a C of zero) (Lanai-RXM Acquisition Units, section 3.4),
+and otherwise keeps the earlier value. RESULT to
 RECIP_EXP are copied from the core when it reports done, and hold until the
 next done. RESULT_VALID and IRQ_STATUS.DONE are set with the copy, so they
 show that the results are copied. STATE crosses to ``pclk`` apart from the

@@ -153,7 +153,7 @@ stages are listed below.
    ======================  ===========================================================  =========================
    leaving terms           r(n-32) conj(r(n-48)) and abs(r(n-32))^2                     *S(n)*
    stage 1                 r(n) conj(r(n-16)) and abs(r(n))^2 less the leaving terms    *D2(n)*, zero on *D3(n)*
-   stage 2                 C(n), P(n) and THRESHOLD x P(n)                              *D3(n)*, unchanged on
+   stage 2                 C(n), P(n), THRESHOLD x P(n) and the POWER_MIN test          *D3(n)*, unchanged on
                                                                                         *D2(n+1)*
    decision                threshold test and run, combinational into ``detect_count``  after *D3(n)*
    enable copy             ``detect_enable`` as set on *S(n)*                           *D3(n)*
@@ -164,9 +164,9 @@ The leaving terms of sample *n* are formed while sample *n-1* is current,
 from history entries 30 and 46. Stage 1 holds two 12 x 12 products and a
 subtraction per word, and has two cycles from the sample edge (section 8 of
 the Receiver Block specification). It is cleared on *D3(n)*, so stage 2's
-load on *D2(n+1)* adds nothing. Stage 2 adds stage 1 to the running sums and
-multiplies P(n) by THRESHOLD in the same cycle, so that the decision needs
-only additions and compares.
+load on *D2(n+1)* adds nothing. Stage 2 adds stage 1 to the running sums,
+multiplies P(n) by THRESHOLD and compares P(n) with POWER_MIN in the same
+cycle, so that the decision needs only additions and compares.
 
 The samples ``r(n) = I + jQ`` are the 12-bit two's complement words of
 ``sample_i`` and ``sample_q`` on the sample edges, including a sample that the
@@ -209,8 +209,7 @@ the first sample edge after the detect, which always comes before the next
 decision, and raises it again only after the next arm, so each arm gives
 one detect.
 
-The decision on sample *n* takes each input on its own edge, as listed
-below.
+The decision on sample *n* takes every input on *D3(n)*, as listed below.
 
 .. table:: Inputs of the decision on sample n
 
@@ -218,19 +217,23 @@ below.
    Input               Taken
    ==================  ===================================================================
    ``detect_enable``   as set on *S(n)*, copied on *D3(n)*
-   THRESHOLD           on *D3(n)*, into ``threshold_power``, and again on *D2(n+1)*
+   THRESHOLD           on *D3(n)*, into ``threshold_power``
    HOLD                on *D3(n)*, into ``run_ready``
-   POWER_MIN           combinationally, from *D3(n)* until *D3(n+1)*
+   POWER_MIN           on *D3(n)*, into ``power_met``
    ==================  ===================================================================
+
+The decision therefore holds from *D3(n)* until ``detect_total`` takes it on
+*D3(n+1)*, and every user of ``detect_count`` sees the same decision.
+The count never returns to an earlier value, except through a core reset,
+which also resets its users.
 
 The core's copy of the configuration changes only at an arm: a register
 write while armed changes only the register file's word, which the next arm
-copies. A copy at a re-arm that lands between *S(n)* and *D3(n+1)* can
-therefore decide sample *n* with the new configuration and the replaced
-arm's enable, and a THRESHOLD or POWER_MIN copy after *D3(n)* can change
-the decision after the writer and the CORDIC have taken it, so that
-``rx_detect`` pulses twice. The arm that made the copy restarts the writer
-on *S(n+1)* or *S(n+2)*, so no capture takes such a decision.
+copies. A copy on a core edge *E* applies to the decision on every sample
+whose *D3* comes after *E*. The writer takes the arm on the first sample edge
+after *E*, and with it every detect decided before that edge. A sample
+decided before that edge, with either configuration and the replaced arm's
+enable, can thus give an ``rx_detect`` of the replaced arm, but no capture.
 
 3.3 Detect latency
 ------------------
@@ -314,9 +317,11 @@ remove the offset. The result differs from the exact value by at most 1. The
 detect decision is complete three core cycles after the trigger sample's edge,
 so the load is on the next sample edge. The normalization takes one edge for
 each of its n doublings and one to leave, so ``cfo_coarse`` is set on sample
-edge 23 + n after the trigger sample's, with n from 0 to 28 (23 to 51 samples,
-28 or 29 for a packet at the level of the bench's cases), long before analysis
-can start. A C of zero sets it on the second sample edge.
+edge 23 + n after the trigger sample's, with n the number of doublings, which
+is 5 or 6 for a packet at the level of the bench's cases. This is long before
+analysis can start. A C of zero sets it on the second sample edge. The
+range that results at the ports is given in the Lanai-RXM Interface
+Specification, section 4.2.
 ``cfo_coarse`` has no reset.
 
 4. LTF Timing
