@@ -429,6 +429,15 @@ def write_config(path, case, config):
         else:
             lines.append("%-11s %d" % (name, config[name]))
     lines.append("%-11s %d" % ("ARM_AT", ARM_AT))
+
+    # settings of the arm that the case's own arm replaces
+    for name in CONFIG_ORDER:
+        if name not in case.get("replaced", {}):
+            continue
+        if name in ("DETECT", "POWER_MIN", "LTF_MIN"):
+            lines.append("%-19s 0x%08x" % ("REPLACED_" + name, case["replaced"][name]))
+        else:
+            lines.append("%-19s %d" % ("REPLACED_" + name, case["replaced"][name]))
     header = [case["summary"]]
     if "sweep" in case:
         header.append("repeat the capture with SYMBOLS = N for each N of the .N keys of expected.txt")
@@ -494,6 +503,7 @@ def write_case(case, out_dir):
         exact_results = exact_analyses(stream, config, case.get("sweep", [None]), detection["trigger"])
 
     entries = acquisition_lines(case, config, stream, acquisition, enable_index)
+    entries.extend(case.get("expected_extra", []))
     for count, result in results.items():
         entries.extend(estimate_lines(result, "" if count is None else ".%d" % count))
     for count, result in results.items():
@@ -671,6 +681,91 @@ CASES.append({"name": "ltf_echoes", "seed": 141, "modulation": 1, "symbols": 8,
                           "phase": 9.0 / 64.0,
                           "taps": ((0.0, 1.0), (3.69, 0.0128 - 0.1493j), (7.78, -0.1981 - 0.1164j))},
               "config": {"PRETRIGGER": 100, "LTF_MIN": 0x200, "DETECT": 0x2080, "SYMBOLS": 8}})
+
+
+# ----------------------------------------------------------------------------
+# Re-arm at the replaced arm's decision
+# ----------------------------------------------------------------------------
+# The bench arms with the replaced settings, writes the case's own settings
+# while armed and re-arms while the detector decides the replaced arm's
+# trigger sample n. The case holds the capture of the second arm, whose
+# trigger must not depend on the side of sample n's decision on which the
+# copy lands. The generator therefore checks it for copies that decide
+# from sample n or n + 1 on with the case's settings, and for arm samples
+# n + 1 and n + 2.
+REPLACED_CONFIG = {"DETECT": 0x0850, "POWER_MIN": 0x100, "PRETRIGGER": 16}
+
+
+def rearm_trigger(sums, config, replaced, switch, arm_sample):
+    """Trigger of the second arm, samples from switch on decided with its settings."""
+    before = exact_acquisition.configuration(dict(config, **replaced))
+    after = exact_acquisition.configuration(config)
+    correlation_real, correlation_imag, power = sums
+    run = 0
+    for index in range(len(power)):
+        settings = after if index >= switch else before
+        hit = exact_acquisition.meets_threshold(correlation_real[index], correlation_imag[index], power[index],
+                                                settings["threshold"], settings["power_min"])
+        run = min(exact_acquisition.RUN_LIMIT, run + 1) if hit else 0
+        if hit and index >= arm_sample + after["pretrigger"] and run >= settings["hold"]:
+            return index
+    return None
+
+
+def write_rearm_case(case, out_dir):
+    config = config_of(case)
+    stream = build_stream(case, config)
+    sums = exact_acquisition.detector_sums(stream["real"], stream["imag"])
+    replaced = dict(REPLACED_CONFIG)
+    first = exact_acquisition.configuration(dict(config, **replaced))
+    detection = exact_acquisition.detect(stream["real"], stream["imag"], ARM_AT + first["pretrigger"],
+                                         first["threshold"], first["hold"], first["power_min"])
+    if detection is None:
+        raise ValueError("%s: no detect with the replaced settings" % case["name"])
+    replaced_trigger = detection["trigger"]
+
+    # POWER_MIN above P / 256 of samples n and n + 1 and below that of n + 2,
+    # so that the run restarts on n + 2 whichever settings decide n and n + 1
+    power = sums[2]
+    if case.get("power_between"):
+        config["POWER_MIN"] = (power[replaced_trigger + 1] + power[replaced_trigger + 2]) // 512
+        if not power[replaced_trigger + 1] < config["POWER_MIN"] * 256 <= power[replaced_trigger + 2]:
+            raise ValueError("%s: P of samples n + 1 and n + 2 leave no POWER_MIN between them" % case["name"])
+
+    settings = exact_acquisition.configuration(config)
+    own = exact_acquisition.detect(stream["real"], stream["imag"], ARM_AT + settings["pretrigger"],
+                                   settings["threshold"], settings["hold"], settings["power_min"])
+    if own is None:
+        raise ValueError("%s: no detect with the case's settings" % case["name"])
+    for switch in (replaced_trigger, replaced_trigger + 1):
+        for arm_sample in (replaced_trigger + 1, replaced_trigger + 2):
+            found = rearm_trigger(sums, config, replaced, switch, arm_sample)
+            if found != own["trigger"]:
+                raise ValueError("%s: re-arm on sample %d with the copy from sample %d triggers on %s, not %d"
+                                 % (case["name"], arm_sample, switch, found, own["trigger"]))
+
+    local = dict(case, config=dict(case["config"], POWER_MIN=config["POWER_MIN"]), replaced=replaced,
+                 expected_extra=[("replaced_detect_sample", str(replaced_trigger),
+                                  "trigger sample n with the REPLACED_ settings of config.txt"),
+                                 ("replaced_power", str(power[replaced_trigger] // 256), "P(n) / 256")])
+    return write_case(local, out_dir) + " replaced_detect_sample=%d power_min=%d" % (replaced_trigger,
+                                                                                       config["POWER_MIN"])
+
+
+REARM_CHANNEL = {"cfo_hz": 25e3, "sfo_ppm": 10.0, "timing_offset": 0.3, "snr_db": 35.0}
+
+CASES.append({"name": "rearm_threshold", "seed": 151, "modulation": 2, "symbols": 8,
+              "writer": write_rearm_case,
+              "summary": "16-QAM, 8 symbols, CFO 25 kHz, SFO 10 ppm, SNR 35 dB, THRESHOLD 0xC0 and PRETRIGGER 6 "
+                         "after a re-arm from THRESHOLD 0x50",
+              "channel": REARM_CHANNEL,
+              "config": {"DETECT": 0x08C0, "PRETRIGGER": 6, "SYMBOLS": 8, "LTF_MIN": 0x200}})
+CASES.append({"name": "rearm_power", "seed": 151, "modulation": 2, "symbols": 8,
+              "writer": write_rearm_case, "power_between": True,
+              "summary": "the packet of rearm_threshold, POWER_MIN above P(n + 1) / 256 and PRETRIGGER 6 "
+                         "after a re-arm from POWER_MIN 0x100",
+              "channel": REARM_CHANNEL,
+              "config": {"DETECT": 0x0850, "PRETRIGGER": 6, "SYMBOLS": 8, "LTF_MIN": 0x200}})
 
 
 # ----------------------------------------------------------------------------
