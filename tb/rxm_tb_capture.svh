@@ -305,6 +305,8 @@
         detect_sample    = expected_trigger;
         detects_seen     = 0;
         detect_latency   = -1;
+        replaced_detects = 0;
+        replaced_latency = -1;
         points_expected  = (expected_end_code == 0) ? 48 * expected_symbols : 0;
         points_received  = 0;
         rtl_error_power  = 0.0;
@@ -325,10 +327,11 @@
     endfunction
 
     function automatic void capture_close();
-        points_open  = 1'b0;
-        detect_open  = 1'b0;
-        detect_pause = 0;
-        pause_sample = -1;
+        points_open     = 1'b0;
+        detect_open     = 1'b0;
+        detect_pause    = 0;
+        pause_sample    = -1;
+        replaced_sample = -1;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -587,6 +587,7 @@
         capture_finish("apb_collide restarted", 1'b1);
 
         arm_stop_sweep();
+        rearm_sweep();
     endtask
 
     // Arms swept in steps of 10 ns across the sample edge that takes the
@@ -754,6 +755,224 @@
             poll_core_cycles(3000);
             if (state_now != STATE_ARMED) fail($sformatf("%s: STATE %0d after a restart at the stop", capture_name, state_now));
             captures_done++;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Re-arm at the replaced arm's decision
+    // ------------------------------------------------------------------------
+    // The receiver is armed with the case's REPLACED_ settings, the case's
+    // own settings are written while it is armed, and a second arm is aimed
+    // so that the core copies them on a chosen core edge E around D3(n), the
+    // third core edge after the sample edge of the replaced arm's trigger
+    // sample n. The request leaves on the first access-phase pclk edge P,
+    // crosses a two-stage synchronizer and is taken on the next core edge,
+    // so E is the third core edge after the last one at or before P. As for
+    // the arms at the stop, the case start is chosen among four sample edges
+    // so that a pclk edge falls within 5 ns of the middle of the core cycle
+    // wanted for P.
+    //
+    // The replaced arm may detect once, for sample n. The second arm's
+    // capture is checked in full against the case. Every sample whose D3
+    // comes after E is decided with the new settings, and the run counts on
+    // across the copy. The detector model gives the trigger for E, for E - 1
+    // (a late FIFO synchronizer) and for E + 1 (a late request synchronizer),
+    // each with the arm sample that the writer then takes, and all three must
+    // be the case's trigger sample.
+    realtime rearm_sample_time = 0;
+    int      rearm_positions   = 0;
+    int      rearm_replaced    = 0;
+
+    // A copy on D3(n + 1) or later decides sample n + 1 with the replaced
+    // POWER_MIN, which carries the run on and moves rearm_power's trigger.
+    // That case is therefore swept to D3(n) + 2 only, so that a late request
+    // synchronizer still puts the copy before D3(n + 1).
+    task automatic rearm_sweep();
+        int offsets [7] = '{-1, 0, 1, 2, 3, 4, 8};
+
+        rearm_positions = 0;
+        rearm_replaced  = 0;
+        foreach (offsets[index]) begin
+            rearm_at_decision("rearm_threshold", offsets[index]);
+            if (offsets[index] <= 2) rearm_at_decision("rearm_power", offsets[index]);
+        end
+        note($sformatf("apb_collide: %0d re-arms around the replaced arm's decision, %0d of them after one rx_detect of the replaced arm",
+                       rearm_positions, rearm_replaced));
+    endtask
+
+    // The access phase that puts the copy on D3 of a sample plus offset: in
+    // the middle of the core cycle that follows edge offset + 3 from the
+    // first core edge after the sample's clk_smp edge.
+    function automatic real rearm_access_time(real sample_time, int offset);
+        real first_edge;
+        first_edge = period_ns / 2.0 + period_ns * $ceil((sample_time - period_ns / 2.0) / period_ns);
+        return first_edge + (real'(offset) + 3.5) * period_ns;
+    endfunction
+
+    function automatic real pclk_edge_near(real moment);
+        return pclk_last_ns + pclk_ns * $floor((moment - pclk_last_ns) / pclk_ns + 0.5);
+    endfunction
+
+    // sample edge of a case sample the FIFO has taken, three core edges
+    // after the first core edge that follows its clk_smp edge
+    function automatic longint case_sample_edge(int index);
+        return taken_edge[play_taken[index] % TAKEN_RING] + 3;
+    endfunction
+
+    task automatic rearm_at_decision(input string name, input int offset);
+        string  what;
+        int     sequence_i [];
+        int     sequence_q [];
+        int     replaced_detect;
+        int     replaced_power_min;
+        int     replaced_depth;
+        int     hold;
+        int     trigger_replaced;
+        int     arm_sample;
+        int     delay;
+        int     copy_offset;
+        int     switch_at;
+        longint copy_edge;
+        longint trigger_model;
+        real    smp_ns;
+        real    start_time;
+        real    access_time;
+        real    setup_time;
+        real    miss;
+        real    best;
+        bit     error;
+
+        smp_ns = 4.0 * period_ns;
+        capture_setup(name);
+        what = $sformatf("%s, copy on D3(n) %s %0d", name, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+        capture_name       = what;
+        replaced_detect    = int'(key_int("REPLACED_DETECT"));
+        replaced_power_min = int'(key_int("REPLACED_POWER_MIN"));
+        replaced_depth     = int'(key_int("REPLACED_PRETRIGGER"));
+        hold               = (cfg_detect >> 8) & 255;
+        if (((replaced_detect >> 8) & 255) != hold) abort_run($sformatf("%s: the two arms differ in HOLD", what));
+
+        // detector model on the case's samples, held to the case first
+        sequence_i = new[case_sample_count];
+        sequence_q = new[case_sample_count];
+        for (int n = 0; n < case_sample_count; n++) begin
+            sequence_i[n] = $signed(case_samples[n][23:12]);
+            sequence_q[n] = $signed(case_samples[n][11:0]);
+        end
+        trigger_model = model_trigger(sequence_i, sequence_q, int'(key_int("enable_sample")), cfg_detect & 255, hold,
+                                      cfg_power_min);
+        if (trigger_model != expected_trigger) begin
+            abort_run($sformatf("%s: the detector model gives sample %0d, the case %0d", what, trigger_model, expected_trigger));
+        end
+        trigger_replaced = int'(model_trigger(sequence_i, sequence_q, cfg_arm_at + replaced_depth, replaced_detect & 255,
+                                              hold, replaced_power_min));
+        if (trigger_replaced != key_int("replaced_detect_sample")) begin
+            abort_run($sformatf("%s: the detector model gives sample %0d for the replaced arm, the case %0d", what,
+                                trigger_replaced, key_int("replaced_detect_sample")));
+        end
+
+        reg_write(REG_DETECT,     32'(replaced_detect));
+        reg_write(REG_POWER_MIN,  32'(replaced_power_min));
+        reg_write(REG_PRETRIGGER, 32'(replaced_depth));
+        reg_expect(REG_DETECT,     32'h0000FFFF, 32'(replaced_detect),    {what, ": replaced DETECT"});
+        reg_expect(REG_POWER_MIN,  32'h000FFFFF, 32'(replaced_power_min), {what, ": replaced POWER_MIN"});
+        reg_expect(REG_PRETRIGGER, 32'h00000FFF, 32'(replaced_depth),     {what, ": replaced PRETRIGGER"});
+
+        // case start, sample k taken 2 + k clk_smp edges after the edge below
+        irq_clear();
+        capture_open();
+        replaced_sample = trigger_replaced;
+        @(posedge clk_smp);
+        start_time = $realtime;
+        best  = 1.0e9;
+        delay = 0;
+        for (int candidate = 0; candidate < 4; candidate++) begin
+            access_time = rearm_access_time(start_time + smp_ns * real'(candidate + 2 + trigger_replaced), offset);
+            miss        = absolute(access_time - pclk_edge_near(access_time));
+            if (miss < best) begin
+                best  = miss;
+                delay = candidate;
+            end
+        end
+        repeat (delay) @(posedge clk_smp);
+        #1;
+        access_time = rearm_access_time(start_time + smp_ns * real'(delay + 2 + trigger_replaced), offset);
+
+        // replaced arm
+        play_to_arm();
+        capture_arm(error);
+        if (error) fail($sformatf("%s: the replaced arm ended with SLVERR", what));
+        capture_armed(what);
+        arm_sample = -1;
+        for (int index = 0; index < play_next; index++) begin
+            if (play_taken[index] == arm_first_taken) arm_sample = index;
+        end
+        if (model_trigger(sequence_i, sequence_q, arm_sample + replaced_depth, replaced_detect & 255, hold,
+                          replaced_power_min) != trigger_replaced) begin
+            abort_run($sformatf("%s: arm sample %0d moves the replaced arm's trigger from sample %0d", what, arm_sample,
+                                trigger_replaced));
+        end
+
+        // the case's own settings, which the re-arm copies
+        reg_write(REG_DETECT,     32'(cfg_detect));
+        reg_write(REG_POWER_MIN,  32'(cfg_power_min));
+        reg_write(REG_PRETRIGGER, 32'(cfg_pretrigger));
+        config_expect(what);
+
+        // no APB access near the re-arm, so its setup starts on the chosen edge
+        poll_samples(trigger_replaced - 40, what);
+        rearm_sample_time = 0;
+        fork
+            begin
+                wait (play_edge[replaced_sample] >= 0);
+                rearm_sample_time = $realtime;
+            end
+        join_none
+        setup_time = pclk_edge_near(access_time) - 2.0 * pclk_ns;
+        if (setup_time - pclk_ns / 2.0 <= $realtime) abort_run($sformatf("%s: the polls ran past the re-arm", what));
+        #(setup_time - pclk_ns / 2.0 - $realtime);
+        arm_request(error);
+        if (error) fail($sformatf("%s: the re-arm ended with SLVERR", what));
+        state_restart(STATE_CAPTURING, $realtime + 8.0 * pclk_ns);
+
+        // where the copy landed
+        wait (play_edge[trigger_replaced + 6] >= 0);
+        copy_edge   = access_core_edge + 3;
+        copy_offset = int'(copy_edge - (case_sample_edge(trigger_replaced) + 3));
+        note($sformatf("%s: access phase %0.2f ns after the clk_smp edge of sample %0d, copy on D3(n) %s %0d", what,
+                       access_phase_time - rearm_sample_time, trigger_replaced, (copy_offset < 0) ? "-" : "+",
+                       (copy_offset < 0) ? -copy_offset : copy_offset));
+        if (copy_offset != offset) begin
+            fail($sformatf("%s: the re-arm came %0d core edges from D3(n), aimed at %0d", what, copy_offset, offset));
+        end
+
+        // the second arm's trigger for the copy edge and its neighbours
+        for (int late = -1; late <= 1; late++) begin
+            switch_at = trigger_replaced - 1;
+            while (case_sample_edge(switch_at) + 3 <= copy_edge + late) switch_at++;
+            arm_sample = trigger_replaced - 1;
+            while (case_sample_edge(arm_sample) <= copy_edge + late) arm_sample++;
+            trigger_model = model_trigger(sequence_i, sequence_q, arm_sample + cfg_pretrigger, replaced_detect & 255, hold,
+                                          replaced_power_min, switch_at, cfg_detect & 255, cfg_power_min);
+            if (late == 0) begin
+                note($sformatf("%s: arm sample %0d, the new settings decide from sample %0d, model trigger sample %0d", what,
+                               arm_sample, switch_at, trigger_model));
+            end
+            if (trigger_model != expected_trigger) begin
+                fail($sformatf("%s: with the copy %0d edges later, the model triggers on sample %0d, the case on %0d", what,
+                               late, trigger_model, expected_trigger));
+            end
+        end
+
+        capture_armed(what);
+        capture_finish(what, 1'b1);
+        rearm_positions++;
+        if (replaced_detects > 0) begin
+            rearm_replaced++;
+            note($sformatf("%s: rx_detect of the replaced arm %0d core cycles after sample %0d", what, replaced_latency,
+                           trigger_replaced));
+        end else begin
+            note($sformatf("%s: no rx_detect of the replaced arm", what));
         end
     endtask
 
@@ -1436,8 +1655,12 @@
     localparam int STALE_POWER_MIN = 256;
 
     // first element from which a decision may be the trigger; returns its index or -1
+    // From element switch_at on, if given, the second THRESHOLD and
+    // POWER_MIN decide, and the run counts on across the change.
     function automatic longint model_trigger(input int sequence_i [], input int sequence_q [], input int first,
-                                             input int threshold, input int hold, input int power_min);
+                                             input int threshold, input int hold, input int power_min,
+                                             input int switch_at = -1, input int threshold_after = 0,
+                                             input int power_min_after = 0);
         longint corr_re;
         longint corr_im;
         longint power;
@@ -1447,6 +1670,10 @@
         run = 255;
         for (int n = 48; n < sequence_i.size(); n++) begin
             bit meets;
+            if (n == switch_at) begin
+                threshold = threshold_after;
+                power_min = power_min_after;
+            end
             corr_re = 0;
             corr_im = 0;
             power   = 0;

@@ -181,6 +181,12 @@
     int          worst_detect     = -1;
     int          worst_analysis   = -1;
 
+    // An arm that replaces an armed receiver can be followed by one detect
+    // of the replaced arm, for that arm's own trigger sample.
+    int          replaced_sample  = -1;
+    int          replaced_detects = 0;
+    int          replaced_latency = -1;
+
     bit          previous_valid   = 1'b0;
     bit          previous_ready   = 1'b0;
     logic [31:0] previous_data    = '0;
@@ -365,6 +371,12 @@
             fail("rx_detect with no packet expected");
             return;
         end
+        // before the new arm's trigger sample is on the port, only the
+        // replaced arm can detect
+        if (replaced_sample >= 0 && (detect_sample >= PLAY_MAX || play_edge[detect_sample] < 0)) begin
+            take_replaced_detect();
+            return;
+        end
         detects_seen++;
         if (detects_seen > 1) begin
             fail("second rx_detect for one packet");
@@ -380,6 +392,25 @@
         if (detect_latency > 16) begin
             fail($sformatf("rx_detect %0d core cycles after the completing sample, limit 16%s", detect_latency,
                            (detect_pause > 0) ? $sformatf(", smp_valid low on the %0d clk_smp edges after it", detect_pause) : ""));
+        end
+    endfunction
+
+    function automatic void take_replaced_detect();
+        replaced_detects++;
+        if (replaced_detects > 1) begin
+            fail($sformatf("%s: second rx_detect for the replaced arm", capture_name));
+            return;
+        end
+        if (replaced_sample >= PLAY_MAX || play_edge[replaced_sample] < 0) begin
+            fail($sformatf("%s: rx_detect of the replaced arm before its trigger sample %0d reached the port", capture_name,
+                           replaced_sample));
+            return;
+        end
+        replaced_latency = int'(core_edges - (play_edge[replaced_sample] + 1));
+        if (replaced_latency > worst_detect) worst_detect = replaced_latency;
+        if (replaced_latency > 16) begin
+            fail($sformatf("%s: rx_detect of the replaced arm %0d core cycles after its trigger sample %0d, limit 16",
+                           capture_name, replaced_latency, replaced_sample));
         end
     endfunction
 
