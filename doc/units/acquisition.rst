@@ -261,7 +261,7 @@ A synchronizer that resolves one cycle late adds one cycle. The decision
 needs no sample after sample *n*, so the latency does not depend on
 ``smp_valid`` after the completing sample. It is f + 5 cycles for a sample
 edge f cycles after edge 0, and at most 10 for the FIFO latencies of
-section 2. The unit testbench measured 8 cycles on every one of its 49
+section 2. The unit testbench measured 8 cycles on every one of its 51
 detects, 12 of them with a source that pauses for 1 to 6 ``clk_smp`` edges
 after every sample or after every third.
 
@@ -556,7 +556,9 @@ Each unit has a self-checking testbench. The checks are listed below.
                            pauses 1 to 6 ``clk_smp`` edges after every sample and after every
                            third; ``rx_detect`` one cycle long; ``cfo_coarse`` within 1; enable
                            dropped and raised again; full-scale samples; every stage 1 load two
-                           core edges after the last sample edge and its clear on the third
+                           core edges after the last sample edge and its clear on the third;
+                           ``detect_count`` unchanged from one *D3* edge to the next, also with
+                           THRESHOLD or POWER_MIN raised on the core edge after a detect's *D3*
    ``ltf_timing_tb``       synthetic LTF, peak at the end of the second LTF body; result against a
                            model of y, m and q; five packets of the model with CFO of -103 to
                            -150 kHz and two echoes, two at 15 dB, whose peak lies at the end of

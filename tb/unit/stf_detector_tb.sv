@@ -488,6 +488,42 @@ module stf_detector_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Decision held from one D3 edge to the next
+    // ------------------------------------------------------------------------
+    // The writer, the CORDIC and gate_control take detect_count on different
+    // edges, so it may change only on the third detector edge of a sample.
+    // With change_mask set, the core edge after a D3 edge that decides a
+    // detect raises THRESHOLD (bit 0) or POWER_MIN (bit 1) out of reach, as
+    // the copy of a re-arm would.
+    logic [1:0] decided_count = '0;
+    bit         decided_known = 1'b0;
+    int         change_mask   = 0;
+    int         changes_made  = 0;
+
+    always @(posedge clk_detector) begin
+        bit detect_decided;
+        if (detector_second) begin
+            #0.5;
+            detect_decided = decided_known && detect_count != decided_count;
+            decided_count  = detect_count;
+            decided_known  = 1'b1;
+            if (detect_decided && change_mask != 0) begin
+                @(posedge clk_core);
+                if (change_mask[0]) cfg_threshold <= 8'hFF;
+                if (change_mask[1]) cfg_power_min <= 20'hFFFFF;
+                changes_made++;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        #2;
+        if (model_on && decided_known && detect_count !== decided_count) begin
+            error($sformatf("detect_count %0d between D3 edges, decided %0d", detect_count, decided_count));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Coarse CFO against the angle of C at the trigger sample
     // ------------------------------------------------------------------------
     task automatic check_cfo();
@@ -630,6 +666,19 @@ module stf_detector_tb;
             enable_wanted = 1'b1;
             wait_played();
             enable_wanted = 1'b0;
+        end
+
+        // THRESHOLD, then POWER_MIN, changed right after the trigger's D3 edge
+        cfg_hold = 8'd8;
+        for (int mask = 1; mask <= 2; mask++) begin
+            cfg_threshold = 8'h50;
+            cfg_power_min = 20'h100;
+            change_mask   = mask;
+            packet_case(1000.0, 20.0, 10, 1'b1);
+            change_mask   = 0;
+        end
+        if (changes_made != 2) begin
+            error($sformatf("%0d changes after a detect, expected 2", changes_made));
         end
 
         wait_samples(100);
