@@ -104,6 +104,13 @@ placement. Each run has a record in the file named.
    L3   627c546  L2 with the tree's slew aim at 0.18 ns        clocks        +0.258    0.000     +0.113  0         .    .           port_faults.rst
    R18  7456ddd  release 1.5, make signoff --record            sign-off      +0.258    0.000     +0.113  0         0    785,993     r18_make_signoff.txt
    RL8  7456ddd  release 1.5, --release on R18's build         sign-off      +0.258    0.000     +0.113  0         0    785,993     rl8_release.txt
+   H2   15e15e1  release 1.6 bench on release 1.5's RTL        bench         .         .         .       .         .    .           rearm_decision.rst
+   A1   34b75ca  decision mend as a product enable (trial)     clocks        +0.298    0.000     +0.103  0         .    .           rearm_decision.rst
+   A2   34b75ca  POWER_MIN copy register (trial)               synthesis     .         .         .       .         .    .           rearm_decision.rst
+   A3   25dc2db  decision mend on the threshold operand        electrical    +0.348    0.000     +0.102  0         .    .           rearm_decision.rst
+   A4   1568745  ECO survey sees the scan ports' nets          electrical    +0.349    0.000     +0.115  0         .    .           rearm_decision.rst
+   R19  1671430  release 1.6, make signoff --record            sign-off      +0.349    0.000     +0.115  0         0    791,413     r19_make_signoff.txt
+   RL9  1671430  release 1.6, --release on R19's build         sign-off      +0.349    0.000     +0.115  0         0    791,413     rl9_release.txt
    ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
@@ -234,3 +241,17 @@ is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of release 1.5
 (commit 7456ddd) with an empty build folder, the run of record of release
 1.5, and its final DEF equals L3's; RL8 is ``signoff run signoff/rxm.toml
 --release`` on R18's build right after it.
+H2 is the bench of release 1.6, with the re-arms at a detect decision, on
+release 1.5's RTL: ``apb_collide`` and ``stf_detector_tb`` failed and every
+other run passed. A1 and A2 are trial forms of the decision's mend (a load
+enable on the product, a copy register of POWER_MIN), rejected because their
+synthesized netlists exceeded the bound of 3,937 buffers and inverters; A1
+was also laid out and judged by the sign-off clocks, electrical and slack
+checks. A3 is the kept form, which failed the electrical check on the
+``scan_mode`` net, and A4 the layout with the ECO stage's survey mended,
+which passed all three once the SRAM address pins were listed again.
+R19 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+1671430 with an empty build folder, the run of record of release 1.6: the
+sign-off command passed, its final DEF equals A4's, and the own check of the
+hand-off timing models failed (``signoff/pending``). RL9 is ``signoff run
+signoff/rxm.toml --release`` on R19's build right after it.

@@ -217,7 +217,8 @@ The decision on sample *n* takes every input on *D3(n)*, as listed below.
    Input               Taken
    ==================  ===================================================================
    ``detect_enable``   as set on *S(n)*, copied on *D3(n)*
-   THRESHOLD           on *D3(n)*, into ``threshold_power``
+   THRESHOLD           on *D3(n)*, into ``threshold_power`` and ``threshold_taken``, by
+                       which *D2(n+1)* multiplies again
    HOLD                on *D3(n)*, into ``run_ready``
    POWER_MIN           on *D3(n)*, into ``power_met``
    ==================  ===================================================================

@@ -11,12 +11,63 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.5 (run R18, commit 7456ddd; the same final DEF as
-run L3): eight capture banks in mirrored pairs along the north and south
+*Routed block of release 1.6 (run R19, commit 1671430; the same final DEF as
+layout run A4): eight capture banks in mirrored pairs along the north and south
 edges, the estimator store at the east end, the logic in the band between,
 signals on met1 to met4 and the supply straps on met5.*
 
 ## Status
+
+**Release 1.6** mends a fault that a simulation of release 1.5 at its ports
+found: a re-arm that changed THRESHOLD or POWER_MIN, copied by the core just
+after the detector had decided the replaced arm's trigger sample, changed
+that decision after the capture writer had taken it. `rx_detect` pulsed
+twice (or for two cycles), the writer took the change as a detect at the arm
+sample, and the capture was analyzed under END_CODE 0 on a stale LTF offset.
+The detector now takes every input of a decision on one edge, so a decision
+stands once its users have taken it (Lanai-RXM Acquisition Units, section
+3.2). The mend changes 9 registers and the multiplier's operand in one unit;
+the block was laid out again from the changed RTL at the frozen outline,
+because that flow runs in minutes and the flow has no functional ECO stage
+([runs/rearm_decision.rst](runs/rearm_decision.rst)).
+
+| Release 1.6 item | Release 1.5 | Mend | Check | State |
+|---|---|---|---|---|
+| Re-arm with new THRESHOLD or POWER_MIN at the replaced arm's decision | two `rx_detect` pulses 3 cycles apart, or one 2 cycles long; a capture started at the arm sample, END_CODE 0 with a stale LTF start | THRESHOLD x P and the POWER_MIN test taken on the decision's third detector edge only | `apb_collide` (11 re-arms, copies from 1 edge before to 8 after the decision), `stf_detector_tb`; both fail on release 1.5's RTL (run H2) | met |
+| Coarse CFO finishing time in the Interface Specification, section 4.2 | 25 to 53 samples (4 for a C of zero) | 23 to 51 samples (2 for a C of zero), checked against the RTL, given once | document | met |
+| Every release 1.5 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (R19); SIGNOFF PASS, 30 passed (RL9, `--release`); every own check passes but the hand-off timing models' hold at `rx_tready` and `smp_valid` (R19); CI 11 of 11 | open: timing models |
+
+**Release 1.6 is commit 1671430, and it is not signed off.** Its run of
+record, **run R19**, is `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of 1671430 with an empty build folder and HOME set to an empty
+folder: **SIGNOFF PASS** with 29 checks passed and 5 not applicable, in
+3,526 s; its final DEF is byte for byte layout run A4's, and it wrote the
+record to `runs/signoff.csv`. Every own check then passed except the
+comparison of the hand-off timing models with the routed block, so `make
+signoff` exited with an error; that miss stands in `signoff/pending` and
+under open items
+([runs/excerpts/r19_make_signoff.txt](runs/excerpts/r19_make_signoff.txt)).
+**Run RL9**, `signoff run signoff/rxm.toml --release` on R19's build right
+after it, gave **SIGNOFF PASS** with 30 checks passed, the record
+compared with the figures that R19 wrote (24 of 24 items), in 1,884 s
+([runs/excerpts/rl9_release.txt](runs/excerpts/rl9_release.txt)). CI (`.ci/run` on a clean clone with an empty HOME) passed its
+11 steps in 1,327 s on 1671430, while R19 ran beside it. The commits after
+1671430 add the records, the picture and the row in `signoff/pending`; none
+changes the design, the flow or the sign-off configuration. No ECO script or metal patch of an earlier release
+is left in the tree.
+
+- The layout needed one flow change: the ECO stage's survey did not see the
+  nets of the scan ports, which the timer holds constant under case
+  analysis, so in run A3 nothing started the routed repair and the
+  `scan_mode` net reached 0.87 ns of slew in sign-off. The survey now counts
+  them with the case analysis lifted.
+- The mend's first form, a load enable on the 36-bit product, gave a
+  synthesized netlist with 4,026 buffers and inverters against the bound of
+  3,937 (run A1); the selection on the 8-bit operand gives 3,881.
+- The SRAM address pins over 40 ps at the slow corner are listed again from
+  the new layout: 43, the worst 44.16 ps (release 1.5: 44.43 ps).
+- The clock pins' worst slew at the typical corner is 144.03 ps (release
+  1.5: 149.90 ps).
 
 **Release 1.5** mends six faults that a simulation of release 1.4 at its
 ports found, each at its cause, and lays the block out again from the
@@ -280,56 +331,68 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures of release 1.5. Each figure names the run that gave it: R18, the run
-of record on the release commit 7456ddd, or L3, the layout run whose final
-DEF R18 rebuilt. Layout runs are recorded in [runs/](runs/runs.rst) and
+figures of release 1.6. Each figure names the run that gave it: R19, the run
+of record on commit 1671430, or A4, the layout run whose final DEF R19
+rebuilt. Layout runs are recorded in [runs/](runs/runs.rst) and
 the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R18's `make signoff`, writing the record; SIGNOFF PASS, 30 passed, record compared (24 of 24), in RL8 (`--release` on R18's build) | runs R18 and RL8 (7456ddd) | met |
-| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.258 ns functional, +6.255 ns shift, TNS 0 | sign-off slack, R18 | met |
-| Hold, all three corners, both modes | >= 0 | +0.113 ns (worst: fast corner) | sign-off slack, R18 | met |
-| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R18 | met |
-| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.269 ns for clk_core (at most 0.5), 0.290 ns for the scan clock (at most 1.5) | sign-off sdc and clocks, R18 | met |
-| Clock-pin slew, typical corner | <= 150 ps | 149.90 ps, no pin over (the 13,603 flip-flop clock pins; the SRAM macros' clock pins are outside the check) | sign-off clocks, R18 | met, 0.1 ps to spare |
-| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R18 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 43 SRAM address pins listed as macro pins, 40.033 to 44.428 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions of L3; 43.793 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R18 and L3 | met, with the listing |
-| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600); 45.98% | sign-off goals and layout check, R18 | met, frozen with RTL 643c257 |
-| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R18 | met |
-| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,372 signal nets; 0 gcell edges over after the routing stage's global route and its spreading | sign-off routing and the routing stage's report, R18 | met |
-| Antennas | none | 0 nets | sign-off antenna, R18 | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 571,252 instances, 65,654 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R18 | met |
-| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.78 mV), 0.17% on VGND, fed at both ends of the met5 straps (the west-end feed of release 1.3 was not run again) | sign-off ir, R18 | met |
-| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R18 | met |
-| Hold buffers | <= 8% of cell area | 0.28% (467 hold buffers) | `make hold-area`, R18 | met |
-| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 5,230 and 3,746 | `make repair-count`, R18 | met |
-| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.43% at typical (8.83 against 71.00 mW), 13.29% at slow (7.53 against 56.64 mW) | `make power-idle-final`, R18 | met (SRAM power estimated) |
-| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,163 x5, 2,162, 210, 416 flops; each chain shifts with its length | `make scan-shift` and layout check, R18 | met |
-| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R18 | met |
-| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.25 ns of their clock's mean; clk_core 3.516 ns; no sink behind an odd count | `make clock-report`, R18 | met |
-| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done | sign-off goals, R18 | met |
-| Detect latency | <= 16 cycles | 8 in every run, including a source that holds smp_valid low for 1 to 6 edges after the completing sample (`short_symbols`) | sign-off goals, R18 | met |
-| Bench on the RTL and netlists | every run passes | 13 of 13 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R18 (every point, register and store word also exact against the bit-exact model) | met |
-| Coverage | 90% of lines and branches, in CI | 99.392% of lines, 97.696% of branches | sign-off coverage, R18 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors proved equivalent (`make mutant-proofs`) | sign-off mutants, R18 | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every register proved (sign-off equiv); 1,002 of 41,418 RTL compare points by 20,000 random cycles | CI and sign-off equiv and rtl, R18 | met |
-| Hand-off views | abstract and timing models agree with the routed block | abstract: 7 of 7 items (size, 167 signal pins, supply pins on the met5 straps); timing models within 18.6 ps of the flat block at every port group and corner (tolerance 20 ps; the sample inputs at the slow corner) | `make view-checks` in R18's `make signoff` | met |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R19's `make signoff`, writing the record; SIGNOFF PASS, 30 passed, record compared (24 of 24 items), in RL9 (`--release` on R19's build) | runs R19 and RL9 (1671430) | met |
+| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional, +6.408 ns shift, TNS 0 | sign-off slack, R19 | met |
+| Hold, all three corners, both modes | >= 0 | +0.115 ns (worst: fast corner) | sign-off slack, R19 | met |
+| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R19 | met |
+| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.167 ns for clk_core at typical (at most 0.5), 0.264 ns for the scan clock at slow (at most 1.5) | sign-off sdc and clocks, R19 | met |
+| Clock-pin slew, typical corner | <= 150 ps | 144.03 ps, no pin over (the 13,612 flip-flop clock pins; the SRAM macros' clock pins are outside the check) | sign-off clocks, R19 | met |
+| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R19 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 43 SRAM address pins listed as macro pins, 40.002 to 44.159 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions of A4, the same layout; 43.52 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R19 and A4 | met, with the listing |
+| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600) | sign-off goals and layout check, R19 | met, frozen with RTL 643c257 |
+| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R19 | met |
+| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,329 signal nets; 0 gcell edges over after the routing stage's global route and its spreading | sign-off routing and the routing stage's report, R19 | met |
+| Antennas | none | 0 nets | sign-off antenna, R19 | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 570,647 instances, 65,599 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R19 | met |
+| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.77 mV), 0.17% on VGND, fed at both ends of the met5 straps (the west-end feed of release 1.3 was not run again) | sign-off ir, R19 | met |
+| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R19 | met |
+| Hold buffers | <= 8% of cell area | 0.35% (548 hold buffers) | `make hold-area`, R19 | met |
+| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 4,987 and 3,881 | `make repair-count`, R19 | met |
+| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.62% at typical (8.98 against 71.13 mW), 13.48% at slow (7.65 against 56.7 mW) | `make power-idle-final`, R19 | met (SRAM power estimated) |
+| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,165 x5, 2,161, 210, 416 flops; each chain shifts with its length | `make scan-shift` and layout check, R19 | met |
+| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R19 | met |
+| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.25 ns of their clock's mean; clk_core 3.518 ns; no sink behind an odd count | `make clock-report`, R19 | met |
+| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done | sign-off goals, R19 | met |
+| Detect latency | <= 16 cycles | 8 in every run, including a source that holds smp_valid low for 1 to 6 edges after the completing sample (`short_symbols`) | sign-off goals, R19 | met |
+| Bench on the RTL and netlists | every run passes | 13 of 13 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R19 (every point, register and store word also exact against the bit-exact model) | met |
+| Coverage | 90% of lines and branches, in CI | 99.394% of lines, 97.706% of branches | sign-off coverage, R19 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors (28, 92, 107, 109) proved equivalent (`make mutant-proofs`) | sign-off mutants, R19 | met |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every register proved (sign-off equiv); 1,025 of 41,445 RTL compare points by 20,000 random cycles | CI and sign-off equiv and rtl, R19 | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: passes. Timing models: hold at `rx_tready` 87.9, 56.6 and 33.4 ps above the flat block at the slow, typical and fast corners, and at `smp_valid` 33.9 ps at slow, against a tolerance of 20 ps; every other port group within 10.9 ps | `make view-checks` in R19's `make signoff` | missed, in `signoff/pending` |
 
 ## Open items
 
-No target of the specification is missed, and the sign-off command's pending
-list (`signoff/pending`) is absent. The following stand open. The first
-misses a figure that release 1.3 held as a target (the worst SRAM address
-pin's transition), the others are none.
+Release 1.6 is not signed off: the sign-off command passes, but one of the
+project's own checks, the hand-off timing models against the routed block,
+misses, and stands in `signoff/pending`. The following stand open. The
+first two miss a target or a figure that release 1.3 held as a target (the
+worst SRAM address pin's transition), the others are none.
 
+- The hand-off timing models (`make view-checks`) differ from the flat
+  routed block by more than the 20 ps tolerance in the hold requirement at
+  `rx_tready` (87.9, 56.6 and 33.4 ps at the slow, typical and fast
+  corners) and at `smp_valid` (33.9 ps at the slow corner), in run R19. The
+  models ask for more hold than the block needs, which is the safe side for
+  the chip, but the check fails. Release 1.5's layout was within 18.6 ps.
+  In the new layout a setup-repair buffer sits between `rx_tready`'s input
+  buffer and its one load, and the models' hold figures for a rising and a
+  falling `rx_tready` lie within 10 ps of each other where the flat block's
+  differ by 23 to 93 ps. The cause has not been found, and no attempt at a
+  fix has been run.
 - 43 of the 88 switching SRAM address pins miss the macro's 40 ps transition
-  limit at the slow corner by 0.033 to 4.43 ps (worst of the hand-off and
-  sign-off extractions of run L3, the release's layout), and are listed under
+  limit at the slow corner by 0.002 to 4.16 ps (worst of the hand-off and
+  sign-off extractions of run A4, the release's layout), and are listed under
   `[[timing.macro_pin]]` in [signoff/rxm.toml](signoff/rxm.toml) with the
   figure and its cause; release 1.3 listed 35. The worst, the store's
-  addr1[7], reads 44.428 ps in the hand-off extraction, above release 1.3's
-  figure of 43.90 ps that its target held (43.793 ps in the sign-off one).
+  addr1[7], reads 44.159 ps in the hand-off extraction, above release 1.3's
+  figure of 43.90 ps that its target held (43.52 ps in the sign-off one).
   The limit is taken between 10 and 90% of the swing, 30 ps in the kit's
   terms, and clkinv_8, the strongest approved inverter, reaches it at the pin
   only into about 8.5 fF with a sharp input. Every pin meets it at the
@@ -341,6 +404,11 @@ pin's transition), the others are none.
   filter peaks on the echo path. At 10 to 12 dB with two echoes, 3 of 4,000
   packets between 116 and 150 kHz took the end of the first body. Receiver
   Block, section 4.2, gives the rates; the capture range stays 150 kHz.
+- The re-arm checks of release 1.6 sweep the copy edge from one edge before
+  the replaced arm's decision to eight after it for THRESHOLD and to two after
+  it for POWER_MIN; a synchronizer that resolves late at the re-arm is
+  covered by the bench's model of the trigger alone, since neither simulator
+  resolves one late ([tb/README.rst](tb/README.rst), sections 5.3 and 7).
 - The register-file mends of release 1.5 have no formal proof. They rest on
   the bench's sweeps of clock phases and reset timings, and the store read's
   on the request staying low for several core cycles after `presetn`, which
@@ -348,10 +416,9 @@ pin's transition), the others are none.
 - `make unit-sizes` stops on a crossing constraint that finds nothing once
   the units are kept (`u_sample_fifo.u_write_reset.stage2`), so the size
   table of the specification, section 4.8, is release 1.4's. Flat synthesis
-  gives 51,576 cells for release 1.5 against 51,760.
+  gives 51,450 cells for release 1.6 against 51,760.
 - The sign-off command's clocks check counts the flip-flops' clock pins
-  only (149.90 ps at worst at the typical corner in R18, 0.1 ps under the
-  limit). The clock report at the typical corner (`make clock-report
+  only (144.03 ps at worst at the typical corner in R19). The clock report at the typical corner (`make clock-report
   CLOCK_CORNERS=typical`) found none of the 18 SRAM macro clock pins over
   150 ps on run L2's layout (145.4 ps at worst) and was not run on L3's;
   on release 1.3's layout it found 3, banks 3, 5 and 7 at up to 159.9 ps. Each bank's leaf counts the
@@ -359,8 +426,8 @@ pin's transition), the others are none.
   sets no limit of its own on that pin (default 0.5 ns), so no limit is
   broken; the leaf clusters are left as release 1.1 sized them
   ([runs/clock_trunk.rst](runs/clock_trunk.rst), section 7).
-- Setup slack is +0.258 ns in release 1.5 (+0.349 ns in releases 1.3 and
-  1.4, +0.805 ns in release 1.2), since the repair cells that release 1.3
+- Setup slack is +0.349 ns in release 1.6 (+0.258 ns in release 1.5,
+  +0.349 ns in releases 1.3 and 1.4, +0.805 ns in release 1.2), since the repair cells that release 1.3
   took out had bought speed that the constraints did not need. The
   classification's rounds never try again a tree that they put back once
   ([runs/repair_classes.rst](runs/repair_classes.rst), section 2.3).
