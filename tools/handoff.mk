@@ -94,7 +94,9 @@ VIEWS_FILES := $(HANDOFF_DIR)/rxm.lef $(HANDOFF_DIR)/rxm.v $(HANDOFF_DIR)/rxm_fu
                $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/rxm_$(corner).lib $(HANDOFF_DIR)/rxm_$(corner).spef) \
                $(HANDOFF_DIR)/rxm.gds $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/cell_list.py
 
+VIEWS_TIMER  := $(ROOT)/tools/views_timer.tcl
 VIEWS_INPUTS = $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl \
+               $(VIEWS_TIMER) \
                $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CROSSINGS) $(SDC_HELPER_DIR)/sdc.tcl $(LIB_DIR)/dont_use.tcl \
                $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS) $(TECH_LEF) $(CELL_LEF) \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(corner)) $(VIEWS_RCX_$(corner))) \
@@ -104,6 +106,7 @@ VIEWS_ENV = RXM_VIEWS_STAGE=$(VIEWS_STAGE) \
             RXM_VIEWS_DIR=$(HANDOFF_DIR) \
             RXM_VIEWS_TREE=$(VIEWS_TREE) \
             RXM_VIEWS_ROUTED=$(VIEWS_ROUTED) \
+            RXM_VIEWS_TIMER=$(VIEWS_TIMER) \
             RXM_THREADS=$(VIEWS_THREADS)
 
 $(VIEWS_WORK)/views.sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(CELL_LIST_OUT) $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS) content_stamp_force
