@@ -151,5 +151,13 @@ read_spef $views_dir/rxm_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The model stands for the block as the sign-off timer times it, which takes
+# each input of a gate on its own, also where several carry one signal. The
+# router's setting for that is kept with the other tool settings.
+if {![info exists ::env(RXM_VIEWS_TIMER)] || ![file readable $::env(RXM_VIEWS_TIMER)]} {
+    fail "RXM_VIEWS_TIMER does not name a readable file"
+}
+source $::env(RXM_VIEWS_TIMER)
+
 write_timing_model -library_name rxm_$corner -cell_name rxm $views_dir/rxm_$corner.lib
 check_written $views_dir/rxm_$corner.lib
