@@ -466,7 +466,12 @@ The views are written from the final layout stage by ``make views`` into
 routed block. Each timing model is
 written in a session with only its own corner's Liberty loaded, because with
 several corners loaded the fast model takes the slow clock-to-output and
-hides hold misses at the top. The files are listed below.
+hides hold misses at the top. The session times each input of a gate on its own,
+as the sign-off timer does, also where several inputs carry one signal: the
+router by default counts such inputs as switching together, which shortened
+one early arc on the rising hold path from ``rx_tready`` by 0.083 ns at the
+slow corner, and its model then asked 87.9 ps more hold at that port than
+the flat block as the sign-off timer reads it. The files are listed below.
 
 .. table:: Hand-off views
 
