@@ -160,14 +160,14 @@ a buf_4 of the clock-tree stage's setup repair sits between ``rx_tready``'s
 input buffer and its one load. The models' hold figures for a rising and a
 falling ``rx_tready`` lie within 10 ps of each other, near the later of the
 flat block's two, where the flat block's differ by 23 to 93 ps. The cause
-of the difference was not found in this release, and no fix was run; the
-miss stands in ``signoff/pending``.
+of the difference was not found then, and no fix was run; the miss stood in
+the sign-off configuration's pending list until section 6.
 
 .. table:: Release 1.6 against release 1.5
 
-   =============================================  ==============  ==============
+   =============================================  ==============  ==================
    Figure                                         R18             R19
-   =============================================  ==============  ==============
+   =============================================  ==============  ==================
    Setup slack, sign-off (ns)                     +0.258          +0.349
    Hold slack, sign-off (ns)                      +0.113          +0.115
    Worst clock pin, typical (<= 150 ps)           149.90          144.03
@@ -177,10 +177,53 @@ miss stands in ``signoff/pending``.
    Idle power ratio, typical and slow (<= 15%)    12.43%, 13.29%  12.62%, 13.48%
    Mutants, all and control                       29/30, 17/20    29/30, 17/20
    Coverage, lines and branches                   99.392, 97.696  99.394, 97.706
-   Worst timing-model difference (<= 20 ps)       18.6            87.9
-   =============================================  ==============  ==============
+   Worst timing-model difference (<= 20 ps)       18.6            87.9 (R20: 10.9)
+   =============================================  ==============  ==================
 
 Run RL9, ``signoff run signoff/rxm.toml --release`` on R19's build, gave
 SIGNOFF PASS with 30 checks passed and the record compared (24 of 24
 items), in 1,884 s. The sign-off command does not run the project's own
 checks, so the timing models' miss does not show in it.
+
+6. Timing Models
+================
+
+The models' hold at ``rx_tready`` was traced on R19's build by timing the
+rising and falling hold paths from the port three ways at the slow corner:
+the flat block in OpenSTA with the sign-off constraints, the model in
+OpenSTA as the own check reads it, and the final database in the router's
+timer with the constraints from which the models are written. The flat
+block's rising path runs through the input buffer, the clock-tree stage's
+buf_4, a nand2b_1, a nand2_1 and an o22ai_1 to
+``u_stream_out.read_pointer[0]``. The router's timer gave the o22ai_1's A2
+arc 0.2259 ns where OpenSTA gave 0.3044 ns with the same input slew and
+load; its delay report names the difference as inputs that switch together
+(-0.083 ns of delay, -0.036 ns of slew): by default the router counts the
+inputs of a gate that carry one signal as switching at once, which shortens
+early delays, and the models are written by that timer. OpenSTA, the
+sign-off timer, times each input on its own. The model's table at the
+check's slews (clock 0.101 ns, data 0.050 ns) gave a hold of 2.048 ns for
+the rising edge, about the falling edge's, so its rising hold at the port
+read 2.148 ns against the flat block's 2.060 ns. Whether the buffer that
+the new layout put on the port's path is what brought this o22ai_1 onto the
+rising edge's shortest path was not looked into; release 1.5's layout was
+not timed this way.
+
+The views' sessions now source a timer setting from the tools folder, which
+has the router time each input on its own before it writes a corner's model
+(commit f6b8b8b; the layout stages keep the default, which is the more
+pessimistic for hold). Run V2 wrote the three models again from R19's final
+database with that setting and compared them with R19's flat block: every
+port group within 10.9 ps at every corner, ``rx_tready`` within 2.7 ps and
+the sample inputs within 0.5 ps, where ``smp_valid`` had read 33.9 ps at the
+slow corner.
+
+Run R20 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit f6b8b8b with an empty build folder and an empty HOME: SIGNOFF PASS,
+29 checks passed and 5 not applicable, and then every own check passed, in
+3,436 s. Its final DEF equals A4's and R19's, the record it wrote equals
+R19's, and its comparison of the models is V2's
+(``runs/excerpts/r20_make_signoff.txt``). Run RL10,
+``signoff run signoff/rxm.toml --release`` on R20's build right after it,
+gave SIGNOFF PASS with 30 checks passed and the record compared (24 of 24
+items), in 1,851 s (``runs/excerpts/rl10_release.txt``).

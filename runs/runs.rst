@@ -15,103 +15,106 @@ placement. Each run has a record in the file named.
 
 .. table:: Runs
 
-   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
-   Run  Commit   Change                                        Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
-   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
-   S1   9e15c07  first synthesis, 32 taps a cycle              synthesis     +0.29 e   .         .       .         .    645,128     synth_sizing.rst
-   S2   9e15c07  16 taps a cycle                               synthesis     +0.12 e   .         .       .         .    634,202     synth_sizing.rst
-   S3   9e15c07  64 taps a cycle                               synthesis     +0.27 e   .         .       .         .    659,852     synth_sizing.rst
-   P0   9e15c07  first layout of the full netlist              floorplan     stopped   .         .       .         .    .           place_p0_unconstrained.rst
-   P1   bddc530  sample reset synchronized from a register     detail        +0.457    0.000     .       .         .    847,520     place_p1.rst
-   G1   8a3e088  global-route stage, density 0.55              global route  +0.245    0.000     .       60        .    845,111     groute_g1.rst
-   G2   f9a69bc  routability-driven placement                  global route  +0.458 p  0.000     .       55        .    .           groute_g2_g4.rst
-   G3   f9a69bc  density target 0.45                           global route  +0.430 p  0.000     .       10        .    .           groute_g2_g4.rst
-   G4   8c283a6  density target 0.40                           global route  +0.311    0.000     .       1         .    855,419     groute_g2_g4.rst
-   N1   8c283a6  bench on the synthesized and placed netlists  gate-level    .         .         .       .         .    .           gatesim_n1.rst
-   R1   a0b3f5f  first clock tree, route and fill              sign-off      +0.794    0.000     -0.032  1         0 r  816,320     route_r1.rst
-   R2   7bff561  port buffers, antennas on detailed routes     sign-off      +0.661    0.000     +0.039  .         3    816,038     route_r2_r8.rst
-   R3   a3db3db  port buffers at the pins, max-RC repair       sign-off      +0.661    0.000     +0.014  .         .    .           route_r2_r8.rst
-   R4   a3db3db  antenna margin 40% on detailed routes         sign-off      .         .         .       .         .    .           route_r2_r8.rst
-   R5   643c257  FIFO entries on the analysis branch           final         +0.75 f   0.000     .       .         0 r  .           route_r2_r8.rst
-   R6   7320dc1  platform LEFs, frozen outline                 sign-off      +0.52 f   0.000     .       .         0 r  .           route_r2_r8.rst
-   R7   c5ed6cb  and2_0 padding                                sign-off      pass      0.000     pass    .         .    .           route_r2_r8.rst
-   R8   78e67d2  scan enable free in the flow's shift mode     sign-off      +0.598    0.000     +0.065  18        0    826,722     route_r2_r8.rst
-   M1   201949e  buf_8 behind each macro pin inverter          final         +0.609 f  0.000     .       5         0 r  .           closure_r9.rst
-   O1   201949e  placement aim 85%, first placement only       tree          +0.322 p  0.000     .       7         .    .           closure_r9.rst
-   O2   201949e  placement aim 85%                             tree          +0.328 p  0.000     .       2         .    .           closure_r9.rst
-   O3   201949e  placement aim 80%                             tree          .         .         .       1         .    .           closure_r9.rst
-   O4   201949e  aim 80%, density 0.36                         tree          +0.354 p  0.000     .       0         .    .           closure_r9.rst
-   O5   201949e  aim 85%, density 0.36                         tree          +0.389 p  0.000     .       0         .    .           closure_r9.rst
-   K1   201949e  no repair inside timing-driven placement      route         +0.376 p  0.000     .       196       .    .           closure_r9.rst
-   K2   201949e  placement gives spare slack for area          global route  .         .         .       4 g       .    .           closure_r9.rst
-   K3   201949e  K1 with aim 85%                               global route  .         .         .       53 g      .    .           closure_r9.rst
-   O6   5c53e4b  O5 on the final netlist, timing-driven route  route         .         .         .       2         .    .           closure_r9.rst
-   O7   5c53e4b  O6's tree, route not timing-driven            global route  .         .         .       0         .    .           closure_r9.rst
-   R9   45f5ceb  macro pin drive, placement aim, ECO stage     sign-off      +0.876    0.000     +0.026  0         0    821,333     closure_r9.rst
-   W1   7bff561  idle power ratio on R2's netlist              power         .         .         .       .         .    .           power_idle.rst
-   W2   c5ed6cb  idle power ratio on R7's netlist              power         .         .         .       .         .    .           power_idle.rst
-   W3   78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
-   W4   45f5ceb  idle power ratio on R9's netlist, tt and ss   power         .         .         .       .         .    .           power_idle.rst
-   V1   b503ec1  view checks of R9's hand-off views            views         .         .         .       .         .    .           v1_view_checks.txt
-   RL1  2d767fe  release 1.0, make signoff on a clean clone    sign-off      +0.876    0.000     +0.026  0         0    821,333     rl1_make_signoff.txt
-   RL2  2d767fe  release 1.0, make signoff and --release       sign-off      +0.876    0.000     +0.026  0         0    821,333     rl2_make_signoff.txt
-   CB1  9959028  clock power and insertion of release 1.0      power         .         .         .       .         .    .           clock_baseline.rst
-   T1   .        H-tree over a grid of the band                tree          .         .         .       .         .    .           clock_trunk.rst
-   T2   .        median cuts, head buffers                     tree          .         .         .       .         .    .           clock_trunk.rst
-   T3   .        T2 with an area bound on taps                 final         .         .         .       .         .    .           clock_trunk.rst
-   T4   2a39b53  cuts by sink count and extent                 sign-off t    +0.799    0.000     +0.104  0         0 r  .           clock_trunk.rst
-   T5   .        clkinv_4 on short limbs, wider clusters       tree          .         .         .       .         .    .           clock_trunk.rst
-   T6   547d593  taps of 256 sinks                             final         .         .         .       0         0 r  .           clock_trunk.rst
-   R10  e369708  release 1.1 candidate, make signoff --record  sign-off      +0.801    0.000     +0.094  0         0    832,058     r10_make_signoff.txt
-   E2   .        builder's leaves of clkbuf_2 and clkbuf_4     power         .         .         .       .         .    .           clock_trunk.rst
-   E1   .        own clkbuf_4 leaves, taps of 128              sign-off t    +0.738 f  .         +0.092  .         .    .           clock_trunk.rst
-   T7a  .        own clkinv_4 leaves, clusters of 16, 120 um   tree          .         .         .       .         .    .           clock_trunk.rst
-   T7b  .        tap drivers on the tap, clkinv_2 leaves       tree          .         .         .       .         .    .           clock_trunk.rst
-   T7c  .        two drivers on taps of over ten leaves        tree          .         .         .       .         .    .           clock_trunk.rst
-   T7d  .        tap area bound 0.4 mm2                        tree          .         .         .       .         .    .           clock_trunk.rst
-   T7   8d9b3f6  two drivers on taps spread over 900 um        sign-off t    +0.805    0.000     +0.094  0         0 r  .           clock_trunk.rst
-   R11  3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
-   RL3  300474a  release 1.1, make signoff and --release       sign-off      +0.805    0.000     +0.094  0         0    826,479     rl3_make_signoff.txt
-   C1   2ddb878  clock-pin transition of R11, clock report     final         .         .         .       .         .    .           clock_trunk.rst
-   M1   452a246  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r12.rst
-                 release 1.2 (M1 default seed, M2 and M3
-                 seeds 2 and 3)
-   R12  e706a9b  release 1.2, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r12_make_signoff.txt
-   RL4  e706a9b  release 1.2, --release on R12's build         sign-off      +0.805    0.000     +0.094  0         0    826,479     rl4_release.txt
-   U1   900c5ef  repair trees out after the tree, slack alone  final         .         .         .       .         .    .           repair_classes.rst
-   U2   900c5ef  after setup repair, limits in one round       tree          .         .         .       .         .    .           repair_classes.rst
-   U3   900c5ef  placer keeps only its second repair pass      detail        .         .         .       .         .    .           repair_classes.rst
-   U4   900c5ef  placer's price of speed lowered               tree          .         .         .       .         .    .           repair_classes.rst
-   U5   900c5ef  U2 at 0.1 ns, second setup repair changed     final         .         .         .       .         .    .           repair_classes.rst
-   U6   900c5ef  limits and slack on separate trials           tree          .         .         .       .         .    .           repair_classes.rst
-   U7   900c5ef  limits priced in cells                        route         .         .         .       1         .    .           repair_classes.rst
-   U8   900c5ef  U7 and the netlist's inverters kept           sign-off t    +0.336    0.000     +0.084  0         0 r  .           repair_classes.rst
-   U9   900c5ef  U8 with predriver trees held                  sign-off t    +0.349    0.000     +0.103  0         0 r  .           repair_classes.rst
-   R13  b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
-   R14  aea0501  release 1.3, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r14_make_signoff.txt
-   RL5  aea0501  release 1.3, --release on R14's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl5_release.txt
-   M4   2f92594  mutant draws around the release 1.4 bench     mutants       .         .         .       .         .    .           mutants_r15.rst
-                 (M4 to M6 before, M7 to M9 after)
-   R15  307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
-   R16  637ea6c  release 1.4, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r16_make_signoff.txt
-   RL6  637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
-   D1   8846faa  detector branch, trial to placement           detail        +0.364    0.000     .       .         .    858,771     detect_d1.rst
-   D2   8846faa  detector branch, trial clock tree             tree          +0.181 p  0.000     .       .         .    857,526     detect_d1.rst
-   H1   5333d16  release 1.5 bench on release 1.4's RTL        bench         .         .         .       .         .    .           port_faults.rst
-   L1   e08ea87  release 1.5 RTL, first layout                 sign-off      +0.887    0.000     +0.104  0         0    802,390     port_faults.rst
-   L2   e8d6804  L1 with the routing stage's repair mended     electrical    +0.221    0.000     +0.114  0         .    785,910     port_faults.rst
-   R17  5333d16  release 1.5 candidate, make signoff --record  sign-off      +0.221    0.000     +0.114  0         0    785,910     port_faults.rst
-   L3   627c546  L2 with the tree's slew aim at 0.18 ns        clocks        +0.258    0.000     +0.113  0         .    .           port_faults.rst
-   R18  7456ddd  release 1.5, make signoff --record            sign-off      +0.258    0.000     +0.113  0         0    785,993     r18_make_signoff.txt
-   RL8  7456ddd  release 1.5, --release on R18's build         sign-off      +0.258    0.000     +0.113  0         0    785,993     rl8_release.txt
-   H2   15e15e1  release 1.6 bench on release 1.5's RTL        bench         .         .         .       .         .    .           rearm_decision.rst
-   A1   34b75ca  decision mend as a product enable (trial)     clocks        +0.298    0.000     +0.103  0         .    .           rearm_decision.rst
-   A2   34b75ca  POWER_MIN copy register (trial)               synthesis     .         .         .       .         .    .           rearm_decision.rst
-   A3   25dc2db  decision mend on the threshold operand        electrical    +0.348    0.000     +0.102  0         .    .           rearm_decision.rst
-   A4   1568745  ECO survey sees the scan ports' nets          electrical    +0.349    0.000     +0.115  0         .    .           rearm_decision.rst
-   R19  1671430  release 1.6, make signoff --record            sign-off      +0.349    0.000     +0.115  0         0    791,413     r19_make_signoff.txt
-   RL9  1671430  release 1.6, --release on R19's build         sign-off      +0.349    0.000     +0.115  0         0    791,413     rl9_release.txt
-   ===  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
+   ====  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
+   Run   Commit   Change                                        Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
+   ====  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
+   S1    9e15c07  first synthesis, 32 taps a cycle              synthesis     +0.29 e   .         .       .         .    645,128     synth_sizing.rst
+   S2    9e15c07  16 taps a cycle                               synthesis     +0.12 e   .         .       .         .    634,202     synth_sizing.rst
+   S3    9e15c07  64 taps a cycle                               synthesis     +0.27 e   .         .       .         .    659,852     synth_sizing.rst
+   P0    9e15c07  first layout of the full netlist              floorplan     stopped   .         .       .         .    .           place_p0_unconstrained.rst
+   P1    bddc530  sample reset synchronized from a register     detail        +0.457    0.000     .       .         .    847,520     place_p1.rst
+   G1    8a3e088  global-route stage, density 0.55              global route  +0.245    0.000     .       60        .    845,111     groute_g1.rst
+   G2    f9a69bc  routability-driven placement                  global route  +0.458 p  0.000     .       55        .    .           groute_g2_g4.rst
+   G3    f9a69bc  density target 0.45                           global route  +0.430 p  0.000     .       10        .    .           groute_g2_g4.rst
+   G4    8c283a6  density target 0.40                           global route  +0.311    0.000     .       1         .    855,419     groute_g2_g4.rst
+   N1    8c283a6  bench on the synthesized and placed netlists  gate-level    .         .         .       .         .    .           gatesim_n1.rst
+   R1    a0b3f5f  first clock tree, route and fill              sign-off      +0.794    0.000     -0.032  1         0 r  816,320     route_r1.rst
+   R2    7bff561  port buffers, antennas on detailed routes     sign-off      +0.661    0.000     +0.039  .         3    816,038     route_r2_r8.rst
+   R3    a3db3db  port buffers at the pins, max-RC repair       sign-off      +0.661    0.000     +0.014  .         .    .           route_r2_r8.rst
+   R4    a3db3db  antenna margin 40% on detailed routes         sign-off      .         .         .       .         .    .           route_r2_r8.rst
+   R5    643c257  FIFO entries on the analysis branch           final         +0.75 f   0.000     .       .         0 r  .           route_r2_r8.rst
+   R6    7320dc1  platform LEFs, frozen outline                 sign-off      +0.52 f   0.000     .       .         0 r  .           route_r2_r8.rst
+   R7    c5ed6cb  and2_0 padding                                sign-off      pass      0.000     pass    .         .    .           route_r2_r8.rst
+   R8    78e67d2  scan enable free in the flow's shift mode     sign-off      +0.598    0.000     +0.065  18        0    826,722     route_r2_r8.rst
+   M1    201949e  buf_8 behind each macro pin inverter          final         +0.609 f  0.000     .       5         0 r  .           closure_r9.rst
+   O1    201949e  placement aim 85%, first placement only       tree          +0.322 p  0.000     .       7         .    .           closure_r9.rst
+   O2    201949e  placement aim 85%                             tree          +0.328 p  0.000     .       2         .    .           closure_r9.rst
+   O3    201949e  placement aim 80%                             tree          .         .         .       1         .    .           closure_r9.rst
+   O4    201949e  aim 80%, density 0.36                         tree          +0.354 p  0.000     .       0         .    .           closure_r9.rst
+   O5    201949e  aim 85%, density 0.36                         tree          +0.389 p  0.000     .       0         .    .           closure_r9.rst
+   K1    201949e  no repair inside timing-driven placement      route         +0.376 p  0.000     .       196       .    .           closure_r9.rst
+   K2    201949e  placement gives spare slack for area          global route  .         .         .       4 g       .    .           closure_r9.rst
+   K3    201949e  K1 with aim 85%                               global route  .         .         .       53 g      .    .           closure_r9.rst
+   O6    5c53e4b  O5 on the final netlist, timing-driven route  route         .         .         .       2         .    .           closure_r9.rst
+   O7    5c53e4b  O6's tree, route not timing-driven            global route  .         .         .       0         .    .           closure_r9.rst
+   R9    45f5ceb  macro pin drive, placement aim, ECO stage     sign-off      +0.876    0.000     +0.026  0         0    821,333     closure_r9.rst
+   W1    7bff561  idle power ratio on R2's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W2    c5ed6cb  idle power ratio on R7's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W3    78e67d2  idle power ratio on R8's netlist              power         .         .         .       .         .    .           power_idle.rst
+   W4    45f5ceb  idle power ratio on R9's netlist, tt and ss   power         .         .         .       .         .    .           power_idle.rst
+   V1    b503ec1  view checks of R9's hand-off views            views         .         .         .       .         .    .           v1_view_checks.txt
+   RL1   2d767fe  release 1.0, make signoff on a clean clone    sign-off      +0.876    0.000     +0.026  0         0    821,333     rl1_make_signoff.txt
+   RL2   2d767fe  release 1.0, make signoff and --release       sign-off      +0.876    0.000     +0.026  0         0    821,333     rl2_make_signoff.txt
+   CB1   9959028  clock power and insertion of release 1.0      power         .         .         .       .         .    .           clock_baseline.rst
+   T1    .        H-tree over a grid of the band                tree          .         .         .       .         .    .           clock_trunk.rst
+   T2    .        median cuts, head buffers                     tree          .         .         .       .         .    .           clock_trunk.rst
+   T3    .        T2 with an area bound on taps                 final         .         .         .       .         .    .           clock_trunk.rst
+   T4    2a39b53  cuts by sink count and extent                 sign-off t    +0.799    0.000     +0.104  0         0 r  .           clock_trunk.rst
+   T5    .        clkinv_4 on short limbs, wider clusters       tree          .         .         .       .         .    .           clock_trunk.rst
+   T6    547d593  taps of 256 sinks                             final         .         .         .       0         0 r  .           clock_trunk.rst
+   R10   e369708  release 1.1 candidate, make signoff --record  sign-off      +0.801    0.000     +0.094  0         0    832,058     r10_make_signoff.txt
+   E2    .        builder's leaves of clkbuf_2 and clkbuf_4     power         .         .         .       .         .    .           clock_trunk.rst
+   E1    .        own clkbuf_4 leaves, taps of 128              sign-off t    +0.738 f  .         +0.092  .         .    .           clock_trunk.rst
+   T7a   .        own clkinv_4 leaves, clusters of 16, 120 um   tree          .         .         .       .         .    .           clock_trunk.rst
+   T7b   .        tap drivers on the tap, clkinv_2 leaves       tree          .         .         .       .         .    .           clock_trunk.rst
+   T7c   .        two drivers on taps of over ten leaves        tree          .         .         .       .         .    .           clock_trunk.rst
+   T7d   .        tap area bound 0.4 mm2                        tree          .         .         .       .         .    .           clock_trunk.rst
+   T7    8d9b3f6  two drivers on taps spread over 900 um        sign-off t    +0.805    0.000     +0.094  0         0 r  .           clock_trunk.rst
+   R11   3d4d284  release 1.1, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r11_make_signoff.txt
+   RL3   300474a  release 1.1, make signoff and --release       sign-off      +0.805    0.000     +0.094  0         0    826,479     rl3_make_signoff.txt
+   C1    2ddb878  clock-pin transition of R11, clock report     final         .         .         .       .         .    .           clock_trunk.rst
+   M1    452a246  mutant draws before and after the bench of    mutants       .         .         .       .         .    .           mutants_r12.rst
+                  release 1.2 (M1 default seed, M2 and M3
+                  seeds 2 and 3)
+   R12   e706a9b  release 1.2, make signoff --record            sign-off      +0.805    0.000     +0.094  0         0    826,479     r12_make_signoff.txt
+   RL4   e706a9b  release 1.2, --release on R12's build         sign-off      +0.805    0.000     +0.094  0         0    826,479     rl4_release.txt
+   U1    900c5ef  repair trees out after the tree, slack alone  final         .         .         .       .         .    .           repair_classes.rst
+   U2    900c5ef  after setup repair, limits in one round       tree          .         .         .       .         .    .           repair_classes.rst
+   U3    900c5ef  placer keeps only its second repair pass      detail        .         .         .       .         .    .           repair_classes.rst
+   U4    900c5ef  placer's price of speed lowered               tree          .         .         .       .         .    .           repair_classes.rst
+   U5    900c5ef  U2 at 0.1 ns, second setup repair changed     final         .         .         .       .         .    .           repair_classes.rst
+   U6    900c5ef  limits and slack on separate trials           tree          .         .         .       .         .    .           repair_classes.rst
+   U7    900c5ef  limits priced in cells                        route         .         .         .       1         .    .           repair_classes.rst
+   U8    900c5ef  U7 and the netlist's inverters kept           sign-off t    +0.336    0.000     +0.084  0         0 r  .           repair_classes.rst
+   U9    900c5ef  U8 with predriver trees held                  sign-off t    +0.349    0.000     +0.103  0         0 r  .           repair_classes.rst
+   R13   b79a30f  release 1.3 flow, make signoff --record       sign-off      +0.349    0.000     +0.103  0         0    807,852     r13_make_signoff.txt
+   R14   aea0501  release 1.3, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r14_make_signoff.txt
+   RL5   aea0501  release 1.3, --release on R14's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl5_release.txt
+   M4    2f92594  mutant draws around the release 1.4 bench     mutants       .         .         .       .         .    .           mutants_r15.rst
+                  (M4 to M6 before, M7 to M9 after)
+   R15   307b88e  release 1.4 bench, make signoff --record      sign-off      +0.349    0.000     +0.103  0         0    807,852     r15_make_signoff.txt
+   R16   637ea6c  release 1.4, make signoff --record            sign-off      +0.349    0.000     +0.103  0         0    807,852     r16_make_signoff.txt
+   RL6   637ea6c  release 1.4, --release on R16's build         sign-off      +0.349    0.000     +0.103  0         0    807,852     rl6_release.txt
+   D1    8846faa  detector branch, trial to placement           detail        +0.364    0.000     .       .         .    858,771     detect_d1.rst
+   D2    8846faa  detector branch, trial clock tree             tree          +0.181 p  0.000     .       .         .    857,526     detect_d1.rst
+   H1    5333d16  release 1.5 bench on release 1.4's RTL        bench         .         .         .       .         .    .           port_faults.rst
+   L1    e08ea87  release 1.5 RTL, first layout                 sign-off      +0.887    0.000     +0.104  0         0    802,390     port_faults.rst
+   L2    e8d6804  L1 with the routing stage's repair mended     electrical    +0.221    0.000     +0.114  0         .    785,910     port_faults.rst
+   R17   5333d16  release 1.5 candidate, make signoff --record  sign-off      +0.221    0.000     +0.114  0         0    785,910     port_faults.rst
+   L3    627c546  L2 with the tree's slew aim at 0.18 ns        clocks        +0.258    0.000     +0.113  0         .    .           port_faults.rst
+   R18   7456ddd  release 1.5, make signoff --record            sign-off      +0.258    0.000     +0.113  0         0    785,993     r18_make_signoff.txt
+   RL8   7456ddd  release 1.5, --release on R18's build         sign-off      +0.258    0.000     +0.113  0         0    785,993     rl8_release.txt
+   H2    15e15e1  release 1.6 bench on release 1.5's RTL        bench         .         .         .       .         .    .           rearm_decision.rst
+   A1    34b75ca  decision mend as a product enable (trial)     clocks        +0.298    0.000     +0.103  0         .    .           rearm_decision.rst
+   A2    34b75ca  POWER_MIN copy register (trial)               synthesis     .         .         .       .         .    .           rearm_decision.rst
+   A3    25dc2db  decision mend on the threshold operand        electrical    +0.348    0.000     +0.102  0         .    .           rearm_decision.rst
+   A4    1568745  ECO survey sees the scan ports' nets          electrical    +0.349    0.000     +0.115  0         .    .           rearm_decision.rst
+   R19   1671430  release 1.6, make signoff --record            sign-off      +0.349    0.000     +0.115  0         0    791,413     r19_make_signoff.txt
+   RL9   1671430  release 1.6, --release on R19's build         sign-off      +0.349    0.000     +0.115  0         0    791,413     rl9_release.txt
+   V2    .        timing models with gate inputs timed singly   views         .         .         .       .         .    .           rearm_decision.rst
+   R20   f6b8b8b  release 1.6, make signoff --record            sign-off      +0.349    0.000     +0.115  0         0    791,413     r20_make_signoff.txt
+   RL10  f6b8b8b  release 1.6, --release on R20's build         sign-off      +0.349    0.000     +0.115  0         0    791,413     rl10_release.txt
+   ====  =======  ============================================  ============  ========  ========  ======  ========  ===  ==========  ==========================
 
 "e" marks the synthesis estimate of the layout, which includes wires, an
 assumed clock tree and port buffers, and "p" the slack with placement
@@ -253,5 +256,13 @@ which passed all three once the SRAM address pins were listed again.
 R19 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
 1671430 with an empty build folder, the run of record of release 1.6: the
 sign-off command passed, its final DEF equals A4's, and the own check of the
-hand-off timing models failed (``signoff/pending``). RL9 is ``signoff run
-signoff/rxm.toml --release`` on R19's build right after it.
+hand-off timing models failed. RL9 is ``signoff run signoff/rxm.toml
+--release`` on R19's build right after it. V2 wrote the three timing models
+again from R19's final database with a copy of the views script that times
+each input of a gate on its own, as the sign-off timer does, and compared
+them with R19's flat block: every port group within 10.9 ps, the figures
+that R20 later gave with the committed script. R20 is ``make signoff SIGNOFF_ARGS=--record`` on
+a clean clone of commit f6b8b8b, which writes the models so, the run of
+record of release 1.6: the sign-off command and every own check passed, and
+its final DEF equals A4's. RL10 is ``signoff run signoff/rxm.toml
+--release`` on R20's build right after it.

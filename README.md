@@ -11,8 +11,8 @@ with EVM sums on a 32-bit valid/ready port. Software controls it over APB3.
 
 ![Routed block](doc/layout_routed.png)
 
-*Routed block of release 1.6 (run R19, commit 1671430; the same final DEF as
-layout run A4): eight capture banks in mirrored pairs along the north and south
+*Routed block of release 1.6 (run R20, commit f6b8b8b; the same final DEF as
+run R19 and layout run A4): eight capture banks in mirrored pairs along the north and south
 edges, the estimator store at the east end, the logic in the band between,
 signals on met1 to met4 and the supply straps on met5.*
 
@@ -35,26 +35,36 @@ because that flow runs in minutes and the flow has no functional ECO stage
 |---|---|---|---|---|
 | Re-arm with new THRESHOLD or POWER_MIN at the replaced arm's decision | two `rx_detect` pulses 3 cycles apart, or one 2 cycles long; a capture started at the arm sample, END_CODE 0 with a stale LTF start | THRESHOLD x P and the POWER_MIN test taken on the decision's third detector edge only | `apb_collide` (11 re-arms, copies from 1 edge before to 8 after the decision), `stf_detector_tb`; both fail on release 1.5's RTL (run H2) | met |
 | Coarse CFO finishing time in the Interface Specification, section 4.2 | 25 to 53 samples (4 for a C of zero) | 23 to 51 samples (2 for a C of zero), checked against the RTL, given once | document | met |
-| Every release 1.5 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed (R19); SIGNOFF PASS, 30 passed (RL9, `--release`); every own check passes but the hand-off timing models' hold at `rx_tready` and `smp_valid` (R19); CI 11 of 11 | open: timing models |
+| Hand-off timing models at `rx_tready` and `smp_valid` | within 18.6 ps of the flat block | the models' sessions time each input of a gate on its own, as the sign-off timer does | `make view-checks`: 87.9 ps over the 20 ps tolerance in R19; every port group within 10.9 ps in R20 | met |
+| Every release 1.5 target | SIGNOFF PASS and own checks | unchanged | SIGNOFF PASS, 29 passed, and every own check passes (R20); SIGNOFF PASS, 30 passed (RL10, `--release`); CI 11 of 11 | met |
 
-**Release 1.6 is commit 1671430, and it is not signed off.** Its run of
-record, **run R19**, is `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of 1671430 with an empty build folder and HOME set to an empty
-folder: **SIGNOFF PASS** with 29 checks passed and 5 not applicable, in
-3,526 s; its final DEF is byte for byte layout run A4's, and it wrote the
-record to `runs/signoff.csv`. Every own check then passed except the
-comparison of the hand-off timing models with the routed block, so `make
-signoff` exited with an error; that miss stands in `signoff/pending` and
-under open items
-([runs/excerpts/r19_make_signoff.txt](runs/excerpts/r19_make_signoff.txt)).
-**Run RL9**, `signoff run signoff/rxm.toml --release` on R19's build right
+**Release 1.6 is commit f6b8b8b.** Its run of record, **run R20**, is `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of f6b8b8b with an empty
+build folder and HOME set to an empty folder: **SIGNOFF PASS** with 29
+checks passed and 5 not applicable, and then every own check passed, in
+3,436 s; its final DEF is byte for byte layout run A4's (and R19's), and
+the record it wrote to `runs/signoff.csv` equals R19's
+([runs/excerpts/r20_make_signoff.txt](runs/excerpts/r20_make_signoff.txt)).
+**Run RL10**, `signoff run signoff/rxm.toml --release` on R20's build right
 after it, gave **SIGNOFF PASS** with 30 checks passed, the record
-compared with the figures that R19 wrote (24 of 24 items), in 1,884 s
-([runs/excerpts/rl9_release.txt](runs/excerpts/rl9_release.txt)). CI (`.ci/run` on a clean clone with an empty HOME) passed its
-11 steps in 1,327 s on 1671430, while R19 ran beside it. The commits after
-1671430 add the records, the picture and the row in `signoff/pending`; none
-changes the design, the flow or the sign-off configuration. No ECO script or metal patch of an earlier release
-is left in the tree.
+compared with the figures that R20 wrote (24 of 24 items), in 1,851 s
+([runs/excerpts/rl10_release.txt](runs/excerpts/rl10_release.txt)). CI
+(`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in
+1,278 s on f6b8b8b, while R20 ran beside it. The commits after f6b8b8b add
+the records and documents; none changes an input of `make signoff`. No ECO
+script or metal patch of an earlier release is left in the tree.
+
+The first candidate, commit 1671430 (run R19, SIGNOFF PASS; run RL9,
+`--release`, SIGNOFF PASS), failed one own check: the hand-off timing models
+asked up to 87.9 ps more hold at `rx_tready` (and 33.9 ps at `smp_valid`)
+than the flat routed block, against a tolerance of 20 ps. The router that
+writes the models counts, by default, the inputs of a gate that carry one
+signal as switching together, which shortened an early o22ai_1 arc on the
+port's rising hold path by 0.083 ns at the slow corner; the sign-off timer
+times each input on its own. The models' sessions now do the same (commit
+f6b8b8b), and every port group agrees within 10.9 ps
+([runs/rearm_decision.rst](runs/rearm_decision.rst), section 6). The layout
+is unchanged.
 
 - The layout needed one flow change: the ECO stage's survey did not see the
   nets of the scan ports, which the timer holds constant under case
@@ -331,61 +341,50 @@ The block is one level, so its own timing is flat: the sign-off command
 times the whole routed block at once, with the macros by their Liberty.
 
 The table below compares the specification's targets with the measured
-figures of release 1.6. Each figure names the run that gave it: R19, the run
-of record on commit 1671430, or A4, the layout run whose final DEF R19
-rebuilt. Layout runs are recorded in [runs/](runs/runs.rst) and
+figures of release 1.6. Each figure names the run that gave it: R20, the run
+of record on commit f6b8b8b, or A4, the layout run whose final DEF R20
+rebuilt. R19, on the first candidate 1671430, gave the same figures but the
+timing models'. Layout runs are recorded in [runs/](runs/runs.rst) and
 the sign-off lines in [runs/excerpts/](runs/excerpts/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R19's `make signoff`, writing the record; SIGNOFF PASS, 30 passed, record compared (24 of 24 items), in RL9 (`--release` on R19's build) | runs R19 and RL9 (1671430) | met |
-| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional, +6.408 ns shift, TNS 0 | sign-off slack, R19 | met |
-| Hold, all three corners, both modes | >= 0 | +0.115 ns (worst: fast corner) | sign-off slack, R19 | met |
-| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R19 | met |
-| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.167 ns for clk_core at typical (at most 0.5), 0.264 ns for the scan clock at slow (at most 1.5) | sign-off sdc and clocks, R19 | met |
-| Clock-pin slew, typical corner | <= 150 ps | 144.03 ps, no pin over (the 13,612 flip-flop clock pins; the SRAM macros' clock pins are outside the check) | sign-off clocks, R19 | met |
-| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R19 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 43 SRAM address pins listed as macro pins, 40.002 to 44.159 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions of A4, the same layout; 43.52 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R19 and A4 | met, with the listing |
-| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600) | sign-off goals and layout check, R19 | met, frozen with RTL 643c257 |
-| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R19 | met |
-| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,329 signal nets; 0 gcell edges over after the routing stage's global route and its spreading | sign-off routing and the routing stage's report, R19 | met |
-| Antennas | none | 0 nets | sign-off antenna, R19 | met |
-| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 570,647 instances, 65,599 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R19 | met |
-| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.77 mV), 0.17% on VGND, fed at both ends of the met5 straps (the west-end feed of release 1.3 was not run again) | sign-off ir, R19 | met |
-| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R19 | met |
-| Hold buffers | <= 8% of cell area | 0.35% (548 hold buffers) | `make hold-area`, R19 | met |
-| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 4,987 and 3,881 | `make repair-count`, R19 | met |
-| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.62% at typical (8.98 against 71.13 mW), 13.48% at slow (7.65 against 56.7 mW) | `make power-idle-final`, R19 | met (SRAM power estimated) |
-| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,165 x5, 2,161, 210, 416 flops; each chain shifts with its length | `make scan-shift` and layout check, R19 | met |
-| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R19 | met |
-| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.25 ns of their clock's mean; clk_core 3.518 ns; no sink behind an odd count | `make clock-report`, R19 | met |
-| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done | sign-off goals, R19 | met |
-| Detect latency | <= 16 cycles | 8 in every run, including a source that holds smp_valid low for 1 to 6 edges after the completing sample (`short_symbols`) | sign-off goals, R19 | met |
-| Bench on the RTL and netlists | every run passes | 13 of 13 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R19 (every point, register and store word also exact against the bit-exact model) | met |
-| Coverage | 90% of lines and branches, in CI | 99.394% of lines, 97.706% of branches | sign-off coverage, R19 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors (28, 92, 107, 109) proved equivalent (`make mutant-proofs`) | sign-off mutants, R19 | met |
-| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every register proved (sign-off equiv); 1,025 of 41,445 RTL compare points by 20,000 random cycles | CI and sign-off equiv and rtl, R19 | met |
-| Hand-off views | abstract and timing models agree with the routed block | abstract: passes. Timing models: hold at `rx_tready` 87.9, 56.6 and 33.4 ps above the flat block at the slow, typical and fast corners, and at `smp_valid` 33.9 ps at slow, against a tolerance of 20 ps; every other port group within 10.9 ps | `make view-checks` in R19's `make signoff` | missed, in `signoff/pending` |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 0 failed, in R20's `make signoff`, writing the record; SIGNOFF PASS, 30 passed, record compared (24 of 24 items), in RL10 (`--release` on R20's build) | runs R20 and RL10 (f6b8b8b) | met |
+| Setup, slow corner (ss, 1.60 V, 100 C), 5% OCV, extracted | >= 0 | +0.349 ns functional, +6.408 ns shift, TNS 0 | sign-off slack, R20 | met |
+| Hold, all three corners, both modes | >= 0 | +0.115 ns (worst: fast corner) | sign-off slack, R20 | met |
+| Uncertainty | setup 3% of each period, hold 50 ps | as set in both SDC files | sign-off sdc, R20 | met |
+| Port budgets | sample 22 ns, stream 6.0 ns, ready 5.6 ns, APB 16 ns | from the mean clock arrival after the tree; port-register skew 0.167 ns for clk_core at typical (at most 0.5), 0.264 ns for the scan clock at slow (at most 1.5) | sign-off sdc and clocks, R20 | met |
+| Clock-pin slew, typical corner | <= 150 ps | 144.03 ps, no pin over (the 13,612 flip-flop clock pins; the SRAM macros' clock pins are outside the check) | sign-off clocks, R20 | met |
+| Crossings | bounded by 12.5 ns, every crossing listed | 12.5 ns; 10 of 10 crossing items pass | sign-off crossings, R20 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass; 43 SRAM address pins listed as macro pins, 40.002 to 44.159 ps against 40 ps at ss only (worst of the hand-off and sign-off extractions of A4, the same layout; 43.52 ps at worst in the sign-off one) | sign-off electrical and `make macro-pins`, R20 and A4 | met, with the listing |
+| Outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | 3,305.10 x 2,075.36 um, 6,859,272 um2 (goal 6,859,000 to 6,859,600) | sign-off goals and layout check, R20 | met, frozen with RTL 643c257 |
+| Layers | signals met1 to met4, power on met4 and met5, met5 power only | routing check passes with top layer met4 | sign-off routing, R20 | met |
+| Routing | no marker, no open, no short; no global-route overflow | 0 violations, 0 opens of 65,329 signal nets; 0 gcell edges over after the routing stage's global route and its spreading | sign-off routing and the routing stage's report, R20 | met |
+| Antennas | none | 0 nets | sign-off antenna, R20 | met |
+| DRC and LVS | clean | DRC: 236 KLayout rules, 0 markers (SRAM interiors and density not checked). LVS: 570,647 instances, 65,599 nets, 169 ports, 0 opens, 0 shorts | sign-off drc and lvs, R20 | met |
+| Static IR drop | <= 3% per rail, 6 mW a bank, 3 mW the store | 0.21% on VPWR (3.77 mV), 0.17% on VGND, fed at both ends of the met5 straps (the west-end feed of release 1.3 was not run again) | sign-off ir, R20 | met |
+| Cell list | no unapproved cell from synthesized to routed | 7 netlists and the final DEF pass | `make cell-lists`, R20 | met |
+| Hold buffers | <= 8% of cell area | 0.35% (548 hold buffers) | `make hold-area`, R20 | met |
+| Repair buffers and inverters | at most 5,500 in the routed block, at most 3,937 in the synthesized netlist (specification, section 4.8) | 4,987 and 3,881 | `make repair-count`, R20 | met |
+| Idle power | armed-idle standard-cell power <= 15% of full analysis | 12.62% at typical (8.98 against 71.13 mW), 13.48% at slow (7.65 against 56.7 mW) | `make power-idle-final`, R20 | met (SRAM power estimated) |
+| Scan | eight chains, none across a domain or ending on a synchronizer's first stage; shift through every chain | 2,165 x5, 2,161, 210, 416 flops; each chain shifts with its length | `make scan-shift` and layout check, R20 | met |
+| Control outputs after reset | none unknown | 6 of 6 known for 400 core cycles, netlist and RTL | `make reset-state`, R20 | met |
+| Clock branches | gated branches balanced against the free branch; clk_core mean at most 4.0 ns at slow; no odd inverter count | branch means within 0.25 ns of their clock's mean; clk_core 3.518 ns; no sink behind an odd count | `make clock-report`, R20 | met |
+| Analysis latency, full capture | <= 8,600 cycles | at most 6,641 to the core's done edge, measured to the first edge at which the ports show done | sign-off goals, R20 | met |
+| Detect latency | <= 16 cycles | 8 in every run, including a source that holds smp_valid low for 1 to 6 edges after the completing sample (`short_symbols`) | sign-off goals, R20 | met |
+| Bench on the RTL and netlists | every run passes | 13 of 13 on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off bench and gatesim, R20 (every point, register and store word also exact against the bit-exact model) | met |
+| Coverage | 90% of lines and branches, in CI | 99.394% of lines, 97.706% of branches | sign-off coverage, R20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the four survivors (28, 92, 107, 109) proved equivalent (`make mutant-proofs`) | sign-off mutants, R20 | met |
+| Equivalence | netlist equal to the RTL | stitched netlist equal (CI); routed netlist equal to the synthesized one, every register proved (sign-off equiv); 1,025 of 41,445 RTL compare points by 20,000 random cycles | CI and sign-off equiv and rtl, R20 | met |
+| Hand-off views | abstract and timing models agree with the routed block | abstract: passes. Timing models: every port group within 10.9 ps of the flat block at every corner, `rx_tready` within 2.7 ps (tolerance 20 ps) | `make view-checks` in R20's `make signoff` | met |
 
 ## Open items
 
-Release 1.6 is not signed off: the sign-off command passes, but one of the
-project's own checks, the hand-off timing models against the routed block,
-misses, and stands in `signoff/pending`. The following stand open. The
-first two miss a target or a figure that release 1.3 held as a target (the
-worst SRAM address pin's transition), the others are none.
+Release 1.6 is signed off (runs R20 and RL10), and nothing stands in the
+sign-off configuration's pending list. The following stand open. The first
+misses a figure that release 1.3 held as a target (the worst SRAM address
+pin's transition); the others are no target.
 
-- The hand-off timing models (`make view-checks`) differ from the flat
-  routed block by more than the 20 ps tolerance in the hold requirement at
-  `rx_tready` (87.9, 56.6 and 33.4 ps at the slow, typical and fast
-  corners) and at `smp_valid` (33.9 ps at the slow corner), in run R19. The
-  models ask for more hold than the block needs, which is the safe side for
-  the chip, but the check fails. Release 1.5's layout was within 18.6 ps.
-  In the new layout a setup-repair buffer sits between `rx_tready`'s input
-  buffer and its one load, and the models' hold figures for a rising and a
-  falling `rx_tready` lie within 10 ps of each other where the flat block's
-  differ by 23 to 93 ps. The cause has not been found, and no attempt at a
-  fix has been run.
 - 43 of the 88 switching SRAM address pins miss the macro's 40 ps transition
   limit at the slow corner by 0.002 to 4.16 ps (worst of the hand-off and
   sign-off extractions of run A4, the release's layout), and are listed under
@@ -418,7 +417,7 @@ worst SRAM address pin's transition), the others are none.
   table of the specification, section 4.8, is release 1.4's. Flat synthesis
   gives 51,450 cells for release 1.6 against 51,760.
 - The sign-off command's clocks check counts the flip-flops' clock pins
-  only (144.03 ps at worst at the typical corner in R19). The clock report at the typical corner (`make clock-report
+  only (144.03 ps at worst at the typical corner in R20). The clock report at the typical corner (`make clock-report
   CLOCK_CORNERS=typical`) found none of the 18 SRAM macro clock pins over
   150 ps on run L2's layout (145.4 ps at worst) and was not run on L3's;
   on release 1.3's layout it found 3, banks 3, 5 and 7 at up to 159.9 ps. Each bank's leaf counts the
@@ -454,6 +453,12 @@ worst SRAM address pin's transition), the others are none.
   branch is reset by the core reset, does not hold on the RTL: 7 result
   registers have no reset by design. The proof takes those to hold their
   value in reset instead.
+- The timing models time each input of a gate on its own, as the sign-off
+  timer does. The layout's own repair times inputs that carry one signal as
+  switching together, which is faster on early edges (0.083 ns on one
+  o22ai_1 arc behind `rx_tready` at the slow corner), so a chip timed with
+  the models sees hold at the block's ports as sign-off does, not
+  the router's more pessimistic one.
 - The timing models cannot carry the resets' 12.5 ns bound, a path
   exception; they time each reset's release as a recovery check against the
   clocks instead, and the chip treats the resets as asynchronous. Their
